@@ -1,0 +1,604 @@
+Tupelo-RCN specification
+========================
+
+Tupelo-RCN sits between the SM-side network and L2 of a datacenter GPU and combines same-address atomic reductions
+before they reach L2. Eight slices each take one ingress port and merge requests to the same 32-byte sector in a
+set-associative combining buffer. Merged sectors are flushed to the top, which steers each one to one of two egress
+ports by an address hash, merges same-sector flushes that meet at an egress, and holds the register port. The block
+is built in ASAP7 at 900 MHz in two levels: the slice is hardened once and placed eight times, and the top is built
+around the eight placements. What is seen at the ports and registers is given in the interface document, and this
+document gives the design behind it.
+
+Levels, clocks, resets and modes
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - item
+     - name
+     - notes
+   * - slice level
+     - ``rcn_slice``
+     - hardened macro, instances ``u_slice_0`` to ``u_slice_7``, no parameter overrides
+   * - top level
+     - ``rcn_top``
+     - top module of the block
+   * - core clock
+     - ``clk``
+     - 1.111 ns in ``func``, 10 ns in ``shift``
+   * - register clock
+     - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+   * - core reset
+     - ``rst_n``
+     - top input, asynchronous assertion, synchronized release
+   * - register reset
+     - ``reg_rst_n``
+     - top input, for the ``reg_clk`` domain only
+   * - slice reset
+     - ``rst_n``
+     - slice input, synchronous to ``clk``, from the top's reset pipeline
+   * - modes
+     - ``func``, ``shift``
+     - ``scan_en`` is 0 in ``func`` and 1 in ``shift``, capture is timed in ``func``
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Only the two reset
+synchronizers in ``rcn_reset_control`` see the raw resets, and they are kept out of the scan chains. SRAMs, clock gates
+and synchronizers are used through the wrappers ``rcn_bank``, ``rcn_tag_ram``, ``rcn_clock_gate`` and ``rcn_sync``,
+and ``scan_en`` drives the test enable of every clock gate. The constants of the design (HOT_ENTRIES = 4, widths,
+opcodes, causes) are in the package ``rcn_pkg``.
+
+Slice
+-----
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - unit
+     - function
+   * - ``rcn_ingress``
+     - two-entry skid buffer, ``ingress_ready`` flop, masking of operands, opcode decode
+   * - ``rcn_hot_table``
+     - HOT_ENTRIES hot entries, address compare, LRU order, idle check
+   * - ``rcn_lane_alu``
+     - one 32-bit lane of add, signed and unsigned min and max, eight copies
+   * - ``rcn_tag_store``
+     - three ``rcn_tag_ram`` macros, tag compare, pending-write forwarding
+   * - ``rcn_bank``
+     - four single-port data banks, one per way
+   * - ``rcn_allocator``
+     - victim choice, write-back queue, fill queue, tag write port order
+   * - ``rcn_sweeper``
+     - tag clear after reset, timeout sweep, fence sweep
+   * - ``rcn_flush_queue``
+     - four-entry flush queue whose head is the slice's egress register
+   * - ``rcn_fence``
+     - fence handshake and the count of flushes that the acknowledge waits for
+
+Buffer organization
+~~~~~~~~~~~~~~~~~~~
+
+The buffer has 64 sets of 4 ways. The set index is ``addr[5:0]`` and the tag is ``addr[34:6]``. A way entry in the
+tag store is 48 bits: tag (29), opcode bits 2 to 0 (3), mask (8) and age (8). Way W occupies bits 48W to 48W+47 of
+the 192-bit word formed by the three tag macros, and partial writes use the macros' bit mask. A way is valid when its
+mask is not zero. Age is the tick of the last update, from a free-running 8-bit counter that advances every 16
+cycles. Each bank holds the 256-bit data of one way.
+
+A sector has exactly one live copy in a slice. It is in its way of a bank, in the write-back queue on its way there,
+or in a hot entry that holds that way, in which case the tag stays valid and the bank data is stale. A hot entry
+contains the address, opcode, mask, data, way, the tick of its last merge and a pending-fill flag. A way is held while
+a hot entry holds it, while a write-back to it is queued, or while a tag write to it is pending.
+
+Requests are matched by sector address alone, and the opcode is compared after the match. A request to a sector
+held with another opcode is a conflict. The held copy is then flushed with cause eviction and the request takes its
+place, so the old copy reaches egress first. Reserved opcodes and empty masks are dropped at the ingress and never
+reach stage M, and bit 3 of the opcode is cleared there.
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted from the cycle in which the request is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - I
+     - request accepted into the skid buffer
+   * - 1
+     - M
+     - Compare the address with every hot entry. A hit merges through the lane ALUs into the entry by the end of the
+       cycle. A miss allocates the least recently used hot entry without a pending fill, loads it with the
+       request's masked operands, sends the displaced entry to the write-back queue, reserves one fill-queue and one
+       flush-queue entry, and reads the tag store and all four banks at the set.
+   * - 2
+     - L
+     - Patch pending tag writes into the read tags, compare the four tags, choose the hit way or else the victim way,
+       register its data and mask, and record the way in the new hot entry. A tag miss releases the fill
+       reservation.
+   * - 3
+     - F
+     - A tag hit with the same opcode sends the bank data to the fill queue. A tag hit with another opcode or a valid
+       victim is flushed with cause eviction. The new entry's tag is written. A flush goes straight into the egress
+       register when the flush queue is empty, and an unused flush reservation is released.
+
+Victim choice in stage L takes, in this order: an invalid way, the oldest way that is not held, a way of the set
+whose write-back is still queued (the write-back is taken out of the queue and its data flushed with cause eviction,
+so the way is free without a bank access), and last the least recently used hot entry of the set, which is flushed
+from its flops with cause eviction. The third choice lets four streams in one set change sector at one per cycle,
+since each miss then evicts the entry that it displaced in stage M.
+
+A hot entry chosen for a flush, by this rule or by a timeout or a fence, stops matching from the next cycle and is
+flushed from its flops in that cycle, so no merge races the flush. It holds its way until the way's tag is rewritten
+or invalidated. An entry with a pending fill is neither flushed nor displaced until the fill has merged.
+
+Fills and write-backs
+~~~~~~~~~~~~~~~~~~~~~
+
+The lane ALUs merge a queued fill into its hot entry in the first cycle in which stage M merges nothing (an idle
+cycle, a miss or a held cycle), so a tag hit costs no cycle. A fill that has waited 8 cycles takes the lane ALUs in the
+next cycle, and stage M holds its request for that cycle. This bounds the time for which a fill can block a timeout or
+a fence flush of its entry.
+
+The write-back queue writes each displaced entry's data to its way's bank in a cycle in which that bank is not read,
+together with the way's mask and age, ahead of the sweeper. The age written is the tick of the entry's last merge, not
+the tick of the write-back. The tag store's write port serves stage F first, then write-backs, then invalidations.
+
+Forwarding between misses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss whose set has a miss in stage L or F takes that miss's tag update and way choice by forwarding. The tag write
+of stage F and the way chosen in stage L are patched into the read tags in stage L, and every held way is left out of
+the victim choice. Consecutive misses to one set therefore run at one per cycle. The sweeper does not read a set that
+has a miss in L or F.
+
+Stalls
+~~~~~~
+
+These hold the request in stage M and, through the skid buffer, lower ``ingress_ready``. There are no others.
+
+1. A miss waits while the write-back queue is full, or while the fill queue or the flush queue has no entry beyond
+   those reserved by misses in stages L and F. A fill that merges in the current cycle counts as free. The sweeper,
+   timeouts and fences use only unreserved flush-queue entries.
+2. A miss waits while a queued tag-store write to its set is pending, which is an invalidation after a flush from
+   the bank or from a hot entry. Stage F writes are never queued and are forwarded instead. The mask-and-age update
+   of a queued write-back does not make a miss wait, because it leaves the tag and the validity of its way unchanged
+   and the way is held, so no decision depends on it.
+3. A request to the address of a hot entry that is being flushed (chosen for a flush, its way still held) waits
+   until that way's tag has been rewritten or invalidated.
+4. A request whose sector is in the write-back queue waits until that write-back is done.
+5. A conflict waits while the flush queue has no unreserved entry, while the held entry has a pending fill, or while
+   the held entry's own miss is in stage L or F.
+6. A request waits for one cycle when a fill that has waited 8 cycles takes the lane ALUs.
+7. A request waits while the sweeper claims the tag-read slot after 32 cycles of waiting (see `Sweeper`_).
+8. After reset, ``ingress_ready`` stays low while the sweeper clears the 64 sets.
+
+Bypasses
+~~~~~~~~
+
+1. A hit reads the hot entry's flops, which were written at the end of the previous cycle, so back-to-back requests
+   to one sector merge at one per cycle.
+2. A miss allocates its hot entry in stage M, so the next request to that sector hits, and later requests merge
+   into it while its fill is pending.
+3. Stage L takes the tag writes and way choices of misses in L and F by forwarding.
+
+The combine-match-and-forward loop is stage M: the 35-bit compare against every hot entry, the entry select, the
+32-bit add or min or max in each lane and the write into the entry. It must close in one cycle at the slow corner with
+40 ps of setup slack kept for change order 1. No tag-store set or bank address is read in the cycle that writes it, so
+the read-during-write behaviour of the macros is never relied upon.
+
+Queue depths
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - queue
+     - entries
+     - sizing
+   * - skid buffer
+     - 2
+     - covers the one cycle between a stall in stage M and the registered fall of ``ingress_ready``
+   * - write-back
+     - 4
+     - HOT_ENTRIES consecutive misses displace HOT_ENTRIES entries while every bank is read, and the queue drains
+       one per cycle once the misses stop
+   * - fill
+     - 3
+     - HOT_ENTRIES - 1, so at least one hot entry is without a fill and can be displaced. Each fill, reserved or
+       queued, belongs to a different entry, and a round of four misses needs at most the two reservations in L and
+       F plus the fill that merges in the fourth miss's cycle
+   * - flush
+     - 4
+     - the head is the egress register. A miss sees at most two reservations (L and F) and needs one for itself,
+       which leaves one entry for the backlog of the top's round robin and for sweeper flushes
+
+The flush-queue depth follows from the workload. With one miss in four requests, eight slices offer up to two
+flushes per cycle, which is the full rate of the two egress ports when the hashes alternate. The round robin serves a
+slice at least once in 8 cycles per egress, during which that slice produces at most two flushes, and the top's
+two-entry input buffer takes both. The flush queue then holds at most one waiting flush in steady state.
+
+Throughput
+~~~~~~~~~~
+
+With these depths a slice accepts one request per cycle for every stream named in the interface document. When
+several streams change in the same round to sectors held in the banks, the fills of all but the first of them wait
+through the hits that follow, take the lane ALUs after 8 cycles and cost one cycle each. Sixteen requests of such a
+round then take up to 19 cycles with four hot entries.
+
+Sweeper
+~~~~~~~
+
+The sweeper has three tasks. After reset it writes zero masks into the 64 sets, one per cycle, while
+``ingress_ready`` is low. In normal operation it visits the sets in turn for timeouts, and during a fence it sweeps
+them once for the fence.
+
+A visit reads the set's tags in a cycle without a miss in stage M and compares the ages in the next cycle. Every
+valid way that is not held and whose age is more than the timeout behind the tick counter (modulo 256) is flushed with
+cause timeout. For each such way the sweeper reads that way's bank in a cycle in which no miss reads the banks and no
+write-back to that bank is queued, places the data in an unreserved flush-queue entry and queues the way's
+invalidation. The sweeper holds its place at a set that has a miss in L or F or a queued write-back, and moves on when
+they are gone.
+
+After 32 cycles of waiting for a tag-read slot, a bank slot or the tag write port, the sweeper claims the next slot,
+and stage M holds its request until the access is made. Invalidations queued after hot-entry flushes take part in
+the same claim. A visit therefore reads its set within 33 cycles unless the set is interlocked, and a sweep of the 64
+sets takes at most 2112 cycles apart from the waits for its flushes. Hot entries do not wait for the sweeper. Each
+compares the tick of its last merge with the tick counter every cycle and is flushed from its flops when the
+difference is more than the timeout and an unreserved flush-queue entry is free. The bound that results is given in
+the interface document.
+
+Fence
+~~~~~
+
+The slice takes a fence when its registered ``fence_req`` rises, and starts it once every request accepted before
+that cycle, including those in the skid buffer, has left stage F. The sweeper then takes each set in turn once no
+write-back to it is queued, ignores age and flushes every valid way, from the bank or from the flops of the hot entry
+that holds it (cause fence). During the fence, a tag hit in a set that the sweep has not yet passed flushes that way's
+data with cause fence instead of filling, and the new hot entry keeps only the request's operands. Ingress stays
+open.
+
+When the sweep is done, the slice counts the flushes then in its flush queue and egress register, and raises
+``fence_ack`` once that count has reached zero, that is, once each of them has been handed to the top. It lowers
+``fence_ack`` after ``fence_req`` falls.
+
+Top
+---
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - unit
+     - function
+   * - ``rcn_top_input``
+     - two-entry buffer per slice with registered ready, either entry can be granted
+   * - ``rcn_egress_arbiter``
+     - one per egress, round robin over the slices whose buffered flush hashes to it
+   * - ``rcn_egress_merge``
+     - one per egress, merge register and eight lane ALUs
+   * - ``rcn_egress_output``
+     - egress output register per port
+   * - ``rcn_fence_tracker``
+     - ``fence_req`` input register, pending bits per slice on each pipeline slot, ``fence_ack`` output register
+   * - ``rcn_reset_control``
+     - the two reset synchronizers and the reset pipeline to the slices
+   * - ``rcn_registers``
+     - register file, counters and the four-phase crossing between ``reg_clk`` and ``clk``
+
+Egress path
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - cycle
+     - stage
+     - work
+   * - 4
+     - slice
+     - egress register, written at the end of stage F
+   * - 5
+     - T1
+     - top input buffer below the slice's column
+   * - 6
+     - T2
+     - arbitration for each egress, winner registered, flush counters counted by cause and egress
+   * - 7
+     - T3
+     - merge register
+   * - 8
+     - T4
+     - egress output register, ``egressN_valid``
+
+The egress of a flush is the XOR of its 35 address bits, so every copy of one sector takes the same ordered path.
+Within a slice's input buffer the older entry for an egress is granted first, so flushes for one egress keep their
+order and a flush for the other egress does not wait behind them.
+
+The merge register takes the winner of T2 into itself instead of passing its content on when both have the same
+sector and opcode, neither has opcode bit 3 set, and fewer than 8 merges have been made in a row into the content.
+Otherwise the content moves to T4 and the winner takes its place. A merged transfer keeps the cause of the older
+flush, and the MERGE counter of its egress counts the merge. While L2 holds ``egressN_ready`` low, T4 holds its
+transfer, T3 keeps merging matching winners and stops the arbiter when it is full.
+
+Each slot from T1 to T4 carries an 8-bit mask of the slices whose flushes it contains and an 8-bit pending mask. When
+slice N's ``fence_ack`` rises, pending bit N is set on every slot whose source mask has bit N. A merge takes the OR of
+both masks. The top raises ``fence_ack[N]`` once no slot has pending bit N, and lowers it after ``fence_req[N]``
+falls. Flushes handed over after slice N's acknowledge are not waited for.
+
+Registers and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_req`` is registered in ``reg_clk`` by a flop cleared by the register reset, and synchronized into ``clk`` by
+``rcn_sync``. The core side acts only out of reset. It captures ``reg_write``, ``reg_addr`` and ``reg_wdata``, which
+the requester holds stable, does the access, loads the read data into a holding register without reset, and raises
+its acknowledge. The acknowledge is synchronized back into ``reg_clk``, where the read data is captured and
+``reg_ack`` is set. The ``reg_clk`` side also synchronizes the core's reset state, keeps ``reg_ack`` low while either
+domain is in reset, and takes a new request only when the synchronized acknowledge is low. The TIMEOUT value reaches
+the slices through one register in the top and one in each slice.
+
+Resets
+~~~~~~
+
+Each synchronizer has two flops with asynchronous clear. The core reset then passes through two registers in the top,
+the second placed in the strip where the slices' resets fan out, and one register inside each slice. The register
+reset has its synchronizer only. The effects of each reset and their minimum lengths are given in the interface
+document.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 18 38
+
+   * - macro
+     - per slice
+     - total
+     - size (um)
+     - use
+   * - ``fakeram7_64x256``
+     - 4
+     - 32
+     - 33.25 x 46.80
+     - data bank of one way, single port
+   * - ``fakeregfile_64x64``
+     - 3
+     - 24
+     - 8.36 x 28.00
+     - tag store, one read and one write port
+
+Both macros have every signal pin on one edge (the left edge in R0), on M4. The bank's clock-to-output is 218 ps and
+its setup and hold are 50 ps. The bank model returns read data only in the cycle after a read and writes without a
+mask. A read of a tag-store set in the cycle that writes it is undefined, and the design never makes one. The Liberty
+views of both macros are typical only, so every figure that rests on them is an estimate.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice core is near-square and sized from the cell and macro area at 45% utilization. The first estimate uses the
+planned 26,000 cells, of which about 6,100 are flops (skid buffer 606, hot entries 1,250, write-back queue 1,240,
+fill queue 800, flush queue 1,220, stage registers and control about 1,200). At 0.36 um² per scan flop (SDFHx1) and
+about 0.10 um² for the other cells, the cells take about 4,200 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - item
+     - count
+     - area (um²)
+     - source
+   * - banks, 33.25 x 46.80
+     - 4
+     - 6,224
+     - macro
+   * - tag macros, 8.36 x 28.00
+     - 3
+     - 702
+     - macro
+   * - standard cells, estimate
+     - 26,000
+     - 4,200
+     - plan
+   * - standard cells, measured at first synthesis
+     -
+     -
+     - synthesis
+   * - core at 45% utilization
+     -
+     - 24,700
+     - estimate, 157 x 157 um
+
+The first outline is 160 x 160 um. It is derived again from the measured cell area at first synthesis, and the
+outline is frozen with the RTL.
+
+Banks 0 and 1 stand on the west edge (orientation MY) and banks 2 and 3 on the east edge (R0), flush with the core
+edge with their pins facing the centre. Two banks and their keep-outs take 2 x 46.80 + 3 x 2 = 99.6 um of the 160 um
+height. A keep-out of 10 um on the pin side leaves room for hold buffers and 2 um on the other sides, so the banks
+with keep-outs take 2 x 43.25 = 86.5 um of the width and leave a 73.5 um centre column. The tag macros sit north of
+the centre next to stage M. Ingress registers run along the north edge, the hot table and lane ALUs in the centre
+column, the write-back queue and way select between the banks, and the flush queue and egress register along the
+south edge. Signals and supplies use M1 to M5, and the supply pins are the M5 straps.
+
+Top
+~~~
+
+The slices stand in two rows of four, slices 0 to 3 in the north row and 4 to 7 in the south row, with 12 um
+channels between them and a 10 um margin at the die edge. A strip along the south edge, first estimate 60 um high
+including its margin, holds the input buffers, arbiters, merge stages, egress outputs, the register block and the
+reset control.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - size
+     - derivation
+   * - width 696 um
+     - 10 + 4 x 160 + 3 x 12 + 10
+   * - height 402 um
+     - 10 + 160 + 12 + 160 + 60
+
+Egress port 0 is placed just west of the middle of the south edge and port 1 just east of it, so each slice's bus
+travels to the middle once. The register block and the reset control sit at the west end of the strip, next to the
+clock entry in the southwest corner. Wires to the north row's egress and from the north edge to the south row's
+ingress cross the other row on M6 and M7, with repeaters in the 12 um channels. The converging buses near the middle
+use M6 over the south row as well as the strip. The outline follows the slice outline when that is derived again.
+
+Power grid
+~~~~~~~~~~
+
+The slice has M1 and M2 rails and M5 straps, with the macro grids joined from M4 to M5. The top has M6 and M7 straps
+over the whole die, joined to each slice's M5 pins, and M1, M2 and M5 in its own areas. The top's supply pins are its
+M7 straps. The static IR limit of 3% per rail is split into 1.5% for the slice and 1.5% for the top, because the two
+drops add. Each slice draws 15 mW in its macros (4 x 3 mW and 3 x 1 mW), 120 mW in all.
+
+Clock
+~~~~~
+
+``clk`` enters at the southwest corner, where the spine ends beside L2. The top's tree runs along the strip and up
+the channels to each slice's ``clk`` pin at the middle of its south edge, and balances the top's registers against
+the slices' internal insertion delay. The longest top route, to slice 3, is 10 + 3 x 172 + 80 = 606 um east and 60 +
+160 + 12 = 232 um north, about 840 um. At an estimated 35 ps per 100 um of buffered M6 and M7 route this is about
+295 ps, inside the top's 320 ps share. Inside the slice the farthest register is about 80 + 160 = 240 um from the pin,
+which leaves most of the slice's 280 ps for the levels of the tree and the clock gates.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - budget
+     - value
+     - owner
+   * - setup at SS, 0.63 V, 100 C
+     - 1.111 ns, 30 ps uncertainty, 5% OCV (10% on macros)
+     - both levels
+   * - hold at SS and FF
+     - 8 ps uncertainty, 5% OCV
+     - both levels
+   * - ingress and fence ports
+     - 500 ps outside, each way
+     - top
+   * - egress ports
+     - 450 ps outside, each way
+     - top
+   * - register port
+     - 5 ns outside on ``reg_clk``, each way
+     - top
+   * - scan ports
+     - 45% of the period
+     - both levels
+   * - clock insertion
+     - at most 600 ps
+     - top 320 ps, slice 280 ps
+   * - clock skew
+     - 100 ps across levels, 80 ps within a slice
+     - project scripts
+   * - eviction latency
+     - at most 9 cycles without contention
+     - slice 4, top 4, 1 spare
+   * - IR drop
+     - 3% per rail
+     - slice 1.5%, top 1.5%
+   * - SLVT
+     - at most 28% of cells
+     - both levels
+   * - cells
+     - slice about 26,000, top about 16,000
+     - measured at first synthesis
+
+Port budgets count from the mean clock arrival at the registers of each port's paths, because the neighbours'
+registers are clocked from the same spine. The insertion delay therefore does not count against them, and the
+registers on port paths must stay within the sign-off window around that mean. The spare cycle of the eviction path
+is kept for one repeater stage on the longest slice-to-top wires, which would then also carry the fence pending bits.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice port has a flop inside the slice, and the top drives or captures it from a flop or a top port, so each
+crossing is one flop-to-flop path of 1,111 - 30 = 1,081 ps. The slice constraint gives the top's share of that path
+as the external delay, and the slice gets the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 10 44
+
+   * - port
+     - dir
+     - outside (ps)
+     - inside (ps)
+     - outside share
+   * - ``ingress_*``
+     - in
+     - 600
+     - 481
+     - top input budget 500 ps and up to 100 ps of repeated route across the north row
+   * - ``ingress_ready``
+     - out
+     - 600
+     - 481
+     - the same route back to the top port, with its 500 ps outside
+   * - ``egress_*``
+     - out
+     - 550
+     - 531
+     - route from the north row's south edge to the strip (about 250 um, two repeaters), the input buffer's select
+       and setup, with room for the congested middle
+   * - ``egress_ready``
+     - in
+     - 550
+     - 531
+     - the input buffer's ready flop and the same route
+   * - ``fence_req``, ``cfg_timeout``, ``rst_n``
+     - in
+     - 500
+     - 581
+     - top register and the route to the slice's south edge
+   * - ``fence_ack``, ``stat_*``
+     - out
+     - 500
+     - 581
+     - route to the fence tracker and counters in the strip
+
+Change orders
+-------------
+
+Change order 1 makes a request with opcode bit 3 flush any matching entry and then pass uncombined. Change order 2
+makes each egress arbiter serve fence flushes before timeout and eviction flushes, with a 4-bit starvation counter.
+Both come after netlist freeze and keep the outline, pins, macros and clock tree. To make them possible, bit 3 of the
+opcode is carried into stage M and the flush cause reaches the arbiters in the base design. Spare cells (inverters,
+NAND, NOR, AOI, mux and flops, about 1% of the cells) are scattered near stage M in each slice and near the arbiters
+in the top. Stage M keeps at least 40 ps and the arbiters at least 60 ps of setup slack for the added gates. New
+flops join existing clock leaves and scan chains, and at most 2% of a level's cells move or are added.
+
+Verification
+------------
+
+The Python reference model gives the contents that L2 must end with, the counters and the bounds of the interface
+document. Two Murphi models check the ordering and exactly-once rules before the slice's RTL: a message model of
+requests, flushes and fences between slice, top and L2, and a pipeline model of the slice, cycle by cycle, with its
+tables and only the stalls and bypasses above. The self-checking testbench ``tb/rcn_top_tb.sv`` is written from the
+interface document and tests the slice where it stands. Its workload run measures the throughput and gives the
+activity for power.
