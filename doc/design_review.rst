@@ -150,7 +150,7 @@ Review of the amended pipeline
      - Continuous hits left no free lane-ALU cycle, so a pending fill never merged and its entry could be neither
        timed out nor fenced. The fence was never acknowledged.
      - high
-     - A fill that has waited 8 cycles takes the lane ALUs and stage M holds its request for that cycle.
+     - A fill that has waited 32 cycles takes the lane ALUs and stage M holds its request for that cycle.
      - model/murphi pipeline model (deadlock), tb/rcn_top_tb.sv +test=fence
    * - R4
      - The sweep finished while an older eviction flush of pre-fence data was still in the slice's flush queue. The

@@ -146,9 +146,10 @@ Fills and write-backs
 ~~~~~~~~~~~~~~~~~~~~~
 
 The lane ALUs merge a queued fill into its hot entry in the first cycle in which stage M merges nothing (an idle
-cycle, a miss or a held cycle), so a tag hit costs no cycle. A fill that has waited 8 cycles takes the lane ALUs in the
-next cycle, and stage M holds its request for that cycle. This bounds the time for which a fill can block a timeout or
-a fence flush of its entry.
+cycle, a miss or a held cycle), so a tag hit costs no cycle. A fill that has waited 32 cycles takes the lane ALUs in
+the next cycle, and stage M holds its request for that cycle. This bounds the time for which a fill can block a
+timeout or a fence flush of its entry. The bound is long enough that no named stream reaches it, because each round of
+HOT_ENTRIES interleaved streams brings at least one miss, and so one free cycle of the lane ALUs, every 16 cycles.
 
 The write-back queue writes each displaced entry's data to its way's bank in a cycle in which that bank is not read,
 together with the way's mask and age, ahead of the sweeper. The age written is the tick of the entry's last merge, not
@@ -179,7 +180,7 @@ These hold the request in stage M and, through the skid buffer, lower ``ingress_
 4. A request whose sector is in the write-back queue waits until that write-back is done.
 5. A conflict waits while the flush queue has no unreserved entry, while the held entry has a pending fill, or while
    the held entry's own miss is in stage L or F.
-6. A request waits for one cycle when a fill that has waited 8 cycles takes the lane ALUs.
+6. A request waits for one cycle when a fill that has waited 32 cycles takes the lane ALUs.
 7. A request waits while the sweeper claims the tag-read slot after 32 cycles of waiting (see `Sweeper`_).
 8. After reset, ``ingress_ready`` stays low while the sweeper clears the 64 sets.
 
@@ -215,10 +216,10 @@ Queue depths
      - HOT_ENTRIES consecutive misses displace HOT_ENTRIES entries while every bank is read, and the queue drains
        one per cycle once the misses stop
    * - fill
-     - 3
-     - HOT_ENTRIES - 1, so at least one hot entry is without a fill and can be displaced. Each fill, reserved or
-       queued, belongs to a different entry, and a round of four misses needs at most the two reservations in L and
-       F plus the fill that merges in the fourth miss's cycle
+     - 4
+     - HOT_ENTRIES. When every stream changes sector in one round to sectors held in the banks, the first fill merges
+       in the last miss's cycle and the other three wait for the misses of the next round, which each reserve one more
+       entry. A fill that merges in the current cycle counts as free
    * - flush
      - 4
      - the head is the egress register. A miss sees at most two reservations (L and F) and needs one for itself,
@@ -233,9 +234,10 @@ Throughput
 ~~~~~~~~~~
 
 With these depths a slice accepts one request per cycle for every stream named in the interface document. When
-several streams change in the same round to sectors held in the banks, the fills of all but the first of them wait
-through the hits that follow, take the lane ALUs after 8 cycles and cost one cycle each. Sixteen requests of such a
-round then take up to 19 cycles with four hot entries.
+every stream changes in the same round to sectors held in the banks, the fills of all but the first of them wait
+through the hits that follow and merge in the miss cycles of the next round, 13 to 16 cycles later, which is within
+the 32-cycle bound. An entry whose fill is still queued is never the least recently used one when the next round's
+misses arrive, so no miss waits for a fill.
 
 Sweeper
 ~~~~~~~
