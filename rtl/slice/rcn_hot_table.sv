@@ -1,0 +1,443 @@
+module rcn_hot_table
+  import rcn_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic [AGE_W-1:0]               tick,
+  input  logic [TIMEOUT_W-1:0]           timeout,
+
+  input  logic                           request_valid,
+  input  logic [ADDR_W-1:0]              request_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the spare bit reaches stage M for change order 1
+  input  logic [OPCODE_W-1:0]            request_opcode,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LANES-1:0]               request_mask,
+  input  logic [DATA_W-1:0]              request_data,
+  input  logic                           miss_permit,
+  input  logic                           conflict_permit,
+  input  logic                           hold,
+  output logic                           request_take,
+  output logic                           merge_go,
+  output logic                           miss_go,
+  output logic [HOT_ENTRIES-1:0]         alloc_entry,
+  output logic                           entry_free,
+
+  output logic                           displace_valid,
+  output logic [ADDR_W-1:0]              displace_addr,
+  output logic [2:0]                     displace_opcode,
+  output logic [LANES-1:0]               displace_mask,
+  output logic [DATA_W-1:0]              displace_data,
+  output logic [1:0]                     displace_way,
+  output logic [AGE_W-1:0]               displace_age,
+
+  input  logic                           fill_valid,
+  input  logic                           fill_forced,
+  input  logic [HOT_ENTRIES-1:0]         fill_entry,
+  input  logic [LANES-1:0]               fill_mask,
+  input  logic [DATA_W-1:0]              fill_data,
+  output logic                           fill_take,
+
+  input  logic                           lookup_valid,
+  input  logic [HOT_ENTRIES-1:0]         lookup_entry,
+  input  logic                           lookup_keep,
+  input  logic [1:0]                     lookup_way,
+  input  logic                           lookup_fill,
+  input  logic                           finish_valid,
+  input  logic [HOT_ENTRIES-1:0]         finish_entry,
+
+  input  logic                           mark_valid,
+  input  logic [SET_W-1:0]               mark_set,
+  input  logic                           flush_permit,
+
+  output logic                           invalidate_valid,
+  output logic [SET_W-1:0]               invalidate_set,
+  output logic [1:0]                     invalidate_way,
+  input  logic                           invalidate_grant,
+
+  output logic                           flush_valid,
+  output logic                           flush_now_valid,
+  output logic                           pick_valid,
+  output logic [ADDR_W-1:0]              flush_addr,
+  output logic [2:0]                     flush_opcode,
+  output logic [LANES-1:0]               flush_mask,
+  output logic [DATA_W-1:0]              flush_data,
+  output logic [CAUSE_W-1:0]             flush_cause,
+
+  output logic [HOT_ENTRIES-1:0]         entry_holds,
+  output logic [HOT_ENTRIES-1:0]         entry_flushing,
+  output logic [HOT_ENTRIES*SET_W-1:0]   entry_set,
+  output logic [HOT_ENTRIES*2-1:0]       entry_way
+);
+
+  localparam int H = HOT_ENTRIES;
+
+  // entry state
+  logic [H-1:0]        valid;
+  logic [H-1:0]        flushing;
+  logic [H-1:0]        lookup;
+  logic [H-1:0]        way_known;
+  logic [H-1:0]        fill_pending;
+  logic [H-1:0]        marked;
+  logic [H-1:0]        flush_now;
+  logic [CAUSE_W-1:0]  flush_now_cause;
+  logic [ADDR_W-1:0]   addr [H];
+  logic [2:0]          opcode [H];
+  logic [LANES-1:0]    mask [H];
+  logic [DATA_W-1:0]   data [H];
+  logic [1:0]          way [H];
+  logic [AGE_W-1:0]    last_tick [H];
+  logic [H-1:0]        older [H];
+
+  // stage M
+  logic [H-1:0]        address_equal;
+  logic [H-1:0]        match;
+  logic [H-1:0]        same;
+  logic [H-1:0]        blocked;
+  logic                hit;
+  logic                hit_same;
+  logic                busy_target;
+  logic                forced;
+  logic [H-1:0]        free;
+  logic [H-1:0]        movable;
+  logic [H-1:0]        lru;
+  logic [H-1:0]        first_free;
+  logic                any_free;
+  logic [H-1:0]        merge_entry;
+  logic [H-1:0]        conflict_entry;
+  logic [H-1:0]        alloc_go;
+  logic [H-1:0]        fill_go;
+  logic [H-1:0]        touch;
+  logic [H-1:0]        outgoing;
+  logic                conflict_go;
+
+  // lane ALUs
+  logic [H-1:0]        operand_select;
+  logic [DATA_W-1:0]   operand_a;
+  logic [LANES-1:0]    mask_a;
+  logic [2:0]          opcode_a;
+  logic [DATA_W-1:0]   operand_b;
+  logic [LANES-1:0]    mask_b;
+  logic [2:0]          operation;
+  logic [DATA_W-1:0]   merged_data;
+  logic [LANES-1:0]    merged_mask;
+
+  // flushes
+  logic [H-1:0]        expired;
+  logic [H-1:0]        wants_flush;
+  logic [H-1:0]        flush_pick;
+  logic [H-1:0]        flush_next;
+  logic [CAUSE_W-1:0]  flush_next_cause;
+  logic [H-1:0]        invalidate_pick;
+  logic [H-1:0]        mark_hit;
+
+  logic [H-1:0]        data_load;
+  logic [H-1:0]        addr_load;
+  logic [H-1:0]        data_clk;
+  logic [H-1:0]        addr_clk;
+
+  // match
+  for (genvar k = 0; k < H; k++) begin : g_match
+    assign address_equal[k] = addr[k] == request_addr;
+    assign match[k] = request_valid && valid[k] && !flush_now[k] && address_equal[k];
+    assign same[k] = opcode[k] == request_opcode[2:0];
+    assign blocked[k] = request_valid && (flushing[k] || flush_now[k]) && address_equal[k];
+  end
+
+  assign hit = |match;
+  assign hit_same = |(match & same);
+  assign busy_target = |(match & (lookup | fill_pending | flush_pick));
+  assign forced = fill_valid && fill_forced;
+
+  // allocation: a free entry, else the least recently used one that can move
+  for (genvar k = 0; k < H; k++) begin : g_alloc
+    assign free[k] = !valid[k] && !flushing[k];
+    assign mark_hit[k] = mark_valid && way_known[k] && (addr[k][SET_W-1:0] == mark_set);
+    assign movable[k] = valid[k] && !flush_now[k] && !lookup[k] && !fill_pending[k] && !marked[k]
+                      && !mark_hit[k] && !flush_pick[k];
+    always_comb begin
+      lru[k] = movable[k];
+      for (int j = 0; j < H; j++) begin
+        if (j != k && movable[j] && !older[k][j]) begin
+          lru[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    first_free = '0;
+    for (int k = H - 1; k >= 0; k--) begin
+      if (free[k]) begin
+        first_free = '0;
+        first_free[k] = 1'b1;
+      end
+    end
+  end
+
+  assign any_free = |free;
+  assign entry_free = any_free;
+  assign alloc_entry = any_free ? first_free : lru;
+
+  // stage M decision
+  assign merge_go = hit_same && !forced && !hold;
+  assign conflict_go = hit && !hit_same && !busy_target && conflict_permit && !forced && !hold;
+  assign miss_go = request_valid && !hit && !(|blocked) && miss_permit && (|alloc_entry) && !forced && !hold;
+  assign request_take = merge_go || conflict_go || miss_go;
+
+  assign merge_entry = merge_go ? match : '0;
+  assign conflict_entry = conflict_go ? match : '0;
+  assign alloc_go = miss_go ? alloc_entry : '0;
+  assign fill_take = fill_valid && (forced || !hit_same || hold);
+  assign fill_go = fill_take ? fill_entry : '0;
+  assign touch = merge_entry | conflict_entry | alloc_go;
+
+  // lane ALUs, shared by merges and fills
+  assign operand_select = fill_take ? fill_entry : match;
+
+  always_comb begin
+    operand_a = '0;
+    mask_a = '0;
+    opcode_a = '0;
+    for (int k = 0; k < H; k++) begin
+      operand_a = operand_a | (data[k] & {DATA_W{operand_select[k]}});
+      mask_a = mask_a | (mask[k] & {LANES{operand_select[k]}});
+      opcode_a = opcode_a | (opcode[k] & {3{operand_select[k]}});
+    end
+  end
+
+  assign operand_b = fill_take ? fill_data : request_data;
+  assign mask_b = fill_take ? fill_mask : request_mask;
+  assign operation = fill_take ? opcode_a : request_opcode[2:0];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    rcn_lane_alu u_alu (
+      .opcode  (operation),
+      .value_a (operand_a[lane*LANE_W +: LANE_W]),
+      .value_b (operand_b[lane*LANE_W +: LANE_W]),
+      .mask_a  (mask_a[lane]),
+      .mask_b  (mask_b[lane]),
+      .result  (merged_data[lane*LANE_W +: LANE_W])
+    );
+  end
+
+  assign merged_mask = mask_a | mask_b;
+
+  // timeout and fence flushes are chosen one cycle ahead
+  for (genvar k = 0; k < H; k++) begin : g_flush
+    assign expired[k] = (tick - last_tick[k]) > AGE_W'(timeout);
+    assign wants_flush[k] = valid[k] && !flush_now[k] && !lookup[k] && !fill_pending[k] && (expired[k] || marked[k]);
+  end
+
+  always_comb begin
+    flush_pick = '0;
+    for (int k = H - 1; k >= 0; k--) begin
+      if (wants_flush[k] && flush_permit) begin
+        flush_pick = '0;
+        flush_pick[k] = 1'b1;
+      end
+    end
+  end
+
+  // a lookup that found no way flushes its own entry, ahead of the others
+  always_comb begin
+    if (lookup_valid && !lookup_keep) begin
+      flush_next = lookup_entry;
+      flush_next_cause = CAUSE_EVICT;
+    end else begin
+      flush_next = flush_pick;
+      flush_next_cause = |(flush_pick & marked) ? CAUSE_FENCE : CAUSE_TIMEOUT;
+    end
+  end
+
+  assign pick_valid = |flush_pick;
+
+  always_comb begin
+    invalidate_pick = '0;
+    for (int k = H - 1; k >= 0; k--) begin
+      if (flushing[k]) begin
+        invalidate_pick = '0;
+        invalidate_pick[k] = 1'b1;
+      end
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      flushing <= '0;
+      lookup <= '0;
+      way_known <= '0;
+      fill_pending <= '0;
+      marked <= '0;
+      flush_now <= '0;
+      flush_now_cause <= CAUSE_EVICT;
+      for (int k = 0; k < H; k++) begin
+        older[k] <= '0;
+      end
+    end else begin
+      flush_now <= flush_next;
+      flush_now_cause <= flush_next_cause;
+      for (int k = 0; k < H; k++) begin
+        if (alloc_go[k]) begin
+          valid[k] <= 1'b1;
+          lookup[k] <= 1'b1;
+          way_known[k] <= 1'b0;
+          fill_pending[k] <= 1'b0;
+          marked[k] <= 1'b0;
+        end else begin
+          if (flush_now[k]) begin
+            valid[k] <= 1'b0;
+            flushing[k] <= way_known[k];
+            marked[k] <= 1'b0;
+          end else if (valid[k] && mark_hit[k]) begin
+            marked[k] <= 1'b1;
+          end
+          if (invalidate_grant && invalidate_pick[k]) begin
+            flushing[k] <= 1'b0;
+          end
+          if (lookup_valid && lookup_entry[k]) begin
+            way_known[k] <= lookup_keep;
+            fill_pending[k] <= lookup_fill;
+          end else if (fill_go[k]) begin
+            fill_pending[k] <= 1'b0;
+          end
+          if (finish_valid && finish_entry[k]) begin
+            lookup[k] <= 1'b0;
+          end
+        end
+        if (touch[k]) begin
+          for (int j = 0; j < H; j++) begin
+            older[k][j] <= 1'b0;
+            if (j != k) begin
+              older[j][k] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // entry contents, clocked only when written
+  for (genvar k = 0; k < H; k++) begin : g_entry
+    assign data_load[k] = alloc_go[k] || conflict_entry[k] || merge_entry[k] || fill_go[k];
+    assign addr_load[k] = alloc_go[k] || conflict_entry[k];
+
+    rcn_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk[k])
+    );
+
+    rcn_clock_gate u_addr_gate (
+      .clk         (clk),
+      .enable      (addr_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (addr_clk[k])
+    );
+
+    logic [DATA_W-1:0] data_q;
+    logic [LANES-1:0]  mask_q;
+    logic [ADDR_W-1:0] addr_q;
+    logic [2:0]        opcode_q;
+
+    always_ff @(posedge data_clk[k]) begin
+      if (addr_load[k]) begin
+        data_q <= request_data;
+        mask_q <= request_mask;
+      end else begin
+        data_q <= merged_data;
+        mask_q <= merged_mask;
+      end
+    end
+
+    always_ff @(posedge addr_clk[k]) begin
+      addr_q <= request_addr;
+      opcode_q <= request_opcode[2:0];
+    end
+
+    assign data[k] = data_q;
+    assign mask[k] = mask_q;
+    assign addr[k] = addr_q;
+    assign opcode[k] = opcode_q;
+
+    always_ff @(posedge clk) begin
+      if (touch[k]) begin
+        last_tick[k] <= tick;
+      end
+      if (lookup_valid && lookup_entry[k]) begin
+        way[k] <= lookup_way;
+      end
+    end
+  end
+
+  // displaced entry towards the write-back queue
+  assign displace_valid = miss_go && !any_free;
+
+  // one read port serves the displaced entry and a conflict, the other the chosen flush
+  assign outgoing = conflict_go ? match : alloc_entry;
+
+  always_comb begin
+    displace_addr = '0;
+    displace_opcode = '0;
+    displace_mask = '0;
+    displace_data = '0;
+    displace_way = '0;
+    displace_age = '0;
+    flush_addr = '0;
+    flush_opcode = '0;
+    flush_mask = '0;
+    flush_data = '0;
+    for (int k = 0; k < H; k++) begin
+      if (outgoing[k]) begin
+        displace_addr = displace_addr | addr[k];
+        displace_opcode = displace_opcode | opcode[k];
+        displace_mask = displace_mask | mask[k];
+        displace_data = displace_data | data[k];
+        displace_way = displace_way | way[k];
+        displace_age = displace_age | last_tick[k];
+      end
+      if (flush_now[k]) begin
+        flush_addr = flush_addr | addr[k];
+        flush_opcode = flush_opcode | opcode[k];
+        flush_mask = flush_mask | mask[k];
+        flush_data = flush_data | data[k];
+      end
+    end
+    if (conflict_go) begin
+      flush_addr = displace_addr;
+      flush_opcode = displace_opcode;
+      flush_mask = displace_mask;
+      flush_data = displace_data;
+    end
+  end
+
+  assign flush_now_valid = |flush_now;
+  assign flush_valid = flush_now_valid || conflict_go;
+  assign flush_cause = conflict_go ? CAUSE_EVICT : flush_now_cause;
+
+  assign invalidate_valid = |flushing;
+  always_comb begin
+    invalidate_set = '0;
+    invalidate_way = '0;
+    for (int k = 0; k < H; k++) begin
+      if (invalidate_pick[k]) begin
+        invalidate_set = invalidate_set | addr[k][SET_W-1:0];
+        invalidate_way = invalidate_way | way[k];
+      end
+    end
+  end
+
+  // status for the held ways and interlocks
+  for (genvar k = 0; k < H; k++) begin : g_status
+    assign entry_holds[k] = (valid[k] || flushing[k]) && way_known[k];
+    assign entry_set[k*SET_W +: SET_W] = addr[k][SET_W-1:0];
+    assign entry_way[k*2 +: 2] = way[k];
+  end
+
+  assign entry_flushing = flushing | flush_now;
+
+endmodule
