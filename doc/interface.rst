@@ -332,10 +332,10 @@ these streams:
 * up to four sectors (HOT_ENTRIES) interleaved, with at least three in four requests combined, a new sector arriving
   in any round, including sectors that come back into a hot entry from the slice's banks,
 * all four streams changing sector in the same round when the new sectors are not held in the slice's buffer,
-* four streams in one set changing sector in the same round.
+* four streams in one set changing sector in the same round,
+* all four streams changing sector in the same round to sectors that the slice still holds in its banks.
 
-When several streams change in one round to sectors that the slice still holds in its banks, one cycle can be lost
-for each such sector beyond the first in that round. The sustained workload offers a request on every port in every
+The sustained workload offers a request on every port in every
 cycle of at least 2,000 measured cycles, changes one stream every fourth cycle and alternates the flushes between the
 egress ports, and the accepted share is printed as ``FIGURE accept_pct N`` with a target of 100.
 
