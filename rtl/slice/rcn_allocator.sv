@@ -48,6 +48,10 @@ module rcn_allocator
   output logic                          lookup_keep,
   output logic [1:0]                    lookup_way,
   output logic                          lookup_fill,
+  output logic                          lookup_takeover,
+  output logic [SET_W-1:0]              lookup_set,
+  input  logic                          takeover_valid,
+  input  logic [1:0]                    takeover_way,
   output logic                          finish_valid,
   output logic [HOT_ENTRIES-1:0]        finish_entry,
   output logic                          marked_in_flight,
@@ -77,8 +81,11 @@ module rcn_allocator
   input  logic [WAYS-1:0]               sweep_write_ways,
   input  logic                          sweep_eval_valid,
   input  logic [SET_W-1:0]              sweep_eval_set,
+  input  logic                          sweep_eval_fence,
   input  logic                          sweep_busy,
   input  logic [SET_W-1:0]              sweep_busy_set,
+  input  logic [WAYS-1:0]               sweep_pending,
+  output logic [WAYS-1:0]               sweep_steal,
   output logic                          sweep_read_go,
   output logic                          sweep_bank_go,
   output logic [WAYS-1:0]               held_ways,
@@ -110,9 +117,9 @@ module rcn_allocator
 );
 
   localparam int H = HOT_ENTRIES;
-  localparam int FILL_DEPTH = 3;
+  localparam int FILL_DEPTH = HOT_ENTRIES;
   localparam int FLUSH_DEPTH = 4;
-  localparam int FILL_WAIT = 8;
+  localparam int FILL_WAIT = 32;
 
   typedef enum logic [1:0] {
     ACT_NONE,
@@ -150,8 +157,8 @@ module rcn_allocator
   logic [DATA_W-1:0]     fq_data [FILL_DEPTH];
   logic [LANES-1:0]      fq_mask [FILL_DEPTH];
   logic [H-1:0]          fq_entry [FILL_DEPTH];
-  logic [1:0]            fq_count;
-  logic [3:0]            fq_wait;
+  logic [2:0]            fq_count;
+  logic [5:0]            fq_wait;
   logic                  fq_push;
   logic                  fq_pop;
   logic [FILL_DEPTH-1:0] fq_load;
@@ -165,7 +172,6 @@ module rcn_allocator
   logic [2:0]           l_opcode;
   logic [H-1:0]         l_entry;
   logic [SET_W-1:0]     l_set;
-  logic [SET_W-1:0]     lookup_set;
   logic [TAG_W-1:0]     way_tag [WAYS];
   logic [2:0]           way_opcode [WAYS];
   logic [LANES-1:0]     way_mask [WAYS];
@@ -175,6 +181,7 @@ module rcn_allocator
   logic [WAYS-1:0]      tag_hit;
   logic [WAYS-1:0]      way_invalid;
   logic [WAYS-1:0]      way_candidate;
+  logic [WAYS-1:0]      sweep_held;
   logic [WAYS-1:0]      way_oldest;
   logic [H-1:0]         convert;
   logic [H-1:0]         convert_pick;
@@ -230,7 +237,7 @@ module rcn_allocator
   assign sweep_bank_room = flush_claimed + 4'(timeout_pick) + 4'd1 < 4'(FLUSH_DEPTH);
 
   // a fill that merges in this cycle counts as free, and a miss always lets it merge
-  assign fill_claimed = 3'(fq_count) - 3'(fq_valid[0]) + 3'(l_valid) + 3'(f_valid && f_action == ACT_FILL);
+  assign fill_claimed = fq_count - 3'(fq_valid[0]) + 3'(l_valid) + 3'(f_valid && f_action == ACT_FILL);
   assign fill_room = fill_claimed < 3'(FILL_DEPTH);
 
   // set interlocks of a miss
@@ -245,7 +252,7 @@ module rcn_allocator
 
   assign miss_permit = flush_room && fill_room && (entry_free || !wb_full) && !(|pending_invalidate)
                     && !(|wb_sector_hit)
-                    && !(sweep_eval_valid && sweep_eval_set == head_set)
+                    && !(sweep_eval_valid && sweep_eval_fence && sweep_eval_set == head_set)
                     && !(sweep_busy && sweep_busy_set == head_set);
 
   // interlocks seen by the sweeper
@@ -295,6 +302,11 @@ module rcn_allocator
     end
   end
 
+  // A miss may read a set in the cycle in which the timeout sweep evaluates it. The ways that the sweep then
+  // chose are left out of this miss's victim choice, and a tag hit takes its way back from the sweep.
+  assign sweep_held = (sweep_busy && sweep_busy_set == l_set) ? sweep_pending : '0;
+  assign sweep_steal = (l_valid && l_hit) ? (sweep_held & (WAYS'(1) << hit_way)) : '0;
+
   // stage L: tag compare and way choice
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     assign {way_tag[w], way_opcode[w], way_mask[w], way_age[w]} = tag_ways[w*WAY_ENTRY_W +: WAY_ENTRY_W];
@@ -302,7 +314,7 @@ module rcn_allocator
     assign way_elapsed[w] = tick - way_age[w];
     assign tag_hit[w] = way_valid[w] && !held_ways[w] && (way_tag[w] == l_addr[ADDR_W-1:SET_W]);
     assign way_invalid[w] = !way_valid[w] && !held_ways[w];
-    assign way_candidate[w] = way_valid[w] && !held_ways[w];
+    assign way_candidate[w] = way_valid[w] && !held_ways[w] && !sweep_held[w];
   end
 
   always_comb begin
@@ -367,6 +379,7 @@ module rcn_allocator
 
   always_comb begin
     lookup_keep = 1'b1;
+    lookup_takeover = 1'b0;
     chosen_way = hit_way;
     convert_slot = '0;
     l_action = ACT_NONE;
@@ -387,6 +400,9 @@ module rcn_allocator
       chosen_way = convert_way;
       convert_slot = convert_pick;
       l_action = ACT_FLUSH_WB;
+    end else if (takeover_valid) begin
+      chosen_way = takeover_way;
+      lookup_takeover = 1'b1;
     end else begin
       lookup_keep = 1'b0;
     end
@@ -412,7 +428,7 @@ module rcn_allocator
       f_valid <= l_valid;
       f_marked <= l_marked;
       f_action <= l_valid ? l_action : ACT_NONE;
-      f_self <= l_valid && !lookup_keep;
+      f_self <= l_valid && (!lookup_keep || lookup_takeover);
     end
   end
 
@@ -479,12 +495,12 @@ module rcn_allocator
   always_comb begin
     fq_count = '0;
     for (int i = 0; i < FILL_DEPTH; i++) begin
-      fq_count = fq_count + 2'(fq_valid[i]);
+      fq_count = fq_count + 3'(fq_valid[i]);
     end
   end
 
   for (genvar i = 0; i < FILL_DEPTH; i++) begin : g_fill
-    assign fq_take_new[i] = fq_push && (2'(i) == fq_count - 2'(fq_pop));
+    assign fq_take_new[i] = fq_push && (3'(i) == fq_count - 3'(fq_pop));
     if (i < FILL_DEPTH - 1) begin : g_inner
       assign fq_load[i] = fq_take_new[i] || (fq_pop && fq_valid[i+1]);
     end else begin : g_last
@@ -535,14 +551,14 @@ module rcn_allocator
       fq_valid <= fq_take_new | (fq_pop ? {1'b0, fq_valid[FILL_DEPTH-1:1]} : fq_valid);
       if (fq_pop || !fq_valid[0]) begin
         fq_wait <= '0;
-      end else if (fq_wait != 4'(FILL_WAIT)) begin
-        fq_wait <= fq_wait + 4'd1;
+      end else if (fq_wait != 6'(FILL_WAIT)) begin
+        fq_wait <= fq_wait + 6'd1;
       end
     end
   end
 
   assign fill_valid = fq_valid[0];
-  assign fill_forced = fq_wait == 4'(FILL_WAIT);
+  assign fill_forced = fq_wait == 6'(FILL_WAIT);
   assign fill_entry = fq_entry[0];
   assign fill_mask = fq_mask[0];
   assign fill_data = fq_data[0];

@@ -44,6 +44,10 @@ module rcn_hot_table
   input  logic                           lookup_keep,
   input  logic [1:0]                     lookup_way,
   input  logic                           lookup_fill,
+  input  logic                           lookup_takeover,
+  input  logic [SET_W-1:0]               lookup_set,
+  output logic                           takeover_valid,
+  output logic [1:0]                     takeover_way,
   input  logic                           finish_valid,
   input  logic [HOT_ENTRIES-1:0]         finish_entry,
 
@@ -82,6 +86,7 @@ module rcn_hot_table
   logic [H-1:0]        marked;
   logic [H-1:0]        flush_now;
   logic [CAUSE_W-1:0]  flush_now_cause;
+  logic                flush_now_release;
   logic [ADDR_W-1:0]   addr [H];
   logic [2:0]          opcode [H];
   logic [LANES-1:0]    mask [H];
@@ -129,6 +134,9 @@ module rcn_hot_table
   logic [H-1:0]        flush_pick;
   logic [H-1:0]        flush_next;
   logic [CAUSE_W-1:0]  flush_next_cause;
+  logic                flush_next_release;
+  logic [H-1:0]        takeover_candidate;
+  logic [H-1:0]        takeover_pick;
   logic [H-1:0]        invalidate_pick;
   logic [H-1:0]        mark_hit;
 
@@ -240,14 +248,47 @@ module rcn_hot_table
     end
   end
 
-  // a lookup that found no way flushes its own entry, ahead of the others
+  // when every way of the set is held, the lookup takes over the least recently used entry of the set,
+  // leaving out the entry that stage M displaces in the same cycle
+  for (genvar k = 0; k < H; k++) begin : g_takeover
+    assign takeover_candidate[k] = valid[k] && way_known[k] && !flush_now[k] && !lookup[k] && !fill_pending[k]
+                                && !alloc_go[k] && (addr[k][SET_W-1:0] == lookup_set);
+    always_comb begin
+      takeover_pick[k] = takeover_candidate[k];
+      for (int j = 0; j < H; j++) begin
+        if (j != k && takeover_candidate[j] && !older[k][j]) begin
+          takeover_pick[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign takeover_valid = |takeover_candidate;
+
   always_comb begin
-    if (lookup_valid && !lookup_keep) begin
+    takeover_way = '0;
+    for (int k = 0; k < H; k++) begin
+      if (takeover_pick[k]) begin
+        takeover_way = takeover_way | way[k];
+      end
+    end
+  end
+
+  // a lookup flushes the entry that it takes over, or its own entry when it found no way at all,
+  // ahead of timeouts and fences, and either entry leaves without an invalidation
+  always_comb begin
+    if (lookup_valid && lookup_takeover) begin
+      flush_next = takeover_pick;
+      flush_next_cause = CAUSE_EVICT;
+      flush_next_release = 1'b1;
+    end else if (lookup_valid && !lookup_keep) begin
       flush_next = lookup_entry;
       flush_next_cause = CAUSE_EVICT;
+      flush_next_release = 1'b1;
     end else begin
       flush_next = flush_pick;
       flush_next_cause = |(flush_pick & marked) ? CAUSE_FENCE : CAUSE_TIMEOUT;
+      flush_next_release = 1'b0;
     end
   end
 
@@ -274,12 +315,14 @@ module rcn_hot_table
       marked <= '0;
       flush_now <= '0;
       flush_now_cause <= CAUSE_EVICT;
+      flush_now_release <= 1'b0;
       for (int k = 0; k < H; k++) begin
         older[k] <= '0;
       end
     end else begin
       flush_now <= flush_next;
       flush_now_cause <= flush_next_cause;
+      flush_now_release <= flush_next_release;
       for (int k = 0; k < H; k++) begin
         if (alloc_go[k]) begin
           valid[k] <= 1'b1;
@@ -290,7 +333,7 @@ module rcn_hot_table
         end else begin
           if (flush_now[k]) begin
             valid[k] <= 1'b0;
-            flushing[k] <= way_known[k];
+            flushing[k] <= way_known[k] && !flush_now_release;
             marked[k] <= 1'b0;
           end else if (valid[k] && mark_hit[k]) begin
             marked[k] <= 1'b1;

@@ -89,6 +89,10 @@ module rcn_slice
   logic                       lookup_keep;
   logic [1:0]                 lookup_way;
   logic                       lookup_fill;
+  logic                       lookup_takeover;
+  logic [SET_W-1:0]           lookup_set;
+  logic                       takeover_valid;
+  logic [1:0]                 takeover_way;
   logic                       finish_valid;
   logic [H-1:0]               finish_entry;
   logic                       marked_in_flight;
@@ -123,6 +127,9 @@ module rcn_slice
   logic                       sweep_eval_valid;
   logic [SET_W-1:0]           sweep_eval_set;
   logic                       sweep_busy;
+  logic                       sweep_eval_fence;
+  logic [WAYS-1:0]            sweep_pending;
+  logic [WAYS-1:0]            sweep_steal;
   logic [SET_W-1:0]           sweep_busy_set;
   logic                       sweep_read_go;
   logic                       sweep_bank_go;
@@ -261,6 +268,10 @@ module rcn_slice
     .lookup_keep      (lookup_keep),
     .lookup_way       (lookup_way),
     .lookup_fill      (lookup_fill),
+    .lookup_takeover  (lookup_takeover),
+    .lookup_set       (lookup_set),
+    .takeover_valid   (takeover_valid),
+    .takeover_way     (takeover_way),
     .finish_valid     (finish_valid),
     .finish_entry     (finish_entry),
     .mark_valid       (mark_valid),
@@ -322,6 +333,10 @@ module rcn_slice
     .lookup_keep           (lookup_keep),
     .lookup_way            (lookup_way),
     .lookup_fill           (lookup_fill),
+    .lookup_takeover       (lookup_takeover),
+    .lookup_set            (lookup_set),
+    .takeover_valid        (takeover_valid),
+    .takeover_way          (takeover_way),
     .finish_valid          (finish_valid),
     .finish_entry          (finish_entry),
     .marked_in_flight      (marked_in_flight),
@@ -345,7 +360,10 @@ module rcn_slice
     .sweep_write_ways      (sweep_write_ways),
     .sweep_eval_valid      (sweep_eval_valid),
     .sweep_eval_set        (sweep_eval_set),
+    .sweep_eval_fence      (sweep_eval_fence),
     .sweep_busy            (sweep_busy),
+    .sweep_pending         (sweep_pending),
+    .sweep_steal           (sweep_steal),
     .sweep_busy_set        (sweep_busy_set),
     .sweep_read_go         (sweep_read_go),
     .sweep_bank_go         (sweep_bank_go),
@@ -389,9 +407,12 @@ module rcn_slice
     .bank_way          (sweep_bank_way),
     .claim             (sweep_claim),
     .eval_valid        (sweep_eval_valid),
+    .eval_fence        (sweep_eval_fence),
     .eval_set          (sweep_eval_set),
     .busy              (sweep_busy),
     .busy_set          (sweep_busy_set),
+    .pending           (sweep_pending),
+    .steal             (sweep_steal),
     .read_go           (sweep_read_go),
     .bank_go           (sweep_bank_go),
     .bank_room         (sweep_bank_room),

@@ -18,9 +18,12 @@ module rcn_sweeper
   output logic [1:0]                  bank_way,
   output logic                        claim,
   output logic                        eval_valid,
+  output logic                        eval_fence,
   output logic [SET_W-1:0]            eval_set,
   output logic                        busy,
   output logic [SET_W-1:0]            busy_set,
+  output logic [WAYS-1:0]             pending,
+  input  logic [WAYS-1:0]             steal,
   input  logic                        read_go,
   input  logic                        bank_go,
   input  logic                        bank_room,
@@ -54,9 +57,7 @@ module rcn_sweeper
   logic [SET_W-1:0]   read_set;
   logic               fence_mode;
   logic               fence_reads_done;
-  logic               eval_fence;
   logic               busy_fence;
-  logic [WAYS-1:0]    pending;
   logic               data_valid;
   logic [1:0]         data_way;
   logic [5:0]         wait_count;
@@ -165,6 +166,9 @@ module rcn_sweeper
 
       if (bank_go) begin
         pending[bank_way] <= 1'b0;
+      end
+      if (|steal) begin
+        pending <= pending & ~steal & ~(bank_go ? WAYS'(1) << bank_way : '0);
       end
       data_valid <= bank_go;
       if (bank_go) begin
