@@ -28,9 +28,10 @@ module rcn_fence_tracker
     end
   end
 
-  // A flush is marked pending unless it was handed over after the slice acknowledged and before
-  // the top did, so it waits for the next fence but never holds up the current one.
-  assign mark = ~(slice_ack_q & ~ack_q);
+  // Flushes are marked pending while the slice's acknowledge is low. One handed over while it is high
+  // does not hold up the current fence, and is marked once the acknowledge falls, before the next
+  // fence can complete.
+  assign mark = ~slice_ack_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
