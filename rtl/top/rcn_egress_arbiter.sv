@@ -33,6 +33,8 @@ module rcn_egress_arbiter
   logic [SLICES-1:0]        selected_pending;
   logic [SLICES-1:0]        up_to_grant;
   logic                     gated_clk;
+  logic [2*SLICES-1:0][FLIT_W-1:0]    masked_flit;
+  logic [SLICES-1:0][CAUSE_W-1:0]     masked_cause;
 
   // round robin over the requesting slices, starting above the last winner
   always_comb begin
@@ -51,15 +53,23 @@ module rcn_egress_arbiter
   assign up_to_grant = (grant << 1) - 1'b1;
 
   // winner select, one-hot over both entries of every slice
+  for (genvar s = 0; s < SLICES; s++) begin : g_select
+    for (genvar x = 0; x < 2; x++) begin : g_slot
+      assign masked_flit[2 * s + x] = (grant[s] && head[s][x]) ? entry_flit[s][x] : '0;
+    end
+
+    assign masked_cause[s] = grant[s] ? head_cause[s] : '0;
+    assign selected_pending[s] = |(entry_pending[s] & head[s]);
+  end
+
   always_comb begin
     selected_flit = '0;
     selected_cause = '0;
+    for (int i = 0; i < 2 * SLICES; i++) begin
+      selected_flit = selected_flit | masked_flit[i];
+    end
     for (int s = 0; s < SLICES; s++) begin
-      for (int x = 0; x < 2; x++) begin
-        selected_flit = selected_flit | (entry_flit[s][x] & {FLIT_W{grant[s] && head[s][x]}});
-      end
-      selected_pending[s] = |(entry_pending[s] & head[s]);
-      selected_cause = selected_cause | (head_cause[s] & {CAUSE_W{grant[s]}});
+      selected_cause = selected_cause | masked_cause[s];
     end
   end
 

@@ -14,6 +14,7 @@ module rcn_reset_control
   logic core_sync_first;
   logic core_sync_second;
   logic core_pipe_rst_n;
+  logic core_rst_n;
   logic reg_sync_first;
   logic reg_sync_second;
 
@@ -40,25 +41,16 @@ module rcn_reset_control
 
   assign reg_domain_rst_n = reg_sync_second;
 
-  // core reset pipeline
-  // One flop per destination is kept, so that each can be placed in the strip below the logic that it
-  // resets and the wires to the north row cross the channels with repeaters only.
+  // core reset pipeline, two stages in the strip
+  // The last stage fans out through buffers only, so the wires to the north row carry repeaters and
+  // no logic in the channels.
   always_ff @(posedge clk) begin
     core_pipe_rst_n <= core_sync_second;
+    core_rst_n <= core_pipe_rst_n;
   end
 
-  (* keep *) logic [SLICES-1:0] slice_rst_q;
-  (* keep *) logic egress_rst_q;
-  (* keep *) logic register_rst_q;
-
-  always_ff @(posedge clk) begin
-    slice_rst_q <= {SLICES{core_pipe_rst_n}};
-    egress_rst_q <= core_pipe_rst_n;
-    register_rst_q <= core_pipe_rst_n;
-  end
-
-  assign slice_rst_n = slice_rst_q;
-  assign egress_rst_n = egress_rst_q;
-  assign register_rst_n = register_rst_q;
+  assign slice_rst_n = {SLICES{core_rst_n}};
+  assign egress_rst_n = core_rst_n;
+  assign register_rst_n = core_rst_n;
 
 endmodule

@@ -36,15 +36,14 @@ module rcn_top_input
 
   // head for each egress
   // An entry is the head for its egress unless the other entry is older and bound for the same egress.
-  always_comb begin
-    for (int e = 0; e < EGRESS_PORTS; e++) begin
-      for (int x = 0; x < 2; x++) begin
-        head[e][x] = valid[x]
-                   && (hash[x] == e[0])
-                   && !(valid[1 - x] && (hash[1 - x] == e[0]) && (older != x[0]));
-      end
-      head_cause[e] = head[e][1] ? cause[1] : cause[0];
+  for (genvar e = 0; e < EGRESS_PORTS; e++) begin : g_head
+    for (genvar x = 0; x < 2; x++) begin : g_slot
+      assign head[e][x] = valid[x]
+                        && (hash[x] == 1'(e))
+                        && !(valid[1 - x] && (hash[1 - x] == 1'(e)) && (older != 1'(x)));
     end
+
+    assign head_cause[e] = head[e][1] ? cause[1] : cause[0];
   end
 
   // enqueue into a slot free at the start of the cycle
@@ -55,13 +54,8 @@ module rcn_top_input
   assign load[1] = enqueue && target;
   assign incoming_hash = ^slice_flit[FLIT_W-1 -: ADDR_W];
 
-  always_comb begin
-    leave = '0;
-    for (int e = 0; e < EGRESS_PORTS; e++) begin
-      leave = leave | (head[e] & {2{dequeue[e]}});
-    end
-    stay = valid & ~leave;
-  end
+  assign leave = (head[0] & {2{dequeue[0]}}) | (head[1] & {2{dequeue[1]}});
+  assign stay = valid & ~leave;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
