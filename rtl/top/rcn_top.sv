@@ -148,7 +148,7 @@ module rcn_top
 
   // slices
   // The scan chains of the slices and the top's own four chains are stitched in the flow.
-  assign scan_out[35:32] = '0;
+  assign scan_out[TOP_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
 
   rcn_slice u_slice_0 (
     .clk            (clk),
