@@ -1,0 +1,1822 @@
+`timescale 1ns/1ps
+
+module rcn_top_tb;
+  import rcn_tb_pkg::*;
+
+  localparam longint RUN_LIMIT = 60000;
+  localparam int ERROR_LIMIT = 25;
+  localparam int FENCE_LIMIT = 3000;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  real period_ns = 1.111;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // reg_clk starts off the clk grid so that the two drift through every phase
+  initial begin
+    #3.7;
+    forever begin
+      reg_clk = 1'b1;
+      #5.0 reg_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // ports
+  logic [7:0]  in_valid = '0;
+  logic [7:0]  in_ready;
+  flit_t       in_flit [SLICES];
+  logic [1:0]  out_valid;
+  logic [1:0]  out_ready = '0;
+  flit_t       out_flit [2];
+  logic [7:0]  fence_req = '0;
+  logic [7:0]  fence_ack;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic [35:0] scan_out;
+
+  initial begin
+    for (int s = 0; s < SLICES; s++) begin
+      in_flit[s] = '0;
+    end
+  end
+
+  rcn_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .scan_en         (1'b0),
+    .scan_in         (36'd0),
+    .scan_out        (scan_out),
+    .ingress0_valid  (in_valid[0]),
+    .ingress0_ready  (in_ready[0]),
+    .ingress0_addr   (in_flit[0].addr),
+    .ingress0_opcode (in_flit[0].opcode),
+    .ingress0_mask   (in_flit[0].mask),
+    .ingress0_data   (in_flit[0].data),
+    .ingress1_valid  (in_valid[1]),
+    .ingress1_ready  (in_ready[1]),
+    .ingress1_addr   (in_flit[1].addr),
+    .ingress1_opcode (in_flit[1].opcode),
+    .ingress1_mask   (in_flit[1].mask),
+    .ingress1_data   (in_flit[1].data),
+    .ingress2_valid  (in_valid[2]),
+    .ingress2_ready  (in_ready[2]),
+    .ingress2_addr   (in_flit[2].addr),
+    .ingress2_opcode (in_flit[2].opcode),
+    .ingress2_mask   (in_flit[2].mask),
+    .ingress2_data   (in_flit[2].data),
+    .ingress3_valid  (in_valid[3]),
+    .ingress3_ready  (in_ready[3]),
+    .ingress3_addr   (in_flit[3].addr),
+    .ingress3_opcode (in_flit[3].opcode),
+    .ingress3_mask   (in_flit[3].mask),
+    .ingress3_data   (in_flit[3].data),
+    .ingress4_valid  (in_valid[4]),
+    .ingress4_ready  (in_ready[4]),
+    .ingress4_addr   (in_flit[4].addr),
+    .ingress4_opcode (in_flit[4].opcode),
+    .ingress4_mask   (in_flit[4].mask),
+    .ingress4_data   (in_flit[4].data),
+    .ingress5_valid  (in_valid[5]),
+    .ingress5_ready  (in_ready[5]),
+    .ingress5_addr   (in_flit[5].addr),
+    .ingress5_opcode (in_flit[5].opcode),
+    .ingress5_mask   (in_flit[5].mask),
+    .ingress5_data   (in_flit[5].data),
+    .ingress6_valid  (in_valid[6]),
+    .ingress6_ready  (in_ready[6]),
+    .ingress6_addr   (in_flit[6].addr),
+    .ingress6_opcode (in_flit[6].opcode),
+    .ingress6_mask   (in_flit[6].mask),
+    .ingress6_data   (in_flit[6].data),
+    .ingress7_valid  (in_valid[7]),
+    .ingress7_ready  (in_ready[7]),
+    .ingress7_addr   (in_flit[7].addr),
+    .ingress7_opcode (in_flit[7].opcode),
+    .ingress7_mask   (in_flit[7].mask),
+    .ingress7_data   (in_flit[7].data),
+    .egress0_valid   (out_valid[0]),
+    .egress0_ready   (out_ready[0]),
+    .egress0_addr    (out_flit[0].addr),
+    .egress0_opcode  (out_flit[0].opcode),
+    .egress0_mask    (out_flit[0].mask),
+    .egress0_data    (out_flit[0].data),
+    .egress1_valid   (out_valid[1]),
+    .egress1_ready   (out_ready[1]),
+    .egress1_addr    (out_flit[1].addr),
+    .egress1_opcode  (out_flit[1].opcode),
+    .egress1_mask    (out_flit[1].mask),
+    .egress1_data    (out_flit[1].data),
+    .fence_req       (fence_req),
+    .fence_ack       (fence_ack),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata)
+  );
+
+  // error reporting
+  int errors = 0;
+  longint cycle = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL %s: %0d errors, stopped", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  // ingress queues and generators
+  item_t    in_queue [SLICES][$];
+  int       gap_left [SLICES];
+  bit       head_open [SLICES];
+  int       generator [SLICES];
+  longint   gen_index [SLICES];
+  longint   gen_sectors [SLICES];
+  longint   accepted [SLICES];
+  longint   dropped_count [SLICES];
+  longint   stall_cycles [SLICES];
+  bit       measure_stalls = 1'b0;
+  longint   window_start = -1;
+  longint   window_end = -1;
+  longint   window_accepted = 0;
+  longint   window_offered = 0;
+
+  // L2 and expected images, per sector
+  logic [255:0] l2_image [longint];
+  logic [255:0] expect_image [longint];
+  logic [127:0] lane_pending [longint];
+  longint       last_accept [longint];
+  logic [7:0]   sector_slices [longint];
+  int           onehot_next [longint];
+
+  // one-hot contributions per slice and sector, and the part a running fence covers
+  logic [255:0] slice_bits [longint];
+  logic [255:0] fence_cover [longint];
+  longint       fence_rise [SLICES];
+  longint       fence_acks [SLICES];
+
+  // egress
+  int       ready_mode [2];
+  int       ready_pct [2];
+  bit       held [2];
+  flit_t    held_flit [2];
+  longint   transfers [2];
+  longint   last_transfer [2];
+  int       max_contributions = 0;
+
+  // timeout probes
+  bit           timeout_check = 1'b0;
+  int           timeout_ticks = 8;
+  longint       timeout_slack = 64;
+  bit           probe_open [longint];
+  longint       probe_min = 1 << 30;
+  longint       probe_max = -1;
+  longint       probe_count = 0;
+
+  // fence handshakes
+  logic [7:0] fence_start = '0;
+  logic [7:0] fence_hold = '0;
+  logic [7:0] fence_busy = '0;
+  int         fence_state [SLICES];
+  longint     fence_begin [SLICES];
+  longint     fence_latency_max = 0;
+
+  // combine and conflict prediction for directed runs without timeouts or displacement
+  bit           combine_model = 1'b0;
+  logic [2:0]   held_op [longint];
+  longint       combine_expected [SLICES];
+  longint       evict_expected [2];
+
+  // first transfer after a watched request, and the last transfer of each sector
+  bit           watch_armed = 1'b0;
+  int           watch_slice;
+  logic [34:0]  watch_addr;
+  longint       watch_accept = -1;
+  longint       watch_edge = -1;
+  flit_t        watch_flit;
+  longint       last_transfer_of [longint];
+  bit           log_edges = 1'b0;
+  longint       edge_log [2][$];
+
+  // random traffic
+  longint       random_sector [SLICES][4];
+  int           random_uses [SLICES][4];
+  longint       random_next [SLICES];
+  int           random_gap_pct = 30;
+
+  // reset tracking in clk
+  int       core_low_edges = 0;
+  longint   release_edge = -1;
+  bit       ready_seen [SLICES];
+  bit       after_release = 1'b0;
+  logic [7:0] fence_req_seen = '0;
+  logic [7:0] fence_ack_seen = '0;
+
+  function automatic longint key_of(logic [34:0] addr);
+    /*verilator no_inline_task*/
+    return longint'({29'd0, addr});
+  endfunction
+
+  function automatic longint slice_key(int slice, logic [34:0] addr);
+    /*verilator no_inline_task*/
+    return longint'({26'd0, slice[2:0], addr});
+  endfunction
+
+  function automatic logic [255:0] expect_of(logic [34:0] addr);
+    longint key = key_of(addr);
+    if (expect_image.exists(key)) begin
+      return expect_image[key];
+    end
+    return start_sector(addr);
+  endfunction
+
+  function automatic logic [255:0] l2_of(logic [34:0] addr);
+    longint key = key_of(addr);
+    if (l2_image.exists(key)) begin
+      return l2_image[key];
+    end
+    return start_sector(addr);
+  endfunction
+
+  function automatic logic [255:0] random_data();
+    /*verilator no_inline_task*/
+    logic [255:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      data[32*lane +: 32] = $urandom;
+    end
+    return data;
+  endfunction
+
+  // add request with one new bit per lane, so that L2 shows which contributions arrived
+  function automatic flit_t tracked_flit(logic [34:0] addr, logic [7:0] mask);
+    longint key = key_of(addr);
+    logic [255:0] data;
+    int bit_index;
+    if (!onehot_next.exists(key)) begin
+      onehot_next[key] = 0;
+    end
+    bit_index = onehot_next[key];
+    onehot_next[key] = bit_index + 1;
+    if (bit_index >= 32 || !addr[30]) begin
+      fail($sformatf("bench: tracked sector %h out of bits", addr));
+    end
+    data = random_data();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mask[lane]) begin
+        data[32*lane +: 32] = 32'd1 << bit_index;
+      end
+    end
+    return make_flit(addr, 4'd0, mask, data);
+  endfunction
+
+  function automatic flit_t add_flit(logic [34:0] addr);
+    /*verilator no_inline_task*/
+    return make_flit(addr, 4'd0, 8'hff, random_data());
+  endfunction
+
+  // scoreboard: accepted request
+  function automatic void accept_request(int slice, flit_t flit);
+    longint key;
+    logic [127:0] pending;
+    accepted[slice]++;
+    if (watch_armed && slice == watch_slice && flit.addr == watch_addr && watch_accept < 0) begin
+      watch_accept = cycle;
+    end
+    if (dropped(flit.opcode, flit.mask)) begin
+      dropped_count[slice]++;
+      return;
+    end
+    key = key_of(flit.addr);
+    if (combine_model) begin
+      longint skey = slice_key(slice, flit.addr);
+      if (held_op.exists(skey) && held_op[skey] == flit.opcode[2:0]) begin
+        combine_expected[slice]++;
+      end else if (held_op.exists(skey)) begin
+        evict_expected[egress_of(flit.addr)]++;
+      end
+      held_op[skey] = flit.opcode[2:0];
+    end
+    expect_image[key] = apply_sector(expect_of(flit.addr), flit.opcode[2:0], flit.mask, flit.data);
+    pending = lane_pending.exists(key) ? lane_pending[key] : '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (flit.mask[lane]) begin
+        pending[16*lane +: 16] = pending[16*lane +: 16] + 16'd1;
+      end
+    end
+    lane_pending[key] = pending;
+    last_accept[key] = cycle;
+    sector_slices[key] = (sector_slices.exists(key) ? sector_slices[key] : 8'd0) | (8'd1 << slice);
+    if (timeout_check && flit.addr[34:31] == 4'd3) begin
+      probe_open[key] = 1'b1;
+    end
+    if (flit.addr[30]) begin
+      longint skey = slice_key(slice, flit.addr);
+      logic [255:0] bits = slice_bits.exists(skey) ? slice_bits[skey] : '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (flit.mask[lane]) begin
+          bits[32*lane +: 32] = bits[32*lane +: 32] | flit.data[32*lane +: 32];
+        end
+      end
+      slice_bits[skey] = bits;
+    end
+  endfunction
+
+  // scoreboard: egress transfer
+  function automatic void egress_transfer(int port, flit_t flit);
+    longint key = key_of(flit.addr);
+    logic [127:0] pending;
+    logic [31:0] seen;
+    int count;
+    transfers[port]++;
+    last_transfer[port] = cycle;
+    last_transfer_of[key] = cycle;
+    if (log_edges) begin
+      edge_log[port].push_back(cycle);
+    end
+    if (watch_armed && watch_accept >= 0 && watch_edge < 0 && cycle > watch_accept) begin
+      watch_edge = cycle;
+      watch_flit = flit;
+    end
+    if (flit.mask == 8'd0) begin
+      fail($sformatf("egress%0d transfer of sector %h with an empty mask", port, flit.addr));
+    end
+    if (egress_of(flit.addr) != port[0]) begin
+      fail($sformatf("sector %h on egress%0d, its hash selects egress%0d", flit.addr, port, egress_of(flit.addr)));
+    end
+    if (flit.opcode[3] || flit.opcode[2:0] > 3'd4) begin
+      fail($sformatf("egress%0d sector %h with opcode %0d", port, flit.addr, flit.opcode));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!flit.mask[lane] && flit.data[32*lane +: 32] != 32'd0) begin
+        fail($sformatf("egress%0d sector %h lane %0d outside the mask is %h", port, flit.addr, lane,
+                       flit.data[32*lane +: 32]));
+      end
+    end
+    pending = lane_pending.exists(key) ? lane_pending[key] : '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (flit.mask[lane]) begin
+        if (pending[16*lane +: 16] == 16'd0) begin
+          fail($sformatf("egress%0d sector %h lane %0d sent with no contribution outstanding", port,
+                         flit.addr, lane));
+        end else begin
+          pending[16*lane +: 16] = pending[16*lane +: 16] - 16'd1;
+        end
+      end
+    end
+    lane_pending[key] = pending;
+    l2_image[key] = apply_sector(l2_of(flit.addr), flit.opcode[2:0], flit.mask, flit.data);
+
+    // contributions in one transfer of a tracked sector
+    if (flit.addr[30]) begin
+      seen = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        seen = seen | flit.data[32*lane +: 32];
+      end
+      count = $countones(seen);
+      if (count > max_contributions) begin
+        max_contributions = count;
+      end
+    end
+
+    // timeout bound, lower end
+    if (timeout_check && probe_open.exists(key) && probe_open[key]) begin
+      longint margin = cycle - last_accept[key] - 16 * timeout_ticks - 6;
+      probe_open[key] = 1'b0;
+      probe_count++;
+      if (margin < 0) begin
+        fail($sformatf("sector %h flushed %0d cycles after its last request, timeout %0d ticks allows %0d at the earliest",
+                       flit.addr, cycle - last_accept[key], timeout_ticks, 16 * timeout_ticks + 6));
+      end
+      if (margin < probe_min) probe_min = margin;
+      if (margin > probe_max) probe_max = margin;
+    end
+  endfunction
+
+  // timeout bound, upper end: 16(T+1) + sweep 2112 + 3 to the egress register, 4 through the top, slack for waits
+  function automatic void check_late_probes();
+    longint limit = 16 * (timeout_ticks + 1) + 2112 + 3 + 1 + 4 + timeout_slack;
+    foreach (probe_open[key]) begin
+      if (probe_open[key] && cycle - last_accept[key] > limit) begin
+        fail($sformatf("sector %h not flushed %0d cycles after its last request (timeout %0d ticks)",
+                       key[34:0], cycle - last_accept[key], timeout_ticks));
+        probe_open[key] = 1'b0;
+      end
+    end
+  endfunction
+
+  // fence coverage: every request accepted before the fence rose has reached L2
+  function automatic void fence_snapshot(int slice);
+    fence_rise[slice] = cycle;
+    foreach (slice_bits[skey]) begin
+      if (int'(skey[37:35]) == slice) begin
+        fence_cover[skey] = slice_bits[skey];
+      end
+    end
+  endfunction
+
+  function automatic void fence_check(int slice);
+    longint key;
+    logic [255:0] have;
+    fence_acks[slice]++;
+    foreach (fence_cover[skey]) begin
+      if (int'(skey[37:35]) == slice) begin
+        have = l2_of(skey[34:0]);
+        if ((have & fence_cover[skey]) != fence_cover[skey]) begin
+          fail($sformatf("fence_ack[%0d] rose before sector %h reached L2 (missing %h)", slice, skey[34:0],
+                         fence_cover[skey] & ~have));
+        end
+        fence_cover.delete(skey);
+      end
+    end
+    foreach (sector_slices[k]) begin
+      key = k;
+      if (sector_slices[key] == (8'd1 << slice) && last_accept[key] < fence_rise[slice] && !key[30]) begin
+        if (l2_of(key[34:0]) != expect_of(key[34:0])) begin
+          fail($sformatf("fence_ack[%0d] rose before all of sector %h reached L2", slice, key[34:0]));
+        end
+      end
+    end
+  endfunction
+
+  // after a core reset the block holds nothing, so L2 is the new reference
+  function automatic void resync();
+    foreach (expect_image[key]) begin
+      expect_image[key] = l2_of(key[34:0]);
+    end
+    lane_pending.delete();
+    sector_slices.delete();
+    slice_bits.delete();
+    fence_cover.delete();
+    probe_open.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      accepted[s] = 0;
+      dropped_count[s] = 0;
+    end
+    transfers[0] = 0;
+    transfers[1] = 0;
+  endfunction
+
+  // workload: four streams per slice, a new sector every fourth request in the last position of each round, so
+  // that the least recently used hot entry is always the stream that retires. Sectors walk 32 sets, so a miss evicts
+  // the way written four laps earlier, and their hash alternates (opposite between slices N and N+4).
+  function automatic flit_t workload_flit(int slice);
+    longint index = gen_index[slice];
+    longint sector = index / 4 + index % 4;
+    logic [34:0] addr;
+    logic [3:0] opcode;
+    logic [7:0] mask;
+    gen_index[slice] = index + 1;
+    if (index % 4 == 3) begin
+      gen_sectors[slice]++;
+    end
+    addr = sector_addr(1, 1'b0, slice, int'(sector), int'(sector % 32), bit'((sector + slice / 4) % 2));
+    opcode = (sector % 4 == 3) ? 4'(1 + (sector / 4) % 4) : 4'd0;
+    mask = (index % 8 == 5) ? 8'($urandom_range(1, 255)) : 8'hff;
+    return make_flit(addr, opcode, mask, random_data());
+  endfunction
+
+  // random traffic: four live sectors per slice, each retired after six uses. A third are one-hot sectors that a
+  // fence can check, one request in eight goes to a sector shared by every slice (add only, so order is free).
+  function automatic item_t random_item(int slice);
+    int slot = $urandom_range(0, 3);
+    longint index;
+    logic [34:0] addr;
+    logic [7:0] mask = 8'($urandom_range(1, 255));
+    flit_t flit;
+    int gap = ($urandom_range(0, 99) < random_gap_pct) ? $urandom_range(1, 3) : 0;
+    if ($urandom_range(0, 7) == 0) begin
+      int shared = $urandom_range(0, 7);
+      addr = sector_addr(6, 1'b0, 0, shared + 16 * int'(random_next[0] / 64), 40 + shared, bit'(shared % 2));
+      return {make_flit(addr, 4'd0, mask, random_data()), 16'(gap)};
+    end
+    if (random_uses[slice][slot] >= 6 || random_uses[slice][slot] == 0) begin
+      random_sector[slice][slot] = random_next[slice];
+      random_next[slice]++;
+      random_uses[slice][slot] = 0;
+    end
+    random_uses[slice][slot]++;
+    index = random_sector[slice][slot];
+    if (index % 3 == 0) begin
+      addr = sector_addr(4, 1'b1, slice, int'(index), int'(index % 64), bit'((index / 3 + slice) % 2));
+      flit = tracked_flit(addr, mask);
+    end else begin
+      addr = sector_addr(2, 1'b0, slice, int'(index), int'(index % 64), bit'((index + slice) % 2));
+      flit = make_flit(addr, 4'd0, mask, random_data());
+    end
+    return {flit, 16'(gap)};
+  endfunction
+
+  // clk edge: handshakes, checks and drivers
+  always @(posedge clk) begin
+    logic [7:0] accepted_now;
+    bit all_seen;
+    cycle = cycle + 1;
+    if (cycle > RUN_LIMIT) begin
+      fail("watchdog: run limit reached");
+      $display("BENCH FAIL %s: watchdog", test_name);
+      $finish;
+    end
+
+    // core reset outputs
+    if (!rst_n) begin
+      core_low_edges++;
+      after_release = 1'b0;
+      if (core_low_edges >= 5 && in_ready != 8'd0) begin
+        fail($sformatf("ingress_ready %b high during core reset", in_ready));
+      end
+      if (core_low_edges >= 4 && out_valid != 2'd0) begin
+        fail($sformatf("egress valid %b high during core reset", out_valid));
+      end
+      if (core_low_edges >= 4 && fence_ack != 8'd0) begin
+        fail($sformatf("fence_ack %b high during core reset", fence_ack));
+      end
+    end else begin
+      if (core_low_edges > 0) begin
+        release_edge = cycle;
+        after_release = 1'b1;
+        for (int s = 0; s < SLICES; s++) begin
+          ready_seen[s] = 1'b0;
+        end
+        resync();
+        for (int s = 0; s < SLICES; s++) begin
+          if (fence_req[s]) begin
+            fence_rise[s] = cycle;
+          end
+        end
+      end
+      core_low_edges = 0;
+      if (after_release) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (in_ready[s]) begin
+            ready_seen[s] = 1'b1;
+          end else if (!ready_seen[s] && cycle - release_edge > 80) begin
+            fail($sformatf("ingress%0d_ready still low %0d cycles after the core reset", s, cycle - release_edge));
+            ready_seen[s] = 1'b1;
+          end
+        end
+        if (in_ready == 8'd0 && (out_valid != 2'd0 || fence_ack != 8'd0)) begin
+          fail("egress valid or fence_ack high before the tag stores are cleared");
+        end
+        all_seen = 1'b1;
+        for (int s = 0; s < SLICES; s++) begin
+          all_seen &= ready_seen[s];
+        end
+        if (all_seen) after_release = 1'b0;
+      end
+    end
+
+    // fence monitor, before this edge's transfers
+    for (int s = 0; s < SLICES; s++) begin
+      if (fence_req[s] && !fence_req_seen[s] && rst_n) begin
+        fence_snapshot(s);
+      end
+      if (fence_ack[s] && !fence_ack_seen[s]) begin
+        if (!fence_req[s]) begin
+          fail($sformatf("fence_ack[%0d] rose without fence_req", s));
+        end
+        fence_check(s);
+      end
+      if (!fence_ack[s] && fence_ack_seen[s] && fence_req[s] && rst_n) begin
+        fail($sformatf("fence_ack[%0d] fell while fence_req was high", s));
+      end
+    end
+    fence_req_seen = fence_req;
+    fence_ack_seen = fence_ack;
+
+    // egress
+    for (int e = 0; e < 2; e++) begin
+      if (held[e]) begin
+        if (!out_valid[e]) begin
+          fail($sformatf("egress%0d valid withdrawn before the transfer", e));
+        end else if (out_flit[e] !== held_flit[e]) begin
+          fail($sformatf("egress%0d payload changed while waiting for ready (sector %h)", e, held_flit[e].addr));
+        end
+      end
+      held[e] = 1'b0;
+      if (out_valid[e] && out_ready[e]) begin
+        egress_transfer(e, out_flit[e]);
+      end else if (out_valid[e] && rst_n) begin
+        held[e] = 1'b1;
+        held_flit[e] = out_flit[e];
+      end
+    end
+    for (int e = 0; e < 2; e++) begin
+      case (ready_mode[e])
+        0: out_ready[e] <= 1'b1;
+        1: out_ready[e] <= 1'b0;
+        default: out_ready[e] <= ($urandom_range(0, 99) < ready_pct[e]);
+      endcase
+    end
+    if (timeout_check && cycle % 32 == 0) begin
+      check_late_probes();
+    end
+
+    // ingress
+    accepted_now = in_valid & in_ready;
+    for (int s = 0; s < SLICES; s++) begin
+      if (accepted_now[s]) begin
+        if (rst_n && core_low_edges == 0) begin
+          accept_request(s, in_flit[s]);
+        end
+        void'(in_queue[s].pop_front());
+        head_open[s] = 1'b0;
+      end
+      if (measure_stalls && in_valid[s] && !in_ready[s]) begin
+        stall_cycles[s]++;
+      end
+      if (cycle >= window_start && cycle < window_end) begin
+        window_offered += longint'(in_valid[s]);
+        window_accepted += longint'(accepted_now[s]);
+      end
+      if (generator[s] == 1 && in_queue[s].size() == 0) begin
+        in_queue[s].push_back({workload_flit(s), 16'd0});
+      end
+      if (generator[s] == 2 && in_queue[s].size() == 0) begin
+        in_queue[s].push_back(random_item(s));
+      end
+      if (in_queue[s].size() == 0) begin
+        in_valid[s] <= 1'b0;
+      end else begin
+        if (!head_open[s]) begin
+          head_open[s] = 1'b1;
+          gap_left[s] = int'(in_queue[s][0].gap);
+        end
+        if (gap_left[s] > 0) begin
+          gap_left[s]--;
+          in_valid[s] <= 1'b0;
+        end else begin
+          in_valid[s] <= 1'b1;
+          in_flit[s] <= in_queue[s][0].flit;
+        end
+      end
+    end
+
+    // fence handshakes
+    for (int s = 0; s < SLICES; s++) begin
+      case (fence_state[s])
+        0: begin
+          if (fence_start[s]) begin
+            fence_start[s] = 1'b0;
+            fence_req[s] <= 1'b1;
+            fence_state[s] = 1;
+            fence_begin[s] = cycle;
+          end
+        end
+        1: begin
+          if (fence_ack[s] && !fence_hold[s]) begin
+            fence_req[s] <= 1'b0;
+            fence_state[s] = 2;
+            if (cycle - fence_begin[s] > fence_latency_max) begin
+              fence_latency_max = cycle - fence_begin[s];
+            end
+          end else if (!fence_ack[s] && cycle - fence_begin[s] > FENCE_LIMIT && ready_mode[0] != 1
+                       && ready_mode[1] != 1 && rst_n) begin
+            fail($sformatf("fence on slice %0d not acknowledged after %0d cycles", s, FENCE_LIMIT));
+            fence_begin[s] = cycle;
+          end
+        end
+        default: begin
+          if (!fence_ack[s]) begin
+            fence_state[s] = 0;
+            fence_busy[s] = 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // reg_clk edge: register port checks
+  int reg_core_low = 0;
+  int reg_low = 0;
+  logic reg_ack_seen = 1'b0;
+  logic reg_req_seen = 1'b0;
+
+  always @(posedge reg_clk) begin
+    reg_core_low = rst_n ? 0 : reg_core_low + 1;
+    reg_low = reg_rst_n ? 0 : reg_low + 1;
+    if (reg_ack && (reg_core_low >= 4 || reg_low >= 2)) begin
+      fail($sformatf("reg_ack high %0d reg_clk edges into a %s reset", (reg_low >= 2) ? reg_low : reg_core_low,
+                     (reg_low >= 2) ? "register" : "core"));
+    end
+    if (reg_low >= 2 && reg_rdata != 32'd0) begin
+      fail($sformatf("reg_rdata %h not cleared by the register reset", reg_rdata));
+    end
+    if (reg_ack && !reg_ack_seen && !reg_req_seen) begin
+      fail("reg_ack rose without reg_req");
+    end
+    reg_ack_seen = reg_ack;
+    reg_req_seen = reg_req;
+  end
+
+  // program steps run on the falling edge, half a cycle from the design's edges
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void push(int slice, flit_t flit, int gap = 0);
+    in_queue[slice].push_back({flit, 16'(gap)});
+  endfunction
+
+  task automatic wait_ingress_empty(int limit = 20000);
+    int waited = 0;
+    while (waited < limit) begin
+      bit empty = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        if (in_queue[s].size() != 0 || generator[s] != 0) empty = 1'b0;
+      end
+      if (empty) break;
+      tick();
+      waited++;
+    end
+    if (waited >= limit) fail("ingress queues did not empty");
+  endtask
+
+  task automatic withdraw_all();
+    for (int s = 0; s < SLICES; s++) begin
+      in_queue[s].delete();
+      generator[s] = 0;
+    end
+    tick();
+  endtask
+
+  task automatic wait_egress_quiet(int quiet, int limit = 20000);
+    int idle = 0;
+    int waited = 0;
+    while (idle < quiet && waited < limit) begin
+      tick();
+      waited++;
+      idle = (out_valid == 2'd0) ? idle + 1 : 0;
+    end
+    if (waited >= limit) fail("egress did not go quiet");
+  endtask
+
+  task automatic fence(logic [7:0] slices);
+    int waited = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slices[s]) begin
+        fence_busy[s] = 1'b1;
+        fence_start[s] = 1'b1;
+      end
+    end
+    while ((fence_busy & slices) != 8'd0 && waited < 4 * FENCE_LIMIT) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 4 * FENCE_LIMIT) fail($sformatf("fence %b did not complete", slices));
+  endtask
+
+  // four-phase register access on the falling edge of reg_clk
+  task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                            input bit timed = 1'b1);
+    int waited;
+    @(negedge reg_clk);
+    waited = 0;
+    while (reg_ack && waited < 200) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack) fail("reg_ack stuck high before an access");
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 400);
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for %s of 0x%02h", write ? "write" : "read", addr));
+    end else if (timed && waited > 8) begin
+      fail($sformatf("reg_ack rose %0d reg_clk cycles after reg_req (address 0x%02h)", waited, addr));
+    end
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack && waited < 400);
+    if (reg_ack) begin
+      fail("reg_ack did not fall");
+    end else if (timed && waited > 8) begin
+      fail($sformatf("reg_ack fell %0d reg_clk cycles after reg_req fell", waited));
+    end
+  endtask
+
+  task automatic reg_write_word(logic [7:0] addr, logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    reg_access(1'b0, addr, 32'd0, rdata);
+    if (rdata !== value) begin
+      fail($sformatf("%s: register 0x%02h reads %h, expected %h", what, addr, rdata, value));
+    end
+  endtask
+
+  task automatic set_timeout(int ticks);
+    reg_write_word(8'h01, 32'(ticks));
+    timeout_ticks = (ticks % 64 == 0) ? 1 : ticks % 64;
+  endtask
+
+  task automatic core_reset(real low_ns);
+    @(negedge clk);
+    #0.3 rst_n = 1'b0;
+    #(low_ns) rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready_all();
+    int waited = 0;
+    while (in_ready != 8'hff && waited < 200) begin
+      tick();
+      waited++;
+    end
+    if (in_ready != 8'hff) fail("ingress_ready not high after reset");
+  endtask
+
+  // ACCEPT_Sn against the bench's count, and the transfer identity of the flush and merge counters
+  task automatic check_counters(string what);
+    logic [31:0] rdata;
+    longint flushes [2];
+    longint merges [2];
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(8'h20 + 8'(s), 32'(accepted[s]), $sformatf("%s ACCEPT_S%0d", what, s));
+    end
+    for (int e = 0; e < 2; e++) begin
+      flushes[e] = 0;
+      for (int cause = 0; cause < 3; cause++) begin
+        reg_access(1'b0, 8'h10 + 8'(2 * cause + e), 32'd0, rdata);
+        flushes[e] += rdata;
+      end
+      reg_access(1'b0, 8'h16 + 8'(e), 32'd0, rdata);
+      merges[e] = rdata;
+      if (flushes[e] - merges[e] != transfers[e]) begin
+        fail($sformatf("%s egress%0d: %0d flushes - %0d merges, but %0d transfers", what, e, flushes[e], merges[e],
+                       transfers[e]));
+      end
+    end
+  endtask
+
+  // drain: fence every slice, then L2 must equal the expected image
+  task automatic drain_and_compare();
+    int sectors = 0;
+    withdraw_all();
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    fence(8'hff);
+    foreach (expect_image[key]) begin
+      sectors++;
+      if (l2_of(key[34:0]) !== expect_image[key]) begin
+        logic [255:0] have = l2_of(key[34:0]);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (have[32*lane +: 32] !== expect_image[key][32*lane +: 32]) begin
+            fail($sformatf("sector %h lane %0d: L2 has %h, expected %h", key[34:0], lane, have[32*lane +: 32],
+                           expect_image[key][32*lane +: 32]));
+          end
+        end
+      end
+    end
+    $display("drain: %0d sectors compared, %0d + %0d egress transfers", sectors, transfers[0], transfers[1]);
+  endtask
+
+  // workload
+  task automatic test_workload();
+    longint window_cycles = 2000;
+    longint start;
+    longint permille;
+    set_timeout(63);
+    combine_model = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      gen_index[s] = s % 4;
+      generator[s] = 1;
+    end
+    tick();
+    start = cycle;
+    window_start = start + 700;
+    window_end = window_start + window_cycles;
+    while (cycle < window_end) tick();
+    for (int s = 0; s < SLICES; s++) begin
+      generator[s] = 0;
+    end
+    permille = 10000 * window_accepted / (SLICES * window_cycles);
+    $display("FIGURE accept_pct %0d.%02d", permille / 100, permille % 100);
+    if (window_offered != SLICES * window_cycles) begin
+      fail($sformatf("bench offered %0d requests in the window, not %0d", window_offered,
+                     SLICES * window_cycles));
+    end
+    wait_ingress_empty();
+    wait_egress_quiet(40);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(8'h28 + 8'(s), 32'(combine_expected[s]), $sformatf("COMBINE_S%0d", s));
+    end
+    $display("workload: %0d requests, %0d combined", accepted.sum(), combine_expected.sum());
+  endtask
+
+  // eviction latency and displaced sectors sent again
+  task automatic watch_request(int slice, flit_t flit, int gap = 0);
+    watch_slice = slice;
+    watch_addr = flit.addr;
+    watch_accept = -1;
+    watch_edge = -1;
+    watch_armed = 1'b1;
+    push(slice, flit, gap);
+    for (int waited = 0; waited < 60 && watch_edge < 0; waited++) tick();
+    watch_armed = 1'b0;
+  endtask
+
+  task automatic test_evict();
+    set_timeout(63);
+    for (int s = 0; s < SLICES; s++) begin
+      logic [34:0] resident [4];
+      logic [34:0] other;
+      flit_t flit;
+      bit egress = bit'(s % 2);
+      int base = 8 * s;
+
+      // bank victim: four ways of one set written back, then two new sectors of that set
+      for (int j = 0; j < 4; j++) begin
+        resident[j] = sector_addr(5, 1'b0, s, j, base, egress);
+        push(s, add_flit(resident[j]));
+      end
+      for (int j = 0; j < 4; j++) begin
+        push(s, add_flit(sector_addr(5, 1'b0, s, 10 + j, base + 1 + j, ~egress)));
+      end
+      wait_ingress_empty();
+      wait_egress_quiet(30);
+      for (int round = 0; round < 2; round++) begin
+        flit = add_flit(sector_addr(5, 1'b0, s, 20 + round, base, ~egress));
+        watch_request(s, flit);
+        if (watch_edge < 0 || watch_accept < 0) begin
+          fail($sformatf("slice %0d: no eviction seen after the miss to sector %h", s, flit.addr));
+        end else begin
+          bit known = 1'b0;
+          for (int j = 0; j < 4; j++) known |= (watch_flit.addr == resident[j]);
+          if (!known) begin
+            fail($sformatf("slice %0d: first transfer after the miss to %h is sector %h, not a resident of the set",
+                           s, flit.addr, watch_flit.addr));
+          end
+          if (watch_edge - watch_accept > 9) begin
+            fail($sformatf("slice %0d: evicted sector %h reached egress %0d cycles after the evicting request",
+                           s, watch_flit.addr, watch_edge - watch_accept));
+          end
+          $display("evict: slice %0d victim %h after %0d cycles", s, watch_flit.addr, watch_edge - watch_accept);
+        end
+        wait_egress_quiet(20);
+      end
+
+      // opcode conflict: the held copy leaves first
+      other = sector_addr(5, 1'b0, s, 30, base + 5, egress);
+      push(s, add_flit(other));
+      push(s, add_flit(other));
+      tick(16);
+      wait_egress_quiet(10);
+      flit = make_flit(other, 4'd4, 8'hff, random_data());
+      watch_request(s, flit);
+      if (watch_edge < 0 || watch_accept < 0) begin
+        fail($sformatf("slice %0d: conflict on sector %h flushed nothing", s, other));
+      end else begin
+        if (watch_flit.addr != other || watch_flit.opcode != 4'd0) begin
+          fail($sformatf("slice %0d: conflict on %h, first transfer is %h opcode %0d", s, other, watch_flit.addr,
+                         watch_flit.opcode));
+        end
+        if (watch_edge - watch_accept > 9) begin
+          fail($sformatf("slice %0d: conflict flush of %h reached egress after %0d cycles", s, other,
+                         watch_edge - watch_accept));
+        end
+        $display("evict: slice %0d conflict flush after %0d cycles", s, watch_edge - watch_accept);
+      end
+      wait_egress_quiet(20);
+
+      // every way of a set held by hot entries, then a fifth sector of the set
+      if (s == 0) begin
+        for (int j = 0; j < 4; j++) begin
+          push(s, add_flit(sector_addr(5, 1'b0, s, 40 + j, base + 6, bit'(j % 2))));
+        end
+        wait_ingress_empty();
+        tick(12);
+        wait_egress_quiet(10);
+        flit = add_flit(sector_addr(5, 1'b0, s, 44, base + 6, egress));
+        watch_request(s, flit);
+        $display("evict: all ways held, first transfer after %0d cycles", watch_edge - watch_accept);
+        wait_egress_quiet(20);
+      end
+
+      // a displaced sector sent again 0 to 3 cycles after the miss that displaced it
+      for (int gap = 0; gap < 4; gap++) begin
+        for (int same_set = 0; same_set < 2; same_set++) begin
+          logic [34:0] first;
+          int index = 100 + 10 * gap + 5 * same_set;
+          first = sector_addr(5, 1'b0, s, index, base + 2, bit'(gap % 2));
+          push(s, add_flit(first));
+          for (int j = 1; j < 4; j++) begin
+            push(s, add_flit(sector_addr(5, 1'b0, s, index + j, base + 2 + j, bit'(j % 2))));
+          end
+          push(s, add_flit(sector_addr(5, 1'b0, s, index + 4, same_set ? base + 2 : base + 7, egress)));
+          push(s, add_flit(first), gap);
+          push(s, add_flit(first));
+          wait_ingress_empty();
+        end
+      end
+      fence(8'd1 << s);
+      wait_egress_quiet(10);
+    end
+  endtask
+
+  // full-rate streams: every offered cycle must be accepted
+  function automatic logic [34:0] stream_addr(int pattern, int slice, longint sector, int set_mode);
+    /*verilator no_inline_task*/
+    int set;
+    case (set_mode)
+      0: set = int'(sector % 8) + 8 * (slice % 4);
+      1: set = int'(sector % 64);
+      default: set = 7 + slice;
+    endcase
+    return sector_addr(7, 1'b0, slice, int'(sector) + 1000 * pattern, set, bit'((sector + slice) % 2));
+  endfunction
+
+  task automatic run_stream(int pattern, logic [7:0] slices, int length);
+    longint start_count [SLICES];
+    for (int s = 0; s < SLICES; s++) begin
+      start_count[s] = accepted[s];
+      stall_cycles[s] = 0;
+      if (!slices[s]) continue;
+      for (int i = 0; i < length; i++) begin
+        longint sector;
+        case (pattern)
+          // returning: the new sector of each round comes back from the buffer (eight sectors in turn)
+          0: sector = (i / 4 + i % 4) % 8;
+          // all four streams change sector in one round, each sector used four times
+          1, 2: sector = 4 * (i / 16) + i % 4;
+          // staggered streams, all in one set
+          default: sector = i / 4 + i % 4;
+        endcase
+        push(s, add_flit(stream_addr(pattern, s, sector, pattern == 0 ? 0 : (pattern == 1 ? 1 : 2))));
+      end
+    end
+    tick();
+    measure_stalls = 1'b1;
+    wait_ingress_empty();
+    measure_stalls = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (!slices[s]) continue;
+      if (stall_cycles[s] != 0) begin
+        fail($sformatf("stream pattern %0d: slice %0d held %0d of %0d requests", pattern, s, stall_cycles[s],
+                       length));
+      end
+      if (accepted[s] - start_count[s] != length) begin
+        fail($sformatf("stream pattern %0d: slice %0d accepted %0d of %0d", pattern, s, accepted[s] - start_count[s],
+                       length));
+      end
+    end
+    $display("stream: pattern %0d, %0d requests per slice", pattern, length);
+    wait_egress_quiet(30);
+  endtask
+
+  task automatic test_stream();
+    set_timeout(63);
+    run_stream(0, 8'hff, 256);
+    run_stream(1, 8'hff, 320);
+    run_stream(2, 8'h0f, 320);
+    run_stream(3, 8'hf0, 320);
+  endtask
+
+  // opcodes, conflicts, masks and reserved codes, checked against the combine and conflict prediction
+  task automatic test_conflict();
+    logic [34:0] sector;
+    logic [31:0] rdata;
+    int values [10] = '{5, -3, 7, -2, 100, -100, 1, 0, 42, -1};
+    set_timeout(63);
+    combine_model = 1'b1;
+
+    // slice 0: a new opcode on lane 0 with every request, back to back, then spaced
+    sector = sector_addr(8, 1'b0, 0, 1, 3, 1'b0);
+    for (int i = 0; i < 30; i++) begin
+      push(0, make_flit(sector, 4'(i % 5), 8'h01, {224'd0, 32'(values[i % 10])} | (random_data() & ~256'hffffffff)),
+           (i < 10) ? 0 : (i < 20 ? 2 : 9));
+    end
+
+    // slice 1: pairs of one opcode, so half combine
+    sector = sector_addr(8, 1'b0, 1, 2, 4, 1'b1);
+    for (int i = 0; i < 24; i++) begin
+      push(1, make_flit(sector, 4'((i / 2) % 5), 8'hff, random_data()), i % 3);
+    end
+
+    // slice 2: partial masks with min and max, signed values either side of zero
+    for (int op = 1; op <= 4; op++) begin
+      sector = sector_addr(8, 1'b0, 2, 10 + op, 10 + op, bit'(op % 2));
+      for (int i = 0; i < 8; i++) begin
+        logic [255:0] data = random_data();
+        data[31:0] = 32'(values[i]);
+        push(2, make_flit(sector, 4'(op), 8'(1 << (i % 8)) | 8'(i == 5 ? 8'h81 : 8'h00), data), i % 2);
+      end
+    end
+
+    // slice 3: reserved codes and bit 3 between normal requests
+    sector = sector_addr(8, 1'b0, 3, 20, 20, 1'b0);
+    foreach (values[i]) begin
+      logic [3:0] codes [10] = '{4'd0, 4'd5, 4'd13, 4'd0, 4'd6, 4'd14, 4'd8, 4'd7, 4'd15, 4'd8};
+      push(3, make_flit(sector, codes[i], 8'hff, random_data()), i % 2);
+    end
+    sector = sector_addr(8, 1'b0, 3, 21, 21, 1'b1);
+    push(3, make_flit(sector, 4'd9, 8'h0f, random_data()));
+    push(3, make_flit(sector, 4'd1, 8'hf0, random_data()));
+    push(3, make_flit(sector, 4'd12, 8'h3c, random_data()));
+    sector = sector_addr(8, 1'b0, 3, 22, 22, 1'b0);
+    push(3, make_flit(sector, 4'd5, 8'hff, random_data()));
+    push(3, make_flit(sector, 4'd15, 8'hff, random_data()));
+
+    // slice 4: empty masks, on a new sector and on a held one with another opcode
+    push(4, make_flit(sector_addr(8, 1'b0, 4, 30, 30, 1'b0), 4'd0, 8'h00, random_data()));
+    sector = sector_addr(8, 1'b0, 4, 31, 31, 1'b1);
+    push(4, make_flit(sector, 4'd0, 8'hff, random_data()));
+    push(4, make_flit(sector, 4'd0, 8'h00, random_data()));
+    push(4, make_flit(sector, 4'd3, 8'h00, random_data()));
+    push(4, make_flit(sector, 4'd0, 8'h0f, random_data()));
+
+    // slices 5 to 7: random opcodes, masks and spacing over three sectors each
+    for (int s = 5; s < 8; s++) begin
+      for (int i = 0; i < 60; i++) begin
+        int pick = $urandom_range(0, 2);
+        logic [7:0] mask = ($urandom_range(0, 9) == 0) ? 8'h00 : 8'($urandom_range(1, 255));
+        push(s, make_flit(sector_addr(8, 1'b0, s, 40 + pick, 40 + pick, bit'(pick % 2)), 4'($urandom_range(0, 15)),
+                          mask, random_data()), $urandom_range(0, 2));
+      end
+    end
+
+    wait_ingress_empty();
+    wait_egress_quiet(40);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(8'h20 + 8'(s), 32'(accepted[s]), $sformatf("ACCEPT_S%0d", s));
+      reg_expect(8'h28 + 8'(s), 32'(combine_expected[s]), $sformatf("COMBINE_S%0d", s));
+    end
+    reg_expect(8'h10, 32'(evict_expected[0]), "FLUSH_EVICT_E0");
+    reg_expect(8'h11, 32'(evict_expected[1]), "FLUSH_EVICT_E1");
+    reg_expect(8'h12, 32'd0, "FLUSH_TIMEOUT_E0");
+    reg_expect(8'h13, 32'd0, "FLUSH_TIMEOUT_E1");
+    $display("conflict: %0d + %0d conflicts, %0d combined", evict_expected[0], evict_expected[1],
+             combine_expected.sum());
+  endtask
+
+  // sweeper against a miss on the same set
+  int sweep_hits [int];
+
+  task automatic sweep_trials(int slice, int variant, int first_gap, int last_gap);
+    bit egress = bit'(slice % 2);
+    for (int gap = first_gap; gap <= last_gap; gap++) begin
+      int set = 16 + 2 * (gap - first_gap);
+      int index = 100 * variant + 10 * gap;
+      logic [34:0] early = sector_addr(9, 1'b0, slice, index, set - 12, egress);
+      logic [34:0] target = sector_addr(9, 1'b0, slice, index + 1, set, egress);
+      logic [34:0] miss = sector_addr(9, 1'b0, slice, index + 2, set, egress);
+      logic [34:0] hold [4];
+      longint seen_early;
+      longint seen_target;
+      longint accept_edge;
+      int waited;
+
+      // the early sector and the target in the bank, four refreshed hot entries elsewhere
+      push(slice, add_flit(early));
+      push(slice, add_flit(target));
+      if (variant == 2) begin
+        for (int j = 0; j < 3; j++) begin
+          push(slice, add_flit(sector_addr(9, 1'b0, slice, index + 3 + j, set, egress)));
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        hold[j] = sector_addr(9, 1'b0, slice, index + 6 + j, 50 + j, ~egress);
+        push(slice, add_flit(hold[j]));
+      end
+      seen_early = last_transfer_of.exists(key_of(early)) ? last_transfer_of[key_of(early)] : -1;
+      seen_target = last_transfer_of.exists(key_of(target)) ? last_transfer_of[key_of(target)] : -1;
+      waited = 0;
+      while (waited < 400 && !(last_transfer_of.exists(key_of(early)) && last_transfer_of[key_of(early)] != seen_early)) begin
+        if (waited % 8 == 7) begin
+          for (int j = 0; j < 4; j++) push(slice, add_flit(hold[j]));
+        end
+        tick();
+        waited++;
+      end
+      if (waited >= 400) begin
+        fail($sformatf("sweep: slice %0d sector %h never timed out", slice, early));
+        continue;
+      end
+
+      // the miss, timed from the sweeper's flush of the early sector twelve sets before
+      watch_slice = slice;
+      watch_addr = (variant == 1) ? target : miss;
+      watch_accept = -1;
+      watch_edge = -1;
+      watch_armed = 1'b1;
+      push(slice, add_flit(watch_addr), gap);
+      waited = 0;
+      while (waited < 300 && !(last_transfer_of.exists(key_of(target)) && last_transfer_of[key_of(target)] != seen_target)) begin
+        if (waited % 8 == 7) begin
+          for (int j = 0; j < 4; j++) push(slice, add_flit(hold[j]));
+        end
+        tick();
+        waited++;
+      end
+      accept_edge = watch_accept;
+      watch_armed = 1'b0;
+      if (variant == 0 && waited < 300 && accept_edge >= 0) begin
+        // the sweeper read the target's set 7 cycles before its flush reached egress
+        int offset = int'(accept_edge + 1 - (last_transfer_of[key_of(target)] - 7));
+        sweep_hits[offset] = sweep_hits.exists(offset) ? sweep_hits[offset] + 1 : 1;
+      end
+      tick(40);
+      wait_egress_quiet(20, 400);
+    end
+  endtask
+
+  // a hot entry timing out and a request to its sector around that cycle
+  task automatic hot_timeout_trials(int slice, int first, int last);
+    for (int delay = first; delay <= last; delay++) begin
+      logic [34:0] sector = sector_addr(9, 1'b0, slice, 500 + delay, delay % 64, bit'(delay % 2));
+      push(slice, add_flit(sector));
+      push(slice, add_flit(sector), delay);
+      push(slice, add_flit(sector), 3);
+      tick(delay + 80);
+    end
+  endtask
+
+  task automatic test_sweep();
+    set_timeout(1);
+    fork
+      sweep_trials(0, 0, 4, 19);
+      sweep_trials(1, 0, 4, 19);
+      sweep_trials(2, 1, 4, 19);
+      sweep_trials(4, 2, 4, 19);
+      hot_timeout_trials(6, 12, 40);
+      hot_timeout_trials(7, 13, 41);
+    join
+    for (int offset = -3; offset <= 3; offset++) begin
+      if (!sweep_hits.exists(offset)) begin
+        fail($sformatf("sweep: no miss at offset %0d from the sweeper's read of its set", offset));
+      end
+    end
+    foreach (sweep_hits[offset]) begin
+      $display("sweep: offset %0d reached %0d times", offset, sweep_hits[offset]);
+    end
+  endtask
+
+  // timeout bounds at 1 and 63 ticks
+  task automatic timeout_probes(int first_index);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < 8; p++) begin
+        logic [34:0] sector = sector_addr(3, 1'b0, s, first_index + p, 32 + 4 * p + s % 4, bit'((p + s) % 2));
+        push(s, add_flit(sector), (p == 0) ? s : 1 + (p + s) % 3);
+        if (p % 2 == 0) push(s, add_flit(sector), 2);
+      end
+    end
+  endtask
+
+  task automatic wait_probes(int limit);
+    int waited = 0;
+    bit open_left = 1'b1;
+    while (open_left && waited < limit) begin
+      tick(16);
+      waited += 16;
+      open_left = 1'b0;
+      foreach (probe_open[key]) open_left |= probe_open[key];
+    end
+  endtask
+
+  task automatic test_timeout();
+    timeout_slack = 64;
+    set_timeout(1);
+    timeout_check = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      timeout_probes(100 * round);
+      wait_ingress_empty();
+      wait_probes(2400);
+    end
+    $display("timeout: 1 tick, %0d flushes, margin over the lower bound %0d to %0d", probe_count, probe_min, probe_max);
+    probe_min = 1 << 30;
+    probe_max = -1;
+    probe_count = 0;
+    timeout_check = 1'b0;
+    wait_egress_quiet(40);
+    set_timeout(63);
+    timeout_check = 1'b1;
+    timeout_probes(1000);
+
+    // slice 0 takes most tag-read slots with misses that return from the bank, to push its sweeper late
+    for (int i = 0; i < 1600; i++) begin
+      push(0, add_flit(sector_addr(10, 1'b0, 0, i % 6, i % 6, bit'(i % 2))));
+    end
+    wait_ingress_empty(4000);
+    wait_probes(3400);
+    $display("timeout: 63 ticks, %0d flushes, margin over the lower bound %0d to %0d", probe_count, probe_min,
+             probe_max);
+    if (probe_count != 64) fail($sformatf("timeout: %0d of 64 probe sectors flushed at 63 ticks", probe_count));
+    check_late_probes();
+    timeout_check = 1'b0;
+    reg_expect(8'h10, 32'd0, "FLUSH_EVICT_E0");
+    reg_expect(8'h11, 32'd0, "FLUSH_EVICT_E1");
+    reg_expect(8'h14, 32'd0, "FLUSH_FENCE_E0");
+    reg_expect(8'h15, 32'd0, "FLUSH_FENCE_E1");
+  endtask
+
+  // fences
+  task automatic test_fence();
+    logic [34:0] hot;
+    set_timeout(63);
+    random_gap_pct = 20;
+    for (int s = 0; s < SLICES; s++) generator[s] = 2;
+    tick(100);
+
+    // fences during traffic, one or several slices at once
+    for (int round = 0; round < 8; round++) begin
+      fence(8'($urandom_range(1, 255)));
+      tick($urandom_range(5, 60));
+    end
+    fence(8'hff);
+
+    // requests waiting in the skid buffers and older flushes queued while egress is blocked
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    tick(150);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s % 2 == 0) begin
+        fence_busy[s] = 1'b1;
+        fence_start[s] = 1'b1;
+      end
+    end
+    tick(200);
+    if ((fence_ack & 8'h55) != 8'd0) begin
+      fail($sformatf("fence_ack %b high while egress was blocked with flushes queued", fence_ack));
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    fence(8'h55);
+    fence(8'haa);
+    ready_mode[0] = 2;
+    ready_pct[0] = 30;
+    fence(8'h0f);
+    ready_mode[0] = 0;
+    for (int s = 0; s < SLICES; s++) generator[s] = 0;
+    wait_ingress_empty();
+
+    // a stream of hits to a sector whose fill is pending must not hold the fence open
+    hot = sector_addr(11, 1'b0, 5, 1, 9, 1'b0);
+    push(5, add_flit(hot));
+    for (int j = 0; j < 4; j++) push(5, add_flit(sector_addr(11, 1'b0, 5, 2 + j, 20 + j, 1'b1)));
+    wait_ingress_empty();
+    tick(20);
+    for (int i = 0; i < 700; i++) push(5, add_flit(hot));
+    tick(3);
+    fence_busy[5] = 1'b1;
+    fence_start[5] = 1'b1;
+    for (int waited = 0; waited < 600 && fence_busy[5]; waited++) tick();
+    if (fence_busy[5]) begin
+      fail("fence on slice 5 held open by a stream of hits");
+    end
+    $display("fence: longest fence %0d cycles", fence_latency_max);
+    wait_ingress_empty();
+  endtask
+
+  // backpressure
+  task automatic backlog_burst(logic [1:0] ports);
+    int expected [2] = '{0, 0};
+    int index = 0;
+    wait_egress_quiet(30);
+    for (int e = 0; e < 2; e++) ready_mode[e] = ports[e] ? 1 : 0;
+    tick(2);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int j = 0; j < 3; j++) begin
+        int port = (ports == 2'b11) ? (s + j) % 2 : (ports[1] ? 1 : 0);
+        logic [34:0] sector = sector_addr(12, 1'b0, s, 1000 + 10 * int'(ports) + j + 100 * index, 20 + j, bit'(port));
+        push(s, add_flit(sector));
+        push(s, make_flit(sector, 4'd4, 8'hff, random_data()));
+        expected[port]++;
+      end
+    end
+    index++;
+    wait_ingress_empty();
+    tick(60);
+    for (int e = 0; e < 2; e++) edge_log[e].delete();
+    log_edges = 1'b1;
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    tick(80);
+    log_edges = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (!ports[e]) continue;
+      if (edge_log[e].size() != expected[e]) begin
+        fail($sformatf("backpressure: egress%0d sent %0d of its %0d queued flushes", e, edge_log[e].size(),
+                       expected[e]));
+      end else if (edge_log[e][expected[e] - 1] - edge_log[e][0] != expected[e] - 1) begin
+        fail($sformatf("backpressure: egress%0d took %0d cycles for a backlog of %0d", e,
+                       edge_log[e][expected[e] - 1] - edge_log[e][0] + 1, expected[e]));
+      end
+    end
+  endtask
+
+  task automatic test_backpressure();
+    set_timeout(63);
+    random_gap_pct = 10;
+    for (int s = 0; s < SLICES; s++) generator[s] = 2;
+    tick(50);
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    tick(400);
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    ready_pct[0] = 50;
+    ready_pct[1] = 20;
+    tick(300);
+    ready_mode[0] = 1;
+    ready_mode[1] = 0;
+    tick(300);
+    ready_mode[0] = 0;
+    ready_mode[1] = 1;
+    tick(300);
+    ready_mode[1] = 0;
+    tick(100);
+    withdraw_all();
+    backlog_burst(2'b01);
+    backlog_burst(2'b10);
+    backlog_burst(2'b11);
+  endtask
+
+  // top merges
+  task automatic test_merge();
+    logic [34:0] shared = sector_addr(13, 1'b1, 0, 1, 5, 1'b0);
+    set_timeout(1);
+
+    // three timeout flushes of one sector in every slice queue up behind a blocked egress
+    ready_mode[0] = 1;
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        flit_t flit = tracked_flit(shared, 8'hff);
+        if (round == 1 && s % 2 == 1) flit.opcode = 4'd8;
+        push(s, flit, s);
+      end
+      tick(60);
+    end
+    tick(40);
+    ready_mode[0] = 0;
+    wait_egress_quiet(30);
+    $display("merge: up to %0d flushes in one transfer", max_contributions);
+    if (max_contributions > 9) begin
+      fail($sformatf("merge: %0d flushes of one sector in one transfer, at most 9 allowed", max_contributions));
+    end
+
+    // several slices flushing one sector at once, partial masks, min and max
+    set_timeout(63);
+    for (int round = 0; round < 4; round++) begin
+      for (int op = 0; op < 5; op++) begin
+        logic [34:0] sector = sector_addr(13, 1'b0, 0, 10 + 5 * round + op, 8 + op, bit'(op % 2));
+        for (int s = 0; s < SLICES; s++) begin
+          push(s, make_flit(sector, 4'(op), 8'($urandom_range(1, 255)), random_data()));
+        end
+      end
+      // different opcodes on disjoint lanes of one sector
+      for (int s = 0; s < SLICES; s++) begin
+        push(s, make_flit(sector_addr(13, 1'b0, 0, 50 + round, 20, 1'b1), 4'(s % 5), 8'(1 << s), random_data()));
+      end
+      wait_ingress_empty();
+      fence(8'hff);
+    end
+  endtask
+
+  // registers
+  task automatic test_registers();
+    logic [31:0] rdata;
+    logic [7:0] unmapped [8] = '{8'h03, 8'h0f, 8'h18, 8'h1f, 8'h30, 8'h80, 8'hc5, 8'hff};
+    reg_expect(8'h00, 32'h5243_0104, "ID");
+    reg_expect(8'h01, 32'd8, "TIMEOUT after reset");
+    reg_expect(8'h02, 32'd0, "FENCE_STATUS idle");
+    for (int a = 8'h10; a <= 8'h2f; a++) begin
+      if (a > 8'h17 && a < 8'h20) continue;
+      reg_expect(8'(a), 32'd0, "counter after reset");
+    end
+    foreach (unmapped[i]) reg_expect(unmapped[i], 32'd0, "unmapped");
+
+    // TIMEOUT values
+    reg_write_word(8'h01, 32'd5);
+    reg_expect(8'h01, 32'd5, "TIMEOUT 5");
+    reg_write_word(8'h01, 32'd0);
+    reg_expect(8'h01, 32'd1, "TIMEOUT written 0");
+    reg_write_word(8'h01, 32'd64);
+    reg_expect(8'h01, 32'd1, "TIMEOUT written 64");
+    reg_write_word(8'h01, 32'hffff_ffff);
+    reg_expect(8'h01, 32'd63, "TIMEOUT written all ones");
+    reg_write_word(8'h01, 32'd33);
+    reg_expect(8'h01, 32'd33, "TIMEOUT 33");
+
+    // writes to read-only and unmapped addresses are ignored
+    reg_write_word(8'h00, 32'h0);
+    reg_write_word(8'h02, 32'hffff);
+    reg_write_word(8'h20, 32'h1234);
+    reg_write_word(8'h16, 32'h1);
+    reg_write_word(8'h40, 32'hdead);
+    reg_expect(8'h00, 32'h5243_0104, "ID after a write");
+    reg_expect(8'h02, 32'd0, "FENCE_STATUS after a write");
+    reg_expect(8'h20, 32'd0, "ACCEPT_S0 after a write");
+    reg_expect(8'h16, 32'd0, "MERGE_E0 after a write");
+    reg_expect(8'h40, 32'd0, "unmapped after a write");
+    reg_expect(8'h01, 32'd33, "TIMEOUT after other writes");
+
+    // FENCE_STATUS with fences held
+    fence_hold = 8'ha5;
+    for (int s = 0; s < SLICES; s++) begin
+      if (fence_hold[s]) begin
+        fence_busy[s] = 1'b1;
+        fence_start[s] = 1'b1;
+      end
+    end
+    for (int waited = 0; waited < 400 && (fence_ack & 8'ha5) != 8'ha5; waited++) tick();
+    tick(4);
+    reg_expect(8'h02, 32'h0000_a5a5, "FENCE_STATUS with fences on slices 0, 2, 5 and 7");
+    fence_hold = 8'h00;
+    for (int waited = 0; waited < 400 && fence_busy != 8'd0; waited++) tick();
+    tick(4);
+    reg_expect(8'h02, 32'd0, "FENCE_STATUS after the fences");
+
+    // counted traffic: slice N sends N + 3 requests to one sector, a dropped pair and, on even slices, a conflict
+    set_timeout(63);
+    combine_model = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      logic [34:0] sector = sector_addr(14, 1'b0, s % 4, 1 + s / 4, 30 + s % 4, bit'(s % 2));
+      for (int i = 0; i < s + 3; i++) push(s, add_flit(sector), i % 2);
+      push(s, make_flit(sector, 4'd6, 8'hff, random_data()));
+      push(s, make_flit(sector, 4'd0, 8'h00, random_data()));
+      if (s % 2 == 0) push(s, make_flit(sector, 4'd2, 8'h0f, random_data()));
+    end
+    wait_ingress_empty();
+    wait_egress_quiet(30);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(8'h20 + 8'(s), 32'(accepted[s]), $sformatf("ACCEPT_S%0d", s));
+      reg_expect(8'h28 + 8'(s), 32'(combine_expected[s]), $sformatf("COMBINE_S%0d", s));
+    end
+    reg_expect(8'h10, 32'(evict_expected[0]), "FLUSH_EVICT_E0");
+    reg_expect(8'h11, 32'(evict_expected[1]), "FLUSH_EVICT_E1");
+
+    // every held copy leaves by fence: one flush per slice and sector
+    fence(8'hff);
+    reg_expect(8'h14, 32'd4, "FLUSH_FENCE_E0");
+    reg_expect(8'h15, 32'd4, "FLUSH_FENCE_E1");
+    held_op.delete();
+
+    // and by timeout
+    set_timeout(1);
+    for (int s = 0; s < SLICES; s++) begin
+      push(s, add_flit(sector_addr(14, 1'b0, s, 20, 40, bit'(s % 2))));
+      push(s, add_flit(sector_addr(14, 1'b0, s, 21, 41, bit'(s % 2))));
+    end
+    wait_ingress_empty();
+    tick(300);
+    reg_expect(8'h12, 32'd8, "FLUSH_TIMEOUT_E0");
+    reg_expect(8'h13, 32'd8, "FLUSH_TIMEOUT_E1");
+    check_counters("registers");
+  endtask
+
+  // resets
+  task automatic register_reset(real low_ns);
+    #0.7 reg_rst_n = 1'b0;
+    #(low_ns) reg_rst_n = 1'b1;
+  endtask
+
+  task automatic resets_in_transfer(int kind, int step);
+    logic [31:0] value = 32'(2 + step + 20 * kind);
+    logic [31:0] rdata;
+    realtime ack_time;
+    realtime reset_time;
+    logic [31:0] previous;
+    reg_access(1'b0, 8'h01, 32'd0, previous);
+    fork
+      begin
+        @(negedge reg_clk);
+        reg_write = 1'b1;
+        reg_addr = 8'h01;
+        reg_wdata = value;
+        reg_req = 1'b1;
+        ack_time = 0;
+        for (int waited = 0; waited < 400 && !(reg_ack && reg_rst_n && rst_n); waited++) @(negedge reg_clk);
+        ack_time = $realtime;
+        reg_req = 1'b0;
+        for (int waited = 0; waited < 400 && reg_ack; waited++) @(negedge reg_clk);
+      end
+      begin
+        @(negedge reg_clk);
+        repeat (step) @(negedge reg_clk);
+        #(1.111 * (step % 9) + 0.4);
+        reset_time = $realtime;
+        case (kind)
+          0: register_reset(40.0);
+          1: begin
+            rst_n = 1'b0;
+            #40.0 rst_n = 1'b1;
+          end
+          default: begin
+            rst_n = 1'b0;
+            #13.0 reg_rst_n = 1'b0;
+            #40.0 rst_n = 1'b1;
+            #7.0 reg_rst_n = 1'b1;
+          end
+        endcase
+      end
+    join
+    wait_ready_all();
+    reg_access(1'b0, 8'h01, 32'd0, rdata);
+    // a write acknowledged before a core reset is undone by it, any other is done after the reset
+    if (kind != 0 && ack_time < reset_time) begin
+      if (rdata != 32'd8) fail($sformatf("resets: TIMEOUT %0d after a core reset, expected 8", rdata));
+    end else if (rdata != value) begin
+      fail($sformatf("resets: kind %0d step %0d, TIMEOUT reads %0d after the write of %0d", kind, step, rdata, value));
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] rdata;
+    set_timeout(20);
+
+    // core reset alone in mid-traffic, with a fence held across it
+    random_gap_pct = 10;
+    for (int s = 0; s < SLICES; s++) generator[s] = 2;
+    ready_mode[0] = 2;
+    ready_pct[0] = 70;
+    tick(300);
+    fence_busy[3] = 1'b1;
+    fence_start[3] = 1'b1;
+    tick(2);
+    core_reset(40.0);
+    fork
+      reg_expect(8'h01, 32'd8, "TIMEOUT after a core reset");
+      begin
+        wait_ready_all();
+        for (int waited = 0; waited < 2000 && fence_busy[3]; waited++) tick();
+        if (fence_busy[3]) fail("resets: fence held across the core reset was not acknowledged");
+      end
+    join
+    tick(200);
+
+    // register reset alone in mid-traffic while a write is in progress, request held across it
+    fork
+      begin
+        reg_access(1'b1, 8'h01, 32'd40, rdata, 1'b0);
+      end
+      begin
+        repeat (3) @(negedge reg_clk);
+        register_reset(40.0);
+      end
+    join
+    reg_expect(8'h01, 32'd40, "TIMEOUT after a write held across a register reset");
+
+    // register reset with the request dropped: the write is done in full or not at all, then repeated
+    fork
+      begin
+        @(negedge reg_clk);
+        reg_write = 1'b1;
+        reg_addr = 8'h01;
+        reg_wdata = 32'd44;
+        reg_req = 1'b1;
+        repeat (4) @(negedge reg_clk);
+        reg_req = 1'b0;
+      end
+      begin
+        repeat (3) @(negedge reg_clk);
+        register_reset(40.0);
+      end
+    join
+    @(negedge reg_clk);
+    reg_access(1'b0, 8'h01, 32'd0, rdata, 1'b0);
+    if (rdata != 32'd40 && rdata != 32'd44) fail($sformatf("resets: abandoned write left TIMEOUT at %0d", rdata));
+    reg_write_word(8'h01, 32'd44);
+    reg_expect(8'h01, 32'd44, "TIMEOUT after the repeated write");
+
+    // both resets in mid-traffic, released in either order
+    tick(100);
+    fork
+      core_reset(40.0);
+      register_reset(60.0);
+    join
+    wait_ready_all();
+    reg_expect(8'h01, 32'd8, "TIMEOUT after both resets");
+    tick(150);
+    fork
+      begin
+        #11.0 rst_n = 1'b0;
+        #40.0 rst_n = 1'b1;
+      end
+      register_reset(40.0);
+    join
+    wait_ready_all();
+    tick(100);
+    for (int s = 0; s < SLICES; s++) generator[s] = 0;
+    ready_mode[0] = 0;
+    wait_ingress_empty();
+    wait_egress_quiet(30);
+    check_counters("after both resets");
+
+    // a reset in each cycle of a register write, one domain, the other, both
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 14; step++) begin
+        resets_in_transfer(kind, step);
+      end
+    end
+
+    // an access in the first cycle after each reset ends
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_expect(8'h00, 32'h5243_0104, "ID read in the first cycle after a register reset");
+    @(negedge reg_clk);
+    #2.0 rst_n = 1'b0;
+    #40.0 rst_n = 1'b1;
+    reg_access(1'b0, 8'h00, 32'd0, rdata, 1'b0);
+    if (rdata != 32'h5243_0104) fail($sformatf("resets: ID read after a core reset gave %h", rdata));
+    wait_ready_all();
+
+    // traffic once more after the last reset
+    for (int s = 0; s < SLICES; s++) generator[s] = 2;
+    tick(200);
+    for (int s = 0; s < SLICES; s++) generator[s] = 0;
+    wait_ingress_empty();
+  endtask
+
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    for (int s = 0; s < SLICES; s++) begin
+      generator[s] = 0;
+      gen_index[s] = 0;
+      gen_sectors[s] = 0;
+      accepted[s] = 0;
+      dropped_count[s] = 0;
+      stall_cycles[s] = 0;
+      fence_state[s] = 0;
+      fence_rise[s] = 0;
+      fence_acks[s] = 0;
+      ready_seen[s] = 1'b0;
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    transfers[0] = 0;
+    transfers[1] = 0;
+
+    // both resets at the start of every run
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #50.0;
+    reg_rst_n = 1'b1;
+    #1.3;
+    rst_n = 1'b1;
+    wait_ready_all();
+
+    case (test_name)
+      "workload": test_workload();
+      "evict": test_evict();
+      "stream": test_stream();
+      "conflict": test_conflict();
+      "sweep": test_sweep();
+      "timeout": test_timeout();
+      "fence": test_fence();
+      "backpressure": test_backpressure();
+      "merge": test_merge();
+      "registers": test_registers();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain_and_compare();
+    tick(4);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
