@@ -5,6 +5,7 @@ module rcn_egress_arbiter
   input  logic                                   rst_n,
   input  logic                                   scan_en,
 
+  input  logic [SLICES-1:0]                      request,
   input  logic [SLICES-1:0][1:0]                 head,
   input  logic [SLICES-1:0][CAUSE_W-1:0]         head_cause,
   input  logic [SLICES-1:0][1:0][FLIT_W-1:0]     entry_flit,
@@ -21,10 +22,7 @@ module rcn_egress_arbiter
   output logic                                   granted
 );
 
-  logic [SLICES-1:0]        request;
   logic [SLICES-1:0]        above_last;
-  logic [SLICES-1:0]        masked_request;
-  logic [SLICES-1:0]        candidates;
   logic [SLICES-1:0]        grant;
   logic                     fire;
   logic                     free;
@@ -37,13 +35,23 @@ module rcn_egress_arbiter
   logic [SLICES-1:0][CAUSE_W-1:0]     masked_cause;
 
   // round robin over the requesting slices, starting above the last winner
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      request[s] = |head[s];
+  // Slice j goes before slice s when both lie on the same side of the last winner and j is lower, or
+  // when only j lies above it. Each grant is then a single AND-NOR of the requests, which keeps the
+  // arbitration shallow ahead of the winner select.
+  for (genvar s = 0; s < SLICES; s++) begin : g_grant
+    logic [SLICES-1:0] ahead;
+
+    for (genvar j = 0; j < SLICES; j++) begin : g_other
+      if (j < s) begin : g_lower
+        assign ahead[j] = above_last[j] == above_last[s];
+      end else if (j > s) begin : g_higher
+        assign ahead[j] = above_last[j] && !above_last[s];
+      end else begin : g_self
+        assign ahead[j] = 1'b0;
+      end
     end
-    masked_request = request & above_last;
-    candidates = (|masked_request) ? masked_request : request;
-    grant = candidates & (~candidates + 1'b1);
+
+    assign grant[s] = request[s] && !(|(request & ahead));
   end
 
   // the stage register takes a winner when it is empty or moving on in this cycle

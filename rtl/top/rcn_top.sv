@@ -105,6 +105,7 @@ module rcn_top
   logic [SLICES-1:0]                             stat_accept;
   logic [SLICES-1:0]                             stat_combine;
 
+  logic [SLICES-1:0][EGRESS_PORTS-1:0]           input_request;
   logic [SLICES-1:0][EGRESS_PORTS-1:0][1:0]      input_head;
   logic [SLICES-1:0][EGRESS_PORTS-1:0][CAUSE_W-1:0] input_head_cause;
   logic [SLICES-1:0][1:0][FLIT_W-1:0]            entry_flit;
@@ -113,6 +114,7 @@ module rcn_top
   logic [SLICES-1:0][EGRESS_PORTS-1:0]           input_dequeue;
   logic [SLICES-1:0]                             mark;
 
+  logic [EGRESS_PORTS-1:0][SLICES-1:0]           arbiter_request;
   logic [EGRESS_PORTS-1:0][SLICES-1:0][1:0]      arbiter_head;
   logic [EGRESS_PORTS-1:0][SLICES-1:0][CAUSE_W-1:0] arbiter_head_cause;
   logic [EGRESS_PORTS-1:0][SLICES-1:0]           arbiter_dequeue;
@@ -370,6 +372,7 @@ module rcn_top
       .slice_cause   (slice_cause[s]),
       .mark          (mark[s]),
       .dequeue       (input_dequeue[s]),
+      .request       (input_request[s]),
       .head          (input_head[s]),
       .head_cause    (input_head_cause[s]),
       .entry_flit    (entry_flit[s]),
@@ -378,6 +381,7 @@ module rcn_top
     );
 
     for (genvar e = 0; e < EGRESS_PORTS; e++) begin : g_route
+      assign arbiter_request[e][s] = input_request[s][e];
       assign arbiter_head[e][s] = input_head[s][e];
       assign arbiter_head_cause[e][s] = input_head_cause[s][e];
       assign input_dequeue[s][e] = arbiter_dequeue[e][s];
@@ -393,6 +397,7 @@ module rcn_top
       .clk            (clk),
       .rst_n          (egress_rst_n),
       .scan_en        (scan_en),
+      .request        (arbiter_request[e]),
       .head           (arbiter_head[e]),
       .head_cause     (arbiter_head_cause[e]),
       .entry_flit     (entry_flit),

@@ -13,6 +13,7 @@ module rcn_top_input
   input  logic                                    mark,
   input  logic [EGRESS_PORTS-1:0]                 dequeue,
 
+  output logic [EGRESS_PORTS-1:0]                 request,
   output logic [EGRESS_PORTS-1:0][1:0]            head,
   output logic [EGRESS_PORTS-1:0][CAUSE_W-1:0]    head_cause,
   output logic [1:0][FLIT_W-1:0]                  entry_flit,
@@ -43,6 +44,7 @@ module rcn_top_input
                         && !(valid[1 - x] && (hash[1 - x] == 1'(e)) && (older != 1'(x)));
     end
 
+    assign request[e] = (valid[0] && (hash[0] == 1'(e))) || (valid[1] && (hash[1] == 1'(e)));
     assign head_cause[e] = head[e][1] ? cause[1] : cause[0];
   end
 
