@@ -6,6 +6,7 @@ module rcn_registers
   input  logic                                  scan_en,
   input  logic                                  reg_clk,
   input  logic                                  reg_rst_n,
+  input  logic                                  core_sync_rst_n,
 
   input  logic                                  reg_req,
   input  logic                                  reg_write,
@@ -77,10 +78,12 @@ module rcn_registers
     .data_out (ack_seen)
   );
 
+  // The core's reset state is taken from its synchronizer, ahead of the reset pipeline, so that
+  // reg_ack falls within three reg_clk edges of a core reset.
   rcn_sync u_core_up_sync (
     .clk      (reg_clk),
     .rst_n    (reg_rst_n),
-    .data_in  (rst_n),
+    .data_in  (core_sync_rst_n),
     .data_out (core_up)
   );
 

@@ -8,6 +8,7 @@ module rcn_reset_control
   output logic [SLICES-1:0] slice_rst_n,
   output logic              egress_rst_n,
   output logic              register_rst_n,
+  output logic              core_sync_rst_n,
   output logic              reg_domain_rst_n
 );
 
@@ -40,6 +41,7 @@ module rcn_reset_control
   end
 
   assign reg_domain_rst_n = reg_sync_second;
+  assign core_sync_rst_n = core_sync_second;
 
   // core reset pipeline, two stages in the strip
   // The last stage fans out through buffers only, so the wires to the north row carry repeaters and

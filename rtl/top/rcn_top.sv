@@ -94,6 +94,7 @@ module rcn_top
   logic                                          egress_rst_n;
   logic                                          register_rst_n;
   logic                                          reg_domain_rst_n;
+  logic                                          core_sync_rst_n;
   logic [TIMEOUT_W-1:0]                          cfg_timeout;
 
   logic [SLICES-1:0]                             slice_valid;
@@ -145,6 +146,7 @@ module rcn_top
     .slice_rst_n      (slice_rst_n),
     .egress_rst_n     (egress_rst_n),
     .register_rst_n   (register_rst_n),
+    .core_sync_rst_n  (core_sync_rst_n),
     .reg_domain_rst_n (reg_domain_rst_n)
   );
 
@@ -477,25 +479,26 @@ module rcn_top
 
   // register port
   rcn_registers u_registers (
-    .clk           (clk),
-    .rst_n         (register_rst_n),
-    .scan_en       (scan_en),
-    .reg_clk       (reg_clk),
-    .reg_rst_n     (reg_domain_rst_n),
-    .reg_req       (reg_req),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .stat_accept   (stat_accept),
-    .stat_combine  (stat_combine),
-    .flush_granted (granted),
-    .flush_cause   (winner_cause),
-    .merged        (merged),
-    .fence_req     (slice_fence_req),
-    .fence_ack     (fence_ack),
-    .cfg_timeout   (cfg_timeout)
+    .clk             (clk),
+    .rst_n           (register_rst_n),
+    .scan_en         (scan_en),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_domain_rst_n),
+    .core_sync_rst_n (core_sync_rst_n),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .stat_accept     (stat_accept),
+    .stat_combine    (stat_combine),
+    .flush_granted   (granted),
+    .flush_cause     (winner_cause),
+    .merged          (merged),
+    .fence_req       (slice_fence_req),
+    .fence_ack       (fence_ack),
+    .cfg_timeout     (cfg_timeout)
   );
 
 endmodule
