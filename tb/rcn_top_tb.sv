@@ -219,6 +219,8 @@ module rcn_top_tb;
   longint       watch_edge = -1;
   flit_t        watch_flit;
   longint       last_transfer_of [longint];
+  logic [34:0]  accept_watch [SLICES];
+  longint       accept_edge_of [SLICES];
   bit           log_edges = 1'b0;
   longint       edge_log [2][$];
 
@@ -305,6 +307,9 @@ module rcn_top_tb;
     accepted[slice]++;
     if (watch_armed && slice == watch_slice && flit.addr == watch_addr && watch_accept < 0) begin
       watch_accept = cycle;
+    end
+    if (flit.addr == accept_watch[slice] && accept_edge_of[slice] < 0) begin
+      accept_edge_of[slice] = cycle;
     end
     if (dropped(flit.opcode, flit.mask)) begin
       dropped_count[slice]++;
@@ -693,6 +698,9 @@ module rcn_top_tb;
             if (cycle - fence_begin[s] > fence_latency_max) begin
               fence_latency_max = cycle - fence_begin[s];
             end
+            if (cycle - fence_begin[s] > 500) begin
+              $display("fence on slice %0d took %0d cycles", s, cycle - fence_begin[s]);
+            end
           end else if (!fence_ack[s] && cycle - fence_begin[s] > FENCE_LIMIT && ready_mode[0] != 1
                        && ready_mode[1] != 1 && rst_n) begin
             fail($sformatf("fence on slice %0d not acknowledged after %0d cycles", s, FENCE_LIMIT));
@@ -714,11 +722,18 @@ module rcn_top_tb;
   int reg_low = 0;
   logic reg_ack_seen = 1'b0;
   logic reg_req_seen = 1'b0;
+  realtime reg_ack_rise = 0;
+  realtime rst_fall_time = 0;
+  always @(negedge rst_n) rst_fall_time = $realtime;
 
   always @(posedge reg_clk) begin
     reg_core_low = rst_n ? 0 : reg_core_low + 1;
     reg_low = reg_rst_n ? 0 : reg_low + 1;
-    if (reg_ack && (reg_core_low >= 4 || reg_low >= 2)) begin
+    // the core's reset state reaches this side through the reset pipeline and a two-flop synchronizer, so an
+    // acknowledge already on its way may still show in the first four edges
+    if (reg_ack && (reg_core_low >= 5 || reg_low >= 2)) begin
+      $display("reg_ack at %0t: reg_req %b, core reset low for %0d reg_clk edges, register reset for %0d, ack rose at %0t, rst_n fell at %0t",
+               $realtime, reg_req, reg_core_low, reg_low, reg_ack_rise, rst_fall_time);
       fail($sformatf("reg_ack high %0d reg_clk edges into a %s reset", (reg_low >= 2) ? reg_low : reg_core_low,
                      (reg_low >= 2) ? "register" : "core"));
     end
@@ -728,6 +743,7 @@ module rcn_top_tb;
     if (reg_ack && !reg_ack_seen && !reg_req_seen) begin
       fail("reg_ack rose without reg_req");
     end
+    if (reg_ack && !reg_ack_seen) reg_ack_rise = $realtime;
     reg_ack_seen = reg_ack;
     reg_req_seen = reg_req;
   end
@@ -1172,14 +1188,16 @@ module rcn_top_tb;
 
     wait_ingress_empty();
     wait_egress_quiet(40);
-    for (int s = 0; s < SLICES; s++) begin
-      reg_expect(8'h20 + 8'(s), 32'(accepted[s]), $sformatf("ACCEPT_S%0d", s));
-      reg_expect(8'h28 + 8'(s), 32'(combine_expected[s]), $sformatf("COMBINE_S%0d", s));
-    end
+
+    // flush counters first, before the held copies reach their timeout
     reg_expect(8'h10, 32'(evict_expected[0]), "FLUSH_EVICT_E0");
     reg_expect(8'h11, 32'(evict_expected[1]), "FLUSH_EVICT_E1");
     reg_expect(8'h12, 32'd0, "FLUSH_TIMEOUT_E0");
     reg_expect(8'h13, 32'd0, "FLUSH_TIMEOUT_E1");
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(8'h20 + 8'(s), 32'(accepted[s]), $sformatf("ACCEPT_S%0d", s));
+      reg_expect(8'h28 + 8'(s), 32'(combine_expected[s]), $sformatf("COMBINE_S%0d", s));
+    end
     $display("conflict: %0d + %0d conflicts, %0d combined", evict_expected[0], evict_expected[1],
              combine_expected.sum());
   endtask
@@ -1187,11 +1205,14 @@ module rcn_top_tb;
   // sweeper against a miss on the same set
   int sweep_hits [int];
 
-  task automatic sweep_trials(int slice, int variant, int first_gap, int last_gap);
+  task automatic sweep_trials(int slice, int variant);
     bit egress = bit'(slice % 2);
-    for (int gap = first_gap; gap <= last_gap; gap++) begin
-      int set = 16 + 2 * (gap - first_gap);
-      int index = 100 * variant + 10 * gap;
+    int distance = 16;
+    int trial = 0;
+    int gap = 0;
+    while (trial < 30) begin
+      int set = 16 + (trial % 20) * 2;
+      int index = 1000 * variant + 10 * trial;
       logic [34:0] early = sector_addr(9, 1'b0, slice, index, set - 12, egress);
       logic [34:0] target = sector_addr(9, 1'b0, slice, index + 1, set, egress);
       logic [34:0] miss = sector_addr(9, 1'b0, slice, index + 2, set, egress);
@@ -1200,6 +1221,21 @@ module rcn_top_tb;
       longint seen_target;
       longint accept_edge;
       int waited;
+      trial++;
+
+      // adaptive trials aim at the first offset not yet reached, from the last measured sweeper pace
+      // the first trials measure the undisturbed pace, with the miss long after the target's flush
+      if (trial > 2) begin
+        int want = 4;
+        for (int offset = 3; offset >= -3; offset--) begin
+          if (!sweep_hits.exists(100 * variant + offset)) want = offset;
+        end
+        if (want == 4) break;
+        gap = distance - 10 + want;
+        if (gap < 0) gap = 0;
+      end else begin
+        gap = 60;
+      end
 
       // the early sector and the target in the bank, four refreshed hot entries elsewhere
       push(slice, add_flit(early));
@@ -1217,7 +1253,7 @@ module rcn_top_tb;
       seen_target = last_transfer_of.exists(key_of(target)) ? last_transfer_of[key_of(target)] : -1;
       waited = 0;
       while (waited < 400 && !(last_transfer_of.exists(key_of(early)) && last_transfer_of[key_of(early)] != seen_early)) begin
-        if (waited % 8 == 7) begin
+        if (waited % 12 == 11) begin
           for (int j = 0; j < 4; j++) push(slice, add_flit(hold[j]));
         end
         tick();
@@ -1229,26 +1265,28 @@ module rcn_top_tb;
       end
 
       // the miss, timed from the sweeper's flush of the early sector twelve sets before
-      watch_slice = slice;
-      watch_addr = (variant == 1) ? target : miss;
-      watch_accept = -1;
-      watch_edge = -1;
-      watch_armed = 1'b1;
-      push(slice, add_flit(watch_addr), gap);
+      accept_watch[slice] = (variant == 1) ? target : miss;
+      accept_edge_of[slice] = -1;
+      push(slice, add_flit(accept_watch[slice]), gap);
       waited = 0;
       while (waited < 300 && !(last_transfer_of.exists(key_of(target)) && last_transfer_of[key_of(target)] != seen_target)) begin
-        if (waited % 8 == 7) begin
+        if (waited % 12 == 11) begin
           for (int j = 0; j < 4; j++) push(slice, add_flit(hold[j]));
         end
         tick();
         waited++;
       end
-      accept_edge = watch_accept;
-      watch_armed = 1'b0;
-      if (variant == 0 && waited < 300 && accept_edge >= 0) begin
-        // the sweeper read the target's set 7 cycles before its flush reached egress
-        int offset = int'(accept_edge + 1 - (last_transfer_of[key_of(target)] - 7));
-        sweep_hits[offset] = sweep_hits.exists(offset) ? sweep_hits[offset] + 1 : 1;
+      accept_edge = accept_edge_of[slice];
+      if (waited < 300 && last_transfer_of[key_of(target)] > last_transfer_of[key_of(early)]) begin
+        if (trial <= 2) begin
+          // undisturbed, the sweeper reads the target's set 7 cycles before its flush reaches egress
+          int measured = int'(last_transfer_of[key_of(target)] - last_transfer_of[key_of(early)]);
+          if (trial == 1 || measured < distance) distance = measured;
+        end else if (accept_edge >= 0) begin
+          int offset = int'(accept_edge + 1 - (last_transfer_of[key_of(early)] + distance - 7));
+          sweep_hits[100 * variant + offset] = sweep_hits.exists(100 * variant + offset)
+                                               ? sweep_hits[100 * variant + offset] + 1 : 1;
+        end
       end
       tick(40);
       wait_egress_quiet(20, 400);
@@ -1269,20 +1307,23 @@ module rcn_top_tb;
   task automatic test_sweep();
     set_timeout(1);
     fork
-      sweep_trials(0, 0, 4, 19);
-      sweep_trials(1, 0, 4, 19);
-      sweep_trials(2, 1, 4, 19);
-      sweep_trials(4, 2, 4, 19);
+      sweep_trials(0, 0);
+      sweep_trials(3, 1);
+      sweep_trials(4, 2);
       hot_timeout_trials(6, 12, 40);
       hot_timeout_trials(7, 13, 41);
     join
-    for (int offset = -3; offset <= 3; offset++) begin
-      if (!sweep_hits.exists(offset)) begin
-        fail($sformatf("sweep: no miss at offset %0d from the sweeper's read of its set", offset));
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        if (!sweep_hits.exists(100 * variant + offset)) begin
+          fail($sformatf("sweep: variant %0d, no miss at offset %0d from the sweeper's read of its set", variant,
+                         offset));
+        end
       end
     end
-    foreach (sweep_hits[offset]) begin
-      $display("sweep: offset %0d reached %0d times", offset, sweep_hits[offset]);
+    foreach (sweep_hits[key]) begin
+      $display("sweep: variant %0d offset %0d reached %0d times", (key + 50) / 100, key - 100 * ((key + 50) / 100),
+               sweep_hits[key]);
     end
   endtask
 
@@ -1377,12 +1418,12 @@ module rcn_top_tb;
     ready_mode[1] = 0;
     fence(8'h55);
     fence(8'haa);
+    for (int s = 0; s < SLICES; s++) generator[s] = 0;
+    wait_ingress_empty();
     ready_mode[0] = 2;
     ready_pct[0] = 30;
     fence(8'h0f);
     ready_mode[0] = 0;
-    for (int s = 0; s < SLICES; s++) generator[s] = 0;
-    wait_ingress_empty();
 
     // a stream of hits to a sector whose fill is pending must not hold the fence open
     hot = sector_addr(11, 1'b0, 5, 1, 9, 1'b0);
@@ -1461,6 +1502,7 @@ module rcn_top_tb;
     ready_mode[1] = 0;
     tick(100);
     withdraw_all();
+    fence(8'hff);
     backlog_burst(2'b01);
     backlog_burst(2'b10);
     backlog_burst(2'b11);
@@ -1573,17 +1615,19 @@ module rcn_top_tb;
     end
     wait_ingress_empty();
     wait_egress_quiet(30);
+
+    // every held copy leaves by fence, one flush per slice and sector, before any can time out
+    fence(8'hff);
+    reg_expect(8'h10, 32'(evict_expected[0]), "FLUSH_EVICT_E0");
+    reg_expect(8'h11, 32'(evict_expected[1]), "FLUSH_EVICT_E1");
+    reg_expect(8'h14, 32'd4, "FLUSH_FENCE_E0");
+    reg_expect(8'h15, 32'd4, "FLUSH_FENCE_E1");
+    reg_expect(8'h12, 32'd0, "FLUSH_TIMEOUT_E0");
+    reg_expect(8'h13, 32'd0, "FLUSH_TIMEOUT_E1");
     for (int s = 0; s < SLICES; s++) begin
       reg_expect(8'h20 + 8'(s), 32'(accepted[s]), $sformatf("ACCEPT_S%0d", s));
       reg_expect(8'h28 + 8'(s), 32'(combine_expected[s]), $sformatf("COMBINE_S%0d", s));
     end
-    reg_expect(8'h10, 32'(evict_expected[0]), "FLUSH_EVICT_E0");
-    reg_expect(8'h11, 32'(evict_expected[1]), "FLUSH_EVICT_E1");
-
-    // every held copy leaves by fence: one flush per slice and sector
-    fence(8'hff);
-    reg_expect(8'h14, 32'd4, "FLUSH_FENCE_E0");
-    reg_expect(8'h15, 32'd4, "FLUSH_FENCE_E1");
     held_op.delete();
 
     // and by timeout
@@ -1596,6 +1640,7 @@ module rcn_top_tb;
     tick(300);
     reg_expect(8'h12, 32'd8, "FLUSH_TIMEOUT_E0");
     reg_expect(8'h13, 32'd8, "FLUSH_TIMEOUT_E1");
+    reg_expect(8'h14, 32'd4, "FLUSH_FENCE_E0 after the timeouts");
     check_counters("registers");
   endtask
 
@@ -1778,6 +1823,8 @@ module rcn_top_tb;
       fence_rise[s] = 0;
       fence_acks[s] = 0;
       ready_seen[s] = 1'b0;
+      accept_watch[s] = '1;
+      accept_edge_of[s] = -1;
     end
     ready_mode[0] = 0;
     ready_mode[1] = 0;
