@@ -526,10 +526,10 @@ module rcn_top_tb;
     random_uses[slice][slot]++;
     index = random_sector[slice][slot];
     if (index % 3 == 0) begin
-      addr = sector_addr(4, 1'b1, slice, int'(index), int'(index % 64), bit'((index / 3 + slice) % 2));
+      addr = sector_addr(4, 1'b1, slice, int'(index), int'(index % 16), bit'((index / 3 + slice) % 2));
       flit = tracked_flit(addr, mask);
     end else begin
-      addr = sector_addr(2, 1'b0, slice, int'(index), int'(index % 64), bit'((index + slice) % 2));
+      addr = sector_addr(2, 1'b0, slice, int'(index), int'(index % 16), bit'((index + slice) % 2));
       flit = make_flit(addr, 4'd0, mask, random_data());
     end
     return {flit, 16'(gap)};
@@ -1060,6 +1060,17 @@ module rcn_top_tb;
           wait_ingress_empty();
         end
       end
+
+      // every way of a set held, and a fifth sector of the set flushes one while requests keep merging into all
+      for (int round = 0; round < 3; round++) begin
+        logic [34:0] crowd [5];
+        for (int j = 0; j < 5; j++) begin
+          crowd[j] = sector_addr(5, 1'b0, s, 200 + 10 * round + j, base + 6, bit'(j % 2));
+        end
+        for (int j = 0; j < 4; j++) push(s, add_flit(crowd[j]));
+        for (int i = 0; i < 15; i++) push(s, add_flit(crowd[(i + round) % 5]));
+        wait_ingress_empty();
+      end
       fence(8'd1 << s);
       wait_egress_quiet(10);
     end
@@ -1359,6 +1370,12 @@ module rcn_top_tb;
       wait_probes(2400);
     end
     $display("timeout: 1 tick, %0d flushes, margin over the lower bound %0d to %0d", probe_count, probe_min, probe_max);
+
+    // a request to a hot entry's sector around the cycle in which it times out
+    fork
+      hot_timeout_trials(2, 12, 26);
+      hot_timeout_trials(5, 27, 41);
+    join
     probe_min = 1 << 30;
     probe_max = -1;
     probe_count = 0;
@@ -1367,12 +1384,17 @@ module rcn_top_tb;
     set_timeout(63);
     timeout_check = 1'b1;
     timeout_probes(1000);
+    measure_stalls = 1'b1;
+    stall_cycles[0] = 0;
+    $display("timeout: probes at 63 ticks from cycle %0d", cycle);
 
-    // slice 0 takes most tag-read slots with misses that return from the bank, to push its sweeper late
-    for (int i = 0; i < 1600; i++) begin
+    // Slice 0 takes most tag-read slots with misses that return from the bank, to push its sweeper late. The
+    // stream ends before the probes are due, because it also holds the banks and so adds waits beyond the bound.
+    for (int i = 0; i < 480; i++) begin
       push(0, add_flit(sector_addr(10, 1'b0, 0, i % 6, i % 6, bit'(i % 2))));
     end
     wait_ingress_empty(4000);
+    $display("timeout: slice 0 stream of misses done at cycle %0d, %0d cycles held", cycle, stall_cycles[0]);
     wait_probes(3400);
     $display("timeout: 63 ticks, %0d flushes, margin over the lower bound %0d to %0d", probe_count, probe_min,
              probe_max);
@@ -1758,6 +1780,21 @@ module rcn_top_tb;
     reg_write_word(8'h01, 32'd44);
     reg_expect(8'h01, 32'd44, "TIMEOUT after the repeated write");
 
+    // a request raised while the register reset is low is taken after it
+    fork
+      begin
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        repeat (5) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(negedge reg_clk);
+        reg_access(1'b1, 8'h01, 32'd48, rdata, 1'b0);
+      end
+    join
+    reg_expect(8'h01, 32'd48, "TIMEOUT written by a request raised during a register reset");
+
     // both resets in mid-traffic, released in either order
     tick(100);
     fork
@@ -1856,6 +1893,7 @@ module rcn_top_tb;
     endcase
 
     drain_and_compare();
+    check_counters("end of run");
     tick(4);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
