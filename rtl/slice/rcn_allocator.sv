@@ -9,6 +9,12 @@ module rcn_allocator
   // stage M
   input  logic                          request_marked,
   input  logic [ADDR_W-1:0]             request_addr,
+  input  logic [ADDR_W-1:0]             port_addr,
+  input  logic                          head_load,
+  input  logic                          head_from_skid,
+  input  logic                          skid_from_port,
+  input  logic                          port_displaced,
+  input  logic                          skid_displaced,
   input  logic [2:0]                    request_opcode,
   input  logic                          miss_go,
   input  logic [HOT_ENTRIES-1:0]        alloc_entry,
@@ -67,7 +73,7 @@ module rcn_allocator
   output logic [LANES-1:0]              flush_mask,
   output logic [DATA_W-1:0]             flush_data,
   output logic [CAUSE_W-1:0]            flush_cause,
-  input  logic [2:0]                    flush_occupancy,
+  input  logic [3:0]                    flush_queued,
 
   // sweeper
   input  logic                          sweep_read_want,
@@ -144,6 +150,10 @@ module rcn_allocator
   logic [H-1:0]         wb_slot_clk;
   logic                 wb_full;
   logic [H-1:0]         wb_sector_hit;
+  logic [H-1:0]         head_wb_equal;
+  logic [H-1:0]         skid_wb_equal;
+  logic [H-1:0]         port_wb_next;
+  logic [H-1:0]         skid_wb_next;
   logic [ADDR_W-1:0]    wb_out_addr;
   logic [2:0]           wb_out_opcode;
   logic [LANES-1:0]     wb_out_mask;
@@ -157,7 +167,6 @@ module rcn_allocator
   logic [DATA_W-1:0]     fq_data [FILL_DEPTH];
   logic [LANES-1:0]      fq_mask [FILL_DEPTH];
   logic [H-1:0]          fq_entry [FILL_DEPTH];
-  logic [2:0]            fq_count;
   logic [5:0]            fq_wait;
   logic                  fq_push;
   logic                  fq_pop;
@@ -213,8 +222,7 @@ module rcn_allocator
   logic [CAUSE_W-1:0]   f_cause;
 
   // reservations
-  logic [3:0]           flush_claimed;
-  logic [2:0]           fill_claimed;
+  logic [2:0]           flush_claims;
   logic                 flush_room;
   logic                 fill_room;
   logic                 port_busy;
@@ -226,19 +234,28 @@ module rcn_allocator
 
   assign head_set = request_addr[SET_W-1:0];
 
-  // reservations: flushes in the queue, one per miss in L and F, and a flush from a hot entry or the sweeper
-  // a flush of its own entry by the miss in F is covered by that miss's reservation
+  // reservations: one per miss in L and F, and a flush from a hot entry or the sweeper in this cycle,
+  // checked against the queues' valid bits, which fill from the bottom
   assign port_busy = hot_flush_now || sweep_data_valid;
   assign port_extra = (hot_flush_now && !(f_valid && f_self)) || sweep_data_valid;
-  assign flush_claimed = 4'(flush_occupancy) + 4'(l_valid) + 4'(f_valid) + 4'(port_extra);
-  assign flush_permit = flush_claimed < 4'(FLUSH_DEPTH);
-  assign flush_room = flush_claimed + 4'(timeout_pick) < 4'(FLUSH_DEPTH);
+  assign flush_claims = 3'(l_valid) + 3'(f_valid) + 3'(port_extra);
+  assign flush_permit = fits(8'(flush_queued), FLUSH_DEPTH, flush_claims);
+  assign flush_room = fits(8'(flush_queued), FLUSH_DEPTH, flush_claims + 3'(timeout_pick));
   assign conflict_permit = flush_room && !port_busy;
-  assign sweep_bank_room = flush_claimed + 4'(timeout_pick) + 4'd1 < 4'(FLUSH_DEPTH);
+  assign sweep_bank_room = fits(8'(flush_queued), FLUSH_DEPTH, flush_claims + 3'(timeout_pick) + 3'd1);
 
   // a fill that merges in this cycle counts as free, and a miss always lets it merge
-  assign fill_claimed = fq_count - 3'(fq_valid[0]) + 3'(l_valid) + 3'(f_valid && f_action == ACT_FILL);
-  assign fill_room = fill_claimed < 3'(FILL_DEPTH);
+  assign fill_room = fits(8'(fq_valid >> 1), FILL_DEPTH, 3'(l_valid) + 3'(f_valid && f_action == ACT_FILL));
+
+  // true when a queue with these valid bits, filled from the bottom, takes one more entry beyond the claims
+  function automatic logic fits(input logic [7:0] queued, input int depth, input logic [2:0] claims);
+    fits = int'(claims) < depth;
+    for (int i = 0; i < depth; i++) begin
+      if (queued[i] && (i + int'(claims) >= depth - 1)) begin
+        fits = 1'b0;
+      end
+    end
+  endfunction
 
   // set interlocks of a miss
   for (genvar k = 0; k < H; k++) begin : g_pending
@@ -246,8 +263,20 @@ module rcn_allocator
                                 && (entry_set[k*SET_W +: SET_W] == head_set);
   end
 
+  // the write-back sector compare is made a cycle ahead, like the hot-entry compare
   for (genvar j = 0; j < H; j++) begin : g_sector
-    assign wb_sector_hit[j] = wb_valid[j] && (wb_addr[j] == request_addr);
+    assign port_wb_next[j] = wb_push[j] ? port_displaced : (wb_addr[j] == port_addr);
+    assign skid_wb_next[j] = wb_push[j] ? skid_displaced : skid_wb_equal[j];
+    assign wb_sector_hit[j] = wb_valid[j] && head_wb_equal[j];
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_wb_equal <= head_from_skid ? skid_wb_next : port_wb_next;
+    end
+    if (skid_from_port) begin
+      skid_wb_equal <= port_wb_next;
+    end
   end
 
   assign miss_permit = flush_room && fill_room && (entry_free || !wb_full) && !(|pending_invalidate)
@@ -492,15 +521,14 @@ module rcn_allocator
   assign fq_push = f_valid && f_action == ACT_FILL;
   assign fq_pop = fill_take;
 
-  always_comb begin
-    fq_count = '0;
-    for (int i = 0; i < FILL_DEPTH; i++) begin
-      fq_count = fq_count + 3'(fq_valid[i]);
-    end
-  end
-
   for (genvar i = 0; i < FILL_DEPTH; i++) begin : g_fill
-    assign fq_take_new[i] = fq_push && (3'(i) == fq_count - 3'(fq_pop));
+    if (i == 0) begin : g_first
+      assign fq_take_new[i] = fq_push && (fq_pop ? !fq_valid[1] : !fq_valid[0]);
+    end else if (i < FILL_DEPTH - 1) begin : g_middle
+      assign fq_take_new[i] = fq_push && (fq_pop ? (!fq_valid[i+1] && fq_valid[i]) : (!fq_valid[i] && fq_valid[i-1]));
+    end else begin : g_top
+      assign fq_take_new[i] = fq_push && (fq_pop ? fq_valid[i] : (!fq_valid[i] && fq_valid[i-1]));
+    end
     if (i < FILL_DEPTH - 1) begin : g_inner
       assign fq_load[i] = fq_take_new[i] || (fq_pop && fq_valid[i+1]);
     end else begin : g_last
@@ -636,7 +664,7 @@ module rcn_allocator
         tag_write_entry = tag_write_entry | {wb_addr[j][ADDR_W-1:SET_W], wb_opcode[j], wb_mask[j], wb_age[j]};
       end
     end
-    if (tag_port_sweep || !wb_go) begin
+    if (tag_port_sweep || invalidate_valid) begin
       tag_write_entry = '0;
     end
   end

@@ -1,6 +1,8 @@
 module rcn_flush_queue
   import rcn_pkg::*;
-(
+#(
+  parameter int DEPTH = 4
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -27,11 +29,11 @@ module rcn_flush_queue
   output logic [DATA_W-1:0]   egress_data,
   output logic [CAUSE_W-1:0]  egress_cause,
 
+  output logic [DEPTH-1:0]    queued,
   output logic [2:0]          occupancy,
   output logic                handover
 );
 
-  localparam int DEPTH = 4;
   localparam int FLUSH_W = ADDR_W + 3 + LANES + DATA_W + CAUSE_W;
 
   logic [DEPTH-1:0]   valid;
@@ -40,8 +42,8 @@ module rcn_flush_queue
   logic [FLUSH_W-1:0] second;
 
   logic               shift;
-  logic [2:0]         base_hold;
-  logic [2:0]         base_shift;
+  logic [DEPTH-1:0]   free_hold;
+  logic [DEPTH-1:0]   free_shift;
   logic [DEPTH-1:0]   first_hold;
   logic [DEPTH-1:0]   first_shift;
   logic [DEPTH-1:0]   second_hold;
@@ -65,14 +67,27 @@ module rcn_flush_queue
 
   // both outcomes of the handshake are prepared, so egress_ready only steers the last mux
   assign shift = valid[0] && egress_ready;
-  assign base_hold = occupancy;
-  assign base_shift = occupancy - 3'd1;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_place
-    assign first_hold[i] = first_valid && (base_hold == 3'(i));
-    assign first_shift[i] = first_valid && (base_shift == 3'(i));
-    assign second_hold[i] = second_valid && (base_hold + 3'(first_valid) == 3'(i));
-    assign second_shift[i] = second_valid && (base_shift + 3'(first_valid) == 3'(i));
+    if (i == 0) begin : g_bottom
+      assign free_hold[i] = !valid[i];
+    end else begin : g_upper
+      assign free_hold[i] = !valid[i] && valid[i-1];
+    end
+    if (i < DEPTH - 1) begin : g_below
+      assign free_shift[i] = !valid[i+1] && (i == 0 || valid[i]);
+    end else begin : g_top
+      assign free_shift[i] = valid[i];
+    end
+    assign first_hold[i] = first_valid && free_hold[i];
+    assign first_shift[i] = first_valid && free_shift[i];
+    if (i == 0) begin : g_second_bottom
+      assign second_hold[i] = second_valid && !first_valid && free_hold[i];
+      assign second_shift[i] = second_valid && !first_valid && free_shift[i];
+    end else begin : g_second_upper
+      assign second_hold[i] = second_valid && (first_valid ? free_hold[i-1] : free_hold[i]);
+      assign second_shift[i] = second_valid && (first_valid ? free_shift[i-1] : free_shift[i]);
+    end
     assign valid_hold[i] = valid[i] || first_hold[i] || second_hold[i];
     if (i < DEPTH - 1) begin : g_inner
       assign valid_shift[i] = valid[i+1] || first_shift[i] || second_shift[i];
@@ -130,5 +145,6 @@ module rcn_flush_queue
   assign egress_valid = valid[0];
   assign {egress_addr, egress_opcode, egress_mask, egress_data, egress_cause} = entry[0];
   assign handover = shift;
+  assign queued = valid;
 
 endmodule

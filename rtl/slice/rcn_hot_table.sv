@@ -15,6 +15,13 @@ module rcn_hot_table
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [LANES-1:0]               request_mask,
   input  logic [DATA_W-1:0]              request_data,
+  input  logic [ADDR_W-1:0]              port_addr,
+  input  logic [ADDR_W-1:0]              skid_addr,
+  input  logic                           head_load,
+  input  logic                           head_from_skid,
+  input  logic                           skid_from_port,
+  output logic                           port_displaced,
+  output logic                           skid_displaced,
   input  logic                           miss_permit,
   input  logic                           conflict_permit,
   input  logic                           hold,
@@ -97,6 +104,12 @@ module rcn_hot_table
 
   // stage M
   logic [H-1:0]        address_equal;
+  logic [H-1:0]        skid_equal;
+  logic [H-1:0]        port_equal;
+  logic                head_port_equal;
+  logic                head_skid_equal;
+  logic [H-1:0]        port_next;
+  logic [H-1:0]        skid_next;
   logic [H-1:0]        match;
   logic [H-1:0]        same;
   logic [H-1:0]        blocked;
@@ -145,10 +158,31 @@ module rcn_hot_table
   logic [H-1:0]        data_clk;
   logic [H-1:0]        addr_clk;
 
+  // The address compare is made a cycle ahead, for the request on the port and the one in the skid entry,
+  // and patched for the entry that stage M allocates, so stage M starts from flops.
+  assign head_port_equal = request_addr == port_addr;
+  assign head_skid_equal = request_addr == skid_addr;
+
+  for (genvar k = 0; k < H; k++) begin : g_ahead
+    assign port_equal[k] = addr[k] == port_addr;
+    assign port_next[k] = alloc_go[k] ? head_port_equal : port_equal[k];
+    assign skid_next[k] = alloc_go[k] ? head_skid_equal : skid_equal[k];
+  end
+
+  assign port_displaced = |(alloc_entry & port_equal);
+  assign skid_displaced = |(alloc_entry & skid_equal);
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      address_equal <= head_from_skid ? skid_next : port_next;
+    end
+    if (skid_from_port) begin
+      skid_equal <= port_next;
+    end
+  end
+
   // match
-  for (genvar k = 0; k < H; k++) begin : g_match
-    assign address_equal[k] = addr[k] == request_addr;
-    assign match[k] = request_valid && valid[k] && !flush_now[k] && address_equal[k];
+  for (genvar k = 0; k < H; k++) begin : g_match    assign match[k] = request_valid && valid[k] && !flush_now[k] && address_equal[k];
     assign same[k] = opcode[k] == request_opcode[2:0];
     assign blocked[k] = request_valid && (flushing[k] || flush_now[k]) && address_equal[k];
   end

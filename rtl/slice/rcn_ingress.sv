@@ -22,6 +22,10 @@ module rcn_ingress
   output logic [LANES-1:0]    request_mask,
   output logic [DATA_W-1:0]   request_data,
   output logic                marked_held,
+  output logic [ADDR_W-1:0]   skid_addr,
+  output logic                head_load,
+  output logic                head_from_skid,
+  output logic                skid_from_port,
 
   output logic                stat_accept
 );
@@ -42,7 +46,6 @@ module rcn_ingress
   logic [REQUEST_W-1:0] skid;
 
   logic                 take;
-  logic                 head_load;
   logic                 skid_load;
   logic                 skid_valid_next;
   logic                 skid_clk;
@@ -106,9 +109,12 @@ module rcn_ingress
   end
 
   // the skid entry loads only while stage M holds its request
+  assign head_from_skid = skid_valid;
+  assign skid_from_port = skid_load || (skid_valid && take && store);
+
   rcn_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load || (skid_valid && take && store)),
+    .enable      (skid_from_port),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -121,5 +127,6 @@ module rcn_ingress
   assign request_marked = head_marked;
   assign {request_addr, request_opcode, request_mask, request_data} = head;
   assign marked_held = head_marked || skid_marked;
+  assign skid_addr = skid[REQUEST_W-1 -: ADDR_W];
 
 endmodule

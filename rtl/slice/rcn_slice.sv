@@ -52,6 +52,12 @@ module rcn_slice
   logic [DATA_W-1:0]          request_data;
   logic                       request_take;
   logic                       marked_held;
+  logic [ADDR_W-1:0]          skid_addr;
+  logic                       head_load;
+  logic                       head_from_skid;
+  logic                       skid_from_port;
+  logic                       port_displaced;
+  logic                       skid_displaced;
   logic                       merge_go;
   logic                       miss_go;
   logic                       miss_permit;
@@ -161,6 +167,7 @@ module rcn_slice
 
   // flush queue
   logic                       second_valid;
+  logic [3:0]                 flush_queued;
   logic [2:0]                 flush_occupancy;
   logic                       handover;
   logic [2:0]                 egress_operation;
@@ -228,6 +235,10 @@ module rcn_slice
     .request_mask   (request_mask),
     .request_data   (request_data),
     .marked_held    (marked_held),
+    .skid_addr      (skid_addr),
+    .head_load      (head_load),
+    .head_from_skid (head_from_skid),
+    .skid_from_port (skid_from_port),
     .stat_accept    (stat_accept)
   );
 
@@ -242,6 +253,13 @@ module rcn_slice
     .request_opcode   (request_opcode),
     .request_mask     (request_mask),
     .request_data     (request_data),
+    .port_addr        (ingress_addr),
+    .skid_addr        (skid_addr),
+    .head_load        (head_load),
+    .head_from_skid   (head_from_skid),
+    .skid_from_port   (skid_from_port),
+    .port_displaced   (port_displaced),
+    .skid_displaced   (skid_displaced),
     .miss_permit      (miss_permit),
     .conflict_permit  (conflict_permit),
     .hold             (sweep_claim),
@@ -302,6 +320,12 @@ module rcn_slice
     .tick                  (tick),
     .request_marked        (request_marked),
     .request_addr          (request_addr),
+    .port_addr             (ingress_addr),
+    .head_load             (head_load),
+    .head_from_skid        (head_from_skid),
+    .skid_from_port        (skid_from_port),
+    .port_displaced        (port_displaced),
+    .skid_displaced        (skid_displaced),
     .request_opcode        (request_opcode[2:0]),
     .miss_go               (miss_go),
     .alloc_entry           (alloc_entry),
@@ -348,7 +372,7 @@ module rcn_slice
     .flush_mask            (f_flush_mask),
     .flush_data            (f_flush_data),
     .flush_cause           (f_flush_cause),
-    .flush_occupancy       (flush_occupancy),
+    .flush_queued          (flush_queued),
     .sweep_read_want       (sweep_read_want),
     .sweep_bank_want       (sweep_bank_want),
     .sweep_set             (sweep_set),
@@ -479,6 +503,7 @@ module rcn_slice
     .egress_mask   (egress_mask),
     .egress_data   (egress_data),
     .egress_cause  (egress_cause),
+    .queued        (flush_queued),
     .occupancy     (flush_occupancy),
     .handover      (handover)
   );

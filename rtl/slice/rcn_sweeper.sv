@@ -71,6 +71,7 @@ module rcn_sweeper
   logic               eval_work;
   logic               busy_done;
   logic               fence_accept;
+  logic               bank_pending;
   logic               wants;
   logic               granted;
 
@@ -97,17 +98,19 @@ module rcn_sweeper
     end
   end
 
-  assign bank_want = busy && (|pending) && !data_valid && !busy_set_flushing && bank_room;
+  assign bank_pending = busy && (|pending) && !data_valid && !busy_set_flushing;
+  assign bank_want = bank_pending && bank_room;
   assign busy_done = busy && !(|pending) && !data_valid && !(busy_fence && busy_set_held);
   assign fence_accept = fence_start && !fence_mode && !busy && !eval_valid && !clearing;
   assign read_want = !clearing && !busy && !set_interlocked && !(fence_start && !fence_mode)
                   && !(fence_mode && fence_reads_done);
   assign access_set = busy ? busy_set : read_set;
 
-  // after 32 cycles without the slot, stage M holds its request
-  assign wants = read_want || bank_want;
+  // After 32 cycles without its access, stage M holds its request. A wait for flush-queue room counts too,
+  // because misses would otherwise take every entry that the egress frees.
+  assign wants = read_want || bank_pending;
   assign granted = read_go || bank_go;
-  assign claim = wants && (wait_count == 6'(CLAIM_WAIT));
+  assign claim = wait_count == 6'(CLAIM_WAIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
