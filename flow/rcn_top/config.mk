@@ -1,0 +1,70 @@
+export PLATFORM = asap7
+export DESIGN_NAME = rcn_top
+export DESIGN_NICKNAME = rcn_top
+
+RCN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RCN_FLOW := $(RCN_ROOT)/flow/rcn_top
+export RCN_COMMON := $(RCN_ROOT)/flow/common
+
+# sources
+export TOP_RTL ?= $(sort $(wildcard $(RCN_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES = $(RCN_ROOT)/rtl/common/rcn_pkg.sv \
+                       $(RCN_ROOT)/rtl/common/rcn_lane_alu.sv \
+                       $(RCN_ROOT)/rtl/common/rcn_sync.sv \
+                       $(RCN_ROOT)/rtl/common/rcn_clock_gate.sv \
+                       $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(RCN_FLOW)/rcn_top_func.sdc
+export RCN_SDC_FILE = $(SDC_FILE)
+export RCN_FLOW_DIR = $(RCN_FLOW)
+
+# slice abstract, a black box from synthesis on
+export SLICE_VIEWS ?= $(RCN_ROOT)/build/flow/rcn_top/slice
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rcn_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rcn_slice_slow.lib
+
+# corners and threshold voltages
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcn_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcn_slice_fast.lib
+export ASAP7_USE_VT = LVT RVT
+export LAYER_PARASITICS_FILE = $(RCN_COMMON)/set_rc.tcl
+export CLOCK_WIRE_LAYER = M5
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+
+# floorplan
+export SLICE_MARGIN = 10
+export SLICE_CHANNEL = 12
+export STRIP_HEIGHT = 60
+export CORE_INSET = 2.16
+export PRE_FLOORPLAN_TCL = $(RCN_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(RCN_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(RCN_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(RCN_COMMON)/scan_swap.tcl
+
+# scan, the top's own chains on scan_in and scan_out bits 32 to 35
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 32
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export SCAN_PORT_EDGE = west
+export SCAN_NOT_LAST = u_registers.request_q* u_registers.core_ack* u_reset_control.register_rst_q* \
+                       u_registers.u_*_sync.first_stage*
+
+# placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(RCN_FLOW)/post_global_place.tcl
+export SPARE_NEAR = g_egress*u_arbiter*
+export SPARE_PCT = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

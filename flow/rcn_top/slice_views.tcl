@@ -1,0 +1,34 @@
+set corner $::env(VIEW_CORNER)
+set views $::env(SLICE_VIEWS)
+set database $::env(SLICE_DATABASE)
+
+# libraries of one corner
+switch $corner {
+  slow { set libraries $::env(WC_NLDM_LIB_FILES) }
+  fast { set libraries $::env(BC_NLDM_LIB_FILES) }
+  typ { set libraries $::env(TC_NLDM_LIB_FILES) }
+}
+# the SRAMs have typical views only
+lappend libraries $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+foreach library $libraries {
+  read_liberty $library
+}
+
+read_db $database
+source $::env(LAYER_PARASITICS_FILE)
+
+# The view's constraints hold the clock alone. A driving cell on the clock
+# port would be counted into every arc of the model.
+read_sdc $::env(RCN_FLOW_DIR)/rcn_slice_view.sdc
+estimate_parasitics -placement
+if { [regexp {^[4-6]_} [file tail $database]] } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name rcn_slice_$corner $views/rcn_slice_$corner.lib
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $views/rcn_slice.lef
+}
+puts "slice views: $corner from $database"

@@ -1,0 +1,69 @@
+RCN_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+TOP_CORES ?= 4
+
+TOP_WORK ?= $(RCN_ROOT)/build/flow/rcn_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/base
+SLICE_VIEWS ?= $(TOP_WORK)/slice
+TOP_EARLY ?= $(RCN_ROOT)/build/h_top_flow/early
+
+# the slice's abstract comes from its latest database, placed at least
+SLICE_DATABASE ?= $(lastword $(wildcard $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/3_place.odb \
+                                        $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/4_cts.odb \
+                                        $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/6_final.odb))
+
+# the platform sets DONT_USE_CELLS itself, so the list goes on the command line
+# DFFHQx4 has no scan twin, so synthesis must not use it
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(RCN_ROOT)/flow/rcn_top/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	SLICE_VIEWS=$(SLICE_VIEWS) \
+	NUM_CORES=$(TOP_CORES) \
+	'DONT_USE_CELLS=$(TOP_DONT_USE)'
+
+.PHONY: top-slice-views top-synth top-floorplan top-place top-report-place top-image top-early top-clean
+
+# slice abstract, one corner a session
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output and hide hold misses at the top.
+top-slice-views:
+	@test -n "$(SLICE_DATABASE)" || { echo "top-slice-views: the slice has no placed database yet"; exit 1; }
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow fast typ; do \
+		$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/slice_views.tcl \
+			RUN_LOG_NAME_STEM=0_slice_views_$$corner VIEW_CORNER=$$corner \
+			SLICE_DATABASE=$(SLICE_DATABASE) || exit 1; \
+	done
+
+# stages
+top-synth:
+	@test -f $(SLICE_VIEWS)/rcn_slice.lef || { echo "top-synth: no slice abstract, run make top-slice-views"; exit 1; }
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+# rerun one stage or step from the saved database before it, e.g. top-redo-3_3_place_gp
+top-redo-%:
+	$(TOP_ORFS) do-$*
+
+# reports and checks
+top-report-place: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/report_place.tcl RUN_LOG_NAME_STEM=3_9_report
+
+top-image: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/place_image.tcl RUN_LOG_NAME_STEM=3_9_image
+	mkdir -p $(RCN_ROOT)/runs/rcn_top
+	SHAPES=$(TOP_WORK)/objects/asap7/rcn_top/base/3_place_shapes.txt IMAGE_FILE=$(RCN_ROOT)/runs/rcn_top/place.png \
+		klayout -zz -r $(RCN_ROOT)/flow/rcn_top/place_image.py
+
+top-early: top-place
+	cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY)
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
