@@ -47,7 +47,17 @@
     ],
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=evict",
+      "+test=stream",
+      "+test=conflict",
+      "+test=sweep",
+      "+test=timeout",
+      "+test=fence",
+      "+test=backpressure",
+      "+test=merge",
+      "+test=registers",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -79,7 +79,8 @@
   "model": "model/rcn_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rcn_slice"
   ],
   "platform": "asap7",
   "flow": {
