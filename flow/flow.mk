@@ -1,0 +1,72 @@
+RCN_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+RCN_CORES ?= 8
+
+SLICE_WORK ?= $(RCN_ROOT)/build/flow/rcn_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rcn_slice/base
+SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/rcn_slice/base
+SLICE_OUTLINE := $(SLICE_WORK)/outline.mk
+
+# the platform sets DONT_USE_CELLS itself, so the list goes on the command line
+# DFFHQx4 has no scan twin, so synthesis must not use it
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(RCN_ROOT)/flow/rcn_slice/config.mk \
+	WORK_HOME=$(SLICE_WORK) \
+	NUM_CORES=$(RCN_CORES) \
+	'DONT_USE_CELLS=$(SLICE_DONT_USE)'
+
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts
+.PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-clean
+
+# stages
+slice-synth:
+	$(SLICE_ORFS) synth
+
+slice-outline: slice-synth
+	@if [ ! -f $(SLICE_OUTLINE) ] || [ $(SLICE_RESULTS)/1_synth.odb -nt $(SLICE_OUTLINE) ]; then \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/outline.py \
+			RUN_LOG_NAME_STEM=1_9_outline OUTLINE_FILE=$(SLICE_OUTLINE); \
+	fi
+
+slice-floorplan: slice-outline
+	@if [ -f $(SLICE_RESULTS)/2_1_floorplan.odb ] && [ $(SLICE_OUTLINE) -nt $(SLICE_RESULTS)/2_1_floorplan.odb ]; then \
+		$(SLICE_ORFS) clean_floorplan; \
+	fi
+	$(SLICE_ORFS) floorplan
+
+slice-place: slice-floorplan
+	$(SLICE_ORFS) place
+
+slice-cts: slice-place
+	$(SLICE_ORFS) cts
+
+# rerun one stage or step from the saved database before it, e.g. slice-redo-place or slice-redo-3_3_place_gp
+slice-redo-%:
+	$(SLICE_ORFS) do-$*
+
+# reports and checks
+slice-report-place: slice-place
+	$(SLICE_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/report_stage.tcl \
+		RUN_LOG_NAME_STEM=3_9_report REPORT_STAGE=3_place
+
+slice-check: slice-place
+	openroad -python -no_init -exit $(RCN_ROOT)/scripts/check_floorplan.py \
+		--odb $(SLICE_RESULTS)/3_place.odb --config $(RCN_ROOT)/flow/rcn_slice/config.mk
+
+# the committed bad case must fail the check
+slice-check-bad:
+	! openroad -python -no_init -exit $(RCN_ROOT)/scripts/check_floorplan.py \
+		--def $(RCN_ROOT)/tests/cases/check_floorplan/bad_orientation.def \
+		--config $(RCN_ROOT)/tests/cases/check_floorplan/bad_settings.mk
+
+slice-early: slice-place
+	cd $(RCN_ROOT) && signoff run signoff/rcn_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(RCN_ROOT)/build/h_slice_flow/early
+
+slice-image: slice-place
+	$(SLICE_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/save_image.tcl \
+		RUN_LOG_NAME_STEM=3_9_image IMAGE_STAGE=3_place IMAGE_FILE=$(RCN_ROOT)/runs/rcn_slice/place.png
+
+slice-clean:
+	rm -rf $(SLICE_WORK)

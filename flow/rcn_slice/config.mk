@@ -1,0 +1,80 @@
+export PLATFORM = asap7
+export DESIGN_NAME = rcn_slice
+export DESIGN_NICKNAME = rcn_slice
+
+RCN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RCN_FLOW := $(RCN_ROOT)/flow/rcn_slice
+export RCN_COMMON := $(RCN_ROOT)/flow/common
+
+# sources
+RCN_RTL ?= $(RCN_ROOT)/rtl
+export VERILOG_FILES = $(RCN_RTL)/common/rcn_pkg.sv \
+                       $(filter-out %/rcn_pkg.sv,$(sort $(wildcard $(RCN_RTL)/common/*.sv))) \
+                       $(sort $(wildcard $(RCN_RTL)/slice/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(RCN_FLOW)/rcn_slice_func.sdc
+export RCN_SDC_FILE = $(SDC_FILE)
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners and threshold voltages
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT RVT
+export SLVT_MAX_PCT = 28
+export LAYER_PARASITICS_FILE = $(RCN_COMMON)/set_rc.tcl
+export CLOCK_WIRE_LAYER = M5
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export SYNTH_HIERARCHICAL = 1
+export ADDER_MAP_FILE =
+
+# floorplan
+-include $(WORK_HOME)/outline.mk
+# repair without wire parasitics is slow and blind here, so the placed design is repaired instead
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION_TARGET = 45
+export OUTLINE_MARGIN = 2.16
+export OUTLINE_GRID = 0.432 2.16
+export MACRO_PLACEMENT_TCL = $(RCN_FLOW)/macro_place.tcl
+export MACRO_PIN_KEEPOUT = 10
+export MACRO_SIDE_KEEPOUT = 2
+export MACRO_ROWS_HALO_X = $(MACRO_SIDE_KEEPOUT)
+export MACRO_ROWS_HALO_Y = $(MACRO_SIDE_KEEPOUT)
+export PDN_TCL = $(RCN_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(RCN_COMMON)/scan_swap.tcl
+
+# scan
+export SCAN_CHAINS = 4
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_R
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(RCN_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RCN_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RCN_COMMON)/spare_cells.tcl
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(RCN_COMMON)/place_repair.tcl
+export SPARE_NEAR = u_hot_table/*
+export STAGE_M_CELLS = u_hot_table/*
+export SPARE_PCT = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5

@@ -1,0 +1,53 @@
+# times in ps, capacitances in fF
+
+# core clock
+set period 1111
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the macros have typical views only, so they take twice the derate
+set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ingress
+set ingress_in [get_ports {ingress_valid ingress_addr[*] ingress_opcode[*] ingress_mask[*] ingress_data[*]}]
+set_input_delay {*}$outside -max 600 $ingress_in
+set_input_delay {*}$outside -min 0 $ingress_in
+set_output_delay {*}$outside -max 600 [get_ports ingress_ready]
+set_output_delay {*}$outside -min 0 [get_ports ingress_ready]
+
+# egress
+set egress_out [get_ports {egress_valid egress_addr[*] egress_opcode[*] egress_mask[*] egress_data[*] egress_cause[*]}]
+set_output_delay {*}$outside -max 550 $egress_out
+set_output_delay {*}$outside -min 0 $egress_out
+set_input_delay {*}$outside -max 550 [get_ports egress_ready]
+set_input_delay {*}$outside -min 0 [get_ports egress_ready]
+
+# fence, configuration, counters and reset
+set control_in [get_ports {fence_req cfg_timeout[*] rst_n}]
+set_input_delay {*}$outside -max 500 $control_in
+set_input_delay {*}$outside -min 0 $control_in
+set control_out [get_ports {fence_ack stat_accept stat_combine}]
+set_output_delay {*}$outside -max 500 $control_out
+set_output_delay {*}$outside -min 0 $control_out
+
+# scan
+set scan_budget [expr {0.45 * $period}]
+set scan_in [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $scan_budget $scan_in
+set_input_delay {*}$outside -min 0 $scan_in
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

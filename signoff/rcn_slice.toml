@@ -1,0 +1,65 @@
+include = "signoff/rcn_slice.limits.toml"
+design = "designs/rcn_slice.json"
+
+[files]
+synth = "build/flow/rcn_slice/results/asap7/rcn_slice/base/1_2_yosys.v"
+odb = "build/flow/rcn_slice/results/asap7/rcn_slice/base/6_final.odb"
+gds = "build/flow/rcn_slice/results/asap7/rcn_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/rcn_slice/rcn_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rcn_slice/rcn_slice_shift.sdc"]
+
+# slice port budgets, flop to flop across the boundary with the top
+[[timing.port]]
+name = ["ingress_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["egress_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["fence_*", "cfg_*", "rst_n", "stat_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched by location in the flow, after synthesis"
