@@ -153,6 +153,7 @@ module rcn_hot_table
   logic [H-1:0]        invalidate_pick;
   logic [H-1:0]        mark_hit;
 
+  logic [H-1:0]        use_merge;
   logic [H-1:0]        data_load;
   logic [H-1:0]        addr_load;
   logic [H-1:0]        data_clk;
@@ -397,7 +398,10 @@ module rcn_hot_table
     end
   end
 
-  // entry contents, clocked only when written
+  // Entry contents are clocked only when written. The late decisions of stage M drive only the clock
+  // gates, and the choice between the lane ALUs and the request comes from the early match.
+  assign use_merge = fill_take ? fill_entry : (match & same);
+
   for (genvar k = 0; k < H; k++) begin : g_entry
     assign data_load[k] = alloc_go[k] || conflict_entry[k] || merge_entry[k] || fill_go[k];
     assign addr_load[k] = alloc_go[k] || conflict_entry[k];
@@ -422,12 +426,12 @@ module rcn_hot_table
     logic [2:0]        opcode_q;
 
     always_ff @(posedge data_clk[k]) begin
-      if (addr_load[k]) begin
-        data_q <= request_data;
-        mask_q <= request_mask;
-      end else begin
+      if (use_merge[k]) begin
         data_q <= merged_data;
         mask_q <= merged_mask;
+      end else begin
+        data_q <= request_data;
+        mask_q <= request_mask;
       end
     end
 
