@@ -52,7 +52,7 @@ module rcn_top_tb;
   logic [35:0] scan_out;
 
   initial begin
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       in_flit[s] = '0;
     end
   end
@@ -135,6 +135,8 @@ module rcn_top_tb;
     .reg_rdata       (reg_rdata)
   );
 
+  int slice_count = SLICES;
+
   // error reporting
   int errors = 0;
   longint cycle = 0;
@@ -150,7 +152,7 @@ module rcn_top_tb;
   endfunction
 
   // ingress queues and generators
-  item_t    in_queue [SLICES][$];
+  request_queues queues = new();
   int       gap_left [SLICES];
   bit       head_open [SLICES];
   int       generator [SLICES];
@@ -239,12 +241,10 @@ module rcn_top_tb;
   logic [7:0] fence_ack_seen = '0;
 
   function automatic longint key_of(logic [34:0] addr);
-    /*verilator no_inline_task*/
     return longint'({29'd0, addr});
   endfunction
 
   function automatic longint slice_key(int slice, logic [34:0] addr);
-    /*verilator no_inline_task*/
     return longint'({26'd0, slice[2:0], addr});
   endfunction
 
@@ -265,12 +265,7 @@ module rcn_top_tb;
   endfunction
 
   function automatic logic [255:0] random_data();
-    /*verilator no_inline_task*/
-    logic [255:0] data;
-    for (int lane = 0; lane < LANES; lane++) begin
-      data[32*lane +: 32] = $urandom;
-    end
-    return data;
+    return flit_maker::random_data();
   endfunction
 
   // add request with one new bit per lane, so that L2 shows which contributions arrived
@@ -287,7 +282,7 @@ module rcn_top_tb;
       fail($sformatf("bench: tracked sector %h out of bits", addr));
     end
     data = random_data();
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lane_count; lane++) begin
       if (mask[lane]) begin
         data[32*lane +: 32] = 32'd1 << bit_index;
       end
@@ -296,8 +291,7 @@ module rcn_top_tb;
   endfunction
 
   function automatic flit_t add_flit(logic [34:0] addr);
-    /*verilator no_inline_task*/
-    return make_flit(addr, 4'd0, 8'hff, random_data());
+    return flit_maker::add(addr);
   endfunction
 
   // scoreboard: accepted request
@@ -327,7 +321,7 @@ module rcn_top_tb;
     end
     expect_image[key] = apply_sector(expect_of(flit.addr), flit.opcode[2:0], flit.mask, flit.data);
     pending = lane_pending.exists(key) ? lane_pending[key] : '0;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lane_count; lane++) begin
       if (flit.mask[lane]) begin
         pending[16*lane +: 16] = pending[16*lane +: 16] + 16'd1;
       end
@@ -341,7 +335,7 @@ module rcn_top_tb;
     if (flit.addr[30]) begin
       longint skey = slice_key(slice, flit.addr);
       logic [255:0] bits = slice_bits.exists(skey) ? slice_bits[skey] : '0;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < lane_count; lane++) begin
         if (flit.mask[lane]) begin
           bits[32*lane +: 32] = bits[32*lane +: 32] | flit.data[32*lane +: 32];
         end
@@ -375,14 +369,14 @@ module rcn_top_tb;
     if (flit.opcode[3] || flit.opcode[2:0] > 3'd4) begin
       fail($sformatf("egress%0d sector %h with opcode %0d", port, flit.addr, flit.opcode));
     end
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lane_count; lane++) begin
       if (!flit.mask[lane] && flit.data[32*lane +: 32] != 32'd0) begin
         fail($sformatf("egress%0d sector %h lane %0d outside the mask is %h", port, flit.addr, lane,
                        flit.data[32*lane +: 32]));
       end
     end
     pending = lane_pending.exists(key) ? lane_pending[key] : '0;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lane_count; lane++) begin
       if (flit.mask[lane]) begin
         if (pending[16*lane +: 16] == 16'd0) begin
           fail($sformatf("egress%0d sector %h lane %0d sent with no contribution outstanding", port,
@@ -398,7 +392,7 @@ module rcn_top_tb;
     // contributions in one transfer of a tracked sector
     if (flit.addr[30]) begin
       seen = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < lane_count; lane++) begin
         seen = seen | flit.data[32*lane +: 32];
       end
       count = $countones(seen);
@@ -477,7 +471,7 @@ module rcn_top_tb;
     slice_bits.delete();
     fence_cover.delete();
     probe_open.delete();
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       accepted[s] = 0;
       dropped_count[s] = 0;
     end
@@ -563,11 +557,11 @@ module rcn_top_tb;
       if (core_low_edges > 0) begin
         release_edge = cycle;
         after_release = 1'b1;
-        for (int s = 0; s < SLICES; s++) begin
+        for (int s = 0; s < slice_count; s++) begin
           ready_seen[s] = 1'b0;
         end
         resync();
-        for (int s = 0; s < SLICES; s++) begin
+        for (int s = 0; s < slice_count; s++) begin
           if (fence_req[s]) begin
             fence_rise[s] = cycle;
           end
@@ -575,7 +569,7 @@ module rcn_top_tb;
       end
       core_low_edges = 0;
       if (after_release) begin
-        for (int s = 0; s < SLICES; s++) begin
+        for (int s = 0; s < slice_count; s++) begin
           if (in_ready[s]) begin
             ready_seen[s] = 1'b1;
           end else if (!ready_seen[s] && cycle - release_edge > 80) begin
@@ -587,7 +581,7 @@ module rcn_top_tb;
           fail("egress valid or fence_ack high before the tag stores are cleared");
         end
         all_seen = 1'b1;
-        for (int s = 0; s < SLICES; s++) begin
+        for (int s = 0; s < slice_count; s++) begin
           all_seen &= ready_seen[s];
         end
         if (all_seen) after_release = 1'b0;
@@ -595,7 +589,7 @@ module rcn_top_tb;
     end
 
     // fence monitor, before this edge's transfers
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       if (fence_req[s] && !fence_req_seen[s] && rst_n) begin
         fence_snapshot(s);
       end
@@ -642,12 +636,12 @@ module rcn_top_tb;
 
     // ingress
     accepted_now = in_valid & in_ready;
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       if (accepted_now[s]) begin
         if (rst_n && core_low_edges == 0) begin
           accept_request(s, in_flit[s]);
         end
-        void'(in_queue[s].pop_front());
+        queues.pop(s);
         head_open[s] = 1'b0;
       end
       if (measure_stalls && in_valid[s] && !in_ready[s]) begin
@@ -657,31 +651,31 @@ module rcn_top_tb;
         window_offered += longint'(in_valid[s]);
         window_accepted += longint'(accepted_now[s]);
       end
-      if (generator[s] == 1 && in_queue[s].size() == 0) begin
-        in_queue[s].push_back({workload_flit(s), 16'd0});
+      if (generator[s] == 1 && queues.size(s) == 0) begin
+        queues.push(s, workload_flit(s), 0);
       end
-      if (generator[s] == 2 && in_queue[s].size() == 0) begin
-        in_queue[s].push_back(random_item(s));
+      if (generator[s] == 2 && queues.size(s) == 0) begin
+        queues.push_item(s, random_item(s));
       end
-      if (in_queue[s].size() == 0) begin
+      if (queues.size(s) == 0) begin
         in_valid[s] <= 1'b0;
       end else begin
         if (!head_open[s]) begin
           head_open[s] = 1'b1;
-          gap_left[s] = int'(in_queue[s][0].gap);
+          gap_left[s] = int'(queues.head(s).gap);
         end
         if (gap_left[s] > 0) begin
           gap_left[s]--;
           in_valid[s] <= 1'b0;
         end else begin
           in_valid[s] <= 1'b1;
-          in_flit[s] <= in_queue[s][0].flit;
+          in_flit[s] <= queues.head(s).flit;
         end
       end
     end
 
     // fence handshakes
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       case (fence_state[s])
         0: begin
           if (fence_start[s]) begin
@@ -754,15 +748,15 @@ module rcn_top_tb;
   endtask
 
   function automatic void push(int slice, flit_t flit, int gap = 0);
-    in_queue[slice].push_back({flit, 16'(gap)});
+    queues.push(slice, flit, gap);
   endfunction
 
   task automatic wait_ingress_empty(int limit = 20000);
     int waited = 0;
     while (waited < limit) begin
       bit empty = 1'b1;
-      for (int s = 0; s < SLICES; s++) begin
-        if (in_queue[s].size() != 0 || generator[s] != 0) empty = 1'b0;
+      for (int s = 0; s < slice_count; s++) begin
+        if (queues.size(s) != 0 || generator[s] != 0) empty = 1'b0;
       end
       if (empty) break;
       tick();
@@ -772,8 +766,8 @@ module rcn_top_tb;
   endtask
 
   task automatic withdraw_all();
-    for (int s = 0; s < SLICES; s++) begin
-      in_queue[s].delete();
+    for (int s = 0; s < slice_count; s++) begin
+      queues.clear(s);
       generator[s] = 0;
     end
     tick();
@@ -792,7 +786,7 @@ module rcn_top_tb;
 
   task automatic fence(logic [7:0] slices);
     int waited = 0;
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       if (slices[s]) begin
         fence_busy[s] = 1'b1;
         fence_start[s] = 1'b1;
@@ -882,7 +876,7 @@ module rcn_top_tb;
     logic [31:0] rdata;
     longint flushes [2];
     longint merges [2];
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       reg_expect(8'h20 + 8'(s), 32'(accepted[s]), $sformatf("%s ACCEPT_S%0d", what, s));
     end
     for (int e = 0; e < 2; e++) begin
@@ -911,7 +905,7 @@ module rcn_top_tb;
       sectors++;
       if (l2_of(key[34:0]) !== expect_image[key]) begin
         logic [255:0] have = l2_of(key[34:0]);
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
           if (have[32*lane +: 32] !== expect_image[key][32*lane +: 32]) begin
             fail($sformatf("sector %h lane %0d: L2 has %h, expected %h", key[34:0], lane, have[32*lane +: 32],
                            expect_image[key][32*lane +: 32]));
@@ -929,7 +923,7 @@ module rcn_top_tb;
     longint permille;
     set_timeout(63);
     combine_model = 1'b1;
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       gen_index[s] = s % 4;
       generator[s] = 1;
     end
@@ -938,7 +932,7 @@ module rcn_top_tb;
     window_start = start + 700;
     window_end = window_start + window_cycles;
     while (cycle < window_end) tick();
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       generator[s] = 0;
     end
     permille = 10000 * window_accepted / (SLICES * window_cycles);
@@ -949,7 +943,7 @@ module rcn_top_tb;
     end
     wait_ingress_empty();
     wait_egress_quiet(40);
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       reg_expect(8'h28 + 8'(s), 32'(combine_expected[s]), $sformatf("COMBINE_S%0d", s));
     end
     $display("workload: %0d requests, %0d combined", accepted.sum(), combine_expected.sum());
@@ -969,7 +963,7 @@ module rcn_top_tb;
 
   task automatic test_evict();
     set_timeout(63);
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       logic [34:0] resident [4];
       logic [34:0] other;
       flit_t flit;
@@ -1078,7 +1072,6 @@ module rcn_top_tb;
 
   // full-rate streams: every offered cycle must be accepted
   function automatic logic [34:0] stream_addr(int pattern, int slice, longint sector, int set_mode);
-    /*verilator no_inline_task*/
     int set;
     case (set_mode)
       0: set = int'(sector % 8) + 8 * (slice % 4);
@@ -1090,7 +1083,7 @@ module rcn_top_tb;
 
   task automatic run_stream(int pattern, logic [7:0] slices, int length);
     longint start_count [SLICES];
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       start_count[s] = accepted[s];
       stall_cycles[s] = 0;
       if (!slices[s]) continue;
@@ -1111,7 +1104,7 @@ module rcn_top_tb;
     measure_stalls = 1'b1;
     wait_ingress_empty();
     measure_stalls = 1'b0;
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       if (!slices[s]) continue;
       if (stall_cycles[s] != 0) begin
         fail($sformatf("stream pattern %0d: slice %0d held %0d of %0d requests", pattern, s, stall_cycles[s],
@@ -1205,7 +1198,7 @@ module rcn_top_tb;
     reg_expect(8'h11, 32'(evict_expected[1]), "FLUSH_EVICT_E1");
     reg_expect(8'h12, 32'd0, "FLUSH_TIMEOUT_E0");
     reg_expect(8'h13, 32'd0, "FLUSH_TIMEOUT_E1");
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       reg_expect(8'h20 + 8'(s), 32'(accepted[s]), $sformatf("ACCEPT_S%0d", s));
       reg_expect(8'h28 + 8'(s), 32'(combine_expected[s]), $sformatf("COMBINE_S%0d", s));
     end
@@ -1340,7 +1333,7 @@ module rcn_top_tb;
 
   // timeout bounds at 1 and 63 ticks
   task automatic timeout_probes(int first_index);
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       for (int p = 0; p < 8; p++) begin
         logic [34:0] sector = sector_addr(3, 1'b0, s, first_index + p, 32 + 4 * p + s % 4, bit'((p + s) % 2));
         push(s, add_flit(sector), (p == 0) ? s : 1 + (p + s) % 3);
@@ -1412,7 +1405,7 @@ module rcn_top_tb;
     logic [34:0] hot;
     set_timeout(63);
     random_gap_pct = 20;
-    for (int s = 0; s < SLICES; s++) generator[s] = 2;
+    for (int s = 0; s < slice_count; s++) generator[s] = 2;
     tick(100);
 
     // fences during traffic, one or several slices at once
@@ -1426,7 +1419,7 @@ module rcn_top_tb;
     ready_mode[0] = 1;
     ready_mode[1] = 1;
     tick(150);
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       if (s % 2 == 0) begin
         fence_busy[s] = 1'b1;
         fence_start[s] = 1'b1;
@@ -1440,7 +1433,7 @@ module rcn_top_tb;
     ready_mode[1] = 0;
     fence(8'h55);
     fence(8'haa);
-    for (int s = 0; s < SLICES; s++) generator[s] = 0;
+    for (int s = 0; s < slice_count; s++) generator[s] = 0;
     wait_ingress_empty();
     ready_mode[0] = 2;
     ready_pct[0] = 30;
@@ -1472,7 +1465,7 @@ module rcn_top_tb;
     wait_egress_quiet(30);
     for (int e = 0; e < 2; e++) ready_mode[e] = ports[e] ? 1 : 0;
     tick(2);
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       for (int j = 0; j < 3; j++) begin
         int port = (ports == 2'b11) ? (s + j) % 2 : (ports[1] ? 1 : 0);
         logic [34:0] sector = sector_addr(12, 1'b0, s, 1000 + 10 * int'(ports) + j + 100 * index, 20 + j, bit'(port));
@@ -1505,7 +1498,7 @@ module rcn_top_tb;
   task automatic test_backpressure();
     set_timeout(63);
     random_gap_pct = 10;
-    for (int s = 0; s < SLICES; s++) generator[s] = 2;
+    for (int s = 0; s < slice_count; s++) generator[s] = 2;
     tick(50);
     ready_mode[0] = 1;
     ready_mode[1] = 1;
@@ -1538,7 +1531,7 @@ module rcn_top_tb;
     // three timeout flushes of one sector in every slice queue up behind a blocked egress
     ready_mode[0] = 1;
     for (int round = 0; round < 3; round++) begin
-      for (int s = 0; s < SLICES; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         flit_t flit = tracked_flit(shared, 8'hff);
         if (round == 1 && s % 2 == 1) flit.opcode = 4'd8;
         push(s, flit, s);
@@ -1558,12 +1551,12 @@ module rcn_top_tb;
     for (int round = 0; round < 4; round++) begin
       for (int op = 0; op < 5; op++) begin
         logic [34:0] sector = sector_addr(13, 1'b0, 0, 10 + 5 * round + op, 8 + op, bit'(op % 2));
-        for (int s = 0; s < SLICES; s++) begin
+        for (int s = 0; s < slice_count; s++) begin
           push(s, make_flit(sector, 4'(op), 8'($urandom_range(1, 255)), random_data()));
         end
       end
       // different opcodes on disjoint lanes of one sector
-      for (int s = 0; s < SLICES; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         push(s, make_flit(sector_addr(13, 1'b0, 0, 50 + round, 20, 1'b1), 4'(s % 5), 8'(1 << s), random_data()));
       end
       wait_ingress_empty();
@@ -1611,7 +1604,7 @@ module rcn_top_tb;
 
     // FENCE_STATUS with fences held
     fence_hold = 8'ha5;
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       if (fence_hold[s]) begin
         fence_busy[s] = 1'b1;
         fence_start[s] = 1'b1;
@@ -1628,7 +1621,7 @@ module rcn_top_tb;
     // counted traffic: slice N sends N + 3 requests to one sector, a dropped pair and, on even slices, a conflict
     set_timeout(63);
     combine_model = 1'b1;
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       logic [34:0] sector = sector_addr(14, 1'b0, s % 4, 1 + s / 4, 30 + s % 4, bit'(s % 2));
       for (int i = 0; i < s + 3; i++) push(s, add_flit(sector), i % 2);
       push(s, make_flit(sector, 4'd6, 8'hff, random_data()));
@@ -1646,7 +1639,7 @@ module rcn_top_tb;
     reg_expect(8'h15, 32'd4, "FLUSH_FENCE_E1");
     reg_expect(8'h12, 32'd0, "FLUSH_TIMEOUT_E0");
     reg_expect(8'h13, 32'd0, "FLUSH_TIMEOUT_E1");
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       reg_expect(8'h20 + 8'(s), 32'(accepted[s]), $sformatf("ACCEPT_S%0d", s));
       reg_expect(8'h28 + 8'(s), 32'(combine_expected[s]), $sformatf("COMBINE_S%0d", s));
     end
@@ -1654,7 +1647,7 @@ module rcn_top_tb;
 
     // and by timeout
     set_timeout(1);
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       push(s, add_flit(sector_addr(14, 1'b0, s, 20, 40, bit'(s % 2))));
       push(s, add_flit(sector_addr(14, 1'b0, s, 21, 41, bit'(s % 2))));
     end
@@ -1728,7 +1721,7 @@ module rcn_top_tb;
 
     // core reset alone in mid-traffic, with a fence held across it
     random_gap_pct = 10;
-    for (int s = 0; s < SLICES; s++) generator[s] = 2;
+    for (int s = 0; s < slice_count; s++) generator[s] = 2;
     ready_mode[0] = 2;
     ready_pct[0] = 70;
     tick(300);
@@ -1813,7 +1806,7 @@ module rcn_top_tb;
     join
     wait_ready_all();
     tick(100);
-    for (int s = 0; s < SLICES; s++) generator[s] = 0;
+    for (int s = 0; s < slice_count; s++) generator[s] = 0;
     ready_mode[0] = 0;
     wait_ingress_empty();
     wait_egress_quiet(30);
@@ -1840,16 +1833,16 @@ module rcn_top_tb;
     wait_ready_all();
 
     // traffic once more after the last reset
-    for (int s = 0; s < SLICES; s++) generator[s] = 2;
+    for (int s = 0; s < slice_count; s++) generator[s] = 2;
     tick(200);
-    for (int s = 0; s < SLICES; s++) generator[s] = 0;
+    for (int s = 0; s < slice_count; s++) generator[s] = 0;
     wait_ingress_empty();
   endtask
 
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       generator[s] = 0;
       gen_index[s] = 0;
       gen_sectors[s] = 0;
