@@ -26,21 +26,24 @@ Checks
    * - property
      - how it is checked
    * - one live copy
-     - invariants: at most one valid way and one live hot entry per sector; errors on a tag hit on a held way, a read
-       of a stale bank copy, a write-back over a live bank copy and an invalidation of a way with a live bank copy
+     - Invariants allow at most one valid way and one live hot entry per sector. A tag hit on a held way, a read of a
+       stale bank copy, a write-back over a live bank copy and an invalidation of a way with a live bank copy are
+       errors.
    * - exactly once
-     - invariant: requests issued to a sector equal the contributions delivered plus those still in the block
+     - An invariant requires the requests issued to a sector to equal the contributions delivered plus those still
+       in the block.
    * - order
-     - adjacency at every merge and the sequence check at the egress; the flushed opcode must equal the data's opcode
+     - Adjacency is checked at every merge and the sequence at the egress. The flushed opcode must equal the opcode of
+       its data.
    * - fence
-     - invariant: while ``fence_ack`` is high no data accepted before the fence is left in the slice (pipeline
-       model) or in the slice and the top (message model)
+     - An invariant requires that while ``fence_ack`` is high no data accepted before the fence is left in the slice
+       (pipeline model) or in the slice and the top (message model).
    * - no deadlock
-     - liveness (every reachable state can reach one in which all requests and fences are done and everything has
-       reached L2)
+     - A liveness property requires that every reachable state can reach one in which all requests and fences are
+       done and everything has reached L2.
    * - unexpected message
-     - every state machine errors on an input that its state does not expect (fence handshake edges, a fill for an
-       entry without a pending fill, a queue overflow)
+     - Every state machine errors on an input that its state does not expect (a fence handshake edge, a fill for an
+       entry without a pending fill, a queue overflow).
 
 One request per cycle on the named streams is not checked by the models. It is left to the testbench throughput
 runs.
@@ -71,7 +74,7 @@ egress ready, one event (idle timeout of hot entry 0 or 1, a timeout visit of th
 tag-read slot), a fence request edge, and the victim choice among valid ways (standing in for age). It contains:
 
 * the two-entry skid buffer with a registered ``ingress_ready``;
-* stage M with two hot entries in LRU order, hits, conflicts and misses and the stalls listed below;
+* stage M with two hot entries in LRU order, hits, conflicts, misses and the stalls of the specification;
 * the tag store and banks of one set of two ways, with every sector mapped to that set;
 * stage L with tag compare, victim choice and forwarding, stage F with the tag write and the fill or flush;
 * the write-back queue (two entries), fill queue (two entries) and flush queue (three entries, the head being the
@@ -121,6 +124,11 @@ Results
      - 849,334
      - 46
      - no error
+   * - pipeline, four sectors, write-backs do not stall misses
+     - 4
+     - 678,864
+     - 35
+     - no error
    * - pipeline, one fence, safety only (by hand)
      - 5
      - 4,981,414
@@ -161,6 +169,11 @@ showed a hole, the model fixed a rule, and the RTL must follow it.
    sweeper or stage L leaves with the value that includes a merge of the same cycle.
 10. ``fence_ack`` rises only when the flushes that were in the flush queue and egress register when the sweep
     finished have been handed to the top, counted whatever their cause.
+
+The specification narrows the pending-write stall: a queued write-back does not make a miss to its set wait, only a
+queued invalidation does. The constant ``WRITE_BACK_STALLS_MISS`` selects between the two forms. With three sectors
+they give the same state space, because the only sector that could miss then is the one in the write-back queue. With
+four sectors the narrower form passes as well, given rules 1 and 3.
 
 Rule 5 never fails in the two-way model, because the fill-queue reservation (two entries) makes the miss wait first.
 It is kept because the fill queue of the design is deeper. Victim choice by flushing a hot entry (the last choice of

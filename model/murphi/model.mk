@@ -10,11 +10,13 @@ model: model-message model-pipeline model-mutants
 model-message:
 	$(MURPHI_CHECK) message pass
 
-# safety at four requests, drain and deadlock at three, write-backs to the banks at three ways
+# safety at four requests, drain and deadlock at three, write-backs to the banks at three ways,
+# and write-backs that do not hold up misses at four sectors
 model-pipeline:
 	$(MURPHI_CHECK) pipeline pass DRAIN_CHECK=false
 	$(MURPHI_CHECK) pipeline pass REQUESTS=3
 	$(MURPHI_CHECK) pipeline pass DRAIN_CHECK=false WAYS=3
+	$(MURPHI_CHECK) pipeline pass DRAIN_CHECK=false SECTORS=4 WRITE_BACK_STALLS_MISS=false
 
 # every rule found by the models must fail its check when it is turned off
 model-mutants:
