@@ -152,15 +152,20 @@ timeout or a fence flush of its entry. The bound is long enough that no named st
 HOT_ENTRIES interleaved streams brings at least one miss, and so one free cycle of the lane ALUs, every 16 cycles.
 
 The write-back queue writes each displaced entry's data to its way's bank in a cycle in which that bank is not read,
-together with the way's mask and age, ahead of the sweeper. The age written is the tick of the entry's last merge, not
-the tick of the write-back. The tag store's write port serves stage F first, then write-backs, then invalidations.
+together with the way's opcode, mask and age, ahead of the sweeper. The opcode must be written because an opcode
+conflict changes the hot entry's opcode while the tag still holds the old one. The age written is the tick of the
+entry's last merge, not the tick of the write-back. The tag store's write port serves stage F first, then
+write-backs, then invalidations. A queued write-back or invalidation is written only in a cycle in which no miss to
+its set is in stage L or F and the sweeper does not hold the set, and an invalidation no earlier than the cycle after
+it is queued, so a forwarded tag word is never stale.
 
 Forwarding between misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A miss whose set has a miss in stage L or F takes that miss's tag update and way choice by forwarding. The tag write
-of stage F and the way chosen in stage L are patched into the read tags in stage L, and every held way is left out of
-the victim choice. Consecutive misses to one set therefore run at one per cycle. The sweeper does not read a set that
+of stage F and the way chosen in stage L replace the whole 192-bit word read in stage L, because the tag macros
+return unknown data for the whole word when the set is written in the read cycle. Every held way is left out of the
+victim choice. Consecutive misses to one set therefore run at one per cycle. The sweeper does not read a set that
 has a miss in L or F.
 
 Stalls
@@ -172,9 +177,8 @@ These hold the request in stage M and, through the skid buffer, lower ``ingress_
    those reserved by misses in stages L and F. A fill that merges in the current cycle counts as free. The sweeper,
    timeouts and fences use only unreserved flush-queue entries.
 2. A miss waits while a queued tag-store write to its set is pending, which is an invalidation after a flush from
-   the bank or from a hot entry. Stage F writes are never queued and are forwarded instead. The mask-and-age update
-   of a queued write-back does not make a miss wait, because it leaves the tag and the validity of its way unchanged
-   and the way is held, so no decision depends on it.
+   the bank or from a hot entry. Stage F writes are never queued and are forwarded instead. The update of a queued
+   write-back does not make a miss wait, because the way is held, so no victim or hit decision depends on it.
 3. A request to the address of a hot entry that is being flushed (chosen for a flush, its way still held) waits
    until that way's tag has been rewritten or invalidated.
 4. A request whose sector is in the write-back queue waits until that write-back is done.
