@@ -723,9 +723,9 @@ module rcn_top_tb;
   always @(posedge reg_clk) begin
     reg_core_low = rst_n ? 0 : reg_core_low + 1;
     reg_low = reg_rst_n ? 0 : reg_low + 1;
-    // the core's reset state reaches this side through the reset pipeline and a two-flop synchronizer, so an
-    // acknowledge already on its way may still show in the first four edges
-    if (reg_ack && (reg_core_low >= 5 || reg_low >= 2)) begin
+    // the core's reset state reaches this side through a two-flop synchronizer, so an acknowledge already on its
+    // way may still show in the first three edges
+    if (reg_ack && (reg_core_low >= 4 || reg_low >= 2)) begin
       $display("reg_ack at %0t: reg_req %b, core reset low for %0d reg_clk edges, register reset for %0d, ack rose at %0t, rst_n fell at %0t",
                $realtime, reg_req, reg_core_low, reg_low, reg_ack_rise, rst_fall_time);
       fail($sformatf("reg_ack high %0d reg_clk edges into a %s reset", (reg_low >= 2) ? reg_low : reg_core_low,
