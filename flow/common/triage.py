@@ -23,8 +23,14 @@ def register_group(pin):
 
 
 def unit(pin):
+    """First level of the instance name, or None for a cell that synthesis named itself."""
     name = pin.replace("\\", "")
-    return name.split("/", 1)[0] if "/" in name else "(top)"
+    instance = name.rsplit("/", 1)[0] if "/" in name else ""
+    if not instance:
+        return "(port)"
+    if re.match(r"^_\d+_$", instance):
+        return None
+    return re.split(r"[./]", instance, 1)[0]
 
 
 def summarize(check):
@@ -53,7 +59,7 @@ def summarize(check):
         if "capacitance" in point:
             max_fanout_cap = max(max_fanout_cap, point["capacitance"] * 1e15)
         current = unit(point["pin"])
-        if not BUFFER.match(point["cell"]) and (not units or units[-1] != current):
+        if current and not BUFFER.match(point["cell"]) and (not units or units[-1] != current):
             units.append(current)
         previous = point
     first, last = points[0], points[-1]
@@ -74,12 +80,12 @@ def summarize(check):
 def cause(worst):
     notes = []
     if worst["start_ps"] > 150:
-        notes.append(f"launch {worst['start_ps']:.0f} ps (macro clock to output)")
+        notes.append(f"starts at {worst['start_ps']:.0f} ps (input delay or macro clock to output)")
     if worst["buffer_ps"] > 200:
         notes.append(f"{worst['buffers']} buffers take {worst['buffer_ps']:.0f} ps (fanout tree or long wire)")
     if worst["stages"] - worst["buffers"] > 18:
         notes.append(f"{worst['stages'] - worst['buffers']} logic levels")
-    if len(worst["units"]) > 3:
+    if len(worst["units"]) > 2:
         notes.append("crosses " + " > ".join(worst["units"]))
     if worst["wire_ps"] > 100:
         notes.append(f"wires {worst['wire_ps']:.0f} ps over {worst['distance_um']:.0f} um")

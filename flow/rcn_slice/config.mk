@@ -34,7 +34,9 @@ export CLOCK_WIRE_LAYER = M5
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 1111
-export SYNTH_HIERARCHICAL = 1
+# flat: the worst control paths cross the allocator, hot table and sweeper several times, and kept
+# module boundaries left them 270 ps worse after placement repair
+export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 
 # floorplan
@@ -65,8 +67,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RCN_COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCN_COMMON)/spare_cells.tcl
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(RCN_COMMON)/place_repair.tcl
-export SPARE_NEAR = u_hot_table/*
-export STAGE_M_CELLS = u_hot_table/*
+export SPARE_NEAR = u_hot_table*
+export STAGE_M_CELLS = u_hot_table*
 export SPARE_PCT = 1
 
 # clock tree
