@@ -17,6 +17,7 @@ module rcn_allocator
   input  logic                          skid_displaced,
   input  logic [2:0]                    request_opcode,
   input  logic                          miss_go,
+  input  logic                          conflict_go,
   input  logic [HOT_ENTRIES-1:0]        alloc_entry,
   input  logic                          entry_free,
   output logic                          miss_permit,
@@ -229,6 +230,7 @@ module rcn_allocator
   logic                 port_extra;
 
   logic [SET_W-1:0]     head_set;
+  logic                 set_interlock;
   logic [H-1:0]         pending_invalidate;
   logic                 tag_port_sweep;
 
@@ -238,11 +240,12 @@ module rcn_allocator
   // checked against the queues' valid bits, which fill from the bottom
   assign port_busy = hot_flush_now || sweep_data_valid;
   assign port_extra = (hot_flush_now && !(f_valid && f_self)) || sweep_data_valid;
-  assign flush_claims = 3'(l_valid) + 3'(f_valid) + 3'(port_extra);
-  assign flush_permit = fits(8'(flush_queued), FLUSH_DEPTH, flush_claims);
-  assign flush_room = fits(8'(flush_queued), FLUSH_DEPTH, flush_claims + 3'(timeout_pick));
+  assign flush_claims = 3'(l_valid) + 3'(f_valid) + 3'(port_extra) + 3'(timeout_pick);
+  assign flush_room = fits(8'(flush_queued), FLUSH_DEPTH, flush_claims);
   assign conflict_permit = flush_room && !port_busy;
-  assign sweep_bank_room = fits(8'(flush_queued), FLUSH_DEPTH, flush_claims + 3'(timeout_pick) + 3'd1);
+  assign sweep_bank_room = fits(8'(flush_queued), FLUSH_DEPTH, flush_claims + 3'd1);
+  assign flush_permit = fits(8'(flush_queued), FLUSH_DEPTH,
+                             flush_claims + 3'(miss_go) + 3'(conflict_go) + 3'(sweep_bank_go));
 
   // a fill that merges in this cycle counts as free, and a miss always lets it merge
   assign fill_room = fits(8'(fq_valid >> 1), FILL_DEPTH, 3'(l_valid) + 3'(f_valid && f_action == ACT_FILL));
@@ -279,10 +282,11 @@ module rcn_allocator
     end
   end
 
-  assign miss_permit = flush_room && fill_room && (entry_free || !wb_full) && !(|pending_invalidate)
-                    && !(|wb_sector_hit)
-                    && !(sweep_eval_valid && sweep_eval_fence && sweep_eval_set == head_set)
-                    && !(sweep_busy && sweep_busy_set == head_set);
+  assign set_interlock = (|pending_invalidate)
+                      || (sweep_eval_valid && sweep_eval_fence && sweep_eval_set == head_set)
+                      || (sweep_busy && sweep_busy_set == head_set);
+  assign miss_permit = flush_room && fill_room && (entry_free || !wb_full) && !set_interlock && !(|wb_sector_hit);
+
 
   // interlocks seen by the sweeper
   always_comb begin
@@ -710,14 +714,14 @@ module rcn_allocator
 
   // tag read port and banks: a miss first, then write-backs, then the sweeper
   assign sweep_read_go = sweep_read_want && !miss_go;
-  assign sweep_bank_go = sweep_bank_want && !miss_go && !l_valid && !timeout_pick && sweep_bank_room
+  assign sweep_bank_go = sweep_bank_want && !miss_go && !l_valid && !timeout_pick
                       && !(wb_go && wb_out_way == sweep_bank_way);
   assign tag_read_enable = miss_go || sweep_read_go || sweep_bank_go;
   assign tag_read_set = miss_go ? head_set : sweep_set;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_bank
     assign bank_enable[w] = miss_go || (wb_go && wb_out_way == 2'(w)) || (sweep_bank_go && sweep_bank_way == 2'(w));
-    assign bank_write[w] = !miss_go && wb_go && wb_out_way == 2'(w);
+    assign bank_write[w] = wb_go && wb_out_way == 2'(w);
     assign bank_addr[w*SET_W +: SET_W] = miss_go ? head_set
                                        : (wb_go && wb_out_way == 2'(w)) ? wb_out_addr_set : sweep_set;
   end

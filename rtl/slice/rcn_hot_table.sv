@@ -17,6 +17,8 @@ module rcn_hot_table
   input  logic [DATA_W-1:0]              request_data,
   input  logic [ADDR_W-1:0]              port_addr,
   input  logic [ADDR_W-1:0]              skid_addr,
+  input  logic [2:0]                     port_opcode,
+  input  logic [2:0]                     skid_opcode,
   input  logic                           head_load,
   input  logic                           head_from_skid,
   input  logic                           skid_from_port,
@@ -28,6 +30,7 @@ module rcn_hot_table
   output logic                           request_take,
   output logic                           merge_go,
   output logic                           miss_go,
+  output logic                           conflict_go,
   output logic [HOT_ENTRIES-1:0]         alloc_entry,
   output logic                           entry_free,
 
@@ -94,6 +97,7 @@ module rcn_hot_table
   logic [H-1:0]        flush_now;
   logic [CAUSE_W-1:0]  flush_now_cause;
   logic                flush_now_release;
+  logic [H-1:0]        pick;
   logic [ADDR_W-1:0]   addr [H];
   logic [2:0]          opcode [H];
   logic [LANES-1:0]    mask [H];
@@ -101,17 +105,26 @@ module rcn_hot_table
   logic [1:0]          way [H];
   logic [AGE_W-1:0]    last_tick [H];
   logic [H-1:0]        older [H];
+  logic [H-1:0]        valid_next;
+  logic [H-1:0]        flushing_next;
 
-  // stage M
+  // match vectors of the request in stage M, registered
   logic [H-1:0]        address_equal;
+  logic [H-1:0]        live_equal;
+  logic [H-1:0]        same_opcode;
+  logic [H-1:0]        held_equal;
   logic [H-1:0]        skid_equal;
   logic [H-1:0]        port_equal;
   logic                head_port_equal;
   logic                head_skid_equal;
   logic [H-1:0]        port_next;
   logic [H-1:0]        skid_next;
+  logic [H-1:0]        equal_next;
+  logic [2:0]          opcode_next [H];
+  logic [2:0]          request_opcode_next;
+
+  // stage M
   logic [H-1:0]        match;
-  logic [H-1:0]        same;
   logic [H-1:0]        blocked;
   logic                hit;
   logic                hit_same;
@@ -128,7 +141,6 @@ module rcn_hot_table
   logic [H-1:0]        fill_go;
   logic [H-1:0]        touch;
   logic [H-1:0]        outgoing;
-  logic                conflict_go;
 
   // lane ALUs
   logic [H-1:0]        operand_select;
@@ -144,14 +156,19 @@ module rcn_hot_table
   // flushes
   logic [H-1:0]        expired;
   logic [H-1:0]        wants_flush;
-  logic [H-1:0]        flush_pick;
+  logic [H-1:0]        new_pick;
+  logic [H-1:0]        pick_live;
+  logic                lookup_flush;
   logic [H-1:0]        flush_next;
   logic [CAUSE_W-1:0]  flush_next_cause;
-  logic                flush_next_release;
   logic [H-1:0]        takeover_candidate;
   logic [H-1:0]        takeover_pick;
   logic [H-1:0]        invalidate_pick;
   logic [H-1:0]        mark_hit;
+  logic [ADDR_W-1:0]   displace_out_addr;
+  logic [2:0]          displace_out_opcode;
+  logic [LANES-1:0]    displace_out_mask;
+  logic [DATA_W-1:0]   displace_out_data;
 
   logic [H-1:0]        use_merge;
   logic [H-1:0]        data_load;
@@ -159,8 +176,9 @@ module rcn_hot_table
   logic [H-1:0]        data_clk;
   logic [H-1:0]        addr_clk;
 
-  // The address compare is made a cycle ahead, for the request on the port and the one in the skid entry,
-  // and patched for the entry that stage M allocates, so stage M starts from flops.
+  // The match of the next request is made a cycle ahead, for the request on the port, in the skid
+  // entry or held in stage M, against the entries as they will be after this cycle's updates, so
+  // stage M starts from registers.
   assign head_port_equal = request_addr == port_addr;
   assign head_skid_equal = request_addr == skid_addr;
 
@@ -168,14 +186,20 @@ module rcn_hot_table
     assign port_equal[k] = addr[k] == port_addr;
     assign port_next[k] = alloc_go[k] ? head_port_equal : port_equal[k];
     assign skid_next[k] = alloc_go[k] ? head_skid_equal : skid_equal[k];
+    assign opcode_next[k] = (alloc_go[k] || conflict_entry[k]) ? request_opcode[2:0] : opcode[k];
   end
 
+  assign equal_next = !head_load ? address_equal : (head_from_skid ? skid_next : port_next);
+  assign request_opcode_next = !head_load ? request_opcode[2:0] : (head_from_skid ? skid_opcode : port_opcode);
   assign port_displaced = |(alloc_entry & port_equal);
   assign skid_displaced = |(alloc_entry & skid_equal);
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      address_equal <= head_from_skid ? skid_next : port_next;
+    address_equal <= equal_next;
+    live_equal <= equal_next & valid_next & ~flush_next;
+    held_equal <= equal_next & (flushing_next | flush_next);
+    for (int k = 0; k < H; k++) begin
+      same_opcode[k] <= opcode_next[k] == request_opcode_next;
     end
     if (skid_from_port) begin
       skid_equal <= port_next;
@@ -183,14 +207,11 @@ module rcn_hot_table
   end
 
   // match
-  for (genvar k = 0; k < H; k++) begin : g_match    assign match[k] = request_valid && valid[k] && !flush_now[k] && address_equal[k];
-    assign same[k] = opcode[k] == request_opcode[2:0];
-    assign blocked[k] = request_valid && (flushing[k] || flush_now[k]) && address_equal[k];
-  end
-
+  assign match = request_valid ? live_equal : '0;
+  assign blocked = request_valid ? held_equal : '0;
   assign hit = |match;
-  assign hit_same = |(match & same);
-  assign busy_target = |(match & (lookup | fill_pending | flush_pick));
+  assign hit_same = |(match & same_opcode);
+  assign busy_target = |(match & (lookup | fill_pending | pick));
   assign forced = fill_valid && fill_forced;
 
   // allocation: a free entry, else the least recently used one that can move
@@ -198,7 +219,7 @@ module rcn_hot_table
     assign free[k] = !valid[k] && !flushing[k];
     assign mark_hit[k] = mark_valid && way_known[k] && (addr[k][SET_W-1:0] == mark_set);
     assign movable[k] = valid[k] && !flush_now[k] && !lookup[k] && !fill_pending[k] && !marked[k]
-                      && !mark_hit[k] && !flush_pick[k];
+                      && !mark_hit[k] && !pick[k];
     always_comb begin
       lru[k] = movable[k];
       for (int j = 0; j < H; j++) begin
@@ -267,21 +288,29 @@ module rcn_hot_table
 
   assign merged_mask = mask_a | mask_b;
 
-  // timeout and fence flushes are chosen one cycle ahead
+  // Timeout and fence flushes are picked into a register and flushed from the entry's flops in the
+  // cycle after the next one, unless a lookup flushes an entry in that cycle, so the stage M decision
+  // reaches only the pick's register. The pick needs an unreserved flush-queue entry after this cycle's claims.
   for (genvar k = 0; k < H; k++) begin : g_flush
     assign expired[k] = (tick - last_tick[k]) > AGE_W'(timeout);
-    assign wants_flush[k] = valid[k] && !flush_now[k] && !lookup[k] && !fill_pending[k] && (expired[k] || marked[k]);
+    assign wants_flush[k] = valid[k] && !flush_now[k] && !lookup[k] && !fill_pending[k] && !pick[k]
+                         && (expired[k] || marked[k]);
   end
 
   always_comb begin
-    flush_pick = '0;
+    new_pick = '0;
     for (int k = H - 1; k >= 0; k--) begin
-      if (wants_flush[k] && flush_permit) begin
-        flush_pick = '0;
-        flush_pick[k] = 1'b1;
+      if (wants_flush[k] && !touch[k] && flush_permit) begin
+        new_pick = '0;
+        new_pick[k] = 1'b1;
       end
     end
   end
+
+  // a pick is dropped when stage M writes its entry before the flush, so a flush never carries data
+  // that is younger than the timeout
+  assign pick_live = pick & valid & ~flush_now & ~touch;
+  assign pick_valid = |(pick & valid & ~flush_now);
 
   // when every way of the set is held, the lookup takes over the least recently used entry of the set,
   // leaving out the entry that stage M displaces in the same cycle
@@ -310,24 +339,18 @@ module rcn_hot_table
   end
 
   // a lookup flushes the entry that it takes over, or its own entry when it found no way at all,
-  // ahead of timeouts and fences, and either entry leaves without an invalidation
+  // ahead of the pick, and either entry leaves without an invalidation
+  assign lookup_flush = lookup_valid && (lookup_takeover || !lookup_keep);
+
   always_comb begin
-    if (lookup_valid && lookup_takeover) begin
-      flush_next = takeover_pick;
+    if (lookup_flush) begin
+      flush_next = lookup_takeover ? takeover_pick : lookup_entry;
       flush_next_cause = CAUSE_EVICT;
-      flush_next_release = 1'b1;
-    end else if (lookup_valid && !lookup_keep) begin
-      flush_next = lookup_entry;
-      flush_next_cause = CAUSE_EVICT;
-      flush_next_release = 1'b1;
     end else begin
-      flush_next = flush_pick;
-      flush_next_cause = |(flush_pick & marked) ? CAUSE_FENCE : CAUSE_TIMEOUT;
-      flush_next_release = 1'b0;
+      flush_next = pick_live;
+      flush_next_cause = |(pick_live & marked) ? CAUSE_FENCE : CAUSE_TIMEOUT;
     end
   end
-
-  assign pick_valid = |flush_pick;
 
   always_comb begin
     invalidate_pick = '0;
@@ -340,6 +363,10 @@ module rcn_hot_table
   end
 
   // entry state
+  assign valid_next = (valid & ~flush_now) | alloc_go;
+  assign flushing_next = (flushing & ~(invalidate_grant ? invalidate_pick : '0))
+                       | (flush_now & way_known & {H{!flush_now_release}});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -351,30 +378,30 @@ module rcn_hot_table
       flush_now <= '0;
       flush_now_cause <= CAUSE_EVICT;
       flush_now_release <= 1'b0;
+      pick <= '0;
       for (int k = 0; k < H; k++) begin
         older[k] <= '0;
       end
     end else begin
+      valid <= valid_next;
+      flushing <= flushing_next;
       flush_now <= flush_next;
       flush_now_cause <= flush_next_cause;
-      flush_now_release <= flush_next_release;
+      flush_now_release <= lookup_flush;
+      if (!(|pick_live) || !lookup_flush) begin
+        pick <= new_pick;
+      end
       for (int k = 0; k < H; k++) begin
         if (alloc_go[k]) begin
-          valid[k] <= 1'b1;
           lookup[k] <= 1'b1;
           way_known[k] <= 1'b0;
           fill_pending[k] <= 1'b0;
           marked[k] <= 1'b0;
         end else begin
           if (flush_now[k]) begin
-            valid[k] <= 1'b0;
-            flushing[k] <= way_known[k] && !flush_now_release;
             marked[k] <= 1'b0;
           end else if (valid[k] && mark_hit[k]) begin
             marked[k] <= 1'b1;
-          end
-          if (invalidate_grant && invalidate_pick[k]) begin
-            flushing[k] <= 1'b0;
           end
           if (lookup_valid && lookup_entry[k]) begin
             way_known[k] <= lookup_keep;
@@ -399,8 +426,8 @@ module rcn_hot_table
   end
 
   // Entry contents are clocked only when written. The late decisions of stage M drive only the clock
-  // gates, and the choice between the lane ALUs and the request comes from the early match.
-  assign use_merge = fill_take ? fill_entry : (match & same);
+  // gates, and the choice between the lane ALUs and the request comes from the registered match.
+  assign use_merge = fill_take ? fill_entry : (match & same_opcode);
 
   for (genvar k = 0; k < H; k++) begin : g_entry
     assign data_load[k] = alloc_go[k] || conflict_entry[k] || merge_entry[k] || fill_go[k];
@@ -455,17 +482,16 @@ module rcn_hot_table
     end
   end
 
-  // displaced entry towards the write-back queue
+  // A hit reads its own entry out for a conflict, a miss the entry it displaces, both chosen from
+  // registers. The second read port serves the flush of this cycle.
   assign displace_valid = miss_go && !any_free;
-
-  // one read port serves the displaced entry and a conflict, the other the chosen flush
-  assign outgoing = conflict_go ? match : alloc_entry;
+  assign outgoing = hit ? match : alloc_entry;
 
   always_comb begin
-    displace_addr = '0;
-    displace_opcode = '0;
-    displace_mask = '0;
-    displace_data = '0;
+    displace_out_addr = '0;
+    displace_out_opcode = '0;
+    displace_out_mask = '0;
+    displace_out_data = '0;
     displace_way = '0;
     displace_age = '0;
     flush_addr = '0;
@@ -474,10 +500,10 @@ module rcn_hot_table
     flush_data = '0;
     for (int k = 0; k < H; k++) begin
       if (outgoing[k]) begin
-        displace_addr = displace_addr | addr[k];
-        displace_opcode = displace_opcode | opcode[k];
-        displace_mask = displace_mask | mask[k];
-        displace_data = displace_data | data[k];
+        displace_out_addr = displace_out_addr | addr[k];
+        displace_out_opcode = displace_out_opcode | opcode[k];
+        displace_out_mask = displace_out_mask | mask[k];
+        displace_out_data = displace_out_data | data[k];
         displace_way = displace_way | way[k];
         displace_age = displace_age | last_tick[k];
       end
@@ -488,17 +514,22 @@ module rcn_hot_table
         flush_data = flush_data | data[k];
       end
     end
-    if (conflict_go) begin
-      flush_addr = displace_addr;
-      flush_opcode = displace_opcode;
-      flush_mask = displace_mask;
-      flush_data = displace_data;
+    if (!flush_now_valid) begin
+      flush_addr = displace_out_addr;
+      flush_opcode = displace_out_opcode;
+      flush_mask = displace_out_mask;
+      flush_data = displace_out_data;
     end
   end
 
+  assign displace_addr = displace_out_addr;
+  assign displace_opcode = displace_out_opcode;
+  assign displace_mask = displace_out_mask;
+  assign displace_data = displace_out_data;
+
   assign flush_now_valid = |flush_now;
   assign flush_valid = flush_now_valid || conflict_go;
-  assign flush_cause = conflict_go ? CAUSE_EVICT : flush_now_cause;
+  assign flush_cause = flush_now_valid ? flush_now_cause : CAUSE_EVICT;
 
   assign invalidate_valid = |flushing;
   always_comb begin

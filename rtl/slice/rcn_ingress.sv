@@ -23,6 +23,7 @@ module rcn_ingress
   output logic [DATA_W-1:0]   request_data,
   output logic                marked_held,
   output logic [ADDR_W-1:0]   skid_addr,
+  output logic [2:0]          skid_opcode,
   output logic                head_load,
   output logic                head_from_skid,
   output logic                skid_from_port,
@@ -49,6 +50,7 @@ module rcn_ingress
   logic                 skid_load;
   logic                 skid_valid_next;
   logic                 skid_clk;
+  logic                 head_clk;
 
   // port decode
   assign accept = ingress_valid && ingress_ready;
@@ -102,10 +104,16 @@ module rcn_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head <= skid_valid ? skid : incoming;
-    end
+  // the head is clocked only when it takes a request, so the late stage M decision drives one clock gate
+  rcn_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= skid_valid ? skid : incoming;
   end
 
   // the skid entry loads only while stage M holds its request
@@ -128,5 +136,6 @@ module rcn_ingress
   assign {request_addr, request_opcode, request_mask, request_data} = head;
   assign marked_held = head_marked || skid_marked;
   assign skid_addr = skid[REQUEST_W-1 -: ADDR_W];
+  assign skid_opcode = skid[REQUEST_W-ADDR_W-2 -: 3];
 
 endmodule

@@ -53,6 +53,8 @@ module rcn_slice
   logic                       request_take;
   logic                       marked_held;
   logic [ADDR_W-1:0]          skid_addr;
+  logic [2:0]                 skid_opcode;
+  logic                       conflict_go;
   logic                       head_load;
   logic                       head_from_skid;
   logic                       skid_from_port;
@@ -236,6 +238,7 @@ module rcn_slice
     .request_data   (request_data),
     .marked_held    (marked_held),
     .skid_addr      (skid_addr),
+    .skid_opcode    (skid_opcode),
     .head_load      (head_load),
     .head_from_skid (head_from_skid),
     .skid_from_port (skid_from_port),
@@ -255,6 +258,8 @@ module rcn_slice
     .request_data     (request_data),
     .port_addr        (ingress_addr),
     .skid_addr        (skid_addr),
+    .port_opcode      (ingress_opcode[2:0]),
+    .skid_opcode      (skid_opcode),
     .head_load        (head_load),
     .head_from_skid   (head_from_skid),
     .skid_from_port   (skid_from_port),
@@ -266,6 +271,7 @@ module rcn_slice
     .request_take     (request_take),
     .merge_go         (merge_go),
     .miss_go          (miss_go),
+    .conflict_go      (conflict_go),
     .alloc_entry      (alloc_entry),
     .entry_free       (entry_free),
     .displace_valid   (displace_valid),
@@ -328,6 +334,7 @@ module rcn_slice
     .skid_displaced        (skid_displaced),
     .request_opcode        (request_opcode[2:0]),
     .miss_go               (miss_go),
+    .conflict_go           (conflict_go),
     .alloc_entry           (alloc_entry),
     .entry_free            (entry_free),
     .miss_permit           (miss_permit),

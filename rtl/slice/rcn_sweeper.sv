@@ -72,6 +72,7 @@ module rcn_sweeper
   logic               busy_done;
   logic               fence_accept;
   logic               bank_pending;
+  logic               marks_pending;
   logic               wants;
   logic               granted;
 
@@ -100,15 +101,17 @@ module rcn_sweeper
 
   assign bank_pending = busy && (|pending) && !data_valid && !busy_set_flushing;
   assign bank_want = bank_pending && bank_room;
+  assign marks_pending = busy && busy_fence && !(|pending) && !data_valid && busy_set_held;
   assign busy_done = busy && !(|pending) && !data_valid && !(busy_fence && busy_set_held);
   assign fence_accept = fence_start && !fence_mode && !busy && !eval_valid && !clearing;
   assign read_want = !clearing && !busy && !set_interlocked && !(fence_start && !fence_mode)
                   && !(fence_mode && fence_reads_done);
   assign access_set = busy ? busy_set : read_set;
 
-  // After 32 cycles without its access, stage M holds its request. A wait for flush-queue room counts too,
-  // because misses would otherwise take every entry that the egress frees.
-  assign wants = read_want || bank_pending;
+  // After 32 cycles without its access, stage M holds its request. A wait for flush-queue room, or for the
+  // fence flushes of hot entries, counts too, because misses would otherwise take every entry that the
+  // egress frees.
+  assign wants = read_want || bank_pending || marks_pending;
   assign granted = read_go || bank_go;
   assign claim = wait_count == 6'(CLAIM_WAIT);
 
