@@ -31,3 +31,10 @@ bench:
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow
+
+# four-state reset simulation of both synthesized netlists, and its check on a run without reset
+reset-x:
+	scripts/reset_x/run.sh
+
+reset-x-selftest:
+	! RESET_X_OUT=$(BUILD)/reset_x_bad scripts/reset_x/run.sh +skip_reset=1
