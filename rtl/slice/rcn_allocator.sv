@@ -219,7 +219,9 @@ module rcn_allocator
   logic [ADDR_W-1:0]    f_addr;
   logic [2:0]           f_opcode;
   logic [LANES-1:0]     f_mask;
+  logic [1:0]           f_way;
   logic [DATA_W-1:0]    f_data;
+  logic                 l_bank_read;
   logic [CAUSE_W-1:0]   f_cause;
 
   // reservations
@@ -479,7 +481,13 @@ module rcn_allocator
     end
   end
 
-  // the way's data and tag fields are clocked only for a lookup
+  // The bank of the chosen way alone is read in stage L, once the way is known, and its data is taken
+  // from the macro in stage F, so the miss reads one bank instead of four and no 256-bit way select
+  // follows the tag compare.
+  assign l_bank_read = l_valid && (l_action == ACT_FILL || l_action == ACT_FLUSH_BANK);
+  assign f_data = bank_read_data[f_way*DATA_W +: DATA_W];
+
+  // the way's tag fields are clocked only for a lookup
   rcn_clock_gate u_l_gate (
     .clk         (clk),
     .enable      (l_valid),
@@ -491,7 +499,7 @@ module rcn_allocator
     f_addr <= {way_tag[chosen_way], l_set};
     f_opcode <= way_opcode[chosen_way];
     f_mask <= way_mask[chosen_way];
-    f_data <= bank_read_data[chosen_way*DATA_W +: DATA_W];
+    f_way <= chosen_way;
   end
 
   // stage F
@@ -579,18 +587,20 @@ module rcn_allocator
     if (!rst_n) begin
       fq_valid <= '0;
       fq_wait <= '0;
+      fill_forced <= 1'b0;
     end else begin
       fq_valid <= fq_take_new | (fq_pop ? {1'b0, fq_valid[FILL_DEPTH-1:1]} : fq_valid);
       if (fq_pop || !fq_valid[0]) begin
         fq_wait <= '0;
+        fill_forced <= 1'b0;
       end else if (fq_wait != 6'(FILL_WAIT)) begin
         fq_wait <= fq_wait + 6'd1;
+        fill_forced <= fq_wait == 6'(FILL_WAIT - 1);
       end
     end
   end
 
   assign fill_valid = fq_valid[0];
-  assign fill_forced = fq_wait == 6'(FILL_WAIT);
   assign fill_entry = fq_entry[0];
   assign fill_mask = fq_mask[0];
   assign fill_data = fq_data[0];
@@ -676,7 +686,7 @@ module rcn_allocator
   // tag write port: sweeper, then invalidations, then write-backs
   assign tag_port_sweep = sweep_write_valid;
   assign invalidate_grant = invalidate_valid && !tag_port_sweep;
-  assign wb_go = (|wb_pick) && !miss_go && !tag_port_sweep && !invalidate_valid;
+  assign wb_go = (|wb_pick) && !miss_go && !l_valid && !tag_port_sweep && !invalidate_valid;
   assign wb_done = wb_go ? wb_pick : '0;
 
   always_ff @(posedge clk) begin
@@ -712,7 +722,7 @@ module rcn_allocator
     end
   end
 
-  // tag read port and banks: a miss first, then write-backs, then the sweeper
+  // tag read port: a miss first, then the sweeper; banks: the lookup in L first, then write-backs, then the sweeper
   assign sweep_read_go = sweep_read_want && !miss_go;
   assign sweep_bank_go = sweep_bank_want && !miss_go && !l_valid && !timeout_pick
                       && !(wb_go && wb_out_way == sweep_bank_way);
@@ -720,9 +730,10 @@ module rcn_allocator
   assign tag_read_set = miss_go ? head_set : sweep_set;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_bank
-    assign bank_enable[w] = miss_go || (wb_go && wb_out_way == 2'(w)) || (sweep_bank_go && sweep_bank_way == 2'(w));
+    assign bank_enable[w] = (l_bank_read && chosen_way == 2'(w)) || (wb_go && wb_out_way == 2'(w))
+                          || (sweep_bank_go && sweep_bank_way == 2'(w));
     assign bank_write[w] = wb_go && wb_out_way == 2'(w);
-    assign bank_addr[w*SET_W +: SET_W] = miss_go ? head_set
+    assign bank_addr[w*SET_W +: SET_W] = l_valid ? l_set
                                        : (wb_go && wb_out_way == 2'(w)) ? wb_out_addr_set : sweep_set;
   end
 

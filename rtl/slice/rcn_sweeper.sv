@@ -113,7 +113,6 @@ module rcn_sweeper
   // egress frees.
   assign wants = read_want || bank_pending || marks_pending;
   assign granted = read_go || bank_go;
-  assign claim = wait_count == 6'(CLAIM_WAIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,6 +132,7 @@ module rcn_sweeper
       data_valid <= 1'b0;
       data_way <= '0;
       wait_count <= '0;
+      claim <= 1'b0;
     end else begin
       if (clearing) begin
         clear_set <= clear_set + SET_W'(1);
@@ -143,8 +143,10 @@ module rcn_sweeper
 
       if (!wants || granted) begin
         wait_count <= '0;
+        claim <= 1'b0;
       end else if (wait_count != 6'(CLAIM_WAIT)) begin
         wait_count <= wait_count + 6'd1;
+        claim <= wait_count == 6'(CLAIM_WAIT - 1);
       end
 
       eval_valid <= read_go;
