@@ -34,117 +34,107 @@ module rcn_flush_queue
   output logic                handover
 );
 
+  localparam int SLOTS = DEPTH - 1;
+  localparam int POINTER_W = $clog2(SLOTS);
   localparam int FLUSH_W = ADDR_W + 3 + LANES + DATA_W + CAUSE_W;
 
-  logic [DEPTH-1:0]   valid;
-  logic [FLUSH_W-1:0] entry [DEPTH];
-  logic [FLUSH_W-1:0] first;
-  logic [FLUSH_W-1:0] second;
-
-  logic               shift;
-  logic [DEPTH-1:0]   free_hold;
-  logic [DEPTH-1:0]   free_shift;
-  logic [DEPTH-1:0]   first_hold;
-  logic [DEPTH-1:0]   first_shift;
-  logic [DEPTH-1:0]   second_hold;
-  logic [DEPTH-1:0]   second_shift;
-  logic [DEPTH-1:0]   valid_hold;
-  logic [DEPTH-1:0]   valid_shift;
-  logic [DEPTH-1:0]   take_first;
-  logic [DEPTH-1:0]   take_second;
-  logic [DEPTH-1:0]   load;
-  logic [DEPTH-1:0]   entry_clk;
+  logic [FLUSH_W-1:0]   first;
+  logic [FLUSH_W-1:0]   second;
+  logic [FLUSH_W-1:0]   slot [SLOTS];
+  logic [FLUSH_W-1:0]   head;
+  logic                 head_valid;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] second_pointer;
+  logic [2:0]           count;
+  logic [1:0]           arriving;
+  logic                 head_free;
+  logic                 take;
+  logic [SLOTS-1:0]     slot_first;
+  logic [SLOTS-1:0]     slot_second;
+  logic [SLOTS-1:0]     slot_clk;
+  logic                 head_clk;
 
   assign first = {first_addr, first_opcode, first_mask, first_data, first_cause};
   assign second = {second_addr, second_opcode, second_mask, second_data, second_cause};
 
-  always_comb begin
-    occupancy = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      occupancy = occupancy + 3'(valid[i]);
-    end
-  end
+  function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer);
+    advance = (pointer == POINTER_W'(SLOTS - 1)) ? '0 : pointer + POINTER_W'(1);
+  endfunction
 
-  // both outcomes of the handshake are prepared, so egress_ready only steers the last mux
-  assign shift = valid[0] && egress_ready;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_place
-    if (i == 0) begin : g_bottom
-      assign free_hold[i] = !valid[i];
-    end else begin : g_upper
-      assign free_hold[i] = !valid[i] && valid[i-1];
-    end
-    if (i < DEPTH - 1) begin : g_below
-      assign free_shift[i] = !valid[i+1] && (i == 0 || valid[i]);
-    end else begin : g_top
-      assign free_shift[i] = valid[i];
-    end
-    assign first_hold[i] = first_valid && free_hold[i];
-    assign first_shift[i] = first_valid && free_shift[i];
-    if (i == 0) begin : g_second_bottom
-      assign second_hold[i] = second_valid && !first_valid && free_hold[i];
-      assign second_shift[i] = second_valid && !first_valid && free_shift[i];
-    end else begin : g_second_upper
-      assign second_hold[i] = second_valid && (first_valid ? free_hold[i-1] : free_hold[i]);
-      assign second_shift[i] = second_valid && (first_valid ? free_shift[i-1] : free_shift[i]);
-    end
-    assign valid_hold[i] = valid[i] || first_hold[i] || second_hold[i];
-    if (i < DEPTH - 1) begin : g_inner
-      assign valid_shift[i] = valid[i+1] || first_shift[i] || second_shift[i];
-    end else begin : g_last
-      assign valid_shift[i] = first_shift[i] || second_shift[i];
-    end
-  end
-
-  assign take_first = shift ? first_shift : first_hold;
-  assign take_second = shift ? second_shift : second_hold;
+  // Every flush is written into the slots in arrival order, and the egress register takes the oldest
+  // one, from the slots or straight from the input when the slots are empty. The slots never shift,
+  // so egress_ready enables only the egress register and the pointers.
+  assign arriving = 2'(first_valid) + 2'(second_valid);
+  assign write_pointer = POINTER_W'((int'(read_pointer) + int'(count)) % SLOTS);
+  assign second_pointer = first_valid ? advance(write_pointer) : write_pointer;
+  assign handover = head_valid && egress_ready;
+  assign head_free = !head_valid || handover;
+  assign take = head_free && ((count != '0) || first_valid || second_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= '0;
+      head_valid <= 1'b0;
+      read_pointer <= '0;
+      count <= '0;
     end else begin
-      valid <= shift ? valid_shift : valid_hold;
+      head_valid <= take || (head_valid && !handover);
+      if (take) begin
+        read_pointer <= advance(read_pointer);
+      end
+      count <= count + 3'(arriving) - 3'(take);
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    if (i < DEPTH - 1) begin : g_inner
-      assign load[i] = take_first[i] || take_second[i] || (shift && valid[i+1]);
-    end else begin : g_last
-      assign load[i] = take_first[i] || take_second[i];
-    end
+  // slots
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    assign slot_first[i] = first_valid && (write_pointer == POINTER_W'(i));
+    assign slot_second[i] = second_valid && (second_pointer == POINTER_W'(i));
 
     rcn_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[i]),
+      .enable      (slot_first[i] || slot_second[i]),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk[i])
+      .gated_clk   (slot_clk[i])
     );
 
-    logic [FLUSH_W-1:0] entry_q;
+    logic [FLUSH_W-1:0] slot_q;
 
-    if (i < DEPTH - 1) begin : g_inner_data
-      always_ff @(posedge entry_clk[i]) begin
-        if (take_first[i]) begin
-          entry_q <= first;
-        end else if (take_second[i]) begin
-          entry_q <= second;
-        end else begin
-          entry_q <= entry[i+1];
-        end
-      end
-    end else begin : g_last_data
-      always_ff @(posedge entry_clk[i]) begin
-        entry_q <= take_first[i] ? first : second;
-      end
+    always_ff @(posedge slot_clk[i]) begin
+      slot_q <= slot_first[i] ? first : second;
     end
 
-    assign entry[i] = entry_q;
+    assign slot[i] = slot_q;
   end
 
-  assign egress_valid = valid[0];
-  assign {egress_addr, egress_opcode, egress_mask, egress_data, egress_cause} = entry[0];
-  assign handover = shift;
-  assign queued = valid;
+  // egress register
+  rcn_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (count != '0) begin
+      head <= slot[read_pointer];
+    end else begin
+      head <= first_valid ? first : second;
+    end
+  end
+
+  assign egress_valid = head_valid;
+  assign {egress_addr, egress_opcode, egress_mask, egress_data, egress_cause} = head;
+
+  // valid bits from the bottom, for the reservations
+  always_comb begin
+    queued = '0;
+    queued[0] = head_valid;
+    for (int i = 1; i < DEPTH; i++) begin
+      queued[i] = count >= 3'(i);
+    end
+  end
+
+  assign occupancy = 3'(head_valid) + count;
 
 endmodule
