@@ -799,6 +799,10 @@ module rcn_top_tb;
     if (waited >= 4 * FENCE_LIMIT) fail($sformatf("fence %b did not complete", slices));
   endtask
 
+  // request inputs driven after each acknowledge, random unless a test fixes them
+  bit          after_fixed = 1'b0;
+  logic [40:0] after_value;
+
   // four-phase register access on the falling edge of reg_clk
   task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             input bit timed = 1'b1);
@@ -826,10 +830,24 @@ module rcn_top_tb;
     end
     rdata = reg_rdata;
     reg_req = 1'b0;
+
+    // the other inputs are free once the acknowledge is seen, so the core must neither sample them again nor
+    // act on a write that they show
+    if (after_fixed) begin
+      {reg_write, reg_addr, reg_wdata} = after_value;
+    end else begin
+      reg_write = 1'($urandom);
+      reg_addr = 8'($urandom);
+      reg_wdata = $urandom;
+    end
     waited = 0;
     do begin
       @(negedge reg_clk);
       waited++;
+      if (reg_ack && reg_rdata !== rdata) begin
+        fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high (address 0x%02h)", rdata, reg_rdata,
+                       addr));
+      end
     end while (reg_ack && waited < 400);
     if (reg_ack) begin
       fail("reg_ack did not fall");
@@ -1601,6 +1619,19 @@ module rcn_top_tb;
     reg_expect(8'h16, 32'd0, "MERGE_E0 after a write");
     reg_expect(8'h40, 32'd0, "unmapped after a write");
     reg_expect(8'h01, 32'd33, "TIMEOUT after other writes");
+
+    // a write to TIMEOUT shown on the inputs after the acknowledge, with reg_req low, is no access
+    after_fixed = 1'b1;
+    after_value = {1'b1, 8'h01, 32'd7};
+    reg_write_word(8'h01, 32'd21);
+    repeat (30) @(negedge reg_clk);
+    after_value = {1'b1, 8'h01, 32'd9};
+    reg_expect(8'h01, 32'd21, "TIMEOUT with a write to it shown after the acknowledge");
+    repeat (30) @(negedge reg_clk);
+    after_value = {1'b0, 8'h00, 32'd0};
+    reg_expect(8'h01, 32'd21, "TIMEOUT with a write to it shown after a read");
+    after_fixed = 1'b0;
+    reg_write_word(8'h01, 32'd33);
 
     // FENCE_STATUS with fences held
     fence_hold = 8'ha5;
