@@ -38,3 +38,23 @@ reset-x:
 
 reset-x-selftest:
 	! RESET_X_OUT=$(BUILD)/reset_x_bad scripts/reset_x/run.sh +skip_reset=1
+
+# continuous integration: function checks, the slice through placement, early constraint checks
+ci:
+	scripts/ci.sh
+
+# scan shift through every chain of the slice's latest database, and the same with one chain cut
+SLICE_BASE = $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/base
+SLICE_LATEST_ODB = $(lastword $(wildcard $(SLICE_BASE)/3_place.odb $(SLICE_BASE)/6_final.odb))
+
+$(BUILD)/scan/rcn_slice.v: $(SLICE_LATEST_ODB)
+	mkdir -p $(BUILD)/scan
+	NETLIST_ODB=$< NETLIST_OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl
+
+scan-shift-slice: $(BUILD)/scan/rcn_slice.v
+	$(PYTHON) scripts/scan_shift.py --top rcn_slice --chains 4 --cycles 1800 --out $(BUILD)/scan/slice $<
+
+scan-shift-selftest: $(BUILD)/scan/rcn_slice.v
+	sed '0,/\.SI(\([^)]*\))/s//.SI(1'"'"'b0)/' $< > $(BUILD)/scan/rcn_slice_cut.v
+	! $(PYTHON) scripts/scan_shift.py --top rcn_slice --chains 4 --cycles 1800 --out $(BUILD)/scan/slice_cut \
+	  $(BUILD)/scan/rcn_slice_cut.v
