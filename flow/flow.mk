@@ -66,7 +66,8 @@ slice-early: slice-place
 
 slice-image: slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/save_image.tcl \
-		RUN_LOG_NAME_STEM=3_9_image IMAGE_STAGE=3_place IMAGE_FILE=$(RCN_ROOT)/runs/rcn_slice/place.png
+		RUN_LOG_NAME_STEM=3_9_image IMAGE_STAGE=3_place IMAGE_FILE=$(SLICE_REPORTS)/3_place.png
+	convert $(SLICE_REPORTS)/3_place.png -resize 640x -colors 16 $(RCN_ROOT)/runs/rcn_slice/place.png
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

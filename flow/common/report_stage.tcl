@@ -10,13 +10,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(RCN_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-if {[info exists ::env(REPORT_GLOBAL_ROUTE)] && $::env(REPORT_GLOBAL_ROUTE)} {
-  source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 
 # slack
 set summary [open $out_dir/summary.txt w]
@@ -93,6 +87,11 @@ dict for {flavor count} $flavors {
 }
 set slvt [expr {[dict exists $flavors SL] ? 100.0 * [dict get $flavors SL] / $total : 0.0}]
 close $summary
+
+# congestion from a trial global route, which is not kept
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $out_dir/congestion.rpt -verbose
+
 puts [exec cat $out_dir/summary.txt]
 if {$slvt > $::env(SLVT_MAX_PCT)} {
   utl::error FLW 941 [format "SLVT is %.1f%% of cells, above %s%%" $slvt $::env(SLVT_MAX_PCT)]

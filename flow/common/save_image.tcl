@@ -1,13 +1,9 @@
 read_db $::env(RESULTS_DIR)/$::env(IMAGE_STAGE).odb
 
-# cells, macros and pins without the supply grid, about 800 pixels across
-set block [ord::get_db_block]
-set width [ord::dbu_to_microns [[$block getDieArea] dx]]
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
-save_image -resolution [expr {$width / 800.0}] $::env(IMAGE_FILE)
+# macros, keep-outs and cells without wires or the supply grid; cells vanish below about 0.2 um a pixel,
+# so the image is drawn large and scaled down afterwards
+save_image -resolution 0.17 \
+  -display_option {Nets/* false} \
+  -display_option {Misc/Instances/Names false} \
+  -display_option {{Misc/Scale bar} true} \
+  $::env(IMAGE_FILE)
