@@ -184,6 +184,7 @@ module rcn_top_tb;
   // egress
   int       ready_mode [2];
   int       ready_pct [2];
+  int       ready_period [2];
   bit       held [2];
   flit_t    held_flit [2];
   longint   transfers [2];
@@ -225,6 +226,11 @@ module rcn_top_tb;
   longint       accept_edge_of [SLICES];
   bit           log_edges = 1'b0;
   longint       edge_log [2][$];
+
+  // acceptances and transfers of the sectors that a directed test follows
+  bit           log_wanted [longint];
+  longint       accept_log [longint][$];
+  flit_t        transfer_log [longint][$];
 
   // random traffic
   longint       random_sector [SLICES][4];
@@ -294,6 +300,20 @@ module rcn_top_tb;
     return flit_maker::add(addr);
   endfunction
 
+  function automatic void follow(logic [34:0] addr);
+    log_wanted[key_of(addr)] = 1'b1;
+  endfunction
+
+  function automatic int transfers_of(logic [34:0] addr);
+    longint key = key_of(addr);
+    return transfer_log.exists(key) ? transfer_log[key].size() : 0;
+  endfunction
+
+  function automatic longint accepted_at(logic [34:0] addr, int which);
+    longint key = key_of(addr);
+    return (accept_log.exists(key) && accept_log[key].size() > which) ? accept_log[key][which] : -1;
+  endfunction
+
   // scoreboard: accepted request
   function automatic void accept_request(int slice, flit_t flit);
     longint key;
@@ -328,6 +348,9 @@ module rcn_top_tb;
     end
     lane_pending[key] = pending;
     last_accept[key] = cycle;
+    if (log_wanted.exists(key)) begin
+      accept_log[key].push_back(cycle);
+    end
     sector_slices[key] = (sector_slices.exists(key) ? sector_slices[key] : 8'd0) | (8'd1 << slice);
     if (timeout_check && flit.addr[34:31] == 4'd3) begin
       probe_open[key] = 1'b1;
@@ -355,6 +378,9 @@ module rcn_top_tb;
     last_transfer_of[key] = cycle;
     if (log_edges) begin
       edge_log[port].push_back(cycle);
+    end
+    if (log_wanted.exists(key)) begin
+      transfer_log[key].push_back(flit);
     end
     if (watch_armed && watch_accept >= 0 && watch_edge < 0 && cycle > watch_accept) begin
       watch_edge = cycle;
@@ -627,7 +653,8 @@ module rcn_top_tb;
       case (ready_mode[e])
         0: out_ready[e] <= 1'b1;
         1: out_ready[e] <= 1'b0;
-        default: out_ready[e] <= ($urandom_range(0, 99) < ready_pct[e]);
+        2: out_ready[e] <= ($urandom_range(0, 99) < ready_pct[e]);
+        default: out_ready[e] <= (cycle % ready_period[e] == 0);
       endcase
     end
     if (timeout_check && cycle % 32 == 0) begin
@@ -980,6 +1007,8 @@ module rcn_top_tb;
   endtask
 
   task automatic test_evict();
+    logic [34:0] umax_first [2];
+    logic [255:0] umax_data [2];
     set_timeout(63);
     for (int s = 0; s < slice_count; s++) begin
       logic [34:0] resident [4];
@@ -1085,6 +1114,29 @@ module rcn_top_tb;
       end
       fence(8'd1 << s);
       wait_egress_quiet(10);
+
+      // four displaced sectors sent again while their write-backs are queued, the later ones from the skid buffer
+      for (int gap = 0; gap < 3; gap++) begin
+        logic [34:0] returning [4];
+        for (int j = 0; j < 4; j++) begin
+          returning[j] = sector_addr(5, 1'b0, s, 600 + 10 * gap + j, (base + 16 + j) % 64, bit'(j % 2));
+          push(s, add_flit(returning[j]));
+        end
+        for (int j = 0; j < 4; j++) push(s, add_flit(sector_addr(5, 1'b0, s, 605 + 10 * gap + j, (base + 20 + j) % 64, 1'b0)));
+        for (int j = 0; j < 4; j++) push(s, add_flit(returning[j]), (j == 0) ? gap : 0);
+        wait_ingress_empty();
+      end
+
+      // cases found by the protocol models
+      forwarded_misses(s, (base + 8) % 64, 300);
+      crowded_set(s, (base + 11) % 64, 400);
+      umax_write_back(s, (base + 12) % 64, 500, 1'b1, umax_first[0], umax_data[0]);
+      umax_write_back(s, (base + 13) % 64, 510, 1'b0, umax_first[1], umax_data[1]);
+      tick(20);
+      fence(8'd1 << s);
+      wait_egress_quiet(10);
+      check_umax_order(umax_first[0], umax_data[0], "umax taken over from the write-back queue");
+      check_umax_order(umax_first[1], umax_data[1], "umax written back and fenced");
     end
   endtask
 
@@ -1112,10 +1164,12 @@ module rcn_top_tb;
           0: sector = (i / 4 + i % 4) % 8;
           // all four streams change sector in one round, each sector used four times
           1, 2: sector = 4 * (i / 16) + i % 4;
+          // all four streams change sector in one round, back to sectors held in the banks
+          4: sector = 4 * ((i / 16) % 2) + i % 4;
           // staggered streams, all in one set
           default: sector = i / 4 + i % 4;
         endcase
-        push(s, add_flit(stream_addr(pattern, s, sector, pattern == 0 ? 0 : (pattern == 1 ? 1 : 2))));
+        push(s, add_flit(stream_addr(pattern, s, sector, pattern == 0 ? 0 : ((pattern == 1 || pattern == 4) ? 1 : 2))));
       end
     end
     tick();
@@ -1143,6 +1197,7 @@ module rcn_top_tb;
     run_stream(1, 8'hff, 320);
     run_stream(2, 8'h0f, 320);
     run_stream(3, 8'hf0, 320);
+    run_stream(4, 8'hff, 320);
   endtask
 
   // opcodes, conflicts, masks and reserved codes, checked against the combine and conflict prediction
@@ -1326,6 +1381,206 @@ module rcn_top_tb;
     end
   endtask
 
+  // directed tests of the protocol models' counterexamples
+  task automatic wait_slice_empty(int slice, int limit = 4000);
+    int waited = 0;
+    while (queues.size(slice) != 0 && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (queues.size(slice) != 0) fail($sformatf("ingress%0d queue did not empty", slice));
+  endtask
+
+  task automatic wait_slice_idle(int slice);
+    int steady = 0;
+    for (int waited = 0; waited < 400 && steady < 10; waited++) begin
+      tick();
+      steady = in_ready[slice] ? steady + 1 : 0;
+    end
+    if (steady < 10) fail($sformatf("ingress%0d_ready did not stay high", slice));
+  endtask
+
+  // misses to one empty set at cycles 0 and 1 to 3, then three more one per cycle, each taking the tag word of
+  // the miss ahead by forwarding
+  task automatic forwarded_misses(int slice, int set, int index);
+    logic [34:0] chain [3][5];
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      wait_slice_idle(slice);
+      for (int j = 0; j < 5; j++) begin
+        chain[spacing][j] = sector_addr(5, 1'b1, slice, index + 10 * spacing + j, (set + spacing) % 64, bit'(j % 2));
+        follow(chain[spacing][j]);
+        push(slice, tracked_flit(chain[spacing][j], 8'hff), (j == 1) ? spacing : 0);
+      end
+      wait_slice_empty(slice);
+      tick(20);
+    end
+    fence(8'd1 << slice);
+    wait_egress_quiet(10);
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      longint first = accepted_at(chain[spacing][0], 0);
+      longint second = accepted_at(chain[spacing][1], 0);
+      if (second - first != spacing + 1) begin
+        fail($sformatf("forwarding: slice %0d second miss accepted %0d cycles after the first, not %0d", slice,
+                       second - first, spacing + 1));
+      end
+      for (int j = 0; j < 5; j++) begin
+        if (transfers_of(chain[spacing][j]) != 1) begin
+          fail($sformatf("forwarding: slice %0d sector %h reached egress %0d times, once expected", slice,
+                         chain[spacing][j], transfers_of(chain[spacing][j])));
+        end
+      end
+    end
+  endtask
+
+  // HOT_ENTRIES + 1 sectors of one set back to back, then each again: every copy leaves once, the displaced ones
+  // as evictions
+  task automatic crowded_set(int slice, int set, int index);
+    logic [34:0] crowd [5];
+    logic [31:0] rdata;
+    longint evict_before = 0;
+    longint evict_after = 0;
+    int sent = 0;
+    wait_egress_quiet(10);
+    for (int e = 0; e < 2; e++) begin
+      reg_access(1'b0, 8'h10 + 8'(e), 32'd0, rdata);
+      evict_before += rdata;
+    end
+    for (int j = 0; j < 5; j++) begin
+      crowd[j] = sector_addr(5, 1'b1, slice, index + j, set, bit'(j % 2));
+      follow(crowd[j]);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int j = 0; j < 5; j++) push(slice, tracked_flit(crowd[j], 8'hff));
+    end
+    wait_slice_empty(slice);
+    tick(20);
+    wait_egress_quiet(10);
+    for (int j = 0; j < 5; j++) sent += transfers_of(crowd[j]);
+    for (int e = 0; e < 2; e++) begin
+      reg_access(1'b0, 8'h10 + 8'(e), 32'd0, rdata);
+      evict_after += rdata;
+    end
+    if (sent == 0 || evict_after - evict_before != sent) begin
+      fail($sformatf("crowded set: slice %0d sent %0d flushes of five sectors in one set, %0d counted as evictions",
+                     slice, sent, evict_after - evict_before));
+    end
+    fence(8'd1 << slice);
+    wait_egress_quiet(10);
+    for (int j = 0; j < 5; j++) begin
+      if (transfers_of(crowd[j]) < 1 || transfers_of(crowd[j]) > 2) begin
+        fail($sformatf("crowded set: slice %0d sector %h reached egress %0d times", slice, crowd[j],
+                       transfers_of(crowd[j])));
+      end
+    end
+  endtask
+
+  // An opcode conflict leaves the hot entry with umax while the tag still holds add, then the entry is written
+  // back: into its bank when the displacing miss has another set, or taken over by a miss to its own set.
+  task automatic umax_write_back(int slice, int set, int index, bit same_set, output logic [34:0] first,
+                                 output logic [255:0] umax_data);
+    logic [34:0] others [3];
+    first = sector_addr(15, 1'b0, slice, index, set, bit'(slice % 2));
+    umax_data = random_data();
+    follow(first);
+    push(slice, add_flit(first));
+    for (int j = 0; j < 3; j++) begin
+      others[j] = sector_addr(15, 1'b0, slice, index + 1 + j, set, bit'(j % 2));
+      push(slice, add_flit(others[j]));
+    end
+    push(slice, make_flit(first, 4'd4, 8'hff, umax_data));
+    for (int j = 0; j < 3; j++) push(slice, add_flit(others[j]));
+    push(slice, add_flit(sector_addr(15, 1'b0, slice, index + 4, same_set ? set : (set + 1) % 64, 1'b0)));
+    wait_slice_empty(slice);
+  endtask
+
+  function automatic void check_umax_order(logic [34:0] first, logic [255:0] umax_data, string how);
+    longint key = key_of(first);
+    if (transfers_of(first) != 2) begin
+      fail($sformatf("%s: sector %h reached egress %0d times, twice expected", how, first, transfers_of(first)));
+    end else if (transfer_log[key][0].opcode != 4'd0 || transfer_log[key][1].opcode != 4'd4
+                 || transfer_log[key][1].data != umax_data) begin
+      fail($sformatf("%s: sector %h left as opcode %0d then %0d, add then umax with the umax data expected", how,
+                     first, transfer_log[key][0].opcode, transfer_log[key][1].opcode));
+    end
+  endfunction
+
+  // TIMEOUT 1: a hot entry times out while a miss to its set is in stage M at cycles 17 to 34, and its sector
+  // follows in the next cycle
+  task automatic timeout_miss_trials(int slice, int first, int last);
+    bit reached [int];
+    int split = 0;
+    for (int stage_m = first; stage_m <= last; stage_m++) begin
+      int set = 8 + stage_m % 32;
+      logic [34:0] hot = sector_addr(4, 1'b1, slice, 800 + stage_m, set, bit'(stage_m % 2));
+      logic [34:0] miss = sector_addr(4, 1'b1, slice, 850 + stage_m, set, bit'(stage_m % 2));
+      longint key = key_of(hot);
+      follow(hot);
+      follow(miss);
+      push(slice, tracked_flit(hot, 8'hff));
+      push(slice, tracked_flit(miss, 8'hff), stage_m - 2);
+      push(slice, tracked_flit(hot, 8'hff));
+      wait_slice_empty(slice);
+      tick(120);
+      reached[int'(accepted_at(miss, 0) + 1 - accepted_at(hot, 0))] = 1'b1;
+      if (accepted_at(hot, 1) != accepted_at(miss, 0) + 1) begin
+        fail($sformatf("timeout and miss: slice %0d sector %h sent again %0d cycles after the miss", slice, hot,
+                       accepted_at(hot, 1) - accepted_at(miss, 0)));
+      end
+      if (transfers_of(hot) == 1) begin
+        if (transfer_log[key][0].data[31:0] != 32'd3) begin
+          fail($sformatf("timeout and miss: slice %0d sector %h left once with %h", slice, hot,
+                         transfer_log[key][0].data[31:0]));
+        end
+      end else if (transfers_of(hot) == 2) begin
+        split++;
+        if (transfer_log[key][0].data[31:0] != 32'd1 || transfer_log[key][1].data[31:0] != 32'd2) begin
+          fail($sformatf("timeout and miss: slice %0d sector %h left with %h then %h", slice, hot,
+                         transfer_log[key][0].data[31:0], transfer_log[key][1].data[31:0]));
+        end
+      end else begin
+        fail($sformatf("timeout and miss: slice %0d sector %h reached egress %0d times", slice, hot,
+                       transfers_of(hot)));
+      end
+    end
+    for (int stage_m = first; stage_m <= last; stage_m++) begin
+      if (!reached.exists(stage_m)) begin
+        fail($sformatf("timeout and miss: no miss in stage M at cycle %0d", stage_m));
+      end
+    end
+    if (split == 0) fail("timeout and miss: the first copy never timed out before the sector came back");
+    $display("timeout and miss: slice %0d, %0d of %0d sectors timed out before they came back", slice, split,
+             last - first + 1);
+  endtask
+
+  // TIMEOUT 1: a fence raised 0 to 35 cycles after a lone request, so that the sweep reads its set around the
+  // cycle in which the hot entry times out
+  task automatic fence_timeout_trials(int slice, int first, int last);
+    bit reached [int];
+    for (int offset = first; offset <= last; offset++) begin
+      logic [34:0] hot = sector_addr(4, 1'b1, slice, 900 + offset, 1 + offset % 3, bit'(offset % 2));
+      longint accept;
+      follow(hot);
+      push(slice, tracked_flit(hot, 8'hff));
+      wait_slice_empty(slice);
+      accept = accepted_at(hot, 0);
+      while (cycle < accept + offset - 2) tick();
+      fence_busy[slice] = 1'b1;
+      fence_start[slice] = 1'b1;
+      for (int waited = 0; waited < 600 && fence_busy[slice]; waited++) tick();
+      reached[int'(fence_rise[slice] - accept)] = 1'b1;
+      tick(60);
+      if (transfers_of(hot) != 1) begin
+        fail($sformatf("fence and timeout: slice %0d sector %h reached egress %0d times, fence %0d cycles after it",
+                       slice, hot, transfers_of(hot), fence_rise[slice] - accept));
+      end
+    end
+    for (int offset = (first < 2) ? 2 : first; offset <= last; offset++) begin
+      if (!reached.exists(offset)) begin
+        fail($sformatf("fence and timeout: slice %0d, no fence raised %0d cycles after the request", slice, offset));
+      end
+    end
+  endtask
+
   task automatic test_sweep();
     set_timeout(1);
     fork
@@ -1334,6 +1589,16 @@ module rcn_top_tb;
       sweep_trials(4, 2);
       hot_timeout_trials(6, 12, 40);
       hot_timeout_trials(7, 13, 41);
+      begin
+        logic [34:0] first;
+        logic [255:0] umax_data;
+        timeout_miss_trials(1, 17, 34);
+        umax_write_back(1, 50, 600, 1'b0, first, umax_data);
+        tick(200);
+        check_umax_order(first, umax_data, "umax written back and timed out");
+      end
+      fence_timeout_trials(2, 0, 17);
+      fence_timeout_trials(5, 18, 35);
     join
     for (int variant = 0; variant < 3; variant++) begin
       for (int offset = -3; offset <= 3; offset++) begin
@@ -1459,21 +1724,98 @@ module rcn_top_tb;
     ready_mode[0] = 0;
 
     // a stream of hits to a sector whose fill is pending must not hold the fence open
-    hot = sector_addr(11, 1'b0, 5, 1, 9, 1'b0);
-    push(5, add_flit(hot));
-    for (int j = 0; j < 4; j++) push(5, add_flit(sector_addr(11, 1'b0, 5, 2 + j, 20 + j, 1'b1)));
+    for (int s = 0; s < slice_count; s++) begin
+      hot = sector_addr(11, 1'b0, s, 1, 9, bit'(s % 2));
+      push(s, add_flit(hot));
+      for (int j = 0; j < 4; j++) push(s, add_flit(sector_addr(11, 1'b0, s, 2 + j, 20 + j, 1'b1)));
+    end
     wait_ingress_empty();
     tick(20);
-    for (int i = 0; i < 700; i++) push(5, add_flit(hot));
+    for (int s = 0; s < slice_count; s++) begin
+      hot = sector_addr(11, 1'b0, s, 1, 9, bit'(s % 2));
+      for (int i = 0; i < 700; i++) push(s, add_flit(hot));
+      fence_busy[s] = 1'b1;
+    end
     tick(3);
-    fence_busy[5] = 1'b1;
-    fence_start[5] = 1'b1;
-    for (int waited = 0; waited < 600 && fence_busy[5]; waited++) tick();
-    if (fence_busy[5]) begin
-      fail("fence on slice 5 held open by a stream of hits");
+    fence_start = 8'hff;
+    for (int waited = 0; waited < 600 && fence_busy != 8'd0; waited++) tick();
+    if (fence_busy != 8'd0) begin
+      fail($sformatf("fences on slices %b held open by a stream of hits", fence_busy));
     end
     $display("fence: longest fence %0d cycles", fence_latency_max);
     wait_ingress_empty();
+    fence_behind_stalled_misses();
+    fence_after_blocked_flushes();
+  endtask
+
+  // Egress blocked until the flush path is full, so that misses wait in stage M and in the skid buffer. A fence
+  // raised then covers the requests in the skid buffer, although the sweep reaches their sets first.
+  task automatic fence_behind_stalled_misses();
+    wait_egress_quiet(10);
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    for (int s = 0; s < slice_count; s++) begin
+      for (int j = 0; j < 5; j++) begin
+        for (int set = 40; set < 49; set++) begin
+          push(s, add_flit(sector_addr(12, 1'b0, s, 2000 + 10 * set + j, set, 1'b0)));
+        end
+      end
+      for (int j = 0; j < 6; j++) begin
+        push(s, tracked_flit(sector_addr(12, 1'b1, s, 3000 + j, 1 + j, bit'(j % 2)), 8'hff));
+      end
+    end
+    tick(300);
+    if (in_ready != 8'd0) fail($sformatf("stalled misses: ingress_ready %b with the flush path full", in_ready));
+    fence_busy = 8'hff;
+    fence_start = 8'hff;
+    tick(300);
+    if (fence_ack != 8'd0) fail($sformatf("stalled misses: fence_ack %b with egress blocked", fence_ack));
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    for (int waited = 0; waited < 3000 && fence_busy != 8'd0; waited++) tick();
+    if (fence_busy != 8'd0) fail($sformatf("stalled misses: fences %b not acknowledged", fence_busy));
+    wait_ingress_empty();
+  endtask
+
+  // TIMEOUT 1 with both egress ports blocked. A timeout flush waits in the slice behind a full top, or in one of
+  // the top's slots, when a fence on its slice finds nothing to sweep: the acknowledge must wait for its transfer.
+  task automatic fence_after_blocked_flushes();
+    set_timeout(1);
+    for (int trial = 0; trial < 2 * SLICES; trial++) begin
+      int slice = trial % 8;
+      int port = trial / 8;
+      int depth = 1 + (slice + 3 * port) % 7;
+      logic [34:0] last;
+      wait_egress_quiet(10);
+      ready_mode[0] = 1;
+      ready_mode[1] = 1;
+      for (int j = 0; j < depth; j++) begin
+        last = sector_addr(11, 1'b1, slice, 100 * trial + j, 30 + j, bit'(port));
+        follow(last);
+        push(slice, tracked_flit(last, 8'hff));
+      end
+      wait_slice_empty(slice);
+      tick(120);
+      fence_busy[slice] = 1'b1;
+      fence_start[slice] = 1'b1;
+      tick(250);
+      if (fence_ack[slice]) begin
+        fail($sformatf("fence_ack[%0d] high with %0d timeout flushes still blocked", slice, depth));
+      end
+      if (transfers_of(last) != 0) fail($sformatf("blocked fence: sector %h left while egress was blocked", last));
+
+      // ready for one cycle in sixteen, so each flush leaves on its own
+      ready_mode[port] = 3;
+      ready_period[port] = 16;
+      ready_mode[1 - port] = 0;
+      for (int waited = 0; waited < 1000 && fence_busy[slice]; waited++) tick();
+      if (fence_busy[slice]) fail($sformatf("blocked fence: slice %0d not acknowledged", slice));
+      if (transfers_of(last) != 1) begin
+        fail($sformatf("blocked fence: sector %h reached egress %0d times", last, transfers_of(last)));
+      end
+      ready_mode[port] = 0;
+    end
+    set_timeout(63);
   endtask
 
   // backpressure
