@@ -339,8 +339,8 @@ The sustained workload offers a request on every port in every
 cycle of at least 2,000 measured cycles, changes one stream every fourth cycle and alternates the flushes between the
 egress ports, and the accepted share is printed as ``FIGURE accept_pct N`` with a target of 100.
 
-Each egress port sends one transfer per cycle. A sector evicted by a request reaches ``egressE_valid`` in cycle 8,
-counted from the evicting request's cycle 0, against a limit of 9 cycles. The bound holds without contention, which
+Each egress port sends one transfer per cycle. A sector evicted by a request reaches ``egressE_valid`` in cycle 9,
+counted from the evicting request's cycle 0, which is also the limit. The bound holds without contention, which
 means that the evicting request is not held in the slice, that no other flush is ahead of the evicted one in the
 slice's flush queue, the top's input buffer, the arbiter or the egress output, and that ``egressE_ready`` is high.
 
@@ -365,12 +365,15 @@ slice's flush queue, the top's input buffer, the arbiter or the egress output, a
      - top input buffer of the slice
    * - 6
      - T2
-     - arbitration for the egress port, winner registered
+     - arbitration for the egress port, choice registered
    * - 7
      - T3
-     - merge register
+     - winner register
    * - 8
      - T4
+     - merge register
+   * - 9
+     - T5
      - egress output register, ``egressE_valid``
 
 Timeout
@@ -389,9 +392,9 @@ where 2112 is the sweep period (64 sets, each visited within 33 cycles, because 
 for a tag-read slot and takes the next one), 3 is the sweeper's own path from tag read to the egress register, and W
 counts the cycles in which the flush or the sweeper waited for a bank slot, an unreserved flush-queue entry, a set
 interlock (a miss to the set in stage L or F, or a queued write-back to it) or the flushes ahead of it in the flush
-queue. The flush then reaches ``egressE_valid`` in cycle f + 4 plus its waits in the top (input buffer, arbiter,
+queue. The flush then reaches ``egressE_valid`` in cycle f + 5 plus its waits in the top (input buffer, arbiter,
 L2 ready), unless it is merged into an older transfer. At the ports, a timeout flush of a sector whose last request
-was accepted in cycle a is therefore at ``egressE_valid`` no earlier than cycle a + 16T + 6.
+was accepted in cycle a is therefore at ``egressE_valid`` no earlier than cycle a + 16T + 7.
 
 A sector held in a hot entry is flushed in the first cycle in which its last update is more than T ticks behind the
 tick counter and a flush-queue entry is free, which is inside the same bound. A TIMEOUT write applies at once to every

@@ -324,28 +324,41 @@ Egress path
      - top input buffer below the slice's column
    * - 6
      - T2
-     - arbitration for each egress, winner registered, flush counters counted by cause and egress
+     - arbitration for each egress, one-hot offer of the chosen entry registered
    * - 7
      - T3
-     - merge register
+     - winner register, loaded from the offered entry, flush counters counted by cause and egress
    * - 8
      - T4
+     - merge register
+   * - 9
+     - T5
      - egress output register, ``egressN_valid``
 
 The egress of a flush is the XOR of its 35 address bits, so every copy of one sector takes the same ordered path.
 Within a slice's input buffer the older entry for an egress is granted first, so flushes for one egress keep their
 order and a flush for the other egress does not wait behind them.
 
-The merge register takes the winner of T2 into itself instead of passing its content on when both have the same
-sector and opcode, neither has opcode bit 3 set, and fewer than 8 merges have been made in a row into the content.
-Otherwise the content moves to T4 and the winner takes its place. A merged transfer keeps the cause of the older
-flush, and the MERGE counter of its egress counts the merge. While L2 holds ``egressN_ready`` low, T4 holds its
-transfer, T3 keeps merging matching winners and stops the arbiter when it is full.
+Each arbiter chooses a cycle ahead of the winner select. In T2 it picks one entry by round robin over the slices
+whose input buffer holds a flush for its egress, and registers the choice as a one-hot offer over the 16 entries.
+The offer is copied eight times, each copy selecting about 38 bits of the flit, so the wide select along the strip
+is driven from flops and only the OR tree lies between the input buffers and the winner register. The offered entry
+moves to the winner register in the first cycle in which that register is empty or moving on, and only then leaves
+the input buffer. The next offer is chosen in the same cycle as if the current one leaves, from the input buffers'
+registered state, and is loaded only when it does. An entry written into an input buffer can be offered from the
+next cycle, so the arbitration adds one cycle to the eviction latency and none to the throughput.
 
-Each slot from T1 to T4 carries an 8-bit mask of the slices whose flushes it contains and an 8-bit pending mask. When
-slice N's ``fence_ack`` rises, pending bit N is set on every slot whose source mask has bit N. A merge takes the OR of
-both masks. The top raises ``fence_ack[N]`` once no slot has pending bit N, and lowers it after ``fence_req[N]``
-falls. Flushes handed over after slice N's acknowledge are not waited for.
+The merge register takes the winner of T3 into itself instead of passing its content on when both have the same
+sector and opcode, neither has opcode bit 3 set, and fewer than 8 merges have been made in a row into the content.
+Otherwise the content moves to T5 and the winner takes its place. A merged transfer keeps the cause of the older
+flush, and the MERGE counter of its egress counts the merge. While L2 holds ``egressN_ready`` low, T5 holds its
+transfer, T4 keeps merging matching winners and stops the arbiter when it is full.
+
+Each stage that holds flushes (T1, T3, T4 and T5) carries an 8-bit mask of the slices whose flushes it contains and
+an 8-bit pending mask. An offered entry keeps its bits in the input buffer until it moves. When slice N's
+``fence_ack`` rises, pending bit N is set on every slot whose source mask has bit N. A merge takes the OR of both
+masks. The top raises ``fence_ack[N]`` once no slot has pending bit N, and lowers it after ``fence_req[N]`` falls.
+Flushes handed over after slice N's acknowledge are not waited for.
 
 Registers and crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -361,9 +374,13 @@ the slices through one register in the top and one in each slice.
 Resets
 ~~~~~~
 
-Each synchronizer has two flops with asynchronous clear. The core reset then passes through two registers in the top,
-the second placed in the strip where the slices' resets fan out, and one register inside each slice. The register
-reset has its synchronizer only. The effects of each reset and their minimum lengths are given in the interface
+Each synchronizer has two flops with asynchronous clear. The core reset then passes through two registers in the top
+and one register inside each slice. The second register of the top is replicated, one flop for each group of loads:
+every slice's ``rst_n``, every input buffer, each egress path (arbiter, merge and output), the fence tracker and the
+register block. Each replica is placed beside its loads, so only the first register drives a net across the die,
+and it has 20 loads. The replicas carry the keep attribute, because synthesis would otherwise merge the equal flops.
+The counters' clock gates take their enables from local flops, which are also set during the reset, so no reset net
+reaches a clock-gate enable. The register reset has its synchronizer only. The effects of each reset and their minimum lengths are given in the interface
 document.
 
 Memories
@@ -524,7 +541,7 @@ Budgets
      - project scripts
    * - eviction latency
      - at most 9 cycles without contention
-     - slice 4, top 4, 1 spare
+     - slice 4, top 5
    * - IR drop
      - 3% per rail
      - slice 1.5%, top 1.5%
@@ -538,7 +555,7 @@ Budgets
 Port budgets count from the mean clock arrival at the registers of each port's paths, because the neighbours'
 registers are clocked from the same spine. The insertion delay therefore does not count against them, and the
 registers on port paths must stay within the sign-off window around that mean. The spare cycle of the eviction path
-is kept for one repeater stage on the longest slice-to-top wires, which would then also carry the fence pending bits.
+is taken by the arbiters' offer register, so the slice-to-top wires have no cycle left for a repeater stage.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~

@@ -5,12 +5,12 @@ module rcn_egress_arbiter
   input  logic                                   rst_n,
   input  logic                                   scan_en,
 
-  input  logic [SLICES-1:0]                      request,
-  input  logic [SLICES-1:0][1:0]                 head,
-  input  logic [SLICES-1:0][CAUSE_W-1:0]         head_cause,
+  input  logic [SLICES-1:0][1:0]                 bound,
+  input  logic [SLICES-1:0]                      entry_older,
   input  logic [SLICES-1:0][1:0][FLIT_W-1:0]     entry_flit,
+  input  logic [SLICES-1:0][1:0][CAUSE_W-1:0]    entry_cause,
   input  logic [SLICES-1:0][1:0]                 entry_pending,
-  output logic [SLICES-1:0]                      dequeue,
+  output logic [SLICES-1:0][1:0]                 dequeue,
 
   input  logic [SLICES-1:0]                      mark,
   input  logic                                   take,
@@ -22,52 +22,116 @@ module rcn_egress_arbiter
   output logic                                   granted
 );
 
-  logic [SLICES-1:0]        above_last;
-  logic [SLICES-1:0]        grant;
-  logic                     fire;
-  logic                     free;
-  logic [FLIT_W-1:0]        selected_flit;
-  logic [CAUSE_W-1:0]       selected_cause;
-  logic [SLICES-1:0]        selected_pending;
-  logic [SLICES-1:0]        up_to_grant;
-  logic                     gated_clk;
-  logic [2*SLICES-1:0][FLIT_W-1:0]    masked_flit;
-  logic [SLICES-1:0][CAUSE_W-1:0]     masked_cause;
+  localparam int COPIES = 8;
+  localparam int CHUNK = (FLIT_W + COPIES - 1) / COPIES;
+
+  logic                                 offer_valid;
+  logic [SLICES-1:0][1:0]               offer;
+  logic [COPIES-1:0][SLICES-1:0][1:0]   offer_copy;
+  logic [SLICES-1:0]                    offer_slice;
+  logic [SLICES-1:0][1:0]               remaining;
+  logic [SLICES-1:0][1:0]               eligible;
+  logic [SLICES-1:0]                    request;
+  logic [SLICES-1:0]                    above_last;
+  logic [SLICES-1:0]                    above_offer;
+  logic [SLICES-1:0]                    pointer;
+  logic [SLICES-1:0]                    grant;
+  logic [SLICES-1:0][1:0]               next_offer;
+  logic                                 fire;
+  logic                                 load_offer;
+  logic                                 offer_clk;
+  logic                                 winner_clk;
+  logic [FLIT_W-1:0]                    selected_flit;
+  logic [CAUSE_W-1:0]                   selected_cause;
+  logic [SLICES-1:0]                    selected_pending;
+  logic [2*SLICES-1:0][FLIT_W-1:0]      masked_flit;
+  logic [2*SLICES-1:0][CAUSE_W-1:0]     masked_cause;
+
+  // The arbitration runs a cycle ahead of the winner select. The offer register names the entry that moves to
+  // the winner register in the next cycle it is free, so the wide select is driven from flops. The next offer
+  // is chosen as if the current one leaves, and is loaded only when it does.
+  for (genvar s = 0; s < SLICES; s++) begin : g_candidate
+    assign offer_slice[s] = |offer[s];
+
+    for (genvar x = 0; x < 2; x++) begin : g_slot
+      assign remaining[s][x] = bound[s][x] && !offer[s][x];
+    end
+
+    // the older entry for this egress goes first
+    assign eligible[s][0] = remaining[s][0] && !(remaining[s][1] && entry_older[s]);
+    assign eligible[s][1] = remaining[s][1] && !(remaining[s][0] && !entry_older[s]);
+    assign request[s] = |eligible[s];
+  end
 
   // round robin over the requesting slices, starting above the last winner
   // Slice j goes before slice s when both lie on the same side of the last winner and j is lower, or
-  // when only j lies above it. Each grant is then a single AND-NOR of the requests, which keeps the
-  // arbitration shallow ahead of the winner select.
+  // when only j lies above it, so each grant is a single AND-NOR of the requests.
+  assign above_offer = ~((offer_slice << 1) - 1'b1);
+  assign pointer = offer_valid ? above_offer : above_last;
+
   for (genvar s = 0; s < SLICES; s++) begin : g_grant
     logic [SLICES-1:0] ahead;
 
     for (genvar j = 0; j < SLICES; j++) begin : g_other
       if (j < s) begin : g_lower
-        assign ahead[j] = above_last[j] == above_last[s];
+        assign ahead[j] = pointer[j] == pointer[s];
       end else if (j > s) begin : g_higher
-        assign ahead[j] = above_last[j] && !above_last[s];
+        assign ahead[j] = pointer[j] && !pointer[s];
       end else begin : g_self
         assign ahead[j] = 1'b0;
       end
     end
 
     assign grant[s] = request[s] && !(|(request & ahead));
+    assign next_offer[s] = eligible[s] & {2{grant[s]}};
   end
 
-  // the stage register takes a winner when it is empty or moving on in this cycle
-  assign free = !winner_valid || take;
-  assign fire = free && (|request);
-  assign dequeue = grant & {SLICES{fire}};
-  assign up_to_grant = (grant << 1) - 1'b1;
+  // the winner register takes the offer when it is empty or moving on in this cycle
+  assign fire = offer_valid && (!winner_valid || take);
+  assign load_offer = fire || !offer_valid;
+  assign dequeue = offer & {2 * SLICES{fire}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+      above_last <= '0;
+    end else begin
+      if (load_offer) begin
+        offer_valid <= |request;
+      end
+      if (fire) begin
+        above_last <= above_offer;
+      end
+    end
+  end
+
+  // offer register and its copies for the select, each copy driving one slice of the flit
+  // Without an offer the register is loaded every cycle, and it reads zero by the time the reset ends.
+  rcn_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (load_offer),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  (* keep *) always_ff @(posedge offer_clk) begin
+    offer <= next_offer;
+    for (int c = 0; c < COPIES; c++) begin
+      offer_copy[c] <= next_offer;
+    end
+  end
 
   // winner select, one-hot over both entries of every slice
   for (genvar s = 0; s < SLICES; s++) begin : g_select
     for (genvar x = 0; x < 2; x++) begin : g_slot
-      assign masked_flit[2 * s + x] = (grant[s] && head[s][x]) ? entry_flit[s][x] : '0;
+      for (genvar b = 0; b < FLIT_W; b++) begin : g_bit
+        assign masked_flit[2 * s + x][b] = offer_copy[b / CHUNK][s][x] && entry_flit[s][x][b];
+      end
+
+      assign masked_cause[2 * s + x] = offer[s][x] ? entry_cause[s][x] : '0;
     end
 
-    assign masked_cause[s] = grant[s] ? head_cause[s] : '0;
-    assign selected_pending[s] = |(entry_pending[s] & head[s]);
+    assign selected_pending[s] = |(entry_pending[s] & offer[s]);
   end
 
   always_comb begin
@@ -75,16 +139,14 @@ module rcn_egress_arbiter
     selected_cause = '0;
     for (int i = 0; i < 2 * SLICES; i++) begin
       selected_flit = selected_flit | masked_flit[i];
-    end
-    for (int s = 0; s < SLICES; s++) begin
-      selected_cause = selected_cause | masked_cause[s];
+      selected_cause = selected_cause | masked_cause[i];
     end
   end
 
+  // winner register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       winner_valid <= 1'b0;
-      above_last <= '0;
       winner_pending <= '0;
       winner_origin <= '0;
       granted <= 1'b0;
@@ -92,9 +154,8 @@ module rcn_egress_arbiter
       winner_valid <= fire || (winner_valid && !take);
       granted <= fire;
       if (fire) begin
-        above_last <= ~up_to_grant;
-        winner_origin <= grant;
-        winner_pending <= grant & (selected_pending | mark);
+        winner_origin <= offer_slice;
+        winner_pending <= offer_slice & (selected_pending | mark);
       end else if (take) begin
         winner_origin <= '0;
         winner_pending <= '0;
@@ -104,14 +165,14 @@ module rcn_egress_arbiter
     end
   end
 
-  rcn_clock_gate u_gate (
+  rcn_clock_gate u_winner_gate (
     .clk         (clk),
     .enable      (fire),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (winner_clk)
   );
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge winner_clk) begin
     winner_flit <= selected_flit;
     winner_cause <= selected_cause;
   end

@@ -49,9 +49,8 @@ module rcn_registers
   logic [31:0]             read_value;
   logic [31:0]             read_hold;
   logic                    read_clk;
-  logic [SLICES-1:0]       accept_q;
-  logic [SLICES-1:0]       combine_q;
   logic [COUNTERS-1:0]     count_pulse;
+  logic [COUNTERS-1:0]     count_enable;
   logic [COUNTERS-1:0]     counter_clk;
   logic [COUNTERS-1:0][31:0] count;
 
@@ -159,16 +158,8 @@ module rcn_registers
   end
 
   // event capture
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accept_q <= '0;
-      combine_q <= '0;
-    end else begin
-      accept_q <= stat_accept;
-      combine_q <= stat_combine;
-    end
-  end
-
+  // Each counter's clock-gate enable comes straight from a local flop, which is also set during the reset so that
+  // the counter is cleared. The clear is delayed by the same flop stage to keep the first count after the reset.
   always_comb begin
     for (int cause = 0; cause < 3; cause++) begin
       for (int e = 0; e < EGRESS_PORTS; e++) begin
@@ -176,23 +167,33 @@ module rcn_registers
       end
     end
     count_pulse[MERGE_BASE +: EGRESS_PORTS] = merged;
-    count_pulse[ACCEPT_BASE +: SLICES] = accept_q;
-    count_pulse[COMBINE_BASE +: SLICES] = combine_q;
+    count_pulse[ACCEPT_BASE +: SLICES] = stat_accept;
+    count_pulse[COMBINE_BASE +: SLICES] = stat_combine;
   end
 
-  // counters, clocked only when they count or reset
+  always_ff @(posedge clk) begin
+    count_enable <= count_pulse | {COUNTERS{!rst_n}};
+  end
+
+  // counters, clocked only when they count or clear
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic        clear;
+    logic [31:0] value;
+
     rcn_clock_gate u_gate (
       .clk         (clk),
-      .enable      (count_pulse[k] || !rst_n),
+      .enable      (count_enable[k]),
       .test_enable (scan_en),
       .gated_clk   (counter_clk[k])
     );
 
-    logic [31:0] value;
+    // one clear flop per counter, kept apart by synthesis so that each drives only its own 32 bits
+    (* keep *) always_ff @(posedge clk) begin
+      clear <= !rst_n;
+    end
 
     always_ff @(posedge counter_clk[k]) begin
-      if (!rst_n) begin
+      if (clear) begin
         value <= '0;
       end else begin
         value <= value + 1'b1;

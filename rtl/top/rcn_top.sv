@@ -91,7 +91,9 @@ module rcn_top
 );
 
   logic [SLICES-1:0]                             slice_rst_n;
-  logic                                          egress_rst_n;
+  logic [SLICES-1:0]                             input_rst_n;
+  logic [EGRESS_PORTS-1:0]                       egress_rst_n;
+  logic                                          fence_rst_n;
   logic                                          register_rst_n;
   logic                                          reg_domain_rst_n;
   logic                                          core_sync_rst_n;
@@ -106,19 +108,17 @@ module rcn_top
   logic [SLICES-1:0]                             stat_accept;
   logic [SLICES-1:0]                             stat_combine;
 
-  logic [SLICES-1:0][EGRESS_PORTS-1:0]           input_request;
-  logic [SLICES-1:0][EGRESS_PORTS-1:0][1:0]      input_head;
-  logic [SLICES-1:0][EGRESS_PORTS-1:0][CAUSE_W-1:0] input_head_cause;
+  logic [SLICES-1:0][EGRESS_PORTS-1:0][1:0]      input_bound;
+  logic [SLICES-1:0]                             entry_older;
   logic [SLICES-1:0][1:0][FLIT_W-1:0]            entry_flit;
+  logic [SLICES-1:0][1:0][CAUSE_W-1:0]           entry_cause;
   logic [SLICES-1:0][1:0]                        entry_pending;
   logic [SLICES-1:0]                             input_pending;
-  logic [SLICES-1:0][EGRESS_PORTS-1:0]           input_dequeue;
+  logic [SLICES-1:0][1:0]                        input_leave;
   logic [SLICES-1:0]                             mark;
 
-  logic [EGRESS_PORTS-1:0][SLICES-1:0]           arbiter_request;
-  logic [EGRESS_PORTS-1:0][SLICES-1:0][1:0]      arbiter_head;
-  logic [EGRESS_PORTS-1:0][SLICES-1:0][CAUSE_W-1:0] arbiter_head_cause;
-  logic [EGRESS_PORTS-1:0][SLICES-1:0]           arbiter_dequeue;
+  logic [EGRESS_PORTS-1:0][SLICES-1:0][1:0]      arbiter_bound;
+  logic [EGRESS_PORTS-1:0][SLICES-1:0][1:0]      arbiter_dequeue;
   logic [EGRESS_PORTS-1:0]                       winner_valid;
   logic [EGRESS_PORTS-1:0][FLIT_W-1:0]           winner_flit;
   logic [EGRESS_PORTS-1:0][CAUSE_W-1:0]          winner_cause;
@@ -144,7 +144,9 @@ module rcn_top
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_rst_n),
     .slice_rst_n      (slice_rst_n),
+    .input_rst_n      (input_rst_n),
     .egress_rst_n     (egress_rst_n),
+    .fence_rst_n      (fence_rst_n),
     .register_rst_n   (register_rst_n),
     .core_sync_rst_n  (core_sync_rst_n),
     .reg_domain_rst_n (reg_domain_rst_n)
@@ -366,28 +368,27 @@ module rcn_top
   for (genvar s = 0; s < SLICES; s++) begin : g_input
     rcn_top_input u_input (
       .clk           (clk),
-      .rst_n         (egress_rst_n),
+      .rst_n         (input_rst_n[s]),
       .scan_en       (scan_en),
       .slice_valid   (slice_valid[s]),
       .slice_ready   (slice_ready[s]),
       .slice_flit    (slice_flit[s]),
       .slice_cause   (slice_cause[s]),
       .mark          (mark[s]),
-      .dequeue       (input_dequeue[s]),
-      .request       (input_request[s]),
-      .head          (input_head[s]),
-      .head_cause    (input_head_cause[s]),
+      .leave         (input_leave[s]),
+      .bound         (input_bound[s]),
+      .entry_older   (entry_older[s]),
       .entry_flit    (entry_flit[s]),
+      .entry_cause   (entry_cause[s]),
       .entry_pending (entry_pending[s]),
       .pending_any   (input_pending[s])
     );
 
     for (genvar e = 0; e < EGRESS_PORTS; e++) begin : g_route
-      assign arbiter_request[e][s] = input_request[s][e];
-      assign arbiter_head[e][s] = input_head[s][e];
-      assign arbiter_head_cause[e][s] = input_head_cause[s][e];
-      assign input_dequeue[s][e] = arbiter_dequeue[e][s];
+      assign arbiter_bound[e][s] = input_bound[s][e];
     end
+
+    assign input_leave[s] = arbiter_dequeue[0][s] | arbiter_dequeue[1][s];
   end
 
   // egress paths
@@ -397,12 +398,12 @@ module rcn_top
   for (genvar e = 0; e < EGRESS_PORTS; e++) begin : g_egress
     rcn_egress_arbiter u_arbiter (
       .clk            (clk),
-      .rst_n          (egress_rst_n),
+      .rst_n          (egress_rst_n[e]),
       .scan_en        (scan_en),
-      .request        (arbiter_request[e]),
-      .head           (arbiter_head[e]),
-      .head_cause     (arbiter_head_cause[e]),
+      .bound          (arbiter_bound[e]),
+      .entry_older    (entry_older),
       .entry_flit     (entry_flit),
+      .entry_cause    (entry_cause),
       .entry_pending  (entry_pending),
       .dequeue        (arbiter_dequeue[e]),
       .mark           (mark),
@@ -417,7 +418,7 @@ module rcn_top
 
     rcn_egress_merge u_merge (
       .clk            (clk),
-      .rst_n          (egress_rst_n),
+      .rst_n          (egress_rst_n[e]),
       .scan_en        (scan_en),
       .winner_valid   (winner_valid[e]),
       .winner_flit    (winner_flit[e]),
@@ -435,7 +436,7 @@ module rcn_top
 
     rcn_egress_output u_output (
       .clk           (clk),
-      .rst_n         (egress_rst_n),
+      .rst_n         (egress_rst_n[e]),
       .scan_en       (scan_en),
       .load          (advance[e]),
       .load_flit     (merged_flit[e]),
@@ -465,7 +466,7 @@ module rcn_top
   // fences
   rcn_fence_tracker u_fence_tracker (
     .clk             (clk),
-    .rst_n           (egress_rst_n),
+    .rst_n           (fence_rst_n),
     .fence_req       (fence_req),
     .fence_ack       (fence_ack),
     .slice_fence_req (slice_fence_req),

@@ -11,19 +11,18 @@ module rcn_top_input
   input  logic [CAUSE_W-1:0]                      slice_cause,
 
   input  logic                                    mark,
-  input  logic [EGRESS_PORTS-1:0]                 dequeue,
+  input  logic [1:0]                              leave,
 
-  output logic [EGRESS_PORTS-1:0]                 request,
-  output logic [EGRESS_PORTS-1:0][1:0]            head,
-  output logic [EGRESS_PORTS-1:0][CAUSE_W-1:0]    head_cause,
+  output logic [EGRESS_PORTS-1:0][1:0]            bound,
+  output logic                                    entry_older,
   output logic [1:0][FLIT_W-1:0]                  entry_flit,
+  output logic [1:0][CAUSE_W-1:0]                 entry_cause,
   output logic [1:0]                              entry_pending,
   output logic                                    pending_any
 );
 
   logic [1:0]              valid;
   logic [1:0]              hash;
-  logic [1:0][CAUSE_W-1:0] cause;
   logic                    older;
   logic [1:0]              pending;
   logic                    ready_q;
@@ -31,22 +30,18 @@ module rcn_top_input
   logic                    target;
   logic                    incoming_hash;
   logic [1:0]              load;
-  logic [1:0]              leave;
   logic [1:0]              stay;
   logic [1:0]              gated_clk;
 
-  // head for each egress
-  // An entry is the head for its egress unless the other entry is older and bound for the same egress.
-  for (genvar e = 0; e < EGRESS_PORTS; e++) begin : g_head
+  // entries bound for each egress
+  // The arbiters choose among them from these registered bits and the older flag, and name the slot that leaves.
+  for (genvar e = 0; e < EGRESS_PORTS; e++) begin : g_bound
     for (genvar x = 0; x < 2; x++) begin : g_slot
-      assign head[e][x] = valid[x]
-                        && (hash[x] == 1'(e))
-                        && !(valid[1 - x] && (hash[1 - x] == 1'(e)) && (older != 1'(x)));
+      assign bound[e][x] = valid[x] && (hash[x] == 1'(e));
     end
-
-    assign request[e] = (valid[0] && (hash[0] == 1'(e))) || (valid[1] && (hash[1] == 1'(e)));
-    assign head_cause[e] = head[e][1] ? cause[1] : cause[0];
   end
+
+  assign entry_older = older;
 
   // enqueue into a slot free at the start of the cycle
   assign slice_ready = ready_q;
@@ -56,7 +51,6 @@ module rcn_top_input
   assign load[1] = enqueue && target;
   assign incoming_hash = ^slice_flit[FLIT_W-1 -: ADDR_W];
 
-  assign leave = (head[0] & {2{dequeue[0]}}) | (head[1] & {2{dequeue[1]}});
   assign stay = valid & ~leave;
 
   always_ff @(posedge clk) begin
@@ -97,7 +91,7 @@ module rcn_top_input
     end
 
     assign entry_flit[x] = flit_q;
-    assign cause[x] = cause_q;
+    assign entry_cause[x] = cause_q;
     assign hash[x] = hash_q;
   end
 
