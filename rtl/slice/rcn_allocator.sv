@@ -47,6 +47,7 @@ module rcn_allocator
   output logic [HOT_ENTRIES-1:0]        fill_entry,
   output logic [LANES-1:0]              fill_mask,
   output logic [DATA_W-1:0]             fill_data,
+  output logic [HOT_ENTRIES-1:0]        fill_select_next,
   input  logic                          fill_take,
 
   // lookup results
@@ -174,6 +175,8 @@ module rcn_allocator
   logic [FILL_DEPTH-1:0] fq_load;
   logic [FILL_DEPTH-1:0] fq_clk;
   logic [FILL_DEPTH-1:0] fq_take_new;
+  logic [FILL_DEPTH-1:0] fq_valid_next;
+  logic [H-1:0]          fq_head_next;
 
   // stage L
   logic                 l_valid;
@@ -589,7 +592,7 @@ module rcn_allocator
       fq_wait <= '0;
       fill_forced <= 1'b0;
     end else begin
-      fq_valid <= fq_take_new | (fq_pop ? {1'b0, fq_valid[FILL_DEPTH-1:1]} : fq_valid);
+      fq_valid <= fq_valid_next;
       if (fq_pop || !fq_valid[0]) begin
         fq_wait <= '0;
         fill_forced <= 1'b0;
@@ -599,6 +602,21 @@ module rcn_allocator
       end
     end
   end
+
+  assign fq_valid_next = fq_take_new | (fq_pop ? {1'b0, fq_valid[FILL_DEPTH-1:1]} : fq_valid);
+
+  // the head's entry after this cycle, for the registered write select of the hot entries
+  always_comb begin
+    if (!fq_load[0]) begin
+      fq_head_next = fq_entry[0];
+    end else if (fq_take_new[0]) begin
+      fq_head_next = f_entry;
+    end else begin
+      fq_head_next = fq_entry[1];
+    end
+  end
+
+  assign fill_select_next = fq_valid_next[0] ? fq_head_next : '0;
 
   assign fill_valid = fq_valid[0];
   assign fill_entry = fq_entry[0];

@@ -47,6 +47,7 @@ module rcn_hot_table
   input  logic [HOT_ENTRIES-1:0]         fill_entry,
   input  logic [LANES-1:0]               fill_mask,
   input  logic [DATA_W-1:0]              fill_data,
+  input  logic [HOT_ENTRIES-1:0]         fill_select_next,
   output logic                           fill_take,
 
   input  logic                           lookup_valid,
@@ -122,6 +123,9 @@ module rcn_hot_table
   logic [H-1:0]        equal_next;
   logic [2:0]          opcode_next [H];
   logic [2:0]          request_opcode_next;
+  logic [H-1:0]        same_next;
+  logic [H-1:0]        merge_select [LANES];
+  logic [H-1:0]        fill_select [LANES];
 
   // stage M
   logic [H-1:0]        match;
@@ -170,7 +174,6 @@ module rcn_hot_table
   logic [LANES-1:0]    displace_out_mask;
   logic [DATA_W-1:0]   displace_out_data;
 
-  logic [H-1:0]        use_merge;
   logic [H-1:0]        data_load;
   logic [H-1:0]        addr_load;
   logic [H-1:0]        data_clk;
@@ -187,6 +190,7 @@ module rcn_hot_table
     assign port_next[k] = alloc_go[k] ? head_port_equal : port_equal[k];
     assign skid_next[k] = alloc_go[k] ? head_skid_equal : skid_equal[k];
     assign opcode_next[k] = (alloc_go[k] || conflict_entry[k]) ? request_opcode[2:0] : opcode[k];
+    assign same_next[k] = opcode_next[k] == request_opcode_next;
   end
 
   assign equal_next = !head_load ? address_equal : (head_from_skid ? skid_next : port_next);
@@ -198,9 +202,7 @@ module rcn_hot_table
     address_equal <= equal_next;
     live_equal <= equal_next & valid_next & ~flush_next;
     held_equal <= equal_next & (flushing_next | flush_next);
-    for (int k = 0; k < H; k++) begin
-      same_opcode[k] <= opcode_next[k] == request_opcode_next;
-    end
+    same_opcode <= same_next;
     if (skid_from_port) begin
       skid_equal <= port_next;
     end
@@ -425,9 +427,27 @@ module rcn_hot_table
     end
   end
 
-  // Entry contents are clocked only when written. The late decisions of stage M drive only the clock
-  // gates, and the choice between the lane ALUs and the request comes from the registered match.
-  assign use_merge = fill_take ? fill_entry : (match & same_opcode);
+  // Entry contents are clocked only when written, so the late decisions of stage M drive only the clock
+  // gates. The choice between the lane ALUs and the request is registered a cycle ahead, once per lane, so
+  // that each copy drives one lane of every entry. Whenever an entry is written, a merge into it or its fill
+  // selects the ALUs, and a miss or a conflict never coincides with a fill of that entry.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    logic [H-1:0] merge_q;
+    logic [H-1:0] fill_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        merge_q <= '0;
+        fill_q <= '0;
+      end else begin
+        merge_q <= equal_next & valid_next & ~flush_next & same_next;
+        fill_q <= fill_select_next;
+      end
+    end
+
+    assign merge_select[lane] = merge_q;
+    assign fill_select[lane] = fill_q;
+  end
 
   for (genvar k = 0; k < H; k++) begin : g_entry
     assign data_load[k] = alloc_go[k] || conflict_entry[k] || merge_entry[k] || fill_go[k];
@@ -453,12 +473,14 @@ module rcn_hot_table
     logic [2:0]        opcode_q;
 
     always_ff @(posedge data_clk[k]) begin
-      if (use_merge[k]) begin
-        data_q <= merged_data;
-        mask_q <= merged_mask;
-      end else begin
-        data_q <= request_data;
-        mask_q <= request_mask;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (merge_select[lane][k] || fill_select[lane][k]) begin
+          data_q[lane*LANE_W +: LANE_W] <= merged_data[lane*LANE_W +: LANE_W];
+          mask_q[lane] <= merged_mask[lane];
+        end else begin
+          data_q[lane*LANE_W +: LANE_W] <= request_data[lane*LANE_W +: LANE_W];
+          mask_q[lane] <= request_mask[lane];
+        end
       end
     end
 

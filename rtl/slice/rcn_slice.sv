@@ -91,6 +91,7 @@ module rcn_slice
   logic [H-1:0]               fill_entry;
   logic [LANES-1:0]           fill_mask;
   logic [DATA_W-1:0]          fill_data;
+  logic [H-1:0]               fill_select_next;
   logic                       fill_take;
   logic                       lookup_valid;
   logic [H-1:0]               lookup_entry;
@@ -286,6 +287,7 @@ module rcn_slice
     .fill_entry       (fill_entry),
     .fill_mask        (fill_mask),
     .fill_data        (fill_data),
+    .fill_select_next (fill_select_next),
     .fill_take        (fill_take),
     .lookup_valid     (lookup_valid),
     .lookup_entry     (lookup_entry),
@@ -358,6 +360,7 @@ module rcn_slice
     .fill_entry            (fill_entry),
     .fill_mask             (fill_mask),
     .fill_data             (fill_data),
+    .fill_select_next      (fill_select_next),
     .fill_take             (fill_take),
     .lookup_valid          (lookup_valid),
     .lookup_entry          (lookup_entry),
