@@ -443,16 +443,49 @@ about 0.10 um² for the other cells, the cells take about 4,200 um².
      - 4,200
      - plan
    * - standard cells, measured at first synthesis
-     -
-     -
-     - synthesis
+     - 35,859
+     - 4,449
+     - synthesis at HOT_ENTRIES 4, commit bdd8672
    * - core at 45% utilization
      -
-     - 24,700
-     - estimate, 157 x 157 um
+     - 26,700
+     - 162.86 x 164.16 um, with 432 um² for the scan flops
 
-The first outline is 160 x 160 um. It is derived again from the measured cell area at first synthesis, and the
-outline is frozen with the RTL.
+The first outline is 160 x 160 um. The flow derives it again from the synthesized cell and macro area (the step
+``slice-outline``) and rounds it to the placement grid, which gives a die of 167.18 x 168.48 um with a 2.16 um
+margin around the core. The outline is frozen with the RTL.
+
+HOT_ENTRIES was set from the same synthesis at three values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - HOT_ENTRIES
+     - cells
+     - cell area (um²)
+     - named streams at one request per cycle
+   * - 2
+     - 27,003
+     - 3,205
+     - no
+   * - 3
+     - 30,776
+     - 3,779
+     - no
+   * - 4
+     - 35,859
+     - 4,449
+     - yes
+
+The counts exclude the seven macros. Two entries come nearest the estimate of 26,000 cells, but below four entries
+the stream in which every stream changes together to sectors held in the banks loses a cycle each round. The fill of
+the first new sector is ready three cycles after its miss, when the round's misses are over, so every fill waits for
+the next round's misses. With fewer than four streams the next round's first miss then finds every hot entry with a
+fill still queued and waits a cycle (the stall on no displaceable entry). With four streams the first fill merges in
+the fourth miss's cycle, and the least recently used entry is always free again. HOT_ENTRIES is therefore 4, and the
+slice is about 38% above the estimate. This follows from the pipeline's timing and was not measured with a
+testbench run at 2 or 3 entries.
 
 Banks 0 and 1 stand on the west edge (orientation MY) and banks 2 and 3 on the east edge (R0), flush with the core
 edge with their pins facing the centre. Two banks and their keep-outs take 2 x 46.80 + 3 x 2 = 99.6 um of the 160 um
