@@ -147,13 +147,6 @@ module rcn_hot_table
   logic [H-1:0]        outgoing;
 
   // lane ALUs
-  logic [H-1:0]        operand_select;
-  logic [DATA_W-1:0]   operand_a;
-  logic [LANES-1:0]    mask_a;
-  logic [2:0]          opcode_a;
-  logic [DATA_W-1:0]   operand_b;
-  logic [LANES-1:0]    mask_b;
-  logic [2:0]          operation;
   logic [DATA_W-1:0]   merged_data;
   logic [LANES-1:0]    merged_mask;
 
@@ -259,36 +252,50 @@ module rcn_hot_table
   assign fill_go = fill_take ? fill_entry : '0;
   assign touch = merge_entry | conflict_entry | alloc_go;
 
-  // lane ALUs, shared by merges and fills
-  assign operand_select = fill_take ? fill_entry : match;
-
-  always_comb begin
-    operand_a = '0;
-    mask_a = '0;
-    opcode_a = '0;
-    for (int k = 0; k < H; k++) begin
-      operand_a = operand_a | (data[k] & {DATA_W{operand_select[k]}});
-      mask_a = mask_a | (mask[k] & {LANES{operand_select[k]}});
-      opcode_a = opcode_a | (opcode[k] & {3{operand_select[k]}});
-    end
-  end
-
-  assign operand_b = fill_take ? fill_data : request_data;
-  assign mask_b = fill_take ? fill_mask : request_mask;
-  assign operation = fill_take ? opcode_a : request_opcode[2:0];
-
+  // Lane ALUs, shared by merges and fills. Each lane repeats the fill decision from its own copies of the
+  // registered write select, so no select of the operands fans out across all lanes. Operand A is taken
+  // from the entry that a merge or a fill writes, the only cases in which the result is used.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic              lane_hit;
+    logic              lane_fill;
+    logic [H-1:0]      lane_select;
+    logic [LANE_W-1:0] value_a;
+    logic              mask_a;
+    logic [2:0]        opcode_a;
+    logic [LANE_W-1:0] value_b;
+    logic              mask_b;
+    logic [2:0]        operation;
+
+    assign lane_hit = request_valid && (|merge_select[lane]);
+    assign lane_fill = fill_valid && (fill_forced || !lane_hit || hold);
+    assign lane_select = lane_fill ? fill_select[lane] : merge_select[lane];
+
+    always_comb begin
+      value_a = '0;
+      mask_a = 1'b0;
+      opcode_a = '0;
+      for (int k = 0; k < H; k++) begin
+        value_a = value_a | (data[k][lane*LANE_W +: LANE_W] & {LANE_W{lane_select[k]}});
+        mask_a = mask_a | (mask[k][lane] & lane_select[k]);
+        opcode_a = opcode_a | (opcode[k] & {3{lane_select[k]}});
+      end
+    end
+
+    assign value_b = lane_fill ? fill_data[lane*LANE_W +: LANE_W] : request_data[lane*LANE_W +: LANE_W];
+    assign mask_b = lane_fill ? fill_mask[lane] : request_mask[lane];
+    assign operation = lane_fill ? opcode_a : request_opcode[2:0];
+
     rcn_lane_alu u_alu (
       .opcode  (operation),
-      .value_a (operand_a[lane*LANE_W +: LANE_W]),
-      .value_b (operand_b[lane*LANE_W +: LANE_W]),
-      .mask_a  (mask_a[lane]),
-      .mask_b  (mask_b[lane]),
+      .value_a (value_a),
+      .value_b (value_b),
+      .mask_a  (mask_a),
+      .mask_b  (mask_b),
       .result  (merged_data[lane*LANE_W +: LANE_W])
     );
-  end
 
-  assign merged_mask = mask_a | mask_b;
+    assign merged_mask[lane] = mask_a | mask_b;
+  end
 
   // Timeout and fence flushes are picked into a register and flushed from the entry's flops in the
   // cycle after the next one, unless a lookup flushes an entry in that cycle, so the stage M decision
