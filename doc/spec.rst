@@ -352,7 +352,10 @@ The merge register takes the winner of T3 into itself instead of passing its con
 sector and opcode, neither has opcode bit 3 set, and fewer than 8 merges have been made in a row into the content.
 Otherwise the content moves to T5 and the winner takes its place. A merged transfer keeps the cause of the older
 flush, and the MERGE counter of its egress counts the merge. While L2 holds ``egressN_ready`` low, T5 holds its
-transfer, T4 keeps merging matching winners and stops the arbiter when it is full.
+transfer, T4 keeps merging matching winners and stops the arbiter when it is full. The arbiter moves an offer into T3
+only when T3 is empty or T4 can take its content without a merge (T4 empty or T5 free), so the sector compare of
+the merge stays off the paths to the offer register and the input buffers. A merge made while T5 is held therefore
+leaves T3 empty for one cycle, and such merges come at most every other cycle.
 
 Each stage that holds flushes (T1, T3, T4 and T5) carries an 8-bit mask of the slices whose flushes it contains and
 an 8-bit pending mask. An offered entry keeps its bits in the input buffer until it moves. When slice N's

@@ -14,6 +14,7 @@ module rcn_egress_arbiter
 
   input  logic [SLICES-1:0]                      mark,
   input  logic                                   take,
+  input  logic                                   room,
   output logic                                   winner_valid,
   output logic [FLIT_W-1:0]                      winner_flit,
   output logic [CAUSE_W-1:0]                     winner_cause,
@@ -86,8 +87,10 @@ module rcn_egress_arbiter
     assign next_offer[s] = eligible[s] & {2{grant[s]}};
   end
 
-  // the winner register takes the offer when it is empty or moving on in this cycle
-  assign fire = offer_valid && (!winner_valid || take);
+  // the winner register takes the offer when it is empty or sure to move on in this cycle
+  // Room is known without the merge compare, so a winner that merges while the egress output is held leaves a
+  // one-cycle gap behind it. This keeps the compare off the paths to the offer and the input buffers.
+  assign fire = offer_valid && (!winner_valid || room);
   assign load_offer = fire || !offer_valid;
   assign dequeue = offer & {2 * SLICES{fire}};
 

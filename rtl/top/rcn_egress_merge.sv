@@ -10,6 +10,7 @@ module rcn_egress_merge
   input  logic [SLICES-1:0]   winner_pending,
   input  logic [SLICES-1:0]   winner_origin,
   output logic                take,
+  output logic                room,
 
   input  logic [SLICES-1:0]   mark,
   input  logic                output_free,
@@ -46,6 +47,7 @@ module rcn_egress_merge
 
   assign advance = merged_valid && !merge && output_free;
   assign take = winner_valid && (merge || !merged_valid || advance);
+  assign room = !merged_valid || output_free;
 
   // lane ALUs
   // Without a merge the register's mask is taken as empty, so the winner passes through unchanged.

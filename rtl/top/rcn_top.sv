@@ -126,6 +126,7 @@ module rcn_top
   logic [EGRESS_PORTS-1:0][SLICES-1:0]           winner_origin;
   logic [EGRESS_PORTS-1:0]                       granted;
   logic [EGRESS_PORTS-1:0]                       take;
+  logic [EGRESS_PORTS-1:0]                       room;
   logic [EGRESS_PORTS-1:0]                       advance;
   logic [EGRESS_PORTS-1:0][FLIT_W-1:0]           merged_flit;
   logic [EGRESS_PORTS-1:0][SLICES-1:0]           merged_pending;
@@ -408,6 +409,7 @@ module rcn_top
       .dequeue        (arbiter_dequeue[e]),
       .mark           (mark),
       .take           (take[e]),
+      .room           (room[e]),
       .winner_valid   (winner_valid[e]),
       .winner_flit    (winner_flit[e]),
       .winner_cause   (winner_cause[e]),
@@ -425,6 +427,7 @@ module rcn_top
       .winner_pending (winner_pending[e]),
       .winner_origin  (winner_origin[e]),
       .take           (take[e]),
+      .room           (room[e]),
       .mark           (mark),
       .output_free    (output_free[e]),
       .advance        (advance[e]),
