@@ -222,7 +222,6 @@ module rcn_allocator
   logic [ADDR_W-1:0]    f_addr;
   logic [2:0]           f_opcode;
   logic [LANES-1:0]     f_mask;
-  logic [1:0]           f_way;
   logic [DATA_W-1:0]    f_data;
   logic                 l_bank_read;
   logic [CAUSE_W-1:0]   f_cause;
@@ -488,7 +487,6 @@ module rcn_allocator
   // from the macro in stage F, so the miss reads one bank instead of four and no 256-bit way select
   // follows the tag compare.
   assign l_bank_read = l_valid && (l_action == ACT_FILL || l_action == ACT_FLUSH_BANK);
-  assign f_data = bank_read_data[f_way*DATA_W +: DATA_W];
 
   // the way's tag fields are clocked only for a lookup
   rcn_clock_gate u_l_gate (
@@ -502,7 +500,17 @@ module rcn_allocator
     f_addr <= {way_tag[chosen_way], l_set};
     f_opcode <= way_opcode[chosen_way];
     f_mask <= way_mask[chosen_way];
-    f_way <= chosen_way;
+  end
+
+  // the way select of the bank data is registered once per lane, each copy beside its lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_f_lane
+    logic [1:0] way_q;
+
+    (* keep *) always_ff @(posedge l_clk) begin
+      way_q <= chosen_way;
+    end
+
+    assign f_data[lane*LANE_W +: LANE_W] = bank_read_data[way_q*DATA_W + lane*LANE_W +: LANE_W];
   end
 
   // stage F
