@@ -189,7 +189,7 @@ module rcn_allocator
   logic [2:0]           way_opcode [WAYS];
   logic [LANES-1:0]     way_mask [WAYS];
   logic [AGE_W-1:0]     way_age [WAYS];
-  logic [AGE_W-1:0]     way_elapsed [WAYS];
+  logic [WAYS-1:0]      way_wrapped;
   logic [WAYS-1:0]      way_valid;
   logic [WAYS-1:0]      tag_hit;
   logic [WAYS-1:0]      way_invalid;
@@ -348,20 +348,25 @@ module rcn_allocator
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     assign {way_tag[w], way_opcode[w], way_mask[w], way_age[w]} = tag_ways[w*WAY_ENTRY_W +: WAY_ENTRY_W];
     assign way_valid[w] = |way_mask[w];
-    assign way_elapsed[w] = tick - way_age[w];
+    assign way_wrapped[w] = way_age[w] > tick;
     assign tag_hit[w] = way_valid[w] && !held_ways[w] && (way_tag[w] == l_addr[ADDR_W-1:SET_W]);
     assign way_invalid[w] = !way_valid[w] && !held_ways[w];
     assign way_candidate[w] = way_valid[w] && !held_ways[w] && !sweep_held[w];
   end
 
+  // Ages are ordered by the ticks elapsed since them, modulo 256. An age above the tick counter has
+  // wrapped and is older than every age that has not, so two compares in parallel replace the subtraction
+  // from the tick counter behind the tag macro.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way_oldest[w] = way_candidate[w];
       for (int v = 0; v < WAYS; v++) begin
-        if (v < w && way_candidate[v] && way_elapsed[v] >= way_elapsed[w]) begin
+        if (v < w && way_candidate[v]
+            && ((way_wrapped[v] != way_wrapped[w]) ? way_wrapped[v] : (way_age[v] <= way_age[w]))) begin
           way_oldest[w] = 1'b0;
         end
-        if (v > w && way_candidate[v] && way_elapsed[v] > way_elapsed[w]) begin
+        if (v > w && way_candidate[v]
+            && ((way_wrapped[v] != way_wrapped[w]) ? way_wrapped[v] : (way_age[v] < way_age[w]))) begin
           way_oldest[w] = 1'b0;
         end
       end
