@@ -13,7 +13,7 @@ module rcn_allocator
   input  logic                          head_load,
   input  logic                          head_from_skid,
   input  logic                          skid_from_port,
-  input  logic                          port_displaced,
+  input  logic [ADDR_W-1:0]             alloc_addr,
   input  logic                          skid_displaced,
   input  logic [2:0]                    request_opcode,
   input  logic                          miss_go,
@@ -272,7 +272,7 @@ module rcn_allocator
 
   // the write-back sector compare is made a cycle ahead, like the hot-entry compare
   for (genvar j = 0; j < H; j++) begin : g_sector
-    assign port_wb_next[j] = wb_push[j] ? port_displaced : (wb_addr[j] == port_addr);
+    assign port_wb_next[j] = wb_push[j] ? (alloc_addr == port_addr) : (wb_addr[j] == port_addr);
     assign skid_wb_next[j] = wb_push[j] ? skid_displaced : skid_wb_equal[j];
     assign wb_sector_hit[j] = wb_valid[j] && head_wb_equal[j];
   end

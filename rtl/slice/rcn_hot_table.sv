@@ -22,7 +22,7 @@ module rcn_hot_table
   input  logic                           head_load,
   input  logic                           head_from_skid,
   input  logic                           skid_from_port,
-  output logic                           port_displaced,
+  output logic [ADDR_W-1:0]              alloc_addr,
   output logic                           skid_displaced,
   input  logic                           miss_permit,
   input  logic                           conflict_permit,
@@ -188,7 +188,14 @@ module rcn_hot_table
 
   assign equal_next = !head_load ? address_equal : (head_from_skid ? skid_next : port_next);
   assign request_opcode_next = !head_load ? request_opcode[2:0] : (head_from_skid ? skid_opcode : port_opcode);
-  assign port_displaced = |(alloc_entry & port_equal);
+
+  // address of the entry that a miss would displace, compared with the port in the allocator
+  always_comb begin
+    alloc_addr = '0;
+    for (int k = 0; k < H; k++) begin
+      alloc_addr = alloc_addr | (addr[k] & {ADDR_W{alloc_entry[k]}});
+    end
+  end
   assign skid_displaced = |(alloc_entry & skid_equal);
 
   always_ff @(posedge clk) begin

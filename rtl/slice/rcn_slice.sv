@@ -58,7 +58,7 @@ module rcn_slice
   logic                       head_load;
   logic                       head_from_skid;
   logic                       skid_from_port;
-  logic                       port_displaced;
+  logic [ADDR_W-1:0]          alloc_addr;
   logic                       skid_displaced;
   logic                       merge_go;
   logic                       miss_go;
@@ -264,7 +264,7 @@ module rcn_slice
     .head_load        (head_load),
     .head_from_skid   (head_from_skid),
     .skid_from_port   (skid_from_port),
-    .port_displaced   (port_displaced),
+    .alloc_addr       (alloc_addr),
     .skid_displaced   (skid_displaced),
     .miss_permit      (miss_permit),
     .conflict_permit  (conflict_permit),
@@ -332,7 +332,7 @@ module rcn_slice
     .head_load             (head_load),
     .head_from_skid        (head_from_skid),
     .skid_from_port        (skid_from_port),
-    .port_displaced        (port_displaced),
+    .alloc_addr            (alloc_addr),
     .skid_displaced        (skid_displaced),
     .request_opcode        (request_opcode[2:0]),
     .miss_go               (miss_go),
