@@ -343,9 +343,9 @@ Each arbiter chooses a cycle ahead of the winner select. In T2 it picks one entr
 whose input buffer holds a flush for its egress, and registers the choice as a one-hot offer over the 16 entries.
 The offer is copied eight times, each copy selecting about 38 bits of the flit, so the wide select along the strip
 is driven from flops and only the OR tree lies between the input buffers and the winner register. The offered entry
-moves to the winner register in the first cycle in which that register is empty or moving on, and only then leaves
-the input buffer. The next offer is chosen in the same cycle as if the current one leaves, from the input buffers'
-registered state, and is loaded only when it does. An entry written into an input buffer can be offered from the
+moves to the winner register in the first cycle in which that register is empty or sure to move on, and only then
+leaves the input buffer. The next offer is chosen in the same cycle as if the current one leaves, from the input
+buffers' registered state, and is loaded only when it does. An entry written into an input buffer can be offered from the
 next cycle, so the arbitration adds one cycle to the eviction latency and none to the throughput.
 
 The merge register takes the winner of T3 into itself instead of passing its content on when both have the same
@@ -383,8 +383,8 @@ every slice's ``rst_n``, every input buffer, each egress path (arbiter, merge an
 register block. Each replica is placed beside its loads, so only the first register drives a net across the die,
 and it has 20 loads. The replicas carry the keep attribute, because synthesis would otherwise merge the equal flops.
 The counters' clock gates take their enables from local flops, which are also set during the reset, so no reset net
-reaches a clock-gate enable. The register reset has its synchronizer only. The effects of each reset and their minimum lengths are given in the interface
-document.
+reaches a clock-gate enable. The register reset has its synchronizer only. The effects of each reset and their
+minimum lengths are given in the interface document.
 
 Memories
 --------
