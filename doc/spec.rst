@@ -345,8 +345,8 @@ The offer is copied eight times, each copy selecting about 38 bits of the flit, 
 is driven from flops and only the OR tree lies between the input buffers and the winner register. The offered entry
 moves to the winner register in the first cycle in which that register is empty or sure to move on, and only then
 leaves the input buffer. The next offer is chosen in the same cycle as if the current one leaves, from the input
-buffers' registered state, and is loaded only when it does. An entry written into an input buffer can be offered from the
-next cycle, so the arbitration adds one cycle to the eviction latency and none to the throughput.
+buffers' registered state, and is loaded only when it does. An entry written into an input buffer can be offered
+from the next cycle, so the arbitration adds one cycle to the eviction latency and none to the throughput.
 
 The merge register takes the winner of T3 into itself instead of passing its content on when both have the same
 sector and opcode, neither has opcode bit 3 set, and fewer than 8 merges have been made in a row into the content.
