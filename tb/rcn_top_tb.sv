@@ -466,6 +466,7 @@ module rcn_top_tb;
   function automatic void fence_check(int slice);
     longint key;
     logic [255:0] have;
+    longint done [$];
     fence_acks[slice]++;
     foreach (fence_cover[skey]) begin
       if (int'(skey[37:35]) == slice) begin
@@ -474,9 +475,10 @@ module rcn_top_tb;
           fail($sformatf("fence_ack[%0d] rose before sector %h reached L2 (missing %h)", slice, skey[34:0],
                          fence_cover[skey] & ~have));
         end
-        fence_cover.delete(skey);
+        done.push_back(skey);
       end
     end
+    foreach (done[i]) fence_cover.delete(done[i]);
     foreach (sector_slices[k]) begin
       key = k;
       if (sector_slices[key] == (8'd1 << slice) && last_accept[key] < fence_rise[slice] && !key[30]) begin
