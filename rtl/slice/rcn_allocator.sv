@@ -44,6 +44,8 @@ module rcn_allocator
   // fills
   output logic                          fill_valid,
   output logic                          fill_forced,
+  output logic [LANES-1:0]              fill_valid_lanes,
+  output logic [LANES-1:0]              fill_forced_lanes,
   output logic [HOT_ENTRIES-1:0]        fill_entry,
   output logic [LANES-1:0]              fill_mask,
   output logic [DATA_W-1:0]             fill_data,
@@ -630,6 +632,29 @@ module rcn_allocator
   end
 
   assign fill_select_next = fq_valid_next[0] ? fq_head_next : '0;
+
+  // copies of the head's valid and forced bits, one for each lane ALU
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_fill_copy
+    logic valid_q;
+    logic forced_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        forced_q <= 1'b0;
+      end else begin
+        valid_q <= fq_valid_next[0];
+        if (fq_pop || !fq_valid[0]) begin
+          forced_q <= 1'b0;
+        end else if (fq_wait != 6'(FILL_WAIT)) begin
+          forced_q <= fq_wait == 6'(FILL_WAIT - 1);
+        end
+      end
+    end
+
+    assign fill_valid_lanes[lane] = valid_q;
+    assign fill_forced_lanes[lane] = forced_q;
+  end
 
   assign fill_valid = fq_valid[0];
   assign fill_entry = fq_entry[0];

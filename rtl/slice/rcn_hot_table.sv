@@ -8,6 +8,7 @@ module rcn_hot_table
   input  logic [TIMEOUT_W-1:0]           timeout,
 
   input  logic                           request_valid,
+  input  logic [LANES-1:0]               request_valid_lanes,
   input  logic [ADDR_W-1:0]              request_addr,
   /* verilator lint_off UNUSEDSIGNAL */
   // the spare bit reaches stage M for change order 1
@@ -44,6 +45,8 @@ module rcn_hot_table
 
   input  logic                           fill_valid,
   input  logic                           fill_forced,
+  input  logic [LANES-1:0]               fill_valid_lanes,
+  input  logic [LANES-1:0]               fill_forced_lanes,
   input  logic [HOT_ENTRIES-1:0]         fill_entry,
   input  logic [LANES-1:0]               fill_mask,
   input  logic [DATA_W-1:0]              fill_data,
@@ -260,7 +263,7 @@ module rcn_hot_table
   assign touch = merge_entry | conflict_entry | alloc_go;
 
   // Lane ALUs, shared by merges and fills. Each lane repeats the fill decision from its own copies of the
-  // registered write select, so no select of the operands fans out across all lanes. Operand A is taken
+  // registered write select and of the valid and forced bits, so no select of the operands fans out across all lanes. Operand A is taken
   // from the entry that a merge or a fill writes, the only cases in which the result is used.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic              lane_hit;
@@ -273,8 +276,8 @@ module rcn_hot_table
     logic              mask_b;
     logic [2:0]        operation;
 
-    assign lane_hit = request_valid && (|merge_select[lane]);
-    assign lane_fill = fill_valid && (fill_forced || !lane_hit || hold);
+    assign lane_hit = request_valid_lanes[lane] && (|merge_select[lane]);
+    assign lane_fill = fill_valid_lanes[lane] && (fill_forced_lanes[lane] || !lane_hit || hold);
     assign lane_select = lane_fill ? fill_select[lane] : merge_select[lane];
 
     always_comb begin

@@ -16,6 +16,7 @@ module rcn_ingress
   input  logic                fence_take,
   input  logic                request_take,
   output logic                request_valid,
+  output logic [LANES-1:0]    request_valid_lanes,
   output logic                request_marked,
   output logic [ADDR_W-1:0]   request_addr,
   output logic [OPCODE_W-1:0] request_opcode,
@@ -102,6 +103,21 @@ module rcn_ingress
       ingress_ready <= open && !skid_valid_next;
       stat_accept <= accept;
     end
+  end
+
+  // copies of the head's valid bit, one for each lane ALU
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_valid_copy
+    logic valid_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else if (head_load) begin
+        valid_q <= skid_valid || store;
+      end
+    end
+
+    assign request_valid_lanes[lane] = valid_q;
   end
 
   // the head is clocked only when it takes a request, so the late stage M decision drives one clock gate

@@ -45,6 +45,7 @@ module rcn_slice
 
   // stage M
   logic                       request_valid;
+  logic [LANES-1:0]           request_valid_lanes;
   logic                       request_marked;
   logic [ADDR_W-1:0]          request_addr;
   logic [OPCODE_W-1:0]        request_opcode;
@@ -88,6 +89,8 @@ module rcn_slice
   // fills and lookups
   logic                       fill_valid;
   logic                       fill_forced;
+  logic [LANES-1:0]           fill_valid_lanes;
+  logic [LANES-1:0]           fill_forced_lanes;
   logic [H-1:0]               fill_entry;
   logic [LANES-1:0]           fill_mask;
   logic [DATA_W-1:0]          fill_data;
@@ -232,6 +235,7 @@ module rcn_slice
     .fence_take     (fence_take),
     .request_take   (request_take),
     .request_valid  (request_valid),
+    .request_valid_lanes (request_valid_lanes),
     .request_marked (request_marked),
     .request_addr   (request_addr),
     .request_opcode (request_opcode),
@@ -253,6 +257,7 @@ module rcn_slice
     .tick             (tick),
     .timeout          (timeout_q),
     .request_valid    (request_valid),
+    .request_valid_lanes (request_valid_lanes),
     .request_addr     (request_addr),
     .request_opcode   (request_opcode),
     .request_mask     (request_mask),
@@ -284,6 +289,8 @@ module rcn_slice
     .displace_age     (displace_age),
     .fill_valid       (fill_valid),
     .fill_forced      (fill_forced),
+    .fill_valid_lanes (fill_valid_lanes),
+    .fill_forced_lanes (fill_forced_lanes),
     .fill_entry       (fill_entry),
     .fill_mask        (fill_mask),
     .fill_data        (fill_data),
@@ -357,6 +364,8 @@ module rcn_slice
     .displace_age          (displace_age),
     .fill_valid            (fill_valid),
     .fill_forced           (fill_forced),
+    .fill_valid_lanes      (fill_valid_lanes),
+    .fill_forced_lanes     (fill_forced_lanes),
     .fill_entry            (fill_entry),
     .fill_mask             (fill_mask),
     .fill_data             (fill_data),
