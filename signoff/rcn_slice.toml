@@ -63,3 +63,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched by location in the flow, after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["ingress_opcode[3]"]
+reason = "the spare opcode bit is ignored in the base design and stored as 0; the first change order reads it"
