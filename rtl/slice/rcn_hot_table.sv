@@ -148,6 +148,7 @@ module rcn_hot_table
   logic [H-1:0]        fill_go;
   logic [H-1:0]        touch;
   logic [H-1:0]        outgoing;
+  logic [H-1:0]        flush_pick;
 
   // lane ALUs
   logic [DATA_W-1:0]   merged_data;
@@ -522,9 +523,11 @@ module rcn_hot_table
   end
 
   // A hit reads its own entry out for a conflict, a miss the entry it displaces, both chosen from
-  // registers. The second read port serves the flush of this cycle.
+  // registers. The second read port serves the flush of this cycle, which is a picked entry or else a
+  // conflict, so its select leaves out the allocation choice.
   assign displace_valid = miss_go && !any_free;
   assign outgoing = hit ? match : alloc_entry;
+  assign flush_pick = flush_now_valid ? flush_now : match;
 
   always_comb begin
     displace_out_addr = '0;
@@ -546,18 +549,12 @@ module rcn_hot_table
         displace_way = displace_way | way[k];
         displace_age = displace_age | last_tick[k];
       end
-      if (flush_now[k]) begin
+      if (flush_pick[k]) begin
         flush_addr = flush_addr | addr[k];
         flush_opcode = flush_opcode | opcode[k];
         flush_mask = flush_mask | mask[k];
         flush_data = flush_data | data[k];
       end
-    end
-    if (!flush_now_valid) begin
-      flush_addr = displace_out_addr;
-      flush_opcode = displace_out_opcode;
-      flush_mask = displace_out_mask;
-      flush_data = displace_out_data;
     end
   end
 
