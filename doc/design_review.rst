@@ -89,7 +89,8 @@ First review
      - Latency counted register by register came to 9 cycles and left no room for a repeater stage.
      - medium
      - The flush queue's head is the egress register, and a flush goes straight into it when the queue is empty,
-       giving 8 cycles.
+       giving 8 cycles. Timing at the top later took the spare cycle for a registered arbiter offer, so the bound of 9
+       is met exactly and no repeater stage is left.
      - tb/rcn_top_tb.sv +test=evict (9-cycle bound checked on every uncontended eviction)
    * - 12
      - Port delays measured from the clock pin with 600 ps of insertion gave negative setup on egress and ready
