@@ -1197,8 +1197,11 @@ module rcn_top_tb;
     set_timeout(63);
     run_stream(0, 8'hff, 256);
     run_stream(1, 8'hff, 320);
+    // the one-set patterns on half the slices at a time, so that their flushes stay within the egress rate
     run_stream(2, 8'h0f, 320);
     run_stream(3, 8'hf0, 320);
+    run_stream(2, 8'hf0, 320);
+    run_stream(3, 8'h0f, 320);
     run_stream(4, 8'hff, 320);
   endtask
 
@@ -1735,10 +1738,21 @@ module rcn_top_tb;
     tick(20);
     for (int s = 0; s < slice_count; s++) begin
       hot = sector_addr(11, 1'b0, s, 1, 9, bit'(s % 2));
-      for (int i = 0; i < 700; i++) push(s, add_flit(hot));
-      fence_busy[s] = 1'b1;
+      for (int i = 0; i < 800; i++) push(s, add_flit(hot));
+      stall_cycles[s] = 0;
     end
-    tick(3);
+
+    // the fill that brings the sector back from its bank waits 32 cycles at most, then holds stage M once
+    measure_stalls = 1'b1;
+    tick(100);
+    measure_stalls = 1'b0;
+    for (int s = 0; s < slice_count; s++) begin
+      if (stall_cycles[s] == 0 || stall_cycles[s] > 3) begin
+        fail($sformatf("fill starved by hits: slice %0d held %0d cycles in 100, one forced fill expected", s,
+                       stall_cycles[s]));
+      end
+    end
+    fence_busy = 8'hff;
     fence_start = 8'hff;
     for (int waited = 0; waited < 600 && fence_busy != 8'd0; waited++) tick();
     if (fence_busy != 8'd0) begin
@@ -1783,10 +1797,10 @@ module rcn_top_tb;
   // the top's slots, when a fence on its slice finds nothing to sweep: the acknowledge must wait for its transfer.
   task automatic fence_after_blocked_flushes();
     set_timeout(1);
-    for (int trial = 0; trial < 2 * SLICES; trial++) begin
+    for (int trial = 0; trial < 4 * SLICES; trial++) begin
       int slice = trial % 8;
-      int port = trial / 8;
-      int depth = 1 + (slice + 3 * port) % 7;
+      int port = trial / 16;
+      int depth = ((trial / 8) % 2 == 0) ? 2 : 1 + (slice + 3 * port) % 7;
       logic [34:0] last;
       wait_egress_quiet(10);
       ready_mode[0] = 1;
