@@ -32,13 +32,18 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
-for kind in order:
-    node = pya.LayerPropertiesNode()
-    node.source = f"{order.index(kind) + 1}/0"
+view.max_hier()
+view.add_missing_layers()
+nodes = view.begin_layers()
+while not nodes.at_end():
+    node = nodes.current().dup()
+    kind = order[node.source_layer - 1]
     node.fill_color = colours[kind]
     node.frame_color = colours[kind]
-    node.dither_pattern = 0 if kind not in ("slice",) else 2
-    view.insert_layer(view.end_layers(), node)
+    node.dither_pattern = 2 if kind == "slice" else 0
+    view.set_layer_properties(nodes, node)
+    nodes.next()
+view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 view.save_image(os.environ["IMAGE_FILE"], int(os.environ.get("IMAGE_WIDTH", "1200")),
                 int(os.environ.get("IMAGE_HEIGHT", "700")))

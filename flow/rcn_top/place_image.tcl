@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
   puts $shapes [box_line $kind [$inst getBBox]]
 }
 foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     puts $shapes [box_line pin [$bpin getBBox]]
   }

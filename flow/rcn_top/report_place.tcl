@@ -33,14 +33,24 @@ foreach net {VDD VSS} {
 }
 note "supplies: VDD and VSS reach every instance"
 
-# timing at the slow corner
-set slack [sta::worst_slack_corner [sta::find_corner slow] max]
-note [format "setup slow: WNS %.1f ps, TNS %.1f ps" [expr { min(0, $slack * 1e12) }] \
-  [expr { [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max] * 1e12 }]]
-set slack [sta::worst_slack_corner [sta::find_corner fast] min]
-note [format "hold fast: worst %.1f ps" [expr { $slack * 1e12 }]]
+# timing, setup at the slow corner and hold at the fast one
+proc worst { scene delay } {
+  set paths [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    return inf
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+note "setup slow: worst slack [worst slow max] ps"
+note "hold fast: worst slack [worst fast min] ps"
+report_tns -max -digits 1 > $reports/3_9_tns.rpt
+report_tns -min -digits 1 >> $reports/3_9_tns.rpt
+set tns [open $reports/3_9_tns.rpt]
+note "tns: [string map {\n {, }} [string trim [read $tns]]]"
+close $tns
 
 # slack by unit, at the registers that each unit captures
+set all_registers [all_registers -cells]
 foreach {unit pattern} {
   input g_input*u_input*
   arbiter g_egress*u_arbiter*
@@ -50,22 +60,23 @@ foreach {unit pattern} {
   registers u_registers*
   reset u_reset_control*
 } {
-  set registers [get_cells -quiet $pattern -filter "is_sequential == true"]
+  set registers {}
+  foreach register $all_registers {
+    if { [string match $pattern [get_full_name $register]] } {
+      lappend registers $register
+    }
+  }
   if { [llength $registers] == 0 } {
     note [format "  %-10s no registers" $unit]
     continue
   }
-  set paths [find_timing_paths -to $registers -path_delay max -corner slow -group_path_count 1]
-  set worst [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : "inf" }]
+  set paths [find_timing_paths -to $registers -path_delay max -scenes slow -sort_by_slack]
+  set worst [expr { [llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "inf" }]
   note [format "  %-10s %5d registers, worst setup slack %s ps" $unit [llength $registers] $worst]
 }
 
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/3_9_setup_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/3_9_hold_paths.rpt
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance input_pin fanout} -digits 1 > $reports/3_9_setup_paths.rpt
+report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 10 -digits 1 > $reports/3_9_hold_paths.rpt
 
-# congestion from a trial global route
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $reports/3_9_congestion.rpt \
-  -verbose
 close $summary

@@ -7,7 +7,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/base
 SLICE_VIEWS ?= $(TOP_WORK)/slice
 TOP_EARLY ?= $(RCN_ROOT)/build/h_top_flow/early
 
-# the slice's abstract comes from its latest database, placed at least
+# the slice's abstract comes from a copy of its latest database, placed at least
 SLICE_DATABASE ?= $(lastword $(wildcard $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/3_place.odb \
                                         $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/4_cts.odb \
                                         $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/6_final.odb))
@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-slice-views top-synth top-floorplan top-place top-report-place top-image top-early top-clean
+.PHONY: top-slice-views top-synth top-floorplan top-place top-report-place top-congestion top-image top-early top-clean
 
 # slice abstract, one corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -31,10 +31,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top-slice-views:
 	@test -n "$(SLICE_DATABASE)" || { echo "top-slice-views: the slice has no placed database yet"; exit 1; }
 	mkdir -p $(SLICE_VIEWS)
+	cp $(SLICE_DATABASE) $(SLICE_VIEWS)/$(notdir $(SLICE_DATABASE))
 	for corner in slow fast typ; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/slice_views.tcl \
 			RUN_LOG_NAME_STEM=0_slice_views_$$corner VIEW_CORNER=$$corner \
-			SLICE_DATABASE=$(SLICE_DATABASE) || exit 1; \
+			SLICE_DATABASE=$(SLICE_VIEWS)/$(notdir $(SLICE_DATABASE)) || exit 1; \
 	done
 
 # stages
@@ -55,6 +56,10 @@ top-redo-%:
 # reports and checks
 top-report-place: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/report_place.tcl RUN_LOG_NAME_STEM=3_9_report
+
+top-congestion: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/congestion.tcl RUN_LOG_NAME_STEM=3_9_congestion \
+		CONGESTION_ITERATIONS=5
 
 top-image: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/place_image.tcl RUN_LOG_NAME_STEM=3_9_image
