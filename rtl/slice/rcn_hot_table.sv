@@ -28,6 +28,7 @@ module rcn_hot_table
   input  logic                           miss_permit,
   input  logic                           conflict_permit,
   input  logic                           hold,
+  input  logic [LANES-1:0]               hold_lanes,
   output logic                           request_take,
   output logic                           merge_go,
   output logic                           miss_go,
@@ -264,7 +265,7 @@ module rcn_hot_table
   assign touch = merge_entry | conflict_entry | alloc_go;
 
   // Lane ALUs, shared by merges and fills. Each lane repeats the fill decision from its own copies of the
-  // registered write select and of the valid and forced bits, so no select of the operands fans out across all lanes. Operand A is taken
+  // registered write select and of the valid, forced and hold bits, so no select of the operands fans out across all lanes. Operand A is taken
   // from the entry that a merge or a fill writes, the only cases in which the result is used.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic              lane_hit;
@@ -278,7 +279,7 @@ module rcn_hot_table
     logic [2:0]        operation;
 
     assign lane_hit = request_valid_lanes[lane] && (|merge_select[lane]);
-    assign lane_fill = fill_valid_lanes[lane] && (fill_forced_lanes[lane] || !lane_hit || hold);
+    assign lane_fill = fill_valid_lanes[lane] && (fill_forced_lanes[lane] || !lane_hit || hold_lanes[lane]);
     assign lane_select = lane_fill ? fill_select[lane] : merge_select[lane];
 
     always_comb begin

@@ -136,6 +136,7 @@ module rcn_slice
   logic [SET_W-1:0]           sweep_set;
   logic [1:0]                 sweep_bank_way;
   logic                       sweep_claim;
+  logic [LANES-1:0]           sweep_claim_lanes;
   logic                       sweep_eval_valid;
   logic [SET_W-1:0]           sweep_eval_set;
   logic                       sweep_busy;
@@ -274,6 +275,7 @@ module rcn_slice
     .miss_permit      (miss_permit),
     .conflict_permit  (conflict_permit),
     .hold             (sweep_claim),
+    .hold_lanes       (sweep_claim_lanes),
     .request_take     (request_take),
     .merge_go         (merge_go),
     .miss_go          (miss_go),
@@ -449,6 +451,7 @@ module rcn_slice
     .access_set        (sweep_set),
     .bank_way          (sweep_bank_way),
     .claim             (sweep_claim),
+    .claim_lanes       (sweep_claim_lanes),
     .eval_valid        (sweep_eval_valid),
     .eval_fence        (sweep_eval_fence),
     .eval_set          (sweep_eval_set),

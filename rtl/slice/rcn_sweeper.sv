@@ -17,6 +17,7 @@ module rcn_sweeper
   output logic [SET_W-1:0]            access_set,
   output logic [1:0]                  bank_way,
   output logic                        claim,
+  output logic [LANES-1:0]            claim_lanes,
   output logic                        eval_valid,
   output logic                        eval_fence,
   output logic [SET_W-1:0]            eval_set,
@@ -201,6 +202,23 @@ module rcn_sweeper
         fence_progress <= '0;
       end
     end
+  end
+
+  // copies of the claim, one for each lane ALU
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_claim_copy
+    logic claim_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        claim_q <= 1'b0;
+      end else if (!wants || granted) begin
+        claim_q <= 1'b0;
+      end else if (wait_count != 6'(CLAIM_WAIT)) begin
+        claim_q <= wait_count == 6'(CLAIM_WAIT - 1);
+      end
+    end
+
+    assign claim_lanes[lane] = claim_q;
   end
 
   assign fence_started = fence_accept;
