@@ -2,19 +2,18 @@ Protocol models
 ===============
 
 The ordering and exactly-once rules of the combining buffer are model-checked with two Murphi models in
-``model/murphi``, written before the slice RTL. ``message.m`` covers the messages between the SM side, one slice, the
-top and L2. ``pipeline.m`` covers the slice pipeline cycle by cycle with its tables, queues, stalls and bypasses.
-Both are kept at the smallest size at which requests collide. ``make model`` builds them with rumur, compiles the
-generated C with ``cc -O2 -mcx16`` and runs them on four threads in ``build/h_murphi``. It runs outside CI, and each
-run is cut off after five minutes, which counts as a failure.
+``model/murphi``. ``message.m`` covers the messages between the SM side, one slice, the top and L2. ``pipeline.m``
+covers the slice pipeline as built, cycle by cycle, with its tables, queues, macro ports, stalls and bypasses. Both are
+kept at the smallest sizes at which requests collide. ``make model`` builds them with rumur, compiles the generated C
+with ``cc -O2 -mcx16`` and runs them on four threads in ``build/h_murphi``. It runs outside CI, and each run is cut
+off after five minutes, which counts as a failure.
 
 Both models describe data the same way. A request is numbered per sector in order of acceptance, and a copy of a
 sector carries the run of numbers merged into it (first and count), its true opcode, and a flag for data accepted
 before the current fence. Every merge checks that the two runs are adjacent and the opcodes equal, and L2 (or the
 slice egress in the pipeline model) checks that each arriving copy starts at the next expected number. This one
-check covers loss, duplication and same-sector order. Idle fields are undefined, and a bank way whose copy is stale
-(its sector is held by a hot entry, or its data was taken for a fill or a flush) is undefined too, so any use of
-stale bank data is an error.
+check covers loss, duplication and same-sector order. Idle fields are undefined, and a bank copy that is stale (its
+data was taken for a fill or a flush, or never written) is undefined too, so any use of stale bank data is an error.
 
 Checks
 ------
@@ -26,9 +25,9 @@ Checks
    * - property
      - how it is checked
    * - one live copy
-     - Invariants allow at most one valid way and one live hot entry per sector. A tag hit on a held way, a read of a
-       stale bank copy, a write-back over a live bank copy and an invalidation of a way with a live bank copy are
-       errors.
+     - Invariants allow at most one live hot entry and one live bank copy per sector, and a live bank copy only under
+       its own valid tag. A read of a stale bank copy (by a lookup or the sweeper), two ways hitting, a write-back over
+       a live bank copy and an invalidation of a way with a live bank copy are errors.
    * - exactly once
      - An invariant requires the requests issued to a sector to equal the contributions delivered plus those still
        in the block.
@@ -41,9 +40,11 @@ Checks
    * - no deadlock
      - A liveness property requires that every reachable state can reach one in which all requests and fences are
        done and everything has reached L2.
-   * - unexpected message
+   * - ports and queues
      - Every state machine errors on an input that its state does not expect (a fence handshake edge, a fill for an
-       entry without a pending fill, a queue overflow).
+       entry without a pending fill). In the pipeline model a queue overflow, two flushes on the second flush-queue
+       port, two accesses to one bank, and the use of tags read from a set written in the same cycle (unknown data
+       from the macro) are errors.
 
 One request per cycle on the named streams is not checked by the models. It is left to the testbench throughput
 runs.
@@ -69,125 +70,167 @@ modulo 2 instead of the address XOR, which keeps two sectors on one egress.
 Pipeline model
 --------------
 
-One rule is one clock cycle, and its parameters are that cycle's inputs: an arriving request (sector, opcode), the
-egress ready, one event (idle timeout of hot entry 0 or 1, a timeout visit of the sweeper, or the sweeper claiming the
-tag-read slot), a fence request edge, and the victim choice among valid ways (standing in for age). It contains:
+The pipeline model follows the slice RTL. One rule is one clock cycle, and its parameters are that cycle's inputs:
+an arriving request (set, tag and opcode), the egress ready, the idle timeout of one hot entry, the ways that a
+timeout visit of the sweeper finds expired, a fence request edge, and the victim among the unheld valid ways
+(standing in for age). It contains:
 
-* the two-entry skid buffer with a registered ``ingress_ready``;
-* stage M with two hot entries in LRU order, hits, conflicts, misses and the stalls of the specification;
-* the tag store and banks of one set of two ways, with every sector mapped to that set;
-* stage L with tag compare, victim choice and forwarding, stage F with the tag write and the fill or flush;
-* the write-back queue (two entries), fill queue (two entries) and flush queue (three entries, the head being the
-  egress register), with the flush and fill reservations of misses in L and F;
-* the fill merge in cycles without a merge in stage M, and a fill that has waited two cycles taking the lane ALUs
-  while stage M holds its request;
-* the sweeper (tag read in a free slot, way selection, one flush per cycle from the bank or from a hot entry, and
-  queued invalidations) for timeouts and the fence sweep;
-* the fence state machine: start after every earlier request has left stage F, sweep, count down the flushes queued
+* the two-entry skid buffer with a registered ``ingress_ready``, and the fence marks of the requests in it;
+* stage M with the hot entries in LRU order, hits, conflicts, misses, the forced fill, the sweeper's claim and the
+  stalls of the specification;
+* the tag store and the banks, each with one read and one write per cycle. A tag read returns unknown data when the
+  set is written in the same cycle, and the bank output holds its data for the one cycle after a read;
+* stage L with the tag compare that leaves out held ways, the victim order (hit, invalid way, oldest way, queued
+  write-back, LRU hot entry of the set, the new entry itself), the read of the chosen way's bank, and the way taken
+  back from a timeout sweep;
+* stage F with the fill or the flush from the bank output or from a taken-over write-back slot;
+* the write-back slots, written with the whole way entry when the tag write port and the bank are free, the fill
+  queue and the flush queue with its two write ports and its reservations;
+* the hot-entry flushes picked a cycle ahead for timeouts and fence marks, the flushes of stage L (LRU entry or the
+  new entry itself), and the invalidations that follow them on the tag write port;
+* the sweeper, visiting one set per free tag-read slot, evaluating it in the next cycle, flushing the chosen ways one
+  at a time with a bank read and an invalidation, holding the set during a fence until its hot entries have left,
+  and claiming stage M after a wait;
+* the fence state machine: start after every marked request has left stage F, sweep, count down the flushes queued
   when the sweep finished, acknowledge, and return to idle when ``fence_req`` falls.
 
-Sectors form a scalarset, so symmetric states are checked once. The model leaves out the masks and lane values (a
-copy is a run of request numbers), ages and the tick counter (any valid way may time out at any visit, any idle hot
-entry in any cycle), the reset clear, the register path, and more than one set. The fill wait is two cycles instead of
-32, which changes only how often the forced fill happens. With two ways and two hot entries, every write-back in the
-one set is taken back by the next miss (rule 6 below), so write-backs reach the banks only in the three-way run.
+The default size is two sets of one way, two tags per set, two hot entries, three requests with two opcodes and one
+fence. Other runs change one of these (see `Results`_). Tags form a scalarset, so symmetric states are checked once.
+The write-back slots and the fill queue have HOT entries and the flush queue has the design's four. The fill wait and
+the sweeper's claim wait are two cycles instead of 32, which changes only how often they happen.
+
+The model leaves out the masks and lane values (a copy is a run of request numbers), the ages and the tick counter
+(any idle hot entry may time out in any cycle, and any valid unheld way at any timeout visit), the compare made a
+cycle ahead (stage M compares in its own cycle), the clear after reset, the register path and the top. Write-backs
+reach the banks only through a miss in another set, because in a single set the displacing miss always takes its own
+write-back over, so every run has two sets.
 
 Results
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 14 10 18
+   :widths: 50 14 14 22
 
    * - run
-     - requests
      - states
      - time (s)
      - outcome
-   * - message, two fences, with liveness
-     - 3
+   * - message, two fences, three requests, with liveness
      - 2,848,994
-     - 41
+     - 40
      - no error
-   * - pipeline, one fence, with liveness
-     - 3
-     - 53,064
-     - 11
+   * - pipeline, default size, safety
+     - 1,340,687
+     - 84
      - no error
-   * - pipeline, one fence, safety only
-     - 4
-     - 620,088
-     - 24
+   * - pipeline, two requests, with liveness
+     - 42,097
+     - 15
      - no error
-   * - pipeline, three ways, safety only
-     - 4
-     - 849,334
-     - 46
+   * - pipeline, one hot entry, four requests, one opcode, one fence
+     - 1,112,180
+     - 38
      - no error
-   * - pipeline, four sectors, write-backs do not stall misses
-     - 4
-     - 678,864
-     - 35
+   * - pipeline, one hot entry, five requests, one opcode, no fence
+     - 512,207
+     - 19
      - no error
-   * - pipeline, one fence, safety only (by hand)
-     - 5
-     - 4,981,414
-     - 222
+   * - pipeline, five requests, one opcode, no fence
+     - 1,307,163
+     - 69
+     - no error
+   * - pipeline, two ways, five requests, one opcode, no fence
+     - 2,328,807
+     - 166
      - no error
 
-Liveness at four requests was not run: rumur's liveness pass took most of the time at three requests and did not
-finish at four within the limit. The message model at four requests took 23 minutes (67,754,475 states, no error)
-and was cut down to three.
+Liveness at three requests was cut after five minutes, during rumur's liveness pass. One hot entry with four requests,
+two opcodes and a fence was cut after five minutes at more than 6 million states, and so was the message model at four
+requests. Runs without a fence or with one opcode are the ones that reach write-backs into the banks, tag hits on
+written-back sectors and the timeout sweep of them.
 
 Rules for the RTL
 -----------------
 
-The models follow the specification and the review fixes. Where the text left a choice open, or a counterexample
-showed a hole, the model fixed a rule, and the RTL must follow it.
+No counterexample was found against the slice as built. Each rule below is needed by the checks: ``make model``
+switches it off at the size given and requires the run to fail.
 
-1. A write-back writes the way's opcode as well as its mask and age. After a conflict in stage M the hot entry holds
-   the new opcode while the tag still holds the old one.
-2. Forwarding in stage L replaces the whole 192-bit read word, not only the written way, with the post-update word of
-   the youngest same-set miss: the miss now in stage F, else the miss that left stage F in the read cycle. The tag
-   macros return unknown data for the whole word when the set is written in the read cycle.
-3. A write-back or invalidation is written to the tag store only in a cycle in which no miss to that set is in stage
-   L or F and the sweeper does not hold that set. A forwarded word is a snapshot, so a queued write that lands
-   between two same-set misses would be missing from it.
-4. An invalidation is written no earlier than the cycle after it is queued.
-5. A miss waits in stage M while no hot entry can be displaced (each has a pending fill, is being flushed, or belongs
-   to the miss in stage L, whose way is not known yet).
-6. When stage L finds no free way and no way that can be evicted from its bank, it takes a way of the set whose
-   write-back is still queued: the write-back leaves the queue, its data is flushed with cause eviction in the miss's
-   reserved flush-queue entry, and the miss takes the way. This takes priority over that write-back draining in the
-   same cycle.
-7. The sweeper starts on a set only when no write-back and no invalidation for it is queued, no miss to it is in L
-   or F, and no hot entry of it has a pending fill. A fence sweep retries a busy set and never skips it.
-8. A miss in stage L holds one flush-queue and one fill-queue reservation. In stage F it keeps only the reservation
-   that its action uses. The sweeper, timeouts and conflicts of the same cycle see the miss accepted in stage M that
-   cycle as reserved.
-9. A hot-entry timeout never picks an entry allocated in the same cycle. A hot entry flushed by a timeout, the
-   sweeper or stage L leaves with the value that includes a merge of the same cycle.
-10. ``fence_ack`` rises only when the flushes that were in the flush queue and egress register when the sweep
-    finished have been handed to the top, counted whatever their cause.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 22 18
 
-The specification narrows the pending-write stall: a queued write-back does not make a miss to its set wait, only a
-queued invalidation does. The constant ``WRITE_BACK_STALLS_MISS`` selects between the two forms. With three sectors
-they give the same state space, because the only sector that could miss then is the one in the write-back queue. With
-four sectors the narrower form passes as well, given rules 1 and 3.
+   * - rule
+     - rule of the RTL
+     - run with it off
+     - first error
+   * - 1
+     - A held way never hits in stage L.
+     - one hot entry, five requests, one opcode, no fence
+     - lookup reads a stale bank copy
+   * - 2
+     - A miss waits while a hot entry of its set is being flushed, until the entry's invalidation is written.
+     - two requests
+     - tag read returned unknown data
+   * - 3
+     - The sweeper does not read a set that has a miss in stage L or F, a queued write-back or a hot entry being
+       flushed.
+     - two requests
+     - sweeper read unknown tags
+   * - 4
+     - A miss waits while the sweeper is flushing ways of its set.
+     - four requests, one opcode, no fence
+     - tag read returned unknown data
+   * - 5
+     - A tag hit in stage L takes its way back from a timeout sweep that chose it.
+     - four requests, one opcode, no fence
+     - sweeper reads a stale bank copy
+   * - 6
+     - Ways chosen by a timeout sweep are left out of the victim choice.
+     - four requests, one opcode, no fence
+     - sweeper reads a stale bank copy
+   * - 7
+     - A write-back waits for a miss in stage M.
+     - four requests, one opcode, no fence
+     - tag read returned unknown data
+   * - 8
+     - Stage L does not take over the hot entry that stage M displaces in the same cycle.
+     - four requests, one opcode, no fence
+     - invalidation of a way with a live bank copy
+   * - 9
+     - A sweeper bank read waits for a picked hot-entry flush.
+     - four requests, one opcode, no fence
+     - two flushes on the second port
+   * - 10
+     - A fence visit holds its set until no hot entry holds a way in it.
+     - two requests
+     - ``fence_ack`` with data left
+   * - 11
+     - ``fence_ack`` waits for every flush that was in the flush queue and egress register when the sweep finished.
+     - two requests
+     - ``fence_ack`` with data left
 
-Rule 5 never fails in the two-way model, because the fill-queue reservation (two entries) makes the miss wait first.
-It is kept because the fill queue of the design is deeper. Victim choice by flushing a hot entry (the last choice of
-the specification) is reached only when HOT_ENTRIES is larger than the number of ways. A run with one way and two hot
-entries (``check.sh pipeline fail WAYS=1 DRAIN_CHECK=false``) finds a miss in stage L with no victim, because the only
-other hot entry still has its miss in stage F. If HOT_ENTRIES is raised above four, a miss must also wait while every
-way of its set is held by hot entries that have a pending fill or a miss in L or F.
+Three rules of the RTL are not needed by the checks. ``make model`` requires the checks to pass with each of them
+off (one hot entry, four requests, one opcode, one fence). They serve latency:
+
+* A pick is dropped when stage M writes the entry. Without it a flush can carry data younger than the timeout, which
+  breaks the lower bound of the interface document, not the order or the count.
+* A miss waits while a fence sweep evaluates its set. Without it the new entry holds a way of the set without a fence
+  mark, and the visit then waits until that entry times out.
+* During a fence a tag hit in a set not yet swept flushes the bank copy instead of filling. Without it the copy moves
+  into the hot entry, which the sweep marks and flushes when it reaches the set.
+
+The write-back's wait for a miss to its set in stage L never decides anything, because a write-back already waits for
+any miss in stage L. It costs a compare per slot and can be removed.
 
 Counterexamples and directed tests
 ----------------------------------
 
-Each counterexample below was found by a model before its rule was in force. ``make model`` repeats the ones that a
-constant can switch off, and requires each of them to fail. Cycle 0 is the acceptance of the first request, and all
-sectors map to one set.
+Each counterexample below was found with its rule off. Cycle 0 is the acceptance of the first request. In the model
+runs, A and B are sectors of set 0 and C and D sectors of set 1, with one way per set. The directed tests restate each
+case for four ways and four hot entries. There, "written back" means that the sector was displaced by misses to four
+sectors of other sets and the slice was then idle for a few cycles. Every test checks each flush and the final L2
+contents against the reference model, and that no output is unknown.
 
 .. list-table::
    :header-rows: 1
@@ -196,40 +239,62 @@ sectors map to one set.
    * - rule
      - counterexample
      - directed test
-   * - 2
-     - Misses to A and B accepted at cycles 0 and 2. B reads the set in the cycle in which A's stage F writes it,
-       and only A's way is patched, so the other ways of B's read word are unknown.
-     - Empty set. A at cycle 0, B at cycle 2, then C, D, E of the same set one per cycle. Check every flush and the
-       final L2 contents against the model, and that no control or data output is unknown.
-   * - 4, 3
-     - Hot entry A times out in the cycle in which miss B reads the set, and its invalidation is written in that
-       same cycle. B's read word still shows A's way valid, a miss to A in the next cycle forwards B's word, tag-hits
-       the invalidated way and fills from the stale bank copy, so A reaches L2 twice. Rule 4 closes this case and
-       rule 3 the same case with the invalidation written one or two cycles later, while B is in L or F.
-     - TIMEOUT 1. A at cycle 0, then idle. Send B so that its stage M falls on each of cycles 17 to 34 (one run per
-       cycle), followed by A in the next cycle. A must reach egress once with timeout cause and once with the second
-       request's data.
-   * - 3
-     - Fence sweep reads the set in the cycle in which hot entry A times out. The invalidation frees A's way during
-       the sweep, and the sweeper flushes the stale bank copy of A.
-     - TIMEOUT 1. A at cycle 0. Raise ``fence_req`` so that the sweep reads A's set in each of cycles 17 to 34 (one
-       run per cycle). A must reach egress exactly once.
-   * - 6
-     - A, B, C accepted at cycles 0, 1, 2 with two hot entries and two ways. C displaces A, whose write-back holds
-       one way while B holds the other, and stage L has no victim.
-     - HOT_ENTRIES + 1 sectors of one set, one request each, back to back, then each sector again. Every sector must
-       reach egress exactly once per copy, the displaced ones with eviction cause.
    * - 1
-     - Three ways. A add at cycle 0, B add at 2, A umax at 3 (a conflict, the entry takes umax), B add at 4, C add at
-       5, which displaces A into the write-back queue while a way is free, so the write-back reaches the bank. The
-       fence sweep then flushes A's bank copy with the add opcode of its tag.
-     - HOT_ENTRIES sectors of one set, the first with add, then that sector with umax, then one more sector of the set
-       so that the umax entry is written back. Then a fence, and in a second run a timeout. L2 must see add then umax
-       for the first sector, with umax data under the umax opcode.
+     - One hot entry. A at 0 and 1, C at 3 displaces A, which is written back. B at 6 displaces C and evicts A's bank
+       copy, and B's entry then holds the way under tag A. A at 9 displaces B, whose slot now holds the way, and A's
+       lookup hits the held way and reads the stale copy.
+     - Four sectors of one set, each written back, so the set is full. A fifth sector of the set evicts the oldest
+       one. Then the evicted sector again, before and after the fifth one is written back. The evicted sector must
+       reach egress once with eviction cause and once with the new data.
+   * - 2
+     - A at 0 and nothing else. A's entry times out, and its invalidation is written at cycle 7, the cycle in which B's
+       stage M reads set 0. B's tags are unknown.
+     - TIMEOUT 1. A, then B of the same set so that B's stage M falls on each cycle from A's timeout flush to 4 cycles
+       after it (one run per offset). Both must reach egress once.
+   * - 3
+     - Fence at 0 with A at 0, C at 2. Both hot entries time out during the sweep, and the sweep reads set 0 in the
+       cycle in which A's invalidation writes it.
+     - TIMEOUT 1. A, and raise ``fence_req`` so that the sweep reads A's set in each cycle around A's timeout flush
+       (one run per offset). A must reach egress exactly once.
+   * - 4
+     - C at 0, A at 4, B at 5, so C is written back. The timeout sweep chooses C's way at cycle 11, and D at 12 reads
+       set 1 in the cycle in which the sweeper invalidates C's way.
+     - TIMEOUT 1. C written back and left to time out. Then D of the same set so that D's stage M falls on each cycle
+       of the sweeper's visit of the set (one run per offset). C must leave once with timeout cause, D once.
+   * - 5
+     - A at 0, B at 1, C at 3, so A is written back. A at 7 reads set 0 in the cycle in which the timeout sweep
+       evaluates it and chooses A's way. A's lookup fills from the bank, and the sweeper then flushes the stale copy.
+     - TIMEOUT 1. A written back and left to time out. Then A so that its stage M falls on each cycle of the
+       sweeper's visit of the set (one run per offset). A's old data must reach egress exactly once, either with
+       timeout cause or merged into the new request's flush.
+   * - 6
+     - As in 5, but B at 7. B's lookup evicts A's way, which the sweep chose, and the sweeper then flushes the stale
+       copy.
+     - As in 5 with four written-back sectors in the set and a fifth sector of the set sent instead of A. The
+       evicted sector must reach egress exactly once.
+   * - 7
+     - A at 0, B at 1, C at 3. C displaces A, and A's write-back to set 0 is made in the cycle in which B (sent again
+       at 5) reads set 0 in stage M.
+     - A, B of one set, then four sectors of other sets back to back, then B again right after them, with gaps of 0
+       to 3 cycles (one run per gap). Every sector must reach egress once per copy.
+   * - 8
+     - A at 0 and 1, B at 2, C at 3. B's lookup finds its only way held by A and takes A over, while C's stage M
+       displaces A into a write-back slot in the same cycle. A is flushed and also written back.
+     - Five sectors of one set back to back, then four sectors of other sets back to back. Each sector must reach
+       egress once per copy.
+   * - 9
+     - A at 0, B at 1, C at 3, so A is written back. At 8 a hot entry is picked for its timeout and the timeout sweep
+       chooses A's way. The sweeper's bank read in the next cycle brings its flush to the second port in the cycle
+       in which the hot entry leaves.
+     - TIMEOUT 1. A written back, then C of another set held in a hot entry, sent so that C's timeout falls on each
+       cycle of the sweeper's visit of A's set (one run per offset, 1 to 16 cycles). Both must reach egress once with
+       timeout cause.
    * - 10
-     - ``egress_ready`` low. Hot entry A times out and its flush waits in the egress register. A fence starts and
-       its sweep finds nothing, so a count of the fence's own flushes acknowledges at once while A is still in the
-       slice.
+     - Fence at 0 with A at 0. The sweep of set 0 finds A's hot entry and finishes without waiting for its flush.
+     - A, then ``fence_req`` at once. ``fence_ack`` must rise only after A's flush is handed to the top.
+   * - 11
+     - Fence at 0 with A at 0 and ``egress_ready`` low. A's entry times out during the drain, and its flush waits in
+       the egress register when the sweep finishes with nothing to flush.
      - Hold ``egress0_ready`` and ``egress1_ready`` low. A, wait for its timeout flush, raise ``fence_req`` and wait
        for the sweep. ``fence_ack`` must stay low until ``egress_ready`` rises and A is taken.
    * - top
@@ -241,8 +306,9 @@ sectors map to one set.
 Not covered
 -----------
 
-The pipeline model has one set, so it does not cover a displacement into a set that a fence sweep is visiting (a miss
-to set B displacing a hot entry of set A while A is swept). The sweeper must then wait for that write-back and flush
-the way from its bank, or the displacement must wait until the sweep has passed the set. The models do not cover the
-reset clear, the register port, the eight-slice arbitration of the top, merges beyond two in a row, the age and
-timeout bounds, or throughput.
+The pipeline model has at most two sets, two ways and two hot entries in one run, so it covers a displacement into a
+set that the sweep is visiting, but not several sets at once behind one sweep, and not four streams in one set. The
+models do not cover the reset clear, the register port, the compare made a cycle ahead, the replicated select
+registers of the lane ALUs, the eight-slice arbitration of the top, merges beyond two in a row, the age and timeout
+bounds, or throughput. Liveness is checked at two requests only, and, because timeouts may happen in any cycle, it
+shows that no state is stuck, not that a fence finishes without waiting for a timeout.

@@ -1,53 +1,67 @@
 -- The slice pipeline cycle by cycle: one rule is one clock cycle, and its
--- parameters are the inputs of that cycle. Every sector maps to one set.
--- A copy of a sector carries the run of request numbers merged into it
--- (first and count), its true opcode, and the flag pre for data accepted
--- before a fence. Bank data is undefined whenever the bank copy is stale.
+-- parameters are the inputs of that cycle. A copy of a sector carries the run
+-- of request numbers merged into it (first and count), its true opcode, and
+-- the flag pre for data accepted before a fence. A bank copy is undefined
+-- whenever it is stale.
 
 const
-  SECTORS: 3;
-  WAYS: 2;
-  REQUESTS: 4;
+  SETS: 2;
+  WAYS: 1;
+  TAGS: 2;
+  HOT: 2;
+  REQUESTS: 3;
+  OPCODES: 2;
   FENCES: 1;
-  FLUSH_DEPTH: 3;
-  FILL_DEPTH: 2;
-  WRITE_BACK_DEPTH: 2;
+  FLUSH_DEPTH: 4;
   FILL_WAIT: 2;
+  CLAIM_WAIT: 2;
   DRAIN_CHECK: true;
 
   -- rules under test, false only in the mutant runs
-  WRITE_BACK_OPCODE: true;
-  FORWARD_WHOLE_WORD: true;
-  STALL_NO_DISPLACEABLE: true;
-  CANCEL_OWN_WRITE_BACK: true;
-  QUEUED_WRITES_WAIT: true;
-
-  -- false: a queued write-back does not make a miss to its set wait
-  WRITE_BACK_STALLS_MISS: true;
-  SWEEP_WAITS_INVALIDATION: true;
+  HELD_WAYS_NEVER_HIT: true;
+  INVALIDATION_STALLS_MISS: true;
+  SWEEP_BUSY_STALLS_MISS: true;
+  SWEEP_STEAL: true;
+  SWEEP_CHOICE_NOT_VICTIM: true;
+  SWEEP_READ_INTERLOCK: true;
+  WRITE_BACK_WAITS_MISS: true;
+  TAKEOVER_SKIPS_DISPLACED: true;
+  FENCE_WAITS_HOT_ENTRIES: true;
   COUNT_QUEUED_FLUSHES: true;
+  BANK_READ_WAITS_PICK: true;
+
+  -- kept for latency, the checks pass without them
+  PICK_DROPPED_ON_WRITE: true;
+  UNSWEPT_HIT_FLUSHES: true;
+  FENCE_EVALUATION_STALLS_MISS: true;
 
 type
-  sector_t: scalarset(SECTORS);
+  set_t: 0..SETS-1;
+  progress_t: 0..SETS;
+  tag_t: scalarset(TAGS);
   way_t: 0..WAYS-1;
-  hot_t: 0..1;
-  op_t: 0..1;
+  hot_t: 0..HOT-1;
+  op_t: 0..OPCODES-1;
   number_t: 0..REQUESTS;
   skid_index_t: 0..1;
   skid_fill_t: 0..2;
   flush_index_t: 0..FLUSH_DEPTH-1;
   flush_fill_t: 0..FLUSH_DEPTH;
-  fill_index_t: 0..FILL_DEPTH-1;
-  fill_fill_t: 0..FILL_DEPTH;
-  write_back_index_t: 0..WRITE_BACK_DEPTH-1;
-  write_back_fill_t: 0..WRITE_BACK_DEPTH;
-  wait_t: 0..FILL_WAIT;
+  claim_count_t: 0..FLUSH_DEPTH + 4;
+  fill_index_t: 0..HOT-1;
+  fill_fill_t: 0..HOT;
+  fill_wait_t: 0..FILL_WAIT;
+  claim_wait_t: 0..CLAIM_WAIT;
   fence_count_t: 0..FENCES;
+  expiry_t: 0..3;
   cause_t: enum { EVICT, TIMEOUT, FENCE };
-  hot_state_t: enum { FREE, LIVE, FLUSHING };
-  sweeper_t: enum { SW_IDLE, SW_READ, SW_FLUSH };
-  fence_t: enum { F_IDLE, F_WAIT, F_SWEEP, F_COUNT, F_ACK };
-  fill_action_t: enum { NONE, FILL, FLUSH };
+  action_t: enum { NONE, FILL, FLUSH_BANK, FLUSH_WB };
+  fence_t: enum { F_IDLE, F_DRAIN, F_SWEEP, F_COUNT, F_ACK };
+
+  sector_t: record
+    set: set_t;
+    tag: tag_t;
+  end;
 
   copy_t: record
     op: op_t;
@@ -63,45 +77,61 @@ type
     pre: boolean;
   end;
 
-  tag_t: record
+  tag_entry_t: record
     valid: boolean;
-    sector: sector_t;
+    tag: tag_t;
     op: op_t;
   end;
 
-  word_t: array [way_t] of tag_t;
+  word_t: array [way_t] of tag_entry_t;
 
   hot_entry_t: record
-    state: hot_state_t;
+    valid: boolean;
+    flushing: boolean;
+    lookup: boolean;
+    way_known: boolean;
+    fill_pending: boolean;
+    marked: boolean;
+    pick: boolean;
+    flush_now: boolean;
     sector: sector_t;
     op: op_t;
     data: copy_t;
-    way_known: boolean;
     way: way_t;
-    fill_pending: boolean;
   end;
 
   lookup_t: record
     valid: boolean;
+    marked: boolean;
     sector: sector_t;
     op: op_t;
     entry: hot_t;
-    pre: boolean;
-    word: word_t;
   end;
 
-  update_t: record
+  finish_t: record
+    valid: boolean;
+    marked: boolean;
+    self: boolean;
+    action: action_t;
+    entry: hot_t;
+    slot: hot_t;
+    set: set_t;
+    way: way_t;
+    flush_sector: sector_t;
+    flush_op: op_t;
+    cause: cause_t;
+  end;
+
+  write_back_t: record
     valid: boolean;
     sector: sector_t;
     op: op_t;
-    entry: hot_t;
-    pre: boolean;
+    data: copy_t;
     way: way_t;
-    word: word_t;
-    action: fill_action_t;
-    flush_sector: sector_t;
-    flush_op: op_t;
-    flush_cause: cause_t;
+  end;
+
+  fill_t: record
+    entry: hot_t;
     data: copy_t;
   end;
 
@@ -112,20 +142,9 @@ type
     data: copy_t;
   end;
 
-  fill_entry_t: record
-    entry: hot_t;
-    data: copy_t;
-  end;
-
-  write_back_t: record
-    sector: sector_t;
-    way: way_t;
-    data: copy_t;
-  end;
-
 var
-  issued: array [sector_t] of number_t;
-  delivered: array [sector_t] of number_t;
+  issued: array [set_t] of array [tag_t] of number_t;
+  delivered: array [set_t] of array [tag_t] of number_t;
   requests: number_t;
   fences: fence_count_t;
 
@@ -134,38 +153,87 @@ var
   ingress_ready: boolean;
 
   hot: array [hot_t] of hot_entry_t;
-  least_recent: hot_t;
-  tags: array [way_t] of tag_t;
-  bank: array [way_t] of copy_t;
-  invalidate: array [way_t] of boolean;
+  older: array [hot_t] of array [hot_t] of boolean;
+  flush_now_cause: cause_t;
+  flush_now_release: boolean;
 
-  lookup: lookup_t;
-  update: update_t;
+  tags: array [set_t] of word_t;
+  bank: array [set_t] of array [way_t] of copy_t;
+  tag_out: word_t;
+  bank_out: array [way_t] of copy_t;
 
+  l: lookup_t;
+  f: finish_t;
+  write_back: array [hot_t] of write_back_t;
+  fill_queue: array [fill_index_t] of fill_t;
+  fill_fill: fill_fill_t;
+  fill_waited: fill_wait_t;
+  fill_forced: boolean;
   flush_queue: array [flush_index_t] of flush_t;
   flush_fill: flush_fill_t;
-  fill_queue: array [fill_index_t] of fill_entry_t;
-  fill_fill: fill_fill_t;
-  fill_waited: wait_t;
-  write_back: array [write_back_index_t] of write_back_t;
-  write_back_fill: write_back_fill_t;
 
-  sweeper: sweeper_t;
-  sweep_fence: boolean;
-  sweep_select: array [way_t] of boolean;
+  read_set: set_t;
+  fence_mode: boolean;
+  fence_reads_done: boolean;
+  fence_progress: progress_t;
+  eval_valid: boolean;
+  eval_set: set_t;
+  eval_fence: boolean;
+  busy: boolean;
+  busy_set: set_t;
+  busy_fence: boolean;
+  pending: array [way_t] of boolean;
+  data_valid: boolean;
+  data_way: way_t;
+  claim_waited: claim_wait_t;
+  claim: boolean;
 
   fence_req: boolean;
-  fence_seen: boolean;
-  fence_ack: boolean;
+  request_seen: boolean;
   fence: fence_t;
-  swept: boolean;
-  ack_count: flush_fill_t;
+  remaining: flush_fill_t;
+  fence_ack: boolean;
+
+-- sectors and copies
+
+function same(a: sector_t; b: sector_t): boolean;
+begin
+  return a.set = b.set & a.tag = b.tag;
+end;
+
+function joined(older_copy: copy_t; newer_copy: copy_t): copy_t;
+var d: copy_t;
+begin
+  if older_copy.op != newer_copy.op then error "merge of two opcodes"; end;
+  if older_copy.first + older_copy.count != newer_copy.first then error "merge of non-adjacent contributions"; end;
+  d := older_copy;
+  d.count := older_copy.count + newer_copy.count;
+  d.pre := older_copy.pre | newer_copy.pre;
+  return d;
+end;
+
+function request_copy(r: request_t): copy_t;
+var d: copy_t;
+begin
+  d.op := r.op;
+  d.first := r.number;
+  d.count := 1;
+  d.pre := r.pre;
+  return d;
+end;
+
+function bit(mask: expiry_t; w: way_t): boolean;
+begin
+  if w = 0 then return mask % 2 = 1; end;
+  return mask / 2 = 1;
+end;
 
 -- queues
 
 procedure push_flush(s: sector_t; o: op_t; c: cause_t; d: copy_t);
 begin
   if flush_fill = FLUSH_DEPTH then error "flush queue overflow"; end;
+  if isundefined(d.count) then error "flush of a stale copy"; end;
   flush_queue[flush_fill].sector := s;
   flush_queue[flush_fill].op := o;
   flush_queue[flush_fill].cause := c;
@@ -184,7 +252,8 @@ end;
 
 procedure push_fill(e: hot_t; d: copy_t);
 begin
-  if fill_fill = FILL_DEPTH then error "fill queue overflow"; end;
+  if fill_fill = HOT then error "fill queue overflow"; end;
+  if isundefined(d.count) then error "fill from a stale copy"; end;
   fill_queue[fill_fill].entry := e;
   fill_queue[fill_fill].data := d;
   fill_fill := fill_fill + 1;
@@ -193,28 +262,16 @@ end;
 procedure pop_fill();
 begin
   for i: fill_index_t do
-    if i < FILL_DEPTH - 1 then fill_queue[i] := fill_queue[i + 1]; end;
+    if i < HOT - 1 then fill_queue[i] := fill_queue[i + 1]; end;
   end;
-  undefine fill_queue[FILL_DEPTH - 1];
+  undefine fill_queue[HOT - 1];
   fill_fill := fill_fill - 1;
 end;
 
-procedure push_write_back(s: sector_t; w: way_t; d: copy_t);
+procedure free_write_back(j: hot_t);
 begin
-  if write_back_fill = WRITE_BACK_DEPTH then error "write-back queue overflow"; end;
-  write_back[write_back_fill].sector := s;
-  write_back[write_back_fill].way := w;
-  write_back[write_back_fill].data := d;
-  write_back_fill := write_back_fill + 1;
-end;
-
-procedure remove_write_back(k: write_back_index_t);
-begin
-  for i: write_back_index_t do
-    if i >= k & i < WRITE_BACK_DEPTH - 1 then write_back[i] := write_back[i + 1]; end;
-  end;
-  undefine write_back[WRITE_BACK_DEPTH - 1];
-  write_back_fill := write_back_fill - 1;
+  undefine write_back[j];
+  write_back[j].valid := false;
 end;
 
 procedure pop_skid();
@@ -224,124 +281,97 @@ begin
   skid_fill := skid_fill - 1;
 end;
 
-procedure free_entry(e: hot_t);
+-- hot table status
+
+function holds(k: hot_t): boolean;
 begin
-  undefine hot[e];
-  hot[e].state := FREE;
+  return (hot[k].valid | hot[k].flushing) & hot[k].way_known;
 end;
 
--- merges
-
-function joined(older: copy_t; newer: copy_t): copy_t;
-var d: copy_t;
+function entry_flushing(k: hot_t): boolean;
 begin
-  if older.op != newer.op then error "merge of two opcodes"; end;
-  if older.first + older.count != newer.first then error "merge of non-adjacent contributions"; end;
-  d := older;
-  d.count := older.count + newer.count;
-  d.pre := older.pre | newer.pre;
-  return d;
+  return hot[k].flushing | hot[k].flush_now;
 end;
 
-function request_copy(r: request_t): copy_t;
-var d: copy_t;
+function held(s: set_t; w: way_t): boolean;
 begin
-  d.op := r.op;
-  d.first := r.number;
-  d.count := 1;
-  d.pre := r.pre;
-  return d;
+  return (exists k: hot_t do holds(k) & hot[k].sector.set = s & hot[k].way = w end)
+    | (exists j: hot_t do write_back[j].valid & write_back[j].sector.set = s & write_back[j].way = w end);
 end;
 
--- pipeline conditions
-
--- entries still reserved by the misses in stages L and F
-function flush_reserved(): flush_fill_t;
-var n: flush_fill_t;
+function set_held(s: set_t): boolean;
 begin
-  n := 0;
-  if lookup.valid then n := n + 1; end;
-  if update.valid & update.action = FLUSH then n := n + 1; end;
-  return n;
+  return exists k: hot_t do holds(k) & hot[k].sector.set = s end;
 end;
 
-function fill_reserved(): fill_fill_t;
-var n: fill_fill_t;
+function set_flushing(s: set_t): boolean;
 begin
-  n := 0;
-  if lookup.valid then n := n + 1; end;
-  if update.valid & update.action = FILL then n := n + 1; end;
-  return n;
+  return exists k: hot_t do holds(k) & entry_flushing(k) & hot[k].sector.set = s end;
 end;
 
-function in_lookup_or_update(e: hot_t): boolean;
+function pick_valid(): boolean;
 begin
-  return (lookup.valid & lookup.entry = e) | (update.valid & update.entry = e);
+  return exists k: hot_t do hot[k].pick & hot[k].valid & !hot[k].flush_now end;
 end;
 
-function hot_match(s: sector_t; st: hot_state_t): boolean;
+function any_flush_now(): boolean;
 begin
-  return exists e: hot_t do hot[e].state = st & hot[e].sector = s end;
+  return exists k: hot_t do hot[k].flush_now end;
 end;
 
-function hot_index(s: sector_t): hot_t;
+function any_flushing(): boolean;
 begin
-  for e: hot_t do
-    if hot[e].state = LIVE & hot[e].sector = s then return e; end;
-  end;
-  error "no live hot entry";
+  return exists k: hot_t do hot[k].flushing end;
 end;
 
-function in_write_back(s: sector_t): boolean;
+function any_pending(): boolean;
 begin
-  return exists i: write_back_index_t do i < write_back_fill & write_back[i].sector = s end;
+  return exists w: way_t do pending[w] end;
 end;
 
-function invalidation_pending(): boolean;
+-- sweeper status
+
+function sweep_interlocked(s: set_t): boolean;
 begin
-  return exists w: way_t do invalidate[w] end;
+  return (l.valid & l.sector.set = s) | (f.valid & f.set = s)
+    | (exists j: hot_t do write_back[j].valid & write_back[j].sector.set = s end)
+    | set_flushing(s);
 end;
 
-function displaceable(e: hot_t): boolean;
+function fence_start(): boolean;
 begin
-  return hot[e].state = LIVE & !hot[e].fill_pending & !(lookup.valid & lookup.entry = e);
+  return fence = F_DRAIN
+    & !(exists i: skid_index_t do i < skid_fill & skid[i].pre end)
+    & !(l.valid & l.marked) & !(f.valid & f.marked);
 end;
 
-function held(w: way_t): boolean;
+function read_want(): boolean;
 begin
-  return invalidate[w]
-    | (exists e: hot_t do hot[e].state != FREE & hot[e].way_known & hot[e].way = w end)
-    | (exists i: write_back_index_t do i < write_back_fill & write_back[i].way = w end);
+  return !busy & (!SWEEP_READ_INTERLOCK | !sweep_interlocked(read_set))
+    & !(fence_start() & !fence_mode) & !(fence_mode & fence_reads_done);
 end;
 
-function sweeper_wants_slot(): boolean;
+function bank_pending(): boolean;
 begin
-  return sweeper = SW_IDLE & fence = F_SWEEP & !swept;
+  return busy & any_pending() & !data_valid & !set_flushing(busy_set);
 end;
 
-function fill_forced(): boolean;
+function marks_pending(): boolean;
 begin
-  return fill_fill > 0 & fill_waited = FILL_WAIT;
+  return busy & busy_fence & !any_pending() & !data_valid & set_held(busy_set);
 end;
 
--- sweeper may start on the set
-function set_free_for_sweep(): boolean;
-begin
-  return !lookup.valid & !update.valid & write_back_fill = 0
-    & (!SWEEP_WAITS_INVALIDATION | !invalidation_pending())
-    & !(exists e: hot_t do hot[e].state = LIVE & hot[e].fill_pending end);
-end;
+-- fence data
 
 function pre_data_in_slice(): boolean;
 begin
   return (exists i: skid_index_t do i < skid_fill & skid[i].pre end)
-    | (lookup.valid & lookup.pre)
-    | (update.valid & (update.pre | (update.action != NONE & update.data.pre)))
-    | (exists e: hot_t do hot[e].state = LIVE & hot[e].data.pre end)
-    | (exists w: way_t do !isundefined(bank[w].pre) & bank[w].pre end)
-    | (exists i: flush_index_t do i < flush_fill & flush_queue[i].data.pre end)
+    | (exists k: hot_t do hot[k].valid & hot[k].data.pre end)
+    | (exists s: set_t do exists w: way_t do !isundefined(bank[s][w].pre) & bank[s][w].pre end end)
+    | (exists w: way_t do !isundefined(bank_out[w].pre) & bank_out[w].pre end)
+    | (exists j: hot_t do write_back[j].valid & write_back[j].data.pre end)
     | (exists i: fill_index_t do i < fill_fill & fill_queue[i].data.pre end)
-    | (exists i: write_back_index_t do i < write_back_fill & write_back[i].data.pre end);
+    | (exists i: flush_index_t do i < flush_fill & flush_queue[i].data.pre end);
 end;
 
 procedure mark_pre_fence();
@@ -349,25 +379,25 @@ begin
   for i: skid_index_t do
     if i < skid_fill then skid[i].pre := true; end;
   end;
-  if lookup.valid then lookup.pre := true; end;
-  if update.valid then
-    update.pre := true;
-    if update.action != NONE then update.data.pre := true; end;
+  for k: hot_t do
+    if hot[k].valid then hot[k].data.pre := true; end;
   end;
-  for e: hot_t do
-    if hot[e].state = LIVE then hot[e].data.pre := true; end;
+  for s: set_t do
+    for w: way_t do
+      if !isundefined(bank[s][w].pre) then bank[s][w].pre := true; end;
+    end;
   end;
   for w: way_t do
-    if !isundefined(bank[w].pre) then bank[w].pre := true; end;
+    if !isundefined(bank_out[w].pre) then bank_out[w].pre := true; end;
   end;
-  for i: flush_index_t do
-    if i < flush_fill then flush_queue[i].data.pre := true; end;
+  for j: hot_t do
+    if write_back[j].valid then write_back[j].data.pre := true; end;
   end;
   for i: fill_index_t do
     if i < fill_fill then fill_queue[i].data.pre := true; end;
   end;
-  for i: write_back_index_t do
-    if i < write_back_fill then write_back[i].data.pre := true; end;
+  for i: flush_index_t do
+    if i < flush_fill then flush_queue[i].data.pre := true; end;
   end;
 end;
 
@@ -376,493 +406,801 @@ var n: number_t;
 begin
   n := 0;
   for i: skid_index_t do
-    if i < skid_fill & skid[i].sector = s then n := n + 1; end;
+    if i < skid_fill & same(skid[i].sector, s) then n := n + 1; end;
   end;
-  for e: hot_t do
-    if hot[e].state = LIVE & hot[e].sector = s then n := n + hot[e].data.count; end;
+  for k: hot_t do
+    if hot[k].valid & same(hot[k].sector, s) then n := n + hot[k].data.count; end;
   end;
   for w: way_t do
-    if tags[w].valid & tags[w].sector = s & !isundefined(bank[w].count) then n := n + bank[w].count; end;
+    if !isundefined(bank[s.set][w].count) & tags[s.set][w].valid & tags[s.set][w].tag = s.tag then
+      n := n + bank[s.set][w].count;
+    end;
   end;
-  if update.valid & update.action != NONE & update.flush_sector = s then n := n + update.data.count; end;
-  for i: flush_index_t do
-    if i < flush_fill & flush_queue[i].sector = s then n := n + flush_queue[i].data.count; end;
+  if f.valid & (f.action = FILL | f.action = FLUSH_BANK) & same(f.flush_sector, s) then
+    n := n + bank_out[f.way].count;
+  end;
+  if data_valid & busy_set = s.set & tag_out[data_way].tag = s.tag then
+    n := n + bank_out[data_way].count;
+  end;
+  for j: hot_t do
+    if write_back[j].valid & same(write_back[j].sector, s) then n := n + write_back[j].data.count; end;
   end;
   for i: fill_index_t do
-    if i < fill_fill & hot[fill_queue[i].entry].sector = s then n := n + fill_queue[i].data.count; end;
+    if i < fill_fill & same(hot[fill_queue[i].entry].sector, s) then n := n + fill_queue[i].data.count; end;
   end;
-  for i: write_back_index_t do
-    if i < write_back_fill & write_back[i].sector = s then n := n + write_back[i].data.count; end;
+  for i: flush_index_t do
+    if i < flush_fill & same(flush_queue[i].sector, s) then n := n + flush_queue[i].data.count; end;
   end;
   return n;
 end;
 
--- input choices that change nothing are pruned
-
-function skid_head_or(s: sector_t): sector_t;
+function in_slice_at(s: set_t; t: tag_t): number_t;
+var sector: sector_t;
 begin
-  -- an idle cycle is taken once, with any one sector value
-  for k: sector_t do
+  sector.set := s;
+  sector.tag := t;
+  return in_slice(sector);
+end;
+
+-- input choices that change nothing are taken once
+
+function first_tag(t: tag_t): tag_t;
+begin
+  for k: tag_t do
     return k;
   end;
-  return s;
+  return t;
 end;
 
-function timeout_candidate(): boolean;
+function victim_candidates(): 0..WAYS;
+var n: 0..WAYS;
 begin
-  return exists k: way_t do tags[k].valid & !held(k) end;
+  n := 0;
+  if l.valid then
+    for w: way_t do
+      if !isundefined(tag_out[w].valid) then
+        if tag_out[w].valid & !held(l.sector.set, w) then n := n + 1; end;
+      end;
+    end;
+  end;
+  return n;
 end;
 
-function victim_choice(): boolean;
+function expiry_useful(mask: expiry_t): boolean;
 begin
-  return lookup.valid
-    & forall k: way_t do !isundefined(lookup.word[k].valid) & lookup.word[k].valid end;
+  if mask = 0 then return true; end;
+  if !(eval_valid & !busy & !eval_fence) then return false; end;
+  for w: way_t do
+    if bit(mask, w) then
+      if isundefined(tag_out[w].valid) then return false; end;
+      if !tag_out[w].valid | held(eval_set, w) then return false; end;
+    end;
+  end;
+  return WAYS = 2 | mask < 2;
+end;
+
+function hot_expiry_useful(k: hot_t): boolean;
+begin
+  return hot[k].valid & !hot[k].flush_now & !hot[k].lookup & !hot[k].fill_pending & !hot[k].pick
+    & !hot[k].marked;
 end;
 
 -- one clock cycle
 
-ruleset arrival: boolean; arrival_sector: sector_t; arrival_op: op_t;
-        egress_ready: boolean; event: 0..4; fence_toggle: boolean; victim_pick: way_t do
+ruleset arrival: boolean; arrival_set: set_t; arrival_tag: tag_t; arrival_op: op_t;
+        egress_ready: boolean; hot_expiry: 0..HOT; sweep_expiry: expiry_t;
+        fence_toggle: boolean; victim_pick: way_t do
 rule "clock"
   (arrival & ingress_ready & requests < REQUESTS
-   | !arrival & arrival_op = 0 & arrival_sector = skid_head_or(arrival_sector))
+   | !arrival & arrival_op = 0 & arrival_set = 0 & arrival_tag = first_tag(arrival_tag))
   & (!egress_ready | flush_fill > 0)
-  & (event = 0
-     | event <= 2 & hot[event - 1].state = LIVE & !hot[event - 1].fill_pending
-       & !in_lookup_or_update(event - 1)
-     | event = 3 & sweeper = SW_IDLE & !sweeper_wants_slot() & timeout_candidate()
-     | event = 4 & skid_fill > 0 & sweeper_wants_slot())
+  & (hot_expiry = 0 | hot_expiry_useful(hot_expiry - 1))
+  & expiry_useful(sweep_expiry)
   & (!fence_toggle | (fence_req = fence_ack & (fence_req | fences < FENCES)))
-  & (victim_pick = 0 | victim_choice())
+  & (victim_pick = 0 | victim_candidates() > victim_pick)
 ==>
 var
-  slot_taken: boolean;
-  merged: boolean;
-  bank_read: boolean;
-  tag_write: boolean;
-  stall: boolean;
-  unreserved: flush_fill_t;
+  handover: boolean;
+  port_extra: boolean;
+  port_busy: boolean;
+  claims: claim_count_t;
+  flush_room: boolean;
+  fill_room: boolean;
+  eval_live: boolean;
+  mark_valid: boolean;
+  mark_hit: array [hot_t] of boolean;
+
   request: request_t;
-  e: hot_t;
-  other: hot_t;
-  found: boolean;
-  displaced: boolean;
-  old_lookup: lookup_t;
-  old_update: update_t;
-  next_lookup: lookup_t;
-  next_update: update_t;
-  word: word_t;
-  candidate: boolean;
-  chosen: way_t;
+  head_set: set_t;
+  match: array [hot_t] of boolean;
   hit: boolean;
+  hit_same: boolean;
+  blocked: boolean;
+  target: hot_t;
+  busy_target: boolean;
+  forced: boolean;
+  set_interlock: boolean;
+  wb_sector_hit: boolean;
+  any_free: boolean;
+  wb_full: boolean;
+  movable: array [hot_t] of boolean;
+  alloc_found: boolean;
+  alloc: hot_t;
+  miss_permit: boolean;
+  merge_go: boolean;
+  conflict_go: boolean;
+  miss_go: boolean;
+  fill_take: boolean;
+  touch: array [hot_t] of boolean;
+
+  lset: set_t;
+  held_ways: array [way_t] of boolean;
+  sweep_held: array [way_t] of boolean;
+  tag_hit: array [way_t] of boolean;
+  l_hit: boolean;
+  hit_way: way_t;
+  candidates: 0..WAYS;
+  chosen: way_t;
+  found: boolean;
+  action: action_t;
+  cause: cause_t;
+  keep: boolean;
+  takeover: boolean;
+  takeover_entry: hot_t;
+  convert_slot: hot_t;
+  steal: array [way_t] of boolean;
+  lookup_flush: boolean;
+  candidate_entry: array [hot_t] of boolean;
+
+  wb_blocked: array [hot_t] of boolean;
+  wb_found: boolean;
+  wb_pick: hot_t;
+  wb_go: boolean;
+  invalidate_valid: boolean;
+  invalidate_grant: boolean;
+  invalidate_entry: hot_t;
+
+  want_read: boolean;
+  read_go: boolean;
+  want_bank: boolean;
+  bank_room: boolean;
+  bank_way: way_t;
+  bank_go: boolean;
+  want_marks: boolean;
+  busy_done: boolean;
+  eligible: array [way_t] of boolean;
+  eval_work: boolean;
+  fence_accept: boolean;
+  fence_done: boolean;
+  wants: boolean;
+  granted: boolean;
+
+  flush_permit: boolean;
+  wants_flush: array [hot_t] of boolean;
+  pick_found: boolean;
+  new_pick: hot_t;
+  pick_live: array [hot_t] of boolean;
+  any_pick_live: boolean;
+  picked_marked: boolean;
+
+  tag_read: boolean;
+  tag_read_set: set_t;
+  tag_write: boolean;
+  tag_write_set: set_t;
+  bank_use: array [way_t] of boolean;
+  second_port: boolean;
+
+  next_tag_out: word_t;
+  next_bank_out: array [way_t] of copy_t;
+  next_l: lookup_t;
+  next_f: finish_t;
+  old_hot: array [hot_t] of hot_entry_t;
   d: copy_t;
-  w: way_t;
-  queued: array [way_t] of boolean;
-  quiet: boolean;
+  s: sector_t;
+  j: hot_t;
+  old_read_set: set_t;
+  occupancy: flush_fill_t;
 begin
-  queued := invalidate;
-  slot_taken := false;
-  merged := false;
-  bank_read := false;
-  tag_write := false;
-  old_lookup := lookup;
-  old_update := update;
-  undefine next_lookup;
-  next_lookup.valid := false;
-  undefine next_update;
-  next_update.valid := false;
-  unreserved := FLUSH_DEPTH - flush_fill - flush_reserved();
+  old_hot := hot;
+  old_read_set := read_set;
+  occupancy := flush_fill;
+  action := NONE;
+
+  -- reservations
+  handover := egress_ready & flush_fill > 0;
+  port_busy := any_flush_now() | data_valid;
+  port_extra := any_flush_now() & !(f.valid & f.self) | data_valid;
+  claims := 0;
+  if l.valid then claims := claims + 1; end;
+  if f.valid then claims := claims + 1; end;
+  if port_extra then claims := claims + 1; end;
+  if pick_valid() then claims := claims + 1; end;
+  flush_room := flush_fill + claims < FLUSH_DEPTH;
+  fill_room := (fill_fill > 0 ? fill_fill - 1 : 0)
+               + (l.valid ? 1 : 0) + ((f.valid & f.action = FILL) ? 1 : 0) < HOT;
+
+  -- fence marks of the set under evaluation
+  eval_live := eval_valid & !busy;
+  mark_valid := eval_live & eval_fence;
+  for k: hot_t do
+    mark_hit[k] := mark_valid & hot[k].way_known & hot[k].sector.set = eval_set;
+  end;
+
+  -- stage M
+  merge_go := false;
+  conflict_go := false;
+  miss_go := false;
+  hit := false;
+  hit_same := false;
+  forced := fill_fill > 0 & fill_forced;
+  for k: hot_t do
+    touch[k] := false;
+    match[k] := false;
+  end;
+  if skid_fill > 0 then
+    request := skid[0];
+    head_set := request.sector.set;
+    blocked := false;
+    for k: hot_t do
+      match[k] := hot[k].valid & !hot[k].flush_now & same(hot[k].sector, request.sector);
+      if entry_flushing(k) & same(hot[k].sector, request.sector) then blocked := true; end;
+      if match[k] then hit := true; target := k; end;
+    end;
+    if hit then
+      hit_same := hot[target].op = request.op;
+      busy_target := hot[target].lookup | hot[target].fill_pending | hot[target].pick;
+    end;
+
+    set_interlock := INVALIDATION_STALLS_MISS & set_flushing(head_set)
+                     | FENCE_EVALUATION_STALLS_MISS & eval_valid & eval_fence & eval_set = head_set
+                     | SWEEP_BUSY_STALLS_MISS & busy & busy_set = head_set;
+    wb_sector_hit := exists i: hot_t do write_back[i].valid & same(write_back[i].sector, request.sector) end;
+    any_free := exists k: hot_t do !hot[k].valid & !hot[k].flushing end;
+    wb_full := forall i: hot_t do write_back[i].valid end;
+    miss_permit := flush_room & fill_room & (any_free | !wb_full) & !set_interlock & !wb_sector_hit;
+
+    -- a free entry, else the least recently used one that can move
+    alloc_found := false;
+    for k: hot_t do
+      if !alloc_found & !hot[k].valid & !hot[k].flushing then alloc := k; alloc_found := true; end;
+    end;
+    if !alloc_found then
+      for k: hot_t do
+        movable[k] := hot[k].valid & !hot[k].flush_now & !hot[k].lookup & !hot[k].fill_pending
+                      & !hot[k].marked & !mark_hit[k] & !hot[k].pick;
+      end;
+      for k: hot_t do
+        if !alloc_found & movable[k]
+           & forall i: hot_t do i = k | !movable[i] | older[k][i] end then
+          alloc := k;
+          alloc_found := true;
+        end;
+      end;
+    end;
+
+    merge_go := hit_same & !forced & !claim;
+    conflict_go := hit & !hit_same & !busy_target & flush_room & !port_busy & !forced & !claim;
+    miss_go := !hit & !blocked & miss_permit & alloc_found & !forced & !claim;
+    if merge_go | conflict_go then touch[target] := true; end;
+    if miss_go then touch[alloc] := true; end;
+  end;
+  fill_take := fill_fill > 0 & (forced | !hit_same | claim);
+
+  -- stage L
+  lookup_flush := false;
+  takeover := false;
+  keep := true;
+  for w: way_t do
+    steal[w] := false;
+  end;
+  undefine next_f;
+  next_f.valid := false;
+  if l.valid then
+    lset := l.sector.set;
+    for w: way_t do
+      if isundefined(tag_out[w].valid) then error "tag read returned unknown data"; end;
+      held_ways[w] := held(lset, w);
+      sweep_held[w] := busy & busy_set = lset & pending[w];
+    end;
+    l_hit := false;
+    for w: way_t do
+      tag_hit[w] := tag_out[w].valid & (!HELD_WAYS_NEVER_HIT | !held_ways[w]) & tag_out[w].tag = l.sector.tag;
+      if tag_hit[w] then
+        if l_hit then error "two ways hit"; end;
+        l_hit := true;
+        hit_way := w;
+      end;
+    end;
+
+    action := NONE;
+    cause := EVICT;
+    found := false;
+    if l_hit then
+      chosen := hit_way;
+      found := true;
+      if tag_out[hit_way].op = l.op
+         & !(UNSWEPT_HIT_FLUSHES & (fence = F_DRAIN | fence = F_SWEEP) & lset >= fence_progress) then
+        action := FILL;
+      else
+        action := FLUSH_BANK;
+        cause := tag_out[hit_way].op = l.op ? FENCE : EVICT;
+      end;
+      if SWEEP_STEAL & sweep_held[hit_way] then steal[hit_way] := true; end;
+    end;
+    if !found then
+      for w: way_t do
+        if !found & !tag_out[w].valid & !held_ways[w] then chosen := w; found := true; end;
+      end;
+    end;
+    if !found then
+      -- the oldest way that is neither held nor chosen by the sweeper, age left to the victim_pick input
+      candidates := 0;
+      for w: way_t do
+        if tag_out[w].valid & !held_ways[w] & (!SWEEP_CHOICE_NOT_VICTIM | !sweep_held[w]) then
+          candidates := candidates + 1;
+        end;
+      end;
+      if candidates > 0 then
+        candidates := victim_pick % candidates;
+        for w: way_t do
+          if !found & tag_out[w].valid & !held_ways[w] & (!SWEEP_CHOICE_NOT_VICTIM | !sweep_held[w]) then
+            if candidates = 0 then chosen := w; found := true; else candidates := candidates - 1; end;
+          end;
+        end;
+      end;
+      if found then action := FLUSH_BANK; end;
+    end;
+    if !found then
+      for i: hot_t do
+        if !found & write_back[i].valid & write_back[i].sector.set = lset
+           & !(f.valid & f.action = FLUSH_WB & f.slot = i) then
+          chosen := write_back[i].way;
+          convert_slot := i;
+          found := true;
+          action := FLUSH_WB;
+        end;
+      end;
+    end;
+    if !found then
+      for k: hot_t do
+        candidate_entry[k] := hot[k].valid & hot[k].way_known & !hot[k].flush_now & !hot[k].lookup
+                              & !hot[k].fill_pending & (!TAKEOVER_SKIPS_DISPLACED | !(miss_go & alloc = k))
+                              & hot[k].sector.set = lset;
+      end;
+      for k: hot_t do
+        if !found & candidate_entry[k]
+           & forall i: hot_t do i = k | !candidate_entry[i] | older[k][i] end then
+          chosen := hot[k].way;
+          takeover_entry := k;
+          found := true;
+          takeover := true;
+        end;
+      end;
+    end;
+    if !found then
+      keep := false;
+    end;
+    lookup_flush := takeover | !keep;
+
+    next_f.valid := true;
+    next_f.marked := l.marked;
+    next_f.self := lookup_flush;
+    next_f.action := action;
+    next_f.entry := l.entry;
+    next_f.set := lset;
+    if action = FLUSH_WB then next_f.slot := convert_slot; end;
+    if action = FILL | action = FLUSH_BANK then
+      next_f.way := chosen;
+      next_f.flush_sector.set := lset;
+      next_f.flush_sector.tag := tag_out[chosen].tag;
+      next_f.flush_op := tag_out[chosen].op;
+      next_f.cause := cause;
+    end;
+  end;
+
+  -- sweeper bank request, needed by the write-back choice
+  bank_room := flush_fill + claims + 1 < FLUSH_DEPTH;
+  want_bank := bank_pending() & bank_room;
+  found := false;
+  for w: way_t do
+    if !found & pending[w] then bank_way := w; found := true; end;
+  end;
+
+  -- write-back drain, blocked for the lookup's set, the sweeper's set and a claimed bank
+  invalidate_valid := any_flushing();
+  wb_found := false;
+  for i: hot_t do
+    wb_blocked[i] := write_back[i].valid
+                     & (l.valid & write_back[i].sector.set = l.sector.set
+                        | f.valid & f.action = FLUSH_WB & f.slot = i
+                        | busy & write_back[i].sector.set = busy_set
+                        | claim & want_bank & write_back[i].way = bank_way);
+    if !wb_found & write_back[i].valid & !wb_blocked[i] then wb_pick := i; wb_found := true; end;
+  end;
+  wb_go := wb_found & (!WRITE_BACK_WAITS_MISS | !miss_go) & !l.valid & !data_valid & !invalidate_valid;
+  invalidate_grant := invalidate_valid & !data_valid;
+
+  -- sweeper
+  want_read := read_want();
+  read_go := want_read & !miss_go;
+  bank_go := want_bank & !miss_go & !l.valid & !(BANK_READ_WAITS_PICK & pick_valid())
+             & !(wb_go & write_back[wb_pick].way = bank_way);
+  want_marks := marks_pending();
+  busy_done := busy & !any_pending() & !data_valid & !(FENCE_WAITS_HOT_ENTRIES & busy_fence & set_held(busy_set));
+  eval_work := false;
+  if eval_live then
+    if !isundefined(l.valid) & l.valid then error "sweeper evaluation during a lookup"; end;
+    for w: way_t do
+      if isundefined(tag_out[w].valid) then error "sweeper read unknown tags"; end;
+      eligible[w] := tag_out[w].valid & !held(eval_set, w) & (eval_fence | bit(sweep_expiry, w));
+      if eligible[w] then eval_work := true; end;
+    end;
+    if eval_fence & set_held(eval_set) then eval_work := true; end;
+  end;
+  fence_accept := fence_start() & !fence_mode & !busy & !eval_valid;
+  fence_done := fence_mode & (eval_live & eval_fence & !eval_work & eval_set = SETS - 1
+                              | busy_done & busy_fence & busy_set = SETS - 1);
+  wants := want_read | bank_pending() | want_marks;
+  granted := read_go | bank_go;
+
+  -- timeout and fence picks of hot entries
+  claims := claims + (miss_go ? 1 : 0) + (conflict_go ? 1 : 0) + (bank_go ? 1 : 0);
+  flush_permit := flush_fill + claims < FLUSH_DEPTH;
+  pick_found := false;
+  for k: hot_t do
+    wants_flush[k] := hot[k].valid & !hot[k].flush_now & !hot[k].lookup & !hot[k].fill_pending & !hot[k].pick
+                      & (hot_expiry = k + 1 | hot[k].marked);
+    if !pick_found & wants_flush[k] & !touch[k] & flush_permit then new_pick := k; pick_found := true; end;
+  end;
+  any_pick_live := false;
+  picked_marked := false;
+  for k: hot_t do
+    pick_live[k] := hot[k].pick & hot[k].valid & !hot[k].flush_now & (!PICK_DROPPED_ON_WRITE | !touch[k]);
+    if pick_live[k] then
+      any_pick_live := true;
+      picked_marked := hot[k].marked;
+    end;
+  end;
+
+  -- port conflicts of the macros
+  tag_read := miss_go | read_go | bank_go;
+  if miss_go & (read_go | bank_go) | read_go & bank_go then error "two tag reads in one cycle"; end;
+  if miss_go then tag_read_set := head_set;
+  elsif read_go then tag_read_set := read_set;
+  elsif bank_go then tag_read_set := busy_set;
+  end;
+  tag_write := data_valid | invalidate_grant | wb_go;
+  if data_valid then tag_write_set := busy_set;
+  elsif invalidate_grant then
+    found := false;
+    for k: hot_t do
+      if !found & hot[k].flushing then invalidate_entry := k; found := true; end;
+    end;
+    tag_write_set := hot[invalidate_entry].sector.set;
+  elsif wb_go then tag_write_set := write_back[wb_pick].sector.set;
+  end;
+  for w: way_t do
+    bank_use[w] := false;
+  end;
+  if l.valid & (action = FILL | action = FLUSH_BANK) then bank_use[chosen] := true; end;
+  if wb_go then
+    if bank_use[write_back[wb_pick].way] then error "two accesses to one bank"; end;
+    bank_use[write_back[wb_pick].way] := true;
+  end;
+  if bank_go then
+    if bank_use[bank_way] then error "two accesses to one bank"; end;
+  end;
+
+  -- tag read, before this cycle's write
+  undefine next_tag_out;
+  if tag_read then
+    if tag_write & tag_write_set = tag_read_set then
+      for w: way_t do
+        undefine next_tag_out[w];
+      end;
+    else
+      next_tag_out := tags[tag_read_set];
+    end;
+  end;
+
+  -- bank reads take the copy out of the bank
+  undefine next_bank_out;
+  if l.valid & (action = FILL | action = FLUSH_BANK) then
+    if isundefined(bank[lset][chosen].count) then error "lookup reads a stale bank copy"; end;
+    next_bank_out[chosen] := bank[lset][chosen];
+    undefine bank[lset][chosen];
+  end;
+  if bank_go then
+    if isundefined(bank[busy_set][bank_way].count) then error "sweeper reads a stale bank copy"; end;
+    next_bank_out[bank_way] := bank[busy_set][bank_way];
+    undefine bank[busy_set][bank_way];
+  end;
 
   -- egress handshake
-  if egress_ready then
-    alias f: flush_queue[0] do
-      if f.op != f.data.op then error "flush carries the wrong opcode"; end;
-      if f.data.first != delivered[f.sector] then error "contribution lost, repeated or out of order at egress"; end;
-      delivered[f.sector] := delivered[f.sector] + f.data.count;
-    end;
-    if fence = F_COUNT & ack_count > 0 & (COUNT_QUEUED_FLUSHES | flush_queue[0].cause = FENCE) then
-      ack_count := ack_count - 1;
+  if handover then
+    alias h: flush_queue[0] do
+      if h.op != h.data.op then error "flush carries the wrong opcode"; end;
+      if h.data.first != delivered[h.sector.set][h.sector.tag] then
+        error "contribution lost, repeated or out of order at egress";
+      end;
+      delivered[h.sector.set][h.sector.tag] := delivered[h.sector.set][h.sector.tag] + h.data.count;
     end;
     pop_flush();
   end;
 
-  -- stage M
-  if skid_fill > 0 then
-    request := skid[0];
-    stall := false;
-    if fill_forced() then
-      stall := true;
-    elsif hot_match(request.sector, FLUSHING) | in_write_back(request.sector) then
-      stall := true;
-    elsif hot_match(request.sector, LIVE) then
-      e := hot_index(request.sector);
-      if hot[e].op = request.op then
-        hot[e].data := joined(hot[e].data, request_copy(request));
-        merged := true;
-      elsif unreserved = 0 | hot[e].fill_pending | in_lookup_or_update(e) then
-        stall := true;
-      else
-        -- opcode conflict: old copy leaves first, the request takes the entry
-        push_flush(hot[e].sector, hot[e].op, EVICT, hot[e].data);
-        unreserved := unreserved - 1;
-        hot[e].op := request.op;
-        hot[e].data := request_copy(request);
+  -- stage F, first flush port
+  if f.valid then
+    hot[f.entry].lookup := false;
+    switch f.action
+    case FILL:
+      push_fill(f.entry, bank_out[f.way]);
+    case FLUSH_BANK:
+      push_flush(f.flush_sector, f.flush_op, f.cause, bank_out[f.way]);
+    case FLUSH_WB:
+      alias b: write_back[f.slot] do
+        if !b.valid then error "write-back taken twice"; end;
+        push_flush(b.sector, b.op, EVICT, b.data);
       end;
-      if !stall then least_recent := 1 - e; end;
+      free_write_back(f.slot);
     else
-      -- miss
-      found := false;
-      if event = 4 then
-        stall := true;
-      elsif write_back_fill = WRITE_BACK_DEPTH
-            | fill_fill + fill_reserved() >= FILL_DEPTH
-            | unreserved = 0
-            | WRITE_BACK_STALLS_MISS & write_back_fill > 0 | invalidation_pending()
-            | sweeper != SW_IDLE then
-        stall := true;
-      else
-        for k: hot_t do
-          if !found & hot[k].state = FREE then e := k; found := true; end;
-        end;
-        if !found & displaceable(least_recent) then e := least_recent; found := true; end;
-        if !found & displaceable(1 - least_recent) then e := 1 - least_recent; found := true; end;
-        if !found then
-          if STALL_NO_DISPLACEABLE then
-            stall := true;
-          else
-            error "miss finds no hot entry to displace";
-          end;
-        end;
-      end;
-      if !stall then
-        displaced := hot[e].state = LIVE;
-        if displaced then
-          if !hot[e].way_known then error "displaced entry has no way"; end;
-          push_write_back(hot[e].sector, hot[e].way, hot[e].data);
-        end;
-        undefine hot[e];
-        hot[e].state := LIVE;
-        hot[e].sector := request.sector;
-        hot[e].op := request.op;
-        hot[e].data := request_copy(request);
-        hot[e].way_known := false;
-        hot[e].fill_pending := false;
-        least_recent := 1 - e;
-        slot_taken := true;
-        unreserved := unreserved - 1;
-        bank_read := true;
-        next_lookup.valid := true;
-        next_lookup.sector := request.sector;
-        next_lookup.op := request.op;
-        next_lookup.entry := e;
-        next_lookup.pre := request.pre;
-        next_lookup.word := tags;
-      end;
-    end;
-    if !stall then pop_skid(); end;
-  end;
-
-  -- fill merge in a cycle without a merge in stage M
-  if fill_fill > 0 then
-    if !merged then
-      alias f: fill_queue[0] do
-        if hot[f.entry].state != LIVE | !hot[f.entry].fill_pending then error "fill for an entry that expects none"; end;
-        hot[f.entry].data := joined(f.data, hot[f.entry].data);
-        hot[f.entry].fill_pending := false;
-      end;
-      pop_fill();
-      fill_waited := 0;
-    elsif fill_waited < FILL_WAIT then
-      fill_waited := fill_waited + 1;
     end;
   end;
 
-  -- stage L
-  if old_lookup.valid then
-    alias l: old_lookup do
-      word := l.word;
-      for k: way_t do
-        if isundefined(word[k].valid) then error "tag read returned unknown data"; end;
+  -- second flush port: hot entry, conflict or sweeper
+  second_port := false;
+  for k: hot_t do
+    if old_hot[k].flush_now then
+      if second_port then error "two flushes on the second port"; end;
+      second_port := true;
+      push_flush(old_hot[k].sector, old_hot[k].op, flush_now_cause, old_hot[k].data);
+      hot[k].valid := false;
+      hot[k].flushing := old_hot[k].way_known & !flush_now_release;
+      hot[k].marked := false;
+      undefine hot[k].data;
+    end;
+  end;
+  if conflict_go then
+    if second_port then error "two flushes on the second port"; end;
+    second_port := true;
+    push_flush(hot[target].sector, hot[target].op, EVICT, hot[target].data);
+    hot[target].op := request.op;
+    hot[target].data := request_copy(request);
+  end;
+  if data_valid then
+    if second_port then error "two flushes on the second port"; end;
+    second_port := true;
+    if isundefined(tag_out[data_way].valid) then error "sweeper flush from unknown tags"; end;
+    if !tag_out[data_way].valid then error "sweeper flushes an invalid way"; end;
+    s.set := busy_set;
+    s.tag := tag_out[data_way].tag;
+    push_flush(s, tag_out[data_way].op, busy_fence ? FENCE : TIMEOUT, bank_out[data_way]);
+  end;
+
+  -- stage M updates
+  if merge_go then
+    hot[target].data := joined(hot[target].data, request_copy(request));
+  end;
+  if miss_go then
+    if !any_free then
+      alias old: old_hot[alloc] do
+        if !old.way_known then error "displaced entry has no way"; end;
+        found := false;
+        for i: hot_t do
+          if !found & !write_back[i].valid then j := i; found := true; end;
+        end;
+        if !found then error "write-back slots overflow"; end;
+        write_back[j].valid := true;
+        write_back[j].sector := old.sector;
+        write_back[j].op := old.op;
+        write_back[j].data := old.data;
+        write_back[j].way := old.way;
       end;
-      hit := false;
-      for k: way_t do
-        if word[k].valid & word[k].sector = l.sector then
-          if hit then error "two ways hold one sector"; end;
-          hit := true;
-          chosen := k;
-        end;
-      end;
-      next_update.valid := true;
-      next_update.sector := l.sector;
-      next_update.op := l.op;
-      next_update.entry := l.entry;
-      next_update.pre := l.pre;
-      next_update.action := NONE;
-      if hit then
-        next_update.flush_sector := l.sector;
-        if held(chosen) then error "tag hit on a held way"; end;
-        if isundefined(bank[chosen].count) then error "tag hit on a stale bank copy"; end;
-        next_update.data := bank[chosen];
-        undefine bank[chosen];
-        if word[chosen].op = l.op & !(fence != F_IDLE & fence != F_ACK & !swept) then
-          next_update.action := FILL;
-          hot[l.entry].fill_pending := true;
-        else
-          next_update.action := FLUSH;
-          next_update.flush_sector := l.sector;
-          next_update.flush_op := word[chosen].op;
-          if word[chosen].op = l.op then
-            next_update.flush_cause := FENCE;
-          else
-            next_update.flush_cause := EVICT;
-          end;
-        end;
-      else
-        -- victim: an invalid way, else a valid way that is not held
-        candidate := false;
-        for k: way_t do
-          if !candidate & !word[k].valid & !held(k) then chosen := k; candidate := true; end;
-        end;
-        if !candidate then
-          for k: way_t do
-            if !candidate & !held((victim_pick + k) % WAYS) then
-              chosen := (victim_pick + k) % WAYS;
-              candidate := true;
-            end;
-          end;
-          if candidate then
-            if isundefined(bank[chosen].count) then error "victim way has a stale bank copy"; end;
-            next_update.action := FLUSH;
-            next_update.flush_sector := word[chosen].sector;
-            next_update.flush_op := word[chosen].op;
-            next_update.flush_cause := EVICT;
-            next_update.data := bank[chosen];
-            undefine bank[chosen];
-          end;
-        end;
-        if !candidate & CANCEL_OWN_WRITE_BACK then
-          -- the entry that this miss displaced still holds a way of the set
-          for i: write_back_index_t do
-            if !candidate & i < write_back_fill then
-              chosen := write_back[i].way;
-              candidate := true;
-              push_flush(write_back[i].sector, write_back[i].data.op, EVICT, write_back[i].data);
-              remove_write_back(i);
-            end;
-          end;
-        end;
-        if !candidate then
-          -- every way held by hot entries: flush the least recently used one
-          other := 1 - l.entry;
-          if hot[other].state = LIVE & hot[other].way_known & !hot[other].fill_pending
-             & !(update.valid & update.entry = other) then
-            chosen := hot[other].way;
-            candidate := true;
-            push_flush(hot[other].sector, hot[other].op, EVICT, hot[other].data);
-            hot[other].state := FLUSHING;
-            undefine hot[other].data;
-          end;
-        end;
-        if !candidate then error "miss finds no victim way"; end;
-      end;
-      hot[l.entry].way_known := true;
-      hot[l.entry].way := chosen;
-      next_update.way := chosen;
-      next_update.word := word;
-      next_update.word[chosen].valid := true;
-      next_update.word[chosen].sector := l.sector;
-      next_update.word[chosen].op := l.op;
+    end;
+    undefine hot[alloc];
+    hot[alloc].valid := true;
+    hot[alloc].flushing := false;
+    hot[alloc].lookup := true;
+    hot[alloc].way_known := false;
+    hot[alloc].fill_pending := false;
+    hot[alloc].marked := false;
+    hot[alloc].pick := false;
+    hot[alloc].flush_now := false;
+    hot[alloc].sector := request.sector;
+    hot[alloc].op := request.op;
+    hot[alloc].data := request_copy(request);
+    next_l.valid := true;
+    next_l.marked := request.pre;
+    next_l.sector := request.sector;
+    next_l.op := request.op;
+    next_l.entry := alloc;
+  else
+    undefine next_l;
+    next_l.valid := false;
+  end;
+  if merge_go | conflict_go | miss_go then pop_skid(); end;
+
+  -- fill merge through the lane ALUs
+  if fill_take then
+    alias q: fill_queue[0] do
+      if !hot[q.entry].valid | !hot[q.entry].fill_pending then error "fill for an entry that expects none"; end;
+      hot[q.entry].data := joined(q.data, hot[q.entry].data);
+      hot[q.entry].fill_pending := false;
+    end;
+    pop_fill();
+  end;
+  if fill_take | fill_fill = 0 then
+    fill_waited := 0;
+    fill_forced := false;
+  elsif fill_waited != FILL_WAIT then
+    fill_forced := fill_waited = FILL_WAIT - 1;
+    fill_waited := fill_waited + 1;
+  end;
+
+  -- lookup results into the hot table
+  if l.valid then
+    if keep then hot[l.entry].way := chosen; else undefine hot[l.entry].way; end;
+    hot[l.entry].way_known := keep;
+    hot[l.entry].fill_pending := action = FILL;
+  end;
+
+  -- fence marks
+  for k: hot_t do
+    if !(miss_go & alloc = k) & !old_hot[k].flush_now & old_hot[k].valid & mark_hit[k] then
+      hot[k].marked := true;
     end;
   end;
 
-  -- stage F
-  if old_update.valid then
-    alias u: old_update do
-      tags[u.way].valid := true;
-      tags[u.way].sector := u.sector;
-      tags[u.way].op := u.op;
-      tag_write := true;
-      for k: hot_t do
-        if hot[k].state = FLUSHING & hot[k].way = u.way then free_entry(k); end;
-      end;
-      switch u.action
-      case FILL:
-        push_fill(u.entry, u.data);
-      case FLUSH:
-        push_flush(u.flush_sector, u.flush_op, u.flush_cause, u.data);
-      else
+  -- flush choice for the next cycle
+  for k: hot_t do
+    hot[k].flush_now := false;
+  end;
+  if lookup_flush then
+    if takeover then hot[takeover_entry].flush_now := true; else hot[l.entry].flush_now := true; end;
+    flush_now_cause := EVICT;
+  else
+    for k: hot_t do
+      if pick_live[k] then hot[k].flush_now := true; end;
+    end;
+    flush_now_cause := picked_marked ? FENCE : TIMEOUT;
+  end;
+  flush_now_release := lookup_flush;
+  if !any_pick_live | !lookup_flush then
+    for k: hot_t do
+      hot[k].pick := pick_found & new_pick = k;
+    end;
+  end;
+
+  -- LRU order
+  for k: hot_t do
+    if touch[k] then
+      for i: hot_t do
+        older[k][i] := false;
+        if i != k then older[i][k] := true; end;
       end;
     end;
   end;
 
-  -- sweeper
-  switch sweeper
-  case SW_IDLE:
-    if (event = 3 | sweeper_wants_slot()) & !slot_taken then
-      if set_free_for_sweep() then
-        sweeper := SW_READ;
-        sweep_fence := event != 3;
-      end;
+  -- tag write port: sweeper, then invalidations, then write-backs
+  if data_valid then
+    if !isundefined(bank[busy_set][data_way].count) then error "invalidation of a way with a live bank copy"; end;
+    undefine tags[busy_set][data_way];
+    tags[busy_set][data_way].valid := false;
+  elsif invalidate_grant then
+    alias e: hot[invalidate_entry] do
+      if !isundefined(bank[e.sector.set][e.way].count) then error "invalidation of a way with a live bank copy"; end;
+      undefine tags[e.sector.set][e.way];
+      tags[e.sector.set][e.way].valid := false;
+      e.flushing := false;
     end;
-  case SW_READ:
-    for k: way_t do
-      if sweep_fence then
-        sweep_select[k] := tags[k].valid;
-      else
-        sweep_select[k] := tags[k].valid & !held(k);
-      end;
+  elsif wb_go then
+    alias b: write_back[wb_pick] do
+      if !isundefined(bank[b.sector.set][b.way].count) then error "write-back overwrites a live bank copy"; end;
+      bank[b.sector.set][b.way] := b.data;
+      tags[b.sector.set][b.way].valid := true;
+      tags[b.sector.set][b.way].tag := b.sector.tag;
+      tags[b.sector.set][b.way].op := b.op;
     end;
-    sweeper := SW_FLUSH;
-  case SW_FLUSH:
-    candidate := false;
-    for k: way_t do
-      if !candidate & sweep_select[k] then w := k; candidate := true; end;
-    end;
-    if !candidate then
-      sweeper := SW_IDLE;
-      if sweep_fence then swept := true; end;
-      undefine sweep_select;
-      undefine sweep_fence;
-    elsif unreserved > 0 then
-      found := false;
-      for k: hot_t do
-        if hot[k].state != FREE & hot[k].way_known & hot[k].way = w then found := true; e := k; end;
-      end;
-      if found then
-        if hot[e].state = LIVE & !hot[e].fill_pending then
-          push_flush(hot[e].sector, hot[e].op, FENCE, hot[e].data);
-          unreserved := unreserved - 1;
-          hot[e].state := FLUSHING;
-          undefine hot[e].data;
-          invalidate[w] := true;
-          sweep_select[w] := false;
-        elsif hot[e].state = FLUSHING then
-          sweep_select[w] := false;
-        end;
-      elsif held(w) then
-        error "sweeper met a way held by a write-back";
-      else
-        if isundefined(bank[w].count) then error "sweeper flushes a stale bank copy"; end;
-        if sweep_fence then
-          push_flush(tags[w].sector, tags[w].op, FENCE, bank[w]);
-        else
-          push_flush(tags[w].sector, tags[w].op, TIMEOUT, bank[w]);
-        end;
-        unreserved := unreserved - 1;
-        undefine bank[w];
-        bank_read := true;
-        invalidate[w] := true;
-        sweep_select[w] := false;
-      end;
+    free_write_back(wb_pick);
+  end;
+  for k: hot_t do
+    if !hot[k].valid & !hot[k].flushing & !hot[k].lookup then
+      undefine hot[k];
+      hot[k].valid := false;
+      hot[k].flushing := false;
+      hot[k].lookup := false;
+      hot[k].way_known := false;
+      hot[k].fill_pending := false;
+      hot[k].marked := false;
+      hot[k].pick := false;
+      hot[k].flush_now := false;
     end;
   end;
 
-  -- hot-entry idle timeout
-  if (event = 1 | event = 2) & unreserved > 0 then
-    e := event - 1;
-    if hot[e].state = LIVE & hot[e].way_known then
-      push_flush(hot[e].sector, hot[e].op, TIMEOUT, hot[e].data);
-      unreserved := unreserved - 1;
-      hot[e].state := FLUSHING;
-      undefine hot[e].data;
-      invalidate[hot[e].way] := true;
+  -- sweeper registers
+  if !wants | granted then
+    claim_waited := 0;
+    claim := false;
+  elsif claim_waited != CLAIM_WAIT then
+    claim := claim_waited = CLAIM_WAIT - 1;
+    claim_waited := claim_waited + 1;
+  end;
+  if eval_live then
+    if eval_work then
+      busy := true;
+      busy_set := eval_set;
+      busy_fence := eval_fence;
+      for w: way_t do
+        pending[w] := eligible[w];
+      end;
+    elsif eval_fence then
+      fence_progress := eval_set + 1;
     end;
   end;
-
-  -- queued tag writes keep out of the forwarding chain of a same-set miss
-  quiet := !QUEUED_WRITES_WAIT | !(old_lookup.valid | old_update.valid | sweeper != SW_IDLE);
-
-  -- write-back in a cycle without a bank read or stage-F tag write
-  if write_back_fill > 0 & !bank_read & !tag_write & quiet then
-    alias b: write_back[0] do
-      if !isundefined(bank[b.way].count) then error "write-back overwrites a live bank copy"; end;
-      if !tags[b.way].valid | tags[b.way].sector != b.sector then error "write-back to a way with another tag"; end;
-      bank[b.way] := b.data;
-      if WRITE_BACK_OPCODE then tags[b.way].op := b.data.op; end;
-    end;
-    remove_write_back(0);
-    tag_write := true;
+  if bank_go then
+    pending[bank_way] := false;
+  end;
+  for w: way_t do
+    if steal[w] then pending[w] := false; end;
+  end;
+  data_valid := bank_go;
+  if bank_go then data_way := bank_way; else undefine data_way; end;
+  if busy_done then
+    busy := false;
+    if busy_fence then fence_progress := busy_set + 1; end;
+    undefine busy_set;
+    undefine busy_fence;
   end;
 
-  -- invalidation when the tag write port is free
-  if !tag_write & quiet then
-    found := false;
-    for k: way_t do
-      if !found & queued[k] then w := k; found := true; end;
-    end;
-    if found then
-      if !isundefined(bank[w].count) then error "invalidation of a way with a live bank copy"; end;
-      undefine tags[w];
-      tags[w].valid := false;
-      invalidate[w] := false;
-      tag_write := true;
-      for k: hot_t do
-        if hot[k].state = FLUSHING & hot[k].way = w then free_entry(k); end;
-      end;
-    end;
+  -- the next read follows the last set read, or the set after a busy one
+  if read_go then
+    if fence_mode & read_set = SETS - 1 then fence_reads_done := true; end;
   end;
-
-  -- forwarding into the next lookup
-  if next_lookup.valid then
-    if old_update.valid | tag_write then
-      -- the macro read of a set being written is unknown
-      for k: way_t do
-        undefine next_lookup.word[k];
-      end;
-    end;
-    if FORWARD_WHOLE_WORD then
-      if old_lookup.valid then
-        next_lookup.word := next_update.word;
-      elsif old_update.valid then
-        next_lookup.word := old_update.word;
-      end;
-    else
-      if old_update.valid then
-        next_lookup.word[old_update.way] := old_update.word[old_update.way];
-      end;
-      if old_lookup.valid then
-        next_lookup.word[next_update.way] := next_update.word[next_update.way];
-      end;
-    end;
+  if eval_live & eval_work then
+    read_set := (eval_set + 1) % SETS;
+    fence_reads_done := eval_fence & eval_set = SETS - 1;
+  elsif read_go then
+    read_set := (read_set + 1) % SETS;
   end;
-  lookup := next_lookup;
-  update := next_update;
+  eval_fence := fence_mode;
+  if read_go then eval_set := old_read_set; else undefine eval_set; end;
+  eval_valid := read_go;
+  if fence_accept then
+    fence_mode := true;
+    fence_reads_done := false;
+    fence_progress := 0;
+    read_set := 0;
+  elsif fence_done then
+    fence_mode := false;
+    fence_reads_done := false;
+    fence_progress := 0;
+  end;
+  if !eval_valid then undefine eval_fence; end;
+  tag_out := next_tag_out;
+  bank_out := next_bank_out;
+  l := next_l;
+  f := next_f;
 
   -- fence
-  if fence_seen != fence_req then
-    switch fence
-    case F_IDLE:
-      if !fence_req then error "fence_req fell while idle"; end;
-      mark_pre_fence();
-      fence := F_WAIT;
-    case F_ACK:
-      if fence_req then error "fence_req rose during acknowledge"; end;
-      fence_ack := false;
-      fence := F_IDLE;
-    else
-      error "fence_req changed during a fence";
-    end;
-    fence_seen := fence_req;
-  elsif fence = F_WAIT then
-    if !(exists i: skid_index_t do i < skid_fill & skid[i].pre end)
-       & !(lookup.valid & lookup.pre) & !(update.valid & update.pre) then
-      fence := F_SWEEP;
-      swept := false;
-    end;
-  elsif fence = F_SWEEP & swept then
-    ack_count := 0;
-    for i: flush_index_t do
-      if i < flush_fill & (COUNT_QUEUED_FLUSHES | flush_queue[i].cause = FENCE) then
-        ack_count := ack_count + 1;
-      end;
-    end;
+  if fence = F_IDLE & fence_req & !request_seen then
+    mark_pre_fence();
+    fence := F_DRAIN;
+  elsif fence = F_DRAIN & fence_accept then
+    fence := F_SWEEP;
+  elsif fence = F_SWEEP & fence_done then
     fence := F_COUNT;
-  elsif fence = F_COUNT & ack_count = 0 then
-    fence_ack := true;
-    fence := F_ACK;
-    undefine ack_count;
-    swept := false;
+    remaining := COUNT_QUEUED_FLUSHES ? occupancy - (handover ? 1 : 0) : 0;
+  elsif fence = F_COUNT then
+    if remaining = 0 then
+      fence := F_ACK;
+      fence_ack := true;
+    elsif handover then
+      remaining := remaining - 1;
+    end;
+  elsif fence = F_ACK & !fence_req then
+    fence := F_IDLE;
+    fence_ack := false;
   end;
+  request_seen := fence_req;
   if fence_toggle then
     fence_req := !fence_req;
     if fence_req then fences := fences + 1; end;
@@ -870,12 +1208,13 @@ begin
 
   -- ingress
   if arrival then
-    skid[skid_fill].sector := arrival_sector;
+    skid[skid_fill].sector.set := arrival_set;
+    skid[skid_fill].sector.tag := arrival_tag;
     skid[skid_fill].op := arrival_op;
-    skid[skid_fill].number := issued[arrival_sector];
+    skid[skid_fill].number := issued[arrival_set][arrival_tag];
     skid[skid_fill].pre := false;
     skid_fill := skid_fill + 1;
-    issued[arrival_sector] := issued[arrival_sector] + 1;
+    issued[arrival_set][arrival_tag] := issued[arrival_set][arrival_tag] + 1;
     requests := requests + 1;
   end;
   ingress_ready := skid_fill < 2;
@@ -884,65 +1223,106 @@ end;
 
 startstate
 begin
-  for s: sector_t do
-    issued[s] := 0;
-    delivered[s] := 0;
+  for s: set_t do
+    for t: tag_t do
+      issued[s][t] := 0;
+      delivered[s][t] := 0;
+    end;
   end;
   requests := 0;
   fences := 0;
   undefine skid;
   skid_fill := 0;
   ingress_ready := true;
-  for e: hot_t do
-    free_entry(e);
+  undefine hot;
+  for k: hot_t do
+    hot[k].valid := false;
+    hot[k].flushing := false;
+    hot[k].lookup := false;
+    hot[k].way_known := false;
+    hot[k].fill_pending := false;
+    hot[k].marked := false;
+    hot[k].pick := false;
+    hot[k].flush_now := false;
+    for i: hot_t do
+      older[k][i] := false;
+    end;
   end;
-  least_recent := 0;
-  for w: way_t do
-    undefine tags[w];
-    tags[w].valid := false;
-    undefine bank[w];
-    invalidate[w] := false;
+  flush_now_cause := EVICT;
+  flush_now_release := false;
+  undefine tags;
+  undefine bank;
+  for s: set_t do
+    for w: way_t do
+      tags[s][w].valid := false;
+    end;
   end;
-  undefine lookup;
-  lookup.valid := false;
-  undefine update;
-  update.valid := false;
-  undefine flush_queue;
-  flush_fill := 0;
+  undefine tag_out;
+  undefine bank_out;
+  undefine l;
+  l.valid := false;
+  undefine f;
+  f.valid := false;
+  undefine write_back;
+  for j: hot_t do
+    write_back[j].valid := false;
+  end;
   undefine fill_queue;
   fill_fill := 0;
   fill_waited := 0;
-  undefine write_back;
-  write_back_fill := 0;
-  sweeper := SW_IDLE;
-  undefine sweep_fence;
-  undefine sweep_select;
+  fill_forced := false;
+  undefine flush_queue;
+  flush_fill := 0;
+  read_set := 0;
+  fence_mode := false;
+  fence_reads_done := false;
+  fence_progress := 0;
+  eval_valid := false;
+  undefine eval_set;
+  undefine eval_fence;
+  busy := false;
+  undefine busy_set;
+  undefine busy_fence;
+  for w: way_t do
+    pending[w] := false;
+  end;
+  data_valid := false;
+  undefine data_way;
+  claim_waited := 0;
+  claim := false;
   fence_req := false;
-  fence_seen := false;
-  fence_ack := false;
+  request_seen := false;
   fence := F_IDLE;
-  swept := false;
-  undefine ack_count;
+  remaining := 0;
+  fence_ack := false;
 end;
 
 -- checks
 
-invariant "one valid way per sector"
-  forall w1: way_t do forall w2: way_t do
-    (w1 != w2 & tags[w1].valid & tags[w2].valid) -> tags[w1].sector != tags[w2].sector
-  end end;
-
 invariant "one live hot entry per sector"
   forall e1: hot_t do forall e2: hot_t do
-    (e1 != e2 & hot[e1].state = LIVE & hot[e2].state = LIVE) -> hot[e1].sector != hot[e2].sector
+    (e1 != e2 & hot[e1].valid & hot[e2].valid) -> !same(hot[e1].sector, hot[e2].sector)
   end end;
 
+invariant "a live bank copy sits under its own valid tag"
+  forall s: set_t do forall w: way_t do
+    !isundefined(bank[s][w].count) -> tags[s][w].valid
+  end end;
+
+invariant "one live bank copy per sector"
+  forall s: set_t do forall w1: way_t do forall w2: way_t do
+    (w1 != w2 & !isundefined(bank[s][w1].count) & !isundefined(bank[s][w2].count))
+    -> tags[s][w1].tag != tags[s][w2].tag
+  end end end;
+
 invariant "every contribution is in the slice or at egress exactly once"
-  forall s: sector_t do issued[s] = delivered[s] + in_slice(s) end;
+  forall s: set_t do forall t: tag_t do
+    issued[s][t] = delivered[s][t] + in_slice_at(s, t)
+  end end;
 
 invariant "fence_ack only after the covered data left the slice"
   fence_ack -> !pre_data_in_slice();
 
 liveness "everything drains and the fence completes"
   !DRAIN_CHECK | requests = REQUESTS & fences = FENCES & fence = F_IDLE & !fence_req
-  & forall s: sector_t do delivered[s] = issued[s] end;
+  & forall s: set_t do forall t: tag_t do delivered[s][t] = issued[s][t] end end;
