@@ -386,10 +386,11 @@ not held), and let f be the first cycle in which the flush is held in the slice'
 
 .. math::
 
-   u + 16T + 1 \le f \le u + 16(T + 1) + 2112 + 3 + W
+   u + 16T + 1 \le f \le u + 16(T + 1) + 2112 + 4 + W
 
 where 2112 is the sweep period (64 sets, each visited within 33 cycles, because the sweeper waits at most 32 cycles
-for a tag-read slot and takes the next one), 3 is the sweeper's own path from tag read to the egress register, and W
+for a tag-read slot and takes the next one), 4 is the sweeper's own path from tag read to the egress register (tag
+read, evaluation, bank read, flush queue), and W
 counts the cycles in which the flush or the sweeper waited for a bank slot, an unreserved flush-queue entry, a set
 interlock (a miss to the set in stage L or F, or a queued write-back to it) or the flushes ahead of it in the flush
 queue. The flush then reaches ``egressE_valid`` in cycle f + 5 plus its waits in the top (input buffer, arbiter,
@@ -399,7 +400,7 @@ was accepted in cycle a is therefore at ``egressE_valid`` no earlier than cycle 
 A sector held in a hot entry is flushed in the first cycle in which its last update is more than T ticks behind the
 tick counter and a flush-queue entry is free, which is inside the same bound. A TIMEOUT write applies at once to every
 sector held, including those already waiting. The lower bound holds for any wait. The upper bound assumes W below
-4096 - 16(T + 1) - 2115 cycles, because the 8-bit age wraps every 256 ticks. Beyond that the flush can be late by
+4096 - 16(T + 1) - 2116 cycles, because the 8-bit age wraps every 256 ticks. Beyond that the flush can be late by
 up to one more 4096-cycle round, and it is never lost.
 
 Fence

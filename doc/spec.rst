@@ -69,11 +69,11 @@ Units
    * - ``rcn_lane_alu``
      - one 32-bit lane of add, signed and unsigned min and max, eight copies
    * - ``rcn_tag_store``
-     - three ``rcn_tag_ram`` macros, tag compare, pending-write forwarding
+     - three ``rcn_tag_ram`` macros with one read and one write port
    * - ``rcn_bank``
      - four single-port data banks, one per way
    * - ``rcn_allocator``
-     - victim choice, write-back queue, fill queue, tag write port order
+     - stages L and F, tag compare, victim choice, write-back slots, fill queue, tag and bank port order
    * - ``rcn_sweeper``
      - tag clear after reset, timeout sweep, fence sweep
    * - ``rcn_flush_queue``
@@ -90,10 +90,10 @@ the 192-bit word formed by the three tag macros, and partial writes use the macr
 mask is not zero. Age is the tick of the last update, from a free-running 8-bit counter that advances every 16
 cycles. Each bank holds the 256-bit data of one way.
 
-A sector has exactly one live copy in a slice. It is in its way of a bank, in the write-back queue on its way there,
-or in a hot entry that holds that way, in which case the tag stays valid and the bank data is stale. A hot entry
-contains the address, opcode, mask, data, way, the tick of its last merge and a pending-fill flag. A way is held while
-a hot entry holds it, while a write-back to it is queued, or while a tag write to it is pending.
+A sector has exactly one live copy in a slice. It is in its way of a bank under a valid tag, in a write-back slot on
+its way there, or in a hot entry, which from the end of its lookup holds one way of the set. The bank data of a held
+way is stale. A hot entry contains the address, opcode, mask, data, way, the tick of its last merge and a pending-fill
+flag.
 
 Requests are matched by sector address alone, and the opcode is compared after the match. A request to a sector
 held with another opcode is a conflict. The held copy is then flushed with cause eviction and the request takes its
@@ -117,30 +117,41 @@ Cycles are counted from the cycle in which the request is accepted.
      - request accepted into the skid buffer
    * - 1
      - M
-     - Compare the address with every hot entry. A hit merges through the lane ALUs into the entry by the end of the
-       cycle. A miss allocates the least recently used hot entry without a pending fill, loads it with the
-       request's masked operands, sends the displaced entry to the write-back queue, reserves one fill-queue and one
-       flush-queue entry, and reads the tag store and all four banks at the set.
+     - Compare the address with every hot entry. A hit with the same opcode merges through the lane ALUs into the
+       entry by the end of the cycle. A miss takes a free hot entry, else the least recently used one that can be
+       displaced, loads it with the request's masked operands, moves a displaced entry into a write-back slot, and
+       reads the tag store at the set. The banks are not read.
    * - 2
      - L
-     - Patch pending tag writes into the read tags, compare the four tags, choose the hit way or else the victim way,
-       register its data and mask, and record the way in the new hot entry. A tag miss releases the fill
-       reservation.
+     - Compare the four tags, leaving out the held ways, and choose the hit way or a victim. The new hot entry records
+       the way and holds it from the next cycle. The chosen way's bank is read only for a fill or a bank flush.
    * - 3
      - F
-     - A tag hit with the same opcode sends the bank data to the fill queue. A tag hit with another opcode or a valid
-       victim is flushed with cause eviction. The new entry's tag is written. A flush goes straight into the egress
-       register when the flush queue is empty, and an unused flush reservation is released.
+     - The bank data goes to the fill queue for a tag hit with the same opcode, and to the flush queue for a tag hit
+       with another opcode or a valid victim (cause eviction). Nothing is written to the tag store. A flush goes
+       straight into the egress register when the flush queue is empty.
 
-Victim choice in stage L takes, in this order: an invalid way, the oldest way that is not held, a way of the set
-whose write-back is still queued (the write-back is taken out of the queue and its data flushed with cause eviction,
-so the way is free without a bank access), and last the least recently used hot entry of the set, which is flushed
-from its flops with cause eviction. The third choice lets four streams in one set change sector at one per cycle,
-since each miss then evicts the entry that it displaced in stage M.
+A way is held while a hot entry holds it and while a write-back slot holds it. A held way never hits and is never
+chosen as a victim, and its tag can be invalid, the holder's own sector, or the sector whose bank copy was evicted.
+The tag store is written only by write-backs, by invalidations and by the clear after reset, so a hot entry keeps its
+way without a tag write until it is either written back or flushed.
 
-A hot entry chosen for a flush, by this rule or by a timeout or a fence, stops matching from the next cycle and is
-flushed from its flops in that cycle, so no merge races the flush. It holds its way until the way's tag is rewritten
-or invalidated. An entry with a pending fill is neither flushed nor displaced until the fill has merged.
+Victim choice in stage L takes, in this order:
+
+1. the way that hits,
+2. an invalid way,
+3. the oldest valid way that is neither held nor chosen by a timeout sweep of the set, whose bank copy is flushed,
+4. a way whose write-back is still queued, which leaves its slot and is flushed from the slot's data,
+5. the least recently used hot entry of the set, which is flushed from its flops and hands its way over without an
+   invalidation,
+6. no way, in which case the new entry flushes itself from its flops in the next cycle and holds nothing.
+
+Choices 4 and 5 let four streams in one set change sector at one per cycle, because each miss then takes the way of
+an entry displaced by an earlier miss. Choice 6 is left only when every way of the set belongs to entries that are
+still in stage L, have a pending fill or are being flushed, so stage L never waits.
+
+A hot entry flushed by choice 5 or 6 stops matching from the next cycle and leaves from its flops in that cycle, so
+no merge races the flush. An entry with a pending fill is neither flushed nor displaced until the fill has merged.
 
 Fills and write-backs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -151,42 +162,46 @@ the next cycle, and stage M holds its request for that cycle. This bounds the ti
 timeout or a fence flush of its entry. The bound is long enough that no named stream reaches it, because each round of
 HOT_ENTRIES interleaved streams brings at least one miss, and so one free cycle of the lane ALUs, every 16 cycles.
 
-The write-back queue writes each displaced entry's data to its way's bank in a cycle in which that bank is not read,
-together with the way's opcode, mask and age, ahead of the sweeper. The opcode must be written because an opcode
-conflict changes the hot entry's opcode while the tag still holds the old one. The age written is the tick of the
-entry's last merge, not the tick of the write-back. The tag store's write port serves stage F first, then
-write-backs, then invalidations. A queued write-back or invalidation is written only in a cycle in which no miss to
-its set is in stage L or F and the sweeper does not hold the set, and an invalidation no earlier than the cycle after
-it is queued, so a forwarded tag word is never stale.
+A write-back writes the displaced entry's data into its way's bank and the whole 48-bit way entry (tag, opcode, mask
+and age) into the tag store in one cycle. The age written is the tick of the entry's last merge. The tag store has one
+write port, which serves the sweeper first, then the invalidations after hot-entry flushes, then the write-backs. A
+write-back is made only in a cycle without a miss in stage M or L and without a waiting invalidation, because the
+miss reads the tag store and the lookup reads a bank. It also waits while a miss to its set is in stage L, while stage
+F takes it over, while the sweeper is busy with its set and while the sweeper claims its bank. The slots are served
+lowest first, and a sector never has two slots, because a request to a sector in a slot waits.
 
-Forwarding between misses
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Misses to one set
+~~~~~~~~~~~~~~~~~
 
-A miss whose set has a miss in stage L or F takes that miss's tag update and way choice by forwarding. The tag write
-of stage F and the way chosen in stage L replace the whole 192-bit word read in stage L, because the tag macros
-return unknown data for the whole word when the set is written in the read cycle. Every held way is left out of the
-victim choice. Consecutive misses to one set therefore run at one per cycle. The sweeper does not read a set that
-has a miss in L or F.
+Consecutive misses to one set need no forwarding. Each miss records its way in its hot entry at the end of stage L,
+and the next miss compares its tags in the following cycle with that way already held. A displaced entry's way stays
+held in its write-back slot. Consecutive misses to one set therefore run at one per cycle. No miss reads a set in a
+cycle in which it is written, because a miss waits for the invalidations of its set, hot-entry and sweeper ones
+alike, and a write-back waits for every miss in stage M.
 
 Stalls
 ~~~~~~
 
 These hold the request in stage M and, through the skid buffer, lower ``ingress_ready``. There are no others.
 
-1. A miss waits while the write-back queue is full, or while the fill queue or the flush queue has no entry beyond
-   those reserved by misses in stages L and F. A fill that merges in the current cycle counts as free. The sweeper,
-   timeouts and fences use only unreserved flush-queue entries.
-2. A miss waits while a queued tag-store write to its set is pending, which is an invalidation after a flush from
-   the bank or from a hot entry. Stage F writes are never queued and are forwarded instead. The update of a queued
-   write-back does not make a miss wait, because the way is held, so no victim or hit decision depends on it.
-3. A request to the address of a hot entry that is being flushed (chosen for a flush, its way still held) waits
-   until that way's tag has been rewritten or invalidated.
-4. A request whose sector is in the write-back queue waits until that write-back is done.
-5. A conflict waits while the flush queue has no unreserved entry, while the held entry has a pending fill, or while
-   the held entry's own miss is in stage L or F.
-6. A request waits for one cycle when a fill that has waited 32 cycles takes the lane ALUs.
-7. A request waits while the sweeper claims the tag-read slot after 32 cycles of waiting (see `Sweeper`_).
-8. After reset, ``ingress_ready`` stays low while the sweeper clears the 64 sets.
+1. A miss waits while the flush queue has no entry beyond the reserved ones, or the fill queue has none beyond those
+   reserved by misses in stages L and F. A flush-queue entry is reserved by each miss in L and F, by a hot-entry or
+   sweeper flush of the current cycle, and by a picked hot-entry flush. The fill at the head of the fill queue counts
+   as free, because a miss always lets it merge.
+2. A miss waits while the write-back slots are full and no hot entry is free.
+3. A miss waits while no hot entry can be displaced, because each one is in stage L, has a pending fill, is picked or
+   being flushed, or is marked by a fence sweep.
+4. A miss waits while a hot entry of its set is being flushed, until the entry's invalidation is written.
+5. A miss waits while the sweeper is flushing ways of its set, and during a fence sweep also in the cycle in which the
+   sweeper evaluates its set. During a timeout sweep a miss to the set under evaluation goes ahead. Stage L then
+   leaves the ways chosen by the sweep out of its victim choice, and a tag hit takes its way back from the sweep.
+6. A request to the address of a hot entry that is being flushed waits until the entry has left.
+7. A request whose sector is in a write-back slot waits until that write-back is done.
+8. A conflict waits while no flush-queue entry is unreserved, while a hot-entry or sweeper flush uses the second
+   flush-queue port in the same cycle, and while the held entry is in stage L, has a pending fill or is picked.
+9. A request waits for one cycle when a fill that has waited 32 cycles takes the lane ALUs.
+10. A request waits while the sweeper claims stage M after 32 cycles of waiting (see `Sweeper`_).
+11. After reset, ``ingress_ready`` stays low while the sweeper clears the 64 sets.
 
 Bypasses
 ~~~~~~~~
@@ -195,12 +210,14 @@ Bypasses
    to one sector merge at one per cycle.
 2. A miss allocates its hot entry in stage M, so the next request to that sector hits, and later requests merge
    into it while its fill is pending.
-3. Stage L takes the tag writes and way choices of misses in L and F by forwarding.
+3. A miss in stage L sees the way of the miss ahead of it as held, from that miss's hot entry.
+4. A tag hit in stage L takes its way back from a timeout sweep that chose it in the same cycle.
 
 The combine-match-and-forward loop is stage M: the 35-bit compare against every hot entry, the entry select, the
-32-bit add or min or max in each lane and the write into the entry. It must close in one cycle at the slow corner with
-40 ps of setup slack kept for change order 1. No tag-store set or bank address is read in the cycle that writes it, so
-the read-during-write behaviour of the macros is never relied upon.
+32-bit add or min or max in each lane and the write into the entry. The compare is made a cycle ahead for the request
+that will be in stage M, so stage M starts from registered match vectors. It must close in one cycle at the slow
+corner with 40 ps of setup slack kept for change order 1. No tag-store set or bank address is read in the cycle that
+writes it, so the read-during-write behaviour of the macros is never relied upon.
 
 Queue depths
 ~~~~~~~~~~~~
@@ -217,22 +234,26 @@ Queue depths
      - covers the one cycle between a stall in stage M and the registered fall of ``ingress_ready``
    * - write-back
      - 4
-     - HOT_ENTRIES consecutive misses displace HOT_ENTRIES entries while every bank is read, and the queue drains
-       one per cycle once the misses stop
+     - HOT_ENTRIES slots. Only a displaced hot entry takes a slot, and slots drain only in cycles without a miss in M
+       or L, so a run of HOT_ENTRIES misses can fill them. The next miss then waits unless a hot entry is free
    * - fill
      - 4
      - HOT_ENTRIES. When every stream changes sector in one round to sectors held in the banks, the first fill merges
        in the last miss's cycle and the other three wait for the misses of the next round, which each reserve one more
-       entry. A fill that merges in the current cycle counts as free
+       entry. The fill at the head counts as free
    * - flush
      - 4
      - the head is the egress register. A miss sees at most two reservations (L and F) and needs one for itself,
-       which leaves one entry for the backlog of the top's round robin and for sweeper flushes
+       which leaves one entry for the backlog of the top's round robin and for sweeper and hot-entry flushes
 
 The flush-queue depth follows from the workload. With one miss in four requests, eight slices offer up to two
 flushes per cycle, which is the full rate of the two egress ports when the hashes alternate. The round robin serves a
 slice at least once in 8 cycles per egress, during which that slice produces at most two flushes, and the top's
 two-entry input buffer takes both. The flush queue then holds at most one waiting flush in steady state.
+
+The flush queue has two write ports. Stage F uses the first. Hot-entry flushes (timeout, fence, conflict, choices 5
+and 6) and sweeper flushes share the second, and never meet there, because a sweeper bank read waits for a picked
+hot-entry flush and for a lookup, and a conflict waits for both.
 
 Throughput
 ~~~~~~~~~~
@@ -250,20 +271,31 @@ The sweeper has three tasks. After reset it writes zero masks into the 64 sets, 
 ``ingress_ready`` is low. In normal operation it visits the sets in turn for timeouts, and during a fence it sweeps
 them once for the fence.
 
-A visit reads the set's tags in a cycle without a miss in stage M and compares the ages in the next cycle. Every
-valid way that is not held and whose age is more than the timeout behind the tick counter (modulo 256) is flushed with
-cause timeout. For each such way the sweeper reads that way's bank in a cycle in which no miss reads the banks and no
-write-back to that bank is queued, places the data in an unreserved flush-queue entry and queues the way's
-invalidation. The sweeper holds its place at a set that has a miss in L or F or a queued write-back, and moves on when
-they are gone.
+A visit reads the set's tags in a cycle without a miss in stage M, so it visits one set per free slot. It does not
+read a set that has a miss in stage L or F, a queued write-back or a hot entry being flushed, and holds its place at
+such a set until it is free. In the next cycle it evaluates the set. Every valid way that is not held, and whose age
+is more than the timeout behind the tick counter (modulo 256) or any valid way during a fence, is chosen. A set with
+nothing chosen costs no more cycles, and the next set can be read in the evaluation cycle.
 
-After 32 cycles of waiting for a tag-read slot, a bank slot or the tag write port, the sweeper claims the next slot,
-and stage M holds its request until the access is made. Invalidations queued after hot-entry flushes take part in
-the same claim. A visit therefore reads its set within 33 cycles unless the set is interlocked, and a sweep of the 64
-sets takes at most 2112 cycles apart from the waits for its flushes. Hot entries do not wait for the sweeper. Each
-compares the tick of its last merge with the tick counter every cycle and is flushed from its flops when the
-difference is more than the timeout and an unreserved flush-queue entry is free. The bound that results is given in
-the interface document.
+The chosen ways are flushed one at a time. For each way the sweeper reads the way's bank and the set's tags in a
+cycle without a miss in stage M or L and without a picked hot-entry flush, when the bank is not written by a
+write-back in that cycle and an unreserved flush-queue entry is free. In the next cycle the data goes into the flush
+queue with cause timeout (or fence) and the way is invalidated. The path from tag read to egress register is 4
+cycles when nothing waits: tag read, evaluation, bank read, flush queue, egress register.
+
+After 32 cycles of waiting for a tag-read slot or a bank slot (including a wait for flush-queue room), or for the
+fence flushes of hot entries, the sweeper claims stage M, which holds its request until the sweeper's access is made.
+Misses would otherwise take every flush-queue entry that the egress frees. A visit therefore reads its set within 33
+cycles unless the set is interlocked, and a sweep of the 64 sets takes at most 2112 cycles apart from the waits for
+its flushes.
+
+Hot entries do not wait for the sweeper. Each compares the tick of its last merge with the tick counter every cycle.
+An expired entry, or one marked by a fence sweep, is picked in a cycle in which an unreserved flush-queue entry
+remains after that cycle's claims, and leaves from its flops with cause timeout (or fence) two cycles later. The pick
+is dropped if stage M writes the entry in the cycle between, so a flush never carries data younger than the timeout.
+A lookup that flushes a hot entry in that cycle delays the pick by one cycle. The entry's way is invalidated
+afterwards, and a miss to its set waits for that invalidation. The bound that results is given in the interface
+document.
 
 Fence
 ~~~~~
