@@ -42,7 +42,9 @@ TARGETS = {
 }
 
 FLUSH_TOLERANCE_UM = 0.05
-MAX_BAND_USE = 0.05
+# repair buffers of the macro's own nets are legalized into the pin-side band, which ignores a soft blockage;
+# a tenth of the band leaves room for about five hold buffers on each macro input
+MAX_BAND_USE = 0.10
 KEEP = []
 
 

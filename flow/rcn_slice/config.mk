@@ -28,7 +28,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SLVT is limited to 28% of cells, which report_stage.tcl checks; on the same RTL it took the placed
-# worst slack from -258 to -66 ps with 22% SLVT, and halved the wire demand of the buffer trees
+# worst slack from -258 to -66 ps with 22% SLVT cells, and the trial route's M3 use from 80 to 61%
 export ASAP7_USE_VT = LVT RVT SLVT
 export SLVT_MAX_PCT = 28
 export LAYER_PARASITICS_FILE = $(RCN_COMMON)/set_rc.tcl
