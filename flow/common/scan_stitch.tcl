@@ -1,7 +1,7 @@
 source $::env(RCN_COMMON)/scan_util.tcl
 
-# chains start and end at the edge that holds the scan ports, so each chain runs away from
-# that edge in the lower half of its strip and comes back in the upper half
+# chains start and end at the edge that holds the scan ports: each chain runs away from that edge
+# in one half of its strip and comes back in the other
 proc edge_frame {x y edge} {
   switch $edge {
     south { return [list $x $y] }
