@@ -1762,6 +1762,44 @@ module rcn_top_tb;
     wait_ingress_empty();
     fence_behind_stalled_misses();
     fence_after_blocked_flushes();
+    fence_after_held_ack();
+  endtask
+
+  // Flushes handed over while the acknowledge of an earlier fence is still high are not pending for it, but the
+  // next fence on that slice covers them wherever they wait in the top.
+  task automatic fence_after_held_ack();
+    set_timeout(1);
+    for (int trial = 0; trial < 2 * SLICES; trial++) begin
+      int slice = trial % 8;
+      int port = trial / 8;
+      logic [34:0] sector;
+      wait_egress_quiet(10);
+      fence_hold[slice] = 1'b1;
+      fence_busy[slice] = 1'b1;
+      fence_start[slice] = 1'b1;
+      for (int waited = 0; waited < 600 && !fence_ack[slice]; waited++) tick();
+      ready_mode[port] = 1;
+      for (int j = 0; j < 2; j++) begin
+        sector = sector_addr(11, 1'b1, slice, 5000 + 10 * trial + j, 50 + j, bit'(port));
+        push(slice, tracked_flit(sector, 8'hff));
+      end
+      wait_slice_empty(slice);
+      tick(100);
+      fence_hold[slice] = 1'b0;
+      for (int waited = 0; waited < 600 && fence_busy[slice]; waited++) tick();
+      fence_busy[slice] = 1'b1;
+      fence_start[slice] = 1'b1;
+      tick(200);
+      if (fence_ack[slice]) begin
+        fail($sformatf("fence_ack[%0d] high with flushes of the slice blocked at egress%0d", slice, port));
+      end
+      ready_mode[port] = 3;
+      ready_period[port] = 16;
+      for (int waited = 0; waited < 1000 && fence_busy[slice]; waited++) tick();
+      if (fence_busy[slice]) fail($sformatf("held acknowledge: slice %0d not acknowledged", slice));
+      ready_mode[port] = 0;
+    end
+    set_timeout(63);
   endtask
 
   // Egress blocked until the flush path is full, so that misses wait in stage M and in the skid buffer. A fence
