@@ -1,5 +1,7 @@
 # build/ is a link to a cache folder on working machines and a plain folder elsewhere
 BUILD ?= build
+RCN_ROOT := $(CURDIR)
+export RCN_ROOT
 JOBS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
