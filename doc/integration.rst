@@ -7,7 +7,8 @@ die holds two copies of the block, one per L2 half. Everything below concerns on
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from the routed databases under ``build/flow``:
+The hand-off views of both levels are written from the routed databases under ``build/flow``. Neither level is
+routed yet, so none of these views exists at present:
 
 .. list-table::
    :header-rows: 1
