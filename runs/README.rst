@@ -1,0 +1,87 @@
+Runs
+====
+
+Each level keeps its own records: ``rcn_slice/runs.rst`` (with ``placement.rst`` and report excerpts) and the
+files under ``rcn_top``. This table holds the runs that decided something at either level. Slack is at the slow
+corner in mode ``func`` with placement parasitics and an ideal clock, and hold at the fast corner. No run has been
+routed, so there is no DRC count. All figures rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and run
+     - RTL
+     - stage reached
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - overflow
+     - cells
+     - decided
+   * - slice 1
+     - working tree 17:24
+     - placement
+     - -975
+     - -4,519
+     - 9.4
+     - not run
+     - 43,862
+     - control paths of 25 to 30 levels, reported to the RTL
+   * - slice 3
+     - as slice 1
+     - placement
+     - -172
+     - -464
+     - 2.2
+     - not run
+     - 41,772
+     - flat synthesis
+   * - slice 5
+     - 7052503
+     - placement
+     - -66
+     - -26
+     - 1.6
+     - 8,232
+     - 41,774
+     - SLVT cells allowed within the 28% limit
+   * - slice 8
+     - 2751c1f
+     - placement
+     - -23.7
+     - -0.38
+     - 1.2
+     - 7,010
+     - 38,601
+     - current slice result, stage M +3.7 ps
+   * - top 1
+     - 988aa09
+     - placement, stand-in slice views
+     - -798
+     -
+     -
+     - not run
+     - 58,000
+     - one reset flop for the whole die and a late arbiter grant, reported to the RTL
+   * - top 2
+     - 859b2a6
+     - placement, slice views from its placement
+     - -425
+     - -117
+     -
+     - not run
+     - 48,900
+     - slice ingress setup of 645 to 672 ps leaves the top too little for the wire across the north row
+   * - top 3
+     - 7a28e97
+     - placement
+     - -391
+     - -63
+     - -6.9
+     - not run
+     - 50,415
+     - reset per load group and registered arbiter offer: arbiters +60.4, registers +21.2, merge -71.2 ps
+
+Top run 3 is read from its report step (``3_9_report``): the ingress paths into the south-row slices set the worst
+slack, and the merge stage's loop through the lane ALU is the worst path inside the top. Hold at the fast corner is
+not repaired before the clock tree.
