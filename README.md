@@ -72,6 +72,8 @@ as signed off.
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make reset-x`, `make scan-shift-slice` | the project's own netlist checks |
 
-`build/` holds every result and is rebuilt from the committed files.
+`build/` holds every result and is rebuilt from the committed files. A clean run of `make ci` at commit 6774303
+passed all 11 steps in about 38 minutes (mutants 21, slice placement 10), above the 20-minute aim.
 
-Figures in this file come from commit FIGURES_COMMIT and the runs named in the table.
+Figures in this file come from the commits and runs named in the table; the README was last updated at the commit
+that follows 6774303.
