@@ -39,7 +39,7 @@ export ADDER_MAP_FILE =
 # floorplan
 export SLICE_MARGIN = 10
 export SLICE_CHANNEL = 12
-export STRIP_HEIGHT = 60
+export STRIP_HEIGHT = 90
 export CORE_INSET = 2.16
 export PRE_FLOORPLAN_TCL = $(RCN_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(RCN_FLOW)/floorplan.tcl
@@ -56,11 +56,11 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export SCAN_PORT_EDGE = west
-export SCAN_NOT_LAST = u_registers.request_q* u_registers.core_ack* u_reset_control.register_rst_q* \
-                       u_registers.u_*_sync.first_stage*
+export SCAN_NOT_LAST = u_registers.request_q* u_registers.core_ack* u_registers.u_*_sync.first_stage*
 
 # placement
 export PLACE_DENSITY = 0.50
+export POST_RESIZE_TCL = $(RCN_COMMON)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCN_FLOW)/post_global_place.tcl
 export SPARE_NEAR = g_egress*u_arbiter*
 export SPARE_PCT = 1
