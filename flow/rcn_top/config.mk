@@ -41,6 +41,7 @@ export SLICE_MARGIN = 10
 export SLICE_CHANNEL = 12
 export STRIP_HEIGHT = 90
 export CORE_INSET = 2.16
+export EGRESS_PIN_STEP = 4
 export PRE_FLOORPLAN_TCL = $(RCN_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(RCN_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08

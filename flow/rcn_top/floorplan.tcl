@@ -111,7 +111,7 @@ dict for {index inst} $slices {
 
 # egress, south edge either side of the middle
 set pitch_m5 [expr { double([[$tech findLayer M5] getPitch]) / $dbu }]
-set step 4
+set step $::env(EGRESS_PIN_STEP)
 set middle [expr { $die_width / 2 }]
 set egress_names {valid ready addr opcode mask data}
 set egress0 [bus_bits [lmap name $egress_names { string cat egress0_ $name }]]
@@ -129,6 +129,7 @@ foreach port $egress1 {
 }
 
 # fence, south edge west of egress0
+set step 4
 set x [expr { $middle - $span - 8.0 }]
 foreach port [bus_bits {fence_ack fence_req}] {
   edge_pin $port M5 south [pin_track south M5 $x $step]
