@@ -82,6 +82,10 @@ routed, so there is no DRC count. All figures rest on the macros' typical-only v
      - 50,415
      - reset per load group and registered arbiter offer: arbiters +60.4, registers +21.2, merge -71.2 ps
 
+Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
+detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and
+a trial global route overflow of 141,677.
+
 Top run 3 is read from its report step (``3_9_report``): the ingress paths into the south-row slices set the worst
 slack, and the merge stage's loop through the lane ALU is the worst path inside the top. Hold at the fast corner is
 not repaired before the clock tree.

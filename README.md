@@ -22,7 +22,7 @@ the full sign-off run have not been made yet. The RTL is not frozen.
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, slow corner | 1.111 ns, at most 56 ps short after placement | slice WNS -23.7 ps after placement, ideal clock | runs/rcn_slice/runs.rst, run 8, RTL 2751c1f |
-| top, slow corner | as above | WNS -391 ps after placement: ingress pins of the south-row slices; merge stage -71 ps, arbiters +60 ps | runs/README.rst, top run 3, top RTL 7a28e97 |
+| top, slow corner | as above | WNS -166 ps after placement, on three scan ports only; every functional path met (merge +8.9 ps, arbiters +45.1 ps against the 60 ps reserve) | runs/rcn_top/runs.rst, run 5, top RTL 0bba627 |
 | slice setup margin of stage M | 40 ps | +3.7 ps after placement | as above |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench`, commit 2b015ce |
 | eviction latency without contention | 9 cycles | 9 cycles (8 before the registered arbiter offer) | testbench run `evict` |
@@ -49,8 +49,9 @@ Closed:
 
 Open:
 
-- Timing closure at the top (ingress wires across the north row to the south-row slices, and the merge stage's lane
-  ALU loop) and the 40 ps stage M margin in the slice.
+- Timing closure at the top (scan chain ends far from their ports, about 600 um, and scan inputs crossing the die),
+  the arbiters' 60 ps reserve, the top's congestion (trial global route overflow 141,677 in the middle of the strip,
+  strip raised from 60 to 90 um), and the 40 ps stage M margin in the slice.
 - Four streams in one set on all eight slices at once stall; the testbench runs that pattern on half the slices
   (listed in `signoff/pending`).
 - Mutant score: listed in `signoff/pending` while survivors remain.
@@ -76,4 +77,5 @@ as signed off.
 passed all 11 steps in about 38 minutes (mutants 21, slice placement 10), above the 20-minute aim.
 
 Figures in this file come from the commits and runs named in the table; the README was last updated at the commit
-that follows 6774303.
+that follows 63dded5. Commits after 6774303 touch only the top's floorplan and placement settings, records and this
+file; the top's synthesis and early check were run again on 63dded5 and pass.
