@@ -17,7 +17,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(RCN_CORES) \
 	'DONT_USE_CELLS=$(SLICE_DONT_USE)'
 
-.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final
 .PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-clean
 
 # stages
@@ -41,6 +41,12 @@ slice-place: slice-floorplan
 
 slice-cts: slice-place
 	$(SLICE_ORFS) cts
+
+slice-route: slice-cts
+	$(SLICE_ORFS) route
+
+slice-final: slice-route
+	$(SLICE_ORFS) finish
 
 # rerun one stage or step from the saved database before it, e.g. slice-redo-place or slice-redo-3_3_place_gp
 slice-redo-%:

@@ -74,9 +74,16 @@ export STAGE_M_CELLS = u_hot_table*
 export SPARE_PCT = 1
 
 # clock tree
+export RCN_CLOCK_PORT = clk
+export RCN_CLOCK_DETACH = fake*
+export PRE_CTS_TCL = $(RCN_COMMON)/pre_cts.tcl
+export CLOCK_GATE_SINKS = 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# setup repair after the tree works on the worst fifth of the failing endpoints; a full pass ran past
+# ten minutes on the clock-gate enables alone
+export TNS_END_PERCENT = 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing

@@ -66,6 +66,18 @@ export POST_GLOBAL_PLACE_TCL = $(RCN_FLOW)/post_global_place.tcl
 export SPARE_NEAR = g_egress*u_arbiter*
 export SPARE_PCT = 1
 
+# clock tree
+# The slices stay on the tree as sinks whose insertion delay comes from their timing views.
+export RCN_CLOCK_PORT = clk
+export RCN_CLOCK_DETACH = fake*
+export PRE_CTS_TCL = $(RCN_COMMON)/pre_cts.tcl
+export CLOCK_GATE_SINKS = 32
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 20
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -21,7 +21,12 @@ source $::env(LAYER_PARASITICS_FILE)
 # The view's constraints hold the clock alone. A driving cell on the clock
 # port would be counted into every arc of the model.
 read_sdc $::env(RCN_FLOW_DIR)/rcn_slice_view.sdc
-estimate_parasitics -placement
+set spef [file rootname $database].spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 if { [regexp {^[4-6]_} [file tail $database]] } {
   set_propagated_clock [all_clocks]
 }
@@ -31,4 +36,4 @@ write_timing_model -library_name rcn_slice_$corner $views/rcn_slice_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/rcn_slice.lef
 }
-puts "slice views: $corner from $database"
+puts "slice views: $corner from $database, parasitics [expr { [file exists $spef] ? $spef : "estimated from placement" }]"

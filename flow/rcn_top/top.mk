@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-slice-views top-synth top-floorplan top-place top-report-place top-congestion top-image top-early top-clean
+.PHONY: top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-report-place top-congestion top-image top-early top-clean
 
 # slice abstract, one corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -31,7 +31,9 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top-slice-views:
 	@test -n "$(SLICE_DATABASE)" || { echo "top-slice-views: the slice has no placed database yet"; exit 1; }
 	mkdir -p $(SLICE_VIEWS)
+	rm -f $(SLICE_VIEWS)/*.odb $(SLICE_VIEWS)/*.spef
 	cp $(SLICE_DATABASE) $(SLICE_VIEWS)/$(notdir $(SLICE_DATABASE))
+	if [ -f $(basename $(SLICE_DATABASE)).spef ]; then cp $(basename $(SLICE_DATABASE)).spef $(SLICE_VIEWS)/; fi
 	for corner in slow fast typ; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/slice_views.tcl \
 			RUN_LOG_NAME_STEM=0_slice_views_$$corner VIEW_CORNER=$$corner \
@@ -48,6 +50,15 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 # rerun one stage or step from the saved database before it, e.g. top-redo-3_3_place_gp
 top-redo-%:
