@@ -1,0 +1,131 @@
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "$name is not set"
+  }
+  return $default
+}
+
+set top_netlist [setting FLAT_TOP_NETLIST]
+set slice_netlist [setting FLAT_SLICE_NETLIST]
+set corner [setting FLAT_CORNER]
+set mode [setting FLAT_MODE]
+set sdc [setting FLAT_SDC flow/rcn_top/rcn_top_$mode.sdc]
+set report_file [setting FLAT_REPORT]
+set no_spef [setting FLAT_NO_SPEF 0]
+set min_slack [setting FLAT_MIN_SLACK_PS 0]
+set path_count [setting FLAT_PATHS 10]
+
+# parasitics are required, unless this is a trial
+if {$no_spef} {
+  set top_spef none
+  set slice_spef none
+} else {
+  set top_spef [setting FLAT_TOP_SPEF]
+  set slice_spef [setting FLAT_SLICE_SPEF]
+  foreach spef [list $top_spef $slice_spef] {
+    if {![file readable $spef]} {
+      error "no parasitics at $spef; set FLAT_NO_SPEF=1 for a trial without them"
+    }
+  }
+}
+
+sta::set_thread_count 2
+file mkdir [file dirname $report_file]
+
+# one corner of the kit, with the macros' typical views
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set process [dict get {slow SS fast FF} $corner]
+foreach vt {L R SL} {
+  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $library_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${version}.lib.gz
+  }
+  read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+}
+read_liberty $library_dir/fakeram7_64x256.lib
+read_liberty $library_dir/fakeregfile_64x64.lib
+
+# the slice is linked as its netlist, never as its timing view
+read_verilog $slice_netlist
+read_verilog $top_netlist
+link_design rcn_top
+
+set slices [get_cells -filter "ref_name == rcn_slice" *]
+if {[llength $slices] == 0} {
+  error "$top_netlist has no instance of rcn_slice"
+}
+
+if {$top_spef ne "none"} {
+  read_spef $top_spef
+  foreach slice $slices {
+    read_spef -path [get_full_name $slice] $slice_spef
+  }
+}
+
+# constraints as sign-off reads them, after the tree
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $process
+set ::env(SIGNOFF_ROLE) $corner
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The slice's own SDC doubles the derate on its typical-only macros, and the
+# top's SDC does not know them, so it is repeated here.
+set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+set lines [list "flat rcn_top with [llength $slices] slices" "corner $corner mode $mode" \
+  "parasitics top $top_spef slice $slice_spef"]
+set failed 0
+set details [file rootname $report_file].rpt
+set stream [open $details w]
+close $stream
+
+# worst slack overall and through the slice pins
+set slice_pins [get_pins -of_objects $slices]
+foreach {kind delay} {setup max hold min} {
+  foreach {scope through} [list all {} slice_pins $slice_pins] {
+    if {$scope eq "all"} {
+      set paths [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+    } else {
+      set paths [find_timing_paths -through $through -path_delay $delay -group_path_count $path_count \
+        -endpoint_path_count 1 -sort_by_slack]
+    }
+    if {[llength $paths] == 0} {
+      incr failed
+      lappend lines "FAIL $kind/$scope: no constrained path"
+      continue
+    }
+    set worst [sta::time_sta_ui [[lindex $paths 0] slack]]
+    set ok [expr {$worst >= $min_slack}]
+    if {!$ok} {
+      incr failed
+    }
+    lappend lines [format "%s %s/%s: worst %.1f ps (at least %s)" [expr {$ok ? "PASS" : "FAIL"}] $kind $scope $worst $min_slack]
+    foreach path [lrange $paths 0 [expr {$path_count - 1}]] {
+      lappend lines [format "  %8.1f  %s -> %s" [sta::time_sta_ui [$path slack]] \
+        [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
+    }
+    if {$scope eq "all"} {
+      report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
+        -fields {slew capacitance input_pin} -digits 1 >> $details
+    } else {
+      report_checks -through $through -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew capacitance input_pin} -digits 1 >> $details
+    }
+  }
+}
+
+lappend lines "details $details"
+lappend lines "result [expr {$failed ? "FAIL" : "PASS"}]"
+set stream [open $report_file w]
+puts $stream [join $lines "\n"]
+close $stream
+puts [join $lines "\n"]
+if {$failed} {
+  exit 1
+}
