@@ -293,7 +293,18 @@ if {[dict size $sinks] == 0} {
   judge 0 sinks "no clock reaches a register or macro"
 }
 
-# report
+# report, and every sink's arrival beside it
+set stream [open [file rootname $report_file].sinks w]
+puts $stream "clock\tlate_ps\tearly_ps\tkind\tpin"
+dict for {clock entries} $sinks {
+  foreach entry [lsort -real -decreasing -index 0 $entries] {
+    lassign $entry late early pin kind
+    puts $stream [format "%s\t%.1f\t%.1f\t%s\t%s" $clock $late $early $kind $pin]
+  }
+}
+close $stream
+figure sinks_file [file rootname $report_file].sinks
+
 lappend lines "result [expr {$failed ? "FAIL" : "PASS"}]"
 set stream [open $report_file w]
 puts $stream [join $lines "\n"]
