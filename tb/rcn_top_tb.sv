@@ -237,6 +237,7 @@ module rcn_top_tb;
   int           random_uses [SLICES][4];
   longint       random_next [SLICES];
   int           random_gap_pct = 30;
+  bit           random_opcodes = 1'b0;
 
   // reset tracking in clk
   int       core_low_edges = 0;
@@ -552,7 +553,7 @@ module rcn_top_tb;
       flit = tracked_flit(addr, mask);
     end else begin
       addr = sector_addr(2, 1'b0, slice, int'(index), int'(index % 16), bit'((index + slice) % 2));
-      flit = make_flit(addr, 4'd0, mask, random_data());
+      flit = make_flit(addr, random_opcodes ? 4'($urandom_range(0, 4)) : 4'd0, mask, random_data());
     end
     return {flit, 16'(gap)};
   endfunction
@@ -1008,10 +1009,200 @@ module rcn_top_tb;
     watch_armed = 1'b0;
   endtask
 
+  // the first transfer after a watched request must be this sector with this opcode
+  function automatic void expect_first(int slice, logic [34:0] sector, logic [3:0] opcode, string what);
+    if (watch_edge < 0 || watch_accept < 0) begin
+      fail($sformatf("slice %0d: %s, nothing reached egress", slice, what));
+    end else if (watch_flit.addr != sector || watch_flit.opcode != opcode) begin
+      fail($sformatf("slice %0d: %s, first transfer is %h opcode %0d, expected %h opcode %0d", slice, what,
+                     watch_flit.addr, watch_flit.opcode, sector, opcode));
+    end else if (watch_edge - watch_accept > 9) begin
+      fail($sformatf("slice %0d: %s, sector %h reached egress after %0d cycles", slice, what, sector,
+                     watch_edge - watch_accept));
+    end
+  endfunction
+
+  // Four sectors of one set written back with rising ages, the oldest brought back into a hot entry, then a new
+  // sector of the set: the victim is the oldest way that is not held. A request with another opcode to the
+  // youngest, still in its bank, then flushes that copy first.
+  task automatic victim_order(int slice, int set, int index);
+    logic [34:0] resident [4];
+    longint sent;
+    for (int j = 0; j < 4; j++) begin
+      resident[j] = sector_addr(5, 1'b0, slice, index + j, set, bit'(j % 2));
+      push(slice, add_flit(resident[j]), (j == 0) ? 0 : 20);
+    end
+    for (int j = 0; j < 4; j++) begin
+      push(slice, add_flit(sector_addr(5, 1'b0, slice, index + 4 + j, (set + 1) % 64, bit'(j % 2))));
+    end
+    wait_slice_empty(slice);
+    tick(20);
+    wait_egress_quiet(10);
+
+    // a tag hit with the same opcode fills, and flushes nothing
+    sent = transfers[0] + transfers[1];
+    push(slice, add_flit(resident[0]));
+    wait_slice_empty(slice);
+    tick(20);
+    if (transfers[0] + transfers[1] != sent) begin
+      fail($sformatf("slice %0d: sector %h brought back from its bank caused a flush", slice, resident[0]));
+    end
+
+    watch_request(slice, add_flit(sector_addr(5, 1'b0, slice, index + 8, set, 1'b0)));
+    expect_first(slice, resident[1], 4'd0, "victim of a set with way 0 held");
+    wait_egress_quiet(10);
+    watch_request(slice, make_flit(resident[3], 4'd4, 8'hff, random_data()));
+    expect_first(slice, resident[3], 4'd0, "conflict with a copy in its bank");
+    wait_egress_quiet(10);
+  endtask
+
+  // Four sectors of one set written back with equal or rising ages, and a new sector of the set right after the
+  // write-backs: the victim is way 0. Rounds are 64 cycles (four ticks) apart, so that bit 2 of the ages differs.
+  task automatic age_victim(int slice, int set, int index);
+    logic [34:0] resident [4];
+    longint start = cycle;
+    for (int j = 0; j < 4; j++) begin
+      resident[j] = sector_addr(5, 1'b0, slice, index + j, set, bit'(j % 2));
+      push(slice, add_flit(resident[j]));
+    end
+    for (int j = 0; j < 4; j++) begin
+      push(slice, add_flit(sector_addr(5, 1'b0, slice, index + 4 + j, (set + 1) % 64, bit'(j % 2))));
+    end
+    wait_slice_empty(slice);
+    tick(8);
+    watch_request(slice, add_flit(sector_addr(5, 1'b0, slice, index + 8, set, 1'b0)));
+    expect_first(slice, resident[0], 4'd0, "victim of a set written back together");
+    while (cycle < start + 64) tick();
+  endtask
+
+  // Consecutive misses that fill the write-back slots in order, the one in slot N from a set whose other three
+  // ways are held by hot entries, then a miss to that set: it takes over slot N, whose sector leaves first.
+  task automatic convert_slots(int slice, int set, int index);
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [34:0] same [4];
+      int base = index + 10 * slot;
+      fence(8'd1 << slice);
+      wait_egress_quiet(10);
+      for (int j = 0; j < 4; j++) same[j] = sector_addr(5, 1'b0, slice, base + j, set + slot, bit'(j % 2));
+      for (int j = 0; j < slot; j++) push(slice, add_flit(sector_addr(5, 1'b0, slice, base + 4 + j, set + 4, 1'b0)));
+      for (int j = 0; j < 4; j++) push(slice, add_flit(same[j]));
+      watch_request(slice, add_flit(sector_addr(5, 1'b0, slice, base + 8, set + slot, 1'b1)));
+      expect_first(slice, same[0], 4'd0, $sformatf("takeover of write-back slot %0d", slot));
+      wait_slice_empty(slice);
+      tick(10);
+    end
+  endtask
+
+  // Four sectors of one set, refreshed in a chosen order 20 cycles apart and written back, one of them brought
+  // back into a hot entry, then a new sector of the set: the victim is the oldest way that is not held, for every
+  // pair of held way and oldest free way.
+  task automatic victim_pairs(int slice);
+    int round = 0;
+    for (int held = 0; held < 4; held++) begin
+      for (int oldest = 0; oldest < 4; oldest++) begin
+        logic [34:0] resident [4];
+        logic [34:0] newcomer;
+        int order [4];
+        int next = 2;
+        int set = 40 + round;
+        longint accept;
+        if (oldest == held) continue;
+        order[0] = held;
+        order[1] = oldest;
+        for (int j = 0; j < 4; j++) begin
+          if (j != held && j != oldest) begin
+            order[next] = j;
+            next++;
+          end
+        end
+        for (int j = 0; j < 4; j++) begin
+          resident[j] = sector_addr(5, 1'b0, slice, 800 + 10 * round + j, set, bit'(j % 2));
+          push(slice, add_flit(resident[j]));
+        end
+        for (int j = 0; j < 4; j++) push(slice, add_flit(resident[order[j]]), (j == 0) ? 0 : 20);
+        for (int j = 0; j < 4; j++) push(slice, add_flit(sector_addr(5, 1'b0, slice, 805 + 10 * round + j, 52 + round, 1'b0)));
+        wait_slice_empty(slice);
+        tick(20);
+        push(slice, add_flit(resident[held]));
+        wait_slice_empty(slice);
+        tick(10);
+        newcomer = sector_addr(5, 1'b0, slice, 809 + 10 * round, set, 1'b1);
+        follow(newcomer);
+        push(slice, add_flit(newcomer));
+        wait_slice_empty(slice);
+        tick(30);
+        accept = accepted_at(newcomer, 0);
+        for (int j = 0; j < 4; j++) begin
+          longint key = key_of(resident[j]);
+          bit sent = last_transfer_of.exists(key) && last_transfer_of[key] > accept;
+          if (sent != (j == oldest)) begin
+            fail($sformatf("victim order: slice %0d way %0d held, way %0d oldest, sector of way %0d %s", slice, held,
+                           oldest, j, sent ? "evicted" : "not evicted"));
+          end
+        end
+        round++;
+      end
+    end
+  endtask
+
+  // Three or four misses in a row displace sectors into write-back slots 0 to N, sector A first and X into slot N,
+  // and then A and X are sent again. A waits for its write-back, so X waits in the skid buffer, and when X reaches
+  // stage M its write-back is still queued behind slot N-1. X must wait for it too, so it keeps one copy.
+  task automatic skid_slots(int slice);
+    for (int slot = 1; slot < 4; slot++) begin
+      logic [34:0] first;
+      logic [34:0] target;
+      int index = 900 + 20 * slot;
+      fence(8'd1 << slice);
+      first = sector_addr(5, 1'b1, slice, index, 56, 1'b0);
+      target = sector_addr(5, 1'b1, slice, index + 1, 57 + slot, 1'b1);
+      follow(first);
+      follow(target);
+      push(slice, tracked_flit(first, 8'hff));
+      for (int j = 1; j < slot; j++) push(slice, add_flit(sector_addr(5, 1'b0, slice, index + 1 + j, 56, bit'(j % 2))));
+      push(slice, tracked_flit(target, 8'hff));
+      for (int j = slot + 1; j < 4; j++) push(slice, add_flit(sector_addr(5, 1'b0, slice, index + 4 + j, 60 + j, 1'b0)));
+      for (int j = 0; j <= slot; j++) push(slice, add_flit(sector_addr(5, 1'b0, slice, index + 10 + j, 61, bit'(j % 2))));
+      push(slice, tracked_flit(first, 8'hff));
+      push(slice, tracked_flit(target, 8'hff));
+      wait_slice_empty(slice);
+      tick(20);
+      fence(8'd1 << slice);
+      if (transfers_of(first) != 1 || transfers_of(target) != 1) begin
+        fail($sformatf("skid and write-back slot %0d: slice %0d sectors %h and %h reached egress %0d and %0d times, once expected",
+                       slot, slice, first, target, transfers_of(first), transfers_of(target)));
+      end
+    end
+  endtask
+
   task automatic test_evict();
     logic [34:0] umax_first [2];
     logic [255:0] umax_data [2];
+    logic [34:0] returning [3][4];
     set_timeout(63);
+    fork
+      victim_pairs(0);
+      victim_pairs(1);
+      victim_pairs(2);
+      victim_pairs(3);
+      victim_pairs(4);
+      victim_pairs(5);
+      victim_pairs(6);
+      victim_pairs(7);
+    join
+    fence(8'hff);
+    fork
+      skid_slots(0);
+      skid_slots(1);
+      skid_slots(2);
+      skid_slots(3);
+      skid_slots(4);
+      skid_slots(5);
+      skid_slots(6);
+      skid_slots(7);
+    join
+    fence(8'hff);
+    wait_egress_quiet(10);
     for (int s = 0; s < slice_count; s++) begin
       logic [34:0] resident [4];
       logic [34:0] other;
@@ -1117,15 +1308,22 @@ module rcn_top_tb;
       fence(8'd1 << s);
       wait_egress_quiet(10);
 
+      // victim order and a conflict with a copy in a bank
+      victim_order(s, (base + 9) % 64, 700);
+      convert_slots(s, (base + 32) % 64, 760);
+      for (int round = 0; round < 3; round++) begin
+        age_victim(s, (base + 24 + 2 * round) % 64, 720 + 10 * round);
+      end
+
       // four displaced sectors sent again while their write-backs are queued, the later ones from the skid buffer
       for (int gap = 0; gap < 3; gap++) begin
-        logic [34:0] returning [4];
         for (int j = 0; j < 4; j++) begin
-          returning[j] = sector_addr(5, 1'b0, s, 600 + 10 * gap + j, (base + 16 + j) % 64, bit'(j % 2));
-          push(s, add_flit(returning[j]));
+          returning[gap][j] = sector_addr(5, 1'b1, s, 600 + 10 * gap + j, (base + 16 + j) % 64, bit'(j % 2));
+          follow(returning[gap][j]);
+          push(s, tracked_flit(returning[gap][j], 8'hff));
         end
         for (int j = 0; j < 4; j++) push(s, add_flit(sector_addr(5, 1'b0, s, 605 + 10 * gap + j, (base + 20 + j) % 64, 1'b0)));
-        for (int j = 0; j < 4; j++) push(s, add_flit(returning[j]), (j == 0) ? gap : 0);
+        for (int j = 0; j < 4; j++) push(s, tracked_flit(returning[gap][j], 8'hff), (j == 0) ? gap : 0);
         wait_ingress_empty();
       end
 
@@ -1139,6 +1337,16 @@ module rcn_top_tb;
       wait_egress_quiet(10);
       check_umax_order(umax_first[0], umax_data[0], "umax taken over from the write-back queue");
       check_umax_order(umax_first[1], umax_data[1], "umax written back and fenced");
+
+      // a sector sent again while its write-back was queued waited for it, so it has one copy
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (transfers_of(returning[gap][j]) != 1) begin
+            fail($sformatf("slice %0d: sector %h sent again during its write-back reached egress %0d times, once expected",
+                           s, returning[gap][j], transfers_of(returning[gap][j])));
+          end
+        end
+      end
     end
   endtask
 
@@ -1282,6 +1490,58 @@ module rcn_top_tb;
     end
     $display("conflict: %0d + %0d conflicts, %0d combined", evict_expected[0], evict_expected[1],
              combine_expected.sum());
+    compare_walk();
+  endtask
+
+  // Pairs of min and max operands that differ in one bit below equal upper bits, in both orders and on every
+  // lane, so that each node of the lane ALUs' comparator trees decides both ways. Each pair merges in a hot
+  // entry and leaves in one transfer.
+  task automatic compare_walk();
+    logic [34:0]  sector [SLICES][64];
+    logic [3:0]   opcode [SLICES][64];
+    logic [255:0] merged [SLICES][64];
+    for (int s = 0; s < slice_count; s++) begin
+      for (int i = 0; i < 64; i++) begin
+        int position = i / 2;
+        logic [255:0] first;
+        logic [255:0] second;
+        sector[s][i] = sector_addr(8, 1'b0, s, 100 + i, i, bit'((i + s) % 2));
+        opcode[s][i] = 4'(1 + (i / 2 + s) % 4);
+        first = random_data();
+        second = random_data();
+        for (int lane = 0; lane < lane_count; lane++) begin
+          logic [31:0] upper = (position == 31) ? 32'd0 : ~((32'd2 << position) - 32'd1);
+          logic [31:0] high = 32'd1 << position;
+          second[32*lane +: 32] = (first[32*lane +: 32] & upper) | (second[32*lane +: 32] & ~upper);
+          first[32*lane +: 32] = (i % 2 == 0) ? (first[32*lane +: 32] | high) : (first[32*lane +: 32] & ~high);
+          second[32*lane +: 32] = (i % 2 == 0) ? (second[32*lane +: 32] & ~high) : (second[32*lane +: 32] | high);
+          merged[s][i][32*lane +: 32] = lane_op(opcode[s][i][2:0], first[32*lane +: 32], second[32*lane +: 32]);
+        end
+        follow(sector[s][i]);
+        push(s, make_flit(sector[s][i], opcode[s][i], 8'hff, first));
+        push(s, make_flit(sector[s][i], opcode[s][i], 8'hff, second));
+      end
+    end
+    wait_ingress_empty();
+    fence(8'hff);
+    wait_egress_quiet(10);
+    for (int s = 0; s < slice_count; s++) begin
+      for (int i = 0; i < 64; i++) begin
+        longint key = key_of(sector[s][i]);
+        if (transfers_of(sector[s][i]) != 1) begin
+          fail($sformatf("compare walk: sector %h reached egress %0d times, once expected", sector[s][i],
+                         transfers_of(sector[s][i])));
+        end else if (transfer_log[key][0].opcode != opcode[s][i] || transfer_log[key][0].data != merged[s][i]) begin
+          for (int lane = 0; lane < lane_count; lane++) begin
+            if (transfer_log[key][0].data[32*lane +: 32] != merged[s][i][32*lane +: 32]) begin
+              fail($sformatf("compare walk: slice %0d opcode %0d bit %0d lane %0d merged to %h, expected %h", s,
+                             opcode[s][i], i / 2, lane, transfer_log[key][0].data[32*lane +: 32],
+                             merged[s][i][32*lane +: 32]));
+            end
+          end
+        end
+      end
+    end
   endtask
 
   // sweeper against a miss on the same set
@@ -1688,6 +1948,7 @@ module rcn_top_tb;
     reg_expect(8'h15, 32'd0, "FLUSH_FENCE_E1");
   endtask
 
+
   // fences
   task automatic test_fence();
     logic [34:0] hot;
@@ -1763,6 +2024,47 @@ module rcn_top_tb;
     fence_behind_stalled_misses();
     fence_after_blocked_flushes();
     fence_after_held_ack();
+    fence(8'hff);
+    wait_egress_quiet(10);
+    fork
+      fence_progress_trials(0);
+      fence_progress_trials(1);
+      fence_progress_trials(2);
+      fence_progress_trials(3);
+      fence_progress_trials(4);
+      fence_progress_trials(5);
+      fence_progress_trials(6);
+      fence_progress_trials(7);
+    join
+  endtask
+
+  // A request to a sector in its bank, offered 4 to 44 cycles after a fence rose on an idle slice, while the sweep
+  // passes the empty sets ahead of the sector's set. The slice has taken the fence by the time the request reaches
+  // stage L. Before the sweep has passed the set, the tag hit flushes the bank copy and the request opens a new
+  // copy, after it the sweep has flushed the bank copy, so the sector leaves twice either way.
+  task automatic fence_progress_trials(int slice);
+    for (int offset = 4; offset <= 44; offset++) begin
+      logic [34:0] target = sector_addr(11, 1'b1, slice, 6000 + offset, 23, bit'(offset % 2));
+      follow(target);
+      push(slice, tracked_flit(target, 8'hff));
+      for (int j = 0; j < 4; j++) begin
+        push(slice, add_flit(sector_addr(11, 1'b0, slice, 6100 + 4 * offset + j, 40, bit'(j % 2))));
+      end
+      wait_slice_empty(slice);
+      tick(12);
+      fence_busy[slice] = 1'b1;
+      fence_start[slice] = 1'b1;
+      push(slice, tracked_flit(target, 8'hff), offset);
+      for (int waited = 0; waited < 600 && fence_busy[slice]; waited++) tick();
+      fence_busy[slice] = 1'b1;
+      fence_start[slice] = 1'b1;
+      for (int waited = 0; waited < 600 && fence_busy[slice]; waited++) tick();
+      if (fence_busy[slice]) fail($sformatf("fence progress: slice %0d not acknowledged", slice));
+      if (transfers_of(target) != 2) begin
+        fail($sformatf("fence progress: slice %0d sector %h sent %0d cycles after a fence reached egress %0d times, twice expected",
+                       slice, target, offset, transfers_of(target)));
+      end
+    end
   endtask
 
   // Flushes handed over while the acknowledge of an earlier fence is still high are not pending for it, but the
@@ -1931,6 +2233,23 @@ module rcn_top_tb;
     ready_mode[1] = 0;
     tick(100);
     withdraw_all();
+    fence(8'hff);
+
+    // conflicts, timeouts of one tick and ready at random, so that every flush source meets a full flush queue
+    set_timeout(1);
+    random_opcodes = 1'b1;
+    random_gap_pct = 20;
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    ready_pct[0] = 35;
+    ready_pct[1] = 15;
+    for (int s = 0; s < slice_count; s++) generator[s] = 2;
+    tick(1500);
+    withdraw_all();
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    random_opcodes = 1'b0;
+    set_timeout(63);
     fence(8'hff);
     backlog_burst(2'b01);
     backlog_burst(2'b10);
