@@ -7,6 +7,7 @@ Run inside OpenROAD:
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -68,6 +69,8 @@ def main():
                         help="MASTER=REPORT: a hardened block's own report, counted once for each copy")
     args = parser.parse_args()
 
+    if not os.path.isfile(args.odb):
+        raise SystemExit(f"FAIL {args.odb}: no such database")
     database = odb.dbDatabase.create()
     if odb.read_db(database, args.odb) is None or database.getChip() is None:
         raise SystemExit(f"FAIL {args.odb}: not a database")
@@ -119,20 +122,19 @@ def main():
     lines.append(f"utilization_pct {utilization:.2f}")
 
     failures = []
-    if cells == 0:
-        failures.append("cells: no standard cell with a threshold-voltage suffix")
-    if unknown:
-        failures.append(f"vt: {len(unknown)} cells of no known flavor, such as {sorted(set(unknown))[:3]}")
-    slvt = 100.0 * flavors.get("SL", 0) / cells if cells else float("inf")
-    lines.append(f"{'PASS' if slvt <= args.max_slvt_pct else 'FAIL'} slvt: {slvt:.2f} % of "
-                 f"{cells} cells (at most {args.max_slvt_pct:g})")
-    if slvt > args.max_slvt_pct:
-        failures.append("slvt")
-    if args.max_utilization_pct is not None:
-        ok = utilization <= args.max_utilization_pct
-        lines.append(f"{'PASS' if ok else 'FAIL'} utilization: {utilization:.2f} % (at most {args.max_utilization_pct:g})")
+
+    def judge(ok, name, detail):
+        lines.append(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if not ok:
-            failures.append("utilization")
+            failures.append(name)
+
+    if cells == 0 or unknown:
+        judge(False, "vt", f"{cells} cells of a known flavor, {len(unknown)} of none, such as {sorted(set(unknown))[:3]}")
+    slvt = 100.0 * flavors.get("SL", 0) / cells if cells else float("inf")
+    judge(slvt <= args.max_slvt_pct, "slvt", f"{slvt:.2f} % of {cells} cells (at most {args.max_slvt_pct:g})")
+    if args.max_utilization_pct is not None:
+        judge(utilization <= args.max_utilization_pct, "utilization",
+              f"{utilization:.2f} % (at most {args.max_utilization_pct:g})")
 
     # the whole die, with each hardened block counted once for each copy
     if args.block:
@@ -143,20 +145,14 @@ def main():
             level, block_cells, block_slvt = read_block_report(path)
             copies = masters.get(master, 0)
             if level != master or copies == 0:
-                failures.append(f"block: {path} is of {level}, and {master} has {copies} copies here")
+                judge(False, "block", f"{path} is of {level}, and {master} has {copies} copies here")
                 continue
             total += copies * block_cells
             total_slvt += copies * block_slvt
             lines.append(f"block {master} copies {copies} standard_cells {block_cells} vt_SL {block_slvt}")
         share = 100.0 * total_slvt / total if total else float("inf")
-        ok = share <= args.max_slvt_pct
         lines.append(f"die_standard_cells {total}")
-        lines.append(f"{'PASS' if ok else 'FAIL'} die_slvt: {share:.2f} % of {total} cells (at most {args.max_slvt_pct:g})")
-        if not ok:
-            failures.append("die_slvt")
-    for failure in failures:
-        if not failure.startswith(("slvt", "utilization", "die_slvt")):
-            lines.append(f"FAIL {failure}")
+        judge(share <= args.max_slvt_pct, "die_slvt", f"{share:.2f} % of {total} cells (at most {args.max_slvt_pct:g})")
     lines.append(f"result {'FAIL' if failures else 'PASS'}")
 
     text = "\n".join(lines) + "\n"
