@@ -13,6 +13,7 @@ all: views
 -include model/murphi/model.mk
 -include flow/flow.mk
 -include flow/rcn_top/top.mk
+-include flow/views.mk
 
 # rtl lint
 RTL_FILES = rtl/common/rcn_pkg.sv $(filter-out rtl/common/rcn_pkg.sv,$(wildcard rtl/common/*.sv)) \

@@ -28,84 +28,63 @@ proc rcn_detach_macro_clocks {} {
   utl::info FLW 701 "macro clocks: [llength $::rcn_macro_clock_pins] macro clock pins taken off [$root getName]"
 }
 
-# a leaf net with no clock gate between it and the clock port
-proc rcn_ungated_leaf { net root } {
-  set hops 0
-  while { $net ne $root } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || [incr hops] > 64 } {
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if { ![string match BUF* [$master getName]] && ![string match INV* [$master getName]] } {
-      return 0
-    }
-    set input NULL
-    foreach iterm [[$driver getInst] getITerms] {
-      if { [$iterm isInputSignal] } {
-        set input $iterm
-      }
-    }
-    if { $input eq "NULL" } {
-      return 0
-    }
-    set net [$input getNet]
-    if { $net eq "NULL" } {
-      return 0
-    }
-  }
-  return 1
-}
-
+# Each macro clock pin joins the clock net of the nearest register whose clock arrives within a few
+# picoseconds of the registers' median, so the macro sits at the register tree's latency.
 proc rcn_attach_macro_clocks {} {
-  set root [rcn_clock_root_net]
-  set leaves {}
-  set leaf_pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if { [$master isBlock] || ![$master isSequential] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if { [[$iterm getMTerm] getName] ne "CLK" } {
-        continue
-      }
-      set net [$iterm getNet]
-      if { $net eq "NULL" || $net eq $root } {
-        continue
-      }
-      if { ![dict exists $leaves $net] } {
-        dict set leaves $net [rcn_ungated_leaf $net $root]
-      }
-      if { [dict get $leaves $net] } {
-        set box [$inst getBBox]
-        lappend leaf_pins [list $net [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-      }
-    }
-  }
   if { [llength $::rcn_macro_clock_pins] == 0 } {
     return
   }
-  if { [llength $leaf_pins] == 0 } {
-    utl::error FLW 702 "macro clocks: no register on an ungated leaf of the tree"
+  set block [ord::get_db_block]
+  set arrivals {}
+  set candidates {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if { $inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend arrivals $arrival
+    lappend candidates [list $arrival $net [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+      [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
+  if { [llength $candidates] == 0 } {
+    utl::error FLW 702 "macro clocks: no register clock arrivals, the tree is not timed"
+  }
+  set sorted [lsort -real $arrivals]
+  set median [lindex $sorted [expr { [llength $sorted] / 2 }]]
+  set window $::env(MACRO_CLOCK_WINDOW)
 
   foreach iterm $::rcn_macro_clock_pins {
     set box [$iterm getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     set best ""
-    set best_distance 0
-    foreach leaf $leaf_pins {
-      lassign $leaf net lx ly
-      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+    foreach candidate $candidates {
+      lassign $candidate arrival net cx cy
+      if { abs($arrival - $median) > $window } {
+        continue
+      }
+      set distance [expr { abs($cx - $x) + abs($cy - $y) }]
       if { $best eq "" || $distance < $best_distance } {
         set best $net
         set best_distance $distance
+        set best_arrival $arrival
       }
+    }
+    if { $best eq "" } {
+      utl::error FLW 704 "macro clocks: no register within $window of the median arrival $median"
     }
     $iterm connect $best
     utl::info FLW 703 "macro clocks: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
-      [format %.1f [expr { $best_distance / 1000.0 }]] um from its register"
+      [format %.1f [expr { $best_distance / 1000.0 }]] um from its register, whose clock arrives at\
+      [format %.1f $best_arrival] against a median of [format %.1f $median]"
   }
 }

@@ -1,12 +1,14 @@
-source $::env(RCN_COMMON)/macro_clock.tcl
-rcn_attach_macro_clocks
-
 # port budgets count from the mean clock arrival, which exists only once the tree is built,
 # so the constraints are read again before timing repair (the flow skips its own repair here)
 set ::clock_tree_built 1
 read_sdc $::env(RCN_SDC_FILE)
-
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+source $::env(RCN_COMMON)/macro_clock.tcl
+rcn_attach_macro_clocks
+estimate_parasitics -placement
+
 report_clock_skew
 repair_timing_helper
 detailed_placement

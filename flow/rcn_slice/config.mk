@@ -78,6 +78,7 @@ export RCN_CLOCK_PORT = clk
 export RCN_CLOCK_DETACH = fake*
 export PRE_CTS_TCL = $(RCN_COMMON)/pre_cts.tcl
 export CLOCK_GATE_SINKS = 32
+export MACRO_CLOCK_WINDOW = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15

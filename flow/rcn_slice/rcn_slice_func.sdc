@@ -51,3 +51,17 @@ set_input_delay {*}$outside -max $scan_budget $scan_in
 set_input_delay {*}$outside -min 0 $scan_in
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# capture mode
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # scan_en is held low in sign-off only. The flow leaves it free, so that
+  # the shift paths through the scan muxes get hold repair as well.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en switches between shift and capture at the 100 MHz shift clock,
+  # so the flow gives its setup nine core periods
+  set_multicycle_path 9 -setup -from [get_ports scan_en]
+
+  # hold stays at the launch edge, as without the setup multicycle
+  set_multicycle_path 8 -hold -from [get_ports scan_en]
+}
