@@ -47,12 +47,28 @@ foreach vt {L R SL} {
   lappend libraries $library_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
 }
 lappend libraries $library_dir/fakeram7_64x256.lib $library_dir/fakeregfile_64x64.lib
+suppress_message STA 1212
 foreach library [concat $libraries [setting CLOCK_LIBS { }]] {
   read_liberty $library
 }
 
 read_db $database
 set level [[ord::get_db_block] getName]
+
+# the SPEF's names are split at its own divider, which need not be the timer's
+if {$spef ne "none"} {
+  set stream [open $spef]
+  set divider /
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match "*NAME_MAP*" $line]} {
+      break
+    }
+  }
+  close $stream
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
+}
 
 # constraints as sign-off reads them, after the tree
 set ::env(SIGNOFF_MODE) $mode
@@ -69,7 +85,6 @@ if {$spef eq "none"} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 } else {
-  read_spef $spef
   set parasitics $spef
 }
 
