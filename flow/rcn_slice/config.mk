@@ -88,5 +88,8 @@ export TNS_END_PERCENT = 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing
+# Repair on global-route parasitics legalizes after every thousand nets here and took more than an hour
+# on the slice, so the repairs after the tree are the last before routing.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -47,7 +47,9 @@ export FOOTPRINT_TCL = $(RCN_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(RCN_FLOW)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(RCN_COMMON)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(RCN_FLOW)/post_floorplan.tcl
+export INPUT_BAND_GAP = 2
+export INPUT_BAND_HEIGHT = 24
 
 # scan, the top's own chains on scan_in and scan_out bits 32 to 35
 export SCAN_CHAINS = 4
@@ -61,6 +63,8 @@ export SCAN_NOT_LAST = u_registers.request_q* u_registers.core_ack* u_registers.
 
 # placement
 export PLACE_DENSITY = 0.50
+# the timing-driven pass stops with RSZ-2008 (wire step options empty) once the input buffers are fenced
+export GPL_TIMING_DRIVEN = 0
 export POST_RESIZE_TCL = $(RCN_COMMON)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCN_FLOW)/post_global_place.tcl
 export SPARE_NEAR = g_egress*u_arbiter*
@@ -72,6 +76,7 @@ export RCN_CLOCK_PORT = clk
 export RCN_CLOCK_DETACH = fake*
 export PRE_CTS_TCL = $(RCN_COMMON)/pre_cts.tcl
 export CLOCK_GATE_SINKS = 32
+export MACRO_CLOCK_WINDOW = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
@@ -79,5 +84,8 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 20
 
 # routing
+# Repair on global-route parasitics legalizes after every thousand nets here and took more than an hour
+# on the slice, so the repairs after the tree are the last before routing.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -148,10 +148,10 @@ foreach port [bus_bits {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata r
   set y [expr { $y + $step * $pitch_m4 }]
 }
 
-# scan, west edge
-# Each slice's chains enter at the height of its south edge, the north row's
-# through the channel between the rows. The top's own chains and scan_en stay
-# in the strip.
+# scan
+# The top's own chains and scan_en enter at the west end of the strip. Each
+# slice's chains enter straight above (north row) or below (south row) the
+# slice's own scan pins.
 set scan_in [bus_bits scan_in]
 set scan_out [bus_bits scan_out]
 set y [expr { $y + 2.0 }]
@@ -159,13 +159,17 @@ foreach port [list scan_en {*}[lrange $scan_in 32 35] {*}[lrange $scan_out 32 35
   edge_pin $port M4 west [pin_track west M4 $y $step]
   set y [expr { $y + $step * $pitch_m4 }]
 }
-set south_edge [lindex [dict get $::slice_origin 4] 1]
-set north_edge [lindex [dict get $::slice_origin 0] 1]
-foreach {first edge} [list 16 [expr { $south_edge - 10.0 }] 0 [expr { $north_edge - 10.0 }]] {
-  set y $edge
-  foreach port [concat [lrange $scan_in $first [expr { $first + 15 }]] [lrange $scan_out $first [expr { $first + 15 }]]] {
-    edge_pin $port M4 west [pin_track west M4 $y 2]
-    set y [expr { $y + 2 * $pitch_m4 * 3 }]
+dict for {index inst} $slices {
+  set edge [expr { $index < 4 ? "north" : "south" }]
+  set layer [expr { $index < 4 ? "M7" : "M5" }]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { ![regexp {^(scan_in|scan_out)\[([0-3])\]$} $pin -> name chain] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    edge_pin "$name\[[expr { 4 * $index + $chain }]\]" $layer $edge [pin_track $edge $layer $x 2]
   }
 }
 

@@ -25,6 +25,7 @@ module rcn_egress_arbiter
 
   localparam int COPIES = 8;
   localparam int CHUNK = (FLIT_W + COPIES - 1) / COPIES;
+  localparam int COLUMNS = SLICES / 2;
 
   logic                                 offer_valid;
   logic [SLICES-1:0][1:0]               offer;
@@ -47,6 +48,12 @@ module rcn_egress_arbiter
   logic [SLICES-1:0]                    selected_pending;
   logic [2*SLICES-1:0][FLIT_W-1:0]      masked_flit;
   logic [2*SLICES-1:0][CAUSE_W-1:0]     masked_cause;
+  logic [SLICES-1:0][FLIT_W-1:0]        slice_flit;
+  logic [SLICES-1:0][CAUSE_W-1:0]       slice_cause;
+  logic [COLUMNS-1:0][FLIT_W-1:0]       column_flit;
+  logic [COLUMNS-1:0][CAUSE_W-1:0]      column_cause;
+  logic [1:0][FLIT_W-1:0]               half_flit;
+  logic [1:0][CAUSE_W-1:0]              half_cause;
 
   // The arbitration runs a cycle ahead of the winner select. The offer register names the entry that moves to
   // the winner register in the next cycle it is free, so the wide select is driven from flops. The next offer
@@ -137,14 +144,25 @@ module rcn_egress_arbiter
     assign selected_pending[s] = |(entry_pending[s] & offer[s]);
   end
 
-  always_comb begin
-    selected_flit = '0;
-    selected_cause = '0;
-    for (int i = 0; i < 2 * SLICES; i++) begin
-      selected_flit = selected_flit | masked_flit[i];
-      selected_cause = selected_cause | masked_cause[i];
-    end
+  // The OR tree follows the floorplan, first within a slice, then within a column of two slices, then
+  // within each half of the die. Each level narrows the bus before it travels on to the middle of the strip.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_or
+    assign slice_flit[s] = masked_flit[2 * s] | masked_flit[2 * s + 1];
+    assign slice_cause[s] = masked_cause[2 * s] | masked_cause[2 * s + 1];
   end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_or
+    assign column_flit[c] = slice_flit[c] | slice_flit[c + COLUMNS];
+    assign column_cause[c] = slice_cause[c] | slice_cause[c + COLUMNS];
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_half_or
+    assign half_flit[h] = column_flit[2 * h] | column_flit[2 * h + 1];
+    assign half_cause[h] = column_cause[2 * h] | column_cause[2 * h + 1];
+  end
+
+  assign selected_flit = half_flit[0] | half_flit[1];
+  assign selected_cause = half_cause[0] | half_cause[1];
 
   // winner register
   always_ff @(posedge clk) begin

@@ -98,6 +98,7 @@ module rcn_top
   logic                                          reg_domain_rst_n;
   logic                                          core_sync_rst_n;
   logic [TIMEOUT_W-1:0]                          cfg_timeout;
+  logic [SLICES-1:0][TIMEOUT_W-1:0]              slice_timeout;
 
   logic [SLICES-1:0]                             slice_valid;
   logic [SLICES-1:0]                             slice_ready;
@@ -178,7 +179,7 @@ module rcn_top
     .egress_cause   (slice_cause[0]),
     .fence_req      (slice_fence_req[0]),
     .fence_ack      (slice_fence_ack[0]),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_timeout    (slice_timeout[0]),
     .stat_accept    (stat_accept[0]),
     .stat_combine   (stat_combine[0])
   );
@@ -204,7 +205,7 @@ module rcn_top
     .egress_cause   (slice_cause[1]),
     .fence_req      (slice_fence_req[1]),
     .fence_ack      (slice_fence_ack[1]),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_timeout    (slice_timeout[1]),
     .stat_accept    (stat_accept[1]),
     .stat_combine   (stat_combine[1])
   );
@@ -230,7 +231,7 @@ module rcn_top
     .egress_cause   (slice_cause[2]),
     .fence_req      (slice_fence_req[2]),
     .fence_ack      (slice_fence_ack[2]),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_timeout    (slice_timeout[2]),
     .stat_accept    (stat_accept[2]),
     .stat_combine   (stat_combine[2])
   );
@@ -256,7 +257,7 @@ module rcn_top
     .egress_cause   (slice_cause[3]),
     .fence_req      (slice_fence_req[3]),
     .fence_ack      (slice_fence_ack[3]),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_timeout    (slice_timeout[3]),
     .stat_accept    (stat_accept[3]),
     .stat_combine   (stat_combine[3])
   );
@@ -282,7 +283,7 @@ module rcn_top
     .egress_cause   (slice_cause[4]),
     .fence_req      (slice_fence_req[4]),
     .fence_ack      (slice_fence_ack[4]),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_timeout    (slice_timeout[4]),
     .stat_accept    (stat_accept[4]),
     .stat_combine   (stat_combine[4])
   );
@@ -308,7 +309,7 @@ module rcn_top
     .egress_cause   (slice_cause[5]),
     .fence_req      (slice_fence_req[5]),
     .fence_ack      (slice_fence_ack[5]),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_timeout    (slice_timeout[5]),
     .stat_accept    (stat_accept[5]),
     .stat_combine   (stat_combine[5])
   );
@@ -334,7 +335,7 @@ module rcn_top
     .egress_cause   (slice_cause[6]),
     .fence_req      (slice_fence_req[6]),
     .fence_ack      (slice_fence_ack[6]),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_timeout    (slice_timeout[6]),
     .stat_accept    (stat_accept[6]),
     .stat_combine   (stat_combine[6])
   );
@@ -360,10 +361,19 @@ module rcn_top
     .egress_cause   (slice_cause[7]),
     .fence_req      (slice_fence_req[7]),
     .fence_ack      (slice_fence_ack[7]),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_timeout    (slice_timeout[7]),
     .stat_accept    (stat_accept[7]),
     .stat_combine   (stat_combine[7])
   );
+
+  // timeout copy beside each slice
+  // The registers sit at the west end of the strip, a period's wire away from the far slices. The
+  // setting is static between writes, and a write reaches the slices one cycle later.
+  (* keep *) always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_timeout[s] <= cfg_timeout;
+    end
+  end
 
   // input buffers below each slice
   for (genvar s = 0; s < SLICES; s++) begin : g_input

@@ -1,0 +1,34 @@
+# Each slice's input buffer is fenced into a band of the strip below its own column. Left free, the
+# placer pulled all eight into the middle of the strip, and every slice's flush bus ran along the strip
+# to meet them (the trial route's overflow sat there).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_top [expr { round($::env(STRIP_HEIGHT) * $dbu) - round($::env(INPUT_BAND_GAP) * $dbu) }]
+set band_bottom [expr { $band_top - round($::env(INPUT_BAND_HEIGHT) * $dbu) }]
+
+for { set column 0 } { $column < 4 } { incr column } {
+  set slice [$block findInst u_slice_$column]
+  set box [$slice getBBox]
+  set region [odb::dbRegion_create $block input_column_$column]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] $band_bottom [$box xMax] $band_top
+  set group [odb::dbGroup_create $region input_column_$column]
+
+  set members 0
+  foreach index [list $column [expr { $column + 4 }]] {
+    set prefix "g_input\[$index\].u_input."
+    foreach inst [$block getInsts] {
+      set name [string map [list "\\" ""] [$inst getName]]
+      if { [string first $prefix $name] == 0 } {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  if { $members == 0 } {
+    utl::error FLW 620 "input regions: no input buffer cells for column $column"
+  }
+  utl::info FLW 621 "input regions: column $column holds $members cells in\
+    [format %.1f [expr { double([$box xMin]) / $dbu }]] to [format %.1f [expr { double([$box xMax]) / $dbu }]] um,\
+    [format %.1f [expr { double($band_bottom) / $dbu }]] to [format %.1f [expr { double($band_top) / $dbu }]] um"
+}
