@@ -32,12 +32,28 @@ if {$no_spef} {
   }
 }
 
+# the SPEF's names are split at its own divider, which need not be the timer's
+proc read_parasitics {path args} {
+  set stream [open $path]
+  set divider /
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match "*NAME_MAP*" $line]} {
+      break
+    }
+  }
+  close $stream
+  sta::set_path_divider $divider
+  read_spef {*}$args $path
+  sta::set_path_divider /
+}
+
 sta::set_thread_count 2
 file mkdir [file dirname $report_file]
 
 # one corner of the kit, with the macros' typical views
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set process [dict get {slow SS fast FF} $corner]
+suppress_msg 1212
 foreach vt {L R SL} {
   foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $library_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${version}.lib.gz
@@ -58,9 +74,9 @@ if {[llength $slices] == 0} {
 }
 
 if {$top_spef ne "none"} {
-  read_spef $top_spef
+  read_parasitics $top_spef
   foreach slice $slices {
-    read_spef -path [get_full_name $slice] $slice_spef
+    read_parasitics $slice_spef -path [get_full_name $slice]
   }
 }
 
@@ -80,20 +96,33 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 
 set lines [list "flat rcn_top with [llength $slices] slices" "corner $corner mode $mode" \
   "parasitics top $top_spef slice $slice_spef"]
+sta::redirect_string_begin
+report_parasitic_annotation
+foreach line [split [string trim [sta::redirect_string_end]] "\n"] {
+  lappend lines "parasitics: [string trim $line]"
+}
 set failed 0
 set details [file rootname $report_file].rpt
-set stream [open $details w]
-close $stream
+sta::set_report_path_format full_clock_expanded
+sta::redirect_file_begin $details
 
 # worst slack overall and through the slice pins
+# Setup and hold come from one search each, because a search through pins
+# repeats the search of the whole design.
 set slice_pins [get_pins -of_objects $slices]
-foreach {kind delay} {setup max hold min} {
-  foreach {scope through} [list all {} slice_pins $slice_pins] {
-    if {$scope eq "all"} {
-      set paths [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
-    } else {
-      set paths [find_timing_paths -through $through -path_delay $delay -group_path_count $path_count \
-        -endpoint_path_count 1 -sort_by_slack]
+foreach scope {all slice_pins} {
+  if {$scope eq "all"} {
+    set found [find_timing_paths -path_delay min_max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+  } else {
+    set found [find_timing_paths -through $slice_pins -path_delay min_max -group_path_count $path_count \
+      -endpoint_path_count 1 -sort_by_slack]
+  }
+  foreach {kind delay} {setup max hold min} {
+    set paths {}
+    foreach path $found {
+      if {[$path min_max] eq $delay} {
+        lappend paths $path
+      }
     }
     if {[llength $paths] == 0} {
       incr failed
@@ -110,15 +139,10 @@ foreach {kind delay} {setup max hold min} {
       lappend lines [format "  %8.1f  %s -> %s" [sta::time_sta_ui [$path slack]] \
         [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
     }
-    if {$scope eq "all"} {
-      report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
-        -fields {slew capacitance input_pin} -digits 1 >> $details
-    } else {
-      report_checks -through $through -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {slew capacitance input_pin} -digits 1 >> $details
-    }
+    sta::report_path_ends [lrange $paths 0 2]
   }
 }
+sta::redirect_file_end
 
 lappend lines "details $details"
 lappend lines "result [expr {$failed ? "FAIL" : "PASS"}]"
