@@ -2245,6 +2245,13 @@ module rcn_top_tb;
     ready_pct[1] = 15;
     for (int s = 0; s < slice_count; s++) generator[s] = 2;
     tick(1500);
+
+    // then requests in every cycle and each port ready half the time, so that a sweeper bank read, a conflict and
+    // a stage F flush meet a flush queue with two entries
+    random_gap_pct = 0;
+    ready_pct[0] = 50;
+    ready_pct[1] = 50;
+    tick(1500);
     withdraw_all();
     ready_mode[0] = 0;
     ready_mode[1] = 0;
