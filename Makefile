@@ -14,6 +14,7 @@ all: views
 -include flow/flow.mk
 -include flow/rcn_top/top.mk
 -include flow/views.mk
+-include scripts/checks.mk
 
 # rtl lint
 RTL_FILES = rtl/common/rcn_pkg.sv $(filter-out rtl/common/rcn_pkg.sv,$(wildcard rtl/common/*.sv)) \
@@ -31,6 +32,11 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/rcn_slice.toml --only lock,design,bench --out $(BUILD)/signoff/bench_rcn_slice
 	$(SIGNOFF) run signoff/rcn_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_rcn_top
+
+# full sign-off of both levels on the routed designs; the top reads the slice's own run
+signoff:
+	$(SIGNOFF) run signoff/rcn_slice.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/rcn_top.toml -j $(JOBS)
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow
