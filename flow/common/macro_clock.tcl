@@ -28,8 +28,9 @@ proc rcn_detach_macro_clocks {} {
   utl::info FLW 701 "macro clocks: [llength $::rcn_macro_clock_pins] macro clock pins taken off [$root getName]"
 }
 
-# Each macro clock pin joins the clock net of the nearest register whose clock arrives within a few
-# picoseconds of the registers' median, so the macro sits at the register tree's latency.
+# Each macro gets a leaf buffer of its own, fed from the parent net of the nearest register leaf whose
+# clock arrives within a few picoseconds of the registers' median, so the macro sits at the register
+# tree's latency without loading a register leaf with its long clock wire.
 proc rcn_attach_macro_clocks {} {
   if { [llength $::rcn_macro_clock_pins] == 0 } {
     return
@@ -62,8 +63,14 @@ proc rcn_attach_macro_clocks {} {
   set median [lindex $sorted [expr { [llength $sorted] / 2 }]]
   set window $::env(MACRO_CLOCK_WINDOW)
 
+  # one leaf buffer of its own for each macro, fed from the same parent net as the register's leaf
+  set pins_of {}
   foreach iterm $::rcn_macro_clock_pins {
-    set box [$iterm getBBox]
+    dict lappend pins_of [[$iterm getInst] getName] $iterm
+  }
+  set index 0
+  dict for {macro iterms} $pins_of {
+    set box [[lindex $iterms 0] getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     set best ""
@@ -82,9 +89,35 @@ proc rcn_attach_macro_clocks {} {
     if { $best eq "" } {
       utl::error FLW 704 "macro clocks: no register within $window of the median arrival $median"
     }
-    $iterm connect $best
-    utl::info FLW 703 "macro clocks: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
-      [format %.1f [expr { $best_distance / 1000.0 }]] um from its register, whose clock arrives at\
+
+    set leaf [[$best getFirstOutput] getInst]
+    set parent ""
+    foreach leaf_pin [$leaf getITerms] {
+      if { [$leaf_pin isInputSignal] } {
+        set parent [$leaf_pin getNet]
+      }
+    }
+    if { $parent eq "" || $parent eq "NULL" } {
+      utl::error FLW 705 "macro clocks: leaf buffer [$leaf getName] has no input net"
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$index]
+    set macro_net [odb::dbNet_create $block clknet_macro_$index]
+    $macro_net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+      if { [$pin isInputSignal] } {
+        $pin connect $parent
+      } elseif { [$pin isOutputSignal] } {
+        $pin connect $macro_net
+      }
+    }
+    foreach iterm $iterms {
+      $iterm connect $macro_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 703 "macro clocks: $macro on clkbuf_macro_$index beside it, fed like [$leaf getName],\
+      whose register [format %.1f [expr { $best_distance / 1000.0 }]] um away is clocked at\
       [format %.1f $best_arrival] against a median of [format %.1f $median]"
+    incr index
   }
 }

@@ -7,6 +7,12 @@ estimate_parasitics -placement
 
 source $::env(RCN_COMMON)/macro_clock.tcl
 rcn_attach_macro_clocks
+detailed_placement
+estimate_parasitics -placement
+
+# the split clock gates' enables and scan enable, and the macros' new clock wires, are unbuffered
+repair_design_helper
+detailed_placement
 estimate_parasitics -placement
 
 report_clock_skew
