@@ -161,6 +161,7 @@ module rcn_top_tb;
   longint   accepted [SLICES];
   longint   dropped_count [SLICES];
   longint   stall_cycles [SLICES];
+  longint   first_stall [SLICES];
   bit       measure_stalls = 1'b0;
   longint   window_start = -1;
   longint   window_end = -1;
@@ -676,6 +677,7 @@ module rcn_top_tb;
       end
       if (measure_stalls && in_valid[s] && !in_ready[s]) begin
         stall_cycles[s]++;
+        if (first_stall[s] < 0) first_stall[s] = cycle;
       end
       if (cycle >= window_start && cycle < window_end) begin
         window_offered += longint'(in_valid[s]);
@@ -1999,19 +2001,27 @@ module rcn_top_tb;
     tick(20);
     for (int s = 0; s < slice_count; s++) begin
       hot = sector_addr(11, 1'b0, s, 1, 9, bit'(s % 2));
+      follow(hot);
       for (int i = 0; i < 800; i++) push(s, add_flit(hot));
       stall_cycles[s] = 0;
+      first_stall[s] = -1;
     end
 
-    // the fill that brings the sector back from its bank waits 32 cycles at most, then holds stage M once
+    // The fill that brings the sector back from its bank waits 32 cycles at most, then holds stage M once. It
+    // is queued at the end of stage F, so the hold cannot come before cycle 36 of the request that missed.
     measure_stalls = 1'b1;
     tick(100);
     measure_stalls = 1'b0;
     for (int s = 0; s < slice_count; s++) begin
+      longint missed = accepted_at(sector_addr(11, 1'b0, s, 1, 9, bit'(s % 2)), 0);
       if (stall_cycles[s] == 0 || stall_cycles[s] > 3) begin
         fail($sformatf("fill starved by hits: slice %0d held %0d cycles in 100, one forced fill expected", s,
                        stall_cycles[s]));
+      end else if (first_stall[s] - missed < 36) begin
+        fail($sformatf("fill starved by hits: slice %0d forced its fill %0d cycles after the miss, 36 at the earliest",
+                       s, first_stall[s] - missed));
       end
+      $display("fence: slice %0d forced fill seen %0d cycles after the miss", s, first_stall[s] - missed);
     end
     fence_busy = 8'hff;
     fence_start = 8'hff;
@@ -2024,6 +2034,10 @@ module rcn_top_tb;
     fence_behind_stalled_misses();
     fence_after_blocked_flushes();
     fence_after_held_ack();
+    for (int s = 0; s < slice_count; s++) begin
+      fence_over_waiting_miss(s, 1'b0);
+      fence_over_waiting_miss(s, 1'b1);
+    end
     fence(8'hff);
     wait_egress_quiet(10);
     fork
@@ -2065,6 +2079,41 @@ module rcn_top_tb;
                        slice, target, offset, transfers_of(target)));
       end
     end
+  endtask
+
+  // Conflicts on one sector fill the flush path of a blocked egress, so that a miss to set 0 waits in stage M, or
+  // in the skid buffer behind the next conflict. A fence raised then must cover the miss. Egress then takes one
+  // transfer in 16 cycles, so the miss leaves stage M long after the sweep could have passed set 0.
+  task automatic fence_over_waiting_miss(int slice, bit in_skid);
+    bit port = bit'(slice % 2);
+    logic [34:0] busy = sector_addr(12, 1'b0, slice, 4000 + 2 * int'(in_skid), 20, port);
+    logic [34:0] late = sector_addr(12, 1'b1, slice, 4001 + 2 * int'(in_skid), 0, port);
+    wait_egress_quiet(10);
+    ready_mode[port] = 1;
+
+    // one miss and nine conflicts fill the slice's flush queue and the top's stages of that egress
+    for (int i = 0; i < (in_skid ? 11 : 10); i++) begin
+      push(slice, make_flit(busy, 4'(i % 5), 8'hff, random_data()));
+    end
+    wait_slice_empty(slice);
+    tick(30);
+    if (!in_ready[slice]) fail($sformatf("fence over a waiting miss: ingress%0d_ready low with one request held", slice));
+    push(slice, tracked_flit(late, 8'hff));
+    wait_slice_empty(slice);
+    tick(4);
+    if (in_ready[slice] == in_skid) begin
+      fail($sformatf("fence over a waiting miss: ingress%0d_ready %b with the miss %s", slice, in_ready[slice],
+                     in_skid ? "in the skid buffer" : "in stage M"));
+    end
+
+    fence_busy[slice] = 1'b1;
+    fence_start[slice] = 1'b1;
+    tick(20);
+    ready_mode[port] = 3;
+    ready_period[port] = 16;
+    for (int waited = 0; waited < 2000 && fence_busy[slice]; waited++) tick();
+    if (fence_busy[slice]) fail($sformatf("fence over a waiting miss: slice %0d not acknowledged", slice));
+    ready_mode[port] = 0;
   endtask
 
   // Flushes handed over while the acknowledge of an earlier fence is still high are not pending for it, but the
@@ -2602,6 +2651,7 @@ module rcn_top_tb;
       accepted[s] = 0;
       dropped_count[s] = 0;
       stall_cycles[s] = 0;
+      first_stall[s] = -1;
       fence_state[s] = 0;
       fence_rise[s] = 0;
       fence_acks[s] = 0;
