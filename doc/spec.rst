@@ -525,8 +525,10 @@ testbench run at 2 or 3 entries.
 Banks 0 and 1 stand on the west edge (orientation MY) and banks 2 and 3 on the east edge (R0), flush with the core
 edge with their pins facing the centre. Two banks and their keep-outs take 2 x 46.80 + 3 x 2 = 99.6 um of the 160 um
 height. A keep-out of 10 um on the pin side leaves room for hold buffers and 2 um on the other sides, so the banks
-with keep-outs take 2 x 43.25 = 86.5 um of the width and leave a 73.5 um centre column. The tag macros sit north of
-the centre next to stage M. Ingress registers run along the north edge, the hot table and lane ALUs in the centre
+with keep-outs take 2 x 43.25 = 86.5 um of the width and leave a 73.5 um centre column. The three tag macros stand
+in a row in the north band, above the banks and 10 um below the core's north edge. Placed just north of the centre,
+they walled off the band of the bank pins, and global routes detoured around them by half again the placed wire
+length. Ingress registers run along the north edge, the hot table and lane ALUs in the centre
 column, the write-back queue and way select between the banks, and the flush queue and egress register along the
 south edge. Signals and supplies use M1 to M5, and the supply pins are the M5 straps.
 

@@ -19,3 +19,9 @@ report_clock_skew
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# the stage's own report comes before this hook
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

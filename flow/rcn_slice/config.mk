@@ -32,6 +32,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 export SLVT_MAX_PCT = 28
 export LAYER_PARASITICS_FILE = $(RCN_COMMON)/set_rc.tcl
+# global routes ran 1.5 to 2 times the placed estimate on the worst nets of the first routed slice
+export SIGNAL_WIRE_SCALE = 1.25
 export CLOCK_WIRE_LAYER = M5
 
 # synthesis
@@ -51,6 +53,7 @@ export OUTLINE_GRID = 0.432 2.16
 export MACRO_PLACEMENT_TCL = $(RCN_FLOW)/macro_place.tcl
 export MACRO_PIN_KEEPOUT = 10
 export MACRO_SIDE_KEEPOUT = 2
+export TAG_NORTH_MARGIN = 10
 export MACRO_ROWS_HALO_X = $(MACRO_SIDE_KEEPOUT)
 export MACRO_ROWS_HALO_Y = $(MACRO_SIDE_KEEPOUT)
 export PDN_TCL = $(RCN_FLOW)/pdn.tcl
@@ -88,8 +91,9 @@ export TNS_END_PERCENT = 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing
-# Repair on global-route parasitics legalizes after every thousand nets here and took more than an hour
-# on the slice, so the repairs after the tree are the last before routing.
+# The flow's repair on the global routes starts with repair_design, which legalizes the block after
+# every thousand nets and ran past an hour on the slice, so timing alone is repaired there by hook.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(RCN_COMMON)/post_grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -29,7 +29,9 @@ foreach inst $banks slot {west_upper west_lower east_upper east_lower} {
   }
 }
 
-# tag stores: one row north of the centre, each facing the vertical centre line
+# tag stores: one row in the north band above the banks, each facing the vertical centre line
+# A row just north of the centre walled off the bank pins' band, and global routing detoured around it
+# by half again the placed wire length.
 set tags [macros_of fakeregfile_64x64]
 if {[llength $tags] != 3} {
   utl::error FLW 902 "expected 3 fakeregfile_64x64 tag macros, found [llength $tags]"
@@ -43,7 +45,7 @@ foreach inst $tags {
   set row_width [expr {$row_width + [keepout_left $side] + $tag_width + [keepout_right $side]}]
 }
 set x [expr {$center_x - $row_width / 2}]
-set y [expr {$center_y + $side_keepout}]
+set y [expr {$core_uy - $::env(TAG_NORTH_MARGIN) - $tag_height}]
 foreach inst $tags side $facing {
   set x [expr {$x + [keepout_left $side]}]
   place_facing $inst $x $y $side

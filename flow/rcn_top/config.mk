@@ -34,6 +34,10 @@ export CLOCK_WIRE_LAYER = M5
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 1111
+# flattened, the input buffer's entry select floated to the arbiters, and its flit crossed half the
+# strip twice (11 repeaters, -98 ps at placement); kept whole, it is fenced with its flops
+# slang names each instance's module after its path
+export SYNTH_KEEP_MODULES = $(foreach index,0 1 2 3 4 5 6 7,rcn_top_input$$rcn_top.g_input[$(index)].u_input)
 export ADDER_MAP_FILE =
 
 # floorplan
@@ -65,6 +69,9 @@ export SCAN_NOT_LAST = u_registers.request_q* u_registers.core_ack* u_registers.
 export PLACE_DENSITY = 0.50
 # the timing-driven pass stops with RSZ-2008 (wire step options empty) once the input buffers are fenced
 export GPL_TIMING_DRIVEN = 0
+# with the whole input buffer in its band, the routability pass inflated the cells by 167% and diverged
+# after 18 minutes (GPL-0305); the top's crowding is over the slices, where inflation cannot help
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_RESIZE_TCL = $(RCN_COMMON)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCN_FLOW)/post_global_place.tcl
 export SPARE_NEAR = g_egress*u_arbiter*
@@ -84,8 +91,9 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 20
 
 # routing
-# Repair on global-route parasitics legalizes after every thousand nets here and took more than an hour
-# on the slice, so the repairs after the tree are the last before routing.
+# The flow's repair on the global routes starts with repair_design, which legalizes the block after
+# every thousand nets and ran past an hour on the slice, so timing alone is repaired there by hook.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(RCN_COMMON)/post_grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

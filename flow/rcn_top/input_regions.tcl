@@ -16,10 +16,10 @@ for { set column 0 } { $column < 4 } { incr column } {
 
   set members 0
   foreach index [list $column [expr { $column + 4 }]] {
-    set prefix "g_input\[$index\].u_input."
+    set prefix "g_input\[$index\].u_input"
     foreach inst [$block getInsts] {
       set name [string map [list "\\" ""] [$inst getName]]
-      if { [string first $prefix $name] == 0 } {
+      if { [string first "$prefix." $name] == 0 || [string first "$prefix/" $name] == 0 } {
         $group addInst $inst
         incr members
       }

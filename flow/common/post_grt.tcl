@@ -1,0 +1,20 @@
+# Placement parasitics missed the global routes by hundreds of picoseconds on the slice, so setup and
+# hold are repaired once more on the routes. The flow's own repair at this step starts with
+# repair_design, which legalizes the whole block after every thousand nets and ran past an hour.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+check_placement -verbose
+write_guides $::env(RESULTS_DIR)/route.guide

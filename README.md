@@ -12,7 +12,7 @@ port on its own clock. The block is built in ASAP7 at 900 MHz with OpenROAD-flow
 ![placed slice](runs/rcn_slice/place.png)
 
 The placed slice on RTL commit 2751c1f: banks on the west and east edges with their pins facing the centre, the tag
-macros north of the centre, ingress registers along the north edge and the flush queue along the south edge.
+macros in a row in the north band, ingress registers along the north edge and the flush queue along the south edge.
 
 ## State
 
