@@ -50,7 +50,10 @@ cell-stats:
 
 # the slice has SLVT cells, so a limit of 0% must fail
 cell-stats-selftest:
-	! openroad -python -no_init -exit scripts/cell_stats.py --odb $(SLICE_LATEST_ODB) --max-slvt-pct 0
+	mkdir -p $(CHECKS)/cells
+	! openroad -python -no_init -exit scripts/cell_stats.py --odb $(SLICE_LATEST_ODB) --max-slvt-pct 0 \
+	  > $(CHECKS)/cells/selftest.txt 2>&1
+	grep -q '^FAIL slvt' $(CHECKS)/cells/selftest.txt
 
 # IR drop of each level within its share of the rail budget
 ir-split:

@@ -48,6 +48,8 @@ step top-early verdict "$out/top-early.txt" \
   signoff run signoff/rcn_top.toml --early build/flow/rcn_top/results/asap7/rcn_top/base/1_2_yosys.v \
   --out build/ci/signoff/top-early
 step reset-x make reset-x
+step ir-split-selftest make ir-split-selftest
+step cell-stats-selftest make cell-stats-selftest
 step reset-x-selftest make reset-x-selftest
 
 if [ "$failed" -gt 0 ]; then
