@@ -162,6 +162,7 @@ module rcn_top_tb;
   longint   dropped_count [SLICES];
   longint   stall_cycles [SLICES];
   longint   first_stall [SLICES];
+  longint   stall_accepts [SLICES];
   bit       measure_stalls = 1'b0;
   longint   window_start = -1;
   longint   window_end = -1;
@@ -677,7 +678,10 @@ module rcn_top_tb;
       end
       if (measure_stalls && in_valid[s] && !in_ready[s]) begin
         stall_cycles[s]++;
-        if (first_stall[s] < 0) first_stall[s] = cycle;
+        if (first_stall[s] < 0) begin
+          first_stall[s] = cycle;
+          stall_accepts[s] = accepted[s];
+        end
       end
       if (cycle >= window_start && cycle < window_end) begin
         window_offered += longint'(in_valid[s]);
@@ -1878,6 +1882,97 @@ module rcn_top_tb;
     foreach (sweep_hits[key]) begin
       $display("sweep: variant %0d offset %0d reached %0d times", (key + 50) / 100, key - 100 * ((key + 50) / 100),
                sweep_hits[key]);
+    end
+    claim_trials();
+  endtask
+
+  // Every slice holds twelve expired ways in sets 5 to 7 and a younger sector A in set 20 in its banks, both egress
+  // ports are blocked, and its hot entries take a hit in every cycle. The timeout sweep flushes ways until the flush
+  // queue has no room for it and then waits, so 32 cycles later it claims stage M and holds the hits until room
+  // comes. A core reset ahead of each trial makes the trials repeat cycle for cycle. With miss_at[s] set, the
+  // request of that number since the reset misses on A, so that its fill arrives while stage M is held.
+  task automatic claim_trial(longint release_at, int miss_at [SLICES], output longint held [SLICES],
+                             output longint onset [SLICES], output longint number [SLICES]);
+    int stream = 420;
+    bit counting [SLICES];
+    logic [34:0] late [SLICES];
+    core_reset(40.0);
+    wait_ready_all();
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    while (cycle < release_edge + 100) tick();
+    for (int s = 0; s < slice_count; s++) begin
+      late[s] = sector_addr(0, 1'b0, s, 20, 20, bit'(s % 2));
+      for (int j = 0; j < 12; j++) push(s, add_flit(sector_addr(0, 1'b0, s, j, 5 + j / 4, bit'(j % 2))));
+      push(s, add_flit(late[s]), 100);
+      for (int j = 0; j < 4; j++) push(s, add_flit(sector_addr(0, 1'b0, s, 30 + j, 40 + j, bit'(j % 2))));
+      for (int i = 0; i < stream; i++) begin
+        if (miss_at[s] > 0 && 18 + i >= miss_at[s]) begin
+          push(s, add_flit(late[s]));
+        end else begin
+          push(s, add_flit(sector_addr(0, 1'b0, s, 30 + i % 4, 40 + i % 4, bit'(i % 2))));
+        end
+      end
+      counting[s] = 1'b0;
+    end
+
+    // stalls count from the fifth request of the stream, after the last write-back of the setup
+    measure_stalls = 1'b1;
+    while (cycle < release_edge + release_at) begin
+      for (int s = 0; s < slice_count; s++) begin
+        if (!counting[s] && queues.size(s) <= stream - 4) begin
+          counting[s] = 1'b1;
+          stall_cycles[s] = 0;
+          first_stall[s] = -1;
+        end
+      end
+      tick();
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_ingress_empty();
+    measure_stalls = 1'b0;
+    for (int s = 0; s < slice_count; s++) begin
+      if (!counting[s]) fail($sformatf("sweeper claim: slice %0d still in its setup at the release", s));
+      held[s] = stall_cycles[s];
+      onset[s] = (first_stall[s] < 0) ? -1 : first_stall[s] - release_edge;
+      number[s] = stall_accepts[s];
+    end
+
+    // the fill that arrived under the claim must have merged with the bank copy
+    fence(8'hff);
+    for (int s = 0; s < slice_count; s++) begin
+      if (l2_of(late[s]) !== expect_of(late[s])) begin
+        fail($sformatf("sweeper claim: slice %0d sector %h in L2 differs after a fill under the claim (miss at %0d)",
+                       s, late[s], miss_at[s]));
+      end
+    end
+  endtask
+
+  // The claim is found with egress held long, then A's miss is placed two and three cycles ahead of it.
+  task automatic claim_trials();
+    int none [SLICES];
+    int miss_at [SLICES];
+    longint held [SLICES];
+    longint onset [SLICES];
+    longint number [SLICES];
+    longint base_number [SLICES];
+    longint last = 0;
+    for (int s = 0; s < slice_count; s++) none[s] = 0;
+    claim_trial(1400, none, held, onset, base_number);
+    for (int s = 0; s < slice_count; s++) begin
+      $display("sweeper claim: slice %0d held from cycle %0d, %0d cycles, after %0d requests", s, onset[s], held[s],
+               base_number[s]);
+      if (onset[s] < 0) begin
+        fail($sformatf("sweeper claim: slice %0d never held with egress blocked", s));
+        return;
+      end
+      if (onset[s] > last) last = onset[s];
+    end
+
+    for (int ahead = 2; ahead <= 3; ahead++) begin
+      for (int s = 0; s < slice_count; s++) miss_at[s] = int'(base_number[s]) - ahead;
+      claim_trial(last + 12, miss_at, held, onset, number);
     end
   endtask
 
