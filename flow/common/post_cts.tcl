@@ -10,6 +10,14 @@ rcn_attach_macro_clocks
 detailed_placement
 estimate_parasitics -placement
 
+# the port budgets follow the top's tree, now delayed for the slices
+if { [info exists ::env(SLICE_CLOCK_TRUNK)] } {
+  rcn_build_slice_trunk
+  read_sdc $::env(RCN_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # the split clock gates' enables and scan enable, and the macros' new clock wires, are unbuffered
 repair_design_helper
 detailed_placement

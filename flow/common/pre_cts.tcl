@@ -3,3 +3,8 @@ rcn_detach_macro_clocks
 
 source $::env(RCN_COMMON)/clock_gate_split.tcl
 rcn_split_clock_gates $::env(CLOCK_GATE_SINKS)
+
+if { [info exists ::env(SLICE_CLOCK_TRUNK)] } {
+  source $::env(SLICE_CLOCK_TRUNK)
+  rcn_detach_slice_clocks
+}

@@ -78,10 +78,13 @@ export SPARE_NEAR = g_egress*u_arbiter*
 export SPARE_PCT = 1
 
 # clock tree
-# The slices stay on the tree as sinks whose insertion delay comes from their timing views.
 export RCN_CLOCK_PORT = clk
 export RCN_CLOCK_DETACH = fake*
 export PRE_CTS_TCL = $(RCN_COMMON)/pre_cts.tcl
+export SLICE_CLOCK_TRUNK = $(RCN_FLOW)/slice_clock.tcl
+export SLICE_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
+export SLICE_CLOCK_TRUNK_Y = 40
+export SLICE_CLOCK_STEP = 80
 export CLOCK_GATE_SINKS = 32
 export MACRO_CLOCK_WINDOW = 10
 export SKIP_CTS_REPAIR_TIMING = 1

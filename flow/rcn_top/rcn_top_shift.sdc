@@ -93,6 +93,10 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 set_max_delay -ignore_clock_latency 6111 -from [get_ports {reg_write reg_addr[*] reg_wdata[*]}] \
   -to [get_clocks clk]
 
+# Hold into clk has no meaning for these inputs either, because they change only
+# while the handshake holds the request low, two synchronizer stages away.
+set_false_path -hold -from [get_ports {reg_write reg_addr[*] reg_wdata[*]}] -to [get_clocks clk]
+
 # clock crossings
 # clk and reg_clk are asynchronous. Every crossing between their registers
 # goes through a two-flop synchronizer or carries data that the four-phase
