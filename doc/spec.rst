@@ -486,9 +486,26 @@ about 0.10 um² for the other cells, the cells take about 4,200 um².
      - 26,700
      - 162.86 x 164.16 um, with 432 um² for the scan flops
 
-The first outline is 160 x 160 um. The flow derives it again from the synthesized cell and macro area (the step
-``slice-outline``) and rounds it to the placement grid, which gives a die of 167.18 x 168.48 um with a 2.16 um
-margin around the core. The outline is frozen with the RTL.
+The first outline was 160 x 160 um. The flow derives it again from the synthesized netlist (the step
+``slice-outline``), counting each flop at the area of its scan twin and leaving out the synthesis buffers that the
+floorplan removes, and rounds it to the placement grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value at RTL freeze (synthesis of commit 6b29400)
+   * - standard cells
+     - 32,314 cells, 4,376 um², and 422 um² more for scan
+   * - macros
+     - 6,927 um²
+   * - core at 45% utilization
+     - 161.57 x 162.00 um (44.8%)
+   * - die, with a 2.16 um margin
+     - 165.888 x 166.320 um, 27,590 um²
+
+The outline is frozen with the RTL.
 
 HOT_ENTRIES was set from the same synthesis at three values:
 
@@ -536,9 +553,9 @@ Top
 ~~~
 
 The slices stand in two rows of four, slices 0 to 3 in the north row and 4 to 7 in the south row, with 12 um
-channels between them and a 10 um margin at the die edge. A strip along the south edge, first estimate 60 um high
-including its margin, holds the input buffers, arbiters, merge stages, egress outputs, the register block and the
-reset control.
+channels between them and a 10 um margin at the die edge. A strip along the south edge, first estimated at 60 um
+including its margin and 90 um high in the derived outline, holds the input buffers, arbiters, merge stages, egress
+outputs, the register block and the reset control.
 
 .. list-table::
    :header-rows: 1
@@ -546,10 +563,16 @@ reset control.
 
    * - size
      - derivation
-   * - width 696 um
+   * - width 696 um (first estimate)
      - 10 + 4 x 160 + 3 x 12 + 10
-   * - height 402 um
+   * - height 402 um (first estimate)
      - 10 + 160 + 12 + 160 + 60
+   * - width 718.956 um (derived)
+     - 10.368 + 4 x 165.888 + 3 x 11.664 + 10.044, with the columns on the 0.432 um grid
+   * - height 444.960 um (derived)
+     - 90.18 (strip) + 166.32 + 11.88 + 166.32 + 10.26
+   * - die area 319,907 um²
+     - 718.956 x 444.960 um
 
 Egress port 0 is placed just west of the middle of the south edge and port 1 just east of it, so each slice's bus
 travels to the middle once. The register block and the reset control sit at the west end of the strip, next to the
@@ -574,6 +597,12 @@ the slices' internal insertion delay. The longest top route, to slice 3, is 10 +
 160 + 12 = 232 um north, about 840 um. At an estimated 35 ps per 100 um of buffered M6 and M7 route this is about
 295 ps, inside the top's 320 ps share. Inside the slice the farthest register is about 80 + 160 = 240 um from the pin,
 which leaves most of the slice's 280 ps for the levels of the tree and the clock gates.
+
+The slices' clock pins are fed by a trunk of their own, built after the tree builder has run on the top's flops and
+clock gates: a buffer every 80 um along the strip, a riser up the channel between each pair of north-row columns,
+and a leaf buffer below each pin, with delay buffers in front of the early leaves to bring the slices towards one
+arrival. The top's tree is then delayed at its root until the median of its flops meets the latest slice pin plus the
+slice view's insertion delay (``flow/rcn_top/slice_clock.tcl``).
 
 Budgets
 -------

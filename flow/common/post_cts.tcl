@@ -24,7 +24,11 @@ detailed_placement
 estimate_parasitics -placement
 
 report_clock_skew
-repair_timing_helper
+if { $::env(REPAIR_HOLD) } {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
 

@@ -7,7 +7,11 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 global_route -start_incremental
-repair_timing_helper
+if { $::env(REPAIR_HOLD) } {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 

@@ -85,6 +85,7 @@ export MACRO_CLOCK_WINDOW = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+export REPAIR_HOLD = 1
 # setup repair after the tree works on the worst fifth of the failing endpoints; a full pass ran past
 # ten minutes on the clock-gate enables alone
 export TNS_END_PERCENT = 20

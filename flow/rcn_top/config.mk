@@ -90,6 +90,9 @@ export MACRO_CLOCK_WINDOW = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# The top's own tree reaches its gated flops about 280 ps before its plain ones at the fast corner, and hold
+# repair ran out of buffers at 13,748 (RSZ-0060). Hold is left to the sign-off report until the tree is rebuilt.
+export REPAIR_HOLD = 0
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 20
 

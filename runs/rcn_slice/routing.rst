@@ -1,0 +1,67 @@
+rcn_slice clock tree and routing
+================================
+
+Runs 9 to 11 took the slice from placement through the clock tree and global routing, and run 11 to GDS. Slack is
+at the slow corner in mode ``func``, hold at the fast corner, with 5% OCV (10% on the macros), 30 ps of setup
+and 8 ps of hold uncertainty. Figures rest on the macros' typical-only views and are estimates.
+
+Run 9 reached detailed routing on RTL 6b29400 and was cut off there when its machine stopped, so nothing of it
+survives but its figures. Run 10 repeated it on flow commit d85bee5 and gave the same global-route figures to the
+picosecond.
+
+Global route of runs 9 and 10
+-----------------------------
+
+The global router needed 27 rip-up iterations to clear its overflow, and the routes came out 605 mm long against
+382 mm of placed half-perimeter wire. Its first overflow sat in the band of the bank pins (y 80 to 120 um), where
+the three tag macros, placed in a row just north of the centre, blocked M1 to M4 between the banks. The detours
+that cleared it doubled the capacitance of many long nets:
+
+.. code-block:: text
+
+   net _21223_ (AND2x6, 8 loads)    wire 48.9 fF placed    76.2 fF on the global routes
+   net net10792 (BUFx3, 128 um)     wire 22.3 fF placed    46.3 fF on the global routes
+   place9472/A                      slew 1109 ps against a limit of 320
+
+On the global routes the worst slack was -399.1 ps with a total of -125.6 ns, against -28.1 ps after the clock
+tree on placement parasitics. The flow's own repair at this step starts with ``repair_design``, which legalized the
+whole block several times within its first thousand nets (of 46,546), so it was stopped after five minutes. A trial
+of ``repair_timing`` alone on the same routes took the worst slack to -46.8 ps in 326 s.
+
+Fixes in run 11
+---------------
+
+* The tag macros stand in the north band above the banks, 10 um below the core's north edge
+  (``flow/rcn_slice/macro_place.tcl``).
+* The signal wire estimate is scaled by 1.25 (``SIGNAL_WIRE_SCALE``), from the ratio of routed to placed wire
+  on the worst nets.
+* A hook after global routing (``flow/common/post_grt.tcl``) repairs setup and hold on the global routes, with
+  an incremental route of the nets that it touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run 10
+     - run 11
+   * - placement, WNS / TNS
+     - -3.3 ps / -0.003 ns
+     - -10.3 ps / -0.079 ns
+   * - after the tree, WNS / TNS / hold
+     - -28.1 ps / -1.34 ns / not read
+     - -72.5 ps / -5.67 ns / +13.8 ps
+   * - global route, rip-up iterations / wire
+     - 27 / 605 mm
+     - 5 / 527 mm
+   * - global route, WNS / TNS / hold, before repair
+     - -399.1 ps / -125.6 ns / -46.6 ps
+     - -58.1 ps / -2.25 ns / -22.2 ps
+   * - after the hook's repair
+     - not run
+     - -51.3 ps / -2.01 ns / +9.8 ps, 1,295 hold buffers
+   * - overflow
+     - 0
+     - 0
+
+The worst paths after the hook end in stage M (``u_hot_table.g_select[*].merge_q``), the same paths that set
+the placed slack.
