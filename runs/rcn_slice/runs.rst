@@ -1,10 +1,11 @@
 rcn_slice runs
 ==============
 
-Every run was taken through placement (``3_place``). Slack is at the slow corner (SS, 0.63 V, 100 C) in the
-``func`` mode with placement parasitics and an ideal clock; hold is at the fast corner. Overflow is the trial
-global route of ``report_stage.tcl``, with the number of congestion iterations in brackets. No run was routed,
-so there is no DRC count yet. Figures that rest on the typical-only macro views are estimates.
+Slack is that of placement (``3_place``), at the slow corner (SS, 0.63 V, 100 C) in the ``func`` mode with
+placement parasitics and an ideal clock; hold is at the fast corner. Overflow is the trial global route of
+``report_stage.tcl`` up to run 8 and the flow's global route from run 9, with the number of congestion
+iterations in brackets. Runs 9 to 11 went further, as ``routing.rst`` records. Figures that rest on the
+typical-only macro views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +91,31 @@ so there is no DRC count yet. Figures that rest on the typical-only macro views 
      - 7,010 (5)
      - 38,601
      - current
+   * - 9
+     - 6b29400
+     - as run 8, macro clocks at the register tree's median, clock gates split by location, taken to detailed
+       routing
+     - -2.6
+     - not read
+     - not read
+     - 0 (27) at global route
+     - not read
+     - cut off in detailed routing; -399 ps on the global routes (see ``routing.rst``)
+   * - 10
+     - 6b29400
+     - as run 9, one clock buffer for each SRAM
+     - -3.3
+     - -0.003
+     - not read
+     - 0 (27) at global route
+     - 45,011 after the tree
+     - repeated run 9's global route exactly, stopped there
+   * - 11
+     - 6b29400
+     - tag macros in the north band, signal wire estimate x 1.25, timing repair on the global routes
+     - -10.3
+     - -0.079
+     - +9.8 after global route
+     - 0 (5) at global route
+     - 47,727 after global route
+     - taken to detailed routing (see ``routing.rst``)

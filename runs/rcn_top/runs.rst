@@ -130,3 +130,43 @@ iterations. No run was routed, so there is no DRC count yet.
      - not run
      - not read
      - detailed placement failed (DPL-0036) on repair buffers, dropped
+   * - 6
+     - 6b29400
+     - slice 3_place of slice run 10
+     - as run 5, the slice's new floorplan
+     - -98.6
+     - -0.10
+     - not read
+     - not run
+     - not read
+     - an input entry's select floated out of its band, dropped (see ``clock.rst``)
+   * - 7
+     - 6b29400
+     - as run 6
+     - input buffer kept whole and fenced with its select
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - placement diverged in its routability pass (GPL-0305), dropped
+   * - 8
+     - 6b29400
+     - as run 6
+     - as run 7, routability pass off
+     - -113.7
+     - -0.81
+     - not read
+     - not run
+     - not read
+     - repeaters over the slices legalized up to 84 um away
+   * - 9
+     - 6b29400
+     - slice 4_cts of slice run 11
+     - as run 8
+     - -64.9
+     - -0.19
+     - not read
+     - not run
+     - not read
+     - taken to the clock tree as run 10
