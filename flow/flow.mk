@@ -47,6 +47,7 @@ slice-route: slice-cts
 
 slice-final: slice-route
 	$(SLICE_ORFS) finish
+	ECO_DATABASE=$(SLICE_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # rerun one stage or step from the saved database before it, e.g. slice-redo-place or slice-redo-3_3_place_gp
 slice-redo-%:

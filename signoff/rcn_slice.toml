@@ -68,3 +68,8 @@ reason = "the scan flops are swapped in and the chains stitched by location in t
 what = "unread_input"
 names = ["ingress_opcode[3]"]
 reason = "the spare opcode bit is ignored in the base design and stored as 0; the first change order reads it"
+
+[[allow]]
+what = "constant_output"
+names = ["egress_opcode[3]"]
+reason = "stage M clears the spare opcode bit in the base design, so the slice sends it as 0; the first change order uses it"

@@ -624,7 +624,8 @@ module rcn_top_tb;
       if (fence_req[s] && !fence_req_seen[s] && rst_n) begin
         fence_snapshot(s);
       end
-      if (fence_ack[s] && !fence_ack_seen[s]) begin
+      // a core reset may start from any state, and the reset checks above rule while it is low
+      if (fence_ack[s] && !fence_ack_seen[s] && rst_n) begin
         if (!fence_req[s]) begin
           fail($sformatf("fence_ack[%0d] rose without fence_req", s));
         end
@@ -647,7 +648,7 @@ module rcn_top_tb;
         end
       end
       held[e] = 1'b0;
-      if (out_valid[e] && out_ready[e]) begin
+      if (out_valid[e] && out_ready[e] && rst_n) begin
         egress_transfer(e, out_flit[e]);
       end else if (out_valid[e] && rst_n) begin
         held[e] = 1'b1;
@@ -770,7 +771,7 @@ module rcn_top_tb;
     if (reg_low >= 2 && reg_rdata != 32'd0) begin
       fail($sformatf("reg_rdata %h not cleared by the register reset", reg_rdata));
     end
-    if (reg_ack && !reg_ack_seen && !reg_req_seen) begin
+    if (reg_ack && !reg_ack_seen && !reg_req_seen && reg_low == 0 && reg_core_low == 0) begin
       fail("reg_ack rose without reg_req");
     end
     if (reg_ack && !reg_ack_seen) reg_ack_rise = $realtime;

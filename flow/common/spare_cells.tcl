@@ -68,15 +68,21 @@ for {set group 0} {$group < $groups} {incr group} {
     incr index
   }
 
+  # global_connect skips do-not-touch cells, so the supplies are joined here
   # flops stay free of dont_touch, which the clock tree builder refuses
   $tie_net setDoNotTouch 1
   foreach inst $members {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      switch [[$iterm getMTerm] getSigType] {
+        POWER { $iterm connect [$block findNet VDD] }
+        GROUND { $iterm connect [$block findNet VSS] }
+      }
+    }
     if {![is_scan_flop $inst]} {
       $inst setDoNotTouch 1
     }
   }
 }
-global_connect
 utl::info FLW 931 "spares: $groups groups of $per_group cells ([expr {$groups * $per_group}] cells, $cells before) near $::env(SPARE_NEAR)"

@@ -59,6 +59,7 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
+	ECO_DATABASE=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # rerun one stage or step from the saved database before it, e.g. top-redo-3_3_place_gp
 top-redo-%:
