@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each level keeps its own records: ``rcn_slice/runs.rst`` (with ``placement.rst`` and report excerpts) and the
-files under ``rcn_top``. This table holds the runs that decided something at either level. Slack is at the slow
-corner in mode ``func`` with placement parasitics and an ideal clock, and hold at the fast corner. No run has been
-routed, so there is no DRC count. All figures rest on the macros' typical-only views and are estimates.
+Each level keeps its own records: ``rcn_slice/runs.rst`` (with ``placement.rst``, ``routing.rst`` and report
+excerpts) and the files under ``rcn_top`` (``runs.rst``, ``placement.rst``, ``clock.rst``). This table holds the runs
+that decided something at either level. Slack is at the slow corner in mode ``func`` and hold at the fast corner,
+with placement parasitics and an ideal clock up to placement, and with the stage named otherwise. Only slice run 11
+was routed in detail, and it has a DRC count. All figures rest on the macros' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,51 @@ routed, so there is no DRC count. All figures rest on the macros' typical-only v
      - not run
      - 50,415
      - reset per load group and registered arbiter offer: arbiters +60.4, registers +21.2, merge -71.2 ps
+   * - slice 9
+     - 6b29400
+     - detailed routing, cut off
+     - -399 at global route
+     - -125.6
+     - not read
+     - 0 (27 iterations)
+     - not read
+     - global route detoured around the tag row; placement parasitics missed it by 370 ps
+   * - slice 10
+     - 6b29400
+     - global route
+     - -399.1
+     - -125.6
+     - -46.6
+     - 0 (27 iterations)
+     - 45,011
+     - repeated run 9; repair_design on the global routes too slow, repair_timing alone fast
+   * - slice 11
+     - 6b29400
+     - GDS and full sign-off run
+     - -72.9 (sign-off, extracted)
+     - -3.9
+     - +4.0
+     - 0 (5 iterations), 0 DRC
+     - 47,727
+     - tag row in the north band, scaled wire estimate, repair on the global routes
+   * - top 9
+     - 6b29400
+     - placement
+     - -64.9
+     - -0.19
+     - not read
+     - not run
+     - not read
+     - input buffer kept whole and fenced, routability pass off
+   * - top 10
+     - 6b29400
+     - global route, not cleared
+     - -508.6 after the tree
+     - -20.8
+     - not repaired
+     - 539 after 25 iterations, not cleared
+     - not read
+     - slices on their own clock trunk; about 1 ns of insertion, tree skewed by 280 ps
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and

@@ -90,3 +90,40 @@ clocked at about 555 ps and its plain flops at the west end of the strip at abou
 Hold repair after the tree inserted 13,748 buffers and stopped at the buffer limit (RSZ-0060). The top's flow
 therefore repairs setup only (``REPAIR_HOLD = 0``) and leaves hold to the sign-off report. A tree that balances
 the gated and plain flops, and reaches the slices early enough for 600 ps, is the top's next clock work.
+
+Global route of run 10
+----------------------
+
+After the tree, with setup repaired on placement parasitics, the top's worst setup slack was -508.6 ps (total
+-20.8 ns) and its worst hold slack -323.7 ps. Global routing did not clear its overflow. The overflow sat at the
+mouth of the middle channel, between columns 1 and 2 (x 350 to 370 um) and from the input bands up into the
+channel (y 60 to 110 um), where the flush buses of all eight slices turn towards the arbiters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - congestion iteration
+     - overflowed edges
+     - total overflow
+   * - 5
+     - 5,524
+     - 16,083
+   * - 10
+     - 625
+     - 1,167
+   * - 15
+     - 577
+     - 916
+   * - 20
+     - 513
+     - 1,341
+   * - 25
+     - 388
+     - 539
+   * - 10 of a second round, the clock nets' rules dropped
+     - 491
+     - 894
+
+The top was not routed in detail, so it has no GDS and no full sign-off run. The next floorplan of the strip must
+give the buses more room where they meet, for example by placing the arbiters and merges on both sides of the middle
+channel rather than at its mouth.

@@ -9,54 +9,66 @@ port on its own clock. The block is built in ASAP7 at 900 MHz with OpenROAD-flow
 (`rcn_slice`, four `fakeram7_64x256` banks and three `fakeregfile_64x64` tag macros) placed eight times in the top
 (`rcn_top`), 56 macros in all.
 
-![placed slice](runs/rcn_slice/place.png)
+![routed slice](runs/rcn_slice/final.png)
 
-The placed slice on RTL commit 2751c1f: banks on the west and east edges with their pins facing the centre, the tag
-macros in a row in the north band, ingress registers along the north edge and the flush queue along the south edge.
+The routed slice of run 11: banks 0 and 1 on the west edge and 2 and 3 on the east edge with their pins facing
+the centre, the three tag macros in a row in the north band, and the standard cells with their fill between them.
 
 ## State
 
-The design is not signed off. Both levels are synthesized and placed at full size; clock tree, routing, GDS and
-the full sign-off run have not been made yet. The RTL is not frozen.
+The design is not signed off. The slice is routed to GDS with no router violation and has had a full `signoff run`
+(SIGNOFF FAIL, items below). The top is placed and has its clock tree; its global route did not clear its overflow
+in the middle of the strip, so it has no GDS and no full sign-off run. The RTL is ready to freeze at commit 6b29400
+(the last RTL change), with a slice die of 165.888 x 166.320 um (27,590 um²) and a top die of 718.956 x 444.960 um
+(319,907 um²), derived in `doc/spec.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 1.111 ns, at most 56 ps short after placement | slice WNS -23.7 ps after placement, ideal clock | runs/rcn_slice/runs.rst, run 8, RTL 2751c1f |
-| top, slow corner | as above | WNS -166 ps after placement, on three scan ports only; every functional path met (merge +8.9 ps, arbiters +45.1 ps against the 60 ps reserve) | runs/rcn_top/runs.rst, run 5, top RTL 0bba627 |
-| slice setup margin of stage M | 40 ps | +3.7 ps after placement | as above |
-| accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench`, commit 2b015ce |
-| eviction latency without contention | 9 cycles | 9 cycles (8 before the registered arbiter offer) | testbench run `evict` |
-| slice cells | about 26,000 (estimate) | 35,859 at synthesis, HOT_ENTRIES 4 | doc/spec.rst, commit bdd8672 |
-| top cells (own logic) | about 16,000 (estimate) | about 24,000 at synthesis | Yosys count at commit 0bba627 |
-| slice utilization at floorplan | 45% | 44.8% | runs/rcn_slice/check_floorplan.txt |
-| SLVT share | at most 28% | slice 10.5% after placement | runs/rcn_slice/place_summary.txt |
-| insertion delay, skew, IR drop, DRC, LVS | see doc/spec.rst | not measured | no clock tree or routing yet |
+| slice setup, slow corner, extracted | 0 ps | -72.9 ps, 182 of 13,364 endpoints, -3.9 ns in all (worst into bank 1's write data) | slice sign-off run, flow commit in the text below |
+| slice hold, all corners | 0 ps | +4.0 ps (fast corner) | as above |
+| slice clock latency and skew | see limits | 295 ps insertion (slow), 70 ps skew | as above |
+| slice clock slew | 60 ps | 92.1 ps at the typical corner, 12 of 5,826 pins | as above |
+| slice DRC, LVS, equivalence, crossings, grid | clean | clean (0 router violations, 0 DRC) | as above |
+| slice power, workload | none | 52.2 mW, of which 40.3 mW in the macros | as above |
+| SLVT share | at most 28% | slice 9.18% of 47,692 cells | `scripts/cell_stats.py` on the slice's `6_final.odb` |
+| slice utilization | 45% at floorplan | 44.8% at floorplan, 51.9% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
+| top setup after the clock tree | 0 ps | -508.6 ps, -20.8 ns in all, placement parasitics | `runs/rcn_top/clock.rst`, run 10 |
+| insertion delay, top pin to any register | 600 ps | about 1,000 ps (top flops' median 995 ps, slices' pins 619 to 763 ps) | as above |
+| top global route | no overflow | not cleared: 539 overflow after 25 iterations and 894 after 10 more with the clock nets' rules dropped, at the mouth of the middle channel | `runs/rcn_top/clock.rst` |
+| accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
+| mutants | 26 of 30, 14 of 20 in control | slice 27 and 19, top 28 and 16 | `signoff --only mutants` at both levels |
+| coverage | 90% of lines and branches | slice run 98.8% and 98.2% | slice sign-off run |
+| eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
+| slice cells | about 26,000 (estimate) | 32,313 logic cells at synthesis, HOT_ENTRIES 4 | slice sign-off run |
 
-Figures that rest on the macros' typical-only timing views are estimates.
+Figures that rest on the macros' typical-only timing views are estimates. The slice's figures come from its run 11
+(`runs/rcn_slice/routing.rst`), built from flow commit a21e859 and RTL 6b29400, with the spare cells' supply pins
+joined by the ECO step of commit 725a223 and the testbench of that commit.
 
 Closed:
 
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`),
-  integration notes and the Python reference model (`model/rcn_model.py`).
-- Murphi models of the fence and flush messages and of the slice pipeline as built (`make model`, outside CI; see
-  `doc/models.rst` for what each leaves out).
-- Full RTL of both levels and the self-checking top-level testbench with eleven runs; `signoff run --only
-  design,bench` passes at both levels.
-- Both levels through placement on floorplans built from the data flow, with scan chains stitched by location,
-  spare cells and both modes' constraints.
-- Own checks: four-state reset simulation (`make reset-x`), scan shift through every chain (`make
-  scan-shift-slice`), floorplan and scan targets (`scripts/check_floorplan.py`), each seen to fail on a bad input.
+- Specification, interface, review table and reference model; Murphi models of the messages and of the slice
+  pipeline (`make model`, outside CI).
+- Full RTL of both levels and the self-checking top-level testbench; bench, coverage and mutant bars met at both
+  levels.
+- The slice through clock tree, routing, fill and GDS, and its full sign-off run.
+- Own checks: reset simulation (`make reset-x`), scan shift through the slice's four chains on its final netlist
+  (`make scan-shift-slice`, SCAN PASS), floorplan and scan targets (`scripts/check_floorplan.py`), cell figures
+  (`scripts/cell_stats.py`), each seen to fail on a bad input.
 
-Open:
+Open (each is in `signoff/pending` with its figure):
 
-- Timing closure at the top (scan chain ends far from their ports, about 600 um, and scan inputs crossing the die),
-  the arbiters' 60 ps reserve, the top's congestion (trial global route overflow 141,677 in the middle of the strip,
-  strip raised from 60 to 90 um), and the 40 ps stage M margin in the slice.
-- Four streams in one set on all eight slices at once stall; the testbench runs that pattern on half the slices
-  (listed in `signoff/pending`).
-- Mutant score: listed in `signoff/pending` while survivors remain.
-- Clock trees, routing, GDS, the hand-off views (`make views` does not exist yet) and the full sign-off run of both
-  levels, with insertion delay, skew, IR drop and flat timing.
+- Slice setup (-72.9 ps) and clock slew (92 ps against 60 at the typical corner).
+- Slice gate-level simulation: the testbench fails from random and all-ones start states. The power-on reset
+  leaves egress valid high at the fourth `clk` edge from some start states, which the interface forbids after the
+  third, and the resets run loses a sector.
+- The top's clock tree (about 1 ns of insertion against 600 ps, and about 280 ps between its gated and plain flops
+  at the fast corner), its hold (not repaired by the flow while the tree is skewed) and its global route overflow.
+  Without a routed top there is no top GDS, sign-off run, flat timing, IR split or top scan shift on final data.
+- The slice's timing views for the top were written from its routed database only after the top's clock tree was
+  built from views of the slice's clock-tree database (insertion 242 ps against 338 ps routed).
+- The hand-off views (`make views`) have not been built, since they need both levels routed.
+- Four streams in one set on all eight slices at once stall; the testbench runs that pattern on half the slices.
 - Change orders 1 and 2.
 
 ## Use
@@ -67,15 +79,14 @@ as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run`): model tests, function checks with mutants at both levels, the slice through placement, the floorplan check, early constraint checks and the reset simulation |
+| `make ci` | the test command of continuous integration (`.ci/run`): model tests, function checks with mutants at both levels, the slice through placement, the floorplan check, early constraint checks, the reset simulation and the self-tests of the own checks |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make slice-place`, `make top-place` | each level through placement (see `flow/flow.mk`, `flow/rcn_top/top.mk`) |
+| `make slice-final`, `make top-final` | each level to GDS (see `flow/flow.mk`, `flow/rcn_top/top.mk`) |
+| `make signoff` | the full sign-off run of both levels on the routed designs |
+| `make checks` | the project's own checks on the final layouts: clock tree, cell figures, IR split, flat timing |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
-| `make reset-x`, `make scan-shift-slice` | the project's own netlist checks |
+| `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | the project's own netlist checks |
 
-`build/` holds every result and is rebuilt from the committed files. A clean run of `make ci` at commit 6774303
-passed all 11 steps in about 38 minutes (mutants 21, slice placement 10), above the 20-minute aim.
-
-Figures in this file come from the commits and runs named in the table; the README was last updated at the commit
-that follows 63dded5. Commits after 6774303 touch only the top's floorplan and placement settings, records and this
-file; the top's synthesis and early check were run again on 63dded5 and pass.
+`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit 75bcf23
+passed all 13 steps in 34 minutes (mutants 7 and 9 minutes, slice placement 12), above the 20-minute aim.
