@@ -39,6 +39,10 @@ Placement
      - -0.19
      - taken to the clock tree
 
+``place.png`` shows run 9: the input buffers (blue) in their bands under the columns, the arbiters and merges (red,
+orange and green) in the middle of the strip, the register block (brown) at its west end, and repeaters up the
+middle channel.
+
 Clock tree
 ----------
 
