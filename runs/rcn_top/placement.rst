@@ -6,7 +6,7 @@ its abstract from the slice's placed database of 20:39 (run 5 of the run table).
 at the slow corner: the worst is +8.9 ps in the merge stage, and the arbiters keep +45.1 ps against the +60 ps
 that the change orders need. The worst slack of -166 ps and the TNS of -0.24 ns come from three scan ports.
 The clock is still ideal, and the slice's arcs come from its ideal-clock view, so the figures across slice
-pins are estimates. The layout is in ``place.png``.
+pins are estimates. The picture in ``place.png`` is now that of run 9 (see ``clock.rst``).
 
 Outline
 -------
