@@ -1,7 +1,8 @@
 rcn_slice clock tree and routing
 ================================
 
-Runs 9 to 11 took the slice from placement through the clock tree and global routing, and run 11 to GDS. Slack is
+Runs 9 to 11 took the slice from placement through the clock tree and global routing, and run 11 to GDS and a
+full sign-off run. Slack is
 at the slow corner in mode ``func``, hold at the fast corner, with 5% OCV (10% on the macros), 30 ps of setup
 and 8 ps of hold uncertainty. Figures rest on the macros' typical-only views and are estimates.
 
@@ -65,3 +66,33 @@ Fixes in run 11
 
 The worst paths after the hook end in stage M (``u_hot_table.g_select[*].merge_q``), the same paths that set
 the placed slack.
+
+Detailed routing and sign-off of run 11
+---------------------------------------
+
+Detailed routing took 1 h 52 min on 8 threads (peak 19.9 GB). The first pass left 21,255 violations, mostly
+end-of-line keep-outs on M2 and spacing on M3. They fell to 4,187, 3,428, 239 and 19 in the next four passes, and to
+0 at the end. The final database has 47,727 cells, of
+which 9.18% are SLVT (limit 28%), at 51.9% utilization. After the spare cells' supply pins were joined by the ECO
+step (680 pins, no layout change), the full ``signoff run`` gave:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.072883 ns, u_allocator.l_addr[0]$_DFFE_PP_/QN to
+                      g_bank[1].u_bank.u_ram/wd_in[88]; 182 of 13364 endpoints miss, by 3.901 ns in all
+   FAIL  clocks       slew/func/TT and slew/shift/TT: 92.117 ps (at most 60), 12 of 5826 pins over
+   FAIL  gatesim      0 of 22 items passed
+   PASS  drc, lvs, equiv, grid, ir, routing, placement, electrical, crossings, coverage, bench, power
+
+Hold passes at every corner (worst +4.0 ps at the fast corner), and the slow-corner clock insertion is 295 ps with
+70 ps of skew among the registers. The project's own clock script, which counts the macros' clock pins too, reads
+394.8 ps of insertion and 99.3 ps of skew at the slow corner (84.2 ps at the fast corner) against the slice's 80 ps,
+from a write-back data register to tag macro 2. The worst setup path runs from stage L's address register into bank
+1's write data through three hold buffers, and the bank is clocked 24 ps ahead of the register, since its leaf
+buffer hangs one level above the register leaves. The scan shift through the four chains of the final netlist passes
+(``make scan-shift-slice``).
+
+The gate-level runs fail from every start state in the fence, sweep, merge, evict, backpressure and resets runs
+(a fence acknowledged before one of its sectors reached L2), and from two start states in the others (egress valid
+still high at the fourth edge of the power-on reset). The RTL passes every run and equivalence passes, so the cause
+lies in the start state or in the simulation of the netlist, and it has not been traced.

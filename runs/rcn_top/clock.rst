@@ -127,7 +127,10 @@ channel (y 60 to 110 um), where the flush buses of all eight slices turn towards
    * - 10 of a second round, the clock nets' rules dropped
      - 491
      - 894
+   * - 20 of the second round
+     - 443
+     - 863
 
-The top was not routed in detail, so it has no GDS and no full sign-off run. The next floorplan of the strip must
+The run was stopped in the second round's 23rd iteration. The top was not routed in detail, so it has no GDS and no full sign-off run. The next floorplan of the strip must
 give the buses more room where they meet, for example by placing the arbiters and merges on both sides of the middle
 channel rather than at its mouth.

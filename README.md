@@ -17,7 +17,7 @@ the centre, the three tag macros in a row in the north band, and the standard ce
 ## State
 
 The design is not signed off. The slice is routed to GDS with no router violation and has had a full `signoff run`
-(SIGNOFF FAIL, items below). The top is placed and has its clock tree; its global route did not clear its overflow
+(SIGNOFF FAIL on slack, clocks and gatesim, all listed). The top is placed and has its clock tree; its global route did not clear its overflow
 in the middle of the strip, so it has no GDS and no full sign-off run. The RTL is ready to freeze at commit 6b29400
 (the last RTL change), with a slice die of 165.888 x 166.320 um (27,590 um²) and a top die of 718.956 x 444.960 um
 (319,907 um²), derived in `doc/spec.rst`.
@@ -26,15 +26,16 @@ in the middle of the strip, so it has no GDS and no full sign-off run. The RTL i
 |---|---|---|---|
 | slice setup, slow corner, extracted | 0 ps | -72.9 ps, 182 of 13,364 endpoints, -3.9 ns in all (worst into bank 1's write data) | slice sign-off run, flow commit in the text below |
 | slice hold, all corners | 0 ps | +4.0 ps (fast corner) | as above |
-| slice clock latency and skew | see limits | 295 ps insertion (slow), 70 ps skew | as above |
+| slice clock latency and skew | 600 ps, 80 ps | sign-off: 295 ps insertion and 70 ps skew among registers (slow); own script with the macros' clock pins: 394.8 ps and 99.3 ps (84.2 ps fast) | as above, and `scripts/clock_tree.tcl` |
 | slice clock slew | 60 ps | 92.1 ps at the typical corner, 12 of 5,826 pins | as above |
 | slice DRC, LVS, equivalence, crossings, grid | clean | clean (0 router violations, 0 DRC) | as above |
+| slice static IR drop | 1.5% (its share of 3%) | 0.65% | as above |
 | slice power, workload | none | 52.2 mW, of which 40.3 mW in the macros | as above |
 | SLVT share | at most 28% | slice 9.18% of 47,692 cells | `scripts/cell_stats.py` on the slice's `6_final.odb` |
 | slice utilization | 45% at floorplan | 44.8% at floorplan, 51.9% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
 | top setup after the clock tree | 0 ps | -508.6 ps, -20.8 ns in all, placement parasitics | `runs/rcn_top/clock.rst`, run 10 |
 | insertion delay, top pin to any register | 600 ps | about 1,000 ps (top flops' median 995 ps, slices' pins 619 to 763 ps) | as above |
-| top global route | no overflow | not cleared: 539 overflow after 25 iterations and 894 after 10 more with the clock nets' rules dropped, at the mouth of the middle channel | `runs/rcn_top/clock.rst` |
+| top global route | no overflow | not cleared: 539 overflow after 25 iterations and 863 after 20 more with the clock nets' rules dropped (stopped), at the mouth of the middle channel | `runs/rcn_top/clock.rst` |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
 | mutants | 26 of 30, 14 of 20 in control | slice 27 and 19, top 28 and 16 | `signoff --only mutants` at both levels |
 | coverage | 90% of lines and branches | slice run 98.8% and 98.2% | slice sign-off run |
@@ -58,7 +59,8 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure):
 
-- Slice setup (-72.9 ps) and clock slew (92 ps against 60 at the typical corner).
+- Slice setup (-72.9 ps), clock slew (92 ps against 60 at the typical corner) and clock skew with the macros'
+  clock pins (99.3 ps against 80, own script). The sign-off figures are recorded in `runs/signoff.csv`.
 - Slice gate-level simulation: the testbench fails from random and all-ones start states. The power-on reset
   leaves egress valid high at the fourth `clk` edge from some start states, which the interface forbids after the
   third, and the resets run loses a sector.
