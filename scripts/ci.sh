@@ -34,9 +34,9 @@ verdict() {
 
 step model-test python3 -m unittest discover -s model
 step slice-function verdict "$out/slice-function.txt" \
-  signoff run signoff/rcn_slice.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff/slice-function
+  signoff run signoff/rcn_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/slice-function
 step top-function verdict "$out/top-function.txt" \
-  signoff run signoff/rcn_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff/top-function
+  signoff run signoff/rcn_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/top-function
 step slice-place make slice-place
 step slice-check make slice-check
 step slice-check-bad make slice-check-bad

@@ -17,10 +17,12 @@ the centre, the three tag macros in a row in the north band, and the standard ce
 ## State
 
 The design is not signed off. The slice is routed to GDS with no router violation and has had a full `signoff run`
-(SIGNOFF FAIL on slack, clocks and gatesim, all listed). The top is placed and has its clock tree; its global route did not clear its overflow
-in the middle of the strip, so it has no GDS and no full sign-off run. The RTL is ready to freeze at commit 6b29400
-(the last RTL change), with a slice die of 165.888 x 166.320 um (27,590 um²) and a top die of 718.956 x 444.960 um
-(319,907 um²), derived in `doc/spec.rst`.
+(SIGNOFF FAIL on slack, clocks and gatesim, all now listed). The top is placed and has its clock tree, but its global
+route did not clear its overflow in the middle of the strip, so it has no GDS and no full sign-off run.
+
+The RTL is ready to freeze at commit 6b29400, its last change, with a slice die of 165.888 x 166.320 um (27,590 um²)
+and a top die of 718.956 x 444.960 um (319,907 um²), derived in `doc/spec.rst`. CI runs coverage from now on, and
+every later RTL change needs a reason from a report, a review finding or a failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,8 +45,9 @@ in the middle of the strip, so it has no GDS and no full sign-off run. The RTL i
 | slice cells | about 26,000 (estimate) | 32,313 logic cells at synthesis, HOT_ENTRIES 4 | slice sign-off run |
 
 Figures that rest on the macros' typical-only timing views are estimates. The slice's figures come from its run 11
-(`runs/rcn_slice/routing.rst`), built from flow commit a21e859 and RTL 6b29400, with the spare cells' supply pins
-joined by the ECO step of commit 725a223 and the testbench of that commit.
+(`runs/rcn_slice/routing.rst`), built from the flow of commit 9d6edec and RTL 6b29400, with the spare cells' supply pins
+joined by the ECO step of commit 725a223 and the testbench of that commit. The top's figures come from its run 10
+(`runs/rcn_top/clock.rst`), on the flow of commit 3f6093c.
 
 Closed:
 
@@ -61,9 +64,9 @@ Open (each is in `signoff/pending` with its figure):
 
 - Slice setup (-72.9 ps), clock slew (92 ps against 60 at the typical corner) and clock skew with the macros'
   clock pins (99.3 ps against 80, own script). The sign-off figures are recorded in `runs/signoff.csv`.
-- Slice gate-level simulation: the testbench fails from random and all-ones start states. The power-on reset
-  leaves egress valid high at the fourth `clk` edge from some start states, which the interface forbids after the
-  third, and the resets run loses a sector.
+- Slice gate-level simulation: six runs report a fence acknowledged before one of its sectors reached L2 from every
+  start state, and from two start states egress valid is still high at the fourth `clk` edge of the power-on reset,
+  which the interface forbids after the third. The RTL and equivalence pass; the cause is not traced.
 - The top's clock tree (about 1 ns of insertion against 600 ps, and about 280 ps between its gated and plain flops
   at the fast corner), its hold (not repaired by the flow while the tree is skewed) and its global route overflow.
   Without a routed top there is no top GDS, sign-off run, flat timing, IR split or top scan shift on final data.
@@ -81,7 +84,7 @@ as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run`): model tests, function checks with mutants at both levels, the slice through placement, the floorplan check, early constraint checks, the reset simulation and the self-tests of the own checks |
+| `make ci` | the test command of continuous integration (`.ci/run`): model tests, function checks with coverage and mutants at both levels, the slice through placement, the floorplan check, early constraint checks, the reset simulation and the self-tests of the own checks |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-final`, `make top-final` | each level to GDS (see `flow/flow.mk`, `flow/rcn_top/top.mk`) |
 | `make signoff` | the full sign-off run of both levels on the routed designs |
