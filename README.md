@@ -93,5 +93,6 @@ as signed off.
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | the project's own netlist checks |
 
-`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit 75bcf23
-passed all 13 steps in 34 minutes (mutants 7 and 9 minutes, slice placement 12), above the 20-minute aim.
+`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit 9b78f6a
+passed all 13 steps in 31 minutes (function checks with coverage and mutants 8 and 8.5 minutes, slice placement 10),
+above the 20-minute aim. Later commits change only this file.
