@@ -10,8 +10,8 @@ module rcn_top_tb;
   // clocks and resets
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   real period_ns = 1.111;
 
   initial begin
@@ -343,7 +343,11 @@ module rcn_top_tb;
       held_op[skey] = flit.opcode[2:0];
     end
     expect_image[key] = apply_sector(expect_of(flit.addr), flit.opcode[2:0], flit.mask, flit.data);
-    pending = lane_pending.exists(key) ? lane_pending[key] : '0;
+
+    // In Verilator a wide ?: reads both arms before its condition, and reading a missing key adds the key with the
+    // array's default, which a random start fills. Wide reads of keys that may be missing therefore use an if.
+    pending = '0;
+    if (lane_pending.exists(key)) pending = lane_pending[key];
     for (int lane = 0; lane < lane_count; lane++) begin
       if (flit.mask[lane]) begin
         pending[16*lane +: 16] = pending[16*lane +: 16] + 16'd1;
@@ -360,7 +364,8 @@ module rcn_top_tb;
     end
     if (flit.addr[30]) begin
       longint skey = slice_key(slice, flit.addr);
-      logic [255:0] bits = slice_bits.exists(skey) ? slice_bits[skey] : '0;
+      logic [255:0] bits = '0;
+      if (slice_bits.exists(skey)) bits = slice_bits[skey];
       for (int lane = 0; lane < lane_count; lane++) begin
         if (flit.mask[lane]) begin
           bits[32*lane +: 32] = bits[32*lane +: 32] | flit.data[32*lane +: 32];
@@ -404,7 +409,8 @@ module rcn_top_tb;
                        flit.data[32*lane +: 32]));
       end
     end
-    pending = lane_pending.exists(key) ? lane_pending[key] : '0;
+    pending = '0;
+    if (lane_pending.exists(key)) pending = lane_pending[key];
     for (int lane = 0; lane < lane_count; lane++) begin
       if (flit.mask[lane]) begin
         if (pending[16*lane +: 16] == 16'd0) begin
@@ -2761,9 +2767,12 @@ module rcn_top_tb;
     transfers[1] = 0;
 
     // both resets at the start of every run
+    // Both resets fall just after time 0 rather than start low. A level that is low from time 0 has no edge, so
+    // the synchronizers of a random start would clear only at the first clock edge instead of at the fall.
+    #0.1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    #50.0;
+    #49.9;
     reg_rst_n = 1'b1;
     #1.3;
     rst_n = 1'b1;
