@@ -11,7 +11,7 @@ TOP_SPEF_DIR ?= $(BUILD)/signoff/rcn_top/parasitics
 .PHONY: checks clock-tree clock-tree-selftest cell-stats cell-stats-selftest ir-split ir-split-selftest \
 	flat-timing flat-timing-trial flat-timing-selftest
 
-checks: clock-tree cell-stats ir-split flat-timing
+checks: clock-tree cell-stats ir-split flat-timing margins
 
 # insertion, skew and clock slew per corner and mode; the top adds each slice's own insertion
 clock-tree:
@@ -124,3 +124,32 @@ scan-shift-top-selftest: $(BUILD)/scan/rcn_top.v $(BUILD)/scan/rcn_top_slice.v
 	if $(PYTHON) scripts/scan_shift.py $(SCAN_TOP_ARGS) --out $(BUILD)/scan/top_cut \
 	  $(BUILD)/scan/rcn_top_cut.v $(BUILD)/scan/rcn_top_slice.v > $(BUILD)/scan/top_cut.log; then exit 1; fi
 	grep -q '^chain [0-9]*: open after' $(BUILD)/scan/top_cut.log
+
+# setup reserves for the change orders: stage M keeps 40 ps and the arbiters 60 ps, register to register
+MARGIN_SLICE_NETLIST ?= $(FLAT_SLICE_NETLIST)
+MARGIN_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
+
+.PHONY: margins margins-selftest
+
+margins:
+	mkdir -p $(CHECKS)/margins
+	status=0; \
+	GROUP_FROM=registers GROUP_TOP=rcn_slice GROUP_NETLISTS=$(MARGIN_SLICE_NETLIST) GROUP_SPEF=$(SLICE_SPEF_DIR)/SS.spef \
+	  GROUP_SDC=flow/rcn_slice/rcn_slice_func.sdc GROUP_REPORT=$(CHECKS)/margins/rcn_slice.txt \
+	  GROUP_ENDPOINTS='stage_m u_hot_table*/D 40' \
+	  sta -no_init -exit scripts/group_slack.tcl > $(CHECKS)/margins/rcn_slice.log 2>&1 || status=1; \
+	GROUP_FROM=registers GROUP_TOP=rcn_top GROUP_NETLISTS=$(MARGIN_TOP_NETLIST) GROUP_LIBS=$(SLICE_VIEWS_DIR)/rcn_slice_slow.lib \
+	  GROUP_SPEF=$(TOP_SPEF_DIR)/SS.spef GROUP_SDC=flow/rcn_top/rcn_top_func.sdc GROUP_REPORT=$(CHECKS)/margins/rcn_top.txt \
+	  GROUP_ENDPOINTS='arbiters g_egress*u_arbiter*/D 60' \
+	  sta -no_init -exit scripts/group_slack.tcl > $(CHECKS)/margins/rcn_top.log 2>&1 || status=1; \
+	grep -H "^FAIL\|^PASS\|^result" $(CHECKS)/margins/rcn_slice.txt $(CHECKS)/margins/rcn_top.txt; \
+	exit $$status
+
+# a reserve no path can keep must fail
+margins-selftest:
+	mkdir -p $(CHECKS)/margins
+	! GROUP_FROM=registers GROUP_TOP=rcn_slice GROUP_NETLISTS=$(MARGIN_SLICE_NETLIST) GROUP_SPEF=$(SLICE_SPEF_DIR)/SS.spef \
+	  GROUP_SDC=flow/rcn_slice/rcn_slice_func.sdc GROUP_REPORT=$(CHECKS)/margins/selftest.txt \
+	  GROUP_ENDPOINTS='stage_m u_hot_table*/D 2000' \
+	  sta -no_init -exit scripts/group_slack.tcl > $(CHECKS)/margins/selftest.log 2>&1
+	grep -q '^FAIL stage_m' $(CHECKS)/margins/selftest.txt

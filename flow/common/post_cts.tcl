@@ -12,6 +12,7 @@ estimate_parasitics -placement
 
 # the port budgets follow the top's tree, now delayed for the slices
 if { [info exists ::env(SLICE_CLOCK_TRUNK)] } {
+  rcn_balance_gated_flops
   rcn_build_slice_trunk
   read_sdc $::env(RCN_SDC_FILE)
   set_propagated_clock [all_clocks]

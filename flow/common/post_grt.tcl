@@ -1,6 +1,10 @@
 # Placement parasitics missed the global routes by hundreds of picoseconds on the slice, so setup and
 # hold are repaired once more on the routes. The flow's own repair at this step starts with
 # repair_design, which legalizes the whole block after every thousand nets and ran past an hour.
+# the port budgets follow the built tree, and the constraints may have changed since it was built
+set ::clock_tree_built 1
+read_sdc $::env(RCN_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -22,6 +22,10 @@ export RCN_FLOW_DIR = $(RCN_FLOW)
 export SLICE_VIEWS ?= $(RCN_ROOT)/build/flow/rcn_top/slice
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rcn_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rcn_slice_slow.lib
+export SLICE_GDS ?= $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+# the slice's SRAMs have abstracts only
+export GDS_ALLOW_EMPTY = fake.*
 
 # corners and threshold voltages
 export CORNER = WC
@@ -43,7 +47,7 @@ export ADDER_MAP_FILE =
 # floorplan
 export SLICE_MARGIN = 10
 export SLICE_CHANNEL = 12
-export STRIP_HEIGHT = 90
+export STRIP_HEIGHT = 120
 export CORE_INSET = 2.16
 export EGRESS_PIN_STEP = 4
 export PRE_FLOORPLAN_TCL = $(RCN_FLOW)/outline.tcl
@@ -90,9 +94,7 @@ export MACRO_CLOCK_WINDOW = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-# The top's own tree reaches its gated flops about 280 ps before its plain ones at the fast corner, and hold
-# repair ran out of buffers at 13,748 (RSZ-0060). Hold is left to the sign-off report until the tree is rebuilt.
-export REPAIR_HOLD = 0
+export REPAIR_HOLD = 1
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 20
 
@@ -101,5 +103,6 @@ export TNS_END_PERCENT = 20
 # every thousand nets and ran past an hour on the slice, so timing alone is repaired there by hook.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(RCN_COMMON)/post_grt.tcl
+export FASTROUTE_TCL = $(RCN_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

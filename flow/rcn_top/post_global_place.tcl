@@ -1,5 +1,8 @@
 # top's own scan chains, on scan_in and scan_out bits 32 to 35
 source $::env(RCN_COMMON)/scan_stitch.tcl
 
+# top's registers into the strip
+source $::env(RCN_FLOW_DIR)/control_region.tcl
+
 # spare cells beside the arbiters
 source $::env(RCN_COMMON)/spare_cells.tcl

@@ -18,8 +18,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path 8 -hold -from [get_ports scan_en] -to [get_clocks clk]
 
   # scan_en is timed on clk, so its hold to the reg_clk scan flops compares
-  # unrelated edges; the clock crossing bound covers its setup
+  # unrelated edges
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
+
+  # Its setup to the reg_clk scan flops gets the shift period too, in place of
+  # the one-period bound of the clock crossings below. Held to that bound, its
+  # buffer tree across the die set the flow's worst slack (-471 ps, top run 12).
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # slices

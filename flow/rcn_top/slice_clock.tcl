@@ -59,20 +59,25 @@ proc rcn_arrival { pin } {
   return $value
 }
 
-proc rcn_register_median {} {
-  set arrivals {}
+# median clock arrival of the top's flops at the slow and the fast corner
+proc rcn_top_medians {} {
+  set slow {}
+  set fast {}
   foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_cells -of_objects $pin]
     if { [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]] } {
       continue
     }
-    set value [get_property $pin arrival_max_rise]
-    if { $value ne "" && $value ne "INF" && $value ne "-INF" } {
-      lappend arrivals $value
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if { $late ne "" && $late ne "INF" && $late ne "-INF" && $early ne "" && $early ne "INF" && $early ne "-INF" } {
+      lappend slow $late
+      lappend fast $early
     }
   }
-  set sorted [lsort -real $arrivals]
-  return [lindex $sorted [expr { [llength $sorted] / 2 }]]
+  set slow [lsort -real $slow]
+  set fast [lsort -real $fast]
+  return [list [lindex $slow [expr { [llength $slow] / 2 }]] [lindex $fast [expr { [llength $fast] / 2 }]]]
 }
 
 # a chain of count buffers in front of the loads of net, beside the buffer at x y
@@ -110,6 +115,8 @@ proc rcn_stage_delay {} {
   set c [rcn_drive slice_clk_pilot_2 [expr { $x + 2.0 }] [expr { $y + 8.0 }] $second $third]
   estimate_parasitics -placement
   set delay [expr { [rcn_arrival [get_pins slice_clk_pilot_2/A]] - [rcn_arrival [get_pins slice_clk_pilot_1/A]] }]
+  set fast [expr { [get_property [get_pins slice_clk_pilot_2/A] arrival_min_rise] - [get_property [get_pins slice_clk_pilot_1/A] arrival_min_rise] }]
+  set ::rcn_fast_stage_delay $fast
   foreach inst [list $a $b $c] {
     odb::dbInst_destroy $inst
   }
@@ -119,6 +126,44 @@ proc rcn_stage_delay {} {
   return $delay
 }
 
+proc rcn_stage_delays {} {
+  set slow [rcn_stage_delay]
+  return [list $slow $::rcn_fast_stage_delay]
+}
+
+# a chain of buffers from net input along the points, returning the last net
+proc rcn_buffer_path { prefix input points } {
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set output [rcn_slice_clock_net ${prefix}_net$index]
+    rcn_drive ${prefix}_$index $x $y $input $output
+    set input $output
+    incr index
+  }
+  return $input
+}
+
+# points every step from one point to another, the last one included
+proc rcn_steps { from to step } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set count [expr { max(1, int(ceil($length / $step))) }]
+  set points {}
+  for { set index 1 } { $index <= $count } { incr index } {
+    set fraction [expr { double($index) / $count }]
+    lappend points [list [expr { $x0 + ($x1 - $x0) * $fraction }] [expr { $y0 + ($y1 - $y0) * $fraction }]]
+  }
+  return $points
+}
+
+# The slices are fed by an H-tree of their own, so that every slice pin is reached over the same length of
+# wire and the same number of buffers at every corner. A first version padded the early slices with delay
+# buffers instead, and at the fast corner the padded slices came about 240 ps before the others. The trunk runs
+# along the strip to the middle channel and up it to the centre of the slice array; from there one branch
+# crosses each half of the array on M6 to the channel between its two columns, and splits up and down that
+# channel to the row gap and to the strip, where a leaf buffer below each pin drives it.
 proc rcn_build_slice_trunk {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -128,7 +173,7 @@ proc rcn_build_slice_trunk {} {
   set trunk_y $::env(SLICE_CLOCK_TRUNK_Y)
   set step $::env(SLICE_CLOCK_STEP)
 
-  # slice pins by row, and the channels between columns
+  # slice pins by row and column
   set south {}
   set north {}
   set middle [expr { [[$block getDieArea] yMax] / 2.0 / $dbu }]
@@ -142,123 +187,130 @@ proc rcn_build_slice_trunk {} {
   }
   set south [lsort -real -index 0 $south]
   set north [lsort -real -index 0 $north]
-  set south_top [[[lindex $south 0 2] getInst] getBBox]
-  set north_bottom [[[lindex $north 0 2] getInst] getBBox]
-  set row_gap_y [expr { ([$south_top yMax] + [$north_bottom yMin]) / 2.0 / $dbu }]
-
-  # trunk along the strip, one buffer a step, from the port to the last column
-  set east [lindex $south end 0]
-  set trunk_nets {}
-  set trunk_x {}
-  set input $root
-  set x $port_x
-  set index 0
-  while { $x <= $east + $step } {
-    set output [rcn_slice_clock_net slice_clk_trunk_net$index]
-    rcn_drive slice_clk_trunk_$index [expr { max($x, 2.0) }] [expr { $index == 0 ? $port_y + 2.0 : $trunk_y }] $input $output
-    lappend trunk_nets $output
-    lappend trunk_x $x
-    set input $output
-    set x [expr { $x + $step }]
-    incr index
+  if { [llength $south] != 4 || [llength $north] != 4 } {
+    utl::error FLW 739 "slice clocks: expected four slices a row, found [llength $south] and [llength $north]"
   }
-
-  # the trunk net that passes x
-  proc trunk_at { x trunk_x trunk_nets } {
-    set best 0
-    foreach position $trunk_x net $trunk_nets {
-      if { $position <= $x } {
-        set best $net
-      }
-    }
-    return $best
-  }
-
-  # south row: a leaf below each pin
-  set leaves {}
+  set columns {}
   foreach entry $south {
-    lassign $entry x y iterm
-    set net [rcn_slice_clock_net slice_clk_[[$iterm getInst] getName]]
-    set leaf [rcn_drive slice_clk_leaf_[[$iterm getInst] getName] $x [expr { $y - 4.0 }] \
-      [trunk_at $x $trunk_x $trunk_nets] $net]
-    $iterm connect $net
-    lappend leaves [list $leaf $iterm $x [expr { $y - 4.0 }]]
+    lappend columns [[lindex $entry 2] getInst]
   }
+  proc channel_between { left right } {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr { ([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2.0 / $dbu }]
+  }
+  set west_x [channel_between [lindex $columns 0] [lindex $columns 1]]
+  set middle_x [channel_between [lindex $columns 1] [lindex $columns 2]]
+  set east_x [channel_between [lindex $columns 2] [lindex $columns 3]]
+  set south_box [[lindex $columns 0] getBBox]
+  set north_box [[[lindex $north 0 2] getInst] getBBox]
+  set leaf_south_y [expr { [$south_box yMin] / double($dbu) - 4.0 }]
+  set row_gap_y [expr { ([$south_box yMax] + [$north_box yMin]) / 2.0 / $dbu }]
+  set centre_y [expr { ($leaf_south_y + $row_gap_y) / 2.0 }]
 
-  # north row: a riser up the channel between each pair of columns, then a leaf below each pin
-  for { set pair 0 } { $pair < [llength $north] } { incr pair 2 } {
-    set left [lindex $north $pair]
-    set right [lindex $north [expr { $pair + 1 }]]
-    set left_inst [[lindex $left 2] getInst]
-    set right_inst [[lindex $right 2] getInst]
-    set channel_x [expr { ([[$left_inst getBBox] xMax] + [[$right_inst getBBox] xMin]) / 2.0 / $dbu }]
-    set input [trunk_at $channel_x $trunk_x $trunk_nets]
-    set y $trunk_y
-    set riser 0
-    while { $y + $step < $row_gap_y } {
-      set y [expr { $y + $step }]
-      set output [rcn_slice_clock_net slice_clk_riser${pair}_net$riser]
-      rcn_drive slice_clk_riser${pair}_$riser $channel_x $y $input $output
-      set input $output
-      incr riser
-    }
-    set output [rcn_slice_clock_net slice_clk_riser${pair}_net$riser]
-    rcn_drive slice_clk_riser${pair}_$riser $channel_x $row_gap_y $input $output
-    foreach entry [list $left $right] {
-      lassign $entry x pin_y iterm
-      set net [rcn_slice_clock_net slice_clk_[[$iterm getInst] getName]]
-      set leaf [rcn_drive slice_clk_leaf_[[$iterm getInst] getName] $x $row_gap_y $output $net]
-      $iterm connect $net
-      lappend leaves [list $leaf $iterm $x $row_gap_y]
+  # trunk along the strip and up the middle channel
+  set points [rcn_steps [list $port_x [expr { $port_y + 2.0 }]] [list $middle_x $trunk_y] $step]
+  set points [linsert $points 0 [list [expr { max($port_x, 2.0) }] [expr { $port_y + 2.0 }]]]
+  set trunk [rcn_buffer_path slice_clk_trunk $root $points]
+  set centre [rcn_buffer_path slice_clk_riser $trunk [rcn_steps [list $middle_x $trunk_y] [list $middle_x $centre_y] $step]]
+
+  # branches, one a half of the array
+  set leaves {}
+  foreach half {0 1} branch_x [list $west_x $east_x] {
+    set branch [rcn_buffer_path slice_clk_branch$half $centre [list [list $branch_x $centre_y]]]
+    foreach row {south north} level_y [list $leaf_south_y $row_gap_y] {
+      set level [rcn_buffer_path slice_clk_${row}$half $branch [list [list $branch_x $level_y]]]
+      foreach entry [lrange [set $row] [expr { 2 * $half }] [expr { 2 * $half + 1 }]] {
+        lassign $entry x pin_y iterm
+        set name [[$iterm getInst] getName]
+        set net [rcn_slice_clock_net slice_clk_$name]
+        set leaf [rcn_drive slice_clk_leaf_$name $x $level_y $level $net]
+        $iterm connect $net
+        lappend leaves [list $leaf $iterm $x $level_y]
+      }
     }
   }
 
   detailed_placement
   estimate_parasitics -placement
 
-  # pad every slice to the latest one
-  set latest 0
-  foreach entry $leaves {
-    set latest [expr { max($latest, [rcn_arrival [get_pins [[[lindex $entry 1] getInst] getName]/clk]]) }]
-  }
+  # small residues are padded
   set delay [rcn_stage_delay]
   set before {}
   foreach entry $leaves {
     lappend before [format %.1f [rcn_arrival [get_pins [[[lindex $entry 1] getInst] getName]/clk]]]
   }
-  utl::info FLW 734 "slice clocks: trunk alone reaches the slice pins at $before ps, latest [format %.1f $latest]"
-  foreach entry $leaves {
-    lassign $entry leaf iterm x y
-    set name [[$iterm getInst] getName]
-    set arrival [rcn_arrival [get_pins $name/clk]]
-    set count [expr { int(($latest - $arrival) / $delay + 0.5) }]
-    set input [[$leaf findITerm A] getNet]
-    [$leaf findITerm A] disconnect
-    for { set index 0 } { $index < $count } { incr index } {
-      set output [rcn_slice_clock_net slice_clk_pad_${name}_net$index]
-      rcn_drive slice_clk_pad_${name}_$index [expr { $x + 1.0 * $index }] [expr { $y - 2.0 }] $input $output
-      set input $output
+  utl::info FLW 734 "slice clocks: the tree alone reaches the slice pins at $before ps"
+  # Legalizing moves the pads and the trunk's buffers, so the pads are measured again and topped up
+  # until every slice is within half a stage of the latest.
+  for { set round 0 } { $round < 4 } { incr round } {
+    set arrivals {}
+    foreach entry $leaves {
+      lappend arrivals [rcn_arrival [get_pins [[[lindex $entry 1] getInst] getName]/clk]]
     }
-    [$leaf findITerm A] connect $input
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set added 0
+    foreach entry $leaves arrival $arrivals {
+      lassign $entry leaf iterm x y
+      set name [[$iterm getInst] getName]
+      set count [expr { int(($latest - $arrival) / $delay + 0.5) }]
+      set input [[$leaf findITerm A] getNet]
+      [$leaf findITerm A] disconnect
+      for { set index 0 } { $index < $count } { incr index } {
+        set output [rcn_slice_clock_net slice_clk_pad_${name}_${round}_net$index]
+        rcn_drive slice_clk_pad_${name}_${round}_$index [expr { $x + 1.0 * $index }] [expr { $y - 2.0 - 0.27 * $round }] \
+          $input $output
+        set input $output
+      }
+      [$leaf findITerm A] connect $input
+      incr added $count
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    utl::info FLW 735 "slice clocks: pad round $round, latest [format %.1f $latest] ps, $added pads added"
+    if { $added == 0 } {
+      break
+    }
   }
-  detailed_placement
-  estimate_parasitics -placement
 
-  # the top's flops meet the slices' own flops, the view's insertion after the slice pins
-  set slices {}
+  # The top's flops meet the middle of the slices' own insertion, at the slow and the fast corner alike:
+  # the delay at the top's root takes the count of stages that leaves the smaller of the two differences.
+  proc view_insertion { corner kind } {
+    set view [open $::env(SLICE_VIEWS)/rcn_slice_$corner.lib]
+    set text [read $view]
+    close $view
+    if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+      $text -> value] } {
+      utl::error FLW 732 "slice clocks: no ${kind}_clock_tree_path in the slice's $corner view"
+    }
+    return $value
+  }
+  set slow_insertion [expr { ([view_insertion slow min] + [view_insertion slow max]) / 2.0 }]
+  set fast_insertion [expr { ([view_insertion fast min] + [view_insertion fast max]) / 2.0 }]
+  set insertion [view_insertion slow max]
+  set slow_pins {}
+  set fast_pins {}
   foreach entry $leaves {
-    lappend slices [rcn_arrival [get_pins [[[lindex $entry 1] getInst] getName]/clk]]
+    set pin [get_pins [[[lindex $entry 1] getInst] getName]/clk]
+    lappend slow_pins [rcn_arrival $pin]
+    lappend fast_pins [get_property $pin arrival_min_rise]
   }
-  set slice_arrival [expr { [tcl::mathfunc::max {*}$slices] }]
-  set view [open $::env(SLICE_VIEWS)/rcn_slice_slow.lib]
-  set text [read $view]
-  close $view
-  if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion] } {
-    utl::error FLW 732 "slice clocks: no max_clock_tree_path in the slice's slow view"
+  set slow_target [expr { [tcl::mathfunc::max {*}$slow_pins] + $slow_insertion }]
+  set fast_target [expr { [tcl::mathfunc::min {*}$fast_pins] + $fast_insertion }]
+  lassign [rcn_top_medians] slow_median fast_median
+  lassign [rcn_stage_delays] delay fast_delay
+  set count 0
+  set best_error 1e9
+  for { set stages -30 } { $stages <= 40 } { incr stages } {
+    set error [expr { max(abs($slow_target - $slow_median - $stages * $delay),
+                          abs($fast_target - $fast_median - $stages * $fast_delay)) }]
+    if { $error < $best_error } {
+      set count $stages
+      set best_error $error
+    }
   }
-  set target [expr { $slice_arrival + $insertion }]
-  set median [rcn_register_median]
-  set count [expr { int(($target - $median) / $delay + 0.5) }]
+  utl::info FLW 740 "slice clocks: slices' registers at [format %.1f $slow_target] ps slow and\
+    [format %.1f $fast_target] ps fast, top flops' median [format %.1f $slow_median] and [format %.1f $fast_median],\
+    $count stages at the root, [format %.1f $best_error] ps left"
   set trunk_first [$block findInst slice_clk_trunk_0]
   if { $count > 0 } {
     # everything on the port's net but the trunk waits behind the chain
@@ -282,8 +334,156 @@ proc rcn_build_slice_trunk {} {
   foreach entry $leaves {
     lappend slices [format %.1f [rcn_arrival [get_pins [[[lindex $entry 1] getInst] getName]/clk]]]
   }
-  set target [expr { [tcl::mathfunc::max {*}$slices] + $insertion }]
+  lassign [rcn_top_medians] slow_median fast_median
   utl::info FLW 733 "slice clocks: slice pins at $slices ps, view insertion [format %.1f $insertion],\
-    top flops' median [format %.1f [rcn_register_median]] against [format %.1f $target] ps,\
+    top flops' median [format %.1f $slow_median] ps slow and [format %.1f $fast_median] ps fast,\
     $count stages of [format %.1f $delay] ps at the root (negative: ahead of the trunk)"
+}
+
+# The tree builder keeps the clock gates and the plain flops on trees of their own and balanced them
+# coarsely (top run 10: gated flops 280 ps ahead at the fast corner). The earlier group is delayed in front
+# of the topmost buffers that serve it alone, by whole stages, to meet the other group's median.
+proc rcn_clock_path { iterm root } {
+  set path {}
+  set net [$iterm getNet]
+  while { $net ne "NULL" && $net ne $root } {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+        break
+      }
+    }
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    lappend path $inst
+    set input NULL
+    foreach candidate [$inst getITerms] {
+      if { [$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK" } {
+        set input $candidate
+        break
+      }
+    }
+    if { $input eq "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+proc rcn_balance_gated_flops {} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $::env(RCN_CLOCK_PORT)] getNet]
+
+  # each flop's path to the port, and the groups that every buffer serves
+  set paths {}
+  set serves {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if { [string match ICG* $master] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set path [rcn_clock_path $iterm $root]
+    set group plain
+    foreach inst $path {
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        set group gated
+      }
+    }
+    lappend paths [list $pin $group $path]
+    foreach inst $path {
+      dict set serves [$inst getName] $group 1
+    }
+  }
+
+  # medians at both corners and exclusive entries of both groups
+  foreach group {plain gated} {
+    set late($group) {}
+    set early_arrivals($group) {}
+    set entries($group) {}
+  }
+  foreach entry $paths {
+    lassign $entry pin group path
+    set value [get_property $pin arrival_max_rise]
+    set fast [get_property $pin arrival_min_rise]
+    if { $value ne "" && $value ne "INF" && $value ne "-INF" && $fast ne "" && $fast ne "INF" && $fast ne "-INF" } {
+      lappend late($group) $value
+      lappend early_arrivals($group) $fast
+    }
+    set top NULL
+    foreach inst $path {
+      if { [dict size [dict get $serves [$inst getName]]] == 1 } {
+        set top $inst
+      }
+    }
+    if { $top ne "NULL" && [lsearch -exact $entries($group) $top] < 0 } {
+      lappend entries($group) $top
+    }
+  }
+  foreach group {plain gated} {
+    if { [llength $late($group)] == 0 } {
+      utl::info FLW 736 "clock groups: no $group flops, nothing to balance"
+      return
+    }
+    set sorted [lsort -real $late($group)]
+    set slow_median($group) [lindex $sorted [expr { [llength $sorted] / 2 }]]
+    set sorted [lsort -real $early_arrivals($group)]
+    set fast_median($group) [lindex $sorted [expr { [llength $sorted] / 2 }]]
+  }
+
+  # stages that leave the smaller of the two corners' differences; positive counts delay the plain flops
+  lassign [rcn_stage_delays] slow_delay fast_delay
+  set slow_difference [expr { $slow_median(gated) - $slow_median(plain) }]
+  set fast_difference [expr { $fast_median(gated) - $fast_median(plain) }]
+  set best 0
+  set best_error [expr { max(abs($slow_difference), abs($fast_difference)) }]
+  for { set stages -30 } { $stages <= 30 } { incr stages } {
+    set error [expr { max(abs($slow_difference - $stages * $slow_delay), abs($fast_difference - $stages * $fast_delay)) }]
+    if { $error < $best_error } {
+      set best $stages
+      set best_error $error
+    }
+  }
+  set early [expr { $best > 0 ? "plain" : "gated" }]
+  set count [expr { abs($best) }]
+  utl::info FLW 737 "clock groups: plain flops' median [format %.1f $slow_median(plain)] ps slow,\
+    [format %.1f $fast_median(plain)] ps fast, gated [format %.1f $slow_median(gated)] and\
+    [format %.1f $fast_median(gated)] ps, $count stages of [format %.1f $slow_delay] and [format %.1f $fast_delay] ps\
+    in front of [llength $entries($early)] $early entries, [format %.1f $best_error] ps left"
+  if { $count == 0 } {
+    return
+  }
+  if { [llength $entries($early)] > 16 } {
+    utl::error FLW 738 "clock groups: the $early flops have [llength $entries($early)] entries of their own"
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach inst $entries($early) {
+    set input NULL
+    foreach candidate [$inst getITerms] {
+      if { [$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK" } {
+        set input $candidate
+      }
+    }
+    lassign [$inst getLocation] x y
+    set x [expr { double($x) / $dbu }]
+    set y [expr { double($y) / $dbu }]
+    set net [$input getNet]
+    $input disconnect
+    for { set stage 0 } { $stage < $count } { incr stage } {
+      set output [rcn_slice_clock_net top_clk_${early}_${index}_net$stage]
+      rcn_drive top_clk_${early}_${index}_$stage [expr { $x + 1.0 * $stage }] [expr { $y + 1.4 }] $net $output
+      set net $output
+    }
+    $input connect $net
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
