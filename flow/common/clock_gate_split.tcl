@@ -100,5 +100,5 @@ proc rcn_split_clock_gates { limit } {
     utl::info FLW 711 "clock gates: $name drives [llength $sinks] registers, split into [llength $groups]"
   }
   utl::info FLW 712 "clock gates: $copies copies added"
-  detailed_placement
+  detailed_placement {*}$::rcn_legalize_args
 }

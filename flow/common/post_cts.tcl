@@ -1,3 +1,9 @@
+# Buffers that repair puts on wires over the slices can be 80 um from the nearest row.
+set ::rcn_legalize_args {}
+if { [info exists ::env(RCN_MAX_DISPLACEMENT)] } {
+  set ::rcn_legalize_args [list -max_displacement $::env(RCN_MAX_DISPLACEMENT)]
+}
+
 # port budgets count from the mean clock arrival, which exists only once the tree is built,
 # so the constraints are read again before timing repair (the flow skips its own repair here)
 set ::clock_tree_built 1
@@ -7,7 +13,7 @@ estimate_parasitics -placement
 
 source $::env(RCN_COMMON)/macro_clock.tcl
 rcn_attach_macro_clocks
-detailed_placement
+detailed_placement {*}$::rcn_legalize_args
 estimate_parasitics -placement
 
 # the port budgets follow the top's tree, now delayed for the slices
@@ -21,7 +27,7 @@ if { [info exists ::env(SLICE_CLOCK_TRUNK)] } {
 
 # the split clock gates' enables and scan enable, and the macros' new clock wires, are unbuffered
 repair_design_helper
-detailed_placement
+detailed_placement {*}$::rcn_legalize_args
 estimate_parasitics -placement
 
 report_clock_skew
@@ -30,7 +36,7 @@ if { $::env(REPAIR_HOLD) } {
 } else {
   repair_timing_helper -setup
 }
-detailed_placement
+detailed_placement {*}$::rcn_legalize_args
 check_placement -verbose
 
 # the stage's own report comes before this hook

@@ -1,3 +1,9 @@
+# Buffers that repair puts on wires over the slices can be 80 um from the nearest row.
+set ::rcn_legalize_args {}
+if { [info exists ::env(RCN_MAX_DISPLACEMENT)] } {
+  set ::rcn_legalize_args [list -max_displacement $::env(RCN_MAX_DISPLACEMENT)]
+}
+
 # Placement parasitics missed the global routes by hundreds of picoseconds on the slice, so setup and
 # hold are repaired once more on the routes. The flow's own repair at this step starts with
 # repair_design, which legalizes the whole block after every thousand nets and ran past an hour.
@@ -16,7 +22,7 @@ if { $::env(REPAIR_HOLD) } {
 } else {
   repair_timing_helper -setup
 }
-detailed_placement
+detailed_placement {*}$::rcn_legalize_args
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 
 estimate_parasitics -global_routing

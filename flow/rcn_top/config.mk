@@ -92,6 +92,8 @@ export SLICE_CLOCK_STEP = 80
 export CLOCK_GATE_SINKS = 32
 export MACRO_CLOCK_WINDOW = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+# in um, x and y; the default of 500 sites and 100 rows (27 um) stopped legalization after the tree (DPL-0036)
+export RCN_MAX_DISPLACEMENT = 200 200
 export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export REPAIR_HOLD = 1

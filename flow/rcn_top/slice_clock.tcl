@@ -230,7 +230,7 @@ proc rcn_build_slice_trunk {} {
     }
   }
 
-  detailed_placement
+  detailed_placement {*}$::rcn_legalize_args
   estimate_parasitics -placement
 
   # small residues are padded
@@ -264,7 +264,7 @@ proc rcn_build_slice_trunk {} {
       [$leaf findITerm A] connect $input
       incr added $count
     }
-    detailed_placement
+    detailed_placement {*}$::rcn_legalize_args
     estimate_parasitics -placement
     utl::info FLW 735 "slice clocks: pad round $round, latest [format %.1f $latest] ps, $added pads added"
     if { $added == 0 } {
@@ -328,7 +328,7 @@ proc rcn_build_slice_trunk {} {
     }
     [$trunk_first findITerm A] connect $input
   }
-  detailed_placement
+  detailed_placement {*}$::rcn_legalize_args
   estimate_parasitics -placement
   set slices {}
   foreach entry $leaves {
@@ -484,6 +484,6 @@ proc rcn_balance_gated_flops {} {
     $input connect $net
     incr index
   }
-  detailed_placement
+  detailed_placement {*}$::rcn_legalize_args
   estimate_parasitics -placement
 }
