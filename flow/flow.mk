@@ -17,7 +17,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(RCN_CORES) \
 	'DONT_USE_CELLS=$(SLICE_DONT_USE)'
 
-.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco
 .PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-clean
 
 # stages
@@ -48,6 +48,19 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_ORFS) finish
 	ECO_DATABASE=$(SLICE_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# timing ECO on the routed slice, written as a variant of its own beside base
+SLICE_ECO_VARIANT ?= eco
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_ECO_VARIANT)
+SLICE_ECO_SPEF ?= $(RCN_ROOT)/build/signoff/rcn_slice/parasitics
+# clock pins above 50 ps get a leaf of their own, against sign-off's 60 ps at the typical corner
+SLICE_ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_WIRE_DELAY=8
+
+slice-eco: slice-final
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_slice/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SPEF_DIR=$(SLICE_ECO_SPEF) $(SLICE_ECO_ARGS)
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) do-6_report do-gds
+	ECO_DATABASE=$(SLICE_ECO_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # rerun one stage or step from the saved database before it, e.g. slice-redo-place or slice-redo-3_3_place_gp
 slice-redo-%:
