@@ -1,10 +1,14 @@
 include = "signoff/rcn_slice.limits.toml"
 design = "designs/rcn_slice.json"
 
+# the layout under judgement: base, or eco for the timing ECO on it (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/rcn_slice/results/asap7/rcn_slice/base/1_2_yosys.v"
-odb = "build/flow/rcn_slice/results/asap7/rcn_slice/base/6_final.odb"
-gds = "build/flow/rcn_slice/results/asap7/rcn_slice/base/6_final.gds"
+odb = "build/flow/rcn_slice/results/asap7/rcn_slice/$variant/6_final.odb"
+gds = "build/flow/rcn_slice/results/asap7/rcn_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
