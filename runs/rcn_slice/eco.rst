@@ -1,0 +1,196 @@
+rcn_slice timing ECO
+====================
+
+The routed slice of run 11 (variant ``base``) failed sign-off on setup at the slow corner and on clock slew at
+the typical corner. The timing ECO stage changes that database in place, routes the changed nets again and
+writes the variant ``eco`` beside it (``results/asap7/rcn_slice/eco``). It is run by ``make slice-eco`` (from
+``flow/flow.mk``), which runs ``flow/rcn_slice/eco_timing.tcl`` through the ORFS makefile, then the flow's
+final report, GDS merge and supply join on the result. Sign-off judges it with
+``signoff run signoff/rcn_slice.toml -D variant=eco``. Slack is in mode ``func``, setup at SS and hold at FF,
+with 5% OCV (10% on the macros) and 30 ps of setup and 8 ps of hold uncertainty.
+
+Cause
+-----
+
+Setup failed on these endpoints in sign-off's run of ``base``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst ps
+     - from
+   * - ``g_bank[*].u_bank.u_ram/wd_in``
+     - 115
+     - -72.9
+     - ``u_allocator.l_addr[0]``
+   * - ``u_tag_store.g_macro[*].u_ram.u_ram/wdata_in``
+     - 22
+     - -51.7
+     - ``u_allocator.l_addr[0]``
+   * - ``u_hot_table.g_select[*].merge_q[*]``
+     - 31
+     - -49.0
+     - ``ingress_addr[6]``
+   * - ``u_ingress.u_skid_gate.u_icg*/ENA``
+     - 12
+     - -29.6
+     - ``ingress_mask[6]``
+   * - ``u_hot_table.held_equal``, ``live_equal``
+     - 2
+     - -1.0
+     - ``ingress_addr``
+
+The allocator's address compare fans out through a tree of placement buffers to the write data of all four
+banks and the tag macros. Near each bank the path passes three hold buffers (``BUFx2``), one of which drove
+17 fF at a slew of 139 ps, and the bank is clocked 24 ps ahead of the register that launches the path. Hold at
+``wd_in[88]`` had 84 ps to spare at FF. The hot table and clock gate paths start at input ports with their
+600 ps budget and pass four levels of ``OR4``/``OR5`` in the address compare.
+
+The 12 clock pins over the slew limit sit on three leaf nets of gated clocks (``u_allocator.g_fill[0]`` and
+``g_fill[3]``, ``u_flush_queue.g_slot[2]``). Each leaf buffer (``BUFx24``) drives seven to nine registers, and
+one or a few of them lie far from the rest: the worst, ``u_allocator.g_fill[3].data_q[253]``, is 38 um north
+of its leaf buffer, and the other eight are 14 to 20 um south of it.
+
+Fix
+---
+
+The stage reads ``base/6_final.odb`` with both corners' libraries and sign-off's extracted parasitics
+(``SS.spef`` for the slow corner, ``FF.spef`` for the fast one). Without them, the flow's own extraction
+``base/6_final.spef`` serves both corners. The SDC is read after the parasitics, because its port budgets
+count from the register whose clock arrival is nearest the mean, and the timer then matched sign-off's
+figures before any change (-72.9 ps, 182 endpoints, hold +4.0 ps). The steps are:
+
+#. Every clock leaf with a pin over 50 ps is split: its loads are parted in two groups by location, and the
+   group farther from the leaf buffer moves to a copy of that buffer on the same parent net.
+#. ``repair_timing -setup`` with sizing and threshold-voltage swaps only, to a margin of 10 ps.
+#. Hold buffers on the paths still under that margin are removed where the fast corner's hold slack after
+   them exceeds 5 ps plus twice their delay. None were left on such paths after sizing, so none went.
+#. Buffered nets on those paths whose wire delay to a load exceeds 8 ps are split like the clock leaves.
+   The resizer's own buffering needs its estimated parasitics, and it refuses them mixed with a SPEF
+   (EST-0104), so it cannot serve here.
+#. Sizing again, then ``repair_timing -hold`` to a margin of 5 ps.
+#. ``detailed_placement`` with every unchanged cell LOCKED, so that only new and resized cells move.
+#. The wires of every net whose pins changed or whose cells moved are destroyed, and so are those of every
+   cell within a row of a changed one (see below), then ``global_route -end_incremental``,
+   ``detailed_route``, fill cells and ``global_connect``.
+
+The stage writes ``6_0_eco_grt.odb`` ahead of detailed routing and ``6_1_fill.odb`` with base's SDC after it, and the flow's ``do-6_report do-gds`` and
+``flow/common/eco_supply.tcl`` make ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds`` from it.
+
+Results
+-------
+
+The stage ran as ``make -o slice-final slice-eco RCN_CORES=4`` (``-o`` keeps make from running
+``slice-final`` again, whose supply join rewrites ``base/6_final.odb``). The figures after the ECO are the
+stage's own, on sign-off's parasitics before routing: the nets that the ECO adds have no wire load there,
+and the split nets keep their old extracted wire. Sign-off has not judged the variant ``eco``, because its
+detailed route had not ended when this record was written (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base, sign-off
+     - base, ECO session
+     - ECO, before routing
+   * - setup WNS at SS
+     - -72.9 ps
+     - -72.9 ps
+     - -37.5 ps
+   * - failing setup endpoints
+     - 182 of 13,364
+     - 182
+     - 23
+   * - setup TNS
+     - -3.90 ns
+     - -3.94 ns
+     - -0.34 ns
+   * - hold at FF
+     - +4.0 ps
+     - +4.0 ps
+     - +5.1 ps
+   * - clock pins over 60 ps at TT
+     - 12 of 5,826 (92.1 ps)
+     - not read
+     - not read
+   * - clock leaves split
+     - none
+     - none
+     - 6, with 18 of 56 loads moved
+   * - buffered nets split
+     - none
+     - none
+     - 11
+   * - sizing moves
+     - none
+     - none
+     - 182 (168 up, 14 to a faster Vt)
+   * - hold buffers added, removed
+     - none
+     - none
+     - 11, 0
+   * - nets routed again
+     - none
+     - none
+     - 338 changed, 1,760 beside them
+
+The 23 endpoints left are the hot table's merge registers from ``ingress_addr`` (worst -37.5 ps) and the
+skid buffer's clock gate enables from ``ingress_mask``. Sizing closed the bank and tag macro paths without
+removing a hold buffer.
+
+Report lines
+------------
+
+From ``logs/asap7/rcn_slice/eco/6_0_eco.log``:
+
+.. code-block:: text
+
+   as routed
+   worst slack max -72.9
+   worst slack min 4.0
+   tns max -3942.5
+   setup endpoints failing: 182 hold endpoints failing: 0
+   [INFO FLW-0960] clknet_1_1__leaf_u_allocator.g_fill\[3\].u_gate.gated_clk_split13: 1 of 9 loads moved to clkbuf_eco_2 at (95.8, 158.1) um
+   [INFO RSZ-0051] Resized 172 instances: 158 up, 0 up match, 0 down, 14 VT
+   [INFO FLW-0962] hold buffers on failing setup paths: 0, removed 0
+   [INFO FLW-0960] net18: 2 of 3 loads moved to split_eco_5 at (84.9, 111.4) um
+   [INFO RSZ-0032] Inserted 11 hold buffers.
+   hold repaired
+   worst slack max -37.5
+   worst slack min 5.1
+   tns max -335.3
+   setup endpoints failing: 23 hold endpoints failing: 0
+   [INFO FLW-0963] cells changed or added: 148, nets to route again: 338
+   [INFO FLW-0964] nets of 856 cells beside the changed ones routed again: 1760
+   [INFO DRT-0199]   Number of violations = 12206.
+
+Failures and open items
+-----------------------
+
+* Sign-off has not judged the ECO. Its detailed route (4 threads) took 46 minutes for the first pass and
+  left 12,206 violations, and its second pass was still running at the end of this record. The runs of
+  ``slack``, ``clocks``, ``drc``, ``lvs`` and ``routing`` on ``-D variant=eco``, and ``make clock-tree`` on
+  the ECO database, are still to be done. The clock slew fix is therefore unproven: the stage reads slew on
+  the old extracted wires, which still run to the registers that moved.
+* The first two runs stopped in detailed routing, 27 and 30 minutes in, with DRT-1231 on
+  ``u_hot_table.g_entry[2].addr_q[30]/SE``. That pin's net was untouched, but ``place10185`` beside it had
+  been resized from ``BUFx6f`` to ``BUFx16f`` and moved up a row. ``pin_access`` after the ECO found no pin
+  without an access point, so the stage now routes the nets of every cell within a row of a changed one
+  again, which the third run did without the error. That tripled the nets to route and is the likely cause
+  of the 12,206 violations.
+* The first of those runs repaired hold to the flow's 15 ps margin and added 261 hold buffers, most for
+  endpoints between +4 and +15 ps that sign-off passes. The stage uses 5 ps.
+* One run crashed with signal 11 in the long-net step and passed unchanged when run again.
+* The hot table's merge registers (up to -37.5 ps) and the skid clock gate enables are not closed. Their
+  paths start at input ports, so useful skew is bounded by sign-off's port skew limit (55.6 ps from the mean
+  arrival, where these registers already sit 25 to 50 ps late). Their logic is four levels of ``OR4`` and
+  ``OR5`` in the address compare, which sizing cannot shorten.
+* An estimate on the global routes read -53.8 ps where the SPEF read -72.9 ps, and +72.8 ps with a hold of
+  -32 ps when it was made after the SPEF had been read, so the resizer's buffering was not used.
+* The project's clock check still reads 99.3 ps of skew on ``base``, from ``u_allocator.g_wb[3].data_q[249]``
+  (295.5 ps) to the tag macros (388 to 395 ps). Their leaf buffers hang on ``clknet_2_2_0_clk_regs``, which
+  runs 80 um from its driver. The ECO does not change them, since an earlier tag macro clock costs the tag
+  write paths the same amount.
+* Antennas, equivalence and gate-level simulation of the ECO netlist were not run.
