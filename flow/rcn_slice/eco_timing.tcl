@@ -292,7 +292,8 @@ utl::info FLW 963 "cells changed or added: [dict size $moved_cells], nets to rou
 
 # A resized cell that lands beside an unchanged one can take the only access point of its pin, and
 # detailed routing then stops with DRT-1231 on a net that the ECO did not touch (a scan enable beside
-# an upsized buffer here). The nets of every cell within a row of a changed one are routed again too.
+# an upsized buffer here). The signal nets of every cell within a row of a changed one are routed
+# again too. Clock nets keep their wires, since rerouting them would move the tree's latencies.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -325,7 +326,7 @@ dict for {name inst} $neighbours {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
