@@ -86,7 +86,7 @@ The stage ran as ``make -o slice-final slice-eco RCN_CORES=4`` (``-o`` keeps mak
 ``slice-final`` again, whose supply join rewrites ``base/6_final.odb``). The figures after the ECO are the
 stage's own, on sign-off's parasitics before routing: the nets that the ECO adds have no wire load there,
 and the split nets keep their old extracted wire. Sign-off has not judged the variant ``eco``, because its
-detailed route had not ended when this record was written (see below).
+detailed route did not end (see below).
 
 .. list-table::
    :header-rows: 1
@@ -169,17 +169,21 @@ From ``logs/asap7/rcn_slice/eco/6_0_eco.log``:
 Failures and open items
 -----------------------
 
-* Sign-off has not judged the ECO. Its detailed route (4 threads) took 46 minutes for the first pass and
-  left 12,206 violations, and its second pass was still running at the end of this record. The runs of
-  ``slack``, ``clocks``, ``drc``, ``lvs`` and ``routing`` on ``-D variant=eco``, and ``make clock-tree`` on
-  the ECO database, are still to be done. The clock slew fix is therefore unproven: the stage reads slew on
-  the old extracted wires, which still run to the registers that moved.
+* Sign-off has not judged the ECO, and no run reached ``6_final``. The third run's detailed route (4 threads)
+  took 46 minutes for its first pass and left 12,206 violations. Its second pass had done 10% after 13
+  minutes, so it was stopped. The runs of ``slack``, ``clocks``, ``drc``, ``lvs`` and ``routing`` on
+  ``-D variant=eco``, and ``make clock-tree`` on the ECO database, are still to be done. The clock slew fix
+  is therefore unproven: the stage reads slew on the old extracted wires, which still run to the registers
+  that moved.
+* The neighbour rule of the third run also destroyed the wires of 145 of the 1,345 clock nets, trunks among
+  them (``clknet_0_clk_regs``, ``clknet_2_2_0_clk_regs``), which would have moved the tree's latencies and
+  added to the router's work. Clock nets are now left out of that rule. That change has not been run.
 * The first two runs stopped in detailed routing, 27 and 30 minutes in, with DRT-1231 on
   ``u_hot_table.g_entry[2].addr_q[30]/SE``. That pin's net was untouched, but ``place10185`` beside it had
   been resized from ``BUFx6f`` to ``BUFx16f`` and moved up a row. ``pin_access`` after the ECO found no pin
   without an access point, so the stage now routes the nets of every cell within a row of a changed one
-  again, which the third run did without the error. That tripled the nets to route and is the likely cause
-  of the 12,206 violations.
+  again, and the third run's first pass ended without the error. That took the nets to route from 338 to
+  2,098.
 * The first of those runs repaired hold to the flow's 15 ps margin and added 261 hold buffers, most for
   endpoints between +4 and +15 ps that sign-off passes. The stage uses 5 ps.
 * One run crashed with signal 11 in the long-net step and passed unchanged when run again.
@@ -188,7 +192,9 @@ Failures and open items
   arrival, where these registers already sit 25 to 50 ps late). Their logic is four levels of ``OR4`` and
   ``OR5`` in the address compare, which sizing cannot shorten.
 * An estimate on the global routes read -53.8 ps where the SPEF read -72.9 ps, and +72.8 ps with a hold of
-  -32 ps when it was made after the SPEF had been read, so the resizer's buffering was not used.
+  -32 ps when it was made after the SPEF had been read, so the resizer's buffering was not used. The same
+  estimate on the database ahead of detailed routing gave clock edges up to 83 ps earlier than on ``base``
+  for unchanged paths, so it cannot stand in for sign-off on the ECO either.
 * The project's clock check still reads 99.3 ps of skew on ``base``, from ``u_allocator.g_wb[3].data_q[249]``
   (295.5 ps) to the tag macros (388 to 395 ps). Their leaf buffers hang on ``clknet_2_2_0_clk_regs``, which
   runs 80 um from its driver. The ECO does not change them, since an earlier tag macro clock costs the tag
