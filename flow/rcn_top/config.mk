@@ -77,6 +77,8 @@ export GPL_TIMING_DRIVEN = 0
 # after 18 minutes (GPL-0305); the top's crowding is over the slices, where inflation cannot help
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_RESIZE_TCL = $(RCN_COMMON)/place_repair.tcl
+# repeaters on wires over the slices can be 80 um from the nearest row (DPL-0036 with a 40 um input band)
+export DETAIL_PLACEMENT_ARGS = -max_displacement {200 200}
 export POST_GLOBAL_PLACE_TCL = $(RCN_FLOW)/post_global_place.tcl
 export SPARE_NEAR = g_egress*u_arbiter*
 export SPARE_PCT = 1
@@ -104,7 +106,11 @@ export TNS_END_PERCENT = 20
 # The flow's repair on the global routes starts with repair_design, which legalizes the block after
 # every thousand nets and ran past an hour on the slice, so timing alone is repaired there by hook.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(RCN_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RCN_COMMON)/post_grt.tcl
+# Congestion left after eight iterations goes to the detailed router, which has the layers' real capacity.
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 8 -congestion_report_iter_step 4 -verbose
+export DETAILED_ROUTE_END_ITERATION = 12
 export FASTROUTE_TCL = $(RCN_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
