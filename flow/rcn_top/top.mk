@@ -54,7 +54,11 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_ORFS) cts
 
+# the global route is the top's own step, since the flow's stops on congestion left for the detailed router
 top-route: top-cts
+	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
+		$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
+	fi
 	$(TOP_ORFS) route
 
 top-final: top-route
