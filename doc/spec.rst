@@ -554,8 +554,10 @@ Top
 
 The slices stand in two rows of four, slices 0 to 3 in the north row and 4 to 7 in the south row, with 12 um
 channels between them and a 10 um margin at the die edge. A strip along the south edge, first estimated at 60 um
-including its margin and 90 um high in the derived outline, holds the input buffers, arbiters, merge stages, egress
-outputs, the register block and the reset control.
+including its margin, holds the input buffers, arbiters, merge stages, egress outputs, the register block and the
+reset control. It was 90 um high in the first derived outline. The input buffers' entries (16 of 265 bits) converge
+on the arbiters in the middle of the strip, and the trial route of top run 10 overflowed there on the horizontal
+layers (34,455 of 35,373 overflow), so the strip is 120 um high.
 
 .. list-table::
    :header-rows: 1
@@ -569,10 +571,10 @@ outputs, the register block and the reset control.
      - 10 + 160 + 12 + 160 + 60
    * - width 718.956 um (derived)
      - 10.368 + 4 x 165.888 + 3 x 11.664 + 10.044, with the columns on the 0.432 um grid
-   * - height 444.960 um (derived)
-     - 90.18 (strip) + 166.32 + 11.88 + 166.32 + 10.26
-   * - die area 319,907 um²
-     - 718.956 x 444.960 um
+   * - height 474.930 um (derived)
+     - 120.15 (strip) + 166.32 + 11.88 + 166.32 + 10.26
+   * - die area 341,455 um²
+     - 718.956 x 474.930 um
 
 Egress port 0 is placed just west of the middle of the south edge and port 1 just east of it, so each slice's bus
 travels to the middle once. The register block and the reset control sit at the west end of the strip, next to the
@@ -598,11 +600,21 @@ the slices' internal insertion delay. The longest top route, to slice 3, is 10 +
 295 ps, inside the top's 320 ps share. Inside the slice the farthest register is about 80 + 160 = 240 um from the pin,
 which leaves most of the slice's 280 ps for the levels of the tree and the clock gates.
 
-The slices' clock pins are fed by a trunk of their own, built after the tree builder has run on the top's flops and
-clock gates: a buffer every 80 um along the strip, a riser up the channel between each pair of north-row columns,
-and a leaf buffer below each pin, with delay buffers in front of the early leaves to bring the slices towards one
-arrival. The top's tree is then delayed at its root until the median of its flops meets the latest slice pin plus the
-slice view's insertion delay (``flow/rcn_top/slice_clock.tcl``).
+The slices' clock pins are fed by a tree of their own, built after the tree builder has run on the top's flops and
+clock gates (``flow/rcn_top/slice_clock.tcl``). A trunk with a buffer every 80 um runs along the strip to the middle
+channel and up it to the centre of the slice array. From there one branch crosses each half of the array on M6 to
+the channel between its two columns and splits there, up to the row gap and down to the strip, where a leaf buffer
+beside each pin drives it. Every slice pin is thus reached over the same wire and the same number of buffers, at
+every corner. The top's tree is then delayed at its root by whole buffer stages, chosen so that the median of the
+top's flops meets the middle of the slice view's clock-tree paths (231 to 338 ps slow, 147 to 234 ps fast) at the
+slow and the fast corner together. The tree builder's own trees for the gated and the plain flops are balanced
+against each other in the same way, in front of the buffers that serve one group alone.
+
+In top run 12, at the slow corner and on placement parasitics, this tree reaches the slice pins at about 650 ps and
+the top's own tree needs about 700 ps to its flops, so every register is about 950 ps from the clock port. That
+misses the 600 ps limit. The estimate above assumed 35 ps per 100 um on M6 and M7, and the flow's estimate for clock
+wires on M5 gives about 70. The tree would need upper-layer routes of double width, or a shorter path to the slice
+array, to meet the limit.
 
 Budgets
 -------

@@ -127,6 +127,33 @@ was routed in detail, and it has a DRC count. All figures rest on the macros' ty
      - 539 after 25 iterations, not cleared
      - not read
      - slices on their own clock trunk; about 1 ns of insertion, tree skewed by 280 ps
+   * - top 11
+     - 6b29400
+     - clock tree, stopped
+     - -644 after the tree
+     - not read
+     - -139 after 13,475 hold buffers
+     - not run
+     - not read
+     - strip 120 um; slices padded 660 to 816 ps apart, so the padding was replaced by an H-tree
+   * - top 12
+     - 6b29400
+     - see ``rcn_top/route.rst``
+     - -3.8 placed, -77.2 after the tree
+     - -1.66 after the tree
+     - +13.6 after 5,466 hold buffers
+     - 19,801 after 10 iterations
+     - not read
+     - slices on an H-tree (pins 646.5 to 648.9 ps), top's flops balanced at both corners
+   * - top 13
+     - 6b29400
+     - placement, failed
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - input bands of 40 um; legalization failed twice (DPL-0036), dropped
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and
