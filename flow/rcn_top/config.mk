@@ -110,7 +110,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(RCN_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RCN_COMMON)/post_grt.tcl
 # Congestion left after eight iterations goes to the detailed router, which has the layers' real capacity.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 8 -congestion_report_iter_step 4 -verbose
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 3
 export FASTROUTE_TCL = $(RCN_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
