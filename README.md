@@ -17,37 +17,49 @@ the centre, the three tag macros in a row in the north band, and the standard ce
 ## State
 
 The design is not signed off. The slice is routed to GDS with no router violation and has had a full `signoff run`
-(SIGNOFF FAIL on slack, clocks and gatesim, all now listed). The top is placed and has its clock tree, but its global
-route did not clear its overflow in the middle of the strip, so it has no GDS and no full sign-off run.
+(slice run 11: SIGNOFF FAIL on slack, clocks and gatesim). The gate-level failures came from the testbench, which
+read missing scoreboard keys inside a wide `?:` and gave the resets no falling edge at power-on; with the testbench of
+commit e075331, `signoff run --only gatesim` passes all 22 runs on both slice netlists. A timing ECO stage for the
+slice (`make slice-eco`, `runs/rcn_slice/eco.rst`) closes most of its setup misses before routing but has not yet
+routed cleanly.
+
+The top (run 12) is placed at -3.8 ps and has its clock tree, with setup at -77.2 ps and hold repaired to +13.6 ps on
+placement parasitics. Its global route leaves 12,413 overflow after eight iterations in and below the input bands,
+and that congestion is handed to the detailed router. Its first detailed route, bounded to three passes so as to give a
+first GDS however dirty, had not finished at this commit, so the top has no GDS and no full sign-off run yet.
 
 The RTL is ready to freeze at commit 6b29400, its last change, with a slice die of 165.888 x 166.320 um (27,590 um²)
-and a top die of 718.956 x 444.960 um (319,907 um²), derived in `doc/spec.rst`. CI runs coverage from now on, and
-every later RTL change needs a reason from a report, a review finding or a failing test.
+and, since the strip was raised from 90 to 120 um after the top's trial routes, a top die of 718.956 x 474.930 um
+(341,455 um²), both derived in `doc/spec.rst`. CI runs coverage, and every later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| slice setup, slow corner, extracted | 0 ps | -72.9 ps, 182 of 13,364 endpoints, -3.9 ns in all (worst into bank 1's write data) | slice sign-off run, flow commit in the text below |
+| slice setup, slow corner, extracted | 0 ps | -72.9 ps, 182 of 13,364 endpoints, -3.9 ns in all (worst into bank 1's write data) | slice sign-off run 11 |
 | slice hold, all corners | 0 ps | +4.0 ps (fast corner) | as above |
 | slice clock latency and skew | 600 ps, 80 ps | sign-off: 295 ps insertion and 70 ps skew among registers (slow); own script with the macros' clock pins: 394.8 ps and 99.3 ps (84.2 ps fast) | as above, and `scripts/clock_tree.tcl` |
 | slice clock slew | 60 ps | 92.1 ps at the typical corner, 12 of 5,826 pins | as above |
 | slice DRC, LVS, equivalence, crossings, grid | clean | clean (0 router violations, 0 DRC) | as above |
-| slice static IR drop | 1.5% (its share of 3%) | 0.65% | as above |
+| slice gate-level simulation | every run | 22 of 22 on both netlists | `signoff --only gatesim` with the testbench of e075331 |
+| slice static IR drop | 1.5% (its share of 3%) | 0.65% | slice sign-off run 11 |
 | slice power, workload | none | 52.2 mW, of which 40.3 mW in the macros | as above |
+| stage M reserve for change order 1 | 40 ps | +7.1 ps register to register after extraction | `make margins` on slice run 11 |
 | SLVT share | at most 28% | slice 9.18% of 47,692 cells | `scripts/cell_stats.py` on the slice's `6_final.odb` |
 | slice utilization | 45% at floorplan | 44.8% at floorplan, 51.9% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
-| top setup after the clock tree | 0 ps | -508.6 ps, -20.8 ns in all, placement parasitics | `runs/rcn_top/clock.rst`, run 10 |
-| insertion delay, top pin to any register | 600 ps | about 1,000 ps (top flops' median 995 ps, slices' pins 619 to 763 ps) | as above |
-| top global route | no overflow | not cleared: 539 overflow after 25 iterations and 863 after 20 more with the clock nets' rules dropped (stopped), at the mouth of the middle channel | `runs/rcn_top/clock.rst` |
+| top placed slack | -56 ps (5% of the period) | -3.8 ps, one endpoint | top run 12, `runs/rcn_top/route.rst` |
+| top setup and hold after the clock tree | 0 ps | -77.2 ps (-1.66 ns in all) and +13.6 ps, placement parasitics, 5,466 hold buffers | as above |
+| insertion delay, clock port to any register | 600 ps | slice pins 646.5 to 648.9 ps, top flops' median 942.9 ps, slice registers up to about 987 ps (slow corner, placement parasitics) | as above |
+| top global route | no overflow | 12,413 after 8 iterations, not cleared | as above |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | slice 27 and 19, top 28 and 16 | `signoff --only mutants` at both levels |
-| coverage | 90% of lines and branches | slice run 98.8% and 98.2% | slice sign-off run |
+| mutants | 26 of 30, 14 of 20 in control | slice 27 and 19, top 28 and 16 | CI at e30f59a |
+| coverage | 90% of lines and branches | slice 98.8% and 98.2%, top 99.1% and 98.5% | CI at e30f59a |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
-| slice cells | about 26,000 (estimate) | 32,313 logic cells at synthesis, HOT_ENTRIES 4 | slice sign-off run |
+| slice cells | about 26,000 (estimate) | 32,313 logic cells at synthesis, HOT_ENTRIES 4 | slice sign-off run 11 |
 
 Figures that rest on the macros' typical-only timing views are estimates. The slice's figures come from its run 11
 (`runs/rcn_slice/routing.rst`), built from the flow of commit 9d6edec and RTL 6b29400, with the spare cells' supply pins
-joined by the ECO step of commit 725a223 and the testbench of that commit. The top's figures come from its run 10
-(`runs/rcn_top/clock.rst`), on the flow of commit 3f6093c.
+joined by the ECO step of commit 725a223. The top's figures come from its run 12 (`runs/rcn_top/route.rst`), on the
+flow of commits fc7ba3c to e30f59a.
 
 Closed:
 
@@ -55,24 +67,25 @@ Closed:
   pipeline (`make model`, outside CI).
 - Full RTL of both levels and the self-checking top-level testbench; bench, coverage and mutant bars met at both
   levels.
-- The slice through clock tree, routing, fill and GDS, and its full sign-off run.
+- The slice through clock tree, routing, fill and GDS, and its full sign-off run; its gate-level simulation.
+- The top through placement (-3.8 ps) and clock tree, with its slices fed by an H-tree that reaches all eight clock
+  pins within 2.4 ps and its own flops balanced against the slices' registers at both corners.
 - Own checks: reset simulation (`make reset-x`), scan shift through the slice's four chains on its final netlist
   (`make scan-shift-slice`, SCAN PASS), floorplan and scan targets (`scripts/check_floorplan.py`), cell figures
-  (`scripts/cell_stats.py`), each seen to fail on a bad input.
+  (`scripts/cell_stats.py`), change-order reserves (`make margins`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` with its figure):
 
 - Slice setup (-72.9 ps), clock slew (92 ps against 60 at the typical corner) and clock skew with the macros'
-  clock pins (99.3 ps against 80, own script). The sign-off figures are recorded in `runs/signoff.csv`.
-- Slice gate-level simulation: six runs report a fence acknowledged before one of its sectors reached L2 from every
-  start state, and from two start states egress valid is still high at the fourth `clk` edge of the power-on reset,
-  which the interface forbids after the third. The RTL and equivalence pass; the cause is not traced.
-- The top's clock tree (about 1 ns of insertion against 600 ps, and about 280 ps between its gated and plain flops
-  at the fast corner), its hold (not repaired by the flow while the tree is skewed) and its global route overflow.
-  Without a routed top there is no top GDS, sign-off run, flat timing, IR split or top scan shift on final data.
-- The slice's timing views for the top were written from its routed database only after the top's clock tree was
-  built from views of the slice's clock-tree database (insertion 242 ps against 338 ps routed).
-- The hand-off views (`make views`) have not been built, since they need both levels routed.
+  clock pins (99.3 ps against 80, own script); the ECO stage that addresses the first two has not routed cleanly.
+  The ingress address paths into the hot table (-49.9 ps) need a change in the address compare.
+- Stage M keeps 7.1 ps of its 40 ps reserve after extraction.
+- The top's insertion delay (about 950 ps against 600): its trunk and tree are estimated on M5 at about 70 ps per
+  100 um, twice the plan's figure for M6 and M7.
+- The top's global route (12,413 overflow after 8 iterations), its setup and hold on the global routes (-514.3 and
+  -116.6 ps, not repaired there), and so its detailed route, GDS, full sign-off run, flat timing, IR split, scan shift
+  on the routed netlist and the hand-off views. Its scan chains pass on the netlist after the clock tree.
+- The arbiters keep -41.3 ps of their 60 ps reserve after the tree on placement parasitics.
 - Four streams in one set on all eight slices at once stall; the testbench runs that pattern on half the slices.
 - Change orders 1 and 2.
 
@@ -93,6 +106,7 @@ as signed off.
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | the project's own netlist checks |
 
-`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit 9b78f6a
-passed all 13 steps in 31 minutes (function checks with coverage and mutants 8 and 8.5 minutes, slice placement 10),
-above the 20-minute aim. Later commits change only this file.
+`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit e30f59a
+passed all 13 steps in about 42 minutes while place-and-route runs shared the machine (function checks with coverage
+and mutants 9 and 10.6 minutes, slice placement 16.5), above the 20-minute aim. Later commits change only records,
+the pending list, the number of detailed-route passes of the top and this file.
