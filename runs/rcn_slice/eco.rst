@@ -72,9 +72,9 @@ figures before any change (-72.9 ps, 182 endpoints, hold +4.0 ps). The steps are
    (EST-0104), so it cannot serve here.
 #. Sizing again, then ``repair_timing -hold`` to a margin of 5 ps.
 #. ``detailed_placement`` with every unchanged cell LOCKED, so that only new and resized cells move.
-#. The wires of every net whose pins changed or whose cells moved are destroyed, and so are those of every
-   cell within a row of a changed one (see below), then ``global_route -end_incremental``,
-   ``detailed_route``, fill cells and ``global_connect``.
+#. The wires of every net whose pins changed or whose cells moved are destroyed, and so is the scan enable
+   net that DRT-1231 named (see below), then ``global_route -end_incremental``, ``detailed_route`` with a
+   violation report after every pass, fill cells and ``global_connect``.
 
 The stage writes ``6_0_eco_grt.odb`` ahead of detailed routing and ``6_1_fill.odb`` with base's SDC after it, and the flow's ``do-6_report do-gds`` and
 ``flow/common/eco_supply.tcl`` make ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds`` from it.
@@ -134,16 +134,107 @@ detailed route did not end (see below).
    * - nets routed again
      - none
      - none
-     - 338 changed, 1,760 beside them
+     - 338 changed and 1 named (fifth run)
 
 The 23 endpoints left are the hot table's merge registers from ``ingress_addr`` (worst -37.5 ps) and the
 skid buffer's clock gate enables from ``ingress_mask``. Sizing closed the bank and tag macro paths without
 removing a hold buffer.
 
+Detailed routing
+----------------
+
+Every run below is identical up to the nets whose wires are destroyed, and reaches the same figures before
+routing. The router's passes are numbered from one here (its log counts from zero).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - script
+     - nets routed again
+     - violations at 30% of pass 1
+     - after pass 1
+     - end
+   * - 1 and 2
+     - uncommitted
+     - 338
+     - not kept
+     - not kept
+     - DRT-1231, 27 and 30 minutes in
+   * - 3
+     - ``0def6f0``
+     - 2,098 (338 and 1,760 beside them, clock nets included)
+     - 4,173
+     - 12,206
+     - stopped in pass 2
+   * - 4
+     - ``974ae9d``
+     - 1,971 (338 and 1,633 beside them)
+     - 3,916
+     - not reached
+     - stopped in pass 1
+   * - 5
+     - ``202e5f6``
+     - 339 (338 and ``net11926``)
+     - 1,252
+     - 3,664
+     - killed for memory 17 minutes into pass 2, at 3,202 violations
+
+The fourth run's first pass reported 3,916 violations at 30% against the third run's 4,173, so leaving out
+the clock nets changed little, and it was stopped there, 11 minutes into the pass. The fifth run routes only the
+nets whose pins changed or moved, and ``net11926``, which drives the scan enable pin that stopped the first
+two runs (``u_hot_table.g_entry[2].addr_q[30]/SE``). DRT-1231 did not occur in its first pass, which took 42 minutes
+with 4 threads and left 3,664 violations against the third run's 12,206:
+
+.. list-table::
+   :header-rows: 1
+
+   * - violation after pass 1
+     - run 3
+     - run 5
+   * - short, all layers
+     - 4,336
+     - 968
+   * - end-of-line keep-out, all layers
+     - 3,091
+     - 549
+   * - metal spacing on M1
+     - 499
+     - 510
+   * - metal spacing on M2
+     - 1,334
+     - 1,097
+   * - metal spacing on M3 to M5
+     - 720
+     - 217
+   * - cut spacing on V3 and V4
+     - 339
+     - 100
+   * - end-of-line spacing, all layers
+     - 606
+     - 110
+   * - marked for recheck, all layers
+     - 1,281
+     - 113
+   * - all
+     - 12,206
+     - 3,664
+
+Shorts and keep-out violations fell with the number of nets, but the spacing violations on M1 and M2 did
+not. No wire is routed on M1 (0 um in both runs), so those lie between pins and the vias that reach them,
+most likely where resized and new cells now stand beside unchanged wiring.
+
+The router's pass costs about the same whatever the ECO. On ``base/6_final.odb`` with the wires of only 3
+nets destroyed, the first pass reached 10% in 3 minutes 40 seconds with 3 threads, against 2 minutes 31
+seconds for the fifth run with 4, and in 3 minutes 53 seconds when the guides of every routed net had also
+been removed. Both tests were stopped at 10%. Base itself needed 8 passes and 1 hour 49 minutes with 8 threads, the first
+three taking 20 to 32 minutes each, so an ECO route with 4 threads that leaves thousands of violations
+after its first pass needs well over two hours.
+
 Report lines
 ------------
 
-From ``logs/asap7/rcn_slice/eco/6_0_eco.log``:
+From ``logs/asap7/rcn_slice/eco/6_0_eco.log`` of the third run:
 
 .. code-block:: text
 
@@ -166,24 +257,42 @@ From ``logs/asap7/rcn_slice/eco/6_0_eco.log``:
    [INFO FLW-0964] nets of 856 cells beside the changed ones routed again: 1760
    [INFO DRT-0199]   Number of violations = 12206.
 
+The fourth and fifth runs print the same lines up to ``FLW-0963``. The fifth goes on:
+
+.. code-block:: text
+
+   [INFO FLW-0964] net11926 of u_hot_table.g_entry\[2\].addr_q\[30\]$_DFF_P_/SE routed again
+       Completing 30% with 1252 violations.
+       Completing 60% with 2158 violations.
+       Completing 100% with 3551 violations.
+       elapsed time = 00:41:50, memory = 18136.06 (MB).
+   [INFO DRT-0199]   Number of violations = 3664.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing      510   1097      0     99      0     77      0     41
+   Short                0    310     23    386      4    193      9     43
+
 Failures and open items
 -----------------------
 
-* Sign-off has not judged the ECO, and no run reached ``6_final``. The third run's detailed route (4 threads)
-  took 46 minutes for its first pass and left 12,206 violations. Its second pass had done 10% after 13
-  minutes, so it was stopped. The runs of ``slack``, ``clocks``, ``drc``, ``lvs`` and ``routing`` on
+* Sign-off has not judged the ECO, and no run reached ``6_final``. The kernel killed the fifth run's router
+  (19.6 GB) for lack of memory 17 minutes into its second pass, soon after the top's detailed route (20 GB,
+  8 threads) had started beside it. The second pass had then reported 3,202 violations at 30%. No violation
+  report was written, and the session had no time left for another run. The ECO route must not share the
+  machine's 47 GB with the top's. The runs of ``slack``, ``clocks``, ``drc``, ``lvs`` and ``routing`` on
   ``-D variant=eco``, and ``make clock-tree`` on the ECO database, are still to be done. The clock slew fix
   is therefore unproven: the stage reads slew on the old extracted wires, which still run to the registers
   that moved.
-* The neighbour rule of the third run also destroyed the wires of 145 of the 1,345 clock nets, trunks among
-  them (``clknet_0_clk_regs``, ``clknet_2_2_0_clk_regs``), which would have moved the tree's latencies and
-  added to the router's work. Clock nets are now left out of that rule. That change has not been run.
+* About 1,600 spacing violations on M1 and M2 remained after the first pass with 339 nets as with 2,098.
+  Where they lie, and whether they come from the legalized cells, has not been read. A run with
+  ``DETAILED_ROUTE_END_ITERATION=1`` ends after pass 1 and writes its report.
+* The third run's neighbour rule destroyed the wires of 145 of the 1,345 clock nets, trunks among them
+  (``clknet_0_clk_regs``, ``clknet_2_2_0_clk_regs``). The fifth run keeps the wires of every clock net
+  whose pins did not change or move.
 * The first two runs stopped in detailed routing, 27 and 30 minutes in, with DRT-1231 on
-  ``u_hot_table.g_entry[2].addr_q[30]/SE``. That pin's net was untouched, but ``place10185`` beside it had
-  been resized from ``BUFx6f`` to ``BUFx16f`` and moved up a row. ``pin_access`` after the ECO found no pin
-  without an access point, so the stage now routes the nets of every cell within a row of a changed one
-  again, and the third run's first pass ended without the error. That took the nets to route from 338 to
-  2,098.
+  ``u_hot_table.g_entry[2].addr_q[30]/SE``. That pin's net (``net11926``) was untouched, but ``place10185``
+  beside it had been resized from ``BUFx6f`` to ``BUFx16f`` and moved up a row. ``pin_access`` after the ECO
+  found no pin without an access point. The stage now routes that net again by name. A DRT-1231 on another
+  pin would need the same.
 * The first of those runs repaired hold to the flow's 15 ps margin and added 261 hold buffers, most for
   endpoints between +4 and +15 ps that sign-off passes. The stage uses 5 ps.
 * One run crashed with signal 11 in the long-net step and passed unchanged when run again.
