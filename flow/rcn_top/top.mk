@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-report-place top-congestion top-image top-early top-clean
+.PHONY: top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-report-place top-congestion top-image top-final-image top-early top-clean
 
 # slice abstract, one corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -82,6 +82,12 @@ top-image: top-place
 	mkdir -p $(RCN_ROOT)/runs/rcn_top
 	SHAPES=$(TOP_WORK)/objects/asap7/rcn_top/base/3_place_shapes.txt IMAGE_FILE=$(RCN_ROOT)/runs/rcn_top/place.png \
 		klayout -zz -r $(RCN_ROOT)/flow/rcn_top/place_image.py
+
+top-final-image:
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "top-final-image: the top has no final database"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/save_image.tcl \
+		RUN_LOG_NAME_STEM=6_9_image IMAGE_STAGE=6_final IMAGE_FILE=$(TOP_WORK)/reports/asap7/rcn_top/base/6_final.png
+	convert $(TOP_WORK)/reports/asap7/rcn_top/base/6_final.png -resize 800x -colors 16 $(RCN_ROOT)/runs/rcn_top/final.png
 
 top-early: top-place
 	cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY)

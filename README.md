@@ -16,17 +16,19 @@ the centre, the three tag macros in a row in the north band, and the standard ce
 
 ## State
 
-The design is not signed off. The slice is routed to GDS with no router violation and has had a full `signoff run`
-(slice run 11: SIGNOFF FAIL on slack, clocks and gatesim). The gate-level failures came from the testbench, which
-read missing scoreboard keys inside a wide `?:` and gave the resets no falling edge at power-on; with the testbench of
-commit e075331, `signoff run --only gatesim` passes all 22 runs on both slice netlists. A timing ECO stage for the
-slice (`make slice-eco`, `runs/rcn_slice/eco.rst`) closes most of its setup misses before routing but has not yet
+The design is not signed off. The slice is routed to GDS with no router violation. Its full `signoff run` on the
+databases of slice run 11, with the testbench of commit e075331, ends in SIGNOFF OPEN: 25 checks pass, and slack and
+clocks fail only on items of the pending list (`runs/rcn_slice/signoff.txt`). The earlier run's gate-level failures
+came from the testbench, which read missing scoreboard keys inside a wide `?:` and gave the resets no falling edge
+at power-on; all 22 gate-level runs now pass on both slice netlists. A timing ECO stage for the slice (`make -o
+slice-final slice-eco`, `runs/rcn_slice/eco.rst`) closes most of its setup misses before routing but has not yet
 routed cleanly.
 
-The top (run 12) is placed at -3.8 ps and has its clock tree, with setup at -77.2 ps and hold repaired to +13.6 ps on
-placement parasitics. Its global route leaves 12,413 overflow after eight iterations in and below the input bands,
-and that congestion is handed to the detailed router. Its first detailed route, bounded to three passes so as to give a
-first GDS however dirty, had not finished at this commit, so the top has no GDS and no full sign-off run yet.
+The top (run 12) is placed at -3.8 ps and has its clock tree, with setup at -77.2 ps and hold repaired to +13.6 ps
+on placement parasitics. Its global route leaves 12,413 overflow after eight iterations in and below the input
+bands, and that congestion is handed to the detailed router. Its first detailed route, bounded to three passes so as
+to give a first GDS however dirty, had not finished at this commit, so the top has no GDS and no full sign-off run
+yet.
 
 The RTL is ready to freeze at commit 6b29400, its last change, with a slice die of 165.888 x 166.320 um (27,590 um²)
 and, since the strip was raised from 90 to 120 um after the top's trial routes, a top die of 718.956 x 474.930 um
@@ -40,7 +42,7 @@ report, a review finding or a failing test.
 | slice clock latency and skew | 600 ps, 80 ps | sign-off: 295 ps insertion and 70 ps skew among registers (slow); own script with the macros' clock pins: 394.8 ps and 99.3 ps (84.2 ps fast) | as above, and `scripts/clock_tree.tcl` |
 | slice clock slew | 60 ps | 92.1 ps at the typical corner, 12 of 5,826 pins | as above |
 | slice DRC, LVS, equivalence, crossings, grid | clean | clean (0 router violations, 0 DRC) | as above |
-| slice gate-level simulation | every run | 22 of 22 on both netlists | `signoff --only gatesim` with the testbench of e075331 |
+| slice gate-level simulation | every run | 22 of 22 on both netlists | slice sign-off run with the testbench of e075331 |
 | slice static IR drop | 1.5% (its share of 3%) | 0.65% | slice sign-off run 11 |
 | slice power, workload | none | 52.2 mW, of which 40.3 mW in the macros | as above |
 | stage M reserve for change order 1 | 40 ps | +7.1 ps register to register after extraction | `make margins` on slice run 11 |
@@ -58,7 +60,8 @@ report, a review finding or a failing test.
 
 Figures that rest on the macros' typical-only timing views are estimates. The slice's figures come from its run 11
 (`runs/rcn_slice/routing.rst`), built from the flow of commit 9d6edec and RTL 6b29400, with the spare cells' supply pins
-joined by the ECO step of commit 725a223. The top's figures come from its run 12 (`runs/rcn_top/route.rst`), on the
+joined by the ECO step of commit 725a223, and judged again with the testbench of e075331 (same figures, gate-level
+runs now pass). The top's figures come from its run 12 (`runs/rcn_top/route.rst`), on the
 flow of commits fc7ba3c to e30f59a.
 
 Closed:
@@ -67,7 +70,8 @@ Closed:
   pipeline (`make model`, outside CI).
 - Full RTL of both levels and the self-checking top-level testbench; bench, coverage and mutant bars met at both
   levels.
-- The slice through clock tree, routing, fill and GDS, and its full sign-off run; its gate-level simulation.
+- The slice through clock tree, routing, fill and GDS, and its full sign-off run (SIGNOFF OPEN, only listed items
+  fail); its gate-level simulation.
 - The top through placement (-3.8 ps) and clock tree, with its slices fed by an H-tree that reaches all eight clock
   pins within 2.4 ps and its own flops balanced against the slices' registers at both corners.
 - Own checks: reset simulation (`make reset-x`), scan shift through the slice's four chains on its final netlist
