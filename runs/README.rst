@@ -154,6 +154,15 @@ was routed in detail, and it has a DRC count. All figures rest on the macros' ty
      - not run
      - not read
      - input bands of 40 um; legalization failed twice (DPL-0036), dropped
+   * - top 14
+     - 6b29400
+     - trial global route
+     - -103.8 after the tree
+     - -2.21 after the tree
+     - +4.1 after 2,877 hold buffers
+     - 10,002 after 4 iterations (run 12: 24,371)
+     - not read
+     - hold margin 5 ps in place of 15: half the hold buffers and far less vertical overflow
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and

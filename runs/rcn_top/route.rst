@@ -113,3 +113,33 @@ to 100 um, x 280 to 440 um), where the entries turn down to the arbiters, among 
 buffers' registers. Nets of buffers, the input buffers' own nets and ``entry_flit`` make most of it. The next
 floorplan must spread the input buffers along their bands and give the entries a wider descent, and fewer hold
 buffers would help as much: most of the 5,466 sit on the input buffers' flit registers and scan inputs.
+
+Hold margin trial (run 14)
+--------------------------
+
+Run 14 repeats run 12 in a separate work area with a hold margin of 5 ps in place of 15 (``HOLD_SLACK_MARGIN`` on the
+command line, the committed setting unchanged), and was taken to a trial global route of four iterations. Hold
+repair after the tree inserted 2,877 buffers instead of 5,466, and the overflow after four iterations fell from
+24,371 to 10,002, most of it vertical, below the bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12 (margin 15 ps)
+     - run 14 (margin 5 ps)
+   * - hold buffers after the tree
+     - 5,466
+     - 2,877
+   * - setup and hold after the tree, placement parasitics
+     - -77.2 and +13.6 ps
+     - -103.8 and +4.1 ps
+   * - overflow after 4 iterations, horizontal and vertical
+     - 13,422 and 10,949
+     - 7,154 and 2,848
+   * - setup and hold on the global routes
+     - -514.3 and -116.6 ps (8 iterations)
+     - -451.7 and -128.2 ps (4 iterations)
+
+The hold buffers of the input buffers' registers are thus a large share of the congestion, and the next top run
+should take the smaller margin, with hold read flat across the hierarchy to see what margin the slices' views need.
