@@ -88,7 +88,9 @@ Open (each is in `signoff/pending` with its figure):
   100 um, twice the plan's figure for M6 and M7.
 - The top's global route (12,413 overflow after 8 iterations), its setup and hold on the global routes (-514.3 and
   -116.6 ps, not repaired there), and so its detailed route, GDS, full sign-off run, flat timing, IR split, scan shift
-  on the routed netlist and the hand-off views. Its scan chains pass on the netlist after the clock tree.
+  on the routed netlist and the hand-off views. Its scan chains pass on the netlist after the clock tree. A hold
+  margin of 5 ps in place of 15 halves the hold buffers and cuts the trial route's overflow after four iterations
+  from 24,371 to 10,002 (top run 14, `runs/rcn_top/route.rst`).
 - The arbiters keep -41.3 ps of their 60 ps reserve after the tree on placement parasitics.
 - Four streams in one set on all eight slices at once stall; the testbench runs that pattern on half the slices.
 - Change orders 1 and 2.
