@@ -114,6 +114,27 @@ buffers' registers. Nets of buffers, the input buffers' own nets and ``entry_fli
 floorplan must spread the input buffers along their bands and give the entries a wider descent, and fewer hold
 buffers would help as much: most of the 5,466 sit on the input buffers' flit registers and scan inputs.
 
+Detailed route of run 12
+------------------------
+
+The detailed route was bounded to passes 0 to 3 (``DETAILED_ROUTE_END_ITERATION = 3``), to reach a first GDS however
+dirty. The congestion handed on from the global route did not resolve: the violations stayed near 90,000, and pass 3
+alone ran for more than an hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+   * - 0
+     - 98,666
+   * - 1
+     - 87,940
+   * - 2
+     - 91,464
+   * - 3
+     - not finished at this record
+
 Hold margin trial (run 14)
 --------------------------
 

@@ -26,9 +26,9 @@ routed cleanly.
 
 The top (run 12) is placed at -3.8 ps and has its clock tree, with setup at -77.2 ps and hold repaired to +13.6 ps
 on placement parasitics. Its global route leaves 12,413 overflow after eight iterations in and below the input
-bands, and that congestion is handed to the detailed router. Its first detailed route, bounded to three passes so as
-to give a first GDS however dirty, had not finished at this commit, so the top has no GDS and no full sign-off run
-yet.
+bands, and that congestion is handed to the detailed router. Its first detailed route, bounded to passes 0 to 3 so
+as to give a first GDS however dirty, left 98,666, 87,940 and 91,464 violations after passes 0 to 2 and had not
+finished at this commit, so the top has no GDS and no full sign-off run yet.
 
 The RTL is ready to freeze at commit 6b29400, its last change, with a slice die of 165.888 x 166.320 um (27,590 um²)
 and, since the strip was raised from 90 to 120 um after the top's trial routes, a top die of 718.956 x 474.930 um
