@@ -119,7 +119,7 @@ Detailed route of run 12
 
 The detailed route was bounded to passes 0 to 3 (``DETAILED_ROUTE_END_ITERATION = 3``), to reach a first GDS however
 dirty. The congestion handed on from the global route did not resolve: the violations stayed near 90,000, and pass 3
-alone ran for more than an hour.
+had reached 30% in 18 minutes with 89,439 when this was recorded.
 
 .. list-table::
    :header-rows: 1
