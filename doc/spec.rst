@@ -327,6 +327,8 @@ Units
      - two-entry buffer per slice with registered ready, either entry can be granted
    * - ``rcn_egress_arbiter``
      - one per egress, round robin over the slices whose buffered flush hashes to it
+   * - ``rcn_egress_column``
+     - four per arbiter, the winner select within one column of two slices, placed in that column's input band
    * - ``rcn_egress_merge``
      - one per egress, merge register and eight lane ALUs
    * - ``rcn_egress_output``
@@ -373,8 +375,12 @@ order and a flush for the other egress does not wait behind them.
 
 Each arbiter chooses a cycle ahead of the winner select. In T2 it picks one entry by round robin over the slices
 whose input buffer holds a flush for its egress, and registers the choice as a one-hot offer over the 16 entries.
-The offer is copied eight times, each copy selecting about 38 bits of the flit, so the wide select along the strip
-is driven from flops and only the OR tree lies between the input buffers and the winner register. The offered entry
+Each column of two slices keeps eight copies of its part of the offer, each copy selecting about 34 bits of the
+flit, in a select unit of its own (``rcn_egress_column``) that the flow places in the column's input band. A band
+thus sends one flit to each arbiter instead of its four entries, and the four columns' flits meet in the middle of
+the strip. The wide select is driven from flops, and only the OR tree lies between the input buffers and the winner
+register. The global route of top run 12 overflowed where the sixteen entries converged on the arbiters, which led
+to this split. The offered entry
 moves to the winner register in the first cycle in which that register is empty or sure to move on, and only then
 leaves the input buffer. The next offer is chosen in the same cycle as if the current one leaves, from the input
 buffers' registered state, and is loaded only when it does. An entry written into an input buffer can be offered

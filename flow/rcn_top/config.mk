@@ -41,7 +41,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # flattened, the input buffer's entry select floated to the arbiters, and its flit crossed half the
 # strip twice (11 repeaters, -98 ps at placement); kept whole, it is fenced with its flops
 # slang names each instance's module after its path
-export SYNTH_KEEP_MODULES = $(foreach index,0 1 2 3 4 5 6 7,rcn_top_input$$rcn_top.g_input[$(index)].u_input)
+# Each egress arbiter's select for one column of slices is kept whole too, and placed in that column's input
+# band, so that a band sends one flit to each arbiter instead of its four entries (run 12's global route
+# overflowed where the entries converged on the arbiters).
+export SYNTH_KEEP_MODULES = $(foreach index,0 1 2 3 4 5 6 7,rcn_top_input$$rcn_top.g_input[$(index)].u_input) \
+                            $(foreach egress,0 1,$(foreach column,0 1 2 3,rcn_egress_column$$rcn_top.g_egress[$(egress)].u_arbiter.g_column[$(column)].u_column))
 export ADDER_MAP_FILE =
 
 # floorplan
@@ -97,7 +101,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # in um, x and y; the default of 500 sites and 100 rows (27 um) stopped legalization after the tree (DPL-0036)
 export RCN_MAX_DISPLACEMENT = 200 200
 export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# A margin of 15 ps took 5,466 hold buffers in run 12, most on the input buffers' flit registers and scan inputs
+# under the input bands, where the global route overflowed; 5 ps took 2,877 in run 14.
+export HOLD_SLACK_MARGIN = 5
 export REPAIR_HOLD = 1
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 20
@@ -110,7 +116,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(RCN_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RCN_COMMON)/post_grt.tcl
 # Congestion left after eight iterations goes to the detailed router, which has the layers' real capacity.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 8 -congestion_report_iter_step 4 -verbose
-export DETAILED_ROUTE_END_ITERATION = 3
+# Run 12's violations stayed near 90,000 after pass 1 (87,940, then 91,464 after pass 2), so the route stops after
+# passes 0 and 1 until the global route is clean.
+export DETAILED_ROUTE_END_ITERATION = 1
+# Each round of the flow's antenna repair after the detailed route reruns the detailed router over the whole top
+# (about 40 minutes a pass in run 12); antennas are repaired on the global routes instead (global_route.tcl).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FASTROUTE_TCL = $(RCN_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

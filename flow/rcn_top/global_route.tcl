@@ -8,6 +8,14 @@ source $::env(RCN_FLOW_DIR)/pre_grt.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# antennas are repaired here on the global routes, as in the flow's own step; the flow's repair after the
+# detailed route is skipped, since each of its rounds reruns the detailed router over the whole top
+if { !$::env(SKIP_ANTENNA_REPAIR) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT] } {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(RCN_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -23,13 +23,10 @@ module rcn_egress_arbiter
   output logic                                   granted
 );
 
-  localparam int COPIES = 8;
-  localparam int CHUNK = (FLIT_W + COPIES - 1) / COPIES;
   localparam int COLUMNS = SLICES / 2;
 
   logic                                 offer_valid;
   logic [SLICES-1:0][1:0]               offer;
-  logic [COPIES-1:0][SLICES-1:0][1:0]   offer_copy;
   logic [SLICES-1:0]                    offer_slice;
   logic [SLICES-1:0][1:0]               remaining;
   logic [SLICES-1:0][1:0]               eligible;
@@ -46,10 +43,6 @@ module rcn_egress_arbiter
   logic [FLIT_W-1:0]                    selected_flit;
   logic [CAUSE_W-1:0]                   selected_cause;
   logic [SLICES-1:0]                    selected_pending;
-  logic [2*SLICES-1:0][FLIT_W-1:0]      masked_flit;
-  logic [2*SLICES-1:0][CAUSE_W-1:0]     masked_cause;
-  logic [SLICES-1:0][FLIT_W-1:0]        slice_flit;
-  logic [SLICES-1:0][CAUSE_W-1:0]       slice_cause;
   logic [COLUMNS-1:0][FLIT_W-1:0]       column_flit;
   logic [COLUMNS-1:0][CAUSE_W-1:0]      column_cause;
   logic [1:0][FLIT_W-1:0]               half_flit;
@@ -115,7 +108,7 @@ module rcn_egress_arbiter
     end
   end
 
-  // offer register and its copies for the select, each copy driving one slice of the flit
+  // offer register
   // Without an offer the register is loaded every cycle, and it reads zero by the time the reset ends.
   rcn_clock_gate u_offer_gate (
     .clk         (clk),
@@ -124,36 +117,27 @@ module rcn_egress_arbiter
     .gated_clk   (offer_clk)
   );
 
-  (* keep *) always_ff @(posedge offer_clk) begin
+  always_ff @(posedge offer_clk) begin
     offer <= next_offer;
-    for (int c = 0; c < COPIES; c++) begin
-      offer_copy[c] <= next_offer;
-    end
   end
 
-  // winner select, one-hot over both entries of every slice
-  for (genvar s = 0; s < SLICES; s++) begin : g_select
-    for (genvar x = 0; x < 2; x++) begin : g_slot
-      for (genvar b = 0; b < FLIT_W; b++) begin : g_bit
-        assign masked_flit[2 * s + x][b] = offer_copy[b / CHUNK][s][x] && entry_flit[s][x][b];
-      end
-
-      assign masked_cause[2 * s + x] = offer[s][x] ? entry_cause[s][x] : '0;
-    end
-
+  for (genvar s = 0; s < SLICES; s++) begin : g_pending
     assign selected_pending[s] = |(entry_pending[s] & offer[s]);
   end
 
-  // The OR tree follows the floorplan, first within a slice, then within a column of two slices, then
-  // within each half of the die. Each level narrows the bus before it travels on to the middle of the strip.
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice_or
-    assign slice_flit[s] = masked_flit[2 * s] | masked_flit[2 * s + 1];
-    assign slice_cause[s] = masked_cause[2 * s] | masked_cause[2 * s + 1];
-  end
-
-  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_or
-    assign column_flit[c] = slice_flit[c] | slice_flit[c + COLUMNS];
-    assign column_cause[c] = slice_cause[c] | slice_cause[c + COLUMNS];
+  // winner select, one-hot over both entries of every slice
+  // The OR tree follows the floorplan: each column of two slices selects within itself, from its own copies
+  // of the offer register, then the columns meet within each half of the die and the halves in the middle of
+  // the strip. Each level narrows the bus before it travels on.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    rcn_egress_column u_column (
+      .offer_clk    (offer_clk),
+      .next_offer   ({next_offer[c + COLUMNS], next_offer[c]}),
+      .entry_flit   ({entry_flit[c + COLUMNS], entry_flit[c]}),
+      .entry_cause  ({entry_cause[c + COLUMNS], entry_cause[c]}),
+      .column_flit  (column_flit[c]),
+      .column_cause (column_cause[c])
+    );
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_half_or
