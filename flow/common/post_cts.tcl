@@ -25,6 +25,13 @@ if { [info exists ::env(SLICE_CLOCK_TRUNK)] } {
   estimate_parasitics -placement
 }
 
+# scan chains reordered by leaf clock net, so that scan paths between leaves need no hold buffers
+if { [info exists ::env(SCAN_RESTITCH_BY_CLOCK)] && $::env(SCAN_RESTITCH_BY_CLOCK) } {
+  source $::env(RCN_COMMON)/scan_restitch.tcl
+  rcn_restitch_by_clock
+  estimate_parasitics -placement
+}
+
 # the split clock gates' enables and scan enable, and the macros' new clock wires, are unbuffered
 repair_design_helper
 detailed_placement {*}$::rcn_legalize_args

@@ -72,6 +72,9 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export SCAN_PORT_EDGE = west
 export SCAN_NOT_LAST = u_registers.request_q* u_registers.core_ack* u_registers.u_*_sync.first_stage*
+# after the tree, each chain is reordered so that the registers of one leaf clock net are neighbours
+# (flow/common/scan_restitch.tcl): in run 15, 3,250 hold buffers sat on scan inputs between leaves
+export SCAN_RESTITCH_BY_CLOCK = 1
 
 # placement
 export PLACE_DENSITY = 0.50
@@ -114,13 +117,15 @@ export TNS_END_PERCENT = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RCN_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RCN_COMMON)/post_grt.tcl
-# Congestion left after eight iterations goes to the detailed router, which has the layers' real capacity.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 8 -congestion_report_iter_step 4 -verbose
-# Run 12's violations stayed near 90,000 after pass 1 (87,940, then 91,464 after pass 2), so the route stops after
-# passes 0 and 1 until the global route is clean.
-export DETAILED_ROUTE_END_ITERATION = 1
-# Each round of the flow's antenna repair after the detailed route reruns the detailed router over the whole top
-# (about 40 minutes a pass in run 12); antennas are repaired on the global routes instead (global_route.tcl).
+# Congestion left after the iterations goes to the detailed router, which has the layers' real capacity. Eight
+# iterations took 2 h 20 min in run 12 (12,413 overflow left) and under 5 min in run 15 (2,038 left).
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+# Run 12's violations stayed near 90,000 after pass 1 (87,940, then 91,464 after pass 2), on a global route left
+# with 12,413 overflow; it was finished after passes 0 and 1 (DETAILED_ROUTE_END_ITERATION = 1 on the command
+# line). With the columns' selects in the input bands the global route is clean, and the router runs to its end.
+# The kit has no antenna diode cell (GRT-0246), so the flow's antenna repair after the detailed route can insert
+# nothing, and each of its rounds would rerun the detailed router over the whole top (about 40 minutes a pass in
+# run 12). The global routes' antennas are checked in global_route.tcl.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FASTROUTE_TCL = $(RCN_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2

@@ -8,14 +8,6 @@ source $::env(RCN_FLOW_DIR)/pre_grt.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# antennas are repaired here on the global routes, as in the flow's own step; the flow's repair after the
-# detailed route is skipped, since each of its rounds reruns the detailed router over the whole top
-if { !$::env(SKIP_ANTENNA_REPAIR) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT] } {
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-  check_placement -verbose
-  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-}
-
 set ::clock_tree_built 1
 read_sdc $::env(RCN_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -23,6 +15,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# The kit has no antenna diode cell (GRT-0246: no cell of class CORE ANTENNACELL), so the flow's antenna repair
+# can insert nothing; the global routes are checked here, and the routed wires by sign-off's antenna check.
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
