@@ -35,3 +35,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched by location in the flow, after synthesis"
+
+# clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request_q", "u_registers.core_ack"]
+reason = "request and acknowledge of the register handshake, each through a two-stage rcn_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.core_sync_first", "u_reset_control.core_sync_rst_n"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset_control.reg_sync_first", "u_reset_control.reg_domain_rst_n"]
+reason = "register-port reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.core_sync_rst_n"]
+reason = "the synchronized core reset also reaches the register side's core-up synchronizer"
+
+# The port's address and data come from outside with no clock of the design, so the qualified scheme cannot
+# trace them to the request synchronizer; the hold rule is tested in the testbench's register runs.
+[[crossing]]
+scheme = "other"
+from = ["reg_addr", "reg_write", "reg_wdata"]
+to = ["u_registers.address_q", "u_registers.write_q", "u_registers.write_data_q"]
+reason = "held by the requester until reg_ack, and captured only on start, which follows the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_hold"]
+to = ["u_registers.reg_rdata"]
+reason = "written before core_ack rises and captured only after the acknowledge synchronizer has passed it"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "only the timeout register is writable, so reg_wdata bits 6 to 31 are not read"
