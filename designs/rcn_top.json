@@ -19,6 +19,7 @@
     "rtl/slice/rcn_tag_store.sv",
     "rtl/top/rcn_egress_arbiter.sv",
     "rtl/top/rcn_egress_column.sv",
+    "rtl/top/rcn_egress_join.sv",
     "rtl/top/rcn_egress_merge.sv",
     "rtl/top/rcn_egress_output.sv",
     "rtl/top/rcn_fence_tracker.sv",

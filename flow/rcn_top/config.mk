@@ -45,7 +45,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # band, so that a band sends one flit to each arbiter instead of its four entries (run 12's global route
 # overflowed where the entries converged on the arbiters).
 export SYNTH_KEEP_MODULES = $(foreach index,0 1 2 3 4 5 6 7,rcn_top_input$$rcn_top.g_input[$(index)].u_input) \
-                            $(foreach egress,0 1,$(foreach column,0 1 2 3,rcn_egress_column$$rcn_top.g_egress[$(egress)].u_arbiter.g_column[$(column)].u_column))
+                            $(foreach egress,0 1,$(foreach column,0 1 2 3,rcn_egress_column$$rcn_top.g_egress[$(egress)].u_arbiter.g_column[$(column)].u_column)) \
+                            $(foreach egress,0 1,rcn_egress_join$$rcn_top.g_egress[$(egress)].u_arbiter.u_join)
 export ADDER_MAP_FILE =
 
 # floorplan
@@ -62,6 +63,8 @@ export PDN_TCL = $(RCN_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(RCN_FLOW)/post_floorplan.tcl
 export INPUT_BAND_GAP = 2
 export INPUT_BAND_HEIGHT = 24
+# the arbiters' joins of the columns, below the bands: x0 y0 x1 y1 in um
+export JOIN_REGION = 240 40 480 90
 
 # scan, the top's own chains on scan_in and scan_out bits 32 to 35
 export SCAN_CHAINS = 4

@@ -5,16 +5,55 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(FASTROUTE_TCL)
 source $::env(RCN_FLOW_DIR)/pre_grt.tcl
 
+set ::rcn_legalize_args {}
+if { [info exists ::env(RCN_MAX_DISPLACEMENT)] } {
+  set ::rcn_legalize_args [list -max_displacement $::env(RCN_MAX_DISPLACEMENT)]
+}
+
+proc rcn_report_routes { stem } {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+    -group_path_count 5 > $::env(REPORTS_DIR)/5_1_grt_${stem}_setup.rpt
+  report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+    -group_path_count 5 > $::env(REPORTS_DIR)/5_1_grt_${stem}_hold.rpt
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_${stem}_electrical.rpt
+}
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set ::clock_tree_built 1
 read_sdc $::env(RCN_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+rcn_report_routes routed
+
+# Placement parasitics missed long nets on the routes by far: in top run 15 a buffer drove 86 fF into a north
+# slice's fence_req with a slew of 1.9 ns on the global routes. Slew, capacitance and timing are repaired here on
+# the routes, as the flow's own step does; the modified nets are routed again incrementally, with the congestion
+# left allowed.
+if { ![info exists ::env(RCN_GRT_REPAIR)] || $::env(RCN_GRT_REPAIR) } {
+  global_route -start_incremental
+  repair_design_helper
+  detailed_placement {*}$::rcn_legalize_args
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  estimate_parasitics -global_routing
+
+  global_route -start_incremental
+  if { $::env(REPAIR_HOLD) } {
+    repair_timing_helper
+  } else {
+    repair_timing_helper -setup
+  }
+  detailed_placement {*}$::rcn_legalize_args
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  check_placement -verbose
+  rcn_report_routes repaired
+}
 
 # The kit has no antenna diode cell (GRT-0246: no cell of class CORE ANTENNACELL), so the flow's antenna repair
 # can insert nothing; the global routes are checked here, and the routed wires by sign-off's antenna check.

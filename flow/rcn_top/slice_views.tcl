@@ -8,6 +8,15 @@ switch $corner {
   fast { set libraries $::env(BC_NLDM_LIB_FILES) }
   typ { set libraries $::env(TC_NLDM_LIB_FILES) }
 }
+# The slice is built with SLVT cells too, which the top's own cell set leaves
+# out. Without their Liberty those cells are black boxes and every path
+# through one is missing from the model.
+foreach library [lsearch -all -inline $libraries *_RVT_*] {
+  set slvt [string map {_RVT_ _SLVT_} $library]
+  if { $slvt ni $libraries } {
+    lappend libraries $slvt
+  }
+}
 # the SRAMs have typical views only
 lappend libraries $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -16,6 +25,27 @@ foreach library $libraries {
 }
 
 read_db $database
+
+# every cell with signal pins needs a Liberty view
+set checked [dict create]
+set blind [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { ![dict exists $checked $name] } {
+    set signals [lmap mterm [$master getMTerms] {
+      if { [$mterm getSigType] in {POWER GROUND} } continue
+      set mterm
+    }]
+    dict set checked $name [expr { [llength $signals] && [get_lib_cells -quiet $name] eq "" }]
+  }
+  if { [dict get $checked $name] } {
+    dict incr blind $name
+  }
+}
+if { [dict size $blind] } {
+  error "slice views: [tcl::mathop::+ {*}[dict values $blind]] cells of [dict size $blind] types have no Liberty: [dict keys $blind]"
+}
 source $::env(LAYER_PARASITICS_FILE)
 
 # The view's constraints hold the clock alone. A driving cell on the clock

@@ -45,8 +45,6 @@ module rcn_egress_arbiter
   logic [SLICES-1:0]                    selected_pending;
   logic [COLUMNS-1:0][FLIT_W-1:0]       column_flit;
   logic [COLUMNS-1:0][CAUSE_W-1:0]      column_cause;
-  logic [1:0][FLIT_W-1:0]               half_flit;
-  logic [1:0][CAUSE_W-1:0]              half_cause;
 
   // The arbitration runs a cycle ahead of the winner select. The offer register names the entry that moves to
   // the winner register in the next cycle it is free, so the wide select is driven from flops. The next offer
@@ -140,13 +138,12 @@ module rcn_egress_arbiter
     );
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_half_or
-    assign half_flit[h] = column_flit[2 * h] | column_flit[2 * h + 1];
-    assign half_cause[h] = column_cause[2 * h] | column_cause[2 * h + 1];
-  end
-
-  assign selected_flit = half_flit[0] | half_flit[1];
-  assign selected_cause = half_cause[0] | half_cause[1];
+  rcn_egress_join u_join (
+    .column_flit    (column_flit),
+    .column_cause   (column_cause),
+    .selected_flit  (selected_flit),
+    .selected_cause (selected_cause)
+  );
 
   // winner register
   always_ff @(posedge clk) begin
