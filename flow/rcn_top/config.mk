@@ -63,8 +63,8 @@ export PDN_TCL = $(RCN_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(RCN_FLOW)/post_floorplan.tcl
 export INPUT_BAND_GAP = 2
 export INPUT_BAND_HEIGHT = 24
-# the arbiters' joins of the columns, below the bands: x0 y0 x1 y1 in um
-export JOIN_REGION = 240 40 480 90
+# top edge of the arbiters' joins of the columns, in um; below the bands, whose bottom is at 94 um
+export JOIN_TOP = 86
 
 # scan, the top's own chains on scan_in and scan_out bits 32 to 35
 export SCAN_CHAINS = 4
@@ -125,7 +125,9 @@ export POST_GLOBAL_ROUTE_TCL = $(RCN_COMMON)/post_grt.tcl
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 # Run 12's violations stayed near 90,000 after pass 1 (87,940, then 91,464 after pass 2), on a global route left
 # with 12,413 overflow; it was finished after passes 0 and 1 (DETAILED_ROUTE_END_ITERATION = 1 on the command
-# line). With the columns' selects in the input bands the global route is clean, and the router runs to its end.
+# line). With the columns' selects in the input bands and repair on the global routes, run 17 ran passes 0 to 3,
+# bounded so that the top reached a GDS and a full sign-off run with its violations listed.
+export DETAILED_ROUTE_END_ITERATION = 3
 # The kit has no antenna diode cell (GRT-0246), so the flow's antenna repair after the detailed route can insert
 # nothing, and each of its rounds would rerun the detailed router over the whole top (about 40 minutes a pass in
 # run 12). The global routes' antennas are checked in global_route.tcl.

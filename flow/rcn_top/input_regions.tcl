@@ -40,24 +40,3 @@ for { set column 0 } { $column < 4 } { incr column } {
     [format %.1f [expr { double($band_bottom) / $dbu }]] to [format %.1f [expr { double($band_top) / $dbu }]] um"
 }
 
-# Both arbiters' joins of the four columns stand below the bands. Left free, they gathered at the bands'
-# inner ends in the middle of the die, and the columns' flits ran along the bands to meet them (top run 16's
-# global route overflowed there on M2, M4 and M6).
-lassign $::env(JOIN_REGION) join_x0 join_y0 join_x1 join_y1
-set region [odb::dbRegion_create $block egress_join]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr { round($join_x0 * $dbu) }] [expr { round($join_y0 * $dbu) }] \
-  [expr { round($join_x1 * $dbu) }] [expr { round($join_y1 * $dbu) }]
-set group [odb::dbGroup_create $region egress_join]
-set members 0
-foreach inst [$block getInsts] {
-  set name [string map [list "\\" ""] [$inst getName]]
-  if { [string match "g_egress\\\[*\\\].u_arbiter.u_join\[./\]*" $name] } {
-    $group addInst $inst
-    incr members
-  }
-}
-if { $members == 0 } {
-  utl::error FLW 622 "input regions: no cells of the egress joins"
-}
-utl::info FLW 624 "input regions: the egress joins hold $members cells in $::env(JOIN_REGION) um"

@@ -4,5 +4,8 @@ source $::env(RCN_COMMON)/scan_stitch.tcl
 # top's registers into the strip
 source $::env(RCN_FLOW_DIR)/control_region.tcl
 
+# arbiters' joins below the input bands
+source $::env(RCN_FLOW_DIR)/join_place.tcl
+
 # spare cells beside the arbiters
 source $::env(RCN_COMMON)/spare_cells.tcl
