@@ -163,6 +163,51 @@ was routed in detail, and it has a DRC count. All figures rest on the macros' ty
      - 10,002 after 4 iterations (run 12: 24,371)
      - not read
      - hold margin 5 ps in place of 15: half the hold buffers and far less vertical overflow
+   * - top 12, finished
+     - 6b29400
+     - GDS (passes 0 and 1), final report
+     - -599.9 (flow's extraction)
+     - -102.2
+     - -131.9
+     - 12,413; 87,940 router violations
+     - not read
+     - congestion handed to the router does not clear; the GDS is kept only as a first pass
+   * - top 15
+     - 6964845
+     - global route
+     - -29.4 placed; -903.0 on the global routes
+     - -112.5 on the global routes
+     - +2.1 after 8,533 hold buffers; -431.6 on the global routes
+     - 131 after 30 iterations (2,038 after 8)
+     - 44,190 placed
+     - columns' selects in the input bands; the global router's detours cost the timing
+   * - top 16
+     - 6964845
+     - global route (its route was stopped after pass 0)
+     - -61.5 after the tree; -315.3 on the global routes
+     - -42.5 on the global routes
+     - +2.0 after 4,004 hold buffers; -342.1 on the global routes
+     - 34 after 30 iterations
+     - not read
+     - scan chains reordered by leaf clock: hold buffers on scan inputs 3,250 to 292
+   * - top 17
+     - 6964845
+     - detailed route, passes 0 to 3
+     - -56.4 on the repaired global routes
+     - -1.1 on the repaired global routes
+     - -46.1 on the repaired global routes
+     - 34; 24,469 router violations after pass 0
+     - not read
+     - repair on the global routes, in the top's own step
+   * - top 18
+     - 3ad2a62
+     - detailed route, passes 0 to 3
+     - -176.8 after the tree; -159.4 on the repaired global routes (new slice views)
+     - -41.5 on the repaired global routes
+     - -30.5 on the repaired global routes
+     - 0, first pass
+     - not read
+     - joins below the bands clear the global route; ingress ports into the slices now timed
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and

@@ -133,7 +133,13 @@ had reached 30% in 18 minutes with 89,439 when this was recorded.
    * - 2
      - 91,464
    * - 3
-     - not finished at this record
+     - not finished, stopped with the session
+
+The route was then run again from the same global route with passes 0 and 1 only (``DETAILED_ROUTE_END_ITERATION =
+1``), since pass 2 had not reduced the count, and taken through fill, the final report and the GDS merge. It gave the
+same counts (98,666 and 87,940), and the router's report lists shorts, end-of-line and cut spacing as the main kinds.
+The flow's final report reads a worst setup slack of -599.9 ps (-102.2 ns in all) and a worst hold slack of -131.9 ps
+on its own extraction. Its sign-off run is described below.
 
 Hold margin trial (run 14)
 --------------------------
@@ -164,3 +170,124 @@ repair after the tree inserted 2,877 buffers instead of 5,466, and the overflow 
 
 The hold buffers of the input buffers' registers are thus a large share of the congestion, and the next top run
 should take the smaller margin, with hold read flat across the hierarchy to see what margin the slices' views need.
+
+Input bands as bit-sliced selects (runs 15 to 17)
+-------------------------------------------------
+
+In run 12 every one of the sixteen entries (265 bits) travelled from its input band to both arbiters in the middle of
+the strip. From run 15 on, each arbiter's select within one column of two slices is a unit of its own
+(``rcn_egress_column``), kept through synthesis and fenced into that column's band with the two input buffers, so a
+band sends one flit to each arbiter. The placed top of run 15 (top RTL 6964845) met -29.4 ps at the slow corner
+(the offer register's path to the far columns' copies), and a trial global route of five iterations on the placed
+design left 11 overflow, with a demand of 2.37 million tracks against run 12's 3.86 million after the tree.
+
+After the tree, hold repair inserted 8,533 buffers: 3,250 on scan inputs and 1,975 on the south slices' flush inputs.
+Every scan input that needed one lay between registers of different leaf clock nets. Run 16 repeats run 15 from its
+placement with the chains reordered by leaf after the tree (``flow/common/scan_restitch.tcl``): the clock changes
+along the four chains fell from 6,433 to 975, and hold repair inserted 4,004 buffers (292 on scan inputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner)
+     - run 15
+     - run 16
+   * - setup and hold after the tree, placement parasitics
+     - -61.2 and +2.1 ps
+     - -61.5 and +2.0 ps
+   * - hold buffers
+     - 8,533
+     - 4,004
+   * - global-route overflow after 8 and 30 iterations
+     - 2,038 and 131
+     - not read and 34
+   * - setup and hold on the global routes (30 iterations)
+     - -903.0 and -431.6 ps
+     - -315.3 and -342.1 ps
+   * - setup TNS on the global routes
+     - -112.5 ns
+     - -42.5 ns
+
+The overflow left after eight iterations sat at the bands' inner ends (x 320 to 400 um, y 100 to 130 um), on the
+horizontal layers. On run 16's routes, 873 column_flit, 819 entry_flit and 370 selected_flit nets crossed that window
+on M2, M4 and M6: the arbiters' joins of the four columns had gathered there, between the bands, and the columns'
+flits ran along the bands to meet them. The global router's further iterations cleared the overflow with detours,
+which cost the timing shown above. The worst hold paths on the routes ended on input-buffer flops behind a clock gate
+whose output net carried 45.7 fF on the routes, against a placed span under 50 um (an ICGx1, 282 ps), and the worst slews (up to 2.0 ns) were on
+the north slices' flush inputs, which the step had not repaired.
+
+Repair on the global routes (run 17)
+------------------------------------
+
+Run 17 repeats run 16's global route (30 iterations) and then repairs slew, capacitance and timing on the routes in
+the top's own step, routing the changed nets again incrementally (``flow/rcn_top/global_route.tcl``). Repair of the
+design inserted 380 buffers on 265 nets with slew misses, and timing repair then resized 164 cells and found 256 hold
+endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global routes, slow corner (hold at the fast corner)
+     - before repair
+     - after repair
+   * - worst setup slack
+     - -315.3 ps
+     - -56.4 ps
+   * - setup TNS
+     - -42.5 ns
+     - -1.1 ns
+   * - worst hold slack
+     - -342.1 ps
+     - -46.1 ps (ingress valid ports into the north slices)
+
+Its detailed route runs passes 0 to 3 on ten threads. Pass 0 left 24,469 violations.
+
+The slice's views
+-----------------
+
+Up to run 17 the slice's timing views were written with the top's cell set, LVT and RVT, so the slice's 4,379 SLVT
+cells had no Liberty and every path through one was missing from the views. They had setup and hold arcs on 14
+inputs only, and ``egress_valid`` had no arc at all, which sign-off read as an asynchronous input into the input
+buffers (its crossings check on run 12). ``flow/rcn_top/slice_views.tcl`` now reads the SLVT libraries as well and
+stops when a cell in use has no Liberty. The new views have 949 arcs against 342, and the setup arc of
+``ingress_valid`` grows by 221 ps at the slow corner. Runs 12 to 17 were built on the old views; their sign-off and
+final reports read the new ones.
+
+Joins below the bands (run 18)
+------------------------------
+
+Run 18 (top RTL 3ad2a62) keeps each arbiter's join of the four columns (``rcn_egress_join``) as a unit and moves it
+below the bands after global placement (``flow/rcn_top/join_place.tcl``). A placement region for it had stopped the
+legalization of clock buffers after the tree (DPL-0036): no other cell may stand in a region. The run uses the new
+slice views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, hold at the fast corner)
+     - run 16
+     - run 18
+   * - setup and hold after the tree, placement parasitics
+     - -61.5 and +2.0 ps (old views)
+     - -176.8 and -34.9 ps (new views)
+   * - hold buffers
+     - 4,004
+     - 4,790
+   * - global-route overflow
+     - 34 after 30 iterations (31 min)
+     - 0 after the first pass (33 s)
+   * - setup and hold on the global routes, before repair
+     - -315.3 and -342.1 ps
+     - -160.9 and -25.6 ps
+   * - setup and hold on the global routes, after repair
+     - not repaired
+     - -159.4 and -30.5 ps (-41.5 ns in all)
+
+With the joins below the bands the global route needs no congestion iteration, and its timing is that of the tree.
+The worst setup and hold paths are now the ingress ports into the slices, which the old views did not time. On
+ingress6_addr[6], the port's budget of 500 ps counts from the top's mean clock arrival (1,014.5 ps on the global
+routes), while the slice's pin is clocked at 584.2 ps, and the slice's view asks 190 ps of setup there. The H-tree to
+the slices is faster on the global routes than on the tree step's estimate (647 ps), so the slices' registers now
+stand about 90 ps ahead of the top's mean arrival at the slow corner, while the same ports miss hold by up to 30.5 ps
+at the fast corner. The alignment of the two trees must be made on routed parasitics, and the ingress budgets of the
+top and the slice checked against each other.
