@@ -1,6 +1,8 @@
 RCN_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
 TOP_CORES ?= 4
+# search-and-repair passes after the flow's detailed route (passes 0 to this number), none when empty
+TOP_ROUTE_CONTINUE_PASSES ?=
 
 TOP_WORK ?= $(RCN_ROOT)/build/flow/rcn_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/base
@@ -23,7 +25,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-report-place top-congestion top-image top-final-image top-early top-clean
+.PHONY: top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
 
 # slice abstract, one corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -59,7 +61,16 @@ top-route: top-cts
 	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
 		$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
 	fi
+	@if [ ! -f $(TOP_RESULTS)/5_2_route.odb ] || [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
+		$(TOP_ORFS) do-5_2_route; \
+		if [ -n "$(TOP_ROUTE_CONTINUE_PASSES)" ]; then $(MAKE) -f $(RCN_ROOT)/flow/rcn_top/top.mk top-route-continue; fi; \
+	fi
 	$(TOP_ORFS) route
+
+# further search-and-repair passes on the routed database, before fill
+top-route-continue:
+	$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/route_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue \
+		RCN_ROUTE_CONTINUE_PASSES=$(TOP_ROUTE_CONTINUE_PASSES)
 
 top-final: top-route
 	$(TOP_ORFS) finish
