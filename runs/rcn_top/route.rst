@@ -291,3 +291,37 @@ the slices is faster on the global routes than on the tree step's estimate (647 
 stand about 90 ps ahead of the top's mean arrival at the slow corner, while the same ports miss hold by up to 30.5 ps
 at the fast corner. The alignment of the two trees must be made on routed parasitics, and the ingress budgets of the
 top and the slice checked against each other.
+
+Detailed route and GDS of run 18
+--------------------------------
+
+Run 17's detailed route was stopped in pass 1 (10,798 violations at 70%) to leave memory to run 18, whose route ran
+passes 0 to 3 in 65 minutes on eight threads (peak 20.6 GB). Fill, the final report and the GDS merge followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+   * - 0
+     - 21,557
+   * - 1
+     - 4,950
+   * - 2
+     - 3,839
+   * - 3
+     - 381 (150 end-of-line keep-out, 99 metal spacing, 75 end-of-line spacing, 36 shorts, 19 rechecks, 2 cut
+       spacing)
+
+Further passes on the routed database (``flow/rcn_top/route_continue.tcl``) had 61 violations at 10% of their first
+pass after three minutes and were stopped to leave the machine to the sign-off run.
+
+The flow's final report, on its own extraction, reads a worst setup slack of -249.8 ps (-55.2 ns in all) and a worst
+hold slack of -58.8 ps at the slow corner, with a design area of 230,020 um² (68% of the core, slices included). On
+the extracted wires the slices' H-tree is much faster than the tree step estimated: slice 5's clock pin is reached at
+458 ps, against 647 ps estimated at the tree and 584 ps on the global routes, while the top's mean register arrival,
+from which the port budgets count, stands at 922 ps. The slices therefore launch and capture about 125 ps ahead of
+the top's registers. The worst setup path is ingress5_addr[1] into slice 5 (-249.8 ps), and the worst hold path is
+slice 3's egress_data[223] into its input buffer (-58.8 ps, slow corner). The tree step estimates the clock wires on
+M5 (``set_wire_rc -clock``), while the router takes the H-tree's long nets to the upper layers; the H-tree and the
+top's root delay must be balanced on the layers the H-tree is routed on.
