@@ -1369,7 +1369,8 @@ module rcn_top_tb;
     case (set_mode)
       0: set = int'(sector % 8) + 8 * (slice % 4);
       1: set = int'(sector % 64);
-      default: set = 7 + slice;
+      2: set = 7 + slice;
+      default: set = (sector == 0) ? 24 + slice : 7 + slice;
     endcase
     return sector_addr(7, 1'b0, slice, int'(sector) + 1000 * pattern, set, bit'((sector + slice) % 2));
   endfunction
@@ -1389,10 +1390,13 @@ module rcn_top_tb;
           1, 2: sector = 4 * (i / 16) + i % 4;
           // all four streams change sector in one round, back to sectors held in the banks
           4: sector = 4 * ((i / 16) % 2) + i % 4;
+          // a new sector of one set in every other request, and a hit on one sector of another set between them
+          5: sector = (i % 2 == 0) ? 1 + i / 2 : 0;
           // staggered streams, all in one set
           default: sector = i / 4 + i % 4;
         endcase
-        push(s, add_flit(stream_addr(pattern, s, sector, pattern == 0 ? 0 : ((pattern == 1 || pattern == 4) ? 1 : 2))));
+        push(s, add_flit(stream_addr(pattern, s, sector, (pattern == 5) ? 3
+                                     : (pattern == 0) ? 0 : ((pattern == 1 || pattern == 4) ? 1 : 2))));
       end
     end
     tick();
@@ -1424,6 +1428,16 @@ module rcn_top_tb;
     run_stream(2, 8'hf0, 320);
     run_stream(3, 8'h0f, 320);
     run_stream(4, 8'hff, 320);
+
+    // The misses of pattern 5 keep their set interlocked, so the sweeper waits there once it arrives. That wait
+    // is not for a tag-read slot, which every hit cycle offers, and must not end in a claim of stage M. A fence
+    // on every slice first leaves no way to expire during the pattern, because an expired way in the slice would
+    // make the sweeper wait for a bank slot, which the pattern never offers, and timeouts in other slices would
+    // hold the flushes at the egress ports. Two slices at a time keep the flushes at one per cycle.
+    for (int pair = 0; pair < 4; pair++) begin
+      fence(8'hff);
+      run_stream(5, 8'h03 << (2 * pair), 400);
+    end
   endtask
 
   // opcodes, conflicts, masks and reserved codes, checked against the combine and conflict prediction
@@ -2522,25 +2536,29 @@ module rcn_top_tb;
     tick(4);
     reg_expect(8'h02, 32'd0, "FENCE_STATUS after the fences");
 
-    // counted traffic: slice N sends N + 3 requests to one sector, a dropped pair and, on even slices, a conflict
+    // counted traffic: slice N sends N + 3 requests to each of two sectors, one per egress, and to each a dropped
+    // pair, and on even slices a conflict to the first sector, on odd slices to the second
     set_timeout(63);
     combine_model = 1'b1;
     for (int s = 0; s < slice_count; s++) begin
-      logic [34:0] sector = sector_addr(14, 1'b0, s % 4, 1 + s / 4, 30 + s % 4, bit'(s % 2));
-      for (int i = 0; i < s + 3; i++) push(s, add_flit(sector), i % 2);
-      push(s, make_flit(sector, 4'd6, 8'hff, random_data()));
-      push(s, make_flit(sector, 4'd0, 8'h00, random_data()));
-      if (s % 2 == 0) push(s, make_flit(sector, 4'd2, 8'h0f, random_data()));
+      for (int e = 0; e < 2; e++) begin
+        logic [34:0] sector = sector_addr(14, 1'b0, s, 1 + e, 30 + e, bit'(e));
+        for (int i = 0; i < s + 3; i++) push(s, add_flit(sector), i % 2);
+        push(s, make_flit(sector, 4'd6, 8'hff, random_data()));
+        push(s, make_flit(sector, 4'd0, 8'h00, random_data()));
+        if (s % 2 == e) push(s, make_flit(sector, 4'd2, 8'h0f, random_data()));
+      end
     end
     wait_ingress_empty();
     wait_egress_quiet(30);
 
-    // every held copy leaves by fence, one flush per slice and sector, before any can time out
+    // Every held copy leaves by fence, one flush per slice and sector, before any can time out. Each slice has
+    // a fence flush on each egress, so a cause lost in one column of an arbiter's select shows in the counters.
     fence(8'hff);
     reg_expect(8'h10, 32'(evict_expected[0]), "FLUSH_EVICT_E0");
     reg_expect(8'h11, 32'(evict_expected[1]), "FLUSH_EVICT_E1");
-    reg_expect(8'h14, 32'd4, "FLUSH_FENCE_E0");
-    reg_expect(8'h15, 32'd4, "FLUSH_FENCE_E1");
+    reg_expect(8'h14, 32'd8, "FLUSH_FENCE_E0");
+    reg_expect(8'h15, 32'd8, "FLUSH_FENCE_E1");
     reg_expect(8'h12, 32'd0, "FLUSH_TIMEOUT_E0");
     reg_expect(8'h13, 32'd0, "FLUSH_TIMEOUT_E1");
     for (int s = 0; s < slice_count; s++) begin
@@ -2549,17 +2567,20 @@ module rcn_top_tb;
     end
     held_op.delete();
 
-    // and by timeout
+    // and by timeout, one sector per slice and egress
     set_timeout(1);
     for (int s = 0; s < slice_count; s++) begin
-      push(s, add_flit(sector_addr(14, 1'b0, s, 20, 40, bit'(s % 2))));
-      push(s, add_flit(sector_addr(14, 1'b0, s, 21, 41, bit'(s % 2))));
+      push(s, add_flit(sector_addr(14, 1'b0, s, 20, 40, 1'b0)));
+      push(s, add_flit(sector_addr(14, 1'b0, s, 21, 41, 1'b1)));
     end
     wait_ingress_empty();
     tick(300);
     reg_expect(8'h12, 32'd8, "FLUSH_TIMEOUT_E0");
     reg_expect(8'h13, 32'd8, "FLUSH_TIMEOUT_E1");
-    reg_expect(8'h14, 32'd4, "FLUSH_FENCE_E0 after the timeouts");
+    reg_expect(8'h10, 32'(evict_expected[0]), "FLUSH_EVICT_E0 after the timeouts");
+    reg_expect(8'h11, 32'(evict_expected[1]), "FLUSH_EVICT_E1 after the timeouts");
+    reg_expect(8'h14, 32'd8, "FLUSH_FENCE_E0 after the timeouts");
+    reg_expect(8'h15, 32'd8, "FLUSH_FENCE_E1 after the timeouts");
     check_counters("registers");
   endtask
 
