@@ -18,22 +18,23 @@ the centre, the three tag macros in a row in the north band, and the standard ce
 
 The design is not signed off. The slice is routed to GDS with no router violation. Its full `signoff run` on the
 databases of slice run 11, with the testbench of commit e075331, ends in SIGNOFF OPEN: 25 checks pass, and slack and
-clocks fail only on items of the pending list (`runs/rcn_slice/signoff.txt`). The earlier run's gate-level failures
-came from the testbench, which read missing scoreboard keys inside a wide `?:` and gave the resets no falling edge
-at power-on; all 22 gate-level runs now pass on both slice netlists. A timing ECO stage for the slice (`make -o
-slice-final slice-eco`, `runs/rcn_slice/eco.rst`) closes most of its setup misses before routing but has not yet
+clocks fail only on items of the pending list (`runs/rcn_slice/signoff.txt`). A timing ECO stage for the slice (`make
+-o slice-final slice-eco`, `runs/rcn_slice/eco.rst`) closes most of its setup misses before routing but has not yet
 routed cleanly.
 
-The top (run 12) is placed at -3.8 ps and has its clock tree, with setup at -77.2 ps and hold repaired to +13.6 ps
-on placement parasitics. Its global route leaves 12,413 overflow after eight iterations in and below the input
-bands, and that congestion is handed to the detailed router. Its first detailed route, bounded to passes 0 to 3 so
-as to give a first GDS however dirty, left 98,666, 87,940 and 91,464 violations after passes 0 to 2 and had not
-finished at this commit, so the top has no GDS and no full sign-off run yet.
+The top (run 18) is routed to GDS. Each arbiter's select within a column of two slices is placed in that column's
+input band, and the joins of the columns below the bands, so the global route has no overflow after its first pass.
+The detailed route, bounded to passes 0 to 3, leaves 381 violations (36 of them shorts). The slice's timing views
+were found to lack every path through its SLVT cells and are now complete (949 arcs against 342); with them the
+ingress ports into the slices are timed, and on the extracted top they miss setup by up to 249.8 ps, because the
+slices' H-tree is about 190 ps faster on its routed upper-layer wires than the tree step estimated. The top's full
+`signoff run` on run 18 is recorded in `runs/rcn_top/signoff.txt`.
 
-The RTL is ready to freeze at commit 6b29400, its last change, with a slice die of 165.888 x 166.320 um (27,590 um²)
-and, since the strip was raised from 90 to 120 um after the top's trial routes, a top die of 718.956 x 474.930 um
-(341,455 um²), both derived in `doc/spec.rst`. CI runs coverage, and every later RTL change needs a reason from a
-report, a review finding or a failing test.
+The slice's RTL is frozen at commit 6b29400, with a slice die of 165.888 x 166.320 um (27,590 um²). The top's RTL
+changed twice after that, for the global-route congestion of top runs 12 and 16 (`runs/rcn_top/route.rst`): the
+arbiters' column selects (commit 6964845) and joins (3ad2a62) became units of their own. The top's RTL is ready to
+freeze at 3ad2a62, with a top die of 718.956 x 474.930 um (341,455 um²), both derived in `doc/spec.rst`. CI runs
+coverage, and every later RTL change needs a reason from a report, a review finding or a failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -48,21 +49,23 @@ report, a review finding or a failing test.
 | stage M reserve for change order 1 | 40 ps | +7.1 ps register to register after extraction | `make margins` on slice run 11 |
 | SLVT share | at most 28% | slice 9.18% of 47,692 cells | `scripts/cell_stats.py` on the slice's `6_final.odb` |
 | slice utilization | 45% at floorplan | 44.8% at floorplan, 51.9% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
-| top placed slack | -56 ps (5% of the period) | -3.8 ps, one endpoint | top run 12, `runs/rcn_top/route.rst` |
-| top setup and hold after the clock tree | 0 ps | -77.2 ps (-1.66 ns in all) and +13.6 ps, placement parasitics, 5,466 hold buffers | as above |
-| insertion delay, clock port to any register | 600 ps | slice pins 646.5 to 648.9 ps, top flops' median 942.9 ps, slice registers up to about 987 ps (slow corner, placement parasitics) | as above |
-| top global route | no overflow | 12,413 after 8 iterations, not cleared | as above |
+| top placed slack | -56 ps (5% of the period) | -29.4 ps (the offer register into the far columns' copies) | top run 15, `runs/rcn_top/route.rst` |
+| top global route | no overflow | 0 after the first pass | top run 18 |
+| top detailed route | no violation | 381 after passes 0 to 3 (36 shorts) | top run 18 |
+| top setup and hold, extracted | 0 ps | -249.8 ps (-55.2 ns in all) and -58.8 ps, the flow's extraction; the ingress ports into the slices | top run 18, `runs/rcn_top/final_worst_setup.txt` |
+| insertion delay, clock port to any register | 600 ps | about 920 ps at the top's registers; slice pins about 458 ps, slices' registers about 125 ps ahead of the top's (flow's extraction) | top run 18 |
+| top static IR drop | 1.5% (its share of 3%) | 5.28% and 5.31% at the slices' lumped supply terminals; 1.09% and 1.21% at the top's own cells | top sign-off run of run 18 |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | slice 27 and 19, top 28 and 16 | CI at e30f59a |
-| coverage | 90% of lines and branches | slice 98.8% and 98.2%, top 99.1% and 98.5% | CI at e30f59a |
+| mutants | 26 of 30, 14 of 20 in control | slice 27 and 19; top 28 and 17 with the testbench of 967e91b (27 and 16 before it) | CI at 3ad2a62, `signoff --only mutants` at 967e91b |
+| coverage | 90% of lines and branches | slice 98.8% and 98.2%, top 99.1% and 98.5% | CI at 3ad2a62 |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 | slice cells | about 26,000 (estimate) | 32,313 logic cells at synthesis, HOT_ENTRIES 4 | slice sign-off run 11 |
 
 Figures that rest on the macros' typical-only timing views are estimates. The slice's figures come from its run 11
 (`runs/rcn_slice/routing.rst`), built from the flow of commit 9d6edec and RTL 6b29400, with the spare cells' supply pins
 joined by the ECO step of commit 725a223, and judged again with the testbench of e075331 (same figures, gate-level
-runs now pass). The top's figures come from its run 12 (`runs/rcn_top/route.rst`), on the
-flow of commits fc7ba3c to e30f59a.
+runs now pass). The top's figures come from its runs 15 and 18 (`runs/rcn_top/route.rst`): run 18 is built from RTL
+3ad2a62 and the flow of commits 3ad2a62 to 619b04d, with the complete slice views.
 
 Closed:
 
@@ -72,8 +75,10 @@ Closed:
   levels.
 - The slice through clock tree, routing, fill and GDS, and its full sign-off run (SIGNOFF OPEN, only listed items
   fail); its gate-level simulation.
-- The top through placement (-3.8 ps) and clock tree, with its slices fed by an H-tree that reaches all eight clock
-  pins within 2.4 ps and its own flops balanced against the slices' registers at both corners.
+- The top through placement, clock tree, a global route without overflow, a bounded detailed route, fill and GDS
+  (run 18), and its full sign-off run; its gate-level simulation passes on both top netlists (22 of 22).
+- The slice's timing views with every cell's Liberty (`flow/rcn_top/slice_views.tcl` stops on a cell without one).
+- The top's clock-domain crossings and structure checks (listed crossings, unread write-data bits allowed).
 - Own checks: reset simulation (`make reset-x`), scan shift through the slice's four chains on its final netlist
   (`make scan-shift-slice`, SCAN PASS), floorplan and scan targets (`scripts/check_floorplan.py`), cell figures
   (`scripts/cell_stats.py`), change-order reserves (`make margins`), each seen to fail on a bad input.
@@ -84,15 +89,18 @@ Open (each is in `signoff/pending` with its figure):
   clock pins (99.3 ps against 80, own script); the ECO stage that addresses the first two has not routed cleanly.
   The ingress address paths into the hot table (-49.9 ps) need a change in the address compare.
 - Stage M keeps 7.1 ps of its 40 ps reserve after extraction.
-- The top's insertion delay (about 950 ps against 600): its trunk and tree are estimated on M5 at about 70 ps per
-  100 um, twice the plan's figure for M6 and M7.
-- The top's global route (12,413 overflow after 8 iterations), its setup and hold on the global routes (-514.3 and
-  -116.6 ps, not repaired there), and so its detailed route, GDS, full sign-off run, flat timing, IR split, scan shift
-  on the routed netlist and the hand-off views. Its scan chains pass on the netlist after the clock tree. A hold
-  margin of 5 ps in place of 15 halves the hold buffers and cuts the trial route's overflow after four iterations
-  from 24,371 to 10,002 (top run 14, `runs/rcn_top/route.rst`).
-- The arbiters keep -41.3 ps of their 60 ps reserve after the tree on placement parasitics.
-- Four streams in one set on all eight slices at once stall; the testbench runs that pattern on half the slices.
+- The top's clock: its H-tree to the slices is estimated on M5 at the tree step but routed on the upper layers, so
+  on the extracted wires the slices run about 125 ps ahead of the top's registers. That costs the ingress ports
+  into the slices setup (-249.8 ps) and the slices' flush outputs hold (-58.8 ps). Insertion is about 920 ps
+  against 600.
+- The top's detailed route (381 violations after four passes); the stage for further passes is written but was
+  not run to its end.
+- The top's static IR drop at the slices' lumped supply terminals (5.3% against 1.5%).
+- Flat timing, the IR split, scan shift and the hand-off views on top run 18.
+- The arbiters' change-order reserve, last read at -41.3 ps after the tree of top run 12.
+- A fence waits for a stream that keeps missing on one set (the testbench's stream pattern 5; no test checks the
+  fence there yet), and four streams in one set on all eight slices at once stall (the bench runs that pattern on
+  half the slices).
 - Change orders 1 and 2.
 
 ## Use
@@ -112,7 +120,8 @@ as signed off.
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | the project's own netlist checks |
 
-`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit e30f59a
-passed all 13 steps in about 42 minutes while place-and-route runs shared the machine (function checks with coverage
-and mutants 9 and 10.6 minutes, slice placement 16.5), above the 20-minute aim. Later commits change only records,
-the pending list, the number of detailed-route passes of the top and this file.
+`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit 3ad2a62,
+in a fresh clone with an empty home folder, passed all 13 steps in about 51 minutes at low priority while
+place-and-route runs shared the machine (function checks with coverage and mutants 11.6 and 13.2 minutes, slice
+placement 21.5), above the 20-minute aim. Later commits change the top's flow after synthesis, the testbench
+(967e91b), records, the pending list and this file.
