@@ -28,7 +28,9 @@ The detailed route, bounded to passes 0 to 3, leaves 381 violations (36 of them 
 were found to lack every path through its SLVT cells and are now complete (949 arcs against 342); with them the
 ingress ports into the slices are timed, and on the extracted top they miss setup by up to 249.8 ps, because the
 slices' H-tree is about 190 ps faster on its routed upper-layer wires than the tree step estimated. The top's full
-`signoff run` on run 18 is recorded in `runs/rcn_top/signoff.txt`.
+`signoff run` on run 18 ends in SIGNOFF FAIL: 21 checks pass (among them crossings, equivalence, gate-level
+simulation, grid, power and the constraint checks), and routing, DRC, LVS, IR drop, slack, clocks, electrical and
+levels fail on listed items (`runs/rcn_top/signoff.txt`).
 
 The slice's RTL is frozen at commit 6b29400, with a slice die of 165.888 x 166.320 um (27,590 um²). The top's RTL
 changed twice after that, for the global-route congestion of top runs 12 and 16 (`runs/rcn_top/route.rst`): the
@@ -52,7 +54,7 @@ coverage, and every later RTL change needs a reason from a report, a review find
 | top placed slack | -56 ps (5% of the period) | -29.4 ps (the offer register into the far columns' copies) | top run 15, `runs/rcn_top/route.rst` |
 | top global route | no overflow | 0 after the first pass | top run 18 |
 | top detailed route | no violation | 381 after passes 0 to 3 (36 shorts) | top run 18 |
-| top setup and hold, extracted | 0 ps | -249.8 ps (-55.2 ns in all) and -58.8 ps, the flow's extraction; the ingress ports into the slices | top run 18, `runs/rcn_top/final_worst_setup.txt` |
+| top setup and hold, extracted | 0 ps | sign-off: -213.3 ps (488 endpoints, -38.3 ns) at SS, the ingress ports into the slices; hold -58.8 ps, the slices' flush outputs | top sign-off run of run 18, `runs/rcn_top/signoff.txt` |
 | insertion delay, clock port to any register | 600 ps | about 920 ps at the top's registers; slice pins about 458 ps, slices' registers about 125 ps ahead of the top's (flow's extraction) | top run 18 |
 | top static IR drop | 1.5% (its share of 3%) | 5.28% and 5.31% at the slices' lumped supply terminals; 1.09% and 1.21% at the top's own cells | top sign-off run of run 18 |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
@@ -76,7 +78,8 @@ Closed:
 - The slice through clock tree, routing, fill and GDS, and its full sign-off run (SIGNOFF OPEN, only listed items
   fail); its gate-level simulation.
 - The top through placement, clock tree, a global route without overflow, a bounded detailed route, fill and GDS
-  (run 18), and its full sign-off run; its gate-level simulation passes on both top netlists (22 of 22).
+  (run 18), and its full sign-off run (SIGNOFF FAIL, only listed items fail); its gate-level simulation passes on
+  both top netlists (22 of 22).
 - The slice's timing views with every cell's Liberty (`flow/rcn_top/slice_views.tcl` stops on a cell without one).
 - The top's clock-domain crossings and structure checks (listed crossings, unread write-data bits allowed).
 - Own checks: reset simulation (`make reset-x`), scan shift through the slice's four chains on its final netlist
@@ -95,7 +98,10 @@ Open (each is in `signoff/pending` with its figure):
   against 600.
 - The top's detailed route (381 violations after four passes); the stage for further passes is written but was
   not run to its end.
-- The top's static IR drop at the slices' lumped supply terminals (5.3% against 1.5%).
+- The top's static IR drop at the slices' lumped supply terminals (5.3% against 1.5%), the port registers' clock
+  skew (100.5 ps against 55.6), 284 slew misses, three scan-out ports without a buffer, and the router's shorts
+  (LVS) and spacing rules (DRC), several at the north edge between the VDD straps and the ingress pins.
+- The levels check: the slice's sign-off run predates the top's RTL changes and must be run again.
 - Flat timing, the IR split, scan shift and the hand-off views on top run 18.
 - The arbiters' change-order reserve, last read at -41.3 ps after the tree of top run 12.
 - A fence waits for a stream that keeps missing on one set (the testbench's stream pattern 5; no test checks the
