@@ -94,6 +94,9 @@ def main():
     if slice_report:
         power = slice_report["checks"].get("power", {})
         macro_mw = power.get("figures", {}).get("macro_power_mw")
+        # sign-off writes a check's figures as records with their value
+        if isinstance(macro_mw, dict):
+            macro_mw = macro_mw.get("value")
         judge.item(isinstance(macro_mw, (int, float)) and macro_mw >= args.slice_macro_mw, f"{args.slice_name}/macro_power",
                    f"{macro_mw} mW in the macros (at least {args.slice_macro_mw:g})")
     if top_report:
