@@ -49,6 +49,9 @@ coverage, and every later RTL change needs a reason from a report, a review find
 | slice static IR drop | 1.5% (its share of 3%) | 0.65% | slice sign-off run 11 |
 | slice power, workload | none | 52.2 mW, of which 40.3 mW in the macros | as above |
 | stage M reserve for change order 1 | 40 ps | +7.1 ps register to register after extraction | `make margins` on slice run 11 |
+| arbiter reserve for change order 2 | 60 ps | +3.5 ps register to register after extraction | `make margins` on top run 18 |
+| flat timing across the hierarchy | 0 ps | setup -185.1 ps, hold -97.9 ps (slow) and -63.6 ps (fast), at the slice pins | `make flat-timing` on top run 18 and slice run 11 |
+| scan shift, every chain of the routed top | every chain | 36 chains, 54,524 scan flops, SCAN PASS | `make scan-shift-top` on top run 18 |
 | SLVT share | at most 28% | slice 9.18% of 47,692 cells | `scripts/cell_stats.py` on the slice's `6_final.odb` |
 | slice utilization | 45% at floorplan | 44.8% at floorplan, 51.9% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
 | top placed slack | -56 ps (5% of the period) | -29.4 ps (the offer register into the far columns' copies) | top run 15, `runs/rcn_top/route.rst` |
@@ -83,7 +86,8 @@ Closed:
 - The slice's timing views with every cell's Liberty (`flow/rcn_top/slice_views.tcl` stops on a cell without one).
 - The top's clock-domain crossings and structure checks (listed crossings, unread write-data bits allowed).
 - Own checks: reset simulation (`make reset-x`), scan shift through the slice's four chains on its final netlist
-  (`make scan-shift-slice`, SCAN PASS), floorplan and scan targets (`scripts/check_floorplan.py`), cell figures
+  (`make scan-shift-slice`, SCAN PASS) and through the top's 36 chains on the routed top (`make scan-shift-top`,
+  SCAN PASS), floorplan and scan targets (`scripts/check_floorplan.py`), cell figures
   (`scripts/cell_stats.py`), change-order reserves (`make margins`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` with its figure):
@@ -102,8 +106,9 @@ Open (each is in `signoff/pending` with its figure):
   skew (100.5 ps against 55.6), 284 slew misses, three scan-out ports without a buffer, and the router's shorts
   (LVS) and spacing rules (DRC), several at the north edge between the VDD straps and the ingress pins.
 - The levels check: the slice's sign-off run predates the top's RTL changes and must be run again.
-- Flat timing, the IR split, scan shift and the hand-off views on top run 18.
-- The arbiters' change-order reserve, last read at -41.3 ps after the tree of top run 12.
+- Flat timing on top run 18 (setup -185.1 ps and hold -97.9 ps at the slice pins, the same paths as above), the
+  IR split (5.93% in all against 3%), and the hand-off views.
+- The arbiters' change-order reserve: +3.5 ps after extraction against 60 ps.
 - A fence waits for a stream that keeps missing on one set (the testbench's stream pattern 5; no test checks the
   fence there yet), and four streams in one set on all eight slices at once stall (the bench runs that pattern on
   half the slices).
