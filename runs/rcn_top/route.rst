@@ -325,3 +325,44 @@ the top's registers. The worst setup path is ingress5_addr[1] into slice 5 (-249
 slice 3's egress_data[223] into its input buffer (-58.8 ps, slow corner). The tree step estimates the clock wires on
 M5 (``set_wire_rc -clock``), while the router takes the H-tree's long nets to the upper layers; the H-tree and the
 top's root delay must be balanced on the layers the H-tree is routed on.
+
+Sign-off and own checks of run 18
+---------------------------------
+
+The full ``signoff run`` of run 18 (eight threads, 70 minutes, ``runs/rcn_top/signoff.txt``) ends in SIGNOFF FAIL
+with 21 checks passing. The slice's complete views let the crossings check pass: ``egress_valid`` is now a clocked
+output. The failing checks and the project's own scripts read the same causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack (sign-off)
+     - setup -213.3 ps at SS (488 endpoints), hold -58.8 ps
+     - the slices' early clock against the ingress ports and the flush outputs
+   * - flat timing (own)
+     - setup -185.1 ps, hold -97.9 ps (slow) and -63.6 ps (fast)
+     - the same paths, read through each slice copy's netlist and parasitics
+   * - clock tree (own)
+     - insertion 1,090.1 ps, skew 283.3 ps (slow)
+     - the slice_timeout registers in the row gap, at y 297 um
+   * - clocks (sign-off)
+     - port-register skew 100.5 ps against 55.6
+     - the input buffers' slice_ready registers, 100 ps after the mean
+   * - routing, LVS, DRC (sign-off)
+     - 381 router violations, 27 shorts, M4 and M7 spacing
+     - at the joins, the bands' inner ends and the ingress pins beside the north edge's VDD straps
+   * - IR (sign-off, and the own split)
+     - 5.28% and 5.31% at the slices' supply terminals; 5.93% with the slice's own
+     - not yet examined; the top's own cells drop 1.09% and 1.21%
+   * - electrical (sign-off)
+     - 284 slew misses at SS, three scan-out ports without a buffer
+     - repeaters on the joins' and bands' nets; the chain stitch's port buffer rule
+   * - scan shift (own)
+     - 36 chains, 54,524 scan flops, SCAN PASS
+     -
+   * - change-order reserves (own)
+     - arbiters +3.5 ps against 60, stage M +7.1 ps against 40
+     -
