@@ -359,7 +359,8 @@ output. The failing checks and the project's own scripts read the same causes.
      - not yet examined; the top's own cells drop 1.09% and 1.21%
    * - electrical (sign-off)
      - 284 slew misses at SS, three scan-out ports without a buffer
-     - repeaters on the joins' and bands' nets; the chain stitch's port buffer rule
+     - worst at a join input (457.7 ps) and a repeater (454.4 ps), not yet read further; the chain stitch's port
+       buffer rule
    * - scan shift (own)
      - 36 chains, 54,524 scan flops, SCAN PASS
      -
