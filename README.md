@@ -85,6 +85,8 @@ Closed:
   both top netlists (22 of 22).
 - The slice's timing views with every cell's Liberty (`flow/rcn_top/slice_views.tcl` stops on a cell without one).
 - The top's clock-domain crossings and structure checks (listed crossings, unread write-data bits allowed).
+- The hand-off views of both levels (`make views`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC), built
+  from slice run 11 and top run 18.
 - Own checks: reset simulation (`make reset-x`), scan shift through the slice's four chains on its final netlist
   (`make scan-shift-slice`, SCAN PASS) and through the top's 36 chains on the routed top (`make scan-shift-top`,
   SCAN PASS), floorplan and scan targets (`scripts/check_floorplan.py`), cell figures
@@ -105,9 +107,10 @@ Open (each is in `signoff/pending` with its figure):
 - The top's static IR drop at the slices' lumped supply terminals (5.3% against 1.5%), the port registers' clock
   skew (100.5 ps against 55.6), 284 slew misses, three scan-out ports without a buffer, and the router's shorts
   (LVS) and spacing rules (DRC), several at the north edge between the VDD straps and the ingress pins.
-- The levels check: the slice's sign-off run predates the top's RTL changes and must be run again.
-- Flat timing on top run 18 (setup -185.1 ps and hold -97.9 ps at the slice pins, the same paths as above), the
-  IR split (5.93% in all against 3%), and the hand-off views.
+- The levels check stays open while the slice's own run is OPEN; that run was repeated at 967e91b with the same
+  result (25 checks pass, slack and clocks open).
+- Flat timing on top run 18 (setup -185.1 ps and hold -97.9 ps at the slice pins, the same paths as above) and the
+  IR split (5.93% in all against 3%).
 - The arbiters' change-order reserve: +3.5 ps after extraction against 60 ps.
 - A fence waits for a stream that keeps missing on one set (the testbench's stream pattern 5; no test checks the
   fence there yet), and four streams in one set on all eight slices at once stall (the bench runs that pattern on
