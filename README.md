@@ -61,7 +61,7 @@ coverage, and every later RTL change needs a reason from a report, a review find
 | insertion delay, clock port to any register | 600 ps | about 920 ps at the top's registers; slice pins about 458 ps, slices' registers about 125 ps ahead of the top's (flow's extraction) | top run 18 |
 | top static IR drop | 1.5% (its share of 3%) | 5.28% and 5.31% at the slices' lumped supply terminals; 1.09% and 1.21% at the top's own cells | top sign-off run of run 18 |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | slice 27 and 19; top 28 and 17 with the testbench of 967e91b (27 and 16 before it) | CI at 3ad2a62, `signoff --only mutants` at 967e91b |
+| mutants | 26 of 30, 14 of 20 in control | slice 28 and 19 (its sign-off run at 967e91b); top 28 and 17 (CI's draw with the testbench of 967e91b, 27 and 16 before it; 28 and 17 in the top's sign-off run) | as named |
 | coverage | 90% of lines and branches | slice 98.8% and 98.2%, top 99.1% and 98.5% | CI at 3ad2a62 |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 | slice cells | about 26,000 (estimate) | 32,313 logic cells at synthesis, HOT_ENTRIES 4 | slice sign-off run 11 |
