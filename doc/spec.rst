@@ -379,15 +379,15 @@ Each arbiter chooses a cycle ahead of the winner select. In T2 it picks one entr
 whose input buffer holds a flush for its egress, and registers the choice as a one-hot offer over the 16 entries.
 Each column of two slices keeps eight copies of its part of the offer, each copy selecting about 34 bits of the
 flit, in a select unit of its own (``rcn_egress_column``) that the flow places in the column's input band. A band
-thus sends one flit to each arbiter instead of its four entries. The four columns' flits meet in a join unit of
-each arbiter (``rcn_egress_join``), which the flow places below the bands, where the flits turn down towards the
-winner register. The wide select is driven from flops, and only the OR tree lies between the input buffers and the winner
+thus sends one flit to each arbiter instead of its four entries. The four columns' flits meet in a join unit of each
+arbiter (``rcn_egress_join``), which the flow places below the bands, where the flits turn down towards the winner
+register. The wide select is driven from flops, and only the OR tree lies between the input buffers and the winner
 register. The global route of top run 12 overflowed where the sixteen entries converged on the arbiters, and that of
-top run 16 where the joins had gathered between the bands, which led to these splits. The offered entry
-moves to the winner register in the first cycle in which that register is empty or sure to move on, and only then
-leaves the input buffer. The next offer is chosen in the same cycle as if the current one leaves, from the input
-buffers' registered state, and is loaded only when it does. An entry written into an input buffer can be offered
-from the next cycle, so the arbitration adds one cycle to the eviction latency and none to the throughput.
+top run 16 where the joins had gathered between the bands, which led to these splits. The offered entry moves to the
+winner register in the first cycle in which that register is empty or sure to move on, and only then leaves the
+input buffer. The next offer is chosen in the same cycle as if the current one leaves, from the input buffers'
+registered state, and is loaded only when it does. An entry written into an input buffer can be offered from the
+next cycle, so the arbitration adds one cycle to the eviction latency and none to the throughput.
 
 The merge register takes the winner of T3 into itself instead of passing its content on when both have the same
 sector and opcode, neither has opcode bit 3 set, and fewer than 8 merges have been made in a row into the content.
