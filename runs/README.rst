@@ -4,8 +4,8 @@ Runs
 Each level keeps its own records: ``rcn_slice/runs.rst`` (with ``placement.rst``, ``routing.rst`` and report
 excerpts) and the files under ``rcn_top`` (``runs.rst``, ``placement.rst``, ``clock.rst``). This table holds the runs
 that decided something at either level. Slack is at the slow corner in mode ``func`` and hold at the fast corner,
-with placement parasitics and an ideal clock up to placement, and with the stage named otherwise. Only slice run 11
-was routed in detail, and it has a DRC count. All figures rest on the macros' typical-only views and are estimates.
+with placement parasitics and an ideal clock up to placement, and with the stage named otherwise. Slice run 11 and
+top runs 12 and 18 were routed in detail and have a count of router violations. All figures rest on the macros' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ was routed in detail, and it has a DRC count. All figures rest on the macros' ty
      - scan chains reordered by leaf clock: hold buffers on scan inputs 3,250 to 292
    * - top 17
      - 6964845
-     - detailed route, passes 0 to 3
+     - detailed route, stopped in pass 1 for memory
      - -56.4 on the repaired global routes
      - -1.1 on the repaired global routes
      - -46.1 on the repaired global routes
@@ -201,12 +201,12 @@ was routed in detail, and it has a DRC count. All figures rest on the macros' ty
      - repair on the global routes, in the top's own step
    * - top 18
      - 3ad2a62
-     - detailed route, passes 0 to 3
-     - -176.8 after the tree; -159.4 on the repaired global routes (new slice views)
-     - -41.5 on the repaired global routes
-     - -30.5 on the repaired global routes
-     - 0, first pass
-     - not read
+     - GDS and full sign-off run (SIGNOFF FAIL, 21 checks pass)
+     - -176.8 after the tree; -159.4 on the repaired global routes; -213.3 at sign-off (new slice views)
+     - -41.5 on the repaired global routes; -38.3 at sign-off
+     - -58.8 at sign-off (slow corner)
+     - 0, first pass; 381 router violations after 4 passes
+     - 53,056
      - joins below the bands clear the global route; ingress ports into the slices now timed
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before

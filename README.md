@@ -29,8 +29,8 @@ were found to lack every path through its SLVT cells and are now complete (949 a
 ingress ports into the slices are timed, and on the extracted top they miss setup by up to 249.8 ps, because the
 slices' H-tree is about 190 ps faster on its routed upper-layer wires than the tree step estimated. The top's full
 `signoff run` on run 18 ends in SIGNOFF FAIL: 21 checks pass (among them crossings, equivalence, gate-level
-simulation, grid, power and the constraint checks), and routing, DRC, LVS, IR drop, slack, clocks, electrical and
-levels fail on listed items (`runs/rcn_top/signoff.txt`).
+simulation, grid, power and the constraint checks), and routing, DRC, LVS, IR drop, slack, clocks and electrical
+fail on listed items (`runs/rcn_top/signoff.txt`); levels is open while the slice's own run is.
 
 The slice's RTL is frozen at commit 6b29400, with a slice die of 165.888 x 166.320 um (27,590 um²). The top's RTL
 changed twice after that, for the global-route congestion of top runs 12 and 16 (`runs/rcn_top/route.rst`): the
