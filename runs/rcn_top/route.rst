@@ -313,8 +313,12 @@ passes 0 to 3 in 65 minutes on eight threads (peak 20.6 GB). Fill, the final rep
      - 381 (150 end-of-line keep-out, 99 metal spacing, 75 end-of-line spacing, 36 shorts, 19 rechecks, 2 cut
        spacing)
 
-Further passes on the routed database (``flow/rcn_top/route_continue.tcl``) had 61 violations at 10% of their first
-pass after three minutes and were stopped to leave the machine to the sign-off run.
+Further passes on the routed database (``flow/rcn_top/route_continue.tcl``) were first stopped early to leave the
+machine to the sign-off run, and then run again on a copy of the route: their pass 0 took 20 minutes on ten threads
+and left 362 violations, and pass 1 still counted 362 at 60%, so it was stopped. The violations left do not yield to
+more passes. Many lie at the north edge, where the ingress pins meet the VDD straps on M6 and M7, and at the joins
+below the bands (sign-off's routing items in ``runs/rcn_top/signoff.txt``); they call for changes in the pin
+placement and the join's spread rather than for more routing.
 
 The flow's final report, on its own extraction, reads a worst setup slack of -249.8 ps (-55.2 ns in all) and a worst
 hold slack of -58.8 ps at the slow corner, with a design area of 230,020 um² (68% of the core, slices included). On
