@@ -134,8 +134,7 @@ as signed off.
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | the project's own netlist checks |
 
-`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit 3ad2a62,
-in a fresh clone with an empty home folder, passed all 13 steps in about 51 minutes at low priority while
-place-and-route runs shared the machine (function checks with coverage and mutants 11.6 and 13.2 minutes, slice
-placement 21.5), above the 20-minute aim. Later commits change the top's flow after synthesis, the testbench
-(967e91b), records, the pending list and this file.
+`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit a00768e,
+in a fresh clone with an empty home folder, passed all 13 steps in about 38 minutes while the machine was shared
+(function checks with coverage and mutants 9.8 and 9.4 minutes, slice placement 13.2), above the 20-minute aim.
+Later commits change only records, the specification's text and this file.
