@@ -15,6 +15,7 @@ all: views
 -include flow/rcn_top/top.mk
 -include flow/views.mk
 -include scripts/checks.mk
+-include scripts/fence_interlock.mk
 
 # rtl lint
 RTL_FILES = rtl/common/rcn_pkg.sv $(filter-out rtl/common/rcn_pkg.sv,$(wildcard rtl/common/*.sv)) \

@@ -209,6 +209,7 @@ module rcn_top_tb;
   int         fence_state [SLICES];
   longint     fence_begin [SLICES];
   longint     fence_latency_max = 0;
+  longint     fence_limit = FENCE_LIMIT;
 
   // combine and conflict prediction for directed runs without timeouts or displacement
   bit           combine_model = 1'b0;
@@ -738,9 +739,9 @@ module rcn_top_tb;
             if (cycle - fence_begin[s] > 500) begin
               $display("fence on slice %0d took %0d cycles", s, cycle - fence_begin[s]);
             end
-          end else if (!fence_ack[s] && cycle - fence_begin[s] > FENCE_LIMIT && ready_mode[0] != 1
+          end else if (!fence_ack[s] && cycle - fence_begin[s] > fence_limit && ready_mode[0] != 1
                        && ready_mode[1] != 1 && rst_n) begin
-            fail($sformatf("fence on slice %0d not acknowledged after %0d cycles", s, FENCE_LIMIT));
+            fail($sformatf("fence on slice %0d not acknowledged after %0d cycles", s, fence_limit));
             fence_begin[s] = cycle;
           end
         end
@@ -2339,6 +2340,96 @@ module rcn_top_tb;
     set_timeout(63);
   endtask
 
+  // fence under steady traffic
+  function automatic flit_t interlock_flit(int slice, longint index, bit hits_only);
+    longint sector = (index % 2 == 0 && !hits_only) ? 1 + index / 2 : 0;
+    return add_flit(stream_addr(5, slice, sector, 3));
+  endfunction
+
+  // Pattern 5 runs on slices 0 and 1, so that sets 7 and 8 stay interlocked, and a fence on both must still be
+  // acknowledged while it runs. The control runs turn the traffic to hits alone (+fence_traffic=hits) or end it
+  // (+fence_traffic=stop) when the fence is requested, so that no set stays interlocked.
+  task automatic test_fence_interlock();
+    // The sweep passes the 64 sets within 2112 cycles, and each of the few ways and hot entries that the slice
+    // holds adds at most 33 cycles of waiting and a few of egress with ready high. One sweep period covers that,
+    // and three more are slack.
+    longint bound = 4 * 2112;
+    logic [7:0] slices = 8'h03;
+    string traffic = "misses";
+    longint sent [SLICES];
+    longint acked [SLICES];
+    longint offered [SLICES];
+    longint start;
+    void'($value$plusargs("fence_traffic=%s", traffic));
+    if (traffic != "misses" && traffic != "hits" && traffic != "stop") begin
+      fail($sformatf("unknown fence_traffic %s", traffic));
+    end
+    set_timeout(63);
+    for (int s = 0; s < slice_count; s++) begin
+      sent[s] = 0;
+      acked[s] = -1;
+    end
+
+    // steady pattern 5
+    for (int warm = 0; warm < 200; warm++) begin
+      for (int s = 0; s < slice_count; s++) begin
+        while (slices[s] && queues.size(s) < 4) begin
+          push(s, interlock_flit(s, sent[s], 1'b0));
+          sent[s]++;
+        end
+      end
+      tick();
+    end
+
+    // the fence, with the generic limit moved past this test's own bound
+    fence_limit = 2 * bound;
+    fence_busy = fence_busy | slices;
+    fence_start = fence_start | slices;
+    for (int s = 0; s < slice_count; s++) begin
+      if (slices[s] && traffic == "stop") queues.clear(s);
+      offered[s] = accepted[s];
+      stall_cycles[s] = 0;
+    end
+    measure_stalls = 1'b1;
+    tick();
+    start = cycle;
+    while (cycle - start <= bound) begin
+      bit open = 1'b0;
+      for (int s = 0; s < slice_count; s++) begin
+        if (!slices[s]) continue;
+        while (traffic != "stop" && queues.size(s) < 4) begin
+          push(s, interlock_flit(s, sent[s], traffic == "hits"));
+          sent[s]++;
+        end
+        if (fence_ack[s] && acked[s] < 0) acked[s] = cycle;
+        open |= (acked[s] < 0);
+      end
+      if (!open) break;
+      tick();
+    end
+    measure_stalls = 1'b0;
+    for (int s = 0; s < slice_count; s++) begin
+      if (!slices[s]) continue;
+      $display("fence interlock: slice %0d accepted %0d requests, %0d cycles held, %s traffic", s,
+               accepted[s] - offered[s], stall_cycles[s], traffic);
+      if (acked[s] < 0) begin
+        fail($sformatf("fence on slice %0d not acknowledged %0d cycles after fence_req rose, with %s traffic running",
+                       s, cycle - fence_begin[s], traffic));
+      end else begin
+        $display("fence interlock: slice %0d acknowledged %0d cycles after fence_req rose, %0d allowed", s,
+                 acked[s] - fence_begin[s], bound);
+      end
+    end
+
+    // stopped traffic releases the set, and the fence must then complete
+    withdraw_all();
+    for (int waited = 0; waited < bound && (fence_busy & slices) != 8'd0; waited++) tick();
+    if ((fence_busy & slices) != 8'd0) begin
+      fail($sformatf("fences %b not acknowledged after the traffic stopped", fence_busy & slices));
+    end
+    fence_limit = FENCE_LIMIT;
+  endtask
+
   // backpressure
   task automatic backlog_burst(logic [1:0] ports);
     int expected [2] = '{0, 0};
@@ -2811,6 +2902,7 @@ module rcn_top_tb;
       "merge": test_merge();
       "registers": test_registers();
       "resets": test_resets();
+      "fence_interlock": test_fence_interlock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
