@@ -4,6 +4,9 @@ RCN_CORES ?= 8
 
 SLICE_WORK ?= $(RCN_ROOT)/build/flow/rcn_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rcn_slice/base
+# the slice's signed-off layout: the threshold-voltage ECO on base
+SLICE_VARIANT ?= vt
+SLICE_SIGNED := $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_VARIANT)
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/rcn_slice/base
 SLICE_OUTLINE := $(SLICE_WORK)/outline.mk
 
@@ -17,7 +20,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(RCN_CORES) \
 	'DONT_USE_CELLS=$(SLICE_DONT_USE)'
 
-.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-vt
 .PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-clean
 
 # stages
@@ -61,6 +64,23 @@ slice-eco: slice-final
 		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SPEF_DIR=$(SLICE_ECO_SPEF) $(SLICE_ECO_ARGS)
 	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) do-6_report do-gds
 	ECO_DATABASE=$(SLICE_ECO_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# threshold-voltage ECO on the routed slice: no new wires, so its own variant needs only the final report and GDS
+SLICE_VT_VARIANT ?= vt
+SLICE_VT_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_VT_VARIANT)
+SLICE_VT_ARGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_VT_ROUNDS=6
+
+# the ECO times base on sign-off's own extraction of it
+SLICE_BASE_SPEF = $(RCN_ROOT)/build/signoff/rcn_slice_base_spef
+
+slice-vt: slice-final
+	@if [ ! -f $(SLICE_BASE_SPEF)/parasitics/SS.spef ] || [ $(SLICE_RESULTS)/6_final.odb -nt $(SLICE_BASE_SPEF)/parasitics/SS.spef ]; then \
+		signoff run $(RCN_ROOT)/signoff/rcn_slice.toml -D variant=base --only parasitics --out $(SLICE_BASE_SPEF); \
+	fi
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_VT_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_slice/eco_vt.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_vt ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SPEF_DIR=$(SLICE_BASE_SPEF)/parasitics $(SLICE_VT_ARGS)
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_VT_VARIANT) do-6_report do-gds
+	ECO_DATABASE=$(SLICE_VT_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # rerun one stage or step from the saved database before it, e.g. slice-redo-place or slice-redo-3_3_place_gp
 slice-redo-%:

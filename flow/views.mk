@@ -1,7 +1,7 @@
 # hand-off views of both levels
 VIEWS ?= $(RCN_ROOT)/build/views
 VIEW_CORNERS = slow fast typ
-SLICE_FINAL = $(SLICE_RESULTS)/6_final
+SLICE_FINAL = $(SLICE_SIGNED)/6_final
 TOP_FINAL = $(TOP_RESULTS)/6_final
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

@@ -1,9 +1,9 @@
 include = "signoff/rcn_slice.limits.toml"
 design = "designs/rcn_slice.json"
 
-# the layout under judgement: base, or eco for the timing ECO on it (-D variant=eco)
+# the layout under judgement: vt, the threshold-voltage ECO on the routed base (-D variant=base for base)
 [vars]
-variant = "base"
+variant = "vt"
 
 [files]
 synth = "build/flow/rcn_slice/results/asap7/rcn_slice/base/1_2_yosys.v"
