@@ -332,7 +332,9 @@ foreach entry $chains {
   }
   set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$index\]"]
   release_port $out_port
-  if {[llength [$previous getBTerms]] > 0} {
+  # A level may buffer every chain end at its port (SCAN_OUT_BUFFER = 1): otherwise the last register drives the
+  # port beside its logic, and only an end that already drives a port gets a buffer.
+  if {[llength [$previous getBTerms]] > 0 || [env_list SCAN_OUT_BUFFER] eq "1"} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER_CELL)] "scan_out_buffer_$index"]
     $buffer setLocation {*}[[lindex $chain end] getLocation]
     $buffer setPlacementStatus PLACED

@@ -22,7 +22,7 @@ export RCN_FLOW_DIR = $(RCN_FLOW)
 export SLICE_VIEWS ?= $(RCN_ROOT)/build/flow/rcn_top/slice
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rcn_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rcn_slice_slow.lib
-export SLICE_GDS ?= $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/6_final.gds
+export SLICE_GDS ?= $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/vt/6_final.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)
 # the slice's SRAMs have abstracts only
 export GDS_ALLOW_EMPTY = fake.*
@@ -35,6 +35,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcn_slice_fast.lib
 export ASAP7_USE_VT = LVT RVT
 export LAYER_PARASITICS_FILE = $(RCN_COMMON)/set_rc.tcl
 export CLOCK_WIRE_LAYER = M5
+# On run 18's extracted wires the slices' H-tree nets had 0.07 to 0.10 fF/um and the top's own tree nets
+# 0.16 (M5's estimate: 0.17); with 0.12 the tree step's estimate put the top's registers where the
+# extraction did (median 885 ps slow), and the slice pins 41 ps (slow) and 26 ps (fast) late against them.
+export CLOCK_WIRE_RC = 0.0193 0.12
+export SLICE_CLOCK_ESTIMATE_OFFSET = 41 26
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 1111
@@ -60,10 +65,14 @@ export FOOTPRINT_TCL = $(RCN_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(RCN_FLOW)/pdn.tcl
+# north-edge M7 pins off the supply straps, once the grid is built
+export POST_PDN_TCL = $(RCN_FLOW)/pin_straps.tcl
 export POST_FLOORPLAN_TCL = $(RCN_FLOW)/post_floorplan.tcl
 export INPUT_BAND_GAP = 2
 export INPUT_BAND_HEIGHT = 24
 # top edge of the arbiters' joins of the columns, in um; below the bands, whose bottom is at 94 um
+# Bands of 28 um with joins below 82 um left 30 cells of the joins and the clock tree without a legal
+# site after the tree (DPL-0036, run 19's first attempt).
 export JOIN_TOP = 86
 
 # scan, the top's own chains on scan_in and scan_out bits 32 to 35
@@ -78,6 +87,8 @@ export SCAN_NOT_LAST = u_registers.request_q* u_registers.core_ack* u_registers.
 # after the tree, each chain is reordered so that the registers of one leaf clock net are neighbours
 # (flow/common/scan_restitch.tcl): in run 15, 3,250 hold buffers sat on scan inputs between leaves
 export SCAN_RESTITCH_BY_CLOCK = 1
+# every chain's last register reaches its port through a buffer (run 18: scan_out[33] to [35] had none)
+export SCAN_OUT_BUFFER = 1
 
 # placement
 export PLACE_DENSITY = 0.50
@@ -112,6 +123,10 @@ export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 export REPAIR_HOLD = 1
 export SETUP_SLACK_MARGIN = 0
+# run 18's sign-off read 284 slew misses at the slow corner after detailed routing (worst 458 ps against 320),
+# on wires that the router lengthened; repair keeps a margin for them
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export TNS_END_PERCENT = 20
 
 # routing

@@ -298,11 +298,19 @@ proc rcn_build_slice_trunk {} {
   set fast_target [expr { [tcl::mathfunc::min {*}$fast_pins] + $fast_insertion }]
   lassign [rcn_top_medians] slow_median fast_median
   lassign [rcn_stage_delays] delay fast_delay
+  # The estimate places the slices later, against the top's registers, than the extracted wires do: the H-tree's
+  # long isolated nets have less capacitance than the tree's own nets among the logic. SLICE_CLOCK_ESTIMATE_OFFSET
+  # gives that difference (ps, slow and fast), and the root delay keeps the slices that much later in the estimate.
+  set slow_offset 0.0
+  set fast_offset 0.0
+  if { [info exists ::env(SLICE_CLOCK_ESTIMATE_OFFSET)] } {
+    lassign $::env(SLICE_CLOCK_ESTIMATE_OFFSET) slow_offset fast_offset
+  }
   set count 0
   set best_error 1e9
   for { set stages -30 } { $stages <= 40 } { incr stages } {
-    set error [expr { max(abs($slow_target - $slow_median - $stages * $delay),
-                          abs($fast_target - $fast_median - $stages * $fast_delay)) }]
+    set error [expr { max(abs($slow_target - $slow_offset - $slow_median - $stages * $delay),
+                          abs($fast_target - $fast_offset - $fast_median - $stages * $fast_delay)) }]
     if { $error < $best_error } {
       set count $stages
       set best_error $error
@@ -310,7 +318,7 @@ proc rcn_build_slice_trunk {} {
   }
   utl::info FLW 740 "slice clocks: slices' registers at [format %.1f $slow_target] ps slow and\
     [format %.1f $fast_target] ps fast, top flops' median [format %.1f $slow_median] and [format %.1f $fast_median],\
-    $count stages at the root, [format %.1f $best_error] ps left"
+    estimate offset $slow_offset and $fast_offset ps, $count stages at the root, [format %.1f $best_error] ps left"
   set trunk_first [$block findInst slice_clk_trunk_0]
   if { $count > 0 } {
     # everything on the port's net but the trunk waits behind the chain
