@@ -2,7 +2,9 @@
 CHECKS ?= $(BUILD)/checks
 TOP_BASE ?= $(BUILD)/flow/rcn_top/results/asap7/rcn_top/base
 SLICE_VIEWS_DIR ?= $(BUILD)/flow/rcn_top/slice
-SLICE_CLOCK_ODB ?= $(SLICE_BASE)/6_final.odb
+# the slice's signed-off layout, the threshold-voltage ECO on base
+SLICE_SIGNED_ODB ?= $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vt/6_final.odb
+SLICE_CLOCK_ODB ?= $(SLICE_SIGNED_ODB)
 TOP_CLOCK_ODB ?= $(TOP_BASE)/6_final.odb
 # sign-off's own extraction; set both empty to estimate from placement, as after the tree
 SLICE_SPEF_DIR ?= $(BUILD)/signoff/rcn_slice/parasitics
@@ -43,7 +45,7 @@ clock-tree-selftest:
 # SLVT share of each level and of the whole die, utilization, counts by Vt and kind
 cell-stats:
 	mkdir -p $(CHECKS)/cells
-	openroad -python -no_init -exit scripts/cell_stats.py --odb $(SLICE_BASE)/6_final.odb \
+	openroad -python -no_init -exit scripts/cell_stats.py --odb $(SLICE_SIGNED_ODB) \
 	  --report $(CHECKS)/cells/rcn_slice.txt
 	openroad -python -no_init -exit scripts/cell_stats.py --odb $(TOP_BASE)/6_final.odb \
 	  --report $(CHECKS)/cells/rcn_top.txt --block rcn_slice=$(CHECKS)/cells/rcn_slice.txt
