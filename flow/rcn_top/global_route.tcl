@@ -42,15 +42,26 @@ if { ![info exists ::env(RCN_GRT_REPAIR)] || $::env(RCN_GRT_REPAIR) } {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
   estimate_parasitics -global_routing
 
-  global_route -start_incremental
+  # In run 19 the incremental router's edge usage wrapped (GRT-0229, usage 65535) two hundred moves into
+  # repair_timing. With RCN_GRT_TIMING_INCREMENTAL = 0, timing is repaired on the routes as they stand and the
+  # whole block is routed again afterwards.
+  set incremental [expr { ![info exists ::env(RCN_GRT_TIMING_INCREMENTAL)] || $::env(RCN_GRT_TIMING_INCREMENTAL) }]
+  if { $incremental } {
+    global_route -start_incremental
+  }
   if { $::env(REPAIR_HOLD) } {
     repair_timing_helper
   } else {
     repair_timing_helper -setup
   }
   detailed_placement {*}$::rcn_legalize_args
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  if { $incremental } {
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  } else {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt \
+      {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
   check_placement -verbose
   rcn_report_routes repaired
 }
