@@ -5,7 +5,7 @@ Each level keeps its own records: ``rcn_slice/runs.rst`` (with ``placement.rst``
 excerpts) and the files under ``rcn_top`` (``runs.rst``, ``placement.rst``, ``clock.rst``). This table holds the runs
 that decided something at either level. Slack is at the slow corner in mode ``func`` and hold at the fast corner,
 with placement parasitics and an ideal clock up to placement, and with the stage named otherwise. Slice run 11 and
-top runs 12 and 18 were routed in detail and have a count of router violations. All figures rest on the macros' typical-only views and are estimates.
+top runs 12, 18 and 19 were routed in detail and have a count of router violations. All figures rest on the macros' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +208,24 @@ top runs 12 and 18 were routed in detail and have a count of router violations. 
      - 0, first pass; 381 router violations after 4 passes
      - 53,056
      - joins below the bands clear the global route; ingress ports into the slices now timed
+   * - slice 11, variant vt
+     - 6b29400
+     - threshold-voltage ECO on the routed slice, full sign-off run (SIGNOFF OPEN, 25 checks pass)
+     - -49.3 at sign-off (base: -72.9)
+     - -1.17 at sign-off (base: -3.9)
+     - +3.8 at sign-off
+     - 0 DRC, no new wires
+     - 47,692 (4,972 SLVT)
+     - 593 cells on failing setup paths to SLVT; the rest start at ingress ports
+   * - top 19
+     - 3ad2a62
+     - GDS and full sign-off run (SIGNOFF FAIL, 21 checks pass; routing, DRC and LVS clean)
+     - -24.4 placed; -126.8 after the tree; -71.2 on the repaired global routes; -156.8 at sign-off
+     - -10.1 on the repaired global routes; -31.6 at sign-off
+     - -71.1 at sign-off (slow corner)
+     - 0, first pass; 0 router violations after 7 passes
+     - 54,848
+     - pins clear of the straps route clean; the slices still run about 130 ps ahead of the top's registers
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and

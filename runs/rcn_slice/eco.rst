@@ -309,3 +309,39 @@ Failures and open items
   runs 80 um from its driver. The ECO does not change them, since an earlier tag macro clock costs the tag
   write paths the same amount.
 * Antennas, equivalence and gate-level simulation of the ECO netlist were not run.
+
+Threshold-voltage ECO (variant vt)
+----------------------------------
+
+The platform's RVT, LVT and SLVT cells have the same layout apart from their implant layers, so a cell that
+changes flavour keeps every wire. ``flow/rcn_slice/eco_vt.tcl`` (``make -o slice-final slice-vt``) reads
+``base/6_final.odb`` with sign-off's extraction of it (``SS.spef`` and ``FF.spef`` from
+``signoff run -D variant=base --only parasitics``), takes the worst path of every endpoint within 5 ps of failing
+setup at the slow corner, and swaps each data-path cell on it to SLVT, hold buffers excepted. A swap that leaves a
+hold path through the cell's fanout under 5 ps at the fast corner is taken back. The variant then gets the flow's
+final report and GDS, with no routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage's own timing on sign-off's parasitics)
+     - base
+     - after the ECO
+   * - worst setup slack
+     - -72.9 ps
+     - -49.9 ps
+   * - setup TNS
+     - -3,942.5 ps
+     - -1,191.1 ps
+   * - worst hold slack
+     - +4.0 ps
+     - +4.0 ps
+   * - SLVT cells
+     - 4,379 of 47,692
+     - 4,972 (10.4%)
+
+The first round swapped 588 cells on 216 paths, and two more rounds only 5; none was taken back for hold. Sign-off
+of the variant (``runs/rcn_slice/signoff.txt``) reads setup -49.3 ps on 40 endpoints (-1.17 ns), all from ingress
+ports through the hot table's address compare, whose cells were SLVT already, and hold +3.8 ps. The clock slew at
+the typical corner (92.1 ps on 12 pins) is unchanged, since it needs new wires on three leaf nets. The variant
+``vt`` is now the slice's signed-off layout, from which the top's views and GDS are taken.

@@ -371,3 +371,122 @@ output. The failing checks and the project's own scripts read the same causes.
    * - change-order reserves (own)
      - arbiters +3.5 ps against 60, stage M +7.1 ps against 40
      -
+
+Run 19: clock estimate, ingress buffers, pins clear of the straps, denser grid
+-----------------------------------------------------------------------------
+
+Run 19 (top RTL 3ad2a62, flow of commits 896a8f9 and 4227b81) takes up the causes that run 18's sign-off named. The
+slice views are written from the slice's threshold-voltage ECO (variant ``vt``) after routing. The flow itself timed
+the slices with the views of slice run 11's ``base``, which differ only inside the slices' input paths.
+
+- Run 18's extraction gave the H-tree's long isolated nets 0.07 to 0.10 fF/um and the top's own tree nets 0.16,
+  against M5's 0.17 in the estimate. The clock wires are now estimated at 0.0193 kohm and 0.12 fF per um
+  (``CLOCK_WIRE_RC``). That estimate put the top's median register where the extraction had it, and the slices
+  41 ps (slow) and 26 ps (fast) later, so the root delay keeps the slices that much later in the estimate
+  (``SLICE_CLOCK_ESTIMATE_OFFSET``).
+- The south row's 1,216 ingress port buffers are moved below their ports after global placement
+  (``flow/rcn_top/ingress_buffers.tcl``), so the port's BUFx4 drives only the buffer.
+- After the grid is built, 216 of the north edge's 1,252 M7 pins move to free tracks clear of the supply straps
+  (``flow/rcn_top/pin_straps.tcl``).
+- M7 straps every 10.8 um instead of 21.6, and M6 straps 0.576 um wide instead of 0.288. An own static analysis of
+  the floorplan with the slices' power alone (52.2 mW each, fed over the M7 straps like sign-off) read 5.27% on
+  run 18's grid and 3.85% on this one.
+- The 48 slice_timeout registers move into the strip with the reset control, and every top scan chain end gets a
+  port buffer. Repair keeps 15% of slew and capacitance margin.
+
+Input bands of 28 um with the joins below 82 um were tried first. The tree step's legalization then found no site
+for 30 join repeaters and clock buffers (DPL-0036), so the bands stayed at 24 um. In the global-route step, the
+incremental router's edge usage wrapped to 65535 about 200 moves into the timing repair (GRT-0229). The step now
+repairs timing on the routes as they stand and then routes the whole top again
+(``RCN_GRT_TIMING_INCREMENTAL = 0``), which took 19 minutes for the repair and 30 s for the new route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, hold at the fast corner)
+     - run 18
+     - run 19
+   * - placed setup
+     - not read
+     - -24.4 ps
+   * - after the tree, placement parasitics
+     - -176.8 and -34.9 ps, 4,790 hold buffers
+     - -126.8 and -39.2 ps, 4,053 hold buffers
+   * - global-route overflow
+     - 0 after the first pass
+     - 0 after the first pass, and 0 after the route that follows the repair
+   * - on the global routes, before repair
+     - -160.9 and -25.6 ps
+     - -156.1 and -47.3 ps (-26.5 ns)
+   * - on the global routes, after repair
+     - -159.4 and -30.5 ps (-41.5 ns), 228 hold buffers
+     - -71.2 and -54.0 ps (-10.1 ns), 1,105 hold buffers
+   * - detailed route, violations after each pass
+     - 21,557, 4,950, 3,839, 381 (stopped after pass 3)
+     - 20,189, 4,591, 3,322, 171, 19, 3, 0 (67 minutes on eight threads, 21.1 GB)
+   * - flow's final report (its own extraction)
+     - -249.8 ps (-55.2 ns), hold -58.8 ps
+     - -149.7 ps (-28.7 ns), hold -71.1 ps
+
+The detailed route now ends clean in pass 6. With the pins clear of the straps, the north edge's markers are gone,
+and the passes after pass 3 cleared the rest. The worst setup path is still an ingress port into a south slice
+(ingress4_addr[15] into slice 4). Its input buffer now stands below the port, but it drives the 60.5 fF of the wire
+across the north row alone, with a slew of 384 ps at the slice pin and 125 ps of wire delay. The slice's pin is
+clocked at 455 ps on the extracted wires against 569 ps estimated at the tree step, while the port's budget counts
+from the top's mean register arrival of 869 ps. The slices therefore still run about 130 ps ahead of the top's
+registers at the slow corner, and the calibrated estimate has not closed that gap.
+
+An own analysis on sign-off's extraction of run 19 (``find_timing_paths`` per endpoint, both corners) shows what a
+later slice clock would do. Setup into the slices (541 endpoints, worst -149.7 ps) would need the slices about
+150 ps later, hold out of the slices (1,043 endpoints, worst -71.1 ps) about 75 ps later, and setup out of the
+slices (worst +45.3 ps) allows about 45 ps. Hold into the slices at the fast corner has only 14.1 ps to spare.
+No single clock offset closes all four, so hold out of the slices needs hold buffers that are placed on
+extraction-quality parasitics, and the ingress wires across the north row need a repeater or a stronger buffer.
+The tree step's repair saw the slices later than they are at the fast corner, so it left these hold paths
+unrepaired.
+
+Sign-off of run 19
+------------------
+
+The full ``signoff run`` of run 19 (eight threads, 70 minutes, ``runs/rcn_top/signoff.txt``) ends in SIGNOFF FAIL
+with 21 checks passing. Routing, DRC and LVS fail only because their pending rows no longer fail: the router's
+checker finds no marker, the deck's judged rules are clean on the windows it ran, and LVS traces no short. Those
+rows and the scan-out port buffer row are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 18
+     - run 19
+   * - routing, LVS, DRC
+     - 381 router violations, 27 shorts, M4 and M7 spacing
+     - clean
+   * - setup, SS
+     - -213.3 ps, 488 endpoints, -38.3 ns
+     - -156.8 ps, 729 endpoints, -31.6 ns (ingress4_addr[15] into slice 4)
+   * - setup, TT
+     - -12.5 ps, 9 endpoints
+     - met
+   * - hold, SS, TT and FF
+     - -58.8, -42.0 and -39.5 ps
+     - -71.1, -46.8 and -42.9 ps (slice 4's flush outputs into its input buffer)
+   * - port-register clock skew, SS
+     - 100.5 ps, 273 of 786 registers over 55.6
+     - 63.0 ps, 40 of 788 over
+   * - clock slew, TT
+     - 198.3 ps at a spare flop, 2 pins
+     - 166.4 ps at a spare flop, 6 pins
+   * - slew, SS
+     - 284 pins over 320 ps
+     - 123 pins, most of them the ingress buffers below the north edge
+   * - static IR drop at the slices' terminals
+     - 5.28% and 5.31%
+     - 3.85% and 3.98% (limit 1.5%)
+   * - levels
+     - open (slice run OPEN)
+     - open (slice run on variant vt OPEN)
+
+The ingress buffers that now stand at the ports cut the port's own wire but drive the whole wire across the north
+row, and their output slews of up to 431 ps are most of the slew misses. They need a larger cell or a repeater in
+the row gap, on the routed database.
