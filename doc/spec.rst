@@ -596,7 +596,8 @@ Power grid
 
 The slice has M1 and M2 rails and M5 straps, with the macro grids joined from M4 to M5. The top has M6 and M7 straps
 over the whole die, joined to each slice's M5 pins, and M1, M2 and M5 in its own areas. The top's supply pins are its
-M7 straps. The static IR limit of 3% per rail is split into 1.5% for the slice and 1.5% for the top, because the two
+M7 straps. The M7 straps (0.544 um) repeat every 10.8 um and the M6 straps (0.576 um) every 10.8 um, so that a
+slice's current reaches an M7 strap over short M6 spans. North-edge signal pins on M7 stand clear of the straps. The static IR limit of 3% per rail is split into 1.5% for the slice and 1.5% for the top, because the two
 drops add. Each slice draws 15 mW in its macros (4 x 3 mW and 3 x 1 mW), 120 mW in all.
 
 Clock
