@@ -101,6 +101,8 @@ export POST_RESIZE_TCL = $(RCN_COMMON)/place_repair.tcl
 # repeaters on wires over the slices can be 80 um from the nearest row (DPL-0036 with a 40 um input band)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {200 200}
 export POST_GLOBAL_PLACE_TCL = $(RCN_FLOW)/post_global_place.tcl
+# the south row's ingress buffers, moved below their ports, drive the wire across the north row
+export INGRESS_BUFFER_CELL = BUFx16f_ASAP7_75t_L
 export SPARE_NEAR = g_egress*u_arbiter*
 export SPARE_PCT = 1
 

@@ -16,6 +16,10 @@ foreach row [$block getRows] {
   }
 }
 
+set strong [[ord::get_db] findMaster $::env(INGRESS_BUFFER_CELL)]
+if { $strong eq "NULL" } {
+  utl::error FLW 630 "ingress buffers: no cell $::env(INGRESS_BUFFER_CELL)"
+}
 set moved 0
 set ports 0
 foreach bterm [$block getBTerms] {
@@ -35,6 +39,11 @@ foreach bterm [$block getBTerms] {
   set inst [[lindex $loads 0] getInst]
   if { ![string match BUF* [[$inst getMaster] getName]] } {
     continue
+  }
+  # In run 19 the moved BUFx6f buffers drove the 60 fF wire across the north row with output slews up to 431 ps,
+  # most of its sign-off slew misses, so each takes the strongest buffer of the flavour.
+  if { [$inst getMaster] ne $strong } {
+    $inst swapMaster $strong
   }
   set pin [lindex [$bterm getBPins] 0]
   set box [$pin getBBox]

@@ -488,5 +488,6 @@ rows and the scan-out port buffer row are removed.
      - open (slice run on variant vt OPEN)
 
 The ingress buffers that now stand at the ports cut the port's own wire but drive the whole wire across the north
-row, and their output slews of up to 431 ps are most of the slew misses. They need a larger cell or a repeater in
-the row gap, on the routed database.
+row, and their output slews of up to 431 ps are most of the slew misses. After this run the flow gives each of
+them a BUFx16f (``INGRESS_BUFFER_CELL``); no run has used that yet, and on run 19 itself they need a larger cell or
+a repeater in the row gap on the routed database.
