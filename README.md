@@ -137,4 +137,5 @@ as signed off.
 `build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit 4227b81,
 in a fresh clone with an empty home folder, passed all 13 steps in 34 minutes at low priority beside the top's
 detailed route (function checks with coverage and mutants 9.1 and 8.3 minutes, slice placement 11.4), above the
-20-minute aim. Later commits change only records, the pending list and this file.
+20-minute aim. Later commits change records, the pending list, this file, the specification's text, and a placement hook
+and setting that CI does not run.
