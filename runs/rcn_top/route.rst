@@ -491,3 +491,10 @@ The ingress buffers that now stand at the ports cut the port's own wire but driv
 row, and their output slews of up to 431 ps are most of the slew misses. After this run the flow gives each of
 them a BUFx16f (``INGRESS_BUFFER_CELL``); no run has used that yet, and on run 19 itself they need a larger cell or
 a repeater in the row gap on the routed database.
+
+A scratch trial on run 19's routed database with sign-off's parasitics (``SS.spef`` and ``FF.spef``, both corners
+loaded, nothing written) repeats sign-off's figures (setup -156.9 ps, hold -71.1 ps on 1,118 endpoints) and then
+runs ``repair_timing -hold`` with a margin of 5 ps. It inserts 71 hold buffers and resizes 2 cells, which leaves no
+hold endpoint failing (worst +5.0 ps) and setup unchanged. Hold at the slice interface can therefore close with a
+small ECO on the routed top, placed and routed as a stage of its own; that stage has not been written or run.
+
