@@ -20,7 +20,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(RCN_CORES) \
 	'DONT_USE_CELLS=$(SLICE_DONT_USE)'
 
-.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-vt
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-vt slice-clock-eco
 .PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-clean
 
 # stages
@@ -81,6 +81,22 @@ slice-vt: slice-final
 		RUN_LOG_NAME_STEM=6_0_eco_vt ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SPEF_DIR=$(SLICE_BASE_SPEF)/parasitics $(SLICE_VT_ARGS)
 	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_VT_VARIANT) do-6_report do-gds
 	ECO_DATABASE=$(SLICE_VT_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# clock-slew ECO on the threshold-voltage variant: the clock leaves over the target are split, then hold is
+# repaired, timed on sign-off's extraction of vt; only the changed nets are routed again
+SLICE_CLOCK_ECO_VARIANT ?= vtc
+SLICE_CLOCK_ECO_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_CLOCK_ECO_VARIANT)
+SLICE_VT_SPEF = $(RCN_ROOT)/build/signoff/rcn_slice_vt_spef
+SLICE_CLOCK_ECO_ARGS = ECO_STEPS=clock ECO_CLOCK_SLEW=50 ECO_HOLD_MARGIN=5 DETAILED_ROUTE_END_ITERATION=20
+
+slice-clock-eco: slice-vt
+	@if [ ! -f $(SLICE_VT_SPEF)/parasitics/SS.spef ] || [ $(SLICE_VT_RESULTS)/6_final.odb -nt $(SLICE_VT_SPEF)/parasitics/SS.spef ]; then \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_slice.toml -D variant=vt --only parasitics --out $(SLICE_VT_SPEF) || exit 1; \
+	fi
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_CLOCK_ECO_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_slice/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(SLICE_VT_RESULTS) ECO_SPEF_DIR=$(SLICE_VT_SPEF)/parasitics $(SLICE_CLOCK_ECO_ARGS)
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_CLOCK_ECO_VARIANT) do-6_report do-gds
+	ECO_DATABASE=$(SLICE_CLOCK_ECO_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # rerun one stage or step from the saved database before it, e.g. slice-redo-place or slice-redo-3_3_place_gp
 slice-redo-%:

@@ -2,7 +2,7 @@
 VIEWS ?= $(RCN_ROOT)/build/views
 VIEW_CORNERS = slow fast typ
 SLICE_FINAL = $(SLICE_SIGNED)/6_final
-TOP_FINAL = $(TOP_RESULTS)/6_final
+TOP_FINAL = $(TOP_SIGNED)/6_final
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: views views-slice views-top
@@ -23,7 +23,7 @@ views-slice: slice-final
 	cp $(SLICE_FINAL).gds $(SLICE_FINAL).v $(SLICE_FINAL).spef $(VIEWS)/rcn_slice/
 	cp $(RCN_ROOT)/flow/rcn_slice/rcn_slice_func.sdc $(RCN_ROOT)/flow/rcn_slice/rcn_slice_shift.sdc $(VIEWS)/rcn_slice/
 
-views-top: top-final
+views-top: top-eco
 	mkdir -p $(VIEWS)/rcn_top
 	for corner in $(VIEW_CORNERS); do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/write_views.tcl \

@@ -5,7 +5,9 @@ SLICE_VIEWS_DIR ?= $(BUILD)/flow/rcn_top/slice
 # the slice's signed-off layout, the threshold-voltage ECO on base
 SLICE_SIGNED_ODB ?= $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vt/6_final.odb
 SLICE_CLOCK_ODB ?= $(SLICE_SIGNED_ODB)
-TOP_CLOCK_ODB ?= $(TOP_BASE)/6_final.odb
+# the top's signed-off layout, the ECO on base
+TOP_SIGNED_ODB ?= $(BUILD)/flow/rcn_top/results/asap7/rcn_top/eco/6_final.odb
+TOP_CLOCK_ODB ?= $(TOP_SIGNED_ODB)
 # sign-off's own extraction; set both empty to estimate from placement, as after the tree
 SLICE_SPEF_DIR ?= $(BUILD)/signoff/rcn_slice/parasitics
 TOP_SPEF_DIR ?= $(BUILD)/signoff/rcn_top/parasitics
@@ -47,7 +49,7 @@ cell-stats:
 	mkdir -p $(CHECKS)/cells
 	openroad -python -no_init -exit scripts/cell_stats.py --odb $(SLICE_SIGNED_ODB) \
 	  --report $(CHECKS)/cells/rcn_slice.txt
-	openroad -python -no_init -exit scripts/cell_stats.py --odb $(TOP_BASE)/6_final.odb \
+	openroad -python -no_init -exit scripts/cell_stats.py --odb $(TOP_SIGNED_ODB) \
 	  --report $(CHECKS)/cells/rcn_top.txt --block rcn_slice=$(CHECKS)/cells/rcn_slice.txt
 
 # the slice has SLVT cells, so a limit of 0% must fail

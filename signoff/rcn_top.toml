@@ -2,10 +2,14 @@ include = "signoff/rcn_top.limits.toml"
 design = "designs/rcn_top.json"
 patience = 4
 
+# the layout under judgement: eco, the timing ECO on the routed base (-D variant=base for base)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/rcn_top/results/asap7/rcn_top/base/1_2_yosys.v"
-odb = "build/flow/rcn_top/results/asap7/rcn_top/base/6_final.odb"
-gds = "build/flow/rcn_top/results/asap7/rcn_top/base/6_final.gds"
+odb = "build/flow/rcn_top/results/asap7/rcn_top/$variant/6_final.odb"
+gds = "build/flow/rcn_top/results/asap7/rcn_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -168,80 +168,85 @@ foreach net [rcn_slow_clock_leaves $::env(ECO_CLOCK_SLEW)] {
 }
 rcn_report "clock leaves split: $index"
 
-# setup by sizing
-repair_timing -setup -sequence "sizeup,vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-rcn_report "sized"
+# ECO_STEPS "all" repairs setup as below; "clock" splits the clock leaves alone and then repairs hold
+set eco_steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "all"}]
+if {$eco_steps eq "all"} {
+  # setup by sizing
+  repair_timing -setup -sequence "sizeup,vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  rcn_report "sized"
 
-# hold buffers on failing setup paths
-set candidates [dict create]
-foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN) \
-    -group_path_count 2000 -endpoint_path_count 1] {
-  foreach pin [[$end path] pins] {
-    if {[get_property $pin is_port]} {
+  # hold buffers on failing setup paths
+  set candidates [dict create]
+  foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN) \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[string match hold* [get_full_name $cell]] && [string match BUF* [get_property $cell ref_name]]} {
+        dict set candidates [get_full_name $cell] 1
+      }
+    }
+  }
+  # A buffer goes only where the fast corner's hold slack after it covers its delay with the margin,
+  # and the slack is read again after every removal because buffers in a chain share it.
+  set removed 0
+  foreach name [dict keys $candidates] {
+    set output [get_pins -quiet $name/Y]
+    if {[llength $output] != 1} {
       continue
     }
-    set cell [get_cells -of_objects $pin]
-    if {[string match hold* [get_full_name $cell]] && [string match BUF* [get_property $cell ref_name]]} {
-      dict set candidates [get_full_name $cell] 1
+    set input [get_pins $name/A]
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    set slack [get_property $output slack_min]
+    if {$slack > $::env(ECO_HOLD_MARGIN) + 2 * $delay} {
+      remove_buffers [get_cells $name]
+      incr removed
     }
   }
-}
-# A buffer goes only where the fast corner's hold slack after it covers its delay with the margin,
-# and the slack is read again after every removal because buffers in a chain share it.
-set removed 0
-foreach name [dict keys $candidates] {
-  set output [get_pins -quiet $name/Y]
-  if {[llength $output] != 1} {
-    continue
-  }
-  set input [get_pins $name/A]
-  set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
-  set slack [get_property $output slack_min]
-  if {$slack > $::env(ECO_HOLD_MARGIN) + 2 * $delay} {
-    remove_buffers [get_cells $name]
-    incr removed
-  }
-}
-utl::info FLW 962 "hold buffers on failing setup paths: [dict size $candidates], removed $removed"
-rcn_report "hold buffers removed"
+  utl::info FLW 962 "hold buffers on failing setup paths: [dict size $candidates], removed $removed"
+  rcn_report "hold buffers removed"
 
-# Buffered nets on failing paths whose wire delay to a load is long are split like the clock
-# leaves. The resizer's own buffering needs estimated parasitics, which the SPEF excludes.
-set long_nets [dict create]
-foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN) \
-    -group_path_count 2000 -endpoint_path_count 1] {
-  foreach pin [[$end path] pins] {
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
-    if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength [$net getITerms]] < 3} {
-      continue
-    }
-    set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set wire 0
-    foreach edge {rise fall} {
-      set wire [expr {max($wire, [get_property $pin arrival_max_$edge] - [get_property $source arrival_max_$edge])}]
-    }
-    if {$wire > $::env(ECO_WIRE_DELAY)} {
-      dict set long_nets [$net getName] $net
+  # Buffered nets on failing paths whose wire delay to a load is long are split like the clock
+  # leaves. The resizer's own buffering needs estimated parasitics, which the SPEF excludes.
+  set long_nets [dict create]
+  foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN) \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
+      if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength [$net getITerms]] < 3} {
+        continue
+      }
+      set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set wire 0
+      foreach edge {rise fall} {
+        set wire [expr {max($wire, [get_property $pin arrival_max_$edge] - [get_property $source arrival_max_$edge])}]
+      }
+      if {$wire > $::env(ECO_WIRE_DELAY)} {
+        dict set long_nets [$net getName] $net
+      }
     }
   }
-}
-set index 0
-dict for {name net} $long_nets {
-  rcn_split_net $net split_eco_$index net_eco_$index
-  incr index
-}
-rcn_report "long buffered nets split: $index"
+  set index 0
+  dict for {name net} $long_nets {
+    rcn_split_net $net split_eco_$index net_eco_$index
+    incr index
+  }
+  rcn_report "long buffered nets split: $index"
 
-# remaining setup by sizing, then hold
-repair_timing -setup -sequence "sizeup,vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-rcn_report "setup repaired"
+  # remaining setup by sizing, then hold
+  repair_timing -setup -sequence "sizeup,vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  rcn_report "setup repaired"
+
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 rcn_report "hold repaired"
 

@@ -25,7 +25,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
+.PHONY: top-eco top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
 
 # slice abstract, one corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -76,6 +76,28 @@ top-final: top-route
 	$(TOP_ORFS) finish
 	ECO_DATABASE=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
+# timing and electrical ECO on the routed top, timed on sign-off's own extraction of base at three corners
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_ECO_VARIANT)
+# the top's signed-off layout, the ECO on base
+TOP_SIGNED = $(TOP_ECO_RESULTS)
+TOP_BASE_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_base_spef
+TOP_ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_PORT_SKEW=45 ECO_SLEW_TARGET=305 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 \
+	DETAILED_ROUTE_END_ITERATION=20 'CORNERS=slow typ fast' \
+	'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcn_slice_typ.lib'
+
+top-eco: top-final
+	@if [ -f $(TOP_ECO_RESULTS)/6_final.gds ] && [ $(TOP_ECO_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.odb ] \
+		&& [ $(TOP_ECO_RESULTS)/6_final.gds -nt $(RCN_ROOT)/flow/rcn_top/eco_timing.tcl ]; then \
+		echo "top-eco: $(TOP_ECO_RESULTS) is newer than base and the ECO script"; exit 0; fi; \
+	if [ ! -f $(TOP_BASE_SPEF)/parasitics/SS.spef ] || [ $(TOP_RESULTS)/6_final.odb -nt $(TOP_BASE_SPEF)/parasitics/SS.spef ]; then \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml -D variant=base --only parasitics --out $(TOP_BASE_SPEF) || exit 1; \
+	fi; \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_BASE_SPEF)/parasitics $(TOP_ECO_ARGS) || exit 1; \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds || exit 1; \
+	ECO_DATABASE=$(TOP_ECO_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
 # rerun one stage or step from the saved database before it, e.g. top-redo-3_3_place_gp
 top-redo-%:
 	$(TOP_ORFS) do-$*
@@ -95,10 +117,10 @@ top-image: top-place
 		klayout -zz -r $(RCN_ROOT)/flow/rcn_top/place_image.py
 
 top-final-image:
-	@test -f $(TOP_RESULTS)/6_final.odb || { echo "top-final-image: the top has no final database"; exit 1; }
-	$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/save_image.tcl \
-		RUN_LOG_NAME_STEM=6_9_image IMAGE_STAGE=6_final IMAGE_FILE=$(TOP_WORK)/reports/asap7/rcn_top/base/6_final.png
-	convert $(TOP_WORK)/reports/asap7/rcn_top/base/6_final.png -resize 800x -colors 16 $(RCN_ROOT)/runs/rcn_top/final.png
+	@test -f $(TOP_SIGNED)/6_final.odb || { echo "top-final-image: the top has no signed-off database"; exit 1; }
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/save_image.tcl \
+		RUN_LOG_NAME_STEM=6_9_image IMAGE_STAGE=6_final IMAGE_FILE=$(TOP_WORK)/reports/asap7/rcn_top/$(TOP_ECO_VARIANT)/6_final.png
+	convert $(TOP_WORK)/reports/asap7/rcn_top/$(TOP_ECO_VARIANT)/6_final.png -resize 800x -colors 16 $(RCN_ROOT)/runs/rcn_top/final.png
 
 top-early: top-place
 	cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY)
