@@ -345,3 +345,14 @@ of the variant (``runs/rcn_slice/signoff.txt``) reads setup -49.3 ps on 40 endpo
 ports through the hot table's address compare, whose cells were SLVT already, and hold +3.8 ps. The clock slew at
 the typical corner (92.1 ps on 12 pins) is unchanged, since it needs new wires on three leaf nets. The variant
 ``vt`` is now the slice's signed-off layout, from which the top's views and GDS are taken.
+
+Clock-slew ECO on ``vt`` (stopped)
+----------------------------------
+
+``make -o slice-vt -o slice-final slice-clock-eco RCN_CORES=4`` runs the same stage with ``ECO_STEPS=clock`` on
+``vt``: only the clock leaves with a pin over 50 ps at the slow corner are split, then hold is repaired, timed on
+sign-off's extraction of ``vt``. It split six leaves (18 of 56 loads moved to six new leaf buffers, among them the
+three gated leaves of ``u_allocator.g_fill`` and ``u_flush_queue.g_slot[2]`` that fail at the typical corner),
+added 7 hold buffers (hold +5.1 ps after, setup -49.3 ps unchanged), and left 14 cells changed and 20 nets to route
+again. Its detailed route was stopped 30% into the first pass, at 613 violations and 18.2 GB, to keep memory for
+the top's ECO route beside it; the variant ``vtc`` has no routed database, and ``vt`` stays the slice's layout.

@@ -494,7 +494,7 @@ a repeater in the row gap on the routed database.
 
 A scratch trial on run 19's routed database with sign-off's parasitics (``SS.spef`` and ``FF.spef``, both corners
 loaded, nothing written) repeats sign-off's figures (setup -156.9 ps, hold -71.1 ps on 1,118 endpoints) and then
-runs ``repair_timing -hold`` with a margin of 5 ps. It inserts 71 hold buffers and resizes 2 cells, which leaves no
-hold endpoint failing (worst +5.0 ps) and setup unchanged. Hold at the slice interface can therefore close with a
-small ECO on the routed top, placed and routed as a stage of its own; that stage has not been written or run.
+runs ``repair_timing -hold`` with a margin of 5 ps, which leaves no hold endpoint failing (worst +5.0 ps) and setup
+unchanged. Its last line reports 71 hold buffers and 2 resized cells, but that line counts only the final pass of
+the repair; the ECO stage that followed (``eco.rst``) inserted 1,356 buffers in all for the same endpoints.
 

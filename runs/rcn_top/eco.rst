@@ -1,0 +1,81 @@
+rcn_top timing ECO on run 19
+============================
+
+Run 19 (variant ``base``, RTL 3ad2a62) was routed with no router violation, but its sign-off run failed on setup
+and hold at the slice interface and on slew, and stayed open on the port registers' clock skew and six spare
+flops' clock slew (``route.rst``). The ECO stage repairs those on the routed database and writes the variant
+``eco`` beside it (``results/asap7/rcn_top/eco``). ``make -o top-final top-eco`` runs
+``flow/rcn_top/eco_timing.tcl`` through the ORFS makefile with eight threads, then the flow's final report, the GDS
+merge and the supply join. ``signoff/rcn_top.toml`` judges ``eco`` (``-D variant=base`` judges run 19 itself), and the
+hand-off views and the own checks read it too.
+
+Method
+------
+
+The stage reads ``base/6_final.odb`` with the libraries and sign-off's own extraction of it at three corners
+(``SS.spef``, ``TT.spef``, ``FF.spef`` of ``signoff run -D variant=base --only parasitics``), then the SDC, whose port
+budgets count from the register nearest the mean clock arrival. Its timer then repeats sign-off's figures before
+any change: setup -156.9 ps on 730 endpoints, hold -71.1, -46.8 and -42.9 ps at SS, TT and FF. The steps:
+
+#. Spare flops whose clock pin is over 50 ps move to the nearest leaf buffer of the clock tree. The tree builder
+   had hung five of them on leaves up to 130 um away; each now sits 1.5 to 4.3 um from its new buffer.
+#. Port registers (the flops that a data input reaches or that reach an output, 800 here) whose clock arrives
+   more than 45 ps before their mean get a slower leaf buffer: the RVT flavour first, then one size down, while
+   the leaf's pins stay under 50 ps of clock slew. Nine leaf buffers changed (the register port's read-hold
+   leaves and the first egress output leaves). Each step changes the load on the buffer above, so the early set
+   moved between rounds; after six rounds 3 of 800 were still more than 45 ps early on the stage's own measure.
+#. Nets whose cell pins are over 305 ps of slew (5% under the Liberty limit of 320 ps) get the weakest driver of
+   the same function and flavour that meets it: 131 of 174 nets. The other 43 are driven by a port, by the
+   flow's HB4 hold buffers, or by BUFx24 repeaters whose wire alone sets the slew.
+#. Each buffer that drives a failing slice pin takes, of its family's sizes, the one with the best setup slack
+   on its net, with the hold slack at every load kept at 5 ps or above its old value: 459 of 617.
+#. ``repair_timing -setup`` with sizing and pin swaps (323 cells), then ``repair_timing -hold`` to a margin of
+   5 ps at all three corners (1,356 ``BUFx2`` buffers; the resizer's last line counts only its final pass, 71, and
+   so did the scratch trial recorded in ``route.rst``).
+#. ``detailed_placement`` with every unchanged cell LOCKED, then ``global_route -end_incremental`` and
+   ``detailed_route`` (up to 20 passes), fill cells and ``global_connect``. The resizer had already removed the
+   wires of the nets that it changed: 4,342 signal nets were without wires before the global route.
+
+Results of the stage
+--------------------
+
+Figures on the stage's own timer, with sign-off's parasitics on the unchanged nets; a net that the stage adds
+has no wire load there until sign-off extracts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS ps
+     - setup TNS ns
+     - failing setup endpoints
+     - hold SS / TT / FF ps
+   * - as routed
+     - -156.9
+     - -31.7
+     - 730
+     - -71.1 / -46.8 / -42.9
+   * - after slew sizing
+     - -156.9
+     - -31.0
+     - 722
+     - unchanged
+   * - after slice-pin drivers
+     - -155.5
+     - -27.2
+     - 634
+     - unchanged
+   * - after setup sizing
+     - -155.5
+     - -23.0
+     - 363
+     - unchanged
+   * - after hold repair
+     - -155.5
+     - -23.0
+     - 363
+     - +5.0 / +9.2 / +5.0
+
+Detailed routing passes: 10,455, 942, 461, 9 and 0 violations, 57 minutes with 8 threads (peak 24.9 GB). The
+worst setup path is unchanged in kind: ``ingress4_addr[27]`` into slice 4's hot table, where the slice itself
+needs the address compare that ``doc/spec.rst`` names (its own run is -49.3 ps on the same paths).
