@@ -88,7 +88,7 @@ flat-timing:
 	exit $$status
 
 # a trial without parasitics on netlists of the latest databases, slow corner and func mode only
-TOP_LATEST_ODB = $(lastword $(wildcard $(TOP_BASE)/3_place.odb $(TOP_BASE)/4_cts.odb $(TOP_BASE)/6_final.odb))
+TOP_LATEST_ODB = $(lastword $(wildcard $(TOP_BASE)/3_place.odb $(TOP_BASE)/4_cts.odb $(TOP_BASE)/6_final.odb $(TOP_SIGNED_ODB)))
 
 flat-timing-trial:
 	mkdir -p $(CHECKS)/flat

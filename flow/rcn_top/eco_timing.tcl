@@ -1,6 +1,6 @@
 # Timing and electrical ECO on the routed top. Sign-off's own extraction of the routed database is read at the
 # slow, typical and fast corners, and the misses that its run reported are repaired on the routed layout:
-#   1. spare flops whose clock pin is far from its leaf buffer move to the nearest leaf buffer (clock slew);
+#   1. flops whose clock pin is far from its leaf buffer move to the nearest leaf buffer (clock slew);
 #   2. leaf buffers whose port registers are clocked too early go to the slower flavour or a smaller size
 #      (port-register skew);
 #   3. drivers of nets over the slew target are sized up (slew);
@@ -135,28 +135,51 @@ read_sdc $::env(RCN_SDC_FILE)
 set_propagated_clock [all_clocks]
 rcn_report "as routed"
 
-# 1. Spare flops' clock pins. The tree builder hung the spare flops on leaves up to 130 um away. A spare flop whose
-# clock pin is over the clock slew target moves to the nearest leaf buffer that already clocks registers.
+# 1. Clock pins far from their leaf. The tree builder hung some flops, spare flops among them, on leaves of the
+# ungated clock up to 160 um away. A flop on such a leaf whose clock pin is over the clock slew target moves to
+# the nearest leaf buffer of the ungated clock that is clocked within ECO_CLOCK_MATCH ps of its own, if that is
+# nearer than its own.
 set clock_target $::env(ECO_CLOCK_SLEW)
+set leaf_pattern {^clkbuf_leaf_[0-9]+_(clk|clk_regs)$}
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
+  if {[regexp $leaf_pattern [$inst getName]]} {
     lappend leaves $inst
   }
 }
-set moved_spares 0
+# ECO_CLOCK_SCOPE "spares" takes the spare flops alone, "all" every flop
+set clock_scope [expr {[info exists ::env(ECO_CLOCK_SCOPE)] ? $::env(ECO_CLOCK_SCOPE) : "spares"}]
+set moved_clock_pins 0
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ni [list SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L]} {
+  if {$clock_scope eq "spares" && ![string match spare_* [$inst getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  if {[get_property [rcn_pin $clock_pin] slew_max] <= $clock_target} {
+  if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set old_net [$clock_pin getNet]
+  set old_driver [$old_net getFirstOutput]
+  if {$old_driver eq "NULL" || ![regexp $leaf_pattern [[$old_driver getInst] getName]]} {
+    continue
+  }
+  set pin [rcn_pin $clock_pin]
+  if {$pin eq "" || [get_property $pin slew_max] <= $clock_target} {
     continue
   }
   lassign [rcn_center $inst] x y
+  lassign [rcn_center [$old_driver getInst]] ox oy
+  set old_distance [expr {abs($ox - $x) + abs($oy - $y)}]
+  set old_arrival [get_property [get_pins [[$old_driver getInst] getName]/Y] arrival_max_rise]
   set best ""
-  set best_distance 1e12
+  set best_distance $old_distance
   foreach leaf $leaves {
+    # with ECO_CLOCK_MATCH set, a leaf clocked within that many ps of the old one, so that the flop keeps its
+    # clock arrival
+    set arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+    if {[info exists ::env(ECO_CLOCK_MATCH)] && abs($arrival - $old_arrival) > $::env(ECO_CLOCK_MATCH)} {
+      continue
+    }
     lassign [rcn_center $leaf] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$distance < $best_distance} {
@@ -164,14 +187,17 @@ foreach inst [$block getInsts] {
       set best_distance $distance
     }
   }
-  set old [[$clock_pin getNet] getName]
+  if {$best eq ""} {
+    continue
+  }
   set net [[$best findITerm Y] getNet]
   $clock_pin disconnect
   $clock_pin connect $net
-  incr moved_spares
-  utl::info FLW 981 "[$inst getName]: clock from $old to [$net getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+  incr moved_clock_pins
+  utl::info FLW 981 "[$inst getName]: clock from [$old_net getName] to [$net getName],\
+    [format %.1f [expr {$old_distance / 1000.0}]] um -> [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
 }
-rcn_report "spare flops' clocks moved: $moved_spares"
+rcn_report "flops' clock pins moved: $moved_clock_pins"
 
 # 2. Port-register skew. Registers on port paths: the flops that a data input reaches or that reach an output.
 set data_inputs {}
@@ -321,6 +347,71 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 985 "nets over $slew_target ps at cell pins: [dict size $nets], sized $sized, left [llength $unmet]: [lrange $unmet 0 19]"
+
+# With ECO_REPEATER_CELL set, nets left over the target whose driver is a macro, a delay cell (HB*, which comes in one usable size only) or the
+# strongest buffer get a repeater of their own: beside the driver where the driver is weak, halfway to the
+# farthest load where the wire itself sets the slew. The repeater takes every load of the net.
+set repeater_master [expr {[info exists ::env(ECO_REPEATER_CELL)] ? $::env(ECO_REPEATER_CELL) : ""}]
+set repeaters 0
+foreach name [expr {$repeater_master eq "" ? {} : $unmet}] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  lassign [rcn_center $driver_inst] dx dy
+  set loads {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    lassign [rcn_center [$iterm getInst]] lx ly
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if {$distance > $far} {
+      set far $distance
+      set fx $lx
+      set fy $ly
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[[$driver_inst getMaster] isBlock] || [string match HB* $driver_master]} {
+    # beside the driver's pin
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set x [expr {($dx + $fx) / 2}]
+    set y [expr {($dy + $fy) / 2}]
+  }
+  set repeater [odb::dbInst_create $block [$db findMaster $repeater_master] eco_repeater_$repeaters]
+  set output_net [odb::dbNet_create $block eco_repeater_net_$repeaters]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  foreach iterm [$repeater getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output_net
+    }
+  }
+  $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+  $repeater setPlacementStatus PLACED
+  utl::info FLW 989 "$name ($driver_master, [llength $loads] loads, [format %.1f [expr {$far / 1000.0}]] um):\
+    repeater eco_repeater_$repeaters at ([format %.1f [expr {$x / 1000.0}]], [format %.1f [expr {$y / 1000.0}]]) um"
+  incr repeaters
+}
+utl::info FLW 990 "repeaters added: $repeaters"
 # The SDC sets no slew limit, so a large one leaves the Liberty's limits in force again.
 set_max_transition 100000 [current_design]
 rcn_report "slew repaired"

@@ -25,7 +25,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-eco top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
+.PHONY: top-eco top-eco2 top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
 
 # slice abstract, one corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -97,6 +97,26 @@ top-eco: top-final
 		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_BASE_SPEF)/parasitics $(TOP_ECO_ARGS) || exit 1; \
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds || exit 1; \
 	ECO_DATABASE=$(TOP_ECO_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# a second round of the same stage on eco, timed on sign-off's extraction of eco
+TOP_ECO2_VARIANT ?= eco2
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_ECO2_VARIANT)
+TOP_ECO_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_eco_spef
+# the second round also gives nets that sizing left over the slew target a repeater, and moves any flop's
+# clock pin that is far from its leaf buffer
+TOP_ECO2_ARGS = $(TOP_ECO_ARGS) ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_R ECO_CLOCK_SCOPE=all ECO_CLOCK_MATCH=10
+
+top-eco2: top-eco
+	@if [ -f $(TOP_ECO2_RESULTS)/6_final.gds ] && [ $(TOP_ECO2_RESULTS)/6_final.gds -nt $(TOP_ECO_RESULTS)/6_final.odb ] \
+		&& [ $(TOP_ECO2_RESULTS)/6_final.gds -nt $(RCN_ROOT)/flow/rcn_top/eco_timing.tcl ]; then \
+		echo "top-eco2: $(TOP_ECO2_RESULTS) is newer than eco and the ECO script"; exit 0; fi; \
+	if [ ! -f $(TOP_ECO_SPEF)/parasitics/SS.spef ] || [ $(TOP_ECO_RESULTS)/6_final.odb -nt $(TOP_ECO_SPEF)/parasitics/SS.spef ]; then \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml -D variant=$(TOP_ECO_VARIANT) --only parasitics --out $(TOP_ECO_SPEF) || exit 1; \
+	fi; \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO2_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_ECO_RESULTS) ECO_SPEF_DIR=$(TOP_ECO_SPEF)/parasitics $(TOP_ECO2_ARGS) || exit 1; \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO2_VARIANT) do-6_report do-gds || exit 1; \
+	ECO_DATABASE=$(TOP_ECO2_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # rerun one stage or step from the saved database before it, e.g. top-redo-3_3_place_gp
 top-redo-%:
