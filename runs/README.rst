@@ -226,6 +226,15 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - 0, first pass; 0 router violations after 7 passes
      - 54,848
      - pins clear of the straps route clean; the slices still run about 130 ps ahead of the top's registers
+   * - top 19, variant eco
+     - 3ad2a62
+     - timing ECO on the routed run 19, GDS and full sign-off run (SIGNOFF OPEN, 24 checks pass)
+     - -155.5 on the ECO's timer; -150.3 at sign-off
+     - -24.4 at sign-off
+     - -11.7 at sign-off (fast corner)
+     - 0 router violations after 5 passes
+     - 56,205
+     - hold, slew, port skew and spare clocks repaired on the routed top; the ingress address compare inside the slice sets setup
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and
