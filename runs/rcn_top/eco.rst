@@ -79,3 +79,54 @@ has no wire load there until sign-off extracts it.
 Detailed routing passes: 10,455, 942, 461, 9 and 0 violations, 57 minutes with 8 threads (peak 24.9 GB). The
 worst setup path is unchanged in kind: ``ingress4_addr[27]`` into slice 4's hot table, where the slice itself
 needs the address compare that ``doc/spec.rst`` names (its own run is -49.3 ps on the same paths).
+
+Sign-off of ``eco``
+-------------------
+
+``signoff run signoff/rcn_top.toml -j 8 --record`` (83 minutes, ``runs/rcn_top/signoff.txt``): SIGNOFF OPEN, 24
+checks pass, and every failing item is on the pending list; routing, DRC and LVS are clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 19
+     - eco
+   * - setup at SS
+     - -156.8 ps, 729 endpoints, -31.6 ns
+     - -150.3 ps, 442 endpoints, -24.4 ns
+   * - hold at SS, TT, FF
+     - -71.1, -46.8, -42.9 ps
+     - -10.9, -4.5, -11.7 ps (7, 2 and 27 endpoints)
+   * - slew at SS
+     - 123 pins, worst 434.5 ps
+     - 62 pins, worst 394.0 ps
+   * - port-register skew at SS
+     - 63.0 ps, 40 of 788 over
+     - 56.7 ps, 4 of 788 over (limit 55.6)
+   * - clock slew at TT
+     - 166.4 ps, 6 pins (spare flops)
+     - 130.6 ps, 3 pins (flops far from their leaf)
+   * - static IR drop
+     - 3.85% and 3.98%
+     - 3.85% and 3.98%
+
+The hold left is on flush paths whose new hold buffers were routed a few ps faster than the stage's timer, which
+had no wire on its new nets. The three clock pins over 60 ps at TT are flops that the tree builder hung on leaves 86
+to 175 um away, which the first round did not touch. The own clock-tree script reads a skew of 186.6 ps at the slow
+corner against run 19's 132.0: the earliest sink is ``spare_11_9``, one of the spare flops that the first round moved
+to a leaf of the ``clk`` tree that is clocked earlier than their old ``clk_regs`` leaf. The spare flops have no
+timing path (their inputs are tied), but the script counts every sink.
+
+Second round, ``eco2``
+----------------------
+
+``make -o top-final -o top-eco top-eco2`` runs the stage again on ``eco`` with sign-off's extraction of ``eco``,
+``ECO_CLOCK_SCOPE=all``, ``ECO_CLOCK_MATCH=10`` and ``ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_R``. A first attempt without
+the arrival match moved ``g_egress[1].u_arbiter.granted`` to a leaf that its timer put 90 ps off the port registers'
+mean, and was stopped before routing; with the match, five clock pins moved (86 to 175 um from their leaf before, 2 to
+153 um after), three leaf buffers were slowed for port skew, 9 of 47 nets over 305 ps were sized, 37 got a repeater
+(9 beside an HB4 hold buffer, 28 halfway along wires of 158 to 185 um after BUFx10 to BUFx16f drivers), 24 slice-pin drivers
+and 134 cells for setup were resized (108 of them RVT to LVT), and 124 hold buffers went in. On the stage's timer:
+setup -150.2 ps on 341 endpoints (-22.4 ns), hold +5.2, +8.7 and +5.1 ps. Detailed routing of the 409 nets without
+wires: 4,104, 204, 78 and 0 violations in 55 minutes (8 threads).
