@@ -114,7 +114,9 @@ Open (each is in `signoff/pending` with its figure):
   delay on the nets that cross a slice's edge, so its figures at the slice pins are in doubt.
 - The arbiters' change-order reserve against 60 ps (-34.9 ps).
 - A fence is not acknowledged while a stream keeps missing on one set with hits between: the testbench's
-  `fence_interlock` test (`make fence-interlock`, outside the sign-off bench list) fails on the current RTL, and
+  `fence_interlock` test (`make fence-interlock`, outside the sign-off bench list) fails on the current RTL (the
+  sweeper's wait at an interlocked set never counts toward its claim on stage M; a fix tried on a copy of the RTL
+  passed the test and the bench, and waits for the next layout of both levels), and
   four streams in one set on all eight slices at once stall (the bench runs that pattern on half the slices).
 - Change orders 1 and 2.
 
