@@ -23,9 +23,10 @@ commit ccfe4a3, ends in SIGNOFF OPEN: 25 checks pass, and slack and clocks fail 
 (`runs/rcn_slice/signoff.txt`).
 
 The top (run 19) is routed to GDS with no router violation, and a timing ECO on its routed database (variant `eco`,
-`make -o top-final top-eco`, `runs/rcn_top/eco.rst`), timed on sign-off's own extraction at three corners, repaired
-hold at the slice interface (1,356 buffers), slew, the port registers' clock skew and the spare flops' clock pins,
-and routed the changed nets again with no violation. Its full `signoff run` ends in SIGNOFF OPEN: 24 checks pass,
+`make -o top-final top-eco`, `runs/rcn_top/eco.rst`), timed on sign-off's own extraction at three corners, cut the
+hold misses at the slice interface from -71.1 to -11.7 ps (1,356 buffers) and the slew misses from 123 to 62, brought
+the port registers' clock skew to within 1.1 ps of its limit and the spare flops' clock pins under it, and routed the
+changed nets again with no violation. Its full `signoff run` ends in SIGNOFF OPEN: 24 checks pass,
 and slack, electrical, IR drop, clocks and levels fail only on items of the pending list (`runs/rcn_top/signoff.txt`;
 run 19 itself was SIGNOFF FAIL). Setup at the ingress ports into the slices (-150.3 ps) waits for the slice's
 address compare.
