@@ -235,6 +235,15 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - 0 router violations after 5 passes
      - 56,205
      - hold, slew, port skew and spare clocks repaired on the routed top; the ingress address compare inside the slice sets setup
+   * - top 19, variant eco2
+     - 3ad2a62
+     - second ECO round on eco, GDS and full sign-off run (SIGNOFF OPEN, 24 checks pass)
+     - -150.2 on the ECO's timer; -150.3 at sign-off
+     - -23.3 at sign-off
+     - -3.9 at sign-off (slow corner)
+     - 0 router violations after 4 passes
+     - 56,366
+     - repeaters and matched clock leaves take slew to 24 pins and hold to one endpoint; now the top's signed-off layout
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and

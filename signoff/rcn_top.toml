@@ -2,9 +2,10 @@ include = "signoff/rcn_top.limits.toml"
 design = "designs/rcn_top.json"
 patience = 4
 
-# the layout under judgement: eco, the timing ECO on the routed base (-D variant=base for base)
+# the layout under judgement: eco2, the second round of the timing ECO on the routed base
+# (-D variant=eco or -D variant=base for the earlier layouts)
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/rcn_top/results/asap7/rcn_top/base/1_2_yosys.v"

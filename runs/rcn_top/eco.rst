@@ -130,3 +130,41 @@ mean, and was stopped before routing; with the match, five clock pins moved (86 
 and 134 cells for setup were resized (108 of them RVT to LVT), and 124 hold buffers went in. On the stage's timer:
 setup -150.2 ps on 341 endpoints (-22.4 ns), hold +5.2, +8.7 and +5.1 ps. Detailed routing of the 409 nets without
 wires: 4,104, 204, 78 and 0 violations in 55 minutes (8 threads).
+
+Sign-off of ``eco2``
+--------------------
+
+``signoff run signoff/rcn_top.toml -D variant=eco2 -j 8 --record`` (70 minutes, ``runs/rcn_top/signoff.txt``): SIGNOFF
+OPEN, 24 checks pass, and every failing item is on the pending list; routing, DRC and LVS are clean. ``eco2`` is now
+the top's signed-off layout (``signoff/rcn_top.toml``, the views and the own checks read it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - eco
+     - eco2
+   * - setup at SS
+     - -150.3 ps, 442 endpoints, -24.4 ns
+     - -150.3 ps, 388 endpoints, -23.3 ns
+   * - hold at SS, TT, FF
+     - -10.9, -4.5, -11.7 ps (7, 2, 27 endpoints)
+     - -3.9 ps, passes, -0.05 ps (1, 0, 1 endpoints)
+   * - slew at SS, TT, FF
+     - 62, 25, 18 pins, worst 394.0 ps
+     - 24, 7, 3 pins, worst 417.2 ps (an ingress buffer)
+   * - port-register skew at SS
+     - 56.7 ps, 4 of 788 over
+     - 56.9 ps, 7 of 788 over (limit 55.6)
+   * - clock slew at TT
+     - 130.6 ps, 3 pins
+     - 77.5 ps, 1 pin
+   * - static IR drop
+     - 3.85% and 3.98%
+     - 3.85% and 3.98%
+
+Own checks on ``eco2``: clock insertion 938.5 ps and skew 186.2 ps at the slow corner (631.4 and 135.3 ps fast), the
+earliest sink still the spare flop that the first round moved; arbiter reserve -14.5 ps (eco: -34.9); SLVT 9.08% of
+the die; flat timing setup -154.8 ps and hold -81.9 ps at the slow corner, with the same unannotated drivers as on
+``eco``. The scan-shift check ran on ``eco`` (SCAN PASS); the second round adds buffers and moves five clock pins and
+leaves the chains as they were, but the check has not run on ``eco2``.
