@@ -50,7 +50,7 @@ coverage, and every later RTL change needs a reason from a report, a review find
 | slice power, workload | none | 52.2 mW, of which 40.3 mW in the macros | as above |
 | stage M reserve for change order 1 | 40 ps | +7.1 ps register to register after extraction | `make margins` on slice variant vt |
 | arbiter reserve for change order 2 | 60 ps | -14.5 ps register to register after extraction (run 19: -28.1) | `make margins` on variant eco2 |
-| flat timing across the hierarchy | 0 ps | func: setup -154.8 ps, hold -81.9 ps (slow) and -49.3 ps (fast), estimates (20,984 drivers without parasitics); shift passes at the slow corner | `make flat-timing` on variant eco2 and slice variant vt |
+| flat timing across the hierarchy | 0 ps | func: setup -154.8 ps, hold -81.9 ps (slow) and -49.3 ps (fast), estimates (20,984 drivers without parasitics); shift passes | `make flat-timing` on variant eco2 and slice variant vt |
 | scan shift, every chain of the routed top | every chain | 36 chains, 54,524 scan flops, SCAN PASS | `make scan-shift-top` on variant eco (not run on eco2) |
 | SLVT share | at most 28% | die 9.08% of 437,902 cells; slice 10.4% of 47,692; top 0% of 56,366 | `make cell-stats` on slice variant vt and variant eco2 |
 | slice utilization | 45% at floorplan | 44.8% at floorplan, 51.9% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
