@@ -99,7 +99,8 @@ Closed:
 Open (each is in `signoff/pending` with its figure):
 
 - Slice setup (-49.3 ps on 40 ingress address paths into the hot table, already in SLVT, which need a change in the
-  address compare), clock slew (92 ps against 60 at the typical corner, which needs new wires on three leaf nets)
+  address compare), clock slew (92 ps against 60 at the typical corner, which needs new wires on three leaf nets; the ECO that
+  splits them, `make slice-clock-eco`, was stopped in its detailed route)
   and clock skew with the macros' clock pins (own script).
 - Stage M keeps 7.1 ps of its 40 ps reserve after extraction.
 - The top's setup at the ingress ports into the slices (-150.3 ps at SS): the slice's own address compare needs
