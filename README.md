@@ -144,7 +144,6 @@ as signed off.
 | `make -o slice-final slice-vt` | the slice's threshold-voltage ECO on its routed database (variant `vt`) |
 | `make -o top-final top-eco top-eco2` | the top's timing ECO on its routed database, two rounds (variants `eco`, `eco2`) |
 
-`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit 60f82cc,
-in a fresh clone with an empty home folder, passed all 13 steps in 44 minutes at low priority beside the top's
-sign-off run and ECO route, above the 20-minute aim. Later commits change records, the pending list, this file, and
-the top's ECO stage and its second round, which CI does not run.
+`build/` holds every result and is rebuilt from the committed files. A clean run of `.ci/run` at commit dc9b3d7,
+in a fresh clone with an empty home folder, passed all 13 steps in 33 minutes, above the 20-minute aim. Later
+commits change only this file.
