@@ -12,6 +12,7 @@
     "rtl/slice/rcn_allocator.sv",
     "rtl/slice/rcn_fence.sv",
     "rtl/slice/rcn_flush_queue.sv",
+    "rtl/slice/rcn_port_match.sv",
     "rtl/slice/rcn_hot_table.sv",
     "rtl/slice/rcn_ingress.sv",
     "rtl/slice/rcn_slice.sv",
@@ -74,7 +75,8 @@
       "+test=backpressure",
       "+test=merge",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=fence_interlock"
     ]
   },
   "spec": "doc/interface.rst",

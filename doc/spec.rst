@@ -215,8 +215,11 @@ Bypasses
 
 The combine-match-and-forward loop is stage M: the 35-bit compare against every hot entry, the entry select, the
 32-bit add or min or max in each lane and the write into the entry. The compare is made a cycle ahead for the request
-that will be in stage M, so stage M starts from registered match vectors. It must close in one cycle at the slow
-corner with 40 ps of setup slack kept for change order 1. No tag-store set or bank address is read in the cycle that
+that will be in stage M, so stage M starts from registered match vectors. For a request on the ingress port, whose
+address arrives 600 ps into the cycle, the compares with each hot entry and with the head of stage M come first and
+every select that does not depend on the port is formed beside them, so that the port's address passes only one
+AND-OR after the compare (``rcn_port_match``, kept as its own module in synthesis). It must close in one cycle at the
+slow corner with 40 ps of setup slack kept for change order 1. No tag-store set or bank address is read in the cycle that
 writes it, so the read-during-write behaviour of the macros is never relied upon.
 
 Queue depths
@@ -285,6 +288,10 @@ cycles when nothing waits: tag read, evaluation, bank read, flush queue, egress 
 
 After 32 cycles of waiting for a tag-read slot or a bank slot (including a wait for flush-queue room), or for the
 fence flushes of hot entries, the sweeper claims stage M, which holds its request until the sweeper's access is made.
+In a fence sweep, a wait at a set that a miss has interlocked counts too: stage M's held request lets the miss in
+flight finish and keeps the next miss out of the set, so a stream that keeps missing on the set cannot hold the fence.
+Outside a fence the wait at an interlocked set does not count toward the claim (the timeout bound counts it in W,
+see the interface), and counting it there made the one-set streams of the bench stall.
 Misses would otherwise take every flush-queue entry that the egress frees. A visit therefore reads its set within 33
 cycles unless the set is interlocked, and a sweep of the 64 sets takes at most 2112 cycles apart from the waits for
 its flushes.

@@ -41,6 +41,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # flat: the worst control paths cross the allocator, hot table and sweeper several times, and kept
 # module boundaries left them 270 ps worse after placement repair
 export SYNTH_HIERARCHICAL = 0
+# except the ingress port's match: kept as its own module, the late port address passes one AND-OR after
+# the compares (flat, ABC placed it ahead of six levels of select logic, -49.3 ps in slice run 11 variant vt)
+# (read_slang names the module after its instance)
+export SYNTH_KEEP_MODULES = rcn_port_match$$rcn_slice.u_hot_table.u_port_match
 export ADDER_MAP_FILE =
 
 # floorplan

@@ -119,11 +119,22 @@ module rcn_hot_table
   logic [H-1:0]        same_opcode;
   logic [H-1:0]        held_equal;
   logic [H-1:0]        skid_equal;
-  logic [H-1:0]        port_equal;
-  logic                head_port_equal;
   logic                head_skid_equal;
-  logic [H-1:0]        port_next;
   logic [H-1:0]        skid_next;
+  logic                port_path;
+  logic [H-1:0]        held_next;
+  logic [H-1:0]        live_next;
+  logic [H-1:0]        merge_next;
+  logic [H-1:0]        skid_equal_next;
+  logic [H-1:0]        kept_equal;
+  logic [H-1:0]        live_keep;
+  logic [H-1:0]        held_keep;
+  logic [H-1:0]        merge_keep;
+  logic [4:0][H-1:0]   match_other;
+  logic [4:0][H-1:0]   match_sel_entry;
+  logic [4:0][H-1:0]   match_sel_head;
+  logic [4:0][H-1:0]   match_result;
+  logic [H-1:0][ADDR_W-1:0] entry_addr;
   logic [H-1:0]        equal_next;
   logic [2:0]          opcode_next [H];
   logic [2:0]          request_opcode_next;
@@ -180,19 +191,59 @@ module rcn_hot_table
   // The match of the next request is made a cycle ahead, for the request on the port, in the skid
   // entry or held in stage M, against the entries as they will be after this cycle's updates, so
   // stage M starts from registers.
-  assign head_port_equal = request_addr == port_addr;
+  // A request that moves from the port into stage M is matched against each entry that stays, and against
+  // the head's own address for the entry that a miss allocates now; the port's late address enters only
+  // in rcn_port_match, after every select has been formed.
   assign head_skid_equal = request_addr == skid_addr;
+  assign port_path = head_load && !head_from_skid;
 
   for (genvar k = 0; k < H; k++) begin : g_ahead
-    assign port_equal[k] = addr[k] == port_addr;
-    assign port_next[k] = alloc_go[k] ? head_port_equal : port_equal[k];
     assign skid_next[k] = alloc_go[k] ? head_skid_equal : skid_equal[k];
     assign opcode_next[k] = (alloc_go[k] || conflict_entry[k]) ? request_opcode[2:0] : opcode[k];
     assign same_next[k] = opcode_next[k] == request_opcode_next;
+    assign entry_addr[k] = addr[k];
   end
 
-  assign equal_next = !head_load ? address_equal : (head_from_skid ? skid_next : port_next);
   assign request_opcode_next = !head_load ? request_opcode[2:0] : (head_from_skid ? skid_opcode : port_opcode);
+
+  // the match from the head or the skid entry, and the qualifiers of each registered vector
+  assign kept_equal = !head_load ? address_equal : (head_from_skid ? skid_next : '0);
+  assign live_keep = valid_next & ~flush_next;
+  assign held_keep = flushing_next | flush_next;
+  assign merge_keep = valid_next & ~flush_next & same_next;
+
+  // 0: address_equal, 1: live_equal, 2: held_equal, 3: merge selects, 4: skid_equal
+  assign match_other[0] = kept_equal;
+  assign match_other[1] = kept_equal & live_keep;
+  assign match_other[2] = kept_equal & held_keep;
+  assign match_other[3] = kept_equal & merge_keep;
+  assign match_other[4] = skid_from_port ? '0 : skid_equal;
+  assign match_sel_entry[0] = port_path ? ~alloc_go : '0;
+  assign match_sel_entry[1] = port_path ? ~alloc_go & live_keep : '0;
+  assign match_sel_entry[2] = port_path ? ~alloc_go & held_keep : '0;
+  assign match_sel_entry[3] = port_path ? ~alloc_go & merge_keep : '0;
+  assign match_sel_entry[4] = skid_from_port ? ~alloc_go : '0;
+  assign match_sel_head[0] = port_path ? alloc_go : '0;
+  assign match_sel_head[1] = port_path ? alloc_go & live_keep : '0;
+  assign match_sel_head[2] = port_path ? alloc_go & held_keep : '0;
+  assign match_sel_head[3] = port_path ? alloc_go & merge_keep : '0;
+  assign match_sel_head[4] = skid_from_port ? alloc_go : '0;
+
+  rcn_port_match u_port_match (
+    .port_addr  (port_addr),
+    .entry_addr (entry_addr),
+    .head_addr  (request_addr),
+    .other      (match_other),
+    .sel_entry  (match_sel_entry),
+    .sel_head   (match_sel_head),
+    .result     (match_result)
+  );
+
+  assign equal_next = match_result[0];
+  assign live_next = match_result[1];
+  assign held_next = match_result[2];
+  assign merge_next = match_result[3];
+  assign skid_equal_next = match_result[4];
 
   // address of the entry that a miss would displace, compared with the port in the allocator
   always_comb begin
@@ -205,12 +256,10 @@ module rcn_hot_table
 
   always_ff @(posedge clk) begin
     address_equal <= equal_next;
-    live_equal <= equal_next & valid_next & ~flush_next;
-    held_equal <= equal_next & (flushing_next | flush_next);
+    live_equal <= live_next;
+    held_equal <= held_next;
     same_opcode <= same_next;
-    if (skid_from_port) begin
-      skid_equal <= port_next;
-    end
+    skid_equal <= skid_equal_next;
   end
 
   // match
@@ -459,7 +508,7 @@ module rcn_hot_table
         merge_q <= '0;
         fill_q <= '0;
       end else begin
-        merge_q <= equal_next & valid_next & ~flush_next & same_next;
+        merge_q <= merge_next;
         fill_q <= fill_select_next;
       end
     end

@@ -74,6 +74,7 @@ module rcn_sweeper
   logic               fence_accept;
   logic               bank_pending;
   logic               marks_pending;
+  logic               read_blocked;
   logic               wants;
   logic               granted;
 
@@ -111,8 +112,10 @@ module rcn_sweeper
 
   // After 32 cycles without its access, stage M holds its request. A wait for flush-queue room, or for the
   // fence flushes of hot entries, counts too, because misses would otherwise take every entry that the
-  // egress frees.
-  assign wants = read_want || bank_pending || marks_pending;
+  // egress frees. In a fence sweep, a wait at a set that a miss has interlocked counts as well: a stream
+  // that keeps missing on that set would otherwise hold the sweep, and the fence, without end.
+  assign read_blocked = fence_mode && !fence_reads_done && !clearing && !busy && set_interlocked;
+  assign wants = read_want || read_blocked || bank_pending || marks_pending;
   assign granted = read_go || bank_go;
 
   always_ff @(posedge clk) begin

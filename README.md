@@ -32,7 +32,11 @@ clocks and levels fail only on items of the pending list (`runs/rcn_top/signoff.
 itself SIGNOFF FAIL). Setup at the ingress ports into the slices (-150.3 ps) waits for the slice's
 address compare.
 
-The slice's RTL is frozen at commit 6b29400, with a slice die of 165.888 x 166.320 um (27,590 um²). The top's RTL
+The slice's RTL was frozen at commit 6b29400, with a slice die of 165.888 x 166.320 um (27,590 um²). It changed
+after that for two reasons of record: the fence-interlock test failed (the sweeper's wait at an interlocked set now
+counts toward its claim on stage M in a fence sweep), and the slice's sign-off setup report put all 40 failing
+endpoints on the ingress address compare into the hot table (the port's match is now one AND-OR after the compares,
+`rtl/slice/rcn_port_match.sv`). The die stays the same (`flow/common/outline.py` gives the same outline). The top's RTL
 changed twice after that, for the global-route congestion of top runs 12 and 16 (`runs/rcn_top/route.rst`): the
 arbiters' column selects (commit 6964845) and joins (3ad2a62) became units of their own. The top's RTL is ready to
 freeze at 3ad2a62, with a top die of 718.956 x 474.930 um (341,455 um²), both derived in `doc/spec.rst`. CI runs
@@ -117,11 +121,9 @@ Open (each is in `signoff/pending` with its figure):
   slices' flush outputs, where sign-off's timing with the slice's views reads -3.9 and -0.05 ps. The flat run finds
   no parasitics for 20,984 drivers (top names that hold a '/'), so its figures are estimates until that is mended.
 - The arbiters' change-order reserve against 60 ps (-14.5 ps).
-- A fence is not acknowledged while a stream keeps missing on one set with hits between: the testbench's
-  `fence_interlock` test (`make fence-interlock`, outside the sign-off bench list) fails on the current RTL (the
-  sweeper's wait at an interlocked set never counts toward its claim on stage M; a fix tried on a copy of the RTL
-  passed the test and the bench, and waits for the next layout of both levels), and
-  four streams in one set on all eight slices at once stall (the bench runs that pattern on half the slices).
+- Four streams in one set on all eight slices at once stall (the bench runs that pattern on half the slices).
+- The RTL changes of this commit range (the fence fix and the ingress port match, below) are not yet in the
+  signed-off layouts of either level; the slice is being laid out again.
 - Change orders 1 and 2.
 
 ## Use
@@ -140,7 +142,7 @@ as signed off.
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | the project's own netlist checks |
-| `make fence-interlock` | the fence test under interlocking traffic, a listed miss that fails on the current RTL |
+| `make fence-interlock` | the fence test under interlocking traffic (also in the sign-off bench list as `+test=fence_interlock`); `FENCE_TRAFFIC=hits` runs its control |
 | `make -o slice-final slice-vt` | the slice's threshold-voltage ECO on its routed database (variant `vt`) |
 | `make -o top-final top-eco top-eco2` | the top's timing ECO on its routed database, two rounds (variants `eco`, `eco2`) |
 
