@@ -234,7 +234,9 @@ Queue depths
      - sizing
    * - skid buffer
      - 2
-     - covers the one cycle between a stall in stage M and the registered fall of ``ingress_ready``
+     - covers the one cycle between a stall in stage M and the registered fall of ``ingress_ready``. The port is
+       ready only while the skid entry is empty, so the entry's clock gate opens on any accepted request while stage
+       M holds its own, without waiting for the decode of the request's mask and opcode
    * - write-back
      - 4
      - HOT_ENTRIES slots. Only a displaced hot entry takes a slot, and slots drain only in cycles without a miss in M

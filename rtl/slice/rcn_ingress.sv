@@ -132,9 +132,12 @@ module rcn_ingress
     head <= skid_valid ? skid : incoming;
   end
 
-  // the skid entry loads only while stage M holds its request
+  // The skid entry loads while stage M holds its request and a request is accepted. The port is ready only
+  // while the skid entry is empty, so the entry never loads over a request it holds; an accepted request that
+  // is dropped loads it too and leaves it empty. The enable and the skid's match vectors then wait only for the
+  // port's valid bit, not for the decode of its mask and opcode.
   assign head_from_skid = skid_valid;
-  assign skid_from_port = skid_load || (skid_valid && take && store);
+  assign skid_from_port = accept && head_valid && !take;
 
   rcn_clock_gate u_skid_gate (
     .clk         (clk),

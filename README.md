@@ -36,7 +36,9 @@ The slice's RTL was frozen at commit 6b29400, with a slice die of 165.888 x 166.
 after that for two reasons of record: the fence-interlock test failed (the sweeper's wait at an interlocked set now
 counts toward its claim on stage M in a fence sweep), and the slice's sign-off setup report put all 40 failing
 endpoints on the ingress address compare into the hot table (the port's match is now one AND-OR after the compares,
-`rtl/slice/rcn_port_match.sv`). The die stays the same (`flow/common/outline.py` gives the same outline). The top's RTL
+`rtl/slice/rcn_port_match.sv`); the global route of the first layout of that RTL then put the skid entry's clock
+gates worst (-89.6 ps estimated), whose enable waited for the port's mask and opcode decode, so the skid entry now
+loads on every accepted request while stage M holds its own. The die stays the same (`flow/common/outline.py` gives the same outline). The top's RTL
 changed twice after that, for the global-route congestion of top runs 12 and 16 (`runs/rcn_top/route.rst`): the
 arbiters' column selects (commit 6964845) and joins (3ad2a62) became units of their own. The top's RTL is ready to
 freeze at 3ad2a62, with a top die of 718.956 x 474.930 um (341,455 um²), both derived in `doc/spec.rst`. CI runs
