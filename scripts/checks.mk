@@ -13,7 +13,7 @@ SLICE_SPEF_DIR ?= $(BUILD)/signoff/rcn_slice/parasitics
 TOP_SPEF_DIR ?= $(BUILD)/signoff/rcn_top/parasitics
 
 .PHONY: checks clock-tree clock-tree-selftest cell-stats cell-stats-selftest ir-split ir-split-selftest \
-	flat-timing flat-timing-trial flat-timing-selftest
+	flat-timing flat-timing-trial flat-timing-selftest flat-timing-parasitics-selftest
 
 checks: clock-tree cell-stats ir-split flat-timing margins
 
@@ -104,6 +104,16 @@ flat-timing-selftest:
 	! FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  FLAT_TOP_SPEF=$(CHECKS)/flat/missing.spef FLAT_SLICE_SPEF=$(CHECKS)/flat/missing.spef \
 	  FLAT_CORNER=slow FLAT_MODE=func FLAT_REPORT=$(CHECKS)/flat/selftest.txt sta -no_init -exit scripts/flat_timing.tcl
+
+# the same check on a top SPEF without its first net's parasitics must fail on the parasitics line
+flat-timing-parasitics-selftest:
+	mkdir -p $(CHECKS)/flat
+	awk '/^\*D_NET/ && !cut { cut = 1; skip = 1 } skip && /^\*END/ { skip = 0; next } !skip' \
+	  $(TOP_SPEF_DIR)/SS.spef > $(CHECKS)/flat/cut_net.spef
+	! FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	  FLAT_TOP_SPEF=$(CHECKS)/flat/cut_net.spef FLAT_SLICE_SPEF=$(SLICE_SPEF_DIR)/SS.spef \
+	  FLAT_CORNER=slow FLAT_MODE=func FLAT_REPORT=$(CHECKS)/flat/cut_net.txt sta -no_init -exit scripts/flat_timing.tcl
+	grep -q '^FAIL parasitics' $(CHECKS)/flat/cut_net.txt
 
 # scan shift through all 36 chains of the top, each slice bound to the netlist its abstract came from
 TOP_SLICE_DIR = $(BUILD)/flow/rcn_top/slice

@@ -32,7 +32,11 @@ if {$no_spef} {
   }
 }
 
-# the SPEF's names are split at its own divider, which need not be the timer's
+# The netlists name hierarchy with '/', and a flat name that holds a '/' (a net of a kept module, such as
+# g_egress[1].u_arbiter.u_join/net4087) is an escaped identifier there. A SPEF written with another divider
+# keeps that '/' bare, and the timer then finds no such net, so such a SPEF is read from a copy whose divider is
+# '/' and whose bare '/' are escaped.
+array set ::spef_copies {}
 proc read_parasitics {path args} {
   set stream [open $path]
   set divider /
@@ -42,9 +46,19 @@ proc read_parasitics {path args} {
     }
   }
   close $stream
-  sta::set_path_divider $divider
+  if {$divider ne "/"} {
+    if {![info exists ::spef_copies($path)]} {
+      set copy "[file rootname $::report_file].[array size ::spef_copies].spef"
+      exec awk -v divider=$divider {
+        /^\*DIVIDER/ && !done { print "*DIVIDER /"; done = 1; next }
+        /^\*(SPEF|DESIGN|DATE|VENDOR|PROGRAM|VERSION|DESIGN_FLOW) / { print; next }
+        { gsub("/", "\\/"); gsub("[" divider "]", "/"); print }
+      } $path > $copy
+      set ::spef_copies($path) $copy
+    }
+    set path $::spef_copies($path)
+  }
   read_spef {*}$args $path
-  sta::set_path_divider /
 }
 
 sta::set_thread_count 2
@@ -102,6 +116,48 @@ foreach line [split [string trim [sta::redirect_string_end]] "\n"] {
   lappend lines "parasitics: [string trim $line]"
 }
 set failed 0
+
+# A driver without parasitics is allowed only where its net has no load (spare cells, clock loads, unread
+# inputs, a buffer left without load); anywhere else the wire delay would be missing, and the check fails.
+set loaded_unannotated {}
+if {$top_spef ne "none"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [sta::redirect_string_end]
+  set unloaded 0
+  foreach line [lrange [split [string trim $unannotated] "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set object [get_pins -quiet $name]
+    if {[llength $object] > 0} {
+      set net [get_nets -quiet -of_objects $object]
+    } elseif {[llength [get_ports -quiet $name]] > 0} {
+      # a top-level port's net has the port's name
+      set net [get_nets -quiet $name]
+    } else {
+      error "unannotated driver $name is neither a pin nor a port"
+    }
+    set loads {}
+    if {[llength $net] > 0 && $net ne "NULL"} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $loads] == 0} {
+      incr unloaded
+    } else {
+      lappend loaded_unannotated $name
+    }
+  }
+  lappend lines "parasitics: $unloaded unannotated drivers have no load"
+  if {[llength $loaded_unannotated] > 0} {
+    incr failed
+    lappend lines "FAIL parasitics: [llength $loaded_unannotated] drivers with loads have no parasitics, e.g.\
+      [lrange $loaded_unannotated 0 4]"
+  } else {
+    lappend lines "PASS parasitics: every driver with a load is annotated"
+  }
+}
 set details [file rootname $report_file].rpt
 sta::set_report_path_format full_clock_expanded
 sta::redirect_file_begin $details
