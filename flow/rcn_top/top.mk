@@ -25,7 +25,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-eco top-eco2 top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
+.PHONY: top-eco top-eco2 top-eco3 top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
 
 # slice abstract, one corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -117,6 +117,25 @@ top-eco2: top-eco
 		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_ECO_RESULTS) ECO_SPEF_DIR=$(TOP_ECO_SPEF)/parasitics $(TOP_ECO2_ARGS) || exit 1; \
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO2_VARIANT) do-6_report do-gds || exit 1; \
 	ECO_DATABASE=$(TOP_ECO2_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# a third round on eco2, once the slices' views change: timed on sign-off's extraction of eco2 (the top's own
+# wires are those of eco2) with the slice views in $(SLICE_VIEWS)
+TOP_ECO3_VARIANT ?= eco3
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_ECO3_VARIANT)
+TOP_ECO2_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_eco2_spef
+
+top-eco3: top-eco2
+	@if [ -f $(TOP_ECO3_RESULTS)/6_final.gds ] && [ $(TOP_ECO3_RESULTS)/6_final.gds -nt $(TOP_ECO2_RESULTS)/6_final.odb ] \
+		&& [ $(TOP_ECO3_RESULTS)/6_final.gds -nt $(RCN_ROOT)/flow/rcn_top/eco_timing.tcl ] \
+		&& [ $(TOP_ECO3_RESULTS)/6_final.gds -nt $(SLICE_VIEWS)/rcn_slice_slow.lib ]; then \
+		echo "top-eco3: $(TOP_ECO3_RESULTS) is newer than eco2, the ECO script and the slice views"; exit 0; fi; \
+	if [ ! -f $(TOP_ECO2_SPEF)/parasitics/SS.spef ] || [ $(TOP_ECO2_RESULTS)/6_final.odb -nt $(TOP_ECO2_SPEF)/parasitics/SS.spef ]; then \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml -D variant=$(TOP_ECO2_VARIANT) --only parasitics --out $(TOP_ECO2_SPEF) || exit 1; \
+	fi; \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO3_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_ECO2_RESULTS) ECO_SPEF_DIR=$(TOP_ECO2_SPEF)/parasitics $(TOP_ECO2_ARGS) || exit 1; \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO3_VARIANT) do-6_report do-gds || exit 1; \
+	ECO_DATABASE=$(TOP_ECO3_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # rerun one stage or step from the saved database before it, e.g. top-redo-3_3_place_gp
 top-redo-%:
