@@ -90,7 +90,7 @@ timeout visit of the sweeper finds expired, a fence request edge, and the victim
   new entry itself), and the invalidations that follow them on the tag write port;
 * the sweeper, visiting one set per free tag-read slot, evaluating it in the next cycle, flushing the chosen ways one
   at a time with a bank read and an invalidation, holding the set during a fence until its hot entries have left,
-  and claiming stage M after a wait;
+  and claiming stage M after a wait, in a fence sweep also after a wait at an interlocked set;
 * the fence state machine: start after every marked request has left stage F, sweep, count down the flushes queued
   when the sweep finished, acknowledge, and return to idle when ``fence_req`` falls.
 
@@ -118,32 +118,37 @@ Results
      - outcome
    * - message, two fences, three requests, with liveness
      - 2,848,994
-     - 40
+     - 48
      - no error
    * - pipeline, default size, safety
-     - 1,340,687
-     - 84
+     - 1,373,116
+     - 109
      - no error
    * - pipeline, two requests, with liveness
-     - 42,097
-     - 15
+     - 43,575
+     - 14
      - no error
    * - pipeline, one hot entry, four requests, one opcode, one fence
-     - 1,112,180
-     - 38
+     - 1,115,754
+     - 47
      - no error
    * - pipeline, one hot entry, five requests, one opcode, no fence
      - 512,207
-     - 19
+     - 22
      - no error
    * - pipeline, five requests, one opcode, no fence
      - 1,307,163
-     - 69
+     - 82
      - no error
    * - pipeline, two ways, five requests, one opcode, no fence
      - 2,328,807
-     - 166
+     - 214
      - no error
+
+The figures are those of the run after the fence sweep's wait at an interlocked set began to count toward the
+claim (``FENCE_CLAIMS_INTERLOCKED``, as ``rcn_sweeper`` does); the runs with a fence grew by 1 to 3% in states.
+That rule bounds a fence under a stream that keeps missing on one set, which a model of a few requests cannot
+show, so it has no mutant run; the testbench's ``fence_interlock`` run covers it.
 
 Liveness at three requests was cut after five minutes, during rumur's liveness pass. One hot entry with four requests,
 two opcodes and a fence was cut after five minutes at more than 6 million states, and so was the message model at four

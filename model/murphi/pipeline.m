@@ -29,6 +29,9 @@ const
   FENCE_WAITS_HOT_ENTRIES: true;
   COUNT_QUEUED_FLUSHES: true;
   BANK_READ_WAITS_PICK: true;
+  -- a fence sweep's wait at an interlocked set counts toward the claim on stage M (rcn_sweeper read_blocked);
+  -- it bounds the fence under a stream that keeps missing on the set, which no finite run here can show
+  FENCE_CLAIMS_INTERLOCKED: true;
 
   -- kept for latency, the checks pass without them
   PICK_DROPPED_ON_WRITE: true;
@@ -840,7 +843,8 @@ begin
   fence_accept := fence_start() & !fence_mode & !busy & !eval_valid;
   fence_done := fence_mode & (eval_live & eval_fence & !eval_work & eval_set = SETS - 1
                               | busy_done & busy_fence & busy_set = SETS - 1);
-  wants := want_read | bank_pending() | want_marks;
+  wants := want_read | bank_pending() | want_marks
+         | FENCE_CLAIMS_INTERLOCKED & fence_mode & !fence_reads_done & !busy & sweep_interlocked(read_set);
   granted := read_go | bank_go;
 
   -- timeout and fence picks of hot entries
