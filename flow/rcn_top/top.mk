@@ -25,7 +25,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-eco top-eco2 top-eco3 top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
+.PHONY: top-eco top-eco2 top-eco3 top-regds top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
 
 # slice abstract, one corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -136,6 +136,11 @@ top-eco3: top-eco2
 		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_ECO2_RESULTS) ECO_SPEF_DIR=$(TOP_ECO2_SPEF)/parasitics $(TOP_ECO2_ARGS) || exit 1; \
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO3_VARIANT) do-6_report do-gds || exit 1; \
 	ECO_DATABASE=$(TOP_ECO3_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# the signed-off top's GDS merged again with the slice's current GDS, for a slice laid out again with the same
+# abstract (die, pins and blockages); the top's own layout is unchanged
+top-regds:
+	$(TOP_ORFS) FLOW_VARIANT=$(notdir $(TOP_SIGNED)) do-gds
 
 # rerun one stage or step from the saved database before it, e.g. top-redo-3_3_place_gp
 top-redo-%:
