@@ -21,7 +21,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	'DONT_USE_CELLS=$(SLICE_DONT_USE)'
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-vt slice-clock-eco
-.PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-clean
+.PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-final-image slice-clean
 
 # stages
 slice-synth:
@@ -124,6 +124,12 @@ slice-image: slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/save_image.tcl \
 		RUN_LOG_NAME_STEM=3_9_image IMAGE_STAGE=3_place IMAGE_FILE=$(SLICE_REPORTS)/3_place.png
 	convert $(SLICE_REPORTS)/3_place.png -resize 640x -colors 16 $(RCN_ROOT)/runs/rcn_slice/place.png
+
+slice-final-image:
+	@test -f $(SLICE_SIGNED)/6_final.odb || { echo "slice-final-image: the slice has no signed-off database"; exit 1; }
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/save_image.tcl \
+		RUN_LOG_NAME_STEM=6_9_image IMAGE_STAGE=6_final IMAGE_FILE=$(SLICE_WORK)/reports/asap7/rcn_slice/$(SLICE_VARIANT)/6_final.png
+	convert $(SLICE_WORK)/reports/asap7/rcn_slice/$(SLICE_VARIANT)/6_final.png -resize 640x -colors 16 $(RCN_ROOT)/runs/rcn_slice/final.png
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

@@ -72,6 +72,8 @@ export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_R
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(RCN_FLOW)/pins.tcl
+# the pins of slice run 11, to which the top is routed (scripts/slice_pin_positions.tcl); empty for a new abstract
+export SLICE_PIN_POSITIONS ?= $(RCN_FLOW)/pin_positions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RCN_COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCN_COMMON)/spare_cells.tcl
 export PLACE_DENSITY = 0.60

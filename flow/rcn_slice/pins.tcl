@@ -1,5 +1,11 @@
 set block [ord::get_db_block]
 
+# once the top is routed to the slice's abstract, every pin keeps its place
+if {[info exists ::env(SLICE_PIN_POSITIONS)] && $::env(SLICE_PIN_POSITIONS) ne ""} {
+  source $::env(SLICE_PIN_POSITIONS)
+  return
+}
+
 # ingress on the north edge, every other port on the south edge
 set north {}
 set south {}
