@@ -32,34 +32,7 @@ if {$no_spef} {
   }
 }
 
-# The netlists name hierarchy with '/', and a flat name that holds a '/' (a net of a kept module, such as
-# g_egress[1].u_arbiter.u_join/net4087) is an escaped identifier there. A SPEF written with another divider
-# keeps that '/' bare, and the timer then finds no such net, so such a SPEF is read from a copy whose divider is
-# '/' and whose bare '/' are escaped.
-array set ::spef_copies {}
-proc read_parasitics {path args} {
-  set stream [open $path]
-  set divider /
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match "*NAME_MAP*" $line]} {
-      break
-    }
-  }
-  close $stream
-  if {$divider ne "/"} {
-    if {![info exists ::spef_copies($path)]} {
-      set copy "[file rootname $::report_file].[array size ::spef_copies].spef"
-      exec awk -v divider=$divider {
-        /^\*DIVIDER/ && !done { print "*DIVIDER /"; done = 1; next }
-        /^\*(SPEF|DESIGN|DATE|VENDOR|PROGRAM|VERSION|DESIGN_FLOW) / { print; next }
-        { gsub("/", "\\/"); gsub("[" divider "]", "/"); print }
-      } $path > $copy
-      set ::spef_copies($path) $copy
-    }
-    set path $::spef_copies($path)
-  }
-  read_spef {*}$args $path
-}
+source [file join [file dirname [info script]] read_parasitics.tcl]
 
 sta::set_thread_count 2
 file mkdir [file dirname $report_file]
@@ -88,9 +61,9 @@ if {[llength $slices] == 0} {
 }
 
 if {$top_spef ne "none"} {
-  read_parasitics $top_spef
+  rcn_read_parasitics $top_spef [file rootname $report_file]
   foreach slice $slices {
-    read_parasitics $slice_spef -path [get_full_name $slice]
+    rcn_read_parasitics $slice_spef [file rootname $report_file] -path [get_full_name $slice]
   }
 }
 

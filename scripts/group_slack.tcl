@@ -21,20 +21,7 @@ set groups [setting GROUP_ENDPOINTS]
 # registers: paths that start at a register clock pin only; ports: every path
 set starts [setting GROUP_FROM ports]
 
-# the SPEF's names are split at its own divider, which need not be the timer's
-proc read_parasitics {path} {
-  set stream [open $path]
-  set divider /
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match "*NAME_MAP*" $line]} {
-      break
-    }
-  }
-  close $stream
-  sta::set_path_divider $divider
-  read_spef $path
-  sta::set_path_divider /
-}
+source [file join [file dirname [info script]] read_parasitics.tcl]
 
 sta::set_thread_count 2
 file mkdir [file dirname $report_file]
@@ -62,7 +49,7 @@ foreach netlist $netlists {
 }
 link_design $top
 if {$spef ne "none"} {
-  read_parasitics $spef
+  rcn_read_parasitics $spef [file rootname $report_file]
 }
 
 set ::env(SIGNOFF_MODE) $mode
