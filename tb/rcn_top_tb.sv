@@ -162,6 +162,7 @@ module rcn_top_tb;
   longint   dropped_count [SLICES];
   longint   stall_cycles [SLICES];
   longint   first_stall [SLICES];
+  longint   last_stall [SLICES];
   longint   stall_accepts [SLICES];
   bit       measure_stalls = 1'b0;
   longint   window_start = -1;
@@ -686,6 +687,7 @@ module rcn_top_tb;
       end
       if (measure_stalls && in_valid[s] && !in_ready[s]) begin
         stall_cycles[s]++;
+        last_stall[s] = cycle;
         if (first_stall[s] < 0) begin
           first_stall[s] = cycle;
           stall_accepts[s] = accepted[s];
@@ -1906,6 +1908,7 @@ module rcn_top_tb;
                sweep_hits[key]);
     end
     claim_trials();
+    room_pairs();
   endtask
 
   // Every slice holds twelve expired ways in sets 5 to 7 and a younger sector A in set 20 in its banks, both egress
@@ -1995,6 +1998,113 @@ module rcn_top_tb;
     for (int ahead = 2; ahead <= 3; ahead++) begin
       for (int s = 0; s < slice_count; s++) miss_at[s] = int'(base_number[s]) - ahead;
       claim_trial(last + 12, miss_at, held, onset, number);
+    end
+  endtask
+
+  // Slices 2P and 2P+1 run alone from a core reset, each flushing to its own egress port, so that both see the
+  // same cycles. Each holds WAYS expired sectors in its banks while both ports are blocked and its four hot entries
+  // take a hit in every cycle. Seven flushes fit in the top's stages of a port and the slice's flush queue with an
+  // entry to spare, so the sweeper never waits for room. Twelve make it wait and claim stage M until the ports
+  // open, and the hold must end with the bank read that it waited for, alike in both slices.
+  task automatic room_pair(int pair, int ways, int trial, output longint held [2], output longint onset [2]);
+    logic [34:0] banked [2][16];
+    logic [34:0] hot [2][4];
+    int next [2] = '{0, 0};
+    longint start;
+    longint release_at = -1;
+    core_reset(40.0);
+    wait_ready_all();
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    for (int k = 0; k < 2; k++) begin
+      int s = 2 * pair + k;
+      for (int j = 0; j < ways; j++) begin
+        banked[k][j] = sector_addr(0, 1'b0, s, 1000 + 100 * trial + j, 2 + 3 * j, bit'(k));
+        follow(banked[k][j]);
+        push(s, add_flit(banked[k][j]), 2);
+      end
+      for (int j = 0; j < 4; j++) begin
+        hot[k][j] = sector_addr(0, 1'b0, s, 1050 + 100 * trial + j, 52 + j, bit'(k));
+        push(s, add_flit(hot[k][j]), 2);
+      end
+    end
+    while (queues.size(2 * pair) != 0 || queues.size(2 * pair + 1) != 0) tick();
+
+    // hits until both slices have been held for 40 cycles, or for 450 cycles, then 80 more with the ports open
+    for (int k = 0; k < 2; k++) begin
+      stall_cycles[2 * pair + k] = 0;
+      first_stall[2 * pair + k] = -1;
+    end
+    measure_stalls = 1'b1;
+    for (int e = 0; e < 2; e++) edge_log[e].delete();
+    log_edges = 1'b1;
+    start = cycle;
+    while (release_at < 0 || cycle - release_at < 80) begin
+      for (int k = 0; k < 2; k++) begin
+        while (queues.size(2 * pair + k) < 2) begin
+          push(2 * pair + k, add_flit(hot[k][next[k] % 4]));
+          next[k]++;
+        end
+      end
+      if (release_at < 0 && (cycle - start >= 450
+          || (first_stall[2 * pair] >= 0 && first_stall[2 * pair + 1] >= 0
+              && cycle - first_stall[2 * pair] >= 40 && cycle - first_stall[2 * pair + 1] >= 40))) begin
+        ready_mode[0] = 0;
+        ready_mode[1] = 0;
+        release_at = cycle;
+      end
+      tick();
+    end
+    measure_stalls = 1'b0;
+    log_edges = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      int s = 2 * pair + k;
+      held[k] = stall_cycles[s];
+      onset[k] = (first_stall[s] < 0) ? -1 : first_stall[s] - start;
+      queues.clear(s);
+      for (int j = 0; j < ways; j++) begin
+        if (transfers_of(banked[k][j]) != 1) begin
+          fail($sformatf("flush room: slice %0d expired sector %h reached egress %0d times, once expected", s,
+                         banked[k][j], transfers_of(banked[k][j])));
+        end
+      end
+    end
+    $display("flush room: slices %0d and %0d with %0d expired ways held %0d and %0d cycles from cycle %0d and %0d",
+             2 * pair, 2 * pair + 1, ways, held[0], held[1], onset[0], onset[1]);
+
+    // The first transfer frees an input-buffer entry, whose ready is registered, so the slice hands a flush over in
+    // the next cycle and the sweeper reads its bank in the cycle after. The held request moves on in the cycle
+    // after that read, while ingress_ready is still low, so the last held cycle is 3 after the first transfer.
+    for (int k = 0; k < 2; k++) begin
+      int s = 2 * pair + k;
+      if (held[k] != 0 && edge_log[k].size() != 0 && last_stall[s] - edge_log[k][0] > 3) begin
+        fail($sformatf("flush room: slice %0d held %0d cycles after the first transfer from its blocked port, 3 at most",
+                       s, last_stall[s] - edge_log[k][0]));
+      end
+    end
+    if (held[0] != held[1] || onset[0] != onset[1]) begin
+      fail($sformatf("flush room: slices %0d and %0d held %0d and %0d cycles from cycle %0d and %0d, alike expected",
+                     2 * pair, 2 * pair + 1, held[0], held[1], onset[0], onset[1]));
+    end
+    wait_egress_quiet(10);
+  endtask
+
+  task automatic room_pairs();
+    longint held [2];
+    longint onset [2];
+    for (int pair = 0; pair < 4; pair++) begin
+      room_pair(pair, 7, 2 * pair, held, onset);
+      for (int k = 0; k < 2; k++) begin
+        if (held[k] != 0) begin
+          fail($sformatf("flush room: slice %0d held %0d cycles with seven flushes queued", 2 * pair + k, held[k]));
+        end
+      end
+      room_pair(pair, 12, 2 * pair + 1, held, onset);
+      for (int k = 0; k < 2; k++) begin
+        if (held[k] == 0) begin
+          fail($sformatf("flush room: slice %0d never held with twelve flushes queued", 2 * pair + k));
+        end
+      end
     end
   endtask
 
