@@ -96,3 +96,75 @@ The gate-level runs fail from every start state in the fence, sweep, merge, evic
 (a fence acknowledged before one of its sectors reached L2), and from two start states in the others (egress valid
 still high at the fourth edge of the power-on reset). The RTL passes every run and equivalence passes, so the cause
 lies in the start state or in the simulation of the netlist, and it has not been traced.
+
+Runs 12 to 14: the ingress match and the fence fix
+--------------------------------------------------
+
+Slice sign-off of run 11 put all 40 failing setup endpoints on the ingress address compare into the hot table
+(-49.3 ps), and the testbench's fence-interlock run failed. Commit 5941962 changed the RTL for both (the port's
+match as one AND-OR after its compares, in the kept module ``rcn_port_match``, and the fence sweep's wait at an
+interlocked set counted toward the sweeper's claim). The outline came out the same, 165.888 x 166.320 um.
+
+Run 12 (RTL 5941962) placed at +26.3 ps, against -10.3 ps for run 11. Its global routes, timed with the flow's
+estimate, put the skid entry's sixteen split clock gates worst:
+
+.. code-block:: text
+
+   u_ingress.u_skid_gate.u_icg_split7/ENA   required 1211.5   arrival 1301.1   slack -89.6
+   ingress_mask[6] -> OR4x2 -> OR5x1 -> INVx1 -> ... -> ICGx1 ENA (library setup 61.0 ps)
+
+The enable waited for the decode of the port's mask and opcode ahead of stage M's take. The run was stopped in
+detailed routing, and commit 0c3da0d loads the skid entry on every accepted request while stage M holds its own.
+
+Run 13 (RTL 0c3da0d) reached GDS: detailed routing took 79 minutes on 12 threads (peak 21.1 GB), with
+22,167, 4,390, 3,489, 242, 13, 7, 7 and 0 violations. The threshold-voltage ECO then moved 1,130 cells on 351
+paths to SLVT (12.6% of 48,527 cells), and sign-off passed setup (+7.6 ps), hold (+4.7 ps), clock slew (58.8 ps
+against 60) and every other check, failing only on the two pending rows that no longer had a miss under them. Its
+pin placer had put 629 of the 635 pins elsewhere, so its abstract no longer fitted the routed top.
+
+Run 14 is run 13 with the pins of run 11 (``flow/rcn_slice/pin_positions.tcl``, written by
+``scripts/slice_pin_positions.tcl``), placed again from the pin step on. Its abstract equals run 11's line for
+line, so the routed top takes it without change (``make top-regds`` merged the top's GDS again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run 13 (pins free)
+     - run 14 (pins of run 11)
+   * - placement, WNS / hold
+     - +20.3 / +2.2 ps
+     - +27.4 / +7.6 ps
+   * - global route after the hook's repair, WNS / TNS
+     - -27.5 ps / -0.84 ns
+     - -2.6 ps / -0.007 ns
+   * - detailed route
+     - 79 min, 8 passes to 0
+     - 83 min, 10 passes to 0 (peak 21.3 GB)
+   * - final report (flow's extraction), WNS / TNS
+     - -61.1 ps / -4.60 ns
+     - -60.1 ps / -4.21 ns
+   * - threshold-voltage ECO
+     - 1,130 cells to SLVT, 12.6%
+     - 822 cells to SLVT, 12.4%
+   * - sign-off setup / hold
+     - +7.6 ps / +4.7 ps
+     - -7.3 ps (5 endpoints) / -0.4 ps (1 endpoint)
+
+The worst paths after routing run from the sweeper's and stage L's registers into the banks' write data, through
+up to five hold buffers that the banks' 50 ps hold time calls for; the threshold-voltage ECO closes them. What it
+cannot close in run 14 are five paths from ``ingress_addr`` into the merge selects (-7.3 ps) and one hold check at
+the fast corner from ``ingress_data[74]`` into the skid entry (-0.4 ps), since the ECO adds no buffer. The setup
+paths are SLVT throughout except a hold buffer that repair put on the port's net ahead of its fanout, where it also
+delays the compare:
+
+.. code-block:: text
+
+   ingress_addr[15]                       24.9
+   input24/Y         BUFx2_ASAP7_75t_SL   42.1
+   hold20589/Y       BUFx2_ASAP7_75t_R    48.0   hold buffer for the head and skid registers' short path
+   place11798/Y      BUFx6f_ASAP7_75t_SL  23.5
+   u_port_match XNOR2, AND4, AND5, AND5, AO221    183.5
+   ... merge_q[3]/D                              slack -7.3 ps
+
+Both are listed in ``signoff/pending``. The hold buffer belongs on the branch to the head and skid registers alone.

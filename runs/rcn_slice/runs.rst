@@ -119,3 +119,30 @@ typical-only macro views are estimates.
      - 0 (5) at global route
      - 47,727 after global route
      - taken to detailed routing (see ``routing.rst``)
+   * - 12
+     - 5941962
+     - as run 11, port match as its own kept module, fence fix
+     - +26.3
+     - 0
+     - not read
+     - 0 at global route
+     - not read
+     - skid entry's clock gates at -89.6 ps on the global routes; stopped in detailed routing (see ``routing.rst``)
+   * - 13
+     - 0c3da0d
+     - as run 12
+     - +20.3
+     - 0
+     - +2.2
+     - 0 at global route
+     - 48,527 routed
+     - sign-off +7.6 ps setup after the threshold-voltage ECO, but 629 of 635 pins moved
+   * - 14
+     - 0c3da0d
+     - as run 13, pins of run 11
+     - +27.4
+     - 0
+     - +7.6
+     - 0 at global route
+     - 46,824 routed
+     - the slice's layout (variant vt): sign-off -7.3 ps setup and -0.4 ps hold (see ``routing.rst``)
