@@ -244,6 +244,33 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - 0 router violations after 4 passes
      - 56,366
      - repeaters and matched clock leaves take slew to 24 pins and hold to one endpoint; now the top's signed-off layout
+   * - slice 12
+     - 5941962
+     - global route, stopped in detailed routing
+     - +26.3 placed; -89.6 on the global routes (own timing)
+     - not read
+     - not read
+     - 0
+     - not read
+     - the port's match is no longer worst; the skid entry's clock gates wait for the port's decode
+   * - slice 13, variant vt
+     - 0c3da0d
+     - GDS and full sign-off run (SIGNOFF FAIL only on two pending rows with no miss left under them)
+     - +7.6 at sign-off
+     - 0
+     - +4.7 at sign-off
+     - 0 router violations after 8 passes
+     - 48,527
+     - the new RTL meets timing, but the pin placer moved 629 of 635 pins
+   * - slice 14, variant vt
+     - 0c3da0d
+     - GDS and full sign-off run (SIGNOFF OPEN, 26 checks pass)
+     - -7.3 at sign-off
+     - -0.02 at sign-off
+     - -0.4 at sign-off (fast corner)
+     - 0 router violations after 10 passes
+     - 46,824 (5,785 SLVT)
+     - pins of run 11; the slice's layout, with the same abstract as run 11
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and
