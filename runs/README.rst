@@ -271,6 +271,15 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - 0 router violations after 10 passes
      - 46,824 (5,785 SLVT)
      - pins of run 11; the slice's layout, with the same abstract as run 11
+   * - top 19, variant eco2 with slice 14
+     - 0c3da0d
+     - GDS merged with slice run 14, full sign-off run (SIGNOFF OPEN, 24 checks pass)
+     - -90.3 at sign-off
+     - -6.95 at sign-off
+     - -46.5 at sign-off (slow corner)
+     - 0 router violations, DRC and LVS clean
+     - 56,366
+     - the faster slice lifts the ingress setup by 60 ps; its faster outputs need the ECO's hold buffers sized again
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and

@@ -1,18 +1,18 @@
 name,figure,value
 rcn_slice,bench_accept_pct,100
 rcn_slice,bench_cycles,4980
-rcn_slice,cell_area_um2,6557.72
+rcn_slice,cell_area_um2,6467.38
 rcn_slice,core_area_um2,26174
 rcn_slice,die_area_um2,27590.5
 rcn_slice,excepted_endpoints,0
 rcn_slice,exceptions,2
-rcn_slice,hold_slack_ns,0.003823
+rcn_slice,hold_slack_ns,-0.000419
 rcn_slice,period_ns,1.111
-rcn_slice,power_mw,52.2323
-rcn_slice,setup_slack_ns,-0.049329
-rcn_slice,synth_cells,35613
+rcn_slice,power_mw,52.4363
+rcn_slice,setup_slack_ns,-0.007314
+rcn_slice,synth_cells,35289
 rcn_slice,timed_endpoints,27354
-rcn_slice,wire_length_um,449270
+rcn_slice,wire_length_um,452893
 rcn_top,bench_accept_pct,100
 rcn_top,bench_cycles,4980
 rcn_top,cell_area_um2,9085.48
@@ -20,11 +20,11 @@ rcn_top,core_area_um2,336315
 rcn_top,die_area_um2,341454
 rcn_top,excepted_endpoints,246
 rcn_top,exceptions,20
-rcn_top,hold_slack_ns,-0.00391
+rcn_top,hold_slack_ns,-0.046511
 rcn_top,max_delays_ns,7.222
 rcn_top,period_ns,1.111
-rcn_top,power_mw,442.579
-rcn_top,setup_slack_ns,-0.150309
+rcn_top,power_mw,443.687
+rcn_top,setup_slack_ns,-0.090335
 rcn_top,synth_cells,34828
 rcn_top,timed_endpoints,39960
 rcn_top,wire_length_um,1.53999e+06
