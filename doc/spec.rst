@@ -705,9 +705,12 @@ as the external delay, and the slice gets the rest.
      - outside share
    * - ``ingress_*``
      - in
-     - 600
-     - 481
-     - top input budget 500 ps and up to 100 ps of repeated route across the north row
+     - 640
+     - 441
+     - top input budget 500 ps and the route to the south row's pins: 186 um across the north row on M6 and M7,
+       with no room for a repeater over the slices. The input buffer and the wire read 139 ps at the slow corner in
+       top run 19, against the 100 ps first planned here, so the budget went from 600 to 640 ps with the slice's
+       boundary ECO (variant ``vtb``)
    * - ``ingress_ready``
      - out
      - 600
@@ -734,6 +737,21 @@ as the external delay, and the slice gets the rest.
      - 500
      - 581
      - route to the fence tracker and counters in the strip
+
+Hold at the slice ports counts from the same mean arrival, with a minimum external delay of 0 ps, except on the
+ingress inputs. The slices hang on a clock trunk of their own from the clock port, apart from the top's tree, so
+the on-chip variation of the two branches does not cancel. Once the top's root is three delay buffers shorter (top
+variant ``eco3``), new ingress data reaches the slice's pins up to 38 ps before the slice's mean register arrival at
+the fast corner with the views, and flat timing read up to 30 ps less than the views on these paths. The slice
+therefore holds its ingress inputs for 50 ps (a minimum external delay of -50 ps), with the hold buffers on the
+branches to the skid and head registers only, not on the port's route into the hot table's match.
+
+The ingress inputs reach the hot table's merge registers through the address compare, about 390 ps of SLVT
+logic, and those registers hang on leaves that the tree put up to 35 ps ahead of the slice's latest flop. The
+boundary ECO therefore gives each merge register that still misses setup a clock buffer of its own on its leaf
+(useful skew): the register's outputs keep the stage M reserve, its inputs the hold margin, and its clock
+arrives no later than the slice's latest flop, so the slice's skew does not grow. Slice run 15 moved 27 of the
+32 merge registers behind 12 such buffers.
 
 Change orders
 -------------

@@ -4,8 +4,8 @@ RCN_CORES ?= 8
 
 SLICE_WORK ?= $(RCN_ROOT)/build/flow/rcn_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rcn_slice/base
-# the slice's signed-off layout: the threshold-voltage ECO on base
-SLICE_VARIANT ?= vt
+# the slice's signed-off layout: the boundary ECO (vtb) on the threshold-voltage ECO (vt) on base
+SLICE_VARIANT ?= vtb
 SLICE_SIGNED := $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_VARIANT)
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/rcn_slice/base
 SLICE_OUTLINE := $(SLICE_WORK)/outline.mk
@@ -20,7 +20,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(RCN_CORES) \
 	'DONT_USE_CELLS=$(SLICE_DONT_USE)'
 
-.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-vt slice-clock-eco
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-vt slice-clock-eco slice-boundary
 .PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-final-image slice-clean
 
 # stages
@@ -97,6 +97,26 @@ slice-clock-eco: slice-vt
 		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(SLICE_VT_RESULTS) ECO_SPEF_DIR=$(SLICE_VT_SPEF)/parasitics $(SLICE_CLOCK_ECO_ARGS)
 	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_CLOCK_ECO_VARIANT) do-6_report do-gds
 	ECO_DATABASE=$(SLICE_CLOCK_ECO_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# boundary and reserve ECO on the threshold-voltage variant, timed on sign-off's extraction of vt: stage M's
+# paths under its reserve and other failing paths go to SLVT, the merge registers still short of setup get a
+# later clock from a buffer of their own, hold buffers leave the setup paths' branches, and
+# hold is repaired against the port budgets; only the changed nets are routed again
+SLICE_BOUNDARY_VARIANT ?= vtb
+SLICE_BOUNDARY_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_BOUNDARY_VARIANT)
+SLICE_BOUNDARY_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_STAGE_M_RESERVE=45 ECO_VT_ROUNDS=6 \
+	'ECO_LATE_CLOCK_CELL=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL' \
+	DETAILED_ROUTE_END_ITERATION=20
+
+slice-boundary: slice-vt
+	@if [ ! -f $(SLICE_VT_SPEF)/parasitics/SS.spef ] || [ $(SLICE_VT_RESULTS)/6_final.odb -nt $(SLICE_VT_SPEF)/parasitics/SS.spef ]; then \
+		rm -rf $(SLICE_VT_SPEF); \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_slice.toml -D variant=vt --only parasitics --out $(SLICE_VT_SPEF) || exit 1; \
+	fi
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_BOUNDARY_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_slice/eco_boundary.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(SLICE_VT_RESULTS) ECO_SPEF_DIR=$(SLICE_VT_SPEF)/parasitics $(SLICE_BOUNDARY_ARGS)
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_BOUNDARY_VARIANT) do-6_report do-gds
+	ECO_DATABASE=$(SLICE_BOUNDARY_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # rerun one stage or step from the saved database before it, e.g. slice-redo-place or slice-redo-3_3_place_gp
 slice-redo-%:

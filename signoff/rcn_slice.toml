@@ -1,9 +1,10 @@
 include = "signoff/rcn_slice.limits.toml"
 design = "designs/rcn_slice.json"
 
-# the layout under judgement: vt, the threshold-voltage ECO on the routed base (-D variant=base for base)
+# the layout under judgement: vtb, the boundary ECO on vt, the threshold-voltage ECO on the routed base
+# (-D variant=vt or -D variant=base for the earlier layouts)
 [vars]
-variant = "vt"
+variant = "vtb"
 
 [files]
 synth = "build/flow/rcn_slice/results/asap7/rcn_slice/base/1_2_yosys.v"
@@ -19,10 +20,12 @@ name = "shift"
 sdc = ["flow/rcn_slice/rcn_slice_shift.sdc"]
 
 # slice port budgets, flop to flop across the boundary with the top
+# the ingress inputs: 640 ps for the top's route across the north row, and -50 ps of hold for the top's shorter
+# root (doc/spec.rst, slice port budgets)
 [[timing.port]]
 name = ["ingress_*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [-0.05, 0.64]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]

@@ -24,8 +24,14 @@ set outside [at_mean_arrival clk]
 
 # ingress
 set ingress_in [get_ports {ingress_valid ingress_addr[*] ingress_opcode[*] ingress_mask[*] ingress_data[*]}]
-set_input_delay {*}$outside -max 600 $ingress_in
-set_input_delay {*}$outside -min 0 $ingress_in
+# The top's input budget of 500 ps and its route to the south row's pins, 186 um across the north row on M6 and
+# M7 with no room for a repeater over the slices, take 640 ps: the input buffer and the wire read 139 ps at the
+# slow corner in top run 19, against the 100 ps first planned.
+set_input_delay {*}$outside -max 640 $ingress_in
+# The top's registers and the slices hang on separate trunks from the clock port, so new data may reach these
+# pins before the slice's mean register arrival: 38 ps at the fast corner once the top's root is three delay buffers
+# shorter, with the views, and flat timing read up to 30 ps less than the views here. The slice holds 50 ps.
+set_input_delay {*}$outside -min -50 $ingress_in
 set_output_delay {*}$outside -max 600 [get_ports ingress_ready]
 set_output_delay {*}$outside -min 0 [get_ports ingress_ready]
 
