@@ -11,7 +11,7 @@ views: views-slice views-top
 
 # Liberty is written one corner a session. With several corners loaded, every
 # view would get the slow corner's clock-to-output and hide hold misses.
-views-slice: slice-final
+views-slice: slice-boundary
 	mkdir -p $(VIEWS)/rcn_slice
 	for corner in $(VIEW_CORNERS); do \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/write_views.tcl \
@@ -23,7 +23,7 @@ views-slice: slice-final
 	cp $(SLICE_FINAL).gds $(SLICE_FINAL).v $(SLICE_FINAL).spef $(VIEWS)/rcn_slice/
 	cp $(RCN_ROOT)/flow/rcn_slice/rcn_slice_func.sdc $(RCN_ROOT)/flow/rcn_slice/rcn_slice_shift.sdc $(VIEWS)/rcn_slice/
 
-views-top: top-eco2
+views-top: top-eco3
 	mkdir -p $(VIEWS)/rcn_top
 	for corner in $(VIEW_CORNERS); do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/write_views.tcl \

@@ -2,11 +2,11 @@
 CHECKS ?= $(BUILD)/checks
 TOP_BASE ?= $(BUILD)/flow/rcn_top/results/asap7/rcn_top/base
 SLICE_VIEWS_DIR ?= $(BUILD)/flow/rcn_top/slice
-# the slice's signed-off layout, the threshold-voltage ECO on base
-SLICE_SIGNED_ODB ?= $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vt/6_final.odb
+# the slice's signed-off layout, the boundary ECO on the threshold-voltage ECO on base
+SLICE_SIGNED_ODB ?= $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vtb/6_final.odb
 SLICE_CLOCK_ODB ?= $(SLICE_SIGNED_ODB)
-# the top's signed-off layout, the second ECO round on base
-TOP_SIGNED_ODB ?= $(BUILD)/flow/rcn_top/results/asap7/rcn_top/eco2/6_final.odb
+# the top's signed-off layout, the third ECO round on base
+TOP_SIGNED_ODB ?= $(BUILD)/flow/rcn_top/results/asap7/rcn_top/eco3/6_final.odb
 TOP_CLOCK_ODB ?= $(TOP_SIGNED_ODB)
 # sign-off's own extraction; set both empty to estimate from placement, as after the tree
 SLICE_SPEF_DIR ?= $(BUILD)/signoff/rcn_slice/parasitics

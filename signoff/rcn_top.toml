@@ -2,10 +2,10 @@ include = "signoff/rcn_top.limits.toml"
 design = "designs/rcn_top.json"
 patience = 4
 
-# the layout under judgement: eco2, the second round of the timing ECO on the routed base
-# (-D variant=eco or -D variant=base for the earlier layouts)
+# the layout under judgement: eco3, the third ECO round on the routed base (the boundary ECO with slice vtb)
+# (-D variant=eco2, eco or base for the earlier layouts)
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/rcn_top/results/asap7/rcn_top/base/1_2_yosys.v"
@@ -24,7 +24,7 @@ sdc = ["flow/rcn_top/rcn_top_shift.sdc"]
 [[macro]]
 name = "rcn_slice"
 lef = "build/flow/rcn_top/slice/rcn_slice.lef"
-gds = "build/flow/rcn_slice/results/asap7/rcn_slice/vt/6_final.gds"
+gds = "build/flow/rcn_slice/results/asap7/rcn_slice/vtb/6_final.gds"
 lib = { slow = "build/flow/rcn_top/slice/rcn_slice_slow.lib", typical = "build/flow/rcn_top/slice/rcn_slice_typ.lib", fast = "build/flow/rcn_top/slice/rcn_slice_fast.lib" }
 
 [[macro]]

@@ -12,7 +12,8 @@ TOP_EARLY ?= $(RCN_ROOT)/build/h_top_flow/early
 # the slice's abstract comes from a copy of its latest database, placed at least
 SLICE_DATABASE ?= $(lastword $(wildcard $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/3_place.odb \
                                         $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/4_cts.odb \
-                                        $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/vt/6_final.odb))
+                                        $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/vt/6_final.odb \
+                                        $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/vtb/6_final.odb))
 
 # the platform sets DONT_USE_CELLS itself, so the list goes on the command line
 # DFFHQx4 has no scan twin, so synthesis must not use it
@@ -79,8 +80,8 @@ top-final: top-route
 # timing and electrical ECO on the routed top, timed on sign-off's own extraction of base at three corners
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_ECO_VARIANT)
-# the top's signed-off layout, the second ECO round on base
-TOP_SIGNED = $(TOP_WORK)/results/asap7/rcn_top/eco2
+# the top's signed-off layout, the third ECO round on base
+TOP_SIGNED = $(TOP_WORK)/results/asap7/rcn_top/eco3
 TOP_BASE_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_base_spef
 TOP_ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_PORT_SKEW=45 ECO_SLEW_TARGET=305 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 \
 	DETAILED_ROUTE_END_ITERATION=20 'CORNERS=slow typ fast' \
@@ -118,29 +119,38 @@ top-eco2: top-eco
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO2_VARIANT) do-6_report do-gds || exit 1; \
 	ECO_DATABASE=$(TOP_ECO2_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
-# a third round on eco2, once the slices' views change: timed on sign-off's extraction of eco2 (the top's own
-# wires are those of eco2) with the slice views in $(SLICE_VIEWS)
+# a third round on eco2 for the slices' boundary ECO (slice variant vtb): timed on sign-off's extraction of eco2
+# (the top's own wires are those of eco2) with the slice views in $(SLICE_VIEWS). Three of the top's eight root
+# delay buffers go, arbiter paths under their reserve and failing paths move to SLVT (which the top's own cell
+# set leaves out, so the three steps load it), and setup and hold are repaired (flow/rcn_top/eco_boundary.tcl)
 TOP_ECO3_VARIANT ?= eco3
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_ECO3_VARIANT)
 TOP_ECO2_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_eco2_spef
+TOP_ECO3_VT = 'ASAP7_USE_VT=LVT RVT SLVT'
+TOP_ECO3_ARGS = ECO_ROOT_REMOVE='top_clk_delay_0 top_clk_delay_1 top_clk_delay_2' ECO_ARBITER_RESERVE=65 ECO_SETUP_MARGIN=5 \
+	ECO_SPLIT_SLEW=150 \
+	ECO_HOLD_MARGIN=5 ECO_VT_ROUNDS=6 DETAILED_ROUTE_END_ITERATION=20 'CORNERS=slow typ fast' \
+	'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcn_slice_typ.lib'
 
 top-eco3: top-eco2
 	@if [ -f $(TOP_ECO3_RESULTS)/6_final.gds ] && [ $(TOP_ECO3_RESULTS)/6_final.gds -nt $(TOP_ECO2_RESULTS)/6_final.odb ] \
-		&& [ $(TOP_ECO3_RESULTS)/6_final.gds -nt $(RCN_ROOT)/flow/rcn_top/eco_timing.tcl ] \
+		&& [ $(TOP_ECO3_RESULTS)/6_final.gds -nt $(RCN_ROOT)/flow/rcn_top/eco_boundary.tcl ] \
 		&& [ $(TOP_ECO3_RESULTS)/6_final.gds -nt $(SLICE_VIEWS)/rcn_slice_slow.lib ]; then \
 		echo "top-eco3: $(TOP_ECO3_RESULTS) is newer than eco2, the ECO script and the slice views"; exit 0; fi; \
 	if [ ! -f $(TOP_ECO2_SPEF)/parasitics/SS.spef ] || [ $(TOP_ECO2_RESULTS)/6_final.odb -nt $(TOP_ECO2_SPEF)/parasitics/SS.spef ]; then \
+		rm -rf $(TOP_ECO2_SPEF); \
 		cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml -D variant=$(TOP_ECO2_VARIANT) --only parasitics --out $(TOP_ECO2_SPEF) || exit 1; \
 	fi; \
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO3_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/eco_timing.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_ECO2_RESULTS) ECO_SPEF_DIR=$(TOP_ECO2_SPEF)/parasitics $(TOP_ECO2_ARGS) || exit 1; \
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO3_VARIANT) do-6_report do-gds || exit 1; \
+	$(TOP_ORFS) $(TOP_ECO3_VT) FLOW_VARIANT=$(TOP_ECO3_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/eco_boundary.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_ECO2_RESULTS) ECO_SPEF_DIR=$(TOP_ECO2_SPEF)/parasitics $(TOP_ECO3_ARGS) || exit 1; \
+	$(TOP_ORFS) $(TOP_ECO3_VT) FLOW_VARIANT=$(TOP_ECO3_VARIANT) do-6_report do-gds || exit 1; \
 	ECO_DATABASE=$(TOP_ECO3_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # the signed-off top's GDS merged again with the slice's current GDS, for a slice laid out again with the same
 # abstract (die, pins and blockages); the top's own layout is unchanged
+# (eco3 holds SLVT cells, whose layouts the merge needs)
 top-regds:
-	$(TOP_ORFS) FLOW_VARIANT=$(notdir $(TOP_SIGNED)) do-gds
+	$(TOP_ORFS) $(TOP_ECO3_VT) FLOW_VARIANT=$(notdir $(TOP_SIGNED)) do-gds
 
 # rerun one stage or step from the saved database before it, e.g. top-redo-3_3_place_gp
 top-redo-%:
