@@ -356,3 +356,58 @@ three gated leaves of ``u_allocator.g_fill`` and ``u_flush_queue.g_slot[2]`` tha
 added 7 hold buffers (hold +5.1 ps after, setup -49.3 ps unchanged), and left 14 cells changed and 20 nets to route
 again. Its detailed route was stopped 30% into the first pass, at 613 violations and 18.2 GB, to keep memory for
 the top's ECO route beside it; the variant ``vtc`` has no routed database, and ``vt`` stays the slice's layout.
+
+Boundary ECO on ``vt`` (variant vtb, slice run 15)
+--------------------------------------------------
+
+``flow/rcn_slice/eco_boundary.tcl`` (``make -o slice-final -o slice-vt slice-boundary``) reads ``vt/6_final.odb``
+of slice run 15 with sign-off's extraction of it at the slow and fast corners and the flow's constraints, with
+the ingress budgets of 640 ps (maximum) and -50 ps (minimum). Its steps, in order:
+
+1. Register-to-register paths into the hot table under 45 ps (stage M's reserve of 40 ps and 5 ps for the
+   extraction of the ECO's wires), and every other path under 10 ps, move to SLVT; a swap that leaves a hold
+   path through the cell's fanout under 5 ps is taken back.
+2. The hot table's merge registers still under 10 ps move behind a clock buffer of their own on their leaf,
+   tried from the slowest of ``BUFx2_ASAP7_75t_R``, ``BUFx3_ASAP7_75t_L`` and ``BUFx4_ASAP7_75t_SL``, so long
+   as their outputs keep 45 ps, their inputs 5 ps of hold, and their clock arrives no later than the slice's
+   latest flop (341.3 ps at the slow corner); a register that misses any of these goes back to its leaf.
+3. Where a hold buffer drives both loads that need its delay and loads on a path under 10 ps of setup, the
+   latter move to a copy of the buffer behind it; then setup is repaired by sizing and threshold voltage, hold
+   against the port budgets, and the hold buffers are looked at again.
+4. Only new and resized cells are legalized, every net whose pins changed, or that reaches a moved cell, is
+   routed again, and so is the scan enable net of ``u_flush_queue.head[162]``, on which the router stopped with
+   DRT-1231 in the first run of this stage on slice run 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (the stage's own timing on sign-off's parasitics of ``vt``)
+     - worst setup
+     - failing endpoints
+     - worst hold
+   * - as routed (``vt``)
+     - -31.6 ps
+     - 32
+     - +5.9 ps
+   * - SLVT, three rounds: 40, 6 and 4 cells, none taken back (6,202 of 48,215 cells, 12.9%)
+     - -31.3 ps
+     - 32
+     - +5.9 ps
+   * - later clocks: 27 of 32 merge registers behind 12 buffers (9 ``BUFx2_R``, 3 ``BUFx3_L``)
+     - -9.0 ps
+     - 16
+     - +5.9 ps
+   * - 4 loads moved ahead of hold buffers, then sizing (45 cells, 14 pin swaps)
+     - -0.1 ps
+     - 1
+     - +5.9 ps
+   * - hold repair
+     - -0.1 ps
+     - 1
+     - +5.9 ps (no hold violation found)
+
+The remaining endpoint is ``u_hot_table.g_select[7].merge_q[1]`` (-0.07 ps), whose buffer it shares with one
+other merge register. A dry run of the same stage with ``BUFx2_ASAP7_75t_R`` alone moved 20 registers and ended
+at -12.9 ps on 7 endpoints: the registers that went back were those whose room was under the buffer's delay, all
+of them limited by the latest flop's arrival, hence the faster buffers tried after it. The ECO added 16 cells,
+resized or moved 15, swapped 65 to a twin, and left 73 nets to route again.

@@ -168,3 +168,38 @@ delays the compare:
    ... merge_q[3]/D                              slack -7.3 ps
 
 Both are listed in ``signoff/pending``. The hold buffer belongs on the branch to the head and skid registers alone.
+
+Run 15: the ingress budgets of the boundary
+-------------------------------------------
+
+Run 15 is run 14 (RTL 0c3da0d, pins of run 11) with the ingress budgets of ``doc/spec.rst``: a maximum input delay
+of 640 ps instead of 600, for the top's route across the north row, and a minimum of -50 ps instead of 0, for
+the top's shorter root (see the top's ``eco.rst``). Every result was built again from the committed files with
+``scripts/rebuild.sh``: the slice on 12 threads, beside the top's own flow on 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run 14
+     - run 15
+   * - placement, WNS / hold (ideal clock)
+     - +27.4 / +7.6 ps
+     - +23.3 / -39.9 ps (the ingress hold budget, repaired after the tree)
+   * - after the tree and the hook's repair, WNS / hold
+     - not recorded
+     - -42.0 / -15.6 ps, 785 hold buffers
+   * - global route after the hook's repair, WNS / TNS / hold
+     - -2.6 ps / -0.007 ns / not recorded
+     - -19.2 ps / -0.47 ns / +9.5 ps
+   * - detailed route
+     - 83 min, 10 passes to 0 (peak 21.3 GB)
+     - 109 min on 12 threads beside the top's global route, 8 passes to 0: 22,381, 4,805, 3,977, 294, 50, 6, 6,
+       0 (peak 21.7 GB)
+   * - final report (flow's extraction), WNS / TNS
+     - -60.1 ps / -4.21 ns
+     - -75.6 ps / -7.64 ns (the sweeper into bank 2's write data)
+   * - threshold-voltage ECO (variant ``vt``)
+     - 822 cells to SLVT, 12.4%
+     - 927 cells to SLVT on 433 and 40 paths, 6,152 of 48,215 (12.8%); the flow's final report -27.2 ps,
+       TNS -0.39 ns
