@@ -65,7 +65,17 @@ module rcn_egress_arbiter
   // round robin over the requesting slices, starting above the last winner
   // Slice j goes before slice s when both lie on the same side of the last winner and j is lower, or
   // when only j lies above it, so each grant is a single AND-NOR of the requests.
-  assign above_offer = ~((offer_slice << 1) - 1'b1);
+  // The slices above the offered one: each bit is an OR of the offer bits below it, two gate levels from the
+  // offer flops, where a subtraction would ripple a carry through all eight slices. The mask is monotone for
+  // any offer, so the grant below is one-hot or zero and the offer with it; for such an offer it equals
+  // ~((offer_slice << 1) - 1).
+  for (genvar s = 0; s < SLICES; s++) begin : g_above
+    if (s == 0) begin : g_lowest
+      assign above_offer[s] = 1'b0;
+    end else begin : g_upper
+      assign above_offer[s] = |offer[s-1:0];
+    end
+  end
   assign pointer = offer_valid ? above_offer : above_last;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_grant
