@@ -33,7 +33,6 @@ module rcn_egress_arbiter
   logic [SLICES-1:0]                    request;
   logic [SLICES-1:0]                    above_last;
   logic [SLICES-1:0]                    above_offer;
-  logic [SLICES-1:0]                    next_above;
   logic [SLICES-1:0]                    pointer;
   logic [SLICES-1:0]                    grant;
   logic [SLICES-1:0][1:0]               next_offer;
@@ -66,6 +65,7 @@ module rcn_egress_arbiter
   // round robin over the requesting slices, starting above the last winner
   // Slice j goes before slice s when both lie on the same side of the last winner and j is lower, or
   // when only j lies above it, so each grant is a single AND-NOR of the requests.
+  assign above_offer = ~((offer_slice << 1) - 1'b1);
   assign pointer = offer_valid ? above_offer : above_last;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_grant
@@ -83,19 +83,6 @@ module rcn_egress_arbiter
 
     assign grant[s] = request[s] && !(|(request & ahead));
     assign next_offer[s] = eligible[s] & {2{grant[s]}};
-  end
-
-  // The slices above the offered one come from a register of their own, loaded with the offer from the grant,
-  // so the grant starts from flops: computed from the offer, the mask is an OR chain through all eight slices
-  // (top run 21 at placement: 380 ps of the 1,080 ps path into the far column's offer copies). Each bit holds
-  // the OR of the grants below it; the grant is one-hot or zero, so the register always equals
-  // ~((offer_slice << 1) - 1) once the offer has been loaded.
-  for (genvar s = 0; s < SLICES; s++) begin : g_above
-    if (s == 0) begin : g_lowest
-      assign next_above[s] = 1'b0;
-    end else begin : g_upper
-      assign next_above[s] = |grant[s-1:0];
-    end
   end
 
   // the winner register takes the offer when it is empty or sure to move on in this cycle
@@ -130,7 +117,6 @@ module rcn_egress_arbiter
 
   always_ff @(posedge offer_clk) begin
     offer <= next_offer;
-    above_offer <= next_above;
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_pending
