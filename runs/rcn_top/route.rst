@@ -498,3 +498,43 @@ runs ``repair_timing -hold`` with a margin of 5 ps, which leaves no hold endpoin
 unchanged. Its last line reports 71 hold buffers and 2 resized cells, but that line counts only the final pass of
 the repair; the ECO stage that followed (``eco.rst``) inserted 1,356 buffers in all for the same endpoints.
 
+
+Runs 20 to 23: slice views of slice run 15, and two trials of the arbiter's mask
+--------------------------------------------------------------------------------
+
+Run 20 is run 19's flow with the timing views of slice run 15 (``base/4_cts.odb``, ingress budgets of 640 and
+-50 ps), built again from the committed files (``scripts/rebuild.sh``, eight threads). It was placed at -22.8 ps
+(TNS -0.21 ns); after the tree the hook's repair left -32.6 ps and hold -1.7 ps with 1,255 hold buffers (run 19:
+-126.8 and -39.2 ps, 4,053); on the global routes the repair took 31 minutes, from -90.0 ps (hold -36.3 ps) to
+-95.6 ps (TNS -0.58 ns) with 21 buffers and 2 hold buffers. Its detailed route had left 20,575 violations after
+pass 0 and stood at 4,587 in pass 1, at about 21 GB beside a slice route, when its machine was replaced; the run
+has no routed database.
+
+The arbiter's reserve for change order 2 read -20.0 ps after extraction on run 19 (``make margins``), on a path
+from an offer register through the round robin's mask ``~((offer_slice << 1) - 1)`` into the far column's offer
+copies. Two changes to the mask were tried on the same flow and views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, top RTL
+     - change
+     - placed, worst arbiter register
+     - placed, worst overall
+     - outcome
+   * - 21, 6345fd3
+     - each mask bit an OR of the offer bits below it
+     - -34.9 ps (the OR mapped as a chain through all eight slices, 380 ps of the 1,080 ps path)
+     - -34.9 ps
+     - stopped in the global route for the next change
+   * - 22, 76d67ab
+     - the mask in a register loaded with the offer, from the grant bits below each slice
+     - -41.7 ps (an input band's valid register through the grant into column 3, about 580 ps of it in wires and
+       repeaters)
+     - -103.1 ps (``egress0_ready`` into the input bands' ``entry_older``)
+     - -174.8 ps after the tree; the global-route repair stopped with GRT-0228 (edge usage wrapped)
+
+Neither gained at placement, so the arbiter went back to the RTL of 0c3da0d (commit 9d5c30e), and run 23 repeats
+run 20. What limits the reserve is distance: the grant is computed in the middle of the strip from the bound bits
+of all eight input bands and drives the offer copies of columns placed in those bands, up to about 270 um away on
+either side.
