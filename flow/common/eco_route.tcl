@@ -188,6 +188,43 @@ proc rcn_legalize_and_route {block pins_before cells_before stuck_pins} {
       incr rerouted
     }
   }
+  # Pins beside a moved or added cell: the router twice found no access point on an untouched scan enable pin
+  # next to a new hold buffer (DRT-1231). With ECO_NEIGHBOUR_PINS (pin names) and ECO_NEIGHBOUR_DISTANCE (um),
+  # the nets on those pins of every cell within that distance of a moved or added cell are routed again too.
+  if {[info exists ::env(ECO_NEIGHBOUR_PINS)] && $::env(ECO_NEIGHBOUR_PINS) ne ""} {
+    set reach [expr {round($::env(ECO_NEIGHBOUR_DISTANCE) * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    dict for {name unused} $moved_cells {
+      set box [[$block findInst $name] getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set near 0
+      foreach b $boxes {
+        if {[$box xMax] >= [lindex $b 0] && [$box xMin] <= [lindex $b 2]
+            && [$box yMax] >= [lindex $b 1] && [$box yMin] <= [lindex $b 3]} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        continue
+      }
+      foreach pin $::env(ECO_NEIGHBOUR_PINS) {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend stuck_pins "[$inst getName]/$pin"
+          incr neighbours
+        }
+      }
+    }
+    utl::info FLW 993 "$neighbours pins named in ECO_NEIGHBOUR_PINS lie within\
+      $::env(ECO_NEIGHBOUR_DISTANCE) um of a moved or added cell"
+  }
+  set done_nets [dict create]
   foreach name $stuck_pins {
     set inst [$block findInst [file dirname $name]]
     if {$inst eq "NULL"} {
@@ -195,6 +232,10 @@ proc rcn_legalize_and_route {block pins_before cells_before stuck_pins} {
       continue
     }
     set net [[$inst findITerm [file tail $name]] getNet]
+    if {[dict exists $done_nets [$net getName]]} {
+      continue
+    }
+    dict set done_nets [$net getName] 1
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted

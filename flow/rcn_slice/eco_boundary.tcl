@@ -403,10 +403,11 @@ foreach name [lsort $swapped] {
 }
 close $report
 
-# The first run of this ECO stopped at the end of the router's first pass with DRT-1231 on this scan enable pin,
-# whose net it had not touched (a new hold buffer beside the flop takes the pin's access point). Its net is
-# routed again too.
-set stuck_pins [list {u_flush_queue.head\[162\]$_DFF_P_/SE}]
+# The first run of this ECO (on slice run 14) stopped at the end of the router's first pass with DRT-1231 on
+# this scan enable pin, whose net it had not touched (a new hold buffer beside the flop takes the pin's access
+# point); on slice run 15 it stopped the same way on head[98]'s. Their nets are routed again, and so are the
+# nets of the pins named in ECO_NEIGHBOUR_PINS near any moved cell (flow/common/eco_route.tcl).
+set stuck_pins [list {u_flush_queue.head\[162\]$_DFF_P_/SE} {u_flush_queue.head\[98\]$_DFF_P_/SE}]
 # ECO_DRY_RUN stops before any cell moves, to read the edits' timing
 if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   utl::info FLW 988 "dry run: stopped before legalization"

@@ -411,3 +411,9 @@ other merge register. A dry run of the same stage with ``BUFx2_ASAP7_75t_R`` alo
 at -12.9 ps on 7 endpoints: the registers that went back were those whose room was under the buffer's delay, all
 of them limited by the latest flop's arrival, hence the faster buffers tried after it. The ECO added 16 cells,
 resized or moved 15, swapped 65 to a twin, and left 73 nets to route again.
+
+The first detailed route of this stage on slice run 15 stopped 40% into its first pass with DRT-1231 on the scan
+enable pin of ``u_flush_queue.head[98]``, a net it had not touched, as the run on slice run 14 had on
+``head[162]``'s. The stage now routes again, besides both named nets, the nets on the ``SE`` and ``SI`` pins of
+every cell within 0.6 um of a moved or added cell (``ECO_NEIGHBOUR_PINS``, ``ECO_NEIGHBOUR_DISTANCE``): 133 pins,
+160 nets to route in all instead of 73.

@@ -203,3 +203,8 @@ the top's shorter root (see the top's ``eco.rst``). Every result was built again
      - 822 cells to SLVT, 12.4%
      - 927 cells to SLVT on 433 and 40 paths, 6,152 of 48,215 (12.8%); the flow's final report -27.2 ps,
        TNS -0.39 ns
+
+Run 15 was built a second time from the same commits on a new machine (``scripts/rebuild.sh``, the slice on 12
+threads beside the top's flow): every figure above came out the same, from the tree step's repair (-42.0 and
+-15.6 ps, 785 hold buffers) through the detailed route's passes (22,381 to 0 in eight) to the final report
+(-75.6 ps, TNS -7.64 ns) and the threshold-voltage ECO (927 cells, 12.8%).
