@@ -280,6 +280,42 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - 0 router violations, DRC and LVS clean
      - 56,366
      - the faster slice lifts the ingress setup by 60 ps; its faster outputs need the ECO's hold buffers sized again
+   * - slice 15
+     - 0c3da0d
+     - GDS, then the threshold-voltage ECO (variant vt)
+     - +23.3 placed; -19.2 on the repaired global routes; -75.6 final report; -27.2 after vt (final report)
+     - -7.64 final report; -0.39 after vt
+     - -15.6 after the tree, repaired to +9.5 on the global routes
+     - 0 router violations after 8 passes
+     - 48,215 (6,152 SLVT after vt)
+     - ingress budgets of 640 and -50 ps; built twice with the same figures
+   * - top 20
+     - 0c3da0d
+     - detailed route, pass 1 (machine replaced)
+     - -22.8 placed; -32.6 after the tree; -95.6 on the repaired global routes
+     - -0.21 placed; -0.58 on the global routes
+     - -1.7 after the tree
+     - 20,575 after pass 0
+     - not read
+     - slice run 15's views; 1,255 hold buffers after the tree instead of 4,053
+   * - top 21
+     - 6345fd3
+     - global route (stopped)
+     - -34.9 placed (an arbiter path)
+     - not read
+     - not read
+     - not run
+     - 46,382
+     - the mask as an OR of offer bits maps as a chain: no gain
+   * - top 22
+     - 76d67ab
+     - global route (GRT-0228 in repair)
+     - -103.1 placed; -174.8 after the tree
+     - -0.77 placed
+     - -2.3 after the tree
+     - stopped
+     - not read
+     - the registered mask moves the arbiter's worst path to the input bands' wires; RTL reverted
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and
