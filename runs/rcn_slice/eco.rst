@@ -417,3 +417,19 @@ enable pin of ``u_flush_queue.head[98]``, a net it had not touched, as the run o
 ``head[162]``'s. The stage now routes again, besides both named nets, the nets on the ``SE`` and ``SI`` pins of
 every cell within 0.6 um of a moved or added cell (``ECO_NEIGHBOUR_PINS``, ``ECO_NEIGHBOUR_DISTANCE``): 133 pins,
 160 nets to route in all instead of 73.
+
+Its detailed route (12 threads, partly beside the top's detailed route, which was paused for most of it) took
+about 97 minutes and seven passes: 3,651, 1,701, 1,677, 61, 24, 24 and 0 violations, at up to 21.7 GB. Routing
+the scan enable nets near the moved cells costs most of that: the run on slice run 14 had 1,202 violations 30%
+into its first pass with 73 nets to route. The flow's final report, on its own extraction, reads -3.0 ps (TNS
+-4.9 ps) and no hold miss.
+
+On sign-off's extraction of ``vtb`` (``signoff run --only parasitics,slack``, then the full run): setup -3.6 ps at
+the slow corner on 3 of 13,364 endpoints (-6.3 ps in all), ``ingress_opcode[0]`` through the port match into
+``u_hot_table.g_select[0].merge_q[2]``, on the ingress budget of 640 ps; hold is met at every corner (worst
++0.7 ps), so the fast-corner hold row of run 14 is gone. Own checks on the same parasitics: stage M keeps +28.0 ps
+register to register against its 40 ps reserve (``scripts/group_slack.tcl``, 1,424 endpoints; run 14 vt: +23.8 ps),
+the worst path now leaving a merge register that the ECO clocks later (``g_select[3].merge_q[2]`` into the
+entries' data bit 118); the clock tree with the macros' clock pins has an insertion of 360.0 ps and a skew of
+67.6 ps at the slow corner, 234.5 and 59.9 ps at the fast one, in both modes (``scripts/clock_tree.tcl``; run 14
+vt: 93.7 ps slow, against 80); 6,204 of 48,231 cells are SLVT (12.86%, ``scripts/cell_stats.py``).
