@@ -420,8 +420,8 @@ every cell within 0.6 um of a moved or added cell (``ECO_NEIGHBOUR_PINS``, ``ECO
 
 Its detailed route (12 threads, partly beside the top's detailed route, which was paused for most of it) took
 about 97 minutes and seven passes: 3,651, 1,701, 1,677, 61, 24, 24 and 0 violations, at up to 21.7 GB. Routing
-the scan enable nets near the moved cells costs most of that: the run on slice run 14 had 1,202 violations 30%
-into its first pass with 73 nets to route. The flow's final report, on its own extraction, reads -3.0 ps (TNS
+the scan enable nets near the moved cells costs most of that: the stopped first attempt on run 15, with 73 nets
+to route, had 1,202 violations 30% into its first pass. The flow's final report, on its own extraction, reads -3.0 ps (TNS
 -4.9 ps) and no hold miss.
 
 On sign-off's extraction of ``vtb`` (``signoff run --only parasitics,slack``, then the full run): setup -3.6 ps at
