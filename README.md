@@ -11,18 +11,20 @@ port on its own clock. The block is built in ASAP7 at 900 MHz with OpenROAD-flow
 
 ![routed slice](runs/rcn_slice/final.png)
 
-The routed slice of run 14: banks 0 and 1 on the west edge and 2 and 3 on the east edge with their pins facing
+The routed slice of run 15 with both ECOs (variant `vtb`): banks 0 and 1 on the west edge and 2 and 3 on the east edge with their pins facing
 the centre, the three tag macros in a row in the north band, and the standard cells with their fill between them.
 
 ## State
 
 The design is not signed off. The slice's RTL changed twice for reasons of record (below), and the slice was laid
-out again. Run 14 keeps the pins of run 11, to whose abstract the top is routed, and is routed to GDS with no
-router violation; its threshold-voltage ECO (variant `vt`, `make -o slice-final slice-vt`) moved 822 cells to SLVT.
-Its full `signoff run` ends in SIGNOFF OPEN: 26 checks pass, and slack fails only on its two pending items, setup
--7.3 ps on five ingress paths into stage M and hold -0.4 ps on one ingress path into the skid entry at the fast
-corner (`runs/rcn_slice/signoff.txt`, `runs/rcn_slice/routing.rst`). Run 13, the same RTL with its pins placed
-freely, passed setup, hold and every other check, but moved 629 of its 635 pins.
+out again. Run 15 keeps the pins of run 11, to whose abstract the top is routed, with ingress budgets of 640 ps
+(maximum) and -50 ps (minimum), and is routed to GDS with no router violation. Its threshold-voltage ECO (variant
+`vt`) moved 927 cells to SLVT, and its boundary ECO (variant `vtb`, `make -o slice-final -o slice-vt
+slice-boundary`) moved 50 more, gave 27 of the 32 merge registers of stage M a later clock from 12 buffers of their
+own, and routed the changed nets again without a violation. Its full `signoff run` ends in SIGNOFF OPEN: 26 checks pass
+(`runs/rcn_slice/signoff.txt`, `runs/rcn_slice/eco.rst`): slack fails only on its pending setup item, -3.6 ps on three
+ingress paths into stage M's merge registers at the slow corner, and hold is met at every corner. Run 15 was built
+twice from the committed files with the same figures at every step.
 
 The top is run 19 with two rounds of a timing ECO on its routed database (variant `eco2`, `runs/rcn_top/eco.rst`). Its
 layout is unchanged; its GDS was merged again with slice run 14 (`make top-regds`), whose abstract equals run 11's
@@ -47,19 +49,19 @@ reason from a report, a review finding or a failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| slice setup, slow corner, extracted | 0 ps | -7.3 ps, 5 of 13,364 endpoints, -22.4 ps in all (ingress address into stage M's merge selects, behind a hold buffer on the port net); run 13: +7.6 ps | slice sign-off of run 14, variant vt |
-| slice hold, all corners | 0 ps | -0.4 ps at the fast corner on one endpoint (ingress data into the skid entry); run 13: +4.7 ps | as above |
-| slice clock latency and skew | 600 ps, 80 ps | sign-off 309.5 ps and 74.0 ps among registers; own script with the macros' clock pins: insertion 381.4 ps, skew 93.7 ps (slow), 250.3 and 71.8 ps (fast) | as above, and `make clock-tree` |
-| slice clock slew | 60 ps | 51.1 ps | as above |
+| slice setup, slow corner, extracted | 0 ps | -3.6 ps, 3 of 13,364 endpoints, -6.3 ps in all (ingress opcode through the port match into stage M's merge registers); run 14 vt: -7.3 ps | slice sign-off of run 15, variant vtb |
+| slice hold, all corners | 0 ps | met, worst +0.7 ps (run 14 vt: -0.4 ps at the fast corner) | as above |
+| slice clock latency and skew | 600 ps, 80 ps | sign-off clocks check passes; own script with the macros' clock pins: insertion 360.0 ps, skew 67.6 ps (slow), 234.5 and 59.9 ps (fast), both modes (run 14 vt: 93.7 ps slow) | as above, and `scripts/clock_tree.tcl` on sign-off's parasitics of vtb |
+| slice clock slew | 60 ps | sign-off clocks check passes | as above |
 | slice DRC, LVS, equivalence, crossings, grid | clean | clean (0 router violations, 0 DRC) | as above |
 | slice gate-level simulation | every run | 24 of 24 | as above |
 | slice static IR drop | 1.5% (its share of 3%) | 0.65% | as above |
-| slice power, workload | none | 52.4 mW, of which 40.3 mW in the macros | as above |
-| stage M reserve for change order 1 | 40 ps | +23.8 ps register to register after extraction (run 11: +7.1) | `make margins` on slice run 14 |
+| slice power, workload | none | 52.6 mW (estimate: typical-only macro views) | as above |
+| stage M reserve for change order 1 | 40 ps | +28.0 ps register to register after extraction (run 14 vt: +23.8) | `scripts/group_slack.tcl` (as `make margins` runs it) on slice run 15 vtb |
 | arbiter reserve for change order 2 | 60 ps | -20.0 ps register to register after extraction | `make margins` on top eco2 with slice run 14 views |
 | flat timing across the hierarchy | 0 ps | func: setup -139.5 ps (the fence request into slice 3, whose top wire and first slice buffer read 600 ps; then the ingress ports) and hold -64.5 ps at the slow corner, hold -30.3 ps at the fast corner (slice 4's flush outputs into its input buffer); shift: hold -2.2 ps; every driver with a load annotated | `make flat-timing` on top eco2 and slice run 14 |
-| scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS; top: 36 chains, 54,524 flops, SCAN PASS | `make scan-shift-slice`, `make scan-shift-top` on slice run 14 and top eco2 |
-| SLVT share | at most 28% | die 10.74% of 430,958 cells; slice 12.4% of 46,824; top 0% | `make cell-stats` on slice run 14 and top eco2 |
+| scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS (run 15 vtb); top: 36 chains, 54,524 flops, SCAN PASS (eco2) | `make scan-shift-slice`, `make scan-shift-top` |
+| SLVT share | at most 28% | slice 12.86% of 48,231 (run 15 vtb); top 0%; die 10.74% of 430,958 cells with slice run 14 | `scripts/cell_stats.py` |
 | slice utilization | 45% at floorplan | 44.7% at floorplan, 51.5% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
 | top placed slack | -56 ps (5% of the period) | -24.4 ps | top run 19, `runs/rcn_top/route.rst` |
 | top global route | no overflow | 0 after the first pass, and after the route that follows repair | top run 19 |
@@ -70,14 +72,15 @@ reason from a report, a review finding or a failing test.
 | insertion delay and skew, clock port to any register | 600 ps, 100 ps | 938.5 ps and 186.2 ps at the slow corner (621.8 and 125.7 ps fast, to slice 5's registers); the earliest sink is a spare flop that the ECO moved to a leaf clocked earlier (run 19: 936.9 and 132.0 ps) | `make clock-tree` on top eco2 with slice run 14 |
 | top static IR drop | 1.5% (its share of 3%) | 3.87% and 3.99% at the slices' supply terminals (run 18: 5.28% and 5.31%) | top sign-off of eco2 with slice run 14 |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | slice 28 and 20, top 28 and 17 (the survivors argued equivalent, not proved) | the sign-off runs of slice run 14 and top eco2 |
+| mutants | 26 of 30, 14 of 20 in control | slice 93.3% and 100% of control (run 15 vtb sign-off), top 28 and 17 (the survivors argued equivalent, not proved) | the sign-off runs of slice run 15 vtb and top eco2 |
 | coverage | 90% of lines and branches | slice 98.8% and 98.3%, top 99.1% and 98.5% | the same runs |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 | slice cells | about 26,000 (estimate) | 32,034 logic cells at synthesis, HOT_ENTRIES 4 | slice sign-off of run 14 |
 
-Figures that rest on the macros' typical-only timing views are estimates. The slice's figures come from its run 14
-(`runs/rcn_slice/routing.rst`), built from RTL 0c3da0d and the flow of commit 0398b8e with the threshold-voltage ECO
-(variant `vt`), judged with the testbench of 4cd4753. The top's figures come from its run 19 (`runs/rcn_top/route.rst`),
+Figures that rest on the macros' typical-only timing views are estimates. The slice's figures come from its run 15
+(`runs/rcn_slice/routing.rst`, `runs/rcn_slice/eco.rst`), built from RTL 0c3da0d and the flow of commit 4dd9145 with
+the threshold-voltage and boundary ECOs (variant `vtb`), judged with the testbench of 4cd4753; the README's own-check
+figures for the slice were read on sign-off's parasitics of that layout. The top's figures come from its run 19 (`runs/rcn_top/route.rst`),
 built from RTL 3ad2a62 and the flow of commits 896a8f9 and 4227b81 with the views of slice run 11, and the two rounds
 of its timing ECO, commits 60f82cc and 5b795d5 (variant `eco2`, `runs/rcn_top/eco.rst`), merged with slice run 14's GDS
 and judged with its views, the RTL of 0c3da0d and the testbench of 4cd4753.
@@ -88,8 +91,9 @@ Closed:
   pipeline (`make model`, outside CI), rerun after the fence fix.
 - Full RTL of both levels and the self-checking top-level testbench (12 runs, the fence-interlock run among them);
   bench, coverage and mutant bars met at both levels.
-- The slice (run 14) through clock tree, routing, fill and GDS with the pins of run 11, its threshold-voltage ECO,
-  and its full sign-off run (SIGNOFF OPEN, only listed items fail); its gate-level simulation (24 of 24).
+- The slice (run 15) through clock tree, routing, fill and GDS with the pins of run 11, its threshold-voltage and
+  boundary ECOs, and its full sign-off run (SIGNOFF OPEN, only the listed setup item fails; hold met); its gate-level
+  simulation (24 of 24); its clock skew with the macros' clock pins within 80 ps.
 - The top through placement, clock tree, a global route without overflow, a detailed route with no violation, fill
   and GDS (run 19), two rounds of a timing ECO on the routed database (variant `eco2`), its GDS merged with slice run
   14, and its full sign-off run with slice run 14's views (SIGNOFF OPEN, only listed items fail; routing, DRC and LVS clean; gate-level simulation 24 of 24).
@@ -104,11 +108,16 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure):
 
-- Slice setup -7.3 ps on five ingress paths into stage M, behind a hold buffer that repair put on the port net ahead of
-  its fanout to the head and skid registers, and hold -0.4 ps on one ingress path at the fast corner. Run 13 met both
-  with its pins placed freely; the hold buffer belongs on the registers' branch alone.
-- The slice's clock skew with the macros' clock pins (93.7 ps against 80 at the slow corner, own script).
-- Stage M keeps 23.8 ps of its 40 ps reserve after extraction, and the arbiters -20.0 ps of their 60 ps.
+- Slice setup -3.6 ps on three ingress paths into stage M's merge registers (run 15 vtb), on the ingress budget of
+  640 ps; the boundary ECO's own timer read -0.1 ps on one endpoint before routing.
+- Stage M keeps 28.0 ps of its 40 ps reserve after extraction (run 15 vtb), and the arbiters -20.0 ps of their
+  60 ps (top eco2). Two changes to the arbiter's mask (top runs 21 and 22) gained nothing at placement and were
+  reverted: the arbiter's worst paths run from the input bands through the grant to the far columns, most of
+  their delay in wires (`runs/rcn_top/route.rst`).
+- The top has not been laid out again against slice run 15: run 20 was cut off in detailed routing by a machine
+  replacement, and run 23 (the same flow) was in detailed routing when these records were written; its ECO rounds
+  (`make top-eco`, `top-eco2`, `top-eco3`, timed with the views of vtb) and its sign-off have not run. The top's
+  figures above are those of run 19 eco2.
 - The top's setup at the ingress ports into the slices and in the arbiters (-90.3 ps at SS; with slice run 11's views
   -150.3 ps), its hold at the slices' flush outputs (-46.5 ps at SS), since slice run 14's clock-to-output arcs are
   faster than those the ECO's hold buffers were sized to (a third ECO round, `make top-eco3`, is written and has not
@@ -147,6 +156,8 @@ as signed off.
 | `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | the project's own netlist checks |
 | `make fence-interlock` | the fence test under interlocking traffic (also in the sign-off bench list as `+test=fence_interlock`); `FENCE_TRAFFIC=hits` runs its control |
 | `make -o slice-final slice-vt` | the slice's threshold-voltage ECO on its routed database (variant `vt`) |
+| `make -o slice-final -o slice-vt slice-boundary` | the slice's boundary ECO on `vt` (variant `vtb`, the slice's signed-off layout): SLVT for stage M's reserve, later clocks for the merge registers, hold buffers off the setup branches |
+| `scripts/rebuild.sh` | every layout rebuilt in dependency order (slice, top base, slice ECOs, top ECO rounds); `REBUILD_FROM` and `REBUILD_TO` pick steps |
 | `make -o top-final top-eco top-eco2` | the top's timing ECO on its routed database, two rounds (variants `eco`, `eco2`) |
 | `make top-regds` | the signed-off top's GDS merged again with the slice's current GDS, for a slice with the same abstract |
 | `make top-eco3` | a third ECO round on `eco2` with the current slice views (written, not yet run) |
