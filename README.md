@@ -156,7 +156,7 @@ as signed off.
 | `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | the project's own netlist checks |
 | `make fence-interlock` | the fence test under interlocking traffic (also in the sign-off bench list as `+test=fence_interlock`); `FENCE_TRAFFIC=hits` runs its control |
 | `make -o slice-final slice-vt` | the slice's threshold-voltage ECO on its routed database (variant `vt`) |
-| `make -o slice-final -o slice-vt slice-boundary` | the slice's boundary ECO on `vt` (variant `vtb`, the slice's signed-off layout): SLVT for stage M's reserve, later clocks for the merge registers, hold buffers off the setup branches |
+| `make -o slice-final -o slice-vt slice-boundary` | the slice's boundary ECO on `vt` (variant `vtb`, the layout that the slice's sign-off judges): SLVT for stage M's reserve, later clocks for the merge registers, hold buffers off the setup branches |
 | `scripts/rebuild.sh` | every layout rebuilt in dependency order (slice, top base, slice ECOs, top ECO rounds); `REBUILD_FROM` and `REBUILD_TO` pick steps |
 | `make -o top-final top-eco top-eco2` | the top's timing ECO on its routed database, two rounds (variants `eco`, `eco2`) |
 | `make top-regds` | the signed-off top's GDS merged again with the slice's current GDS, for a slice with the same abstract |
