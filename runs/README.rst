@@ -316,6 +316,24 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - stopped
      - not read
      - the registered mask moves the arbiter's worst path to the input bands' wires; RTL reverted
+   * - slice 15, variant vtb
+     - 0c3da0d
+     - boundary ECO on vt, GDS and full sign-off run (SIGNOFF OPEN, 26 checks pass)
+     - -3.6 at sign-off (3 endpoints)
+     - -0.006 at sign-off
+     - +0.7 at sign-off
+     - 0 router violations after 7 passes
+     - 48,231 (6,204 SLVT)
+     - later clocks on 27 merge registers; hold met; stage M keeps +28.0 ps of 40
+   * - top 23
+     - 0c3da0d
+     - detailed route, pass 2 when recorded
+     - -22.8 placed; -32.6 after the tree; -49.8 on the repaired global routes
+     - not read
+     - -27.7 on the repaired global routes
+     - 20,510 and 4,346 after passes 0 and 1
+     - not read
+     - run 20 again: the same placement and tree; its global-route repair ended elsewhere (-49.8 against -95.6 ps)
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and

@@ -146,3 +146,12 @@ typical-only macro views are estimates.
      - 0 at global route
      - 46,824 routed
      - the slice's layout (variant vt): sign-off -7.3 ps setup and -0.4 ps hold (see ``routing.rst``)
+   * - 15
+     - 0c3da0d
+     - as run 14, ingress budgets 640 and -50 ps
+     - +23.3
+     - not read
+     - -39.9 (repaired after the tree)
+     - 0 at global route
+     - 48,231 routed (vtb)
+     - the slice's layout (variant vtb): sign-off -3.6 ps setup on 3 endpoints, hold met (see ``eco.rst``)

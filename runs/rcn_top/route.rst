@@ -538,3 +538,9 @@ Neither gained at placement, so the arbiter went back to the RTL of 0c3da0d (com
 run 20. What limits the reserve is distance: the grant is computed in the middle of the strip from the bound bits
 of all eight input bands and drives the offer copies of columns placed in those bands, up to about 270 um away on
 either side.
+
+Run 23, on the RTL of 0c3da0d, repeated run 20's placement and tree exactly (-22.8 ps placed; -32.6 and -1.7 ps
+after the tree, 1,255 hold buffers). Its global-route repair ended at -49.8 ps and hold -27.7 ps (from -111.9 and
+-36.1 ps before it), where run 20's had ended at -95.6 ps. Its detailed route was paused for about 80 minutes to
+give the slice's boundary ECO route the memory, and stood in pass 2 after 20,510 and 4,346 violations when this
+was written; its final report, its ECO rounds with the views of slice run 15 vtb, and its sign-off are still to run.
