@@ -605,8 +605,14 @@ Power grid
 
 The slice has M1 and M2 rails and M5 straps, with the macro grids joined from M4 to M5. The top has M6 and M7 straps
 over the whole die, joined to each slice's M5 pins, and M1, M2 and M5 in its own areas. The top's supply pins are its
-M7 straps. The M7 straps (0.544 um) repeat every 10.8 um and the M6 straps (0.576 um) every 10.8 um, so that a
-slice's current reaches an M7 strap over short M6 spans. North-edge signal pins on M7 stand clear of the straps. The static IR limit of 3% per rail is split into 1.5% for the slice and 1.5% for the top, because the two
+M7 straps. The M7 straps (0.544 um) repeat every 10.8 um and the M6 straps (0.576 um) every 5.4 um. The sign-off
+drop analysis feeds each slice's current in at one terminal, the middle of its supply pins' extent, 83.16 um above
+the slice's lower edge, and the drop depends mostly on how near that point an M6 strap of the same net passes. The
+rows' terminals lie 178.2 um apart, 33 pitches of 5.4 um, so each row's VDD and VSS straps pass 0.336 um either
+side of its terminals. At a 10.8 um pitch only one row could line up: the south row's VDD terminals then lay 4.1 um
+from a strap and read 3.9% against 2.1 to 2.4% for the north row (top run 19's sign-off, and the own estimate of
+``make top-grid-estimate`` on run 23's floorplan); the 5.4 um pitch read 1.02% (VDD) and 0.90% (VSS) in that
+estimate on run 24's floorplan, with the slices' power alone. North-edge signal pins on M7 stand clear of the straps. The static IR limit of 3% per rail is split into 1.5% for the slice and 1.5% for the top, because the two
 drops add. Each slice draws 15 mW in its macros (4 x 3 mW and 3 x 1 mW), 120 mW in all.
 
 Clock

@@ -26,7 +26,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-eco top-eco2 top-eco3 top-regds top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
+.PHONY: top-grid-estimate top-eco top-eco2 top-eco3 top-regds top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
 
 # slice abstract, one corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -181,3 +181,18 @@ top-early: top-place
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# own estimate of the grid's drop at the slices' terminals on the floorplan (flow/rcn_top/grid_estimate.tcl),
+# at the slice's own sign-off power (run 15 vtb: 52.44 mW)
+TOP_GRID_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+TOP_GRID_SLICE_MW ?= 52.44
+top-grid-estimate:
+	mkdir -p $(TOP_WORK)/reports/asap7/rcn_top/base
+	for net in VDD VSS; do \
+		GRID_ODB=$(TOP_GRID_ODB) GRID_NET=$$net GRID_SLICE_MW=$(TOP_GRID_SLICE_MW) \
+		GRID_OUT=$(TOP_WORK)/reports/asap7/rcn_top/base/grid_estimate_$$net \
+		openroad -no_init -exit $(RCN_ROOT)/flow/rcn_top/grid_estimate.tcl \
+			> $(TOP_WORK)/reports/asap7/rcn_top/base/grid_estimate_$$net.log 2>&1 || exit 1; \
+		grep -q "Percentage drop" $(TOP_WORK)/reports/asap7/rcn_top/base/grid_estimate_$$net.log || exit 1; \
+		grep -H "Percentage drop" $(TOP_WORK)/reports/asap7/rcn_top/base/grid_estimate_$$net.log; \
+	done
