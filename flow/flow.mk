@@ -20,7 +20,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(RCN_CORES) \
 	'DONT_USE_CELLS=$(SLICE_DONT_USE)'
 
-.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-vt slice-clock-eco slice-boundary
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-vt slice-clock-eco slice-boundary slice-reserve
 .PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-final-image slice-clean
 
 # stages
@@ -117,6 +117,29 @@ slice-boundary: slice-vt
 		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(SLICE_VT_RESULTS) ECO_SPEF_DIR=$(SLICE_VT_SPEF)/parasitics $(SLICE_BOUNDARY_ARGS)
 	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_BOUNDARY_VARIANT) do-6_report do-gds
 	ECO_DATABASE=$(SLICE_BOUNDARY_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# reserve ECO, a second round of the boundary ECO on vtb, timed on sign-off's extraction of vtb (in which the
+# first round's new clock nets and hold buffers have their wires): stage M's paths under the reserve go to SLVT,
+# registers among them (which vtb's swap missed), the merge registers still short of setup get a later clock
+# with ECO_LATE_CLOCK_GUARD more room asked at their outputs and up to ECO_LATE_CLOCK_SKEW after the earliest
+# clock arrival (the slice's skew target is 80 ps), and setup and hold are repaired as in vtb
+SLICE_RESERVE_VARIANT ?= vtr
+SLICE_RESERVE_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_RESERVE_VARIANT)
+SLICE_VTB_SPEF = $(RCN_ROOT)/build/signoff/rcn_slice_vtb_spef
+SLICE_RESERVE_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_STAGE_M_RESERVE=50 ECO_VT_ROUNDS=6 ECO_VT_REGISTERS=1 \
+	ECO_LATE_CLOCK_GUARD=15 ECO_LATE_CLOCK_SKEW=72 \
+	'ECO_LATE_CLOCK_CELL=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL' \
+	'ECO_NEIGHBOUR_PINS=SE SI' ECO_NEIGHBOUR_DISTANCE=0.6 DETAILED_ROUTE_END_ITERATION=20
+
+slice-reserve: slice-boundary
+	@if [ ! -f $(SLICE_VTB_SPEF)/parasitics/SS.spef ] || [ $(SLICE_BOUNDARY_RESULTS)/6_final.odb -nt $(SLICE_VTB_SPEF)/parasitics/SS.spef ]; then \
+		rm -rf $(SLICE_VTB_SPEF); \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_slice.toml -D variant=vtb --only parasitics --out $(SLICE_VTB_SPEF) || exit 1; \
+	fi
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_RESERVE_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_slice/eco_boundary.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(SLICE_BOUNDARY_RESULTS) ECO_SPEF_DIR=$(SLICE_VTB_SPEF)/parasitics $(SLICE_RESERVE_ARGS)
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_RESERVE_VARIANT) do-6_report do-gds
+	ECO_DATABASE=$(SLICE_RESERVE_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # rerun one stage or step from the saved database before it, e.g. slice-redo-place or slice-redo-3_3_place_gp
 slice-redo-%:

@@ -101,7 +101,13 @@ proc rcn_path_cells {paths} {
       if {$cell eq "" || [string match hold* [get_name $cell]]} {
         continue
       }
-      set inst [$block findInst [get_full_name $cell]]
+      # By name, the database finds no cell whose hierarchical name holds a bus index (the registers among
+      # them), so those stayed as they were in vtb; ECO_VT_REGISTERS = 1 finds every cell through the timer.
+      if {$::rcn_vt_registers} {
+        set inst [sta::sta_to_db_inst $cell]
+      } else {
+        set inst [$block findInst [get_full_name $cell]]
+      }
       if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
         continue
       }
@@ -124,6 +130,7 @@ proc rcn_path_cells {paths} {
 }
 
 # 1. threshold-voltage rounds
+set ::rcn_vt_registers [expr {[info exists ::env(ECO_VT_REGISTERS)] && $::env(ECO_VT_REGISTERS)}]
 lassign [rcn_slvt_count] slvt cells
 utl::info FLW 981 "SLVT cells before: $slvt of $cells"
 set stage_m_ends {}
@@ -202,6 +209,26 @@ foreach pin [all_registers -clock_pins] {
     set latest $arrival
   }
 }
+# ECO_LATE_CLOCK_SKEW (ps, unset by default) lets a moved register's clock come up to that much after the
+# earliest clock arrival of any register or macro, within the slice's 80 ps skew target, where the latest flop
+# arrival is earlier than that
+if {[info exists ::env(ECO_LATE_CLOCK_SKEW)] && $::env(ECO_LATE_CLOCK_SKEW) ne ""} {
+  set earliest 1e6
+  foreach pin [all_registers -clock_pins] {
+    set arrival [rcn_clock_arrival $pin]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  set bound [expr {$earliest + $::env(ECO_LATE_CLOCK_SKEW)}]
+  utl::info FLW 987 "late clock: earliest clock arrival [format %.1f $earliest] ps, latest flop\
+    [format %.1f $latest] ps, moved registers up to [format %.1f $bound] ps"
+  set latest [expr {max($latest, $bound)}]
+}
+# The new clock nets have no wire load until sign-off extracts them, so their buffers read early here: on
+# vtb the registers moved with 45 ps of room at their outputs kept 28 ps after extraction. ECO_LATE_CLOCK_GUARD
+# (ps, none by default) asks that much more room at the outputs.
+set late_guard [expr {[info exists ::env(ECO_LATE_CLOCK_GUARD)] ? $::env(ECO_LATE_CLOCK_GUARD) : 0}]
 # flops to move, by leaf net
 set late_leaves [dict create]
 foreach cell [get_cells -hierarchical u_hot_table.g_select*.merge_q*] {
@@ -211,7 +238,7 @@ foreach cell [get_cells -hierarchical u_hot_table.g_select*.merge_q*] {
     continue
   }
   set clock_pin [get_pins $name/CLK]
-  set q_room [expr {[rcn_launch_slack $clock_pin] - $reserve}]
+  set q_room [expr {[rcn_launch_slack $clock_pin] - $reserve - $late_guard}]
   set hold_room [expr {[get_property [get_pins $name/D] slack_min] - $hold_margin}]
   set skew_room [expr {$latest - [rcn_clock_arrival $clock_pin]}]
   set room [expr {min($q_room, $hold_room, $skew_room)}]
@@ -226,7 +253,18 @@ foreach cell [get_cells -hierarchical u_hot_table.g_select*.merge_q*] {
 }
 # ECO_LATE_CLOCK_CELL lists the buffers from the slowest: a flop whose delay came out over its room goes back
 # to its leaf and is tried again behind the next, faster one
+# a round on a database that an earlier round left with such buffers numbers its own after theirs
 set late_index 0
+foreach inst [$block getInsts] {
+  if {[regexp {^late_clk_eco_([0-9]+)$} [$inst getName] -> number]} {
+    set late_index [expr {max($late_index, $number + 1)}]
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^late_clknet_eco_([0-9]+)$} [$net getName] -> number]} {
+    set late_index [expr {max($late_index, $number + 1)}]
+  }
+}
 set late_moved 0
 foreach late_cell $::env(ECO_LATE_CLOCK_CELL) {
   set late_master [[ord::get_db] findMaster $late_cell]
@@ -262,7 +300,7 @@ foreach late_cell $::env(ECO_LATE_CLOCK_CELL) {
     foreach inst $flops {
       set clock_pin [get_pins [rcn_pin [$inst findITerm CLK]]]
       set d_pin [get_pins [rcn_pin [$inst findITerm D]]]
-      if {[rcn_launch_slack $clock_pin] < $reserve || [get_property $d_pin slack_min] < $hold_margin
+      if {[rcn_launch_slack $clock_pin] < $reserve + $late_guard || [get_property $d_pin slack_min] < $hold_margin
           || [rcn_clock_arrival $clock_pin] > $latest} {
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect $leaf
@@ -327,7 +365,18 @@ proc rcn_rehome {label setup_margin hold_margin} {
     }
   }
   set moved 0
-  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] rehome_eco_*]]
+  # numbered after every copy and net already in the database, an earlier round's among them
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^rehome_eco_([0-9]+)$} [$inst getName] -> number]} {
+      set index [expr {max($index, $number + 1)}]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^rehome_net_eco_([0-9]+)$} [$net getName] -> number]} {
+      set index [expr {max($index, $number + 1)}]
+    }
+  }
   foreach name [dict keys $holds] {
     set hold [$block findInst $name]
     set source [rcn_input_net $hold]
