@@ -56,7 +56,7 @@ ci:
 # scan shift through every chain of the slice's latest database, and the same with one chain cut
 SLICE_BASE = $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/base
 SLICE_LATEST_ODB = $(lastword $(wildcard $(SLICE_BASE)/3_place.odb $(SLICE_BASE)/6_final.odb $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vt/6_final.odb \
-	$(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vtb/6_final.odb))
+	$(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vtb/6_final.odb $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vtr/6_final.odb))
 
 $(BUILD)/scan/rcn_slice.v: $(SLICE_LATEST_ODB)
 	mkdir -p $(BUILD)/scan

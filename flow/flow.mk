@@ -4,8 +4,9 @@ RCN_CORES ?= 8
 
 SLICE_WORK ?= $(RCN_ROOT)/build/flow/rcn_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rcn_slice/base
-# the slice's signed-off layout: the boundary ECO (vtb) on the threshold-voltage ECO (vt) on base
-SLICE_VARIANT ?= vtb
+# the slice's signed-off layout: the reserve ECO (vtr) on the boundary ECO (vtb) on the threshold-voltage ECO (vt)
+# on base
+SLICE_VARIANT ?= vtr
 SLICE_SIGNED := $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_VARIANT)
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/rcn_slice/base
 SLICE_OUTLINE := $(SLICE_WORK)/outline.mk

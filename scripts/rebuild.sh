@@ -4,8 +4,9 @@
 #   2. the top's slice views from the slice's base after its clock tree (4_cts), and the top to GDS (base);
 #      the top's flow times the slices with these views, and its layout needs only their abstract, which the
 #      pin positions fix
-#   3. the slice's threshold-voltage ECO (vt) and its boundary ECO (vtb), the slice's signed-off layout;
-#   4. the top's slice views from vtb, and the top's three ECO rounds (eco, eco2, eco3) timed with them.
+#   3. the slice's threshold-voltage ECO (vt), its boundary ECO (vtb) and its reserve ECO (vtr), the slice's
+#      signed-off layout;
+#   4. the top's slice views from vtr, and the top's three ECO rounds (eco, eco2, eco3) timed with them.
 # The -o options keep make from running a finished stage's recipe again: the flow's own make would otherwise
 # rebuild the top from synthesis once the views are newer than its netlist.
 # Step 2 may run beside step 1 once 4_cts.odb exists (REBUILD_FROM=2 in a second shell), but two detailed routes
@@ -30,9 +31,10 @@ fi
 if step 3; then
   make -o slice-final slice-vt RCN_CORES=12
   make -o slice-final -o slice-vt slice-boundary RCN_CORES=12
+  make -o slice-final -o slice-vt -o slice-boundary slice-reserve RCN_CORES=6
 fi
 if step 4; then
-  make -f flow/rcn_top/top.mk top-slice-views SLICE_DATABASE=$slice_results/vtb/6_final.odb
+  make -f flow/rcn_top/top.mk top-slice-views SLICE_DATABASE=$slice_results/vtr/6_final.odb
   make -o top-final top-eco TOP_CORES=8
   make -o top-final -o top-eco top-eco2 TOP_CORES=8
   make -o top-final -o top-eco -o top-eco2 top-eco3 TOP_CORES=8

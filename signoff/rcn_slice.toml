@@ -1,10 +1,10 @@
 include = "signoff/rcn_slice.limits.toml"
 design = "designs/rcn_slice.json"
 
-# the layout under judgement: vtb, the boundary ECO on vt, the threshold-voltage ECO on the routed base
-# (-D variant=vt or -D variant=base for the earlier layouts)
+# the layout under judgement: vtr, the reserve ECO on vtb, the boundary ECO on vt, the threshold-voltage ECO on
+# the routed base (-D variant=vtb, vt or base for the earlier layouts)
 [vars]
-variant = "vtb"
+variant = "vtr"
 
 [files]
 synth = "build/flow/rcn_slice/results/asap7/rcn_slice/base/1_2_yosys.v"

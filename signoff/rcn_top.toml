@@ -24,7 +24,7 @@ sdc = ["flow/rcn_top/rcn_top_shift.sdc"]
 [[macro]]
 name = "rcn_slice"
 lef = "build/flow/rcn_top/slice/rcn_slice.lef"
-gds = "build/flow/rcn_slice/results/asap7/rcn_slice/vtb/6_final.gds"
+gds = "build/flow/rcn_slice/results/asap7/rcn_slice/vtr/6_final.gds"
 lib = { slow = "build/flow/rcn_top/slice/rcn_slice_slow.lib", typical = "build/flow/rcn_top/slice/rcn_slice_typ.lib", fast = "build/flow/rcn_top/slice/rcn_slice_fast.lib" }
 
 [[macro]]

@@ -13,7 +13,8 @@ TOP_EARLY ?= $(RCN_ROOT)/build/h_top_flow/early
 SLICE_DATABASE ?= $(lastword $(wildcard $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/3_place.odb \
                                         $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/base/4_cts.odb \
                                         $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/vt/6_final.odb \
-                                        $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/vtb/6_final.odb))
+                                        $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/vtb/6_final.odb \
+                                        $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/vtr/6_final.odb))
 
 # the platform sets DONT_USE_CELLS itself, so the list goes on the command line
 # DFFHQx4 has no scan twin, so synthesis must not use it
