@@ -327,13 +327,24 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - later clocks on 27 merge registers; hold met; stage M keeps +28.0 ps of 40
    * - top 23
      - 0c3da0d
-     - detailed route, pass 2 when recorded
+     - detailed route (stopped)
      - -22.8 placed; -32.6 after the tree; -49.8 on the repaired global routes
      - not read
      - -27.7 on the repaired global routes
      - 20,510 and 4,346 after passes 0 and 1
      - not read
-     - run 20 again: the same placement and tree; its global-route repair ended elsewhere (-49.8 against -95.6 ps)
+     - run 20 again: the same placement and tree; its global-route repair ended elsewhere (-49.8 against -95.6 ps).
+       Restarted from its global route on a later day and stopped in pass 0 for run 24, whose grid it lacks
+   * - slice 15, variant vtr
+     - 0c3da0d
+     - reserve ECO on vtb, GDS and full sign-off run: SIGNOFF PASS, 27 checks
+     - +4.7 at sign-off
+     - 0
+     - +5.6 at sign-off
+     - 0 router violations after 8 passes
+     - 48,242 (6,335 SLVT)
+     - registers on the failing paths to SLVT, later clocks up to 72 ps after the earliest arrival; stage M keeps
+       +57.1 ps of 40
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and

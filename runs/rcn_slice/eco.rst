@@ -433,3 +433,57 @@ the worst path now leaving a merge register that the ECO clocks later (``g_selec
 entries' data bit 118); the clock tree with the macros' clock pins has an insertion of 360.0 ps and a skew of
 67.6 ps at the slow corner, 234.5 and 59.9 ps at the fast one, in both modes (``scripts/clock_tree.tcl``; run 14
 vt: 93.7 ps slow, against 80); 6,204 of 48,231 cells are SLVT (12.86%, ``scripts/cell_stats.py``).
+
+Reserve ECO on ``vtb`` (variant vtr, slice run 15)
+--------------------------------------------------
+
+``make -o slice-final -o slice-vt -o slice-boundary slice-reserve`` runs ``flow/rcn_slice/eco_boundary.tcl`` a
+second time, on ``vtb/6_final.odb`` with sign-off's extraction of ``vtb``, in which the first round's clock buffers
+and hold buffers have their wires. On ``vtb`` the cells of the failing ingress paths were all SLVT but the
+registers: the threshold-voltage rounds looked cells up by name, and the database finds no cell whose hierarchical
+name holds a bus index, so every register on those paths, the merge registers among them, had stayed at LVT. The
+round now finds every cell through the timer (``ECO_VT_REGISTERS = 1``). Its other settings: stage M's reserve
+50 ps (``ECO_STAGE_M_RESERVE``), 15 ps more room asked at a moved register's outputs, since a new clock net has
+no wire load until extraction (``ECO_LATE_CLOCK_GUARD``; on ``vtb`` the registers moved with 45 ps of room kept
+28 ps after extraction), and a moved register's clock up to 72 ps after the slice's earliest clock arrival
+(``ECO_LATE_CLOCK_SKEW``), inside the 80 ps skew target, instead of no later than its latest flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (the stage's own timing on sign-off's parasitics of ``vtb``)
+     - worst setup
+     - failing endpoints
+     - worst hold
+   * - as routed (``vtb``)
+     - -3.7 ps
+     - 3
+     - +0.7 ps
+   * - SLVT, one round: 131 cells, registers among them, none taken back (6,335 of 48,231 cells, 13.1%)
+     - +1.5 ps
+     - 0
+     - -0.2 ps
+   * - later clocks: 5 merge registers behind 4 new buffers (1 ``BUFx2_R``, 3 ``BUFx3_L``), up to 364.4 ps
+       (earliest arrival 292.4 ps, latest flop 354.5 ps)
+     - +2.6 ps
+     - 0
+     - -5.1 ps
+   * - sizing, then hold repair
+     - +2.6 ps
+     - 0
+     - +5.6 ps
+
+The ECO added 11 cells and swapped 131 to a twin; 54 nets were routed again, 43 of them for the ``SE`` and ``SI``
+pins near moved cells. The detailed route (6 threads, beside the top's run 24) took 2 h 34 min and eight
+passes: 3,436, 1,054, 934, 65, 26, 15, 15 and 0 violations, at up to 21.2 GB. The flow's final report reads
++4.4 ps.
+
+On sign-off's extraction of ``vtr`` (``signoff run --only parasitics,slack``, then the full run,
+``runs/rcn_slice/signoff.txt``): setup +4.7 ps and hold +5.6 ps, and the full run says SIGNOFF PASS with 27
+checks passed (power 52.66 mW, the fast-corner hold and slow-corner setup both met). Own checks on the same
+parasitics: stage M keeps +57.1 ps register to register against its 40 ps reserve (``scripts/group_slack.tcl``,
+1,424 endpoints; ``vtb`` +28.0 ps), the worst path from ``g_select[6].merge_q[0]`` into the entries' data; the
+clock tree with the macros' clock pins has an insertion of 363.3 ps and a skew of 70.9 ps at the slow corner,
+233.9 and 59.4 ps at the fast one, in both modes (``scripts/clock_tree.tcl``, against 600 and 80 ps); 6,335 of
+48,242 cells are SLVT (13.13%, ``scripts/cell_stats.py``); the scan shift through all four chains passes (5,792
+flops, ``make scan-shift-slice``).

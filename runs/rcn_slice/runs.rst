@@ -153,5 +153,6 @@ typical-only macro views are estimates.
      - not read
      - -39.9 (repaired after the tree)
      - 0 at global route
-     - 48,231 routed (vtb)
-     - the slice's layout (variant vtb): sign-off -3.6 ps setup on 3 endpoints, hold met (see ``eco.rst``)
+     - 48,231 routed (vtb); 48,242 (vtr)
+     - vtb: sign-off -3.6 ps setup on 3 endpoints, hold met; the slice's layout is vtr, the reserve ECO on vtb:
+       SIGNOFF PASS, setup +4.7 ps, hold +5.6 ps, stage M +57.1 ps (see ``eco.rst``)

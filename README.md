@@ -11,23 +11,27 @@ port on its own clock. The block is built in ASAP7 at 900 MHz with OpenROAD-flow
 
 ![routed slice](runs/rcn_slice/final.png)
 
-The routed slice of run 15 with both ECOs (variant `vtb`): banks 0 and 1 on the west edge and 2 and 3 on the east edge with their pins facing
+The routed slice of run 15 with its three ECOs (variant `vtr`): banks 0 and 1 on the west edge and 2 and 3 on the east edge with their pins facing
 the centre, the three tag macros in a row in the north band, and the standard cells with their fill between them.
 
 ## State
 
-The design is not signed off. The slice's RTL changed twice for reasons of record (below), and the slice was laid
-out again. Run 15 keeps the pins of run 11, to whose abstract the top is routed, with ingress budgets of 640 ps
-(maximum) and -50 ps (minimum), and is routed to GDS with no router violation. Its threshold-voltage ECO (variant
-`vt`) moved 927 cells to SLVT, and its boundary ECO (variant `vtb`, `make -o slice-final -o slice-vt
-slice-boundary`) moved 50 more, gave 27 of the 32 merge registers of stage M a later clock from 12 buffers of their
-own, and routed the changed nets again without a violation. Its full `signoff run` ends in SIGNOFF OPEN: 26 checks pass
-(`runs/rcn_slice/signoff.txt`, `runs/rcn_slice/eco.rst`): slack fails only on its pending setup item, -3.6 ps on three
-ingress paths into stage M's merge registers at the slow corner, and hold is met at every corner. Run 15 was built
-twice from the committed files with the same figures at every step.
+The design is not signed off: the slice is, the top is not. The slice's RTL changed twice for reasons of record
+(below), and the slice was laid out again. Run 15 keeps the pins of run 11, to whose abstract the top is routed,
+with ingress budgets of 640 ps (maximum) and -50 ps (minimum), and is routed to GDS with no router violation. Its
+threshold-voltage ECO (variant `vt`) moved 927 cells to SLVT; its boundary ECO (variant `vtb`) moved 50 more and gave
+27 of the 32 merge registers of stage M a later clock from buffers of their own; its reserve ECO (variant `vtr`,
+`make -o slice-final -o slice-vt -o slice-boundary slice-reserve`) moved 131 cells to SLVT, the registers on the
+failing paths among them, which the boundary round had missed, and clocked five merge registers later, within the
+slice's skew target. Each ECO routed its changed nets again without a violation. The full `signoff run` of `vtr`
+says **SIGNOFF PASS** with 27 checks passed (`runs/rcn_slice/signoff.txt`, `runs/rcn_slice/eco.rst`): setup +4.7 ps,
+hold +5.6 ps. Run 15 up to `vtb` was built twice from the committed files with the same figures at every step.
 
-The top is run 19 with two rounds of a timing ECO on its routed database (variant `eco2`, `runs/rcn_top/eco.rst`). Its
-layout is unchanged; its GDS was merged again with slice run 14 (`make top-regds`), whose abstract equals run 11's
+The top's signed-off figures below are still those of run 19 with two rounds of a timing ECO on its routed database
+(variant `eco2`, `runs/rcn_top/eco.rst`). Run 24 (`runs/rcn_top/route.rst`) is laid out again with a grid whose M6
+straps pass beside the slices' supply terminals, which the top's own estimate of the drop there takes from 3.87% to
+1.02%; it is routed, and its first ECO round with the views of slice `vtr` had not finished when these records were
+written. Run 19's layout is unchanged; its GDS was merged again with slice run 14 (`make top-regds`), whose abstract equals run 11's
 line for line, and it is judged with timing views written from slice run 14. Its full `signoff run` ends in SIGNOFF
 OPEN: 24 checks pass, routing, DRC and LVS are clean, and slack, electrical, IR drop, clocks and levels fail only on
 items of the pending list (`runs/rcn_top/signoff.txt`). Setup improved from -150.3 to -90.3 ps with the new slice,
@@ -49,19 +53,20 @@ reason from a report, a review finding or a failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| slice setup, slow corner, extracted | 0 ps | -3.6 ps, 3 of 13,364 endpoints, -6.3 ps in all (ingress opcode through the port match into stage M's merge registers); run 14 vt: -7.3 ps | slice sign-off of run 15, variant vtb |
-| slice hold, all corners | 0 ps | met, worst +0.7 ps (run 14 vt: -0.4 ps at the fast corner) | as above |
-| slice clock latency and skew | 600 ps, 80 ps | sign-off clocks check passes; own script with the macros' clock pins: insertion 360.0 ps, skew 67.6 ps (slow), 234.5 and 59.9 ps (fast), both modes (run 14 vt: 93.7 ps slow) | as above, and `scripts/clock_tree.tcl` on sign-off's parasitics of vtb |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff run signoff/rcn_slice.toml` on slice run 15, variant vtr |
+| slice setup, slow corner, extracted | 0 ps | +4.7 ps (vtb: -3.6 ps on 3 ingress paths into stage M's merge registers) | as above |
+| slice hold, all corners | 0 ps | met, worst +5.6 ps at the fast corner (vtb +0.7 ps) | as above |
+| slice clock latency and skew | 600 ps, 80 ps | sign-off clocks check passes; own script with the macros' clock pins: insertion 363.3 ps, skew 70.9 ps (slow), 233.9 and 59.4 ps (fast), both modes | as above, and `scripts/clock_tree.tcl` on sign-off's parasitics of vtr |
 | slice clock slew | 60 ps | sign-off clocks check passes | as above |
 | slice DRC, LVS, equivalence, crossings, grid | clean | clean (0 router violations, 0 DRC) | as above |
 | slice gate-level simulation | every run | 24 of 24 | as above |
 | slice static IR drop | 1.5% (its share of 3%) | 0.65% | as above |
-| slice power, workload | none | 52.6 mW (estimate: typical-only macro views) | as above |
-| stage M reserve for change order 1 | 40 ps | +28.0 ps register to register after extraction (run 14 vt: +23.8) | `scripts/group_slack.tcl` (as `make margins` runs it) on slice run 15 vtb |
+| slice power, workload | none | 52.7 mW (estimate: typical-only macro views) | as above |
+| stage M reserve for change order 1 | 40 ps | +57.1 ps register to register after extraction (vtb +28.0) | `scripts/group_slack.tcl` (as `make margins` runs it) on slice run 15 vtr |
 | arbiter reserve for change order 2 | 60 ps | -20.0 ps register to register after extraction | `make margins` on top eco2 with slice run 14 views |
 | flat timing across the hierarchy | 0 ps | func: setup -139.5 ps (the fence request into slice 3, whose top wire and first slice buffer read 600 ps; then the ingress ports) and hold -64.5 ps at the slow corner, hold -30.3 ps at the fast corner (slice 4's flush outputs into its input buffer); shift: hold -2.2 ps; every driver with a load annotated | `make flat-timing` on top eco2 and slice run 14 |
-| scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS (run 15 vtb); top: 36 chains, 54,524 flops, SCAN PASS (eco2) | `make scan-shift-slice`, `make scan-shift-top` |
-| SLVT share | at most 28% | slice 12.86% of 48,231 (run 15 vtb); top 0%; die 10.74% of 430,958 cells with slice run 14 | `scripts/cell_stats.py` |
+| scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS (run 15 vtr); top: 36 chains, 54,524 flops, SCAN PASS (eco2) | `make scan-shift-slice`, `make scan-shift-top` |
+| SLVT share | at most 28% | slice 13.13% of 48,242 (run 15 vtr); top 0%; die 10.74% of 430,958 cells with slice run 14 | `scripts/cell_stats.py` |
 | slice utilization | 45% at floorplan | 44.7% at floorplan, 51.5% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
 | top placed slack | -56 ps (5% of the period) | -24.4 ps | top run 19, `runs/rcn_top/route.rst` |
 | top global route | no overflow | 0 after the first pass, and after the route that follows repair | top run 19 |
@@ -70,17 +75,17 @@ reason from a report, a review finding or a failing test.
 | top slew, all corners | 320 ps | 30 pins over at SS (7 at TT, 3 at FF), worst 418.6 ps (run 19: 123, 434.5 ps) | as above |
 | top clock: port-register skew, clock slew at TT | 55.6 ps, 60 ps | 56.9 ps (7 of 788 over); 77.5 ps on 1 of 8,227 clock pins | as above |
 | insertion delay and skew, clock port to any register | 600 ps, 100 ps | 938.5 ps and 186.2 ps at the slow corner (621.8 and 125.7 ps fast, to slice 5's registers); the earliest sink is a spare flop that the ECO moved to a leaf clocked earlier (run 19: 936.9 and 132.0 ps) | `make clock-tree` on top eco2 with slice run 14 |
-| top static IR drop | 1.5% (its share of 3%) | 3.87% and 3.99% at the slices' supply terminals (run 18: 5.28% and 5.31%) | top sign-off of eco2 with slice run 14 |
+| top static IR drop | 1.5% (its share of 3%) | 3.87% and 3.99% at the slices' supply terminals (run 18: 5.28% and 5.31%); run 24's grid: 1.02% and 0.90% in the own estimate with the slices' power alone | top sign-off of eco2 with slice run 14; `make top-grid-estimate` on run 24's floorplan |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | slice 93.3% and 100% of control (run 15 vtb sign-off), top 28 and 17 (the survivors argued equivalent, not proved) | the sign-off runs of slice run 15 vtb and top eco2 |
+| mutants | 26 of 30, 14 of 20 in control | slice 93.3% and 100% of control (run 15 vtr sign-off), top 28 and 17 (the survivors argued equivalent, not proved) | the sign-off runs of slice run 15 vtb and top eco2 |
 | coverage | 90% of lines and branches | slice 98.8% and 98.3%, top 99.1% and 98.5% | the same runs |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 | slice cells | about 26,000 (estimate) | 32,034 logic cells at synthesis, HOT_ENTRIES 4 | slice sign-off of run 14 |
 
 Figures that rest on the macros' typical-only timing views are estimates. The slice's figures come from its run 15
-(`runs/rcn_slice/routing.rst`, `runs/rcn_slice/eco.rst`), built from RTL 0c3da0d and the flow of commit 4dd9145 with
-the threshold-voltage and boundary ECOs (variant `vtb`), judged with the testbench of 4cd4753; the README's own-check
-figures for the slice were read on sign-off's parasitics of that layout. The top's figures come from its run 19 (`runs/rcn_top/route.rst`),
+(`runs/rcn_slice/routing.rst`, `runs/rcn_slice/eco.rst`), built from RTL 0c3da0d and the flow of commit aaa2bf9 with
+the threshold-voltage, boundary and reserve ECOs (variant `vtr`), judged with the testbench of 4cd4753; the README's
+own-check figures for the slice were read on sign-off's parasitics of that layout. The top's figures come from its run 19 (`runs/rcn_top/route.rst`),
 built from RTL 3ad2a62 and the flow of commits 896a8f9 and 4227b81 with the views of slice run 11, and the two rounds
 of its timing ECO, commits 60f82cc and 5b795d5 (variant `eco2`, `runs/rcn_top/eco.rst`), merged with slice run 14's GDS
 and judged with its views, the RTL of 0c3da0d and the testbench of 4cd4753.
@@ -91,9 +96,9 @@ Closed:
   pipeline (`make model`, outside CI), rerun after the fence fix.
 - Full RTL of both levels and the self-checking top-level testbench (12 runs, the fence-interlock run among them);
   bench, coverage and mutant bars met at both levels.
-- The slice (run 15) through clock tree, routing, fill and GDS with the pins of run 11, its threshold-voltage and
-  boundary ECOs, and its full sign-off run (SIGNOFF OPEN, only the listed setup item fails; hold met); its gate-level
-  simulation (24 of 24); its clock skew with the macros' clock pins within 80 ps.
+- The slice (run 15) through clock tree, routing, fill and GDS with the pins of run 11, its threshold-voltage,
+  boundary and reserve ECOs, and its full sign-off run: SIGNOFF PASS (variant `vtr`); its gate-level simulation
+  (24 of 24); its clock skew with the macros' clock pins within 80 ps; stage M's reserve for change order 1.
 - The top through placement, clock tree, a global route without overflow, a detailed route with no violation, fill
   and GDS (run 19), two rounds of a timing ECO on the routed database (variant `eco2`), its GDS merged with slice run
   14, and its full sign-off run with slice run 14's views (SIGNOFF OPEN, only listed items fail; routing, DRC and LVS clean; gate-level simulation 24 of 24).
@@ -108,15 +113,12 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure):
 
-- Slice setup -3.6 ps on three ingress paths into stage M's merge registers (run 15 vtb), on the ingress budget of
-  640 ps; the boundary ECO's own timer read -0.1 ps on one endpoint before routing.
-- Stage M keeps 28.0 ps of its 40 ps reserve after extraction (run 15 vtb), and the arbiters -20.0 ps of their
-  60 ps (top eco2). Two changes to the arbiter's mask (top runs 21 and 22) gained nothing at placement and were
+- The arbiters keep -20.0 ps of their 60 ps reserve for change order 2 (top eco2). Two changes to the arbiter's mask (top runs 21 and 22) gained nothing at placement and were
   reverted: the arbiter's worst paths run from the input bands through the grant to the far columns, most of
   their delay in wires (`runs/rcn_top/route.rst`).
-- The top has not been laid out again against slice run 15: run 20 was cut off in detailed routing by a machine
-  replacement, and run 23 (the same flow) was in detailed routing when these records were written; its ECO rounds
-  (`make top-eco`, `top-eco2`, `top-eco3`, timed with the views of vtb) and its sign-off have not run. The top's
+- The top has no finished layout against slice run 15: run 24 (run 23's flow with the new grid) is routed
+  (145 router violations left after its four passes, for the ECO rounds to finish), and its ECO rounds (`make
+  top-eco`, `top-eco2`, `top-eco3`, timed with the views of `vtr`) and its sign-off have not finished. The top's
   figures above are those of run 19 eco2.
 - The top's setup at the ingress ports into the slices and in the arbiters (-90.3 ps at SS; with slice run 11's views
   -150.3 ps), its hold at the slices' flush outputs (-46.5 ps at SS), since slice run 14's clock-to-output arcs are
@@ -126,9 +128,11 @@ Open (each is in `signoff/pending` with its figure):
 - The top's clock insertion (938.5 ps against 600) and skew (186.2 ps against 100; the ECO moved spare flops to a
   leaf clocked earlier, run 19 was 132.0 ps), own script. The top's registers are clocked up to 200 ps after the
   slices' own registers at the slow corner, which costs the ingress ports setup and gives the flush outputs hold.
-- The top's static IR drop at the slices' supply terminals (3.87% and 3.99% against 1.5%; the IR split 4.52% and 4.62% in
-  all against 3%). Trials on run 19's floorplan show the top's straps change it little.
-- The levels check stays open while the slice's own run is OPEN.
+- The top's static IR drop at the slices' supply terminals (3.87% and 3.99% against 1.5% on run 19; the IR split 4.52%
+  and 4.62% in all against 3%). The sign-off analysis feeds each slice's current in at one terminal, and run 19's M6
+  straps passed 4.1 um from the south row's; run 24's grid puts a strap of each net 0.336 um from every terminal
+  (own estimate 1.02% and 0.90%), and awaits its sign-off run.
+- The top's levels check needs a top sign-off run that merges slice `vtr`, whose own run now says PASS.
 - Flat timing across the hierarchy: setup -139.5 ps (the fence request into slice 3, then the ingress ports) and hold
   -64.5 ps (slow) and -30.3 ps (fast) at the slices' flush outputs. The slice's timing views differ from flat timing at
   the slice's ports (one late arc a pin, checks without the slice's own OCV), so the view-based sign-off is not the
@@ -156,7 +160,9 @@ as signed off.
 | `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | the project's own netlist checks |
 | `make fence-interlock` | the fence test under interlocking traffic (also in the sign-off bench list as `+test=fence_interlock`); `FENCE_TRAFFIC=hits` runs its control |
 | `make -o slice-final slice-vt` | the slice's threshold-voltage ECO on its routed database (variant `vt`) |
-| `make -o slice-final -o slice-vt slice-boundary` | the slice's boundary ECO on `vt` (variant `vtb`, the layout that the slice's sign-off judges): SLVT for stage M's reserve, later clocks for the merge registers, hold buffers off the setup branches |
+| `make -o slice-final -o slice-vt slice-boundary` | the slice's boundary ECO on `vt` (variant `vtb`): SLVT for stage M's reserve, later clocks for the merge registers, hold buffers off the setup branches |
+| `make -o slice-final -o slice-vt -o slice-boundary slice-reserve` | the same stage again on `vtb`, timed on sign-off's extraction of `vtb`, registers included in the SLVT rounds (variant `vtr`, the layout that the slice's sign-off judges); routed at 6 threads |
+| `make top-grid-estimate` | own estimate of the top grid's drop at the slices' supply terminals on the floorplan, with the slices' power alone (OpenROAD's `analyze_power_grid`; not a sign-off check) |
 | `scripts/rebuild.sh` | every layout rebuilt in dependency order (slice, top base, slice ECOs, top ECO rounds); `REBUILD_FROM` and `REBUILD_TO` pick steps |
 | `make -o top-final top-eco top-eco2` | the top's timing ECO on its routed database, two rounds (variants `eco`, `eco2`) |
 | `make top-regds` | the signed-off top's GDS merged again with the slice's current GDS, for a slice with the same abstract |
