@@ -544,3 +544,58 @@ after the tree, 1,255 hold buffers). Its global-route repair ended at -49.8 ps a
 -36.1 ps before it), where run 20's had ended at -95.6 ps. Its detailed route was paused for about 80 minutes to
 give the slice's boundary ECO route the memory, and stood in pass 2 after 20,510 and 4,346 violations when this
 was written; its final report, its ECO rounds with the views of slice run 15 vtb, and its sign-off are still to run.
+
+Run 24: M6 straps beside the slices' supply terminals
+-----------------------------------------------------
+
+The top's drop at the slices had stayed near 3.9% against its 1.5% share, whatever the straps' width or M7 pitch
+(run 19). Sign-off's drop analysis feeds each slice's current in at one terminal: the middle of the slice's supply
+pins' extent, 80.95 um (VDD) or 80.76 um (VSS) from its west edge and 83.16 um from its south edge. The own
+estimate (``make top-grid-estimate``: OpenROAD's ``analyze_power_grid`` on the floorplan, the slices' power alone,
+fed over the M7 supply pins, with the sheet and via resistances that sign-off's analysis applies) repeats sign-off's
+figure on run 23's floorplan (3.87%) and places the worst node at those terminals, the south row's (3.7 to 3.9%)
+worse than the north row's (2.1 to 2.4%). With M6 every 10.8 um, the north row's VDD terminals lay 1.3 um from a
+VDD strap and the south row's 4.1 um: the rows are 178.2 um apart, 16.5 pitches. Trials of the grid on run 23's
+floorplan (the rest of the grid as before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 straps
+     - VDD
+     - VSS
+   * - 0.576 um every 10.8 um (runs 19 to 23)
+     - 3.87%
+     - 3.99% (run 19 sign-off)
+   * - the same, shifted to the south row's terminals
+     - 3.92% (north row now off)
+     - 4.02%
+   * - 0.288 um every 5.4 um, VDD on the terminals (VSS 0.38 um off)
+     - 1.25%
+     - 1.68%
+   * - 0.288 um every 5.4 um, both 0.19 um off
+     - 1.56%
+     - 1.83%
+   * - 0.576 um every 5.4 um, VDD on the terminals (VSS 0.67 um off)
+     - 0.87%
+     - 1.44%
+   * - 0.576 um every 5.4 um, VSS on the terminals (VDD 0.67 um off)
+     - 1.57%
+     - 0.83%
+   * - 0.576 um every 5.4 um, both 0.336 um off (run 24)
+     - 1.02%
+     - 0.90%
+
+At 5.4 um both rows line up (33 pitches apart). Run 24 takes the last line (``flow/rcn_top/pdn.tcl``, commit
+6c5b734); the global router's M6 capacity falls from 4.03 to 3.43 million, of which the top used 3.75% in run 23.
+Everything else is run 23's flow and RTL (0c3da0d) with the views of slice run 15 ``base/4_cts``.
+
+Placement and the tree came out as in run 23 (placed -22.8 ps; after the tree -32.6 ps and hold -1.7 ps with 1,255
+hold buffers; the slices' trunk reaches their pins at 594 to 597 ps before padding, estimate). The global route
+has no overflow (M6 4.60%, M7 8.60% used); before repair it read -105.6 ps and hold -31.5 ps, the setup repair
+reached -48.3 ps, and the 770 hold buffers that followed left -102.4 ps and hold -23.5 ps (run 23: -49.8 and
+-27.7 ps). The detailed route's four passes left 20,455, 4,104, 3,377 and 145 violations (1 h 40 min, 8 threads,
+beside the slice's reserve ECO, peak 21.3 GB): 68 end-of-line keep-outs, 30 shorts, 22 spacing and 25 others, most
+of them in the strip around the middle channel's mouth (x 300 to 400 um, y 50 to 100 um), for the first ECO
+round's route to finish. The flow's final report: setup -77.8 ps (TNS -1.65 ns), hold -45.7 ps (a slice 5 flush
+output into its input buffer), slew 114.8 ps over the 320 ps limit.
