@@ -18,7 +18,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # against 3.7 to 3.9% (run 19 sign-off and own trials with OpenROAD's analyze_power_grid on run 23's
 # floorplan, the slices' power alone). At a 5.4 um pitch both rows line up, and each row's VDD and VSS straps
 # lie 0.336 um either side of the terminals: the trial read 1.02% (VDD) and 0.90% (VSS); a pitch of 5.4 um at
-# 0.288 um, the same metal as before, read 1.25% and 1.68% with only VDD aligned. The offset puts the pair
+# 0.288 um, the same metal as before, read 1.25% and 1.68% with VDD 0.14 um and VSS 0.53 um off. The offset puts the pair
 # around y = 203.31 um (south row) and 381.51 um (north row); it follows the floorplan's row positions.
 add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 1.014 \
   -extend_to_boundary

@@ -570,23 +570,30 @@ floorplan (the rest of the grid as before):
    * - the same, shifted to the south row's terminals
      - 3.92% (north row now off)
      - 4.02%
-   * - 0.288 um every 5.4 um, VDD on the terminals (VSS 0.38 um off)
+   * - 0.288 um every 5.4 um, VDD 0.14 um and VSS 0.53 um off
      - 1.25%
      - 1.68%
-   * - 0.288 um every 5.4 um, both 0.19 um off
+   * - 0.288 um every 5.4 um, VDD 0.34 um and VSS 0.72 um off
      - 1.56%
      - 1.83%
-   * - 0.576 um every 5.4 um, VDD on the terminals (VSS 0.67 um off)
+   * - 0.576 um every 5.4 um, VDD on the terminals, VSS 0.67 um off
      - 0.87%
      - 1.44%
-   * - 0.576 um every 5.4 um, VSS on the terminals (VDD 0.67 um off)
+   * - 0.576 um every 5.4 um, VDD 0.34 um and VSS 1.01 um off
+     - 0.93%
+     - 1.70%
+   * - 0.576 um every 5.4 um, VDD 0.67 um and VSS 1.34 um off
+     - 1.46%
+     - 1.91%
+   * - 0.576 um every 5.4 um, VSS on the terminals, VDD 0.67 um off
      - 1.57%
      - 0.83%
    * - 0.576 um every 5.4 um, both 0.336 um off (run 24)
      - 1.02%
      - 0.90%
 
-At 5.4 um both rows line up (33 pitches apart). Run 24 takes the last line (``flow/rcn_top/pdn.tcl``, commit
+The distances are each net's strap centre from its terminal, read from the trial databases. At 5.4 um both rows
+line up (33 pitches apart). Run 24 takes the last line (``flow/rcn_top/pdn.tcl``, commit
 6c5b734); the global router's M6 capacity falls from 4.03 to 3.43 million, of which the top used 3.75% in run 23.
 Everything else is run 23's flow and RTL (0c3da0d) with the views of slice run 15 ``base/4_cts``.
 
