@@ -606,3 +606,9 @@ beside the slice's reserve ECO, peak 21.3 GB): 68 end-of-line keep-outs, 30 shor
 of them in the strip around the middle channel's mouth (x 300 to 400 um, y 50 to 100 um), for the first ECO
 round's route to finish. The flow's final report: setup -77.8 ps (TNS -1.65 ns), hold -45.7 ps (a slice 5 flush
 output into its input buffer), slew 114.8 ps over the 320 ps limit.
+
+Sign-off's drop analysis on run 24 as routed (``signoff run signoff/rcn_top.toml -D variant=base --only ir``, with
+slice ``vtr`` at its own run's 52.65 mW): VDD 1.03% (7.2 mV) and VSS 0.90% (6.32 mV), both at slice 7's terminals,
+against the top's 1.5% (run 19 eco2: 3.87% and 3.99%). With the slice's own 0.65% and 0.62%, the rails drop 1.68%
+and 1.53% in all against 3% (``scripts/ir_split.py``, ``runs/rcn_top/ir_split.txt``), whose check that the top counts
+each slice at its own run's power needs the top's full run.

@@ -75,7 +75,7 @@ reason from a report, a review finding or a failing test.
 | top slew, all corners | 320 ps | 30 pins over at SS (7 at TT, 3 at FF), worst 418.6 ps (run 19: 123, 434.5 ps) | as above |
 | top clock: port-register skew, clock slew at TT | 55.6 ps, 60 ps | 56.9 ps (7 of 788 over); 77.5 ps on 1 of 8,227 clock pins | as above |
 | insertion delay and skew, clock port to any register | 600 ps, 100 ps | 938.5 ps and 186.2 ps at the slow corner (621.8 and 125.7 ps fast, to slice 5's registers); the earliest sink is a spare flop that the ECO moved to a leaf clocked earlier (run 19: 936.9 and 132.0 ps) | `make clock-tree` on top eco2 with slice run 14 |
-| top static IR drop | 1.5% (its share of 3%) | 3.87% and 3.99% at the slices' supply terminals (run 18: 5.28% and 5.31%); run 24's grid: 1.02% and 0.90% in the own estimate with the slices' power alone | top sign-off of eco2 with slice run 14; `make top-grid-estimate` on run 24's floorplan |
+| top static IR drop | 1.5% (its share of 3%) | 1.03% (VDD) and 0.90% (VSS) at slice 7's supply terminals (run 19 eco2: 3.87% and 3.99%); 1.68% and 1.53% with the slice's own drop, against 3% | top sign-off run `--only ir` of run 24 (base) with slice vtr; `scripts/ir_split.py` |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
 | mutants | 26 of 30, 14 of 20 in control | slice 93.3% and 100% of control (run 15 vtr sign-off), top 28 and 17 (the survivors argued equivalent, not proved) | the sign-off runs of slice run 15 vtb and top eco2 |
 | coverage | 90% of lines and branches | slice 98.8% and 98.3%, top 99.1% and 98.5% | the same runs |
@@ -128,10 +128,10 @@ Open (each is in `signoff/pending` with its figure):
 - The top's clock insertion (938.5 ps against 600) and skew (186.2 ps against 100; the ECO moved spare flops to a
   leaf clocked earlier, run 19 was 132.0 ps), own script. The top's registers are clocked up to 200 ps after the
   slices' own registers at the slow corner, which costs the ingress ports setup and gives the flush outputs hold.
-- The top's static IR drop at the slices' supply terminals (3.87% and 3.99% against 1.5% on run 19; the IR split 4.52%
-  and 4.62% in all against 3%). The sign-off analysis feeds each slice's current in at one terminal, and run 19's M6
-  straps passed 4.1 um from the south row's; run 24's grid puts a strap of each net 0.336 um from every terminal
-  (own estimate 1.02% and 0.90%), and awaits its sign-off run.
+- The IR split's check that the top counts each slice at its own run's power waits for the top's full sign-off run;
+  the drops themselves pass on run 24 (top 1.03% and 0.90%, 1.68% and 1.53% in all). The sign-off analysis feeds
+  each slice's current in at one terminal, and run 19's M6 straps had passed 4.1 um from the south row's; run 24's
+  grid puts a strap of each net 0.336 um from every terminal.
 - The top's levels check needs a top sign-off run that merges slice `vtr`, whose own run now says PASS.
 - Flat timing across the hierarchy: setup -139.5 ps (the fence request into slice 3, then the ingress ports) and hold
   -64.5 ps (slow) and -30.3 ps (fast) at the slices' flush outputs. The slice's timing views differ from flat timing at
