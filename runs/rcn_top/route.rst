@@ -612,3 +612,11 @@ slice ``vtr`` at its own run's 52.65 mW): VDD 1.03% (7.2 mV) and VSS 0.90% (6.32
 against the top's 1.5% (run 19 eco2: 3.87% and 3.99%). With the slice's own 0.65% and 0.62%, the rails drop 1.68%
 and 1.53% in all against 3% (``scripts/ir_split.py``, ``runs/rcn_top/ir_split.txt``), whose check that the top counts
 each slice at its own run's power needs the top's full run.
+
+The own clock script on run 24 as routed (``scripts/clock_tree.tcl`` on sign-off's extraction of ``base``, with the
+slice ``vtr`` clock reports added at each slice): insertion 928.7 ps and skew 238.5 ps at the slow corner, 624.5 and
+187.6 ps at the fast one, the latest sink a top flop of the reset control (``g_slice[7].slice_q``) behind the root
+delay that matches the top's flops to the slices' registers (against 600 and 100 ps). The slices' trunk alone takes
+565 ps to their pins, about twelve BUFx24 stages on M5 every 80 um at some 48 ps each, and the slice's own tree
+363 ps more. Meeting 600 ps needs a trunk of about 240 ps to the farthest slice: fewer, longer stages on the upper
+layers with a wide rule, and a slice tree without the delay stages at its register root. Neither is in run 24.
