@@ -74,7 +74,7 @@ reason from a report, a review finding or a failing test.
 | top setup and hold, extracted | 0 ps | setup -90.3 ps (267 endpoints, -6.95 ns) at SS, the ingress ports into the slices and 29 arbiter paths; hold -46.5 ps at SS, -27.7 ps at TT and -21.2 ps at FF at the slices' flush outputs (with slice run 11's views: -150.3 and -3.9 ps) | top sign-off of eco2 with slice run 14, `runs/rcn_top/signoff.txt` |
 | top slew, all corners | 320 ps | 30 pins over at SS (7 at TT, 3 at FF), worst 418.6 ps (run 19: 123, 434.5 ps) | as above |
 | top clock: port-register skew, clock slew at TT | 55.6 ps, 60 ps | 56.9 ps (7 of 788 over); 77.5 ps on 1 of 8,227 clock pins | as above |
-| insertion delay and skew, clock port to any register | 600 ps, 100 ps | 938.5 ps and 186.2 ps at the slow corner (621.8 and 125.7 ps fast, to slice 5's registers); the earliest sink is a spare flop that the ECO moved to a leaf clocked earlier (run 19: 936.9 and 132.0 ps) | `make clock-tree` on top eco2 with slice run 14 |
+| insertion delay and skew, clock port to any register | 600 ps, 100 ps | 928.7 ps and 238.5 ps at the slow corner (624.5 and 187.6 ps fast); the slices' trunk takes 565 ps and the slice's tree 363 ps (run 19 eco2: 938.5 and 186.2 ps) | `scripts/clock_tree.tcl` (as `make clock-tree` runs it) on top run 24 as routed, with slice vtr |
 | top static IR drop | 1.5% (its share of 3%) | 1.03% (VDD) and 0.90% (VSS) at slice 7's supply terminals (run 19 eco2: 3.87% and 3.99%); 1.68% and 1.53% with the slice's own drop, against 3% | top sign-off run `--only ir` of run 24 (base) with slice vtr; `scripts/ir_split.py` |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
 | mutants | 26 of 30, 14 of 20 in control | slice 93.3% and 100% of control (run 15 vtr sign-off), top 28 and 17 (the survivors argued equivalent, not proved) | the sign-off runs of slice run 15 vtb and top eco2 |
@@ -125,8 +125,8 @@ Open (each is in `signoff/pending` with its figure):
   faster than those the ECO's hold buffers were sized to (a third ECO round, `make top-eco3`, is written and has not
   run), 30 slew misses at SS (an ingress buffer and arbiter nets), the port registers' clock skew and one flop's
   clock slew (56.9 ps against 55.6; 77.5 ps against 60).
-- The top's clock insertion (938.5 ps against 600) and skew (186.2 ps against 100; the ECO moved spare flops to a
-  leaf clocked earlier, run 19 was 132.0 ps), own script. The top's registers are clocked up to 200 ps after the
+- The top's clock insertion (928.7 ps against 600) and skew (238.5 ps against 100) on run 24 as routed, own script:
+  the slices' trunk takes 565 ps to their pins and the slice's own tree 363 ps more (`runs/rcn_top/route.rst`). The top's registers are clocked up to 200 ps after the
   slices' own registers at the slow corner, which costs the ingress ports setup and gives the flush outputs hold.
 - The IR split's check that the top counts each slice at its own run's power waits for the top's full sign-off run;
   the drops themselves pass on run 24 (top 1.03% and 0.90%, 1.68% and 1.53% in all). The sign-off analysis feeds
