@@ -168,3 +168,45 @@ earliest sink still the spare flop that the first round moved; arbiter reserve -
 the die; flat timing setup -154.8 ps and hold -81.9 ps at the slow corner, with the same unannotated drivers as on
 ``eco``. The scan-shift check ran on ``eco`` (SCAN PASS); the second round adds buffers and moves five clock pins and
 leaves the chains as they were, but the check has not run on ``eco2``.
+
+Run 24, first round (variant ``eco``, slice views of ``vtr``)
+------------------------------------------------------------
+
+``make -o top-final top-eco`` on run 24 (``route.rst``), after ``make -f flow/rcn_top/top.mk top-slice-views`` wrote
+the slice's views from ``vtr/6_final.odb`` one corner a session (its abstract equals the one that run 24 was laid
+out with, line for line), timed on sign-off's extraction of ``base`` at three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (the stage's own timer)
+     - worst setup
+     - setup endpoints failing
+     - worst hold SS, TT, FF
+   * - as routed
+     - -84.9 ps
+     - 52
+     - -3.7, -5.3, -26.9 ps (34 endpoints)
+   * - one spare flop to a leaf 29.5 um away (from 132.3 um); port registers: 800, mean arrival 747.3 ps, 8 more
+       than 45 ps early, one leaf buffer to RVT
+     - -84.9 ps
+     - 52
+     - as above
+   * - slew: 40 nets over 305 ps, 22 resized, 18 left (ports, hold buffers and long repeater wires)
+     - -84.9 ps
+     - 52
+     - as above
+   * - setup repair
+     - -57.0 ps
+     - 14
+     - as above
+   * - hold repair
+     - -57.0 ps
+     - 14
+     - +13.9, +8.7, +5.1 ps
+
+The stage added 79 cells and resized 41. Its detailed route took 1 h 19 min and eight passes (1,512, 173, 168, 55,
+2, 1, 1 and 0 violations, peak 25.1 GB, 8 threads), and so also cleared the 145 that run 24's own route had left.
+The flow's final report reads setup -50.5 ps (TNS -0.25 ns), from ``egress0_ready`` into the clock gate of the first
+egress output (``g_egress[0].u_output.u_gate.u_icg_split10``), hold -17.4 ps on a scan input into slice 7 and slew
+50.7 ps over the limit. Its sign-off run was started when these records were written.
