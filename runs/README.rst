@@ -335,6 +335,16 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - not read
      - run 20 again: the same placement and tree; its global-route repair ended elsewhere (-49.8 against -95.6 ps).
        Restarted from its global route on a later day and stopped in pass 0 for run 24, whose grid it lacks
+   * - top 24, variants base and eco
+     - 0c3da0d
+     - detailed route (145 violations left after 4 passes), then the first ECO round with slice vtr's views, routed
+       clean, GDS
+     - -22.8 placed; -102.4 on the repaired global routes; -77.8 routed (flow); eco -50.5 (flow)
+     - -1.65 routed; eco -0.25 (flow)
+     - -45.7 routed; eco -17.4 (flow)
+     - 0 overflow; eco 0 router violations after 8 passes
+     - not read
+     - M6 straps every 5.4 um beside the slices' supply terminals: sign-off drop 1.03% and 0.90% (was 3.87% and 3.99%)
    * - slice 15, variant vtr
      - 0c3da0d
      - reserve ECO on vtb, GDS and full sign-off run: SIGNOFF PASS, 27 checks
