@@ -27,16 +27,13 @@ slice's skew target. Each ECO routed its changed nets again without a violation.
 says **SIGNOFF PASS** with 27 checks passed (`runs/rcn_slice/signoff.txt`, `runs/rcn_slice/eco.rst`): setup +4.7 ps,
 hold +5.6 ps. Run 15 up to `vtb` was built twice from the committed files with the same figures at every step.
 
-The top's signed-off figures below are still those of run 19 with two rounds of a timing ECO on its routed database
-(variant `eco2`, `runs/rcn_top/eco.rst`). Run 24 (`runs/rcn_top/route.rst`) is laid out again with a grid whose M6
-straps pass beside the slices' supply terminals, which the top's own estimate of the drop there takes from 3.87% to
-1.02%; it is routed, and its first ECO round with the views of slice `vtr` had not finished when these records were
-written. Run 19's layout is unchanged; its GDS was merged again with slice run 14 (`make top-regds`), whose abstract equals run 11's
-line for line, and it is judged with timing views written from slice run 14. Its full `signoff run` ends in SIGNOFF
-OPEN: 24 checks pass, routing, DRC and LVS are clean, and slack, electrical, IR drop, clocks and levels fail only on
-items of the pending list (`runs/rcn_top/signoff.txt`). Setup improved from -150.3 to -90.3 ps with the new slice,
-while hold at the slices' flush outputs fell from -3.9 to -46.5 ps, since the ECO's hold buffers were sized to run
-11's slower clock-to-output arcs.
+The top is run 24 (`runs/rcn_top/route.rst`), laid out again on the RTL of 0c3da0d with a grid whose M6 straps pass
+beside the slices' supply terminals, and the first round of its timing ECO on the routed database (variant `eco`,
+`make -o top-final top-eco`, `runs/rcn_top/eco.rst`), timed with the views of slice `vtr` and merged with its GDS.
+Its full `signoff run -D variant=eco` (`runs/rcn_top/signoff.txt`) passes IR drop (1.03% and 0.90%, against 3.87%
+and 3.99% on run 19), LVS, routing, power, gate-level simulation and the port registers' skew, and stays open on
+setup (-57.7 ps on 16 endpoints), hold (-4.5 ps on one scan input), slew (38 pins at SS) and clock slew (10 pins at
+TT). The ECO's second and third rounds (`make top-eco2`, `top-eco3`) have not run on run 24.
 
 The slice's RTL was frozen at commit 6b29400, with a slice die of 165.888 x 166.320 um (27,590 um²). It changed
 after that for reasons of record: the fence-interlock test failed, so the sweeper's wait at an interlocked set now
@@ -63,17 +60,17 @@ reason from a report, a review finding or a failing test.
 | slice static IR drop | 1.5% (its share of 3%) | 0.65% | as above |
 | slice power, workload | none | 52.7 mW (estimate: typical-only macro views) | as above |
 | stage M reserve for change order 1 | 40 ps | +57.1 ps register to register after extraction (vtb +28.0) | `scripts/group_slack.tcl` (as `make margins` runs it) on slice run 15 vtr |
-| arbiter reserve for change order 2 | 60 ps | -20.0 ps register to register after extraction | `make margins` on top eco2 with slice run 14 views |
+| arbiter reserve for change order 2 | 60 ps | -1.1 ps register to register after extraction (run 19 eco2: -20.0) | `scripts/group_slack.tcl` (as `make margins` runs it) on top run 24 eco with slice vtr's views |
 | flat timing across the hierarchy | 0 ps | func: setup -139.5 ps (the fence request into slice 3, whose top wire and first slice buffer read 600 ps; then the ingress ports) and hold -64.5 ps at the slow corner, hold -30.3 ps at the fast corner (slice 4's flush outputs into its input buffer); shift: hold -2.2 ps; every driver with a load annotated | `make flat-timing` on top eco2 and slice run 14 |
 | scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS (run 15 vtr); top: 36 chains, 54,524 flops, SCAN PASS (eco2) | `make scan-shift-slice`, `make scan-shift-top` |
 | SLVT share | at most 28% | slice 13.13% of 48,242 (run 15 vtr); top 0%; die 10.74% of 430,958 cells with slice run 14 | `scripts/cell_stats.py` |
 | slice utilization | 45% at floorplan | 44.7% at floorplan, 51.5% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
-| top placed slack | -56 ps (5% of the period) | -24.4 ps | top run 19, `runs/rcn_top/route.rst` |
-| top global route | no overflow | 0 after the first pass, and after the route that follows repair | top run 19 |
-| top detailed route | no violation | 0 after seven passes, and 0 after five and four passes on each ECO round's nets; sign-off's routing, DRC and LVS clean | top run 19, variants eco and eco2 and their sign-off runs |
-| top setup and hold, extracted | 0 ps | setup -90.3 ps (267 endpoints, -6.95 ns) at SS, the ingress ports into the slices and 29 arbiter paths; hold -46.5 ps at SS, -27.7 ps at TT and -21.2 ps at FF at the slices' flush outputs (with slice run 11's views: -150.3 and -3.9 ps) | top sign-off of eco2 with slice run 14, `runs/rcn_top/signoff.txt` |
-| top slew, all corners | 320 ps | 30 pins over at SS (7 at TT, 3 at FF), worst 418.6 ps (run 19: 123, 434.5 ps) | as above |
-| top clock: port-register skew, clock slew at TT | 55.6 ps, 60 ps | 56.9 ps (7 of 788 over); 77.5 ps on 1 of 8,227 clock pins | as above |
+| top placed slack | -56 ps (5% of the period) | -22.8 ps | top run 24, `runs/rcn_top/route.rst` |
+| top global route | no overflow | 0 | top run 24 |
+| top detailed route | no violation | 145 left after run 24's four passes; 0 after the first ECO round's eight passes; sign-off's LVS clean | top run 24, variant eco, and its sign-off runs |
+| top setup and hold, extracted | 0 ps | setup -57.7 ps (16 endpoints, -0.36 ns) at SS, egress0_ready into the first egress output's clock gates; hold -4.5 ps at FF on one scan input into slice 7 (run 19 eco2: -90.3 and -46.5 ps) | top sign-off of run 24 eco with slice vtr's views, `runs/rcn_top/signoff.txt` |
+| top slew, all corners | 320 ps | 38 pins over at SS (15 at TT, 13 at FF), worst 370.7 ps (run 19 eco2: 30, 418.6 ps) | as above |
+| top clock: port-register skew, clock slew at TT | 55.6 ps, 60 ps | port skew passes; clock slew 115.2 ps on 10 of 8,227 clock pins (run 19 eco2: 56.9 ps over; 77.5 ps on 1 pin) | as above |
 | insertion delay and skew, clock port to any register | 600 ps, 100 ps | 928.7 ps and 238.5 ps at the slow corner (624.5 and 187.6 ps fast); the slices' trunk takes 565 ps and the slice's tree 363 ps (run 19 eco2: 938.5 and 186.2 ps) | `scripts/clock_tree.tcl` (as `make clock-tree` runs it) on top run 24 as routed, with slice vtr |
 | top static IR drop | 1.5% (its share of 3%) | 1.03% (VDD) and 0.90% (VSS) at slice 7's supply terminals (run 19 eco2: 3.87% and 3.99%); 1.68% and 1.53% with the slice's own drop, against 3% | top sign-off run `--only ir` of run 24 (base) with slice vtr; `scripts/ir_split.py` |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
@@ -85,10 +82,11 @@ reason from a report, a review finding or a failing test.
 Figures that rest on the macros' typical-only timing views are estimates. The slice's figures come from its run 15
 (`runs/rcn_slice/routing.rst`, `runs/rcn_slice/eco.rst`), built from RTL 0c3da0d and the flow of commit aaa2bf9 with
 the threshold-voltage, boundary and reserve ECOs (variant `vtr`), judged with the testbench of 4cd4753; the README's
-own-check figures for the slice were read on sign-off's parasitics of that layout. The top's figures come from its run 19 (`runs/rcn_top/route.rst`),
-built from RTL 3ad2a62 and the flow of commits 896a8f9 and 4227b81 with the views of slice run 11, and the two rounds
-of its timing ECO, commits 60f82cc and 5b795d5 (variant `eco2`, `runs/rcn_top/eco.rst`), merged with slice run 14's GDS
-and judged with its views, the RTL of 0c3da0d and the testbench of 4cd4753.
+own-check figures for the slice were read on sign-off's parasitics of that layout. The top's figures come from its run 24 (`runs/rcn_top/route.rst`), built from RTL 0c3da0d and the
+flow of commits 6c5b734 to 8e7f221 with the views of slice run 15 `base/4_cts`, and the first round of its timing ECO
+(variant `eco`, `runs/rcn_top/eco.rst`) timed with the views of slice `vtr`, merged with `vtr`'s GDS and judged with
+its views and the testbench of 4cd4753, except where a row names run 19 eco2 (built from RTL 3ad2a62 with its two
+ECO rounds, and judged with slice run 14's views).
 
 Closed:
 
@@ -99,9 +97,9 @@ Closed:
 - The slice (run 15) through clock tree, routing, fill and GDS with the pins of run 11, its threshold-voltage,
   boundary and reserve ECOs, and its full sign-off run: SIGNOFF PASS (variant `vtr`); its gate-level simulation
   (24 of 24); its clock skew with the macros' clock pins within 80 ps; stage M's reserve for change order 1.
-- The top through placement, clock tree, a global route without overflow, a detailed route with no violation, fill
-  and GDS (run 19), two rounds of a timing ECO on the routed database (variant `eco2`), its GDS merged with slice run
-  14, and its full sign-off run with slice run 14's views (SIGNOFF OPEN, only listed items fail; routing, DRC and LVS clean; gate-level simulation 24 of 24).
+- The top through placement, clock tree, a global route without overflow, detailed routing, fill and GDS (run 24),
+  the first round of its timing ECO (variant `eco`, routed with no violation), its GDS merged with slice `vtr`, and
+  its full sign-off run with `vtr`'s views; its static IR drop within its 1.5% share (run 24's grid).
 - The slice's timing views with every cell's Liberty (`flow/rcn_top/slice_views.tcl` stops on a cell without one).
 - The top's clock-domain crossings and structure checks (listed crossings, unread write-data bits allowed).
 - The hand-off views of both levels (`make views`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC), built
@@ -113,28 +111,19 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure):
 
-- The arbiters keep -20.0 ps of their 60 ps reserve for change order 2 (top eco2). Two changes to the arbiter's mask (top runs 21 and 22) gained nothing at placement and were
+- The arbiters keep -1.1 ps of their 60 ps reserve for change order 2 (top run 24 eco; run 19 eco2 -20.0 ps). Two changes to the arbiter's mask (top runs 21 and 22) gained nothing at placement and were
   reverted: the arbiter's worst paths run from the input bands through the grant to the far columns, most of
   their delay in wires (`runs/rcn_top/route.rst`).
-- The top has no finished layout against slice run 15: run 24 (run 23's flow with the new grid) is routed
-  (145 router violations left after its four passes, for the ECO rounds to finish), and its ECO rounds (`make
-  top-eco`, `top-eco2`, `top-eco3`, timed with the views of `vtr`) and its sign-off have not finished. The top's
-  figures above are those of run 19 eco2.
-- The top's setup at the ingress ports into the slices and in the arbiters (-90.3 ps at SS; with slice run 11's views
-  -150.3 ps), its hold at the slices' flush outputs (-46.5 ps at SS), since slice run 14's clock-to-output arcs are
-  faster than those the ECO's hold buffers were sized to (a third ECO round, `make top-eco3`, is written and has not
-  run), 30 slew misses at SS (an ingress buffer and arbiter nets), the port registers' clock skew and one flop's
-  clock slew (56.9 ps against 55.6; 77.5 ps against 60).
+- The top's setup (-57.7 ps on 16 endpoints, egress0_ready into the first egress output's clock gates), hold
+  (-4.5 ps at FF on one scan input into slice 7), 38 slew misses at SS and clock slew on 10 clock pins at TT (115.2 ps
+  against 60), on run 24 eco; the ECO's second round (repeaters, far clock pins) and third round have not run on
+  run 24.
 - The top's clock insertion (928.7 ps against 600) and skew (238.5 ps against 100) on run 24 as routed, own script:
   the slices' trunk takes 565 ps to their pins and the slice's own tree 363 ps more (`runs/rcn_top/route.rst`). The top's registers are clocked up to 200 ps after the
   slices' own registers at the slow corner, which costs the ingress ports setup and gives the flush outputs hold.
-- The IR split's check that the top counts each slice at its own run's power waits for the top's full sign-off run;
-  the drops themselves pass on run 24 (top 1.03% and 0.90%, 1.68% and 1.53% in all). The sign-off analysis feeds
-  each slice's current in at one terminal, and run 19's M6 straps had passed 4.1 um from the south row's; run 24's
-  grid puts a strap of each net 0.336 um from every terminal.
-- The top's levels check needs a top sign-off run that merges slice `vtr`, whose own run now says PASS.
-- Flat timing across the hierarchy: setup -139.5 ps (the fence request into slice 3, then the ingress ports) and hold
-  -64.5 ps (slow) and -30.3 ps (fast) at the slices' flush outputs. The slice's timing views differ from flat timing at
+- Flat timing across the hierarchy, last run on top run 19 eco2 with slice run 14 (not yet on run 24 eco with
+  `vtr`): setup -139.5 ps (the fence request into slice 3, then the ingress ports) and hold -64.5 ps (slow) and
+  -30.3 ps (fast) at the slices' flush outputs. The slice's timing views differ from flat timing at
   the slice's ports (one late arc a pin, checks without the slice's own OCV), so the view-based sign-off is not the
   last word at the slice boundary.
 - Four streams in one set on all eight slices at once stall (the bench runs that pattern on half the slices).
