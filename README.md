@@ -62,7 +62,7 @@ reason from a report, a review finding or a failing test.
 | stage M reserve for change order 1 | 40 ps | +57.1 ps register to register after extraction (vtb +28.0) | `scripts/group_slack.tcl` (as `make margins` runs it) on slice run 15 vtr |
 | arbiter reserve for change order 2 | 60 ps | -1.1 ps register to register after extraction (run 19 eco2: -20.0) | `scripts/group_slack.tcl` (as `make margins` runs it) on top run 24 eco with slice vtr's views |
 | flat timing across the hierarchy | 0 ps | func: setup -139.5 ps (the fence request into slice 3, whose top wire and first slice buffer read 600 ps; then the ingress ports) and hold -64.5 ps at the slow corner, hold -30.3 ps at the fast corner (slice 4's flush outputs into its input buffer); shift: hold -2.2 ps; every driver with a load annotated | `make flat-timing` on top eco2 and slice run 14 |
-| scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS (run 15 vtr); top: 36 chains, 54,524 flops, SCAN PASS (eco2) | `make scan-shift-slice`, `make scan-shift-top` |
+| scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS (run 15 vtr); top: 36 chains, 54,524 flops, SCAN PASS on run 19 eco2; on run 24 eco the simulation had not ended after 45 minutes | `make scan-shift-slice`, `make scan-shift-top` |
 | SLVT share | at most 28% | slice 13.13% of 48,242 (run 15 vtr); top 0%; die 10.74% of 430,958 cells with slice run 14 | `scripts/cell_stats.py` |
 | slice utilization | 45% at floorplan | 44.7% at floorplan, 51.5% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
 | top placed slack | -56 ps (5% of the period) | -22.8 ps | top run 24, `runs/rcn_top/route.rst` |
@@ -72,9 +72,9 @@ reason from a report, a review finding or a failing test.
 | top slew, all corners | 320 ps | 38 pins over at SS (15 at TT, 13 at FF), worst 370.7 ps (run 19 eco2: 30, 418.6 ps) | as above |
 | top clock: port-register skew, clock slew at TT | 55.6 ps, 60 ps | port skew passes; clock slew 115.2 ps on 10 of 8,227 clock pins (run 19 eco2: 56.9 ps over; 77.5 ps on 1 pin) | as above |
 | insertion delay and skew, clock port to any register | 600 ps, 100 ps | 928.7 ps and 238.5 ps at the slow corner (624.5 and 187.6 ps fast); the slices' trunk takes 565 ps and the slice's tree 363 ps (run 19 eco2: 938.5 and 186.2 ps) | `scripts/clock_tree.tcl` (as `make clock-tree` runs it) on top run 24 as routed, with slice vtr |
-| top static IR drop | 1.5% (its share of 3%) | 1.03% (VDD) and 0.90% (VSS) at slice 7's supply terminals (run 19 eco2: 3.87% and 3.99%); 1.68% and 1.53% with the slice's own drop, against 3% | top sign-off run `--only ir` of run 24 (base) with slice vtr; `scripts/ir_split.py` |
+| top static IR drop | 1.5% (its share of 3%) | 1.03% (VDD) and 0.90% (VSS) at slice 7's supply terminals (run 19 eco2: 3.87% and 3.99%); 1.68% and 1.53% with the slice's own drop, against 3%, each slice at its own run's 52.65 mW | top sign-off of run 24 eco with slice vtr; `scripts/ir_split.py` |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | slice 93.3% and 100% of control (run 15 vtr sign-off), top 28 and 17 (the survivors argued equivalent, not proved) | the sign-off runs of slice run 15 vtb and top eco2 |
+| mutants | 26 of 30, 14 of 20 in control | slice 93.3% and 100% of control (run 15 vtr sign-off), top 28 of 30 and 17 of 20 (run 24 eco sign-off; the survivors argued equivalent, not proved) | the sign-off runs of slice run 15 vtr and top run 24 eco |
 | coverage | 90% of lines and branches | slice 98.8% and 98.3%, top 99.1% and 98.5% | the same runs |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 | slice cells | about 26,000 (estimate) | 32,034 logic cells at synthesis, HOT_ENTRIES 4 | slice sign-off of run 14 |
@@ -117,7 +117,9 @@ Open (each is in `signoff/pending` with its figure):
 - The top's setup (-57.7 ps on 16 endpoints, egress0_ready into the first egress output's clock gates), hold
   (-4.5 ps at FF on one scan input into slice 7), 38 slew misses at SS and clock slew on 10 clock pins at TT (115.2 ps
   against 60), on run 24 eco; the ECO's second round (repeaters, far clock pins) and third round have not run on
-  run 24.
+  run 24. The sign-off run's DRC ran on the GDS merged with slice `vtb` and failed its cell comparison; the deck's
+  run on the GDS merged with `vtr` was started at the end of the session, and the record check still compares with
+  run 19 eco2's figures (a run with `--record` updates them). The top's scan shift on run 24 eco has not ended.
 - The top's clock insertion (928.7 ps against 600) and skew (238.5 ps against 100) on run 24 as routed, own script:
   the slices' trunk takes 565 ps to their pins and the slice's own tree 363 ps more (`runs/rcn_top/route.rst`). The top's registers are clocked up to 200 ps after the
   slices' own registers at the slow corner, which costs the ingress ports setup and gives the flush outputs hold.
