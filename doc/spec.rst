@@ -757,7 +757,11 @@ logic, and those registers hang on leaves that the tree put up to 35 ps ahead of
 boundary ECO therefore gives each merge register that still misses setup a clock buffer of its own on its leaf
 (useful skew): the register's outputs keep the stage M reserve, its inputs the hold margin, and its clock
 arrives no later than the slice's latest flop, so the slice's skew does not grow. Slice run 15 moved 27 of the
-32 merge registers behind 12 such buffers.
+32 merge registers behind 12 such buffers (variant ``vtb``). A second round on ``vtb`` (variant ``vtr``), timed on
+the extraction of the first round's wires, moved the registers of the failing paths to SLVT, which the first round
+had missed, and let five merge registers be clocked up to 72 ps after the slice's earliest clock arrival, inside
+its 80 ps skew target: the slice's skew is 70.9 ps at the slow corner, setup +4.7 ps and stage M's reserve
++57.1 ps after extraction.
 
 Change orders
 -------------
