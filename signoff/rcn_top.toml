@@ -2,7 +2,7 @@ include = "signoff/rcn_top.limits.toml"
 design = "designs/rcn_top.json"
 patience = 4
 
-# the layout under judgement: eco3, the third ECO round on the routed base (the boundary ECO with slice vtb)
+# the layout under judgement: eco3, the third ECO round on the routed base, timed with the current slice views
 # (-D variant=eco2, eco or base for the earlier layouts)
 [vars]
 variant = "eco3"
