@@ -62,7 +62,7 @@ reason from a report, a review finding or a failing test.
 | stage M reserve for change order 1 | 40 ps | +57.1 ps register to register after extraction (vtb +28.0) | `scripts/group_slack.tcl` (as `make margins` runs it) on slice run 15 vtr |
 | arbiter reserve for change order 2 | 60 ps | -1.1 ps register to register after extraction (run 19 eco2: -20.0) | `scripts/group_slack.tcl` (as `make margins` runs it) on top run 24 eco with slice vtr's views |
 | flat timing across the hierarchy | 0 ps | func: setup -139.5 ps (the fence request into slice 3, whose top wire and first slice buffer read 600 ps; then the ingress ports) and hold -64.5 ps at the slow corner, hold -30.3 ps at the fast corner (slice 4's flush outputs into its input buffer); shift: hold -2.2 ps; every driver with a load annotated | `make flat-timing` on top eco2 and slice run 14 |
-| scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS (run 15 vtr); top: 36 chains, 54,524 flops, SCAN PASS on run 19 eco2; on run 24 eco the simulation had not ended after 45 minutes | `make scan-shift-slice`, `make scan-shift-top` |
+| scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS (run 15 vtr); top: 36 chains, 54,524 flops, SCAN PASS (run 24 eco) | `make scan-shift-slice`, `make scan-shift-top` |
 | SLVT share | at most 28% | slice 13.13% of 48,242 (run 15 vtr); top 0%; die 10.74% of 430,958 cells with slice run 14 | `scripts/cell_stats.py` |
 | slice utilization | 45% at floorplan | 44.7% at floorplan, 51.5% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
 | top placed slack | -56 ps (5% of the period) | -22.8 ps | top run 24, `runs/rcn_top/route.rst` |
@@ -117,9 +117,9 @@ Open (each is in `signoff/pending` with its figure):
 - The top's setup (-57.7 ps on 16 endpoints, egress0_ready into the first egress output's clock gates), hold
   (-4.5 ps at FF on one scan input into slice 7), 38 slew misses at SS and clock slew on 10 clock pins at TT (115.2 ps
   against 60), on run 24 eco; the ECO's second round (repeaters, far clock pins) and third round have not run on
-  run 24. The sign-off run's DRC ran on the GDS merged with slice `vtb` and failed its cell comparison; the deck's
-  run on the GDS merged with `vtr` was started at the end of the session, and the record check still compares with
-  run 19 eco2's figures (a run with `--record` updates them). The top's scan shift on run 24 eco has not ended.
+  run 24. The full run's DRC and LVS read the GDS merged with slice `vtb`; on the GDS merged again with `vtr`, LVS and
+  the deck pass (`--only lvs,levels`, `--only drc`). The record check still compares with run 19 eco2's figures (a
+  run with `--record` updates them).
 - The top's clock insertion (928.7 ps against 600) and skew (238.5 ps against 100) on run 24 as routed, own script:
   the slices' trunk takes 565 ps to their pins and the slice's own tree 363 ps more (`runs/rcn_top/route.rst`). The top's registers are clocked up to 200 ps after the
   slices' own registers at the slow corner, which costs the ingress ports setup and gives the flush outputs hold.
