@@ -8,7 +8,16 @@
 #   2. cells on register-to-register paths into the arbiters whose slack is under ECO_ARBITER_RESERVE, and on any
 #      other path under ECO_SETUP_MARGIN, move to SLVT, with hold kept at every corner;
 #   3. buffered nets on failing paths whose slew is over ECO_SPLIT_SLEW are split in two by location;
-#   4. setup by sizing, then hold buffers;
+#   4. setup by sizing;
+#   5. arbiter registers still under their reserve move behind a clock buffer of their own on their leaf
+#      (ECO_LATE_CLOCK_CELL, none when unset), within the reserve of their outputs, the hold margin of their
+#      inputs and the latest clock arrival of the top's own registers;
+#   6. register and clock-gate clock pins over ECO_FAR_CLOCK_SLEW (ps, at the worst corner; none when unset) get a
+#      buffer of their own (ECO_FAR_CLOCK_CELL) halfway between their leaf buffer and them, where their inputs'
+#      setup and hold and their outputs' setup keep ECO_FAR_CLOCK_ROOM over the margins after the clock shift
+#      that the buffer is estimated to make;
+#   7. hold buffers.
+# ECO_ROOT_REMOVE may be empty or unset: with the views of slice vtr the top's root delay stays as built.
 # Only new and resized cells are legalized, and every net whose pins changed or moved is routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -68,7 +77,8 @@ proc rcn_output_net {inst} {
 
 # 1. the top's clock root
 set removed 0
-foreach name $::env(ECO_ROOT_REMOVE) {
+set root_remove [expr {[info exists ::env(ECO_ROOT_REMOVE)] ? $::env(ECO_ROOT_REMOVE) : ""}]
+foreach name $root_remove {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 981 "no clock root buffer $name"
@@ -261,6 +271,277 @@ set paths [find_timing_paths -path_delay max -from [all_registers -clock_pins] -
   -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
 utl::info FLW 986 "arbiter register paths: worst slack [format %.1f [get_property [lindex $paths 0] slack]] ps against\
   a reserve of $reserve ps"
+
+# 5. later capture clocks for arbiter registers still under the reserve. On run 24 eco the 45 arbiter endpoints
+# under 60 ps were all offer copies of the columns, whose own outputs (into the winner registers) kept 250 to 450 ps.
+proc rcn_clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc rcn_launch_slack {clock_pin} {
+  set paths [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set late_moved 0
+if {[info exists ::env(ECO_LATE_CLOCK_CELL)] && $::env(ECO_LATE_CLOCK_CELL) ne ""} {
+  # the latest clock arrival among the top's own flops (the slices and the clock gates aside)
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    set owner [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$owner getMaster] isBlock]} {
+      continue
+    }
+    set arrival [rcn_clock_arrival $pin]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  # The new clock nets have no wire load until sign-off extracts them, so their buffers read early here (on the
+  # slice's vtb a moved register with 45 ps of room at its outputs kept 28 ps after extraction):
+  # ECO_LATE_CLOCK_GUARD (ps) asks that much more room at the outputs and at the inputs' hold.
+  set late_guard [expr {[info exists ::env(ECO_LATE_CLOCK_GUARD)] ? $::env(ECO_LATE_CLOCK_GUARD) : 0}]
+  set late_leaves [dict create]
+  foreach pin $arbiter_ends {
+    set d_setup [get_property $pin slack_max]
+    if {$d_setup >= $reserve} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set clock_pin [get_pins $name/CLK]
+    set q_room [expr {[rcn_launch_slack $clock_pin] - $reserve - $late_guard}]
+    set hold_room [expr {[get_property $pin slack_min] - $hold_margin - $late_guard}]
+    set skew_room [expr {$latest - [rcn_clock_arrival $clock_pin]}]
+    set room [expr {min($q_room, $hold_room, $skew_room)}]
+    utl::info FLW 987 "late clock: $name setup [format %.1f $d_setup], room [format %.1f $room]\
+      (outputs [format %.1f $q_room], hold [format %.1f $hold_room], skew [format %.1f $skew_room])"
+    if {$room < 5.0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend late_leaves [$leaf getName] $inst
+  }
+  # ECO_LATE_CLOCK_CELL lists the buffers from the slowest, each as CELL or CELL:STAGES (that many in series): a
+  # register whose room the delay exceeds goes back to its leaf and is tried again behind the next entry
+  set late_index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^late_clk_eco_([0-9]+)$} [$inst getName] -> number]} {
+      set late_index [expr {max($late_index, $number + 1)}]
+    }
+  }
+  foreach late_entry $::env(ECO_LATE_CLOCK_CELL) {
+    lassign [split $late_entry :] late_cell stages
+    if {$stages eq ""} {
+      set stages 1
+    }
+    set late_master [$db findMaster $late_cell]
+    if {$late_master eq "NULL"} {
+      utl::error FLW 988 "no master $late_cell for the arbiter registers' clock buffers"
+    }
+    set retry [dict create]
+    dict for {leaf_name flops} $late_leaves {
+      set leaf [$block findNet $leaf_name]
+      set sum_x 0
+      set sum_y 0
+      foreach inst $flops {
+        lassign [rcn_iterm_center [$inst findITerm CLK]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $flops]}]
+      set y [expr {$sum_y / [llength $flops]}]
+      set buffers {}
+      set nets {}
+      set input $leaf
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $late_master late_clk_eco_$late_index]
+        set net [odb::dbNet_create $block late_clknet_eco_$late_index]
+        incr late_index
+        $net setSigType CLOCK
+        foreach iterm [$buffer getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $input
+          } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+          }
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        lappend nets $net
+        set input $net
+      }
+      foreach inst $flops {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $input
+      }
+      set kept 0
+      foreach inst $flops {
+        set clock_pin [get_pins [rcn_pin [$inst findITerm CLK]]]
+        set d_pin [get_pins [rcn_pin [$inst findITerm D]]]
+        if {[rcn_launch_slack $clock_pin] < $reserve + $late_guard
+            || [get_property $d_pin slack_min] < $hold_margin + $late_guard
+            || [rcn_clock_arrival $clock_pin] > $latest} {
+          [$inst findITerm CLK] disconnect
+          [$inst findITerm CLK] connect $leaf
+          dict lappend retry $leaf_name $inst
+          utl::info FLW 987 "late clock: [$inst getName] back on $leaf_name from $late_entry"
+        } else {
+          incr kept
+        }
+      }
+      if {$kept == 0} {
+        foreach buffer $buffers {
+          odb::dbInst_destroy $buffer
+        }
+        foreach net $nets {
+          odb::dbNet_destroy $net
+        }
+      } else {
+        incr late_moved $kept
+        utl::info FLW 987 "late clock: [llength $buffers] x $late_cell on $leaf_name drive $kept arbiter registers"
+      }
+    }
+    set late_leaves $retry
+  }
+  utl::info FLW 987 "late clock: latest flop clock arrival [format %.1f $latest] ps, $late_moved arbiter registers moved"
+  set paths [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to $arbiter_ends \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  utl::info FLW 986 "arbiter register paths after the late clocks: worst slack\
+    [format %.1f [get_property [lindex $paths 0] slack]] ps against a reserve of $reserve ps"
+}
+rcn_report "after later capture clocks for $late_moved arbiter registers"
+
+# 6. clock pins far from their leaf buffer. The second round moved such pins to a nearer leaf of matching arrival
+# where one existed; on run 24 eco the fence tracker's slice requests, the core reset synchronizer, a reset-control
+# flop and some clock gates still read 60 to 120 ps at the worst corner. Pins of one leaf within 20 um of each
+# other share a buffer, placed halfway between the leaf buffer and their centre, so that each half of the old wire
+# has a driver.
+# The edited clock nets have no wire load in this timer until sign-off extracts them again, so after the edit it
+# reads their registers' clocks early, by as much as the old wire's delay (a fence request's capture 45 ps early
+# in a trial on eco). The move is judged before the edit instead: a buffer of delay B halfway along a wire of delay
+# W (the pin's clock arrival less its leaf buffer's output, as extracted) gives two wires of about W/4 each, so the
+# clock moves by about B - W/2. A register moves only if its inputs' setup can lose the earlier part of that, its
+# inputs' hold and its outputs' setup the later part, and each still keeps ECO_FAR_CLOCK_ROOM (ps) over the margins.
+# B is taken as ECO_FAR_CLOCK_DELAY (ps).
+set slew_moved 0
+if {[info exists ::env(ECO_FAR_CLOCK_SLEW)] && $::env(ECO_FAR_CLOCK_SLEW) ne ""} {
+  set slew_master [$db findMaster $::env(ECO_FAR_CLOCK_CELL)]
+  if {$slew_master eq "NULL"} {
+    utl::error FLW 989 "no master $::env(ECO_FAR_CLOCK_CELL) for the far clock pins' buffers"
+  }
+  set far_room $::env(ECO_FAR_CLOCK_ROOM)
+  set slew_groups [dict create]
+  set slew_left 0
+  # flops and clock gates alike
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $::env(ECO_FAR_CLOCK_SLEW)} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set leaf [$iterm getNet]
+    if {$leaf eq "NULL" || [$leaf getFirstOutput] eq "NULL" || [string match late_clknet_eco_* [$leaf getName]]} {
+      continue
+    }
+    set setup 1e6
+    set hold 1e6
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && $other ne $iterm && [$other getNet] ne "NULL" && [[$other getNet] getSigType] ne "CLOCK"} {
+        set other_pin [get_pins -quiet [rcn_pin $other]]
+        if {$other_pin ne ""} {
+          set setup [expr {min($setup, [get_property $other_pin slack_max])}]
+          set hold [expr {min($hold, [get_property $other_pin slack_min])}]
+        }
+      }
+    }
+    set launch [rcn_launch_slack $pin]
+    set driver_pin [get_pins [rcn_pin [$leaf getFirstOutput]]]
+    set wire [expr {[rcn_clock_arrival $pin] - [rcn_clock_arrival $driver_pin]}]
+    set shift [expr {$::env(ECO_FAR_CLOCK_DELAY) - $wire / 2.0}]
+    set later [expr {max(0.0, $shift)}]
+    set earlier [expr {max(0.0, -$shift)}]
+    set text "[get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps on [$leaf getName], wire\
+      [format %.1f $wire] ps, clock shift [format %.1f $shift] ps: inputs' setup [format %.1f $setup], hold\
+      [format %.1f $hold], outputs' setup [format %.1f $launch] ps"
+    if {$setup - $earlier < $setup_margin + $far_room || $hold - $later < $hold_margin + $far_room
+        || $launch - $later < $setup_margin + $far_room} {
+      utl::info FLW 990 "clock slew: left, $text"
+      incr slew_left
+      continue
+    }
+    utl::info FLW 990 "clock slew: $text"
+    dict lappend slew_groups [$leaf getName] $iterm
+  }
+  set slew_index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^slew_clk_eco_([0-9]+)$} [$inst getName] -> number]} {
+      set slew_index [expr {max($slew_index, $number + 1)}]
+    }
+  }
+  dict for {leaf_name iterms} $slew_groups {
+    set leaf [$block findNet $leaf_name]
+    lassign [rcn_iterm_center [$leaf getFirstOutput]] dx dy
+    # clusters of pins within 20 um of the cluster's first pin
+    set clusters {}
+    foreach iterm $iterms {
+      lassign [rcn_iterm_center $iterm] x y
+      set placed 0
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        set first [lindex $clusters $i 0]
+        lassign [rcn_iterm_center $first] fx fy
+        if {abs($fx - $x) + abs($fy - $y) <= 20000} {
+          lset clusters $i [concat [lindex $clusters $i] [list $iterm]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $iterm]
+      }
+    }
+    foreach cluster $clusters {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $cluster {
+        lassign [rcn_iterm_center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set cx [expr {$sum_x / [llength $cluster]}]
+      set cy [expr {$sum_y / [llength $cluster]}]
+      set buffer [odb::dbInst_create $block $slew_master slew_clk_eco_$slew_index]
+      set net [odb::dbNet_create $block slew_clknet_eco_$slew_index]
+      incr slew_index
+      $net setSigType CLOCK
+      foreach bterm [$buffer getITerms] {
+        if {[$bterm isInputSignal]} {
+          $bterm connect $leaf
+        } elseif {[$bterm isOutputSignal]} {
+          $bterm connect $net
+        }
+      }
+      $buffer setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
+      $buffer setPlacementStatus PLACED
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr slew_moved [llength $cluster]
+      utl::info FLW 990 "clock slew: [$buffer getName] on $leaf_name drives [llength $cluster] clock pins"
+    }
+  }
+  utl::info FLW 990 "clock slew: $slew_moved clock pins moved, $slew_left left for want of room"
+}
+rcn_report "after buffers for $slew_moved far clock pins (their clock nets not yet extracted)"
+
+# 7. hold
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 rcn_report "hold repaired"
 report_checks -path_delay max -format end -group_path_count 20

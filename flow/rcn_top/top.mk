@@ -120,16 +120,20 @@ top-eco2: top-eco
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO2_VARIANT) do-6_report do-gds || exit 1; \
 	ECO_DATABASE=$(TOP_ECO2_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
-# a third round on eco2 for the slices' boundary ECO (slice variant vtb): timed on sign-off's extraction of eco2
-# (the top's own wires are those of eco2) with the slice views in $(SLICE_VIEWS). Three of the top's eight root
-# delay buffers go, arbiter paths under their reserve and failing paths move to SLVT (which the top's own cell
-# set leaves out, so the three steps load it), and setup and hold are repaired (flow/rcn_top/eco_boundary.tcl)
+# a third round on eco2 for the arbiters' reserve and the last failing paths: timed on sign-off's extraction of
+# eco2 (the top's own wires are those of eco2) with the slice views in $(SLICE_VIEWS) (slice vtr). Arbiter paths
+# under their reserve and failing paths move to SLVT (which the top's own cell set leaves out, so the three steps
+# load it), setup is repaired, arbiter registers still under the reserve get a later clock of their own, clock
+# pins far from their leaf buffer get a buffer halfway to it, and hold
+# is repaired (flow/rcn_top/eco_boundary.tcl). The top's root delay stays as built: removing three of its buffers
+# served slice vtb's ingress budgets, which slice vtr's views no longer need.
 TOP_ECO3_VARIANT ?= eco3
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_ECO3_VARIANT)
 TOP_ECO2_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_eco2_spef
 TOP_ECO3_VT = 'ASAP7_USE_VT=LVT RVT SLVT'
-TOP_ECO3_ARGS = ECO_ROOT_REMOVE='top_clk_delay_0 top_clk_delay_1 top_clk_delay_2' ECO_ARBITER_RESERVE=65 ECO_SETUP_MARGIN=5 \
-	ECO_SPLIT_SLEW=150 \
+TOP_ECO3_ARGS = ECO_ARBITER_RESERVE=65 ECO_SETUP_MARGIN=5 \
+	ECO_SPLIT_SLEW=150 'ECO_LATE_CLOCK_CELL=BUFx2_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L' ECO_LATE_CLOCK_GUARD=15 \
+	ECO_FAR_CLOCK_SLEW=60 ECO_FAR_CLOCK_CELL=BUFx6f_ASAP7_75t_R ECO_FAR_CLOCK_ROOM=10 ECO_FAR_CLOCK_DELAY=20 \
 	ECO_HOLD_MARGIN=5 ECO_VT_ROUNDS=6 DETAILED_ROUTE_END_ITERATION=20 'CORNERS=slow typ fast' \
 	'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcn_slice_typ.lib'
 

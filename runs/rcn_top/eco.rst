@@ -209,4 +209,83 @@ The stage added 79 cells and resized 41. Its detailed route took 1 h 19 min and 
 2, 1, 1 and 0 violations, peak 25.1 GB, 8 threads), and so also cleared the 145 that run 24's own route had left.
 The flow's final report reads setup -50.5 ps (TNS -0.25 ns), from ``egress0_ready`` into the clock gate of the first
 egress output (``g_egress[0].u_output.u_gate.u_icg_split10``), hold -17.4 ps on a scan input into slice 7 and slew
-50.7 ps over the limit. Its sign-off run was started when these records were written.
+50.7 ps over the limit. Its full sign-off run (without ``--record``) passed 23 checks and stayed open on setup
+(-57.7 ps on 16 endpoints, the same ``egress0_ready`` paths), hold (-4.5 ps at FF on one scan input), slew (38
+pins at SS) and clock slew (10 pins at TT, 115.2 ps); its LVS and DRC failed on the GDS merged with slice ``vtb``
+and passed on the GDS merged again with ``vtr``.
+
+Own checks on ``eco`` with slice ``vtr`` (sign-off's netlists and extraction of both levels): the arbiter reserve
+reads -1.1 ps (``make margins``). Of the 1,560 arbiter endpoints, 45 are under 60 ps, all of them offer copies in
+the columns (or one offer register), whose own outputs into the winner registers keep 250 to 450 ps; the worst
+runs from an offer register through the round robin's grant into column 2, with a ``BUFx2`` driving 35.6 fF at 237
+ps of slew on its last stretch. Flat timing (``make flat-timing``, ``flat_timing.txt``): setup -95.2 ps at the slow
+corner on ``egress0_ready`` into the egress output's clock gates, then the ingress ports into the slices' ingress
+head registers (-68.5 ps, ``ingress4_data[236]``); hold -2.0 ps at the slow corner (slice 5's flush output into its
+input buffer) and -11.6 ps at the fast corner (the slice timeout registers into slice 4); shift passes at the slow
+corner (hold +85.0 ps at the slice pins).
+
+Run 24, second round (variant ``eco2``)
+--------------------------------------
+
+``make -o top-final -o top-eco top-eco2`` (8 threads), timed on sign-off's extraction of ``eco`` (copied from its
+full sign-off run) with the views of slice ``vtr``. As routed the stage's timer read setup -58.4 ps (16 endpoints)
+and hold -6.3 ps at the fast corner. It moved 13 clock pins (four counter clock gates of the register block, the reset
+synchronizer, three egress clock gates among them) to nearer leaves clocked within 10 ps of their own, which left
+hold at -20.1 ps until repair; sized 2 of 17 nets over 305 ps of slew and gave the other 15 a ``BUFx12f`` repeater
+each; and repaired hold to +16.4, +8.7 and +5.0 ps at the slow, typical and fast corners. Setup stayed at -65.8 ps
+(14 endpoints) in the stage's timer, whose new nets have no wire load: ``egress0_ready`` into the egress output's 25
+clock-gate enables, which one ``BUFx16f`` drives, is left for the third round. It added 90 cells and resized 13;
+wires were destroyed on 112 nets, and the detailed route took 49 minutes and five passes (899, 41, 23, 10 and 0
+violations, peak 24.7 GB). The flow's final report reads setup -51.1 ps (TNS -0.26 ns) and hold -4.4 ps.
+
+
+Run 24, third round (variant ``eco3``)
+-------------------------------------
+
+``make -o top-final -o top-eco -o top-eco2 top-eco3`` (8 threads), timed on sign-off's extraction of ``eco2``
+(``signoff run -D variant=eco2 --only parasitics``) with the views of slice ``vtr``
+(``flow/rcn_top/eco_boundary.tcl``). The top's root delay stays as built this time: the removal of three of its
+buffers had been written for slice ``vtb``'s ingress budgets, and on ``eco`` with ``vtr``'s views hold and the
+ingress ports already passed. Two steps are new: arbiter registers still under the reserve after sizing get a later
+clock from a buffer of their own (the slice's merge-register step), and register and clock-gate clock pins over 60
+ps of slew get a buffer halfway between their leaf buffer and them. The second step is judged before the edit, on
+the extracted wire's delay, since the edited clock nets have no wire load in the stage's timer until sign-off
+extracts them again: in a dry run on ``eco`` that judged it after the edit, a fence request's capture clock read 45
+ps early and its setup -38.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (the stage's own timer)
+     - worst setup
+     - setup endpoints failing
+     - worst hold
+   * - as routed
+     - -55.9 ps
+     - 18
+     - +1.6 ps
+   * - 139 cells to SLVT on 51 arbiter paths under 65 ps and 22 failing paths, 4 taken back for hold
+     - -20.5 ps
+     - 2
+     - +1.6 ps
+   * - two buffered nets split by location: ``g_egress[0].u_merge.advance`` (13 of 25 clock-gate enables to a copy
+       of its buffer) and ``net11109`` (8 of 18)
+     - +5.1 ps
+     - 0
+     - +1.6 ps
+   * - setup sizing (nothing left to size); arbiter register paths +83.4 ps against the 65 ps asked, so no
+       arbiter register needed a later clock
+     - +5.1 ps
+     - 0
+     - +1.6 ps
+   * - 13 clock pins behind eight new ``BUFx6f`` buffers (four fence requests, the first stage of the core reset
+       synchronizer, a reset-control flop, two offer copies, five egress and arbiter clock gates); 8 left for want
+       of room (the synchronizer's second stage, hold 13.2 ps; fence request 0, setup 10.0 ps; four offer registers
+       and fence requests 3 and 4, hold 14 to 23 ps)
+     - +1.3 ps
+     - 0
+     - -14.9 ps (unextracted clock nets)
+   * - hold repair
+     - +1.3 ps
+     - 0
+     - +5.1 ps
