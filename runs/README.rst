@@ -345,6 +345,17 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - 0 overflow; eco 0 router violations after 8 passes
      - not read
      - M6 straps every 5.4 um beside the slices' supply terminals: sign-off drop 1.03% and 0.90% (was 3.87% and 3.99%)
+   * - top 24, variants eco2 and eco3
+     - 0c3da0d
+     - second and third ECO rounds with slice vtr's views, each routed clean, GDS and full sign-off run of eco3
+       (SIGNOFF FAIL, 26 checks pass; slack and clocks fail, electrical open)
+     - eco2 -51.1 (flow); eco3 -41.5 at sign-off (8 endpoints)
+     - eco3 -0.14 at sign-off
+     - eco3 +1.3 at sign-off, met at every corner
+     - 0 router violations after 5 (eco2) and 6 (eco3) passes
+     - 52,307 (136 SLVT)
+     - SLVT, sizing and a split enable net take egress0_ready's paths; the arbiters keep +83.8 ps of 60; halfway
+       clock buffers fix 8 of 10 clock-slew pins but put four fence requests outside the port-register skew
    * - slice 15, variant vtr
      - 0c3da0d
      - reserve ECO on vtb, GDS and full sign-off run: SIGNOFF PASS, 27 checks

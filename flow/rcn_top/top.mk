@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-grid-estimate top-eco top-eco2 top-eco3 top-regds top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
+.PHONY: top-grid-estimate top-eco top-eco2 top-eco3 top-eco4 top-regds top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
 
 # slice abstract, one corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -151,6 +151,34 @@ top-eco3: top-eco2
 	$(TOP_ORFS) $(TOP_ECO3_VT) FLOW_VARIANT=$(TOP_ECO3_VARIANT) do-6_report do-gds || exit 1; \
 	ECO_DATABASE=$(TOP_ECO3_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
+# a fourth round on eco3, timed on sign-off's extraction of eco3 (the full sign-off run's, in
+# build/signoff/rcn_top_eco3_spef): the third round's split nets had no wire load in its timer, and one input
+# buffer's clock-gate enables (an AND3x1 behind the split) read -41.5 ps once extracted. This round splits nothing
+# (ECO_SPLIT_SLEW far above any slew), moves failing paths to SLVT with a setup margin of 10 ps, sizes, tries the
+# far clock pins again and repairs hold.
+TOP_ECO4_VARIANT ?= eco4
+TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_ECO4_VARIANT)
+TOP_ECO3_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_eco3_spef
+TOP_ECO4_ARGS = ECO_ARBITER_RESERVE=65 ECO_SETUP_MARGIN=10 ECO_SPLIT_SLEW=100000 \
+	'ECO_LATE_CLOCK_CELL=BUFx2_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L' ECO_LATE_CLOCK_GUARD=15 \
+	ECO_FAR_CLOCK_SLEW=60 ECO_FAR_CLOCK_CELL=BUFx6f_ASAP7_75t_R ECO_FAR_CLOCK_ROOM=10 ECO_FAR_CLOCK_DELAY=20 \
+	ECO_HOLD_MARGIN=5 ECO_VT_ROUNDS=6 DETAILED_ROUTE_END_ITERATION=20 'CORNERS=slow typ fast' \
+	'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcn_slice_typ.lib'
+
+top-eco4: top-eco3
+	@if [ -f $(TOP_ECO4_RESULTS)/6_final.gds ] && [ $(TOP_ECO4_RESULTS)/6_final.gds -nt $(TOP_ECO3_RESULTS)/6_final.odb ] \
+		&& [ $(TOP_ECO4_RESULTS)/6_final.gds -nt $(RCN_ROOT)/flow/rcn_top/eco_boundary.tcl ] \
+		&& [ $(TOP_ECO4_RESULTS)/6_final.gds -nt $(SLICE_VIEWS)/rcn_slice_slow.lib ]; then \
+		echo "top-eco4: $(TOP_ECO4_RESULTS) is newer than eco3, the ECO script and the slice views"; exit 0; fi; \
+	if [ ! -f $(TOP_ECO3_SPEF)/parasitics/SS.spef ] || [ $(TOP_ECO3_RESULTS)/6_final.odb -nt $(TOP_ECO3_SPEF)/parasitics/SS.spef ]; then \
+		rm -rf $(TOP_ECO3_SPEF); \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml -D variant=$(TOP_ECO3_VARIANT) --only parasitics --out $(TOP_ECO3_SPEF) || exit 1; \
+	fi; \
+	$(TOP_ORFS) $(TOP_ECO3_VT) FLOW_VARIANT=$(TOP_ECO4_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/eco_boundary.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_ECO3_RESULTS) ECO_SPEF_DIR=$(TOP_ECO3_SPEF)/parasitics $(TOP_ECO4_ARGS) || exit 1; \
+	$(TOP_ORFS) $(TOP_ECO3_VT) FLOW_VARIANT=$(TOP_ECO4_VARIANT) do-6_report do-gds || exit 1; \
+	ECO_DATABASE=$(TOP_ECO4_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
 # the signed-off top's GDS merged again with the slice's current GDS, for a slice laid out again with the same
 # abstract (die, pins and blockages); the top's own layout is unchanged
 # (eco3 holds SLVT cells, whose layouts the merge needs)
@@ -177,9 +205,9 @@ top-image: top-place
 
 top-final-image:
 	@test -f $(TOP_SIGNED)/6_final.odb || { echo "top-final-image: the top has no signed-off database"; exit 1; }
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/save_image.tcl \
-		RUN_LOG_NAME_STEM=6_9_image IMAGE_STAGE=6_final IMAGE_FILE=$(TOP_WORK)/reports/asap7/rcn_top/$(TOP_ECO_VARIANT)/6_final.png
-	convert $(TOP_WORK)/reports/asap7/rcn_top/$(TOP_ECO_VARIANT)/6_final.png -resize 800x -colors 16 $(RCN_ROOT)/runs/rcn_top/final.png
+	$(TOP_ORFS) $(TOP_ECO3_VT) FLOW_VARIANT=$(notdir $(TOP_SIGNED)) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/save_image.tcl \
+		RUN_LOG_NAME_STEM=6_9_image IMAGE_STAGE=6_final IMAGE_FILE=$(TOP_WORK)/reports/asap7/rcn_top/$(notdir $(TOP_SIGNED))/6_final.png
+	convert $(TOP_WORK)/reports/asap7/rcn_top/$(notdir $(TOP_SIGNED))/6_final.png -resize 800x -colors 16 $(RCN_ROOT)/runs/rcn_top/final.png
 
 top-early: top-place
 	cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_EARLY)

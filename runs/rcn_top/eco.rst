@@ -289,3 +289,34 @@ ps early and its setup -38.9 ps.
      - +1.3 ps
      - 0
      - +5.1 ps
+
+The stage added 17 cells, moved or resized 2 and swapped 138 to their SLVT twins; 22 nets were routed again. The
+detailed route took 47 minutes and six passes (1,161, 47, 22, 5, 5 and 0 violations, peak 25.2 GB). The stage then
+stopped on its last two lines, the copies of the SDC files: a comment at the head of the script had been edited
+while the run was reading it, and the run read the rest of the file at a shifted offset. The routed database had
+been written by then; the two copies, the report and GDS steps and the supply check were run by hand with the
+arguments of ``top-eco3``. The flow's final report reads setup -41.5 ps (TNS -0.14 ns) on an input buffer's clock
+gate and hold -6.2 ps.
+
+The full sign-off run of ``eco3`` with ``--record`` (``signoff.txt``, 63 minutes) passes 26 checks, LVS, DRC,
+routing, IR drop (1.03% and 0.90%), power (445.9 mW), gate-level simulation and mutants among them. Hold passes at
+every corner (worst +1.3 ps). It fails on:
+
+- setup: -41.5 ps on 8 endpoints (TNS -0.14 ns), slice 1's ``egress_valid`` into the clock-gate enables of input
+  buffer 1's first entry. The path ends through an ``AND3x1`` at 249 ps of slew that drives 15.6 fF: the
+  ``net11109`` split had moved 8 of its 18 loads to a new buffer whose net the stage's timer saw without a wire load,
+  so it read +5.1 ps there;
+- clocks: four fence-request registers (``slice_fence_req[1]``, ``[2]``, ``[5]``, ``[6]``) sit 63.9 ps from the port
+  registers' mean arrival at the slow corner, against 55.6 (TT and FF pass), and two clock pins stay over 60 ps of
+  slew at TT (134.8 ps at ``slice_fence_req[0]``, which was left for want of room). An own timing run on the same
+  extraction puts the four moved fence requests 45 to 50 ps after the two that stayed on their leaf: the halfway
+  buffers clocked them much later than the stage's estimate (a buffer of 20 ps less half the wire's delay, 1 to 11
+  ps), which left out the new wire from the leaf to the buffer;
+- slew (open): 15 pins at SS, none at TT or FF (``eco``: 38, 15 and 13).
+
+Own checks on ``eco3``: arbiter reserve +83.8 ps against 60 and stage M +57.1 ps against 40 (``margins.txt``);
+scan shift through all 36 chains passes; SLVT 0.26% of the top's 52,307 cells and 11.60% of the die's 438,243; clock
+insertion 964.5 ps and skew 311.5 ps at the slow corner (639.7 and 209.3 ps fast), both at
+``u_reset_control.g_slice[7].slice_q``, which the third round moved behind a buffer of its own (run 24 as routed:
+928.7 and 238.5 ps); flat timing setup -69.4 ps (the ingress ports into the slices' head registers) and hold -3.5 ps
+at the slow corner, -6.7 ps at the fast corner (slice timeout registers into slice 5) (``flat_timing.txt``).
