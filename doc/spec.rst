@@ -746,11 +746,13 @@ as the external delay, and the slice gets the rest.
 
 Hold at the slice ports counts from the same mean arrival, with a minimum external delay of 0 ps, except on the
 ingress inputs. The slices hang on a clock trunk of their own from the clock port, apart from the top's tree, so
-the on-chip variation of the two branches does not cancel. Once the top's root is three delay buffers shorter (top
-variant ``eco3``), new ingress data reaches the slice's pins up to 38 ps before the slice's mean register arrival at
-the fast corner with the views, and flat timing read up to 30 ps less than the views on these paths. The slice
-therefore holds its ingress inputs for 50 ps (a minimum external delay of -50 ps), with the hold buffers on the
-branches to the skid and head registers only, not on the port's route into the hot table's match.
+the on-chip variation of the two branches does not cancel. With the top's root three delay buffers shorter, as
+a third ECO round was first written to make, new ingress data would reach the slice's pins up to 38 ps before the
+slice's mean register arrival at the fast corner with the views, and flat timing read up to 30 ps less than the
+views on these paths. The slice therefore holds its ingress inputs for 50 ps (a minimum external delay of -50 ps),
+with the hold buffers on the branches to the skid and head registers only, not on the port's route into the hot
+table's match. The third round as run (top variant ``eco3``) keeps the root as built, since with slice ``vtr``'s
+views the ingress paths and hold already passed on the first round.
 
 The ingress inputs reach the hot table's merge registers through the address compare, about 390 ps of SLVT
 logic, and those registers hang on leaves that the tree put up to 35 ps ahead of the slice's latest flop. The
@@ -762,6 +764,13 @@ the extraction of the first round's wires, moved the registers of the failing pa
 had missed, and let five merge registers be clocked up to 72 ps after the slice's earliest clock arrival, inside
 its 80 ps skew target: the slice's skew is 70.9 ps at the slow corner, setup +4.7 ps and stage M's reserve
 +57.1 ps after extraction.
+
+The arbiters' reserve for change order 2 is kept in the top's third ECO round (variant ``eco3``): the cells on
+register-to-register paths into the arbiters with less than 65 ps move to SLVT, and repair sizes those paths with
+the 65 ps as extra setup uncertainty on the arbiters' registers. After extraction the arbiters keep +83.8 ps
+against 60 (on ``eco`` -1.1 ps, with 45 offer copies under 60 ps); the worst path still runs from an offer
+register through the round robin's grant into a far column's offer copy. A later clock for offer copies still
+short of the reserve is written into the round but was not needed.
 
 Change orders
 -------------
