@@ -356,6 +356,17 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - 52,307 (136 SLVT)
      - SLVT, sizing and a split enable net take egress0_ready's paths; the arbiters keep +83.8 ps of 60; halfway
        clock buffers fix 8 of 10 clock-slew pins but put four fence requests outside the port-register skew
+   * - top 24, variant eco4
+     - 0c3da0d
+     - fourth ECO round on eco3's extraction, routed clean, GDS and full sign-off run (26 checks pass; setup and
+       hold met; clocks and slew open)
+     - +12.7 at sign-off
+     - 0
+     - +5.0 at sign-off
+     - 0 router violations after 4 passes
+     - 52,313 (194 SLVT)
+     - no split nets, so the stage's timer saw every wire: 49 cells to SLVT and 13 resized meet setup; now the top's
+       judged layout
    * - slice 15, variant vtr
      - 0c3da0d
      - reserve ECO on vtb, GDS and full sign-off run: SIGNOFF PASS, 27 checks

@@ -15,16 +15,16 @@ rcn_slice,timed_endpoints,27354
 rcn_slice,wire_length_um,455250
 rcn_top,bench_accept_pct,100
 rcn_top,bench_cycles,4980
-rcn_top,cell_area_um2,9021.9
+rcn_top,cell_area_um2,9022.51
 rcn_top,core_area_um2,336315
 rcn_top,die_area_um2,341454
 rcn_top,excepted_endpoints,246
 rcn_top,exceptions,20
-rcn_top,hold_slack_ns,0.001275
+rcn_top,hold_slack_ns,0.00504
 rcn_top,max_delays_ns,7.222
 rcn_top,period_ns,1.111
-rcn_top,power_mw,445.882
-rcn_top,setup_slack_ns,-0.041531
+rcn_top,power_mw,445.888
+rcn_top,setup_slack_ns,0.012696
 rcn_top,synth_cells,34828
 rcn_top,timed_endpoints,39960
-rcn_top,wire_length_um,1.49873e+06
+rcn_top,wire_length_um,1.49874e+06

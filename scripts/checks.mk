@@ -5,8 +5,8 @@ SLICE_VIEWS_DIR ?= $(BUILD)/flow/rcn_top/slice
 # the slice's signed-off layout, the reserve ECO on the boundary ECO on the threshold-voltage ECO on base
 SLICE_SIGNED_ODB ?= $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vtr/6_final.odb
 SLICE_CLOCK_ODB ?= $(SLICE_SIGNED_ODB)
-# the top's signed-off layout, the third ECO round on base
-TOP_SIGNED_ODB ?= $(BUILD)/flow/rcn_top/results/asap7/rcn_top/eco3/6_final.odb
+# the top's signed-off layout, the fourth ECO round on base
+TOP_SIGNED_ODB ?= $(BUILD)/flow/rcn_top/results/asap7/rcn_top/eco4/6_final.odb
 TOP_CLOCK_ODB ?= $(TOP_SIGNED_ODB)
 # sign-off's own extraction; set both empty to estimate from placement, as after the tree
 SLICE_SPEF_DIR ?= $(BUILD)/signoff/rcn_slice/parasitics

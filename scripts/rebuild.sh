@@ -6,7 +6,7 @@
 #      pin positions fix
 #   3. the slice's threshold-voltage ECO (vt), its boundary ECO (vtb) and its reserve ECO (vtr), the slice's
 #      signed-off layout;
-#   4. the top's slice views from vtr, and the top's three ECO rounds (eco, eco2, eco3) timed with them.
+#   4. the top's slice views from vtr, and the top's four ECO rounds (eco, eco2, eco3, eco4) timed with them.
 # The -o options keep make from running a finished stage's recipe again: the flow's own make would otherwise
 # rebuild the top from synthesis once the views are newer than its netlist.
 # Step 2 may run beside step 1 once 4_cts.odb exists (REBUILD_FROM=2 in a second shell), but two detailed routes
@@ -38,4 +38,5 @@ if step 4; then
   make -o top-final top-eco TOP_CORES=8
   make -o top-final -o top-eco top-eco2 TOP_CORES=8
   make -o top-final -o top-eco -o top-eco2 top-eco3 TOP_CORES=8
+  make -o top-final -o top-eco -o top-eco2 -o top-eco3 top-eco4 TOP_CORES=8
 fi

@@ -2,10 +2,10 @@ include = "signoff/rcn_top.limits.toml"
 design = "designs/rcn_top.json"
 patience = 4
 
-# the layout under judgement: eco3, the third ECO round on the routed base, timed with the current slice views
-# (-D variant=eco2, eco or base for the earlier layouts)
+# the layout under judgement: eco4, the fourth ECO round on the routed base, timed with the current slice views
+# (-D variant=eco3, eco2, eco or base for the earlier layouts)
 [vars]
-variant = "eco3"
+variant = "eco4"
 
 [files]
 synth = "build/flow/rcn_top/results/asap7/rcn_top/base/1_2_yosys.v"

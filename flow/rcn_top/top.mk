@@ -81,8 +81,8 @@ top-final: top-route
 # timing and electrical ECO on the routed top, timed on sign-off's own extraction of base at three corners
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_ECO_VARIANT)
-# the top's signed-off layout, the third ECO round on base
-TOP_SIGNED = $(TOP_WORK)/results/asap7/rcn_top/eco3
+# the top's signed-off layout, the fourth ECO round on base
+TOP_SIGNED = $(TOP_WORK)/results/asap7/rcn_top/eco4
 TOP_BASE_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_base_spef
 TOP_ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_PORT_SKEW=45 ECO_SLEW_TARGET=305 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 \
 	DETAILED_ROUTE_END_ITERATION=20 'CORNERS=slow typ fast' \
@@ -181,7 +181,7 @@ top-eco4: top-eco3
 
 # the signed-off top's GDS merged again with the slice's current GDS, for a slice laid out again with the same
 # abstract (die, pins and blockages); the top's own layout is unchanged
-# (eco3 holds SLVT cells, whose layouts the merge needs)
+# (eco3 and eco4 hold SLVT cells, whose layouts the merge needs)
 top-regds:
 	$(TOP_ORFS) $(TOP_ECO3_VT) FLOW_VARIANT=$(notdir $(TOP_SIGNED)) do-gds
 

@@ -320,3 +320,25 @@ insertion 964.5 ps and skew 311.5 ps at the slow corner (639.7 and 209.3 ps fast
 ``u_reset_control.g_slice[7].slice_q``, which the third round moved behind a buffer of its own (run 24 as routed:
 928.7 and 238.5 ps); flat timing setup -69.4 ps (the ingress ports into the slices' head registers) and hold -3.5 ps
 at the slow corner, -6.7 ps at the fast corner (slice timeout registers into slice 5) (``flat_timing.txt``).
+
+Run 24, fourth round (variant ``eco4``)
+--------------------------------------
+
+``make -o top-final -o top-eco -o top-eco2 -o top-eco3 top-eco4`` (8 threads), the same stage on ``eco3``, timed
+on the full sign-off run's extraction of ``eco3``, with a setup margin of 10 ps and no net split, so that every net
+that the stage's timer judges has its extracted wire load. As routed it read -41.5 ps on 8 endpoints, as sign-off
+did. 49 cells on 28 failing paths moved to SLVT, and sizing (4 cells up, 9 to another threshold voltage) took setup
+to +11.2 ps; the arbiter register paths read +83.8 ps, so again no register needed a later clock. The far-clock step
+gave the reset synchronizer's second stage a buffer of its own and left fence request 0 (input setup 12.4 ps); five
+hold buffers took hold to +5.0 ps. The stage added 6 cells, moved or resized 3 and swapped 59; the detailed route
+took 58 minutes and four passes (597, 41, 20 and 0 violations, peak 25.3 GB). The flow's final report reads setup
+0.00 ps.
+
+The full sign-off run of ``eco4`` with ``--record`` (``signoff.txt``, 62 minutes) meets setup and hold at every
+corner and mode (setup +12.7 ps at SS, hold +5.0 ps at FF) and passes 26 checks, LVS and DRC among them; its slack
+check failed only on ``eco3``'s pending setup row, removed since. Clocks stay open on the four fence requests outside
+the port-register skew (64.0 ps against 55.6) and one clock-slew pin at TT (134.8 ps, fence request 0); slew stays
+open on the same 15 pins at SS. Own checks on ``eco4``: arbiter reserve +84.0 ps, stage M +57.1 ps; scan shift
+through all 36 chains passes; SLVT 0.37% of 52,313 cells and 11.61% of the die; clock insertion 964.4 ps and skew
+311.4 ps at the slow corner; flat timing setup -69.1 ps, hold -3.4 and -6.7 ps. ``eco4`` is now the layout that
+the top's sign-off judges (``signoff/rcn_top.toml``, ``TOP_SIGNED``).

@@ -28,14 +28,15 @@ says **SIGNOFF PASS** with 27 checks passed (`runs/rcn_slice/signoff.txt`, `runs
 hold +5.6 ps. Run 15 up to `vtb` was built twice from the committed files with the same figures at every step.
 
 The top is run 24 (`runs/rcn_top/route.rst`), laid out again on the RTL of 0c3da0d with a grid whose M6 straps pass
-beside the slices' supply terminals, and three rounds of its timing ECO on the routed database (variants `eco`,
-`eco2`, `eco3`; `make -o top-final top-eco3`, `runs/rcn_top/eco.rst`), timed with the views of slice `vtr` and
-merged with its GDS. The full `signoff run` of `eco3` with `--record` (`runs/rcn_top/signoff.txt`) passes 26 checks,
-LVS, DRC, IR drop (1.03% and 0.90%), routing, power, gate-level simulation and mutants among them, and fails on setup
-(-41.5 ps on 8 endpoints) and on clocks: four fence-request registers are 8.4 ps outside the port-register skew at
-the slow corner, and two clock pins are over the clock slew limit at TT. Slew is open on 15 pins at SS. Hold passes
-at every corner. The arbiters keep +83.8 ps of their 60 ps reserve. A fourth round (`make top-eco4`) on `eco3`'s
-extraction is written for the setup paths.
+beside the slices' supply terminals, and four rounds of its timing ECO on the routed database (variants `eco` to
+`eco4`; `make -o top-final top-eco4`, `runs/rcn_top/eco.rst`), timed with the views of slice `vtr` and merged with
+its GDS. The full `signoff run` of `eco4` with `--record` (`runs/rcn_top/signoff.txt`) passes slack at every corner
+and mode (setup +12.7 ps, hold +5.0 ps) and 26 other checks, LVS, DRC, IR drop (1.03% and 0.90%), routing, power,
+gate-level simulation and mutants among them (its slack check failed only on the pending setup row of `eco3`, which
+nothing failed under any more; the row is gone, and `--only slack` is in the same file). It stays open on clocks
+(four fence-request registers 8.4 ps outside the port-register skew at the slow corner, and one clock pin over the
+clock slew limit at TT) and on slew (15 pins at SS), each under a pending row. The arbiters keep +84.0 ps of their
+60 ps reserve.
 
 The slice's RTL was frozen at commit 6b29400, with a slice die of 165.888 x 166.320 um (27,590 um²). It changed
 after that for reasons of record: the fence-interlock test failed, so the sweeper's wait at an interlocked set now
@@ -62,21 +63,21 @@ reason from a report, a review finding or a failing test.
 | slice static IR drop | 1.5% (its share of 3%) | 0.65% | as above |
 | slice power, workload | none | 52.7 mW (estimate: typical-only macro views) | as above |
 | stage M reserve for change order 1 | 40 ps | +57.1 ps register to register after extraction (vtb +28.0) | `scripts/group_slack.tcl` (as `make margins` runs it) on slice run 15 vtr |
-| arbiter reserve for change order 2 | 60 ps | +83.8 ps register to register after extraction (run 24 eco: -1.1; run 19 eco2: -20.0) | `make margins` on top run 24 eco3 with slice vtr's views, `runs/rcn_top/margins.txt` |
-| flat timing across the hierarchy | 0 ps | func: setup -69.4 ps (the ingress ports into the slices' ingress head registers) and hold -3.5 ps at the slow corner, hold -6.7 ps at the fast corner (the slice timeout registers into slice 5); shift: hold +20.2 ps at the slow corner, -6.7 ps at the fast corner (the same paths); every driver with a load annotated (run 19 eco2 with slice run 14: -139.5, -64.5 and -30.3 ps) | `make flat-timing` on top run 24 eco3 and slice run 15 vtr, `runs/rcn_top/flat_timing.txt` |
-| scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS (run 15 vtr); top: 36 chains, 54,524 flops, SCAN PASS (run 24 eco3) | `make scan-shift-slice`, `make scan-shift-top` |
-| SLVT share | at most 28% | slice 13.13% of 48,242 (run 15 vtr); top 0.26% of 52,307 (run 24 eco3); die 11.60% of 438,243 cells | `scripts/cell_stats.py` (`make cell-stats`) |
+| arbiter reserve for change order 2 | 60 ps | +84.0 ps register to register after extraction (eco3: +83.8; eco: -1.1; run 19 eco2: -20.0) | `make margins` on top run 24 eco4 with slice vtr's views, `runs/rcn_top/margins.txt` |
+| flat timing across the hierarchy | 0 ps | func: setup -69.1 ps (the ingress ports into the slices' ingress head registers) and hold -3.4 ps at the slow corner, hold -6.7 ps at the fast corner (the slice timeout registers into slice 5); shift: hold +20.2 ps at the slow corner, -6.7 ps at the fast corner (the same paths); every driver with a load annotated (run 19 eco2 with slice run 14: -139.5, -64.5 and -30.3 ps) | `make flat-timing` on top run 24 eco4 and slice run 15 vtr, `runs/rcn_top/flat_timing.txt` |
+| scan shift, every chain | every chain | slice: 4 chains, 5,792 flops, SCAN PASS (run 15 vtr); top: 36 chains, 54,524 flops, SCAN PASS (run 24 eco4) | `make scan-shift-slice`, `make scan-shift-top` |
+| SLVT share | at most 28% | slice 13.13% of 48,242 (run 15 vtr); top 0.37% of 52,313 (run 24 eco4); die 11.61% of 438,249 cells | `scripts/cell_stats.py` (`make cell-stats`) |
 | slice utilization | 45% at floorplan | 44.7% at floorplan, 51.5% routed | `flow/common/outline.py`, `scripts/cell_stats.py` |
 | top placed slack | -56 ps (5% of the period) | -22.8 ps | top run 24, `runs/rcn_top/route.rst` |
 | top global route | no overflow | 0 | top run 24 |
-| top detailed route | no violation | 145 left after run 24's four passes; 0 after each of the three ECO rounds (8, 5 and 6 passes); sign-off's LVS and DRC clean | top run 24, variants eco to eco3, and the sign-off run of eco3 |
-| top setup and hold, extracted | 0 ps | setup -41.5 ps (8 endpoints, -0.14 ns) at SS, slice 1's egress_valid into an input buffer's clock gates; hold met at every corner, worst +1.3 ps (eco: -57.7 and -4.5 ps; run 19 eco2: -90.3 and -46.5 ps) | top sign-off of run 24 eco3 with slice vtr's views, `runs/rcn_top/signoff.txt` |
+| top detailed route | no violation | 145 left after run 24's four passes; 0 after each of the four ECO rounds (8, 5, 6 and 4 passes); sign-off's LVS and DRC clean | top run 24, variants eco to eco4, and the sign-off run of eco4 |
+| top setup and hold, extracted | 0 ps | met at every corner and mode: setup +12.7 ps at SS, hold +5.0 ps at FF (eco3: -41.5 and +1.3 ps; eco: -57.7 and -4.5 ps; run 19 eco2: -90.3 and -46.5 ps) | top sign-off of run 24 eco4 with slice vtr's views, `runs/rcn_top/signoff.txt` |
 | top slew, all corners | 320 ps | 15 pins over at SS, none at TT or FF, worst 370.7 ps (eco: 38 at SS, 15 at TT, 13 at FF) | as above |
-| top clock: port-register skew, clock slew at TT | 55.6 ps, 60 ps | port skew 63.9 ps at SS on 4 of 788 port registers (the fence requests that the third round put behind clock buffers of their own; TT and FF pass); clock slew 134.8 ps on 2 of 8,227 clock pins (eco: port skew passed, 47.9 ps; clock slew 115.2 ps on 10 pins) | as above |
-| insertion delay and skew, clock port to any register | 600 ps, 100 ps | 964.5 ps and 311.5 ps at the slow corner (639.7 and 209.3 ps fast), both at a reset-control flop that the third round put behind a clock buffer of its own; the slices' trunk takes 565 ps and the slice's tree 363 ps (run 24 as routed: 928.7 and 238.5 ps) | `make clock-tree` on top run 24 eco3, with slice vtr |
-| top static IR drop | 1.5% (its share of 3%) | 1.03% (VDD) and 0.90% (VSS) at slice 7's supply terminals (run 19 eco2: 3.87% and 3.99%); 1.68% and 1.53% with the slice's own drop (run 24 eco), against 3%, each slice at its own run's 52.65 mW | top sign-off of run 24 eco3 with slice vtr; `scripts/ir_split.py` on eco |
+| top clock: port-register skew, clock slew at TT | 55.6 ps, 60 ps | port skew 64.0 ps at SS on 4 of 788 port registers (the fence requests that the third round put behind clock buffers of their own; TT and FF pass); clock slew 134.8 ps on 1 of 8,227 clock pins (eco: port skew passed, 47.9 ps; clock slew 115.2 ps on 10 pins) | as above |
+| insertion delay and skew, clock port to any register | 600 ps, 100 ps | 964.4 ps and 311.4 ps at the slow corner (639.7 and 209.2 ps fast), both at a reset-control flop that the third round put behind a clock buffer of its own; the slices' trunk takes 565 ps and the slice's tree 363 ps (run 24 as routed: 928.7 and 238.5 ps) | `make clock-tree` on top run 24 eco4, with slice vtr |
+| top static IR drop | 1.5% (its share of 3%) | 1.03% (VDD) and 0.90% (VSS) at slice 7's supply terminals (run 19 eco2: 3.87% and 3.99%); 1.68% and 1.53% with the slice's own drop (run 24 eco), against 3%, each slice at its own run's 52.65 mW | top sign-off of run 24 eco4 with slice vtr; `scripts/ir_split.py` on eco |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | slice 93.3% and 100% of control (run 15 vtr sign-off), top 28 of 30 and 17 of 20 (run 24 eco3 sign-off; the survivors argued equivalent, not proved) | the sign-off runs of slice run 15 vtr and top run 24 eco3 |
+| mutants | 26 of 30, 14 of 20 in control | slice 93.3% and 100% of control (run 15 vtr sign-off), top 28 of 30 and 17 of 20 (run 24 eco4 sign-off; the survivors argued equivalent, not proved) | the sign-off runs of slice run 15 vtr and top run 24 eco4 |
 | coverage | 90% of lines and branches | slice 98.8% and 98.3%, top 99.1% and 98.5% | the same runs |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 | slice cells | about 26,000 (estimate) | 32,034 logic cells at synthesis, HOT_ENTRIES 4 | slice sign-off of run 14 |
@@ -86,7 +87,7 @@ Figures that rest on the macros' typical-only timing views are estimates. The sl
 the threshold-voltage, boundary and reserve ECOs (variant `vtr`), judged with the testbench of 4cd4753; the README's
 own-check figures for the slice were read on sign-off's parasitics of that layout. The top's figures come from its run 24 (`runs/rcn_top/route.rst`), built from RTL 0c3da0d and the
 flow of commits 6c5b734 to 8e7f221 with the views of slice run 15 `base/4_cts`, and three rounds of its timing ECO
-(variants `eco`, `eco2` and `eco3`, the last with the flow of commit 689c369, `runs/rcn_top/eco.rst`) timed with the
+(variants `eco` to `eco4`, the last two with the flow of commits 689c369 and be78c77, `runs/rcn_top/eco.rst`) timed with the
 views of slice `vtr`, merged with `vtr`'s GDS and judged with its views and the testbench of 4cd4753, except where a
 row names another variant or run 19 eco2 (built from RTL 3ad2a62 with its two ECO rounds, and judged with slice run
 14's views).
@@ -101,11 +102,11 @@ Closed:
   boundary and reserve ECOs, and its full sign-off run: SIGNOFF PASS (variant `vtr`); its gate-level simulation
   (24 of 24); its clock skew with the macros' clock pins within 80 ps; stage M's reserve for change order 1.
 - The top through placement, clock tree, a global route without overflow, detailed routing, fill and GDS (run 24),
-  three rounds of its timing ECO (variants `eco`, `eco2`, `eco3`, each routed with no violation), its GDS merged
-  with slice `vtr`, and its full sign-off run with `vtr`'s views: LVS, DRC, routing, IR drop within its 1.5% share,
-  power, gate-level simulation, hold at every corner.
-- The change-order reserves after extraction: stage M +57.1 ps of 40 (slice vtr) and the arbiters +83.8 ps of 60
-  (top eco3), `make margins`.
+  four rounds of its timing ECO (variants `eco` to `eco4`, each routed with no violation), its GDS merged with slice
+  `vtr`, and its full sign-off run with `vtr`'s views: setup and hold at every corner and mode, LVS, DRC, routing, IR
+  drop within its 1.5% share, power, gate-level simulation.
+- The change-order reserves after extraction: stage M +57.1 ps of 40 (slice vtr) and the arbiters +84.0 ps of 60
+  (top eco4), `make margins`.
 - The slice's timing views with every cell's Liberty (`flow/rcn_top/slice_views.tcl` stops on a cell without one).
 - The top's clock-domain crossings and structure checks (listed crossings, unread write-data bits allowed).
 - The hand-off views of both levels (`make views`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC), built
@@ -117,23 +118,19 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure):
 
-- The top's setup on `eco3`: -41.5 ps on 8 endpoints, slice 1's `egress_valid` into the clock-gate enables of input
-  buffer 1's first entry, through an `AND3x1` at 249 ps of slew behind a net that the third round split and its
-  timer saw without a wire load. A fourth round (`make top-eco4`, on sign-off's extraction of `eco3`) moves these
-  paths to SLVT and sizes them; its stage's timer reads +11.2 ps.
-- The top's clocks on `eco3`: four fence-request registers 63.9 ps from the port registers' mean at the slow corner
+- The top's clocks on `eco4`: four fence-request registers 64.0 ps from the port registers' mean at the slow corner
   (limit 55.6), since the third round's clock buffers halfway to their leaf clocked them 40 to 50 ps later than its
-  estimate of 1 to 11 ps; and clock slew on two pins at TT (134.8 ps at fence request 0, whose input setup left no
-  room for a buffer, and the reset synchronizer's second stage). Slew on 15 pins at SS (input-buffer entries on long
-  repeater wires).
-- The top's clock insertion (964.5 ps against 600) and skew (311.5 ps against 100) on `eco3`, own script: the
+  estimate of 1 to 11 ps; and clock slew on one pin at TT (134.8 ps at fence request 0, whose input setup left no
+  room for a buffer). Slew on 15 pins at SS (input-buffer entries on long repeater wires). The top is therefore not
+  signed off.
+- The top's clock insertion (964.4 ps against 600) and skew (311.4 ps against 100) on `eco4`, own script: the
   slices' trunk takes 565 ps to their pins and the slice's own tree 363 ps more (`runs/rcn_top/route.rst`), and the
   third round's halfway buffers added 36 ps at a reset-control flop. The top's registers are clocked up to 200 ps
   after the slices' own registers at the slow corner, which costs the ingress ports setup and gives the flush
   outputs hold. A trunk of about 240 ps on the upper layers and a slice tree without its root delay stages need a
   new top run and a new slice layout.
-- Flat timing across the hierarchy on top `eco3` with slice `vtr`: setup -69.4 ps (the ingress ports into the
-  slices' ingress head registers) and hold -3.5 ps (slow) and -6.7 ps (fast) at slice 5's flush output and timeout
+- Flat timing across the hierarchy on top `eco4` with slice `vtr`: setup -69.1 ps (the ingress ports into the
+  slices' ingress head registers) and hold -3.4 ps (slow) and -6.7 ps (fast) at slice 5's flush output and timeout
   inputs, where the view-based sign-off passes. The slice's timing views differ from flat timing at the slice's
   ports (one late arc a pin, checks without the slice's own OCV), so the view-based sign-off is not the last word at
   the slice boundary.
@@ -165,9 +162,9 @@ as signed off.
 | `make top-grid-estimate` | own estimate of the top grid's drop at the slices' supply terminals on the floorplan, with the slices' power alone (OpenROAD's `analyze_power_grid`; not a sign-off check) |
 | `scripts/rebuild.sh` | every layout rebuilt in dependency order (slice, top base, slice ECOs, top ECO rounds); `REBUILD_FROM` and `REBUILD_TO` pick steps |
 | `make -o top-final top-eco top-eco2` | the top's timing ECO on its routed database, two rounds (variants `eco`, `eco2`) |
-| `make -o top-final -o top-eco -o top-eco2 top-eco3` | the third ECO round on `eco2` (variant `eco3`, the layout that the top's sign-off judges): SLVT and sizing on failing and arbiter paths, split enable nets, buffers for far clock pins |
+| `make -o top-final -o top-eco -o top-eco2 top-eco3` | the third ECO round on `eco2` (variant `eco3`): SLVT and sizing on failing and arbiter paths, split enable nets, buffers for far clock pins |
 | `make top-regds` | the signed-off top's GDS merged again with the slice's current GDS, for a slice with the same abstract |
-| `make -o top-final -o top-eco -o top-eco2 -o top-eco3 top-eco4` | a fourth round on `eco3`, timed on sign-off's extraction of `eco3`, for its setup paths (variant `eco4`) |
+| `make -o top-final -o top-eco -o top-eco2 -o top-eco3 top-eco4` | the fourth round on `eco3`, timed on sign-off's extraction of `eco3`, without splits (variant `eco4`, the layout that the top's sign-off judges) |
 
 `build/` holds every result and is rebuilt from the committed files. A fresh build lays the top out against the
 slice views of its own time, so it does not repeat the shortcut above (top run 19's layout judged with slice run 14),
