@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 165.888 x 166.320 um at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27591

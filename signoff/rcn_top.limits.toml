@@ -69,3 +69,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_accept_pct"
 min = 100
+
+# outline at RTL freeze: 718.956 x 474.930 um, eight slices with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 341455
