@@ -16,6 +16,7 @@ all: views
 -include flow/views.mk
 -include scripts/checks.mk
 -include scripts/fence_interlock.mk
+-include eco/eco.mk
 
 # rtl lint
 RTL_FILES = rtl/common/rcn_pkg.sv $(filter-out rtl/common/rcn_pkg.sv,$(wildcard rtl/common/*.sv)) \

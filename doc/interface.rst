@@ -229,9 +229,9 @@ Bits 2 to 0 select the operation and bit 3 is the spare bit. All arithmetic is o
      - accepted and dropped
 
 A dropped request changes no state and causes no flush. It is counted in ACCEPT_Sn and not in COMBINE_Sn. For
-opcodes 8 to 12, bit 3 is cleared at the ingress, so such a request matches and combines with an entry of the same
+opcodes 8 to 12, bit 3 is ignored, so such a request matches and combines with an entry of the same
 operation held with bit 3 clear. Every egress transfer of the base design therefore has bit 3 clear. Change order 1
-gives bit 3 a meaning later, and this section is then revised.
+gives bit 3 a meaning in the ECO revision (see `Change order 1 (ECO revision)`_).
 
 Masks and the lane rule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,3 +602,98 @@ both modes (``clk`` at 1.111 ns or 10 ns):
 
 In mode ``func`` both minima are 40 ns. Either reset may start at any state, including any cycle of a register
 transfer between the clocks.
+
+Change order 1 (ECO revision)
+-----------------------------
+
+In the ECO revision, opcodes 8 to 12 (bit 3 set with operation 0 to 4) mark a spare-bit request, which is meant for
+counters that the host reads in L2. A spare-bit request is never combined, in a slice or at the top. Its slice first
+flushes the copy of the sector that it holds, if any, and the request then goes to L2 as a transfer of its own. The
+transfer carries the request's address, opcode (bit 3 set), mask and masked operands, and L2 applies it like any other
+transfer, with the operation of bits 2 to 0. Opcodes 13 to 15 and empty masks are dropped as before. A request with
+bit 3 clear behaves as in the base design, except that it never combines with a spare-bit request.
+
+Outcomes
+~~~~~~~~
+
+The held copy is whatever the slice holds of the sector when the spare-bit request is matched, in any hot entry, way
+or write-back slot, with the same operation or another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - held copy
+     - transfers to L2, in this order
+     - cause of each at the slice port
+   * - none
+     - the request
+     - 3
+   * - a copy, no timeout or fence flush of it begun
+     - the copy, then the request
+     - 0 (eviction), then 3
+   * - a copy whose timeout or fence flush has begun
+     - the copy, then the request
+     - 1 (timeout) or 2 (fence), then 3
+
+A timeout or fence flush has begun once the slice has picked the hot entry for it, or its sweeper is flushing the
+ways of the copy's set (see the specification, Change order 1 (ECO revision)). Where the two cannot be told apart at
+the ports, either cause is correct for a copy that was due, and the sum of the flush counters is the same. The request
+waits in the slice while the copy is in a write-back slot, has a fill pending or is still in its own lookup, and the
+outcome is then that of the table.
+
+The following hold for every spare-bit request:
+
+* The copy's transfer completes on its egress before the request's transfer. Both take the same egress by the hash.
+* Neither is merged at the top with the other or with any flush, because the request has bit 3 set and the top never
+  merges it (see `Where requests meet`_).
+* A spare-bit request evicts no other sector and leaves the slice holding nothing of its own sector.
+* Back-to-back spare-bit requests to one sector each become a transfer of their own, in acceptance order, and a
+  request with bit 3 clear that follows a spare-bit request to its sector opens a new copy after the request's pass.
+* A spare-bit request accepted on ingress N before ``fence_req[N]`` rose is covered by the fence like any other.
+* ACCEPT_Sn counts a spare-bit request and COMBINE_Sn never does. The FLUSH counters do not count the request's own
+  transfer, so once every flush has left the block, the transfers completed on egress e equal the sum of its three
+  flush counters minus MERGE_E<e> plus the spare-bit requests whose sector hashes to e.
+
+At the slice port a passed request has ``egress_cause`` 3 and ``egress_opcode[3]`` set, and every other flush has
+``egress_opcode[3]`` clear. Where a passed request stands among the flushes of other slices at an egress is given in
+`Change order 2 (ECO revision)`_.
+
+Latency
+~~~~~~~
+
+Without contention, the transfers reach ``egressE_valid`` in these cycles, counted from the spare-bit request's
+cycle 0, for a copy whose timeout or fence flush has not begun. Without contention has the meaning of the eviction
+bound (`Throughput and latency`_), and the sweeper writes no tag in the cycles of the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - held copy
+     - copy
+     - request
+   * - none
+     -
+     - 9
+   * - in a way, not in a hot entry
+     - 9
+     - 10
+   * - in a hot entry outside its lookup, without a pending fill
+     - 7
+     - 11
+
+With nothing held, a second spare-bit request to the sector accepted in the cycle after the first reaches
+``egressE_valid`` 3 cycles after it. Spare-bit requests are not among the streams of `Throughput and latency`_. The
+slice can lower ``ingressN_ready`` while it flushes the copy of a spare-bit request's sector, and while a later request
+to that sector waits for the spare-bit request to leave.
+
+Change order 2 (ECO revision)
+-----------------------------
+
+In the ECO revision each egress serves fence flushes (cause 2) and passed requests (cause 3) ahead of eviction and
+timeout flushes (causes 0 and 1) that wait in other slices at the same time. A starvation counter of each egress
+bounds the wait of an eviction or timeout flush, and the bound is derived in the specification (Change order 2 (ECO
+revision)). A slice still hands the top its flushes for one egress in order, whatever their cause, so flushes of one
+slice to one sector keep their order and a passed request stays behind the copy that it flushed. Order across slices
+is free as before. No port, register or counter changes with this order.
