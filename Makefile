@@ -17,6 +17,7 @@ all: views
 -include scripts/checks.mk
 -include scripts/fence_interlock.mk
 -include eco/eco.mk
+-include scripts/clock_trial/trial.mk
 
 # rtl lint
 RTL_FILES = rtl/common/rcn_pkg.sv $(filter-out rtl/common/rcn_pkg.sv,$(wildcard rtl/common/*.sv)) \

@@ -102,3 +102,51 @@ proc rcn_split_clock_gates { limit } {
   utl::info FLW 712 "clock gates: $copies copies added"
   detailed_placement {*}$::rcn_legalize_args
 }
+
+# Left to the tree builder, each gate's registers got two levels of buffers of their own, and the plain
+# registers were delayed at the root by four stages to match. Each gate instead drives one leaf buffer
+# among its registers, the builder is given only the root net, and the gates sit at its leaves.
+proc rcn_gate_leaves { gate_cell buffer_cell } {
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster $gate_cell]
+  set buffer_master [[ord::get_db] findMaster $buffer_cell]
+  if { $gate_master eq "NULL" || $buffer_master eq "NULL" } {
+    utl::error FLW 713 "clock gates: no cell $gate_cell or $buffer_cell"
+  }
+  set leaves 0
+  foreach gate [$block getInsts] {
+    if { ![string match ICG* [[$gate getMaster] getName]] } {
+      continue
+    }
+    $gate swapMaster $gate_master
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach sink [$net getITerms] {
+      if { $sink eq $output } {
+        continue
+      }
+      lassign [rcn_pin_center $sink] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr count
+    }
+    set gate_net [odb::dbNet_create $block "[$net getName]_gate"]
+    $gate_net setSigType CLOCK
+    $output disconnect
+    $output connect $gate_net
+    set leaf [odb::dbInst_create $block $buffer_master "[$gate getName]_leaf"]
+    [$leaf findITerm A] connect $gate_net
+    [$leaf findITerm Y] connect $net
+    $leaf setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+    $leaf setPlacementStatus PLACED
+    incr leaves
+  }
+  utl::info FLW 714 "clock gates: $leaves gates are $gate_cell, each with a $buffer_cell leaf"
+  detailed_placement {*}$::rcn_legalize_args
+}

@@ -28,6 +28,23 @@ proc rcn_detach_macro_clocks {} {
   utl::info FLW 701 "macro clocks: [llength $::rcn_macro_clock_pins] macro clock pins taken off [$root getName]"
 }
 
+# true when the net is reached from the clock port through buffers alone, so that no clock gate's enable can
+# stop a macro's clock
+proc rcn_ungated { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 1
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 # Each macro gets a leaf buffer of its own, fed from the parent net of the nearest register leaf whose
 # clock arrives within a few picoseconds of the registers' median, so the macro sits at the register
 # tree's latency without loading a register leaf with its long clock wire.
@@ -47,12 +64,12 @@ proc rcn_attach_macro_clocks {} {
     if { $arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" } {
       continue
     }
+    lappend arrivals $arrival
     set net [[$inst findITerm CLK] getNet]
-    if { $net eq "NULL" } {
+    if { $net eq "NULL" || ![rcn_ungated $net] } {
       continue
     }
     set box [$inst getBBox]
-    lappend arrivals $arrival
     lappend candidates [list $arrival $net [expr { ([$box xMin] + [$box xMax]) / 2 }] \
       [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }

@@ -1,3 +1,5 @@
+source $::env(RCN_COMMON)/reserve.tcl
+
 # Buffers that repair puts on wires over the slices can be 80 um from the nearest row.
 set ::rcn_legalize_args {}
 if { [info exists ::env(RCN_MAX_DISPLACEMENT)] } {
@@ -9,6 +11,7 @@ if { [info exists ::env(RCN_MAX_DISPLACEMENT)] } {
 set ::clock_tree_built 1
 read_sdc $::env(RCN_SDC_FILE)
 set_propagated_clock [all_clocks]
+rcn_reserve
 estimate_parasitics -placement
 
 source $::env(RCN_COMMON)/macro_clock.tcl
@@ -16,12 +19,13 @@ rcn_attach_macro_clocks
 detailed_placement {*}$::rcn_legalize_args
 estimate_parasitics -placement
 
-# the port budgets follow the top's tree, now delayed for the slices
+# the port budgets follow the top's tree, now trimmed to the slices
 if { [info exists ::env(SLICE_CLOCK_TRUNK)] } {
   rcn_balance_gated_flops
-  rcn_build_slice_trunk
+  rcn_trim_strip
   read_sdc $::env(RCN_SDC_FILE)
   set_propagated_clock [all_clocks]
+  rcn_reserve
   estimate_parasitics -placement
 }
 

@@ -1,3 +1,5 @@
+source $::env(RCN_COMMON)/reserve.tcl
+
 # Buffers that repair puts on wires over the slices can be 80 um from the nearest row.
 set ::rcn_legalize_args {}
 if { [info exists ::env(RCN_MAX_DISPLACEMENT)] } {
@@ -11,6 +13,7 @@ if { [info exists ::env(RCN_MAX_DISPLACEMENT)] } {
 set ::clock_tree_built 1
 read_sdc $::env(RCN_SDC_FILE)
 set_propagated_clock [all_clocks]
+rcn_reserve
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

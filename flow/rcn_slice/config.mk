@@ -86,7 +86,12 @@ export SPARE_PCT = 1
 export RCN_CLOCK_PORT = clk
 export RCN_CLOCK_DETACH = fake*
 export PRE_CTS_TCL = $(RCN_COMMON)/pre_cts.tcl
-export CLOCK_GATE_SINKS = 32
+export CLOCK_GATE_SINKS = 24
+# each gate drives one leaf buffer, and the tree builder takes the root net alone (doc/spec.rst, Clock)
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
+export CLOCK_GATE_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk \
+                  -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx24_ASAP7_75t_SL
 export MACRO_CLOCK_WINDOW = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
@@ -95,7 +100,11 @@ export REPAIR_HOLD = 1
 # setup repair after the tree works on the worst fifth of the failing endpoints; a full pass ran past
 # ten minutes on the clock-gate enables alone
 export TNS_END_PERCENT = 20
-export SETUP_SLACK_MARGIN = 0
+# the threshold-voltage ECO moved 927 cells to SLVT after routing, so repair keeps 20 ps in hand
+export SETUP_SLACK_MARGIN = 20
+export SETUP_UNCERTAINTY = 30
+# stage M keeps 40 ps after extraction for change order 1
+export RESERVE_REGISTERS = u_hot_table* 45
 
 # routing
 # The flow's repair on the global routes starts with repair_design, which legalizes the block after

@@ -38,14 +38,16 @@ set_output_delay {*}$outside -min 0 [get_ports ingress_ready]
 # egress
 set egress_out [get_ports {egress_valid egress_addr[*] egress_opcode[*] egress_mask[*] egress_data[*] egress_cause[*]}]
 set_output_delay {*}$outside -max 550 $egress_out
-set_output_delay {*}$outside -min 0 $egress_out
+# The views give the top one arc a pin and no on-chip variation of the slice's own paths, and flat timing read
+# hold up to 7 ps worse than the views at these pins and the control inputs. The slice keeps 20 ps of hold there.
+set_output_delay {*}$outside -min -20 $egress_out
 set_input_delay {*}$outside -max 550 [get_ports egress_ready]
-set_input_delay {*}$outside -min 0 [get_ports egress_ready]
+set_input_delay {*}$outside -min -20 [get_ports egress_ready]
 
 # fence, configuration, counters and reset
 set control_in [get_ports {fence_req cfg_timeout[*] rst_n}]
 set_input_delay {*}$outside -max 500 $control_in
-set_input_delay {*}$outside -min 0 $control_in
+set_input_delay {*}$outside -min -20 $control_in
 set control_out [get_ports {fence_ack stat_accept stat_combine}]
 set_output_delay {*}$outside -max 500 $control_out
 set_output_delay {*}$outside -min 0 $control_out

@@ -29,7 +29,8 @@ set outside [at_mean_arrival clk]
 set budget [expr {0.45 * $period}]
 set inputs [get_ports -filter "direction == input" {ingress_* egress_ready fence_req cfg_timeout[*] rst_n scan_in[*]}]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# 20 ps of hold at every port, as in the functional mode
+set_input_delay {*}$outside -min -20 $inputs
 set outputs [all_outputs]
 set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min -20 $outputs

@@ -33,14 +33,16 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcn_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rcn_slice_fast.lib
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = LVT RVT SLVT
 export LAYER_PARASITICS_FILE = $(RCN_COMMON)/set_rc.tcl
 export CLOCK_WIRE_LAYER = M5
-# On run 18's extracted wires the slices' H-tree nets had 0.07 to 0.10 fF/um and the top's own tree nets
-# 0.16 (M5's estimate: 0.17); with 0.12 the tree step's estimate put the top's registers where the
-# extraction did (median 885 ps slow), and the slice pins 41 ps (slow) and 26 ps (fast) late against them.
-export CLOCK_WIRE_RC = 0.0193 0.12
-export SLICE_CLOCK_ESTIMATE_OFFSET = 41 26
+# The trunk trial's extraction (sign-off's rules) gave the trunk's M6 and M7 wires 13.4 ohm/um and 0.097 fF/um;
+# with these the placement estimate put the slice pins 5 ps later than the extraction at both corners.
+export CLOCK_WIRE_RC = 0.0134 0.097
+export SLICE_CLOCK_ESTIMATE_OFFSET = 5 5
+# median clock insertion of the slice's registers from its pin, slow and fast, with sign-off's 5% derates
+# (slice run 16 after the tree, placement estimate: 195 and 138 ps)
+export SLICE_CLOCK_INSERTION ?= 205 131
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 1111
@@ -112,10 +114,19 @@ export RCN_CLOCK_PORT = clk
 export RCN_CLOCK_DETACH = fake*
 export PRE_CTS_TCL = $(RCN_COMMON)/pre_cts.tcl
 export SLICE_CLOCK_TRUNK = $(RCN_FLOW)/slice_clock.tcl
-export SLICE_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
-export SLICE_CLOCK_TRUNK_Y = 40
-export SLICE_CLOCK_STEP = 80
-export CLOCK_GATE_SINKS = 32
+export SLICE_CLOCK_BUFFER = BUFx24_ASAP7_75t_SL
+export SLICE_CLOCK_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export SLICE_CLOCK_TRUNK_Y = 100
+export SLICE_CLOCK_STEP = 190
+export SLICE_CLOCK_NDR = M6 *2 M7 *2
+export CLOCK_GATE_SINKS = 24
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
+export CLOCK_GATE_BUFFER = BUFx16f_ASAP7_75t_SL
+# The builder's repair of the wire from the clock port to its roots would buffer the trunk (RSZ-3006 on its fixed
+# nets), and its latency balancing is left out with it: the gated and plain registers are balanced by whole
+# stages after it (rcn_balance_gated_flops).
+export CTS_ARGS = -sink_clustering_enable -clk_nets {clk_strip0 clk_strip1} \
+                  -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx24_ASAP7_75t_SL -delay_buffer_derate 0
 export MACRO_CLOCK_WINDOW = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 # in um, x and y; the default of 500 sites and 100 rows (27 um) stopped legalization after the tree (DPL-0036)
@@ -126,6 +137,9 @@ export POST_CTS_TCL = $(RCN_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 export REPAIR_HOLD = 1
 export SETUP_SLACK_MARGIN = 0
+export SETUP_UNCERTAINTY = 30
+# the arbiters keep 60 ps after extraction for change order 2; the third ECO round met it with 65 ps here
+export RESERVE_REGISTERS = g_egress*u_arbiter* 65
 # run 18's sign-off read 284 slew misses at the slow corner after detailed routing (worst 458 ps against 320),
 # on wires that the router lengthened; repair keeps a margin for them
 export SLEW_MARGIN = 15
@@ -153,3 +167,5 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FASTROUTE_TCL = $(RCN_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# clock nets that drive buffers (the trunk and the upper levels of the top's tree) stay on M6 and M7
+export MIN_CLK_ROUTING_LAYER = M6

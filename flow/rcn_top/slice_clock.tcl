@@ -1,8 +1,5 @@
-# The tree builder put the slices' clock pins and the clock gates on one H-tree rooted over the slices,
-# which reached the slices after 620 to 700 ps and the top's flops after 1150 ps. The slices are taken
-# off the tree before CTS and fed afterwards by a trunk of their own from the clock port, along the
-# strip and up the channels. The slices are then padded to one arrival, and the top's tree is delayed
-# at its root until its flops meet the slices' own flops.
+# The slices' clock pins leave the port's net before the tree builder runs and are fed by a trunk of their own,
+# which also carries the two taps that the tree builder starts the top's own tree from.
 
 proc rcn_slice_clock_buffer { name x y } {
   set block [ord::get_db_block]
@@ -158,13 +155,13 @@ proc rcn_steps { from to step } {
   return $points
 }
 
-# The slices are fed by an H-tree of their own, so that every slice pin is reached over the same length of
-# wire and the same number of buffers at every corner. A first version padded the early slices with delay
-# buffers instead, and at the fast corner the padded slices came about 240 ps before the others. The trunk runs
-# along the strip to the middle channel and up it to the centre of the slice array; from there one branch
-# crosses each half of the array on M6 to the channel between its two columns, and splits up and down that
-# channel to the row gap and to the strip, where a leaf buffer below each pin drives it.
-proc rcn_build_slice_trunk {} {
+# The trunk is built before the tree builder runs. An H-tree from the centre of the slice array reaches every slice
+# pin over the same wire and the same buffers: along the strip and up the middle channel to the centre, across
+# each half of the array to the channel between its two columns, up to the row gap and down to the strip, and
+# along both to a leaf buffer under each pin. The top's own registers hang on two strip taps beside the south
+# level buffers, so that the top's tree starts where the slices' pins are one stage away and runs about as deep
+# as the slice's own tree. Trunk wires take M6 and M7 at double spacing (doc/spec.rst, Clock).
+proc rcn_build_clock_trunk {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port [$block findBTerm $::env(RCN_CLOCK_PORT)]
@@ -172,6 +169,17 @@ proc rcn_build_slice_trunk {} {
   lassign [rcn_pin_center [lindex [$port getBPins] 0]] port_x port_y
   set trunk_y $::env(SLICE_CLOCK_TRUNK_Y)
   set step $::env(SLICE_CLOCK_STEP)
+  if { [[ord::get_db] findMaster $::env(SLICE_CLOCK_BUFFER)] eq "NULL" } {
+    read_lef -library $::env(SLICE_CLOCK_LEF)
+  }
+
+  # the top's own sinks, before the trunk joins the port's net
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+    }
+  }
 
   # slice pins by row and column
   set south {}
@@ -188,7 +196,7 @@ proc rcn_build_slice_trunk {} {
   set south [lsort -real -index 0 $south]
   set north [lsort -real -index 0 $north]
   if { [llength $south] != 4 || [llength $north] != 4 } {
-    utl::error FLW 739 "slice clocks: expected four slices a row, found [llength $south] and [llength $north]"
+    utl::error FLW 739 "clock trunk: expected four slices a row, found [llength $south] and [llength $north]"
   }
   set columns {}
   foreach entry $south {
@@ -203,149 +211,166 @@ proc rcn_build_slice_trunk {} {
   set east_x [channel_between [lindex $columns 2] [lindex $columns 3]]
   set south_box [[lindex $columns 0] getBBox]
   set north_box [[[lindex $north 0 2] getInst] getBBox]
-  set leaf_south_y [expr { [$south_box yMin] / double($dbu) - 4.0 }]
-  set row_gap_y [expr { ([$south_box yMax] + [$north_box yMin]) / 2.0 / $dbu }]
-  set centre_y [expr { ($leaf_south_y + $row_gap_y) / 2.0 }]
+  set south_y [expr { [$south_box yMin] / double($dbu) - 4.0 }]
+  set north_y [expr { ([$south_box yMax] + [$north_box yMin]) / 2.0 / $dbu }]
+  set centre_y [expr { ($south_y + $north_y) / 2.0 }]
 
-  # trunk along the strip and up the middle channel
-  set points [rcn_steps [list $port_x [expr { $port_y + 2.0 }]] [list $middle_x $trunk_y] $step]
-  set points [linsert $points 0 [list [expr { max($port_x, 2.0) }] [expr { $port_y + 2.0 }]]]
-  set trunk [rcn_buffer_path slice_clk_trunk $root $points]
-  set centre [rcn_buffer_path slice_clk_riser $trunk [rcn_steps [list $middle_x $trunk_y] [list $middle_x $centre_y] $step]]
+  # port buffer, then the trunk to the centre
+  set trunk [rcn_buffer_path clk_port $root [list [list [expr { max($port_x, 2.0) }] [expr { $port_y + 2.0 }]]]]
+  set corners [list [list $port_x $trunk_y] [list $middle_x $trunk_y] [list $middle_x $centre_y]]
+  set length [expr { abs($trunk_y - $port_y) + abs($middle_x - $port_x) + abs($centre_y - $trunk_y) }]
+  set count [expr { max(1, int(ceil($length / $step))) }]
+  set points {}
+  for { set index 1 } { $index <= $count } { incr index } {
+    set distance [expr { $length * $index / $count }]
+    set from [list $port_x $port_y]
+    foreach corner $corners {
+      set leg [expr { abs([lindex $corner 0] - [lindex $from 0]) + abs([lindex $corner 1] - [lindex $from 1]) }]
+      if { $distance <= $leg + 1e-6 } {
+        set fraction [expr { $leg > 0 ? $distance / $leg : 0.0 }]
+        lappend points [list [expr { [lindex $from 0] + ([lindex $corner 0] - [lindex $from 0]) * $fraction }] \
+          [expr { [lindex $from 1] + ([lindex $corner 1] - [lindex $from 1]) * $fraction }]]
+        break
+      }
+      set distance [expr { $distance - $leg }]
+      set from $corner
+    }
+  }
+  set centre [rcn_buffer_path slice_clk_trunk $trunk $points]
 
-  # branches, one a half of the array
-  set leaves {}
-  foreach half {0 1} branch_x [list $west_x $east_x] {
-    set branch [rcn_buffer_path slice_clk_branch$half $centre [list [list $branch_x $centre_y]]]
-    foreach row {south north} level_y [list $leaf_south_y $row_gap_y] {
-      set level [rcn_buffer_path slice_clk_${row}$half $branch [list [list $branch_x $level_y]]]
+  # branches, levels, leaves under the pins, and the strip taps
+  set taps {}
+  foreach half {0 1} channel [list $west_x $east_x] {
+    set branch [rcn_buffer_path slice_clk_branch$half $centre [list [list $channel $centre_y]]]
+    foreach row {south north} level_y [list $south_y $north_y] {
+      set level [rcn_buffer_path slice_clk_${row}$half $branch [list [list $channel $level_y]]]
       foreach entry [lrange [set $row] [expr { 2 * $half }] [expr { 2 * $half + 1 }]] {
         lassign $entry x pin_y iterm
         set name [[$iterm getInst] getName]
         set net [rcn_slice_clock_net slice_clk_$name]
-        set leaf [rcn_drive slice_clk_leaf_$name $x $level_y $level $net]
+        rcn_drive slice_clk_leaf_$name $x $level_y $level $net
         $iterm connect $net
-        lappend leaves [list $leaf $iterm $x $level_y]
+      }
+      if { $row eq "south" } {
+        set tap [rcn_slice_clock_net clk_strip$half]
+        rcn_drive clk_strip_tap$half $channel [expr { $level_y - 4.0 }] $level $tap
+        lappend taps $tap
       }
     }
   }
 
+  # the top's sinks to the nearer tap
+  set moved {0 0}
+  foreach iterm $sinks {
+    lassign [rcn_pin_center $iterm] x y
+    set half [expr { $x < $middle_x ? 0 : 1 }]
+    $iterm disconnect
+    $iterm connect [lindex $taps $half]
+    lset moved $half [expr { [lindex $moved $half] + 1 }]
+  }
+
+  # wide spacing on the upper layers, and no repair on the trunk
+  set rule [$block findNonDefaultRule clk_trunk]
+  if { $rule eq "NULL" } {
+    create_ndr -name clk_trunk -spacing $::env(SLICE_CLOCK_NDR)
+  }
+  set buffers 0
+  foreach net [$block getNets] {
+    if { [string match slice_clk_* [$net getName]] || [string match clk_port* [$net getName]] } {
+      assign_ndr -ndr clk_trunk -net [$net getName]
+      $net setDoNotTouch 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [string match slice_clk_* [$inst getName]] || [string match clk_port* [$inst getName]] || [string match clk_strip_tap* [$inst getName]] } {
+      $inst setDoNotTouch 1
+      incr buffers
+    }
+  }
   detailed_placement {*}$::rcn_legalize_args
-  estimate_parasitics -placement
+  utl::info FLW 734 "clock trunk: $buffers buffers, $count trunk stages of [format %.1f [expr { $length / $count }]] um,\
+    [lindex $moved 0] and [lindex $moved 1] top sinks on the west and east strip taps"
+}
 
-  # small residues are padded
-  set delay [rcn_stage_delay]
-  set before {}
-  foreach entry $leaves {
-    lappend before [format %.1f [rcn_arrival [get_pins [[[lindex $entry 1] getInst] getName]/clk]]]
-  }
-  utl::info FLW 734 "slice clocks: the tree alone reaches the slice pins at $before ps"
-  # Legalizing moves the pads and the trunk's buffers, so the pads are measured again and topped up
-  # until every slice is within half a stage of the latest.
-  for { set round 0 } { $round < 4 } { incr round } {
-    set arrivals {}
-    foreach entry $leaves {
-      lappend arrivals [rcn_arrival [get_pins [[[lindex $entry 1] getInst] getName]/clk]]
-    }
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set added 0
-    foreach entry $leaves arrival $arrivals {
-      lassign $entry leaf iterm x y
-      set name [[$iterm getInst] getName]
-      set count [expr { int(($latest - $arrival) / $delay + 0.5) }]
-      set input [[$leaf findITerm A] getNet]
-      [$leaf findITerm A] disconnect
-      for { set index 0 } { $index < $count } { incr index } {
-        set output [rcn_slice_clock_net slice_clk_pad_${name}_${round}_net$index]
-        rcn_drive slice_clk_pad_${name}_${round}_$index [expr { $x + 1.0 * $index }] [expr { $y - 2.0 - 0.27 * $round }] \
-          $input $output
-        set input $output
-      }
-      [$leaf findITerm A] connect $input
-      incr added $count
-    }
-    detailed_placement {*}$::rcn_legalize_args
-    estimate_parasitics -placement
-    utl::info FLW 735 "slice clocks: pad round $round, latest [format %.1f $latest] ps, $added pads added"
-    if { $added == 0 } {
-      break
-    }
-  }
-
-  # The top's flops meet the middle of the slices' own insertion, at the slow and the fast corner alike:
-  # the delay at the top's root takes the count of stages that leaves the smaller of the two differences.
+# After the tree builder, the top's registers are brought to the slices' registers by whole stages at the two
+# strip taps. The slices' registers sit at the latest slice pin plus the middle of the view's clock-tree paths,
+# at the slow and the fast corner alike.
+proc rcn_trim_strip {} {
+  set block [ord::get_db_block]
   proc view_insertion { corner kind } {
     set view [open $::env(SLICE_VIEWS)/rcn_slice_$corner.lib]
     set text [read $view]
     close $view
     if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" \
       $text -> value] } {
-      utl::error FLW 732 "slice clocks: no ${kind}_clock_tree_path in the slice's $corner view"
+      utl::error FLW 732 "clock trunk: no ${kind}_clock_tree_path in the slice's $corner view"
     }
     return $value
   }
-  set slow_insertion [expr { ([view_insertion slow min] + [view_insertion slow max]) / 2.0 }]
-  set fast_insertion [expr { ([view_insertion fast min] + [view_insertion fast max]) / 2.0 }]
-  set insertion [view_insertion slow max]
+  # The view's clock-tree paths end at the gates and registers on port paths; the gates sit a stage ahead of
+  # the registers, so the slice's own median register insertion (derated as sign-off does) is given instead.
+  if { [info exists ::env(SLICE_CLOCK_INSERTION)] } {
+    lassign $::env(SLICE_CLOCK_INSERTION) slow_insertion fast_insertion
+  } else {
+    set slow_insertion [expr { ([view_insertion slow min] + [view_insertion slow max]) / 2.0 }]
+    set fast_insertion [expr { ([view_insertion fast min] + [view_insertion fast max]) / 2.0 }]
+  }
   set slow_pins {}
   set fast_pins {}
-  foreach entry $leaves {
-    set pin [get_pins [[[lindex $entry 1] getInst] getName]/clk]
+  foreach iterm $::rcn_slice_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/$::env(RCN_CLOCK_PORT)]
     lappend slow_pins [rcn_arrival $pin]
     lappend fast_pins [get_property $pin arrival_min_rise]
   }
-  set slow_target [expr { [tcl::mathfunc::max {*}$slow_pins] + $slow_insertion }]
-  set fast_target [expr { [tcl::mathfunc::min {*}$fast_pins] + $fast_insertion }]
-  lassign [rcn_top_medians] slow_median fast_median
-  lassign [rcn_stage_delays] delay fast_delay
-  # The estimate places the slices later, against the top's registers, than the extracted wires do: the H-tree's
-  # long isolated nets have less capacitance than the tree's own nets among the logic. SLICE_CLOCK_ESTIMATE_OFFSET
-  # gives that difference (ps, slow and fast), and the root delay keeps the slices that much later in the estimate.
+  # The placement estimate misses the trunk's extracted wires, which run apart from the logic at double spacing:
+  # SLICE_CLOCK_ESTIMATE_OFFSET (ps, slow and fast) is subtracted from the estimated slice pins.
   set slow_offset 0.0
   set fast_offset 0.0
   if { [info exists ::env(SLICE_CLOCK_ESTIMATE_OFFSET)] } {
     lassign $::env(SLICE_CLOCK_ESTIMATE_OFFSET) slow_offset fast_offset
   }
+  set slow_target [expr { [tcl::mathfunc::max {*}$slow_pins] - $slow_offset + $slow_insertion }]
+  set fast_target [expr { [tcl::mathfunc::min {*}$fast_pins] - $fast_offset + $fast_insertion }]
+  lassign [rcn_top_medians] slow_median fast_median
+  lassign [rcn_stage_delays] delay fast_delay
   set count 0
-  set best_error 1e9
-  for { set stages -30 } { $stages <= 40 } { incr stages } {
-    set error [expr { max(abs($slow_target - $slow_offset - $slow_median - $stages * $delay),
-                          abs($fast_target - $fast_offset - $fast_median - $stages * $fast_delay)) }]
+  set best_error [expr { max(abs($slow_target - $slow_median), abs($fast_target - $fast_median)) }]
+  for { set stages 1 } { $stages <= 6 } { incr stages } {
+    set error [expr { max(abs($slow_target - $slow_median - $stages * $delay),
+                          abs($fast_target - $fast_median - $stages * $fast_delay)) }]
     if { $error < $best_error } {
       set count $stages
       set best_error $error
     }
   }
-  utl::info FLW 740 "slice clocks: slices' registers at [format %.1f $slow_target] ps slow and\
-    [format %.1f $fast_target] ps fast, top flops' median [format %.1f $slow_median] and [format %.1f $fast_median],\
-    estimate offset $slow_offset and $fast_offset ps, $count stages at the root, [format %.1f $best_error] ps left"
-  set trunk_first [$block findInst slice_clk_trunk_0]
-  if { $count > 0 } {
-    # everything on the port's net but the trunk waits behind the chain
-    [$trunk_first findITerm A] disconnect
-    rcn_delay_chain top_clk_delay $root $count [expr { $port_x + 4.0 }] [expr { $port_y + 6.0 }]
-    [$trunk_first findITerm A] connect $root
-  } elseif { $count < 0 } {
-    # the top's tree is the later one, so the trunk waits instead
-    set input [[$trunk_first findITerm A] getNet]
-    [$trunk_first findITerm A] disconnect
-    for { set index 0 } { $index < -$count } { incr index } {
-      set output [rcn_slice_clock_net slice_clk_wait_net$index]
-      rcn_drive slice_clk_wait_$index [expr { $port_x + 1.0 * $index }] [expr { $port_y + 4.0 }] $input $output
-      set input $output
+  utl::info FLW 740 "clock trunk: slice pins [format %.1f [tcl::mathfunc::max {*}$slow_pins]] ps slow and\
+    [format %.1f [tcl::mathfunc::min {*}$fast_pins]] ps fast, slices' registers at [format %.1f $slow_target] and\
+    [format %.1f $fast_target], top registers' median [format %.1f $slow_median] and [format %.1f $fast_median],\
+    $count stages at the strip taps, [format %.1f $best_error] ps left"
+  if { $count == 0 } {
+    return
+  }
+  foreach half {0 1} {
+    set tap [$block findInst clk_strip_tap$half]
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    lassign [$tap getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    $input disconnect
+    for { set stage 0 } { $stage < $count } { incr stage } {
+      set output [rcn_slice_clock_net clk_strip_trim${half}_net$stage]
+      set trim [rcn_drive clk_strip_trim${half}_$stage [expr { double($x) / $dbu + 1.0 * $stage }] \
+        [expr { double($y) / $dbu - 1.4 }] $net $output]
+      $trim setDoNotTouch 1
+      set net $output
     }
-    [$trunk_first findITerm A] connect $input
+    $input connect $net
   }
   detailed_placement {*}$::rcn_legalize_args
   estimate_parasitics -placement
-  set slices {}
-  foreach entry $leaves {
-    lappend slices [format %.1f [rcn_arrival [get_pins [[[lindex $entry 1] getInst] getName]/clk]]]
-  }
   lassign [rcn_top_medians] slow_median fast_median
-  utl::info FLW 733 "slice clocks: slice pins at $slices ps, view insertion [format %.1f $insertion],\
-    top flops' median [format %.1f $slow_median] ps slow and [format %.1f $fast_median] ps fast,\
-    $count stages of [format %.1f $delay] ps at the root (negative: ahead of the trunk)"
+  utl::info FLW 741 "clock trunk: top registers' median after the trim [format %.1f $slow_median] ps slow,\
+    [format %.1f $fast_median] ps fast"
 }
 
 # The tree builder keeps the clock gates and the plain flops on trees of their own and balanced them

@@ -30,6 +30,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: top-grid-estimate top-eco top-eco2 top-eco3 top-eco4 top-regds top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
 
 # slice abstract, one corner a session
+# A placed slice's clock wires are estimated as the slice's own flow does, on M5, not with the top's trunk values.
 # With several corners loaded, every view would get the slow corner's
 # clock-to-output and hide hold misses at the top.
 top-slice-views:
@@ -39,7 +40,7 @@ top-slice-views:
 	cp $(SLICE_DATABASE) $(SLICE_VIEWS)/$(notdir $(SLICE_DATABASE))
 	if [ -f $(basename $(SLICE_DATABASE)).spef ]; then cp $(basename $(SLICE_DATABASE)).spef $(SLICE_VIEWS)/; fi
 	for corner in slow fast typ; do \
-		$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/slice_views.tcl \
+		$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/slice_views.tcl CLOCK_WIRE_RC= \
 			RUN_LOG_NAME_STEM=0_slice_views_$$corner VIEW_CORNER=$$corner \
 			SLICE_DATABASE=$(SLICE_VIEWS)/$(notdir $(SLICE_DATABASE)) || exit 1; \
 	done
