@@ -98,7 +98,7 @@ flag.
 Requests are matched by sector address alone, and the opcode is compared after the match. A request to a sector
 held with another opcode is a conflict. The held copy is then flushed with cause eviction and the request takes its
 place, so the old copy reaches egress first. Reserved opcodes and empty masks are dropped at the ingress and never
-reach stage M, and bit 3 of the opcode is cleared there.
+reach stage M. Bit 3 of the opcode is carried into stage M, where the base design ignores it.
 
 Pipeline
 ~~~~~~~~
@@ -268,6 +268,52 @@ every stream changes in the same round to sectors held in the banks, the fills o
 through the hits that follow and merge in the miss cycles of the next round, 13 to 16 cycles later, which is within
 the 32-cycle bound. An entry whose fill is still queued is never the least recently used one when the next round's
 misses arrive, so no miss waits for a fill.
+
+The egress ports bound the slices together. Each port sends one transfer per cycle, so the slices can flush at most
+two sectors per cycle between them. With N slices that flush m sectors per accepted request, and other flushes
+(timeouts, fences) at x sectors per cycle in the same time, N a m + x cannot exceed 2, and each slice accepts at
+most
+
+.. math::
+
+   a \le \min\left(1, \frac{2 - x}{N m}\right)
+
+requests per cycle. In the four streams in one set, whether they change sector in the same round (stream pattern 2
+of the testbench) or in turn (pattern 3), one request in four misses, and once the set is full every miss flushes
+one sector: the way of
+an entry displaced by an earlier miss is taken from its write-back slot (victim choice 4), or the oldest bank copy is
+evicted (choice 3). On all eight slices m = 1/4 and the bound is exactly one request per cycle, so the pattern fills
+both ports with no rate to spare. Every other flush in the same time costs the slices together half a cycle. They
+take it as stalls 1 and 10, since the misses wait for flush-queue entries, and the sweeper claims stage M once it
+has waited 32 cycles for one.
+
+The testbench's stream run puts both patterns on all eight slices after a fence, so that no timeout and no earlier
+sector of the set shares the ports, prints the lowest slice's accepted share as ``FIGURE one_set_accept_pct`` and
+fails when that share is more than 1 point below the bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - run on all eight slices, 320 requests each
+     - cycles held, busiest slice
+     - requests per cycle, lowest slice
+     - egress transfers
+   * - pattern 2 after a fence
+     - 0
+     - 1.000
+     - 608 in 330 cycles
+   * - pattern 3 after a fence
+     - 0
+     - 1.000
+     - 632 in 333 cycles
+   * - pattern 3 without the fence, while sectors of patterns 0 and 1 time out
+     - 6
+     - 0.982
+     - 1,349 in 802 cycles, timeouts included
+
+Without the fence the run fails the 1-point tolerance. This is the stall that made the bench run these patterns on
+half the slices at a time, and it comes from the timeout flushes, not from the pattern.
 
 Sweeper
 ~~~~~~~
@@ -525,37 +571,48 @@ floorplan removes, and rounds it to the placement grid.
 
 The outline is frozen with the RTL.
 
-HOT_ENTRIES was set from the same synthesis at three values:
+HOT_ENTRIES was chosen among three values. The cell counts come from the first synthesis (commit bdd8672). The
+throughput comes from the testbench's workload and stream runs on the current RTL, built with a copy of ``rcn_pkg``
+in which only HOT_ENTRIES differs (``make -f scripts/hot_entries.mk hot-entries``, see the run record
+``runs/rcn_slice/hot_entries.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 14 12 14 16 28 16
 
    * - HOT_ENTRIES
      - cells
      - cell area (um²)
-     - named streams at one request per cycle
+     - workload, accepted
+     - stream run, lowest requests per cycle of a pattern
+     - bench runs
    * - 2
      - 27,003
      - 3,205
-     - no
+     - 36.11%
+     - 0.336 (patterns 1, 2 and 4)
+     - both fail
    * - 3
      - 30,776
      - 3,779
-     - no
+     - 100.00%
+     - 0.337 (patterns 1 and 4)
+     - workload passes, stream fails
    * - 4
      - 35,859
      - 4,449
-     - yes
+     - 100.00%
+     - 1.000 (every pattern)
+     - both pass
 
-The counts exclude the seven macros. Two entries come nearest the estimate of 26,000 cells, but below four entries
-the stream in which every stream changes together to sectors held in the banks loses a cycle each round. The fill of
-the first new sector is ready three cycles after its miss, when the round's misses are over, so every fill waits for
-the next round's misses. With fewer than four streams the next round's first miss then finds every hot entry with a
-fill still queued and waits a cycle (the stall on no displaceable entry). With four streams the first fill merges in
-the fourth miss's cycle, and the least recently used entry is always free again. HOT_ENTRIES is therefore 4, and the
-slice is about 38% above the estimate. This follows from the pipeline's timing and was not measured with a
-testbench run at 2 or 3 entries.
+The counts exclude the seven macros. Two entries come nearest the estimate of 26,000 cells, but they run the workload
+and stream patterns 0 to 4 at about a third of one request per cycle, and pattern 5 at two thirds. Three entries
+carry the workload and the staggered patterns 0 and 3 at one request per cycle, because there the stream that retires
+is the one used first in each round, so only three sectors are live at a time. The patterns in which all four streams
+change sector in the same round (1, 2 and 4) need an entry for each stream. With three entries every request of
+pattern 1 misses, its sector still waits in the write-back slot that its displacement three requests earlier filled
+(stall 7), and that slot is written only in a cycle without a miss in stage M or L, so each request takes about three
+cycles. HOT_ENTRIES is therefore 4, and at the first synthesis the slice was about 38% above the estimate.
 
 Banks 0 and 1 stand on the west edge (orientation MY) and banks 2 and 3 on the east edge (R0), flush with the core
 edge with their pins facing the centre. Two banks and their keep-outs take 2 x 46.80 + 3 x 2 = 99.6 um of the 160 um
@@ -566,6 +623,70 @@ they walled off the band of the bank pins, and global routes detoured around the
 length. Ingress registers run along the north edge, the hot table and lane ALUs in the centre
 column, the write-back queue and way select between the banks, and the flush queue and egress register along the
 south edge. Signals and supplies use M1 to M5, and the supply pins are the M5 straps.
+
+Cell counts
+~~~~~~~~~~~
+
+The counts below leave out the macros and the fill, tap and decap cells, and include the tie cells. They are those
+of slice run 15 and top run 24, both built from the RTL of 0c3da0d: the flow's synthesis statistics, and the placed
+databases (``3_place``) as ``scripts/cell_stats.py`` counts them, with the tie cells (38 in the slice and 41 in the
+top) added back, since that script leaves them out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 16 16
+
+   * - stage
+     - slice
+     - top
+     - die, 8 slices and the top
+     - against 224,000
+   * - estimate
+     - 26,000
+     - 16,000
+     - 224,000
+     -
+   * - synthesis, every cell
+     - 35,289
+     - 34,828
+     - 317,140
+     - +41.6%
+   * - synthesis without its buffers
+     - 32,035
+     - 32,795
+     - 289,075
+     - +29.1%
+   * - placement
+     - 36,635
+     - 46,275
+     - 339,355
+     - +51.5%
+   * - routed layouts that sign-off judges (``vtr``, ``eco4``), without tie cells
+     - 48,242
+     - 52,313
+     - 438,249
+     - +95.6%
+
+The slice's flops match the plan (5,792 against about 6,100), and its excess lies in the combinational cells, 26,219
+(23,773 logic cells and 2,446 inverters) against the 19,900 or so that the plan left beside its flops. The hot
+entries take most of it. The first synthesis gave 27,003 cells at two entries and 35,859 at four, about 4,400 an
+entry, and the estimate lies near two entries. The top's input buffers alone hold 8 x 2 x 306 = 4,896 of its 8,192
+flops.
+
+Synthesis inserts buffers for fanout, 3,254 in the slice and 2,033 in the top. The slice's floorplan removes them
+(``REMOVE_ABC_BUFFERS``), and the top keeps them. Placement then adds its own buffers for slew, capacitance, fanout
+and setup, 4,233 in the slice and, net of the synthesis buffers, 11,058 in the top, 630 and 3,181 of them on the port
+bits, as well as the spare cells for the change orders (363 and 385, with their tie cells). The routed layouts add the
+clock trees (1,352 clock buffers and inverters in the slice, 1,846 in the top), the clock gates that the flow splits
+(298 against 23 in the slice, 393 against 49 in the top) and the hold and timing repair of routing and the ECO rounds.
+
+Sign-off's ``synth_cells`` (35,289 in ``runs/signoff.csv``, the same for slice runs 14 and 15) counts every cell of
+the synthesized netlist, its 3,254 buffers and one tie cell included. The outline (``flow/common/outline.py``) leaves
+out the buffers and counts 32,035. The README's 32,034 is the count without the tie cell as well, that is the logic
+cells, inverters, flops and clock gates (23,773, 2,446, 5,792 and 23), while the sign-off report of run 14 that the
+README names gives 35,289. The logs of the first synthesis (35,859 cells, commit bdd8672) and of the synthesis at RTL
+freeze (32,314 cells, commit 6b29400) are not kept. The latter is given in the outline's form, with the 422 um² for
+scan that the outline adds, and whether the former includes the synthesis buffers cannot be told from the records.
 
 Top
 ~~~
@@ -618,28 +739,155 @@ drops add. Each slice draws 15 mW in its macros (4 x 3 mW and 3 x 1 mW), 120 mW 
 Clock
 ~~~~~
 
-``clk`` enters at the southwest corner, where the spine ends beside L2. The top's tree runs along the strip and up
-the channels to each slice's ``clk`` pin at the middle of its south edge, and balances the top's registers against
-the slices' internal insertion delay. The longest top route, to slice 3, is 10 + 3 x 172 + 80 = 606 um east and 60 +
-160 + 12 = 232 um north, about 840 um. At an estimated 35 ps per 100 um of buffered M6 and M7 route this is about
-295 ps, inside the top's 320 ps share. Inside the slice the farthest register is about 80 + 160 = 240 um from the pin,
-which leaves most of the slice's 280 ps for the levels of the tree and the clock gates.
+``clk`` enters at the southwest corner of the top, where the spine ends beside L2. It feeds one designed trunk,
+which carries the eight slices' clock pins and two taps for the top's own tree. Each slice's own tree starts at
+its ``clk`` pin, in the middle of its south edge. The slices' registers and the top's registers are balanced by
+structure: the top's tree starts from taps on the trunk's last level but one and is as deep as the slice's tree,
+so that only whole buffer stages at the two taps remain to trim.
 
-The slices' clock pins are fed by a tree of their own, built after the tree builder has run on the top's flops and
-clock gates (``flow/rcn_top/slice_clock.tcl``). A trunk with a buffer every 80 um runs along the strip to the middle
-channel and up it to the centre of the slice array. From there one branch crosses each half of the array on M6 to
-the channel between its two columns and splits there, up to the row gap and down to the strip, where a leaf buffer
-beside each pin drives it. Every slice pin is thus reached over the same wire and the same number of buffers, at
-every corner. The top's tree is then delayed at its root by whole buffer stages, chosen so that the median of the
-top's flops meets the middle of the slice view's clock-tree paths (231 to 338 ps slow, 147 to 234 ps fast) at the
-slow and the fast corner together. The tree builder's own trees for the gated and the plain flops are balanced
-against each other in the same way, in front of the buffers that serve one group alone.
+The trunk is an H-tree rooted at the centre of the slice array, so that every slice pin is reached over the same
+wire and the same buffers at every corner. The farthest pin (slice 3) lies about 924 um from the port by any
+route, so the H-tree costs no length over a tree of unequal branches, which would have to be padded to that pin.
 
-In top run 12, at the slow corner and on placement parasitics, this tree reaches the slice pins at about 650 ps and
-the top's own tree needs about 700 ps to its flops, so every register is about 950 ps from the clock port. That
-misses the 600 ps limit. The estimate above assumed 35 ps per 100 um on M6 and M7, and the flow's estimate for clock
-wires on M5 gives about 70. The tree would need upper-layer routes of double width, or a shorter path to the slice
-array, to meet the limit.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - level
+     - placement (um)
+     - wire
+   * - port buffer
+     - beside the port, (4.0, 2.0)
+     - the port's own net
+   * - trunk
+     - three buffers along the strip at y = 100 and up the middle channel, every 187 um, the last at the centre
+       (359.6, 204.3)
+     - M6 and M7, double spacing
+   * - branch
+     - one buffer in each outer channel at the centre's height (182.1 and 537.2)
+     - 177.6 um across a slice, M6
+   * - level
+     - one buffer in each outer channel at the south level (y = 116.2, in the strip) and at the north level (the row
+       gap, y = 292.4)
+     - 88 um up or down the channel, M7
+   * - leaf
+     - one buffer under each slice pin, at the level's height
+     - 89 um along the strip or the row gap, then 4 to 6 um up to the pin on M5
+   * - strip tap
+     - one buffer beside each south level buffer, 4 um below it, driving the tree builder's tree for the half of
+       the strip on its side of the middle channel
+     - the tree builder's own
+
+Every trunk, branch, level, leaf and tap buffer is BUFx24 in SLVT (about 20 cells of the die's 438,000), which took
+the pins from 377 to 330 ps at SS in the trial below. Non-leaf clock nets are routed on M6 and M7
+(``MIN_CLK_ROUTING_LAYER``), and the trunk's nets keep a rule of double spacing there. A double width gained
+nothing in the trial, since the extraction gave the wider wire more capacitance than it saved in resistance.
+
+The trunk was built alone on top run 24's floorplan, routed, and extracted with sign-off's own rules and cut
+resistances (``build/trunk``, from the scripts in ``scripts/clock_trial``). With BUFx4 driving the port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - trunk trial
+     - SS (ps)
+     - FF (ps)
+     - spread (ps)
+   * - LVT buffers every 140 um, leaf driving two pins (first trial)
+     - 345
+     - 256
+     - 3
+   * - LVT, 187 um, a leaf under each pin
+     - 377
+     - 267
+     - 2
+   * - SLVT, 187 um, a leaf under each pin (built)
+     - 330
+     - 251
+     - 2
+   * - the same, without the spacing rule
+     - 328
+     - 248
+     - 3
+
+The first trial's pins saw 80 to 90 ps of slew at SS, against 21 ps with a leaf under each pin. The flow's
+placement estimate with the platform's clock wire values (19.3 ohm/um, 0.12 fF/um) put the slice pins 92 ps
+(SS) and 84 ps (FF) later than the extraction, since the trunk's isolated wires have 13.4 ohm/um and
+0.097 fF/um. With those values the estimate falls within 5 ps of the extraction, so the top's flow uses them.
+The earlier estimate of a 240 ps trunk assumed 35 ps per 100 um; each trunk stage takes about 50 ps for 187 um,
+of which about 20 ps is the buffer itself, and fewer, longer stages gain nothing.
+
+Inside the slice, each clock gate is copied once for every group of 16 to 24 nearby registers, and each copy
+(ICGx1, SLVT) drives one BUFx16f leaf placed among its registers. The tree builder is given the root net alone, so
+the gates and the 415 ungated registers are its sinks, and it balances the two groups with one or two delay
+stages. The SRAMs' clock pins hang on leaves of the ungated registers' tree, so that no gate enable can stop them.
+Formerly the builder put two levels of its own buffers below every gate and four delay buffers at the root of the
+ungated tree to match, about 110 ps in all: slice run 15 (variant ``vtr``) read 292 to 363 ps from its pin to its
+registers at SS on sign-off's extraction, with the derate (``make clock-tree``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - slice tree, placement estimate at SS, no derate
+     - registers (ps)
+     - gates (ps)
+     - skew (ps)
+   * - gate leaves, LVT tree (trial)
+     - 220 to 262
+     - 157 to 183
+     - 42
+   * - gate leaves, SLVT tree (trial, built)
+     - 180 to 216
+     - 137 to 170
+     - 36
+
+The budget at the slow corner adds the trunk, the slice's tree and the 5% late derate of sign-off. The top's
+registers are trimmed to the middle of the slices' registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - item
+     - SS (ps)
+     - FF (ps)
+     - limit (ps)
+   * - trunk, port to slice pins, and spread
+     - 330, 2
+     - 251, 2
+     -
+   * - slice tree, pin to registers and SRAMs, skew within the slice
+     - 216, 36
+     - 165, 35
+     - 80 within a slice
+   * - slices' registers, clock port to register
+     - 546
+     - 416
+     -
+   * - the same with the 5% derates (late at SS, early at FF)
+     - 573
+     - 395
+     - 600
+   * - top's registers against the slices' registers, after the trim
+     - within 25
+     - within 25
+     -
+   * - skew across levels: slice skew, trunk spread and the trim's residue
+     - 63
+     - 62
+     - 100
+
+The margin against the 600 ps limit is 27 ps at SS. The top's registers hang on the strip taps after the level
+buffers (about 275 ps at SS), and the tree builder's tree over half the strip, with the same gate leaves as the
+slice, takes about as long as the slice's tree, so the trim is expected at zero to two stages. In top run 25 the tree builder's trees put the top's registers'
+median at 551 ps (SS) and 355 ps (FF) on the placement estimate with the derates, against 552 and 359 ps for the
+slices' registers, so no stage was added (3.1 ps left). The gated and plain registers of the strip were 52 ps
+apart at SS and were brought together by two stages in front of the plain registers' two entries. The slice's port
+budgets count from the mean clock arrival at its own registers, which is where the top's registers now sit as
+well, so the budgets below hold as derived. Hold at the slice's inputs and outputs keeps a margin for the
+difference between the views and flat timing (Slice port budgets).
 
 Budgets
 -------
@@ -671,7 +919,7 @@ Budgets
      - both levels
    * - clock insertion
      - at most 600 ps
-     - top 320 ps, slice 280 ps
+     - trunk 330 ps and slice 216 ps at SS, with derate 573 ps (Clock)
    * - clock skew
      - 100 ps across levels, 80 ps within a slice
      - project scripts
@@ -782,6 +1030,182 @@ opcode is carried into stage M and the flush cause reaches the arbiters in the b
 NAND, NOR, AOI, mux and flops, about 1% of the cells) are scattered near stage M in each slice and near the arbiters
 in the top. Stage M keeps at least 40 ps and the arbiters at least 60 ps of setup slack for the added gates. New
 flops join existing clock leaves and scan chains, and at most 2% of a level's cells move or are added.
+
+Change order 1 (ECO revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision a request with opcode bit 3 set (a spare-bit request) is never combined. It flushes the copy of
+its sector that the slice holds, if any, and then leaves as a flush of its own with cause 3 (pass), carrying its
+opcode, mask and masked operands. What L2 receives, in which order and with which cause, is given in the interface
+document (Change order 1 (ECO revision)). This section gives the slice's part. Requests with bit 3 clear keep the
+behaviour above, except that they never merge into a spare-bit request.
+
+Bit 3 reaches stage M in the head register and, for the look-ahead match, from the port and the skid entry. The
+registered opcode compare leaves a spare-bit request out, so it has no merge select and its hit counts as a conflict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - where the sector is
+     - what the slice does
+   * - idle hot entry
+     - The conflict rules apply (stall 8). When they let the request go, the entry's content is flushed on the second
+       write port with cause eviction in that cycle, as for a conflict, but the request does not take the entry. The
+       entry leaves the table and waits for the invalidation of its way, the request stays in stage M until that
+       invalidation is written (stall 12 below), and it then misses. A lookup in stage L in the same cycle does not
+       take the entry over, because its content has already left.
+   * - hot entry in stage L, with a pending fill, picked or being flushed
+     - The request waits as a conflict or as a request to a leaving entry (stalls 6 and 8). A timeout or fence
+       flush that was picked goes ahead with its own cause.
+   * - write-back slot
+     - The request waits for the write-back (stall 7) and then misses.
+   * - nothing in the hot table
+     - The request misses and takes a hot entry like any miss, which can move the least recently used entry into a
+       write-back slot. From the cycle of its allocation the entry counts as leaving, so that a later request to the
+       sector is held (stall 6) and never merges into it.
+
+A spare-bit lookup in stage L leaves its own entry in every case. On a tag hit the bank copy is read and flushed in
+stage F with cause eviction, also in a set that a fence sweep has not yet passed, and the entry keeps the way. Without
+a tag hit the entry keeps no way. It then takes no invalid way, evicts no valid one, converts no queued write-back and
+takes over no hot entry, so a spare-bit request never displaces another sector from the banks. The entry is flushed
+from its flops in stage F with cause 3. The stage F flush enters the flush queue through the first write port and the
+entry's flush through the second, so the bank copy is ahead of the request. An entry that kept a way is invalidated
+afterwards like a timed-out one, so the next miss to the sector finds no tag.
+
+A spare-bit miss can write two flushes in stage F, so it reserves two flush-queue entries, in stage M as a sweeper
+bank read does and in stage L by counting twice. In stage F its own flush counts as a hot-entry flush, because it is
+not the lookup's self flush. The stalls change as follows, in the numbering of `Stalls`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stall
+     - ECO revision
+   * - 1
+     - A spare-bit miss waits until two flush-queue entries are unreserved.
+   * - 6
+     - A hot entry opened by a spare-bit miss counts as being flushed from its allocation until it has left.
+   * - 8
+     - Applies to every spare-bit request that hits a hot entry, whatever its opcode.
+   * - 12 (new)
+     - A spare-bit request that has flushed a hot entry waits until the entry's invalidation is written.
+
+A spare-bit request that finds its sector in a hot entry thus holds stage M until the copy has left and its way is
+invalidated, and a request to the same sector that follows a spare-bit request waits until the pass has left. A
+timeout or fence flush of the copy takes precedence once it has begun. A hot entry is then picked (`Sweeper`_), and
+the request waits as for a picked entry. A bank way is then being flushed by the sweeper, and the request waits as a
+miss to that set (stall 5). Otherwise the copy leaves with cause eviction. In the evaluation cycle of a timeout sweep
+a spare-bit lookup with a tag hit takes its way back from the sweep like any other.
+
+The egress register carries a flop of its own for bit 3, loaded with the register and set when the loaded flush has
+cause 3, and it drives ``egress_opcode[3]``. The slice's flushes keep bit 3 clear otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - module
+     - gates
+     - flops
+   * - ``rcn_hot_table``
+     - +42
+     - 0
+   * - ``rcn_allocator``
+     - +13
+     - +1
+   * - ``rcn_flush_queue``
+     - +4
+     - +1
+   * - whole slice
+     - +59
+     - +2
+   * - estimate
+     - about 60
+     - 2
+
+The counts come from a hierarchical Yosys synthesis of the base and the patched slice (``make eco-cells``), in
+generic gates before ABC, with the flops counted apart. Mapped to the RVT cells at TT the slice comes out 425 cells
+larger, but that figure is not a measure of the change. ABC maps each module anew, and the netlist's order shifts in
+unchanged modules too, so the mapped count of the hot table moved from -88 to +233 cells when four gates were added
+to it, and each unchanged lane ALU by +12. The change lies on stage M's look-ahead. The spare bit of the next
+request joins the opcode compare with one AND, and stage M's decision reaches the entries' valid and flushing state
+and from there the held and live selects of ``rcn_port_match``. Its delay against stage
+M's reserve has not been timed.
+
+The top's constraints of both modes (``flow/rcn_top/rcn_top_func.sdc`` and ``flow/rcn_top/rcn_top_shift.sdc``, in
+their section on the slices) hold ``u_slice_*/egress_opcode[3]`` at 0 by case analysis, because the base slice ties the
+pin low and its view has no arc there. The ECO revision of the top no longer does, since the slice drives the pin from
+its egress register, and both lines are removed, so that the slice's new arc to the pin is timed into the input
+buffers with the rest of the flit. The slice's sign-off configuration allows ``ingress_opcode[3]`` as an unread input
+and ``egress_opcode[3]`` as a constant output. Neither holds in the ECO revision, and both allowances are dropped with
+it.
+
+Change order 2 (ECO revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision each egress arbiter sorts its candidates into two classes by bit 1 of their cause. A candidate is
+the flush that a slice offers for the arbiter's egress, its older entry for that egress that is not in the offer
+register. Fence flushes (cause 2) and passed requests (cause 3) form the first class, eviction (0) and timeout (1)
+flushes the second. While a first-class candidate waits and the starvation counter is below its bound, the round robin
+runs over the first-class candidates alone. Otherwise it runs over every candidate, as in the base design. The
+round robin and its pointer are kept, and so is the order of a slice's flushes for one egress, whatever their class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - starvation counter
+     - rule
+   * - width
+     - 4 bits in each arbiter, 8 flops in the top
+   * - counts
+     - every cycle in which a second-class candidate waits
+   * - bound
+     - 15, where it stays while a second-class candidate waits
+   * - at the bound
+     - the classes are ignored and the round robin runs over every candidate
+   * - clear
+     - to 0 in every cycle in which no second-class candidate waits, and by the core reset (the reset replica of
+       the egress path)
+
+The worst wait of a second-class flush under a continuous fence drain follows from the counter. Let the flush become a
+candidate in cycle x, with the counter at 0, which is the worst case. In cycles x to x+14 the counter reads 0 to 14,
+and the arbiter may offer first-class flushes alone, at most one a cycle. From cycle x+15 the counter reads 15 while
+the flush waits, and the round robin, which cannot pass a waiting candidate, reaches the flush's slice after at most 7
+other slices. At most 15 + 7 = 22 other flushes are offered before it. While L2 holds ``egressE_ready`` high the
+arbiter offers one flush every cycle, so the flush is offered at the end of cycle x+22 at the latest, 22 cycles after
+it would be without other slices' flushes. The base round robin accounts for 7 of them. An eviction flush with no
+other flush ahead of it in its slice's flush queue and input buffer therefore reaches ``egressE_valid`` by cycle 31
+(the 9 of the eviction bound and 22), counted from the evicting request's cycle 0. A first-class flush is a candidate
+of the round robin in both modes, so it still waits at most 7 offers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - module
+     - gates
+     - flops
+   * - each ``rcn_egress_arbiter``
+     - +76
+     - +4
+   * - both arbiters
+     - +152
+     - +8
+   * - estimate
+     - about 100
+     - 8
+
+The counts come from the same synthesis of the base and the patched top, with the slice a black box (the register
+block, which does not change, moves by 1 gate there). Mapped to the RVT cells each arbiter grows by 79 cells besides
+its flops. Before ABC an arbiter adds 28 AND, 25 OR, 12 NOT, 8 MUX and 3 XOR gates for the class of each slice's
+candidate, the second-class detect over the slices, the select between the two candidate vectors, and the counter
+with its compare. That is half again the estimate. The second-class detect, which the counter's clear needs, takes
+about a third of them. The class select lies between the
+input buffers' registered state and the grant, on the path into the offer register and its copies in the columns for
+which the arbiters keep their reserve. It has not been timed.
 
 Verification
 ------------
