@@ -28,29 +28,36 @@ modes = ["func"]
 input_ns = [-0.05, 0.64]
 output_ns = [0.0, 0.6]
 
+# 20 ps of hold at the egress and control ports, for the views' difference from flat timing
 [[timing.port]]
 name = ["egress_*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [-0.02, 0.55]
+output_ns = [-0.02, 0.55]
 
 [[timing.port]]
 name = ["fence_*", "cfg_*", "rst_n", "stat_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [-0.02, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["func", "shift"]
+modes = ["func"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
 [[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [-0.2, 45.0]
+output_pct = [-0.2, 45.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+input_pct = [-0.2, 45.0]
+output_pct = [-0.2, 45.0]
 
 [[timing.port]]
 name = ["*"]
