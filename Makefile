@@ -18,6 +18,8 @@ all: views
 -include scripts/fence_interlock.mk
 -include eco/eco.mk
 -include scripts/clock_trial/trial.mk
+-include scripts/mutant_proofs.mk
+-include scripts/hot_entries.mk
 
 # rtl lint
 RTL_FILES = rtl/common/rcn_pkg.sv $(filter-out rtl/common/rcn_pkg.sv,$(wildcard rtl/common/*.sv)) \

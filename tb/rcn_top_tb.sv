@@ -139,13 +139,14 @@ module rcn_top_tb;
 
   // error reporting
   int errors = 0;
+  int error_limit = ERROR_LIMIT;
   longint cycle = 0;
   string test_name = "workload";
 
   function automatic void fail(string message);
     errors++;
     $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL %s: %0d errors, stopped", test_name, errors);
       $finish;
     end
@@ -1001,6 +1002,7 @@ module rcn_top_tb;
     end
     permille = 10000 * window_accepted / (SLICES * window_cycles);
     $display("FIGURE accept_pct %0d.%02d", permille / 100, permille % 100);
+    $display("workload: %0d of %0d offered requests accepted in the window", window_accepted, window_offered);
     if (window_offered != SLICES * window_cycles) begin
       fail($sformatf("bench offered %0d requests in the window, not %0d", window_offered,
                      SLICES * window_cycles));
@@ -1040,12 +1042,19 @@ module rcn_top_tb;
 
   // Four sectors of one set written back with rising ages, the oldest brought back into a hot entry, then a new
   // sector of the set: the victim is the oldest way that is not held. A request with another opcode to the
-  // youngest, still in its bank, then flushes that copy first.
+  // youngest, still in its bank, then flushes that copy first. That flush is an eviction, and no fence runs
+  // meanwhile, so FLUSH_FENCE of its egress stays as it was.
   task automatic victim_order(int slice, int set, int index);
     logic [34:0] resident [4];
     longint sent;
+    logic [31:0] fenced;
+    bit egress;
     for (int j = 0; j < 4; j++) begin
       resident[j] = sector_addr(5, 1'b0, slice, index + j, set, bit'(j % 2));
+    end
+    egress = egress_of(resident[3]);
+    reg_access(1'b0, 8'h14 + 8'(egress), 32'd0, fenced);
+    for (int j = 0; j < 4; j++) begin
       push(slice, add_flit(resident[j]), (j == 0) ? 0 : 20);
     end
     for (int j = 0; j < 4; j++) begin
@@ -1070,6 +1079,8 @@ module rcn_top_tb;
     watch_request(slice, make_flit(resident[3], 4'd4, 8'hff, random_data()));
     expect_first(slice, resident[3], 4'd0, "conflict with a copy in its bank");
     wait_egress_quiet(10);
+    reg_expect(8'h14 + 8'(egress), fenced, $sformatf("slice %0d: FLUSH_FENCE_E%0d after a conflict with a copy in its bank",
+                                                     slice, egress));
   endtask
 
   // Four sectors of one set written back with equal or rising ages, and a new sector of the set right after the
@@ -1378,8 +1389,9 @@ module rcn_top_tb;
     return sector_addr(7, 1'b0, slice, int'(sector) + 1000 * pattern, set, bit'((sector + slice) % 2));
   endfunction
 
-  task automatic run_stream(int pattern, logic [7:0] slices, int length);
+  task automatic run_stream(int pattern, logic [7:0] slices, int length, bit bounded = 1'b0);
     longint start_count [SLICES];
+    longint held_most;
     for (int s = 0; s < slice_count; s++) begin
       start_count[s] = accepted[s];
       stall_cycles[s] = 0;
@@ -1408,7 +1420,7 @@ module rcn_top_tb;
     measure_stalls = 1'b0;
     for (int s = 0; s < slice_count; s++) begin
       if (!slices[s]) continue;
-      if (stall_cycles[s] != 0) begin
+      if (stall_cycles[s] != 0 && !bounded) begin
         fail($sformatf("stream pattern %0d: slice %0d held %0d of %0d requests", pattern, s, stall_cycles[s],
                        length));
       end
@@ -1417,19 +1429,65 @@ module rcn_top_tb;
                        length));
       end
     end
-    $display("stream: pattern %0d, %0d requests per slice", pattern, length);
+    held_most = 0;
+    for (int s = 0; s < slice_count; s++) begin
+      if (stall_cycles[s] > held_most) held_most = stall_cycles[s];
+    end
+    $display("stream: pattern %0d, %0d requests per slice, %0d cycles held on the busiest slice", pattern, length,
+             held_most);
     wait_egress_quiet(30);
+  endtask
+
+  // One-set patterns on every slice. One request in four is a miss, and each miss flushes one sector, so eight
+  // slices at one request per cycle offer two flushes per cycle, the whole rate of the two egress ports. The run
+  // must reach that bound within the tolerance. A fence first empties the buffer, because a timeout or an
+  // earlier sector of the set would add flushes beyond the ports' rate.
+  localparam real ONE_SET_TOLERANCE_PCT = 1.0;
+  real one_set_lowest_pct = 100.0;
+
+  task automatic one_set_all(int pattern);
+    int length = 320;
+    real ports = 2.0;
+    real offered = real'(SLICES) / 4.0;
+    real bound_pct = 100.0 * ((offered > ports) ? ports / offered : 1.0);
+    real rate_pct;
+    real lowest_pct = 100.0;
+    int lowest_slice = 0;
+    longint start;
+    longint sent;
+    longint last;
+`ifdef ONE_SET_BOUND_PCT
+    bound_pct = `ONE_SET_BOUND_PCT;
+`endif
+    fence(8'hff);
+    start = cycle;
+    sent = transfers[0] + transfers[1];
+    run_stream(pattern, 8'hff, length, 1'b1);
+    for (int s = 0; s < slice_count; s++) begin
+      rate_pct = 100.0 * real'(length) / real'(length + stall_cycles[s]);
+      if (rate_pct < lowest_pct) begin
+        lowest_pct = rate_pct;
+        lowest_slice = s;
+      end
+    end
+    sent = transfers[0] + transfers[1] - sent;
+    last = (last_transfer[0] > last_transfer[1]) ? last_transfer[0] : last_transfer[1];
+    $display("one-set: pattern %0d on every slice, %.3f requests per cycle on slice %0d (the lowest), bound %.3f; %0d egress transfers in %0d cycles",
+             pattern, lowest_pct / 100.0, lowest_slice, bound_pct / 100.0, sent, last - start);
+    if (lowest_pct < bound_pct - ONE_SET_TOLERANCE_PCT) begin
+      fail($sformatf("one-set pattern %0d: slice %0d accepted %.2f%% of one request per cycle, bound %.2f%% less %.1f",
+                     pattern, lowest_slice, lowest_pct, bound_pct, ONE_SET_TOLERANCE_PCT));
+    end
+    if (lowest_pct < one_set_lowest_pct) one_set_lowest_pct = lowest_pct;
   endtask
 
   task automatic test_stream();
     set_timeout(63);
     run_stream(0, 8'hff, 256);
     run_stream(1, 8'hff, 320);
-    // the one-set patterns on half the slices at a time, so that their flushes stay within the egress rate
-    run_stream(2, 8'h0f, 320);
-    run_stream(3, 8'hf0, 320);
-    run_stream(2, 8'hf0, 320);
-    run_stream(3, 8'h0f, 320);
+    one_set_all(2);
+    one_set_all(3);
+    $display("FIGURE one_set_accept_pct %.2f", one_set_lowest_pct);
     run_stream(4, 8'hff, 320);
 
     // The misses of pattern 5 keep their set interlocked, so the sweeper waits there once it arrives. That wait
@@ -2968,6 +3026,7 @@ module rcn_top_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("error_limit=%d", error_limit));
     for (int s = 0; s < slice_count; s++) begin
       generator[s] = 0;
       gen_index[s] = 0;
