@@ -1,0 +1,108 @@
+Clock plan: trunk trial, slice run 16 and top run 25 trees
+==========================================================
+
+Top run 24 with slice run 15 reached the slice registers 928.7 ps after the clock port at SS (964.4 ps after its
+fourth ECO round), against 600. The slices' trunk took 565 ps to their pins through about twelve BUFx24 stages on
+M5, the slice's own tree 363 ps more, four of its stages being delay buffers at the root of the ungated tree, and
+the top's tree was padded at its root to meet the slices. The plan in ``doc/spec.rst`` (Clock) replaces all three.
+
+Trunk trial
+-----------
+
+The trunk was built alone on top run 24's floorplan (all cells but the taps removed), routed, and extracted with
+sign-off's OpenRCX rules and cut resistances, then timed with slice run 15's views and BUFx4 driving the port
+(``make clock-trial``, ``scripts/clock_trial``). Arrivals at the eight slice pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - SS ps
+     - FF ps
+     - spread ps
+     - pin slew SS ps
+   * - t1: LVT every 140 um, level buffer driving two pins, no port buffer
+     - 344 to 347
+     - 254 to 258
+     - 3
+     - 80 to 91
+   * - t5: LVT every 187 um, leaf under each pin
+     - 375 to 377
+     - 266 to 268
+     - 2
+     - 21
+   * - t6: SLVT every 187 um, leaf under each pin, double spacing and width (built, with double spacing only)
+     - 328 to 330
+     - 250 to 252
+     - 2
+     - 21
+   * - t7: as t6 without any rule
+     - 325 to 328
+     - 246 to 248
+     - 3
+     - 21
+   * - t3: LVT, triple width and spacing
+     - 355 to 356
+     - 259 to 260
+     - 1
+     -
+
+Per trunk stage of 187 um the extraction gives about 50 ps, of which about 20 ps is the buffer. The trunk's wires
+extract at 13.4 ohm/um and 0.097 fF/um whatever their rule, so a wider wire buys nothing on an isolated net, and
+the spacing rule is kept only against the signal wires that the full top puts beside it. The flow's placement
+estimate with the platform's clock values put the pins at 423 ps (SS) and 335 ps (FF); with 0.0134 kohm/um and
+0.097 fF/um it reads 336 and 256, within 5 ps of the extraction, and the top's flow now uses these values. The
+committed script reproduced t6 exactly (330.4 and 251.5 ps). The estimate of a 240 ps trunk did not hold: about
+330 ps at SS is what BUFx24 stages reach over the 924 um from the port to slice 3's pin.
+
+Slice tree
+----------
+
+Trials on slice run 15's placement, measured on the placement estimate at SS without derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - registers ps
+     - worst clock-pin slew ps
+     - clock buffers
+   * - clock gates driving their registers directly (ICGx3), builder on the root net alone
+     - 157 to 264
+     - 255
+     - 146
+   * - each gate with a BUFx12f leaf, LVT tree
+     - 220 to 262
+     - 94
+     - 445
+   * - each gate with a BUFx12f leaf, SLVT tree and gates (built with BUFx16f)
+     - 180 to 216
+     - 91
+     - 432
+
+Slice run 16 restarts from run 15's placement (pins of run 11) with the last tree. Its tree step placed 300 gate
+copies with a leaf each and two delay buffers at the ungated tree's root, and the SRAMs on ungated leaves at the
+registers' median (238.5 ps in the flow, with the derate and BUFx4 on the port). After the step's repair: setup
+-77.4 ps (-32.4 ps outside the 45 ps reserve of stage M's registers), hold +3.0 ps, 413 hold buffers (run 15: 785).
+At global route: setup -44.7 ps on bank 2's write data behind hold buffers, hold +26.9 ps, TNS -248.6 ps.
+
+Top tree
+--------
+
+Top run 25 restarts from run 24's placement with the slice views of run 16 after its tree. The trunk step built 20
+buffers (three trunk stages of 186.6 um) and moved 492 and 307 sinks to the west and east strip taps. The tree
+builder took the strip taps' nets alone, with 418 gate copies and their leaves, without its latency balancing and
+wire repair (both would have buffered the fixed trunk, RSZ-3006).
+
+::
+
+    [INFO FLW-0737] clock groups: plain flops' median 499.9 ps slow, 329.5 ps fast, gated 551.7 and 355.4 ps,
+      2 stages of 22.1 and 13.3 ps in front of 2 plain entries, 7.7 ps left
+    [INFO FLW-0740] clock trunk: slice pins 352.4 ps slow and 232.6 ps fast, slices' registers at 552.4 and 358.6,
+      top registers' median 551.2 and 355.4, 0 stages at the strip taps, 3.1 ps left
+
+The top's registers met the slices' registers by structure, with no trim stage. The slices' registers are the
+slice pins plus the slice's median register insertion with sign-off's derates (205 ps slow, 131 ps fast from run
+16's tree), given to the flow as ``SLICE_CLOCK_INSERTION``, because the view's clock-tree paths end at the gates
+and registers on port paths, which sit a stage earlier (124 to 146 ps at SS in run 16's view). After the step's
+repair: setup -76.0 ps (inside the arbiters' 65 ps reserve), hold +4.7 ps, 764 hold buffers.
