@@ -173,3 +173,103 @@ Review of the amended pipeline
      - low
      - The top never merges when bit 3 is set in the winner or the merge register.
      - tb/rcn_top_tb.sv +test=merge
+
+Review of the clock plan
+------------------------
+
+The clock plan of ``doc/spec.rst`` (Clock) changed the architecture, so it was reviewed against the requirements, the
+plan and the specification before the full runs were judged. The reviewer worked the cases on slice run 16's and top
+run 25's first tree databases (placement estimate, single-thread queries).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The latest slice sink, tag macro 0's clock at 231.0 ps from the pin behind a pin at 335.6 ps, gave 566.6 ps, or
+       594.9 ps with the 5% derate, against 600: 5 ps of margin, not the 27 ps of the budget table.
+     - high
+     - The budget table is derived again from the measured trees. The late sinks are the far registers of widely
+       spread gate groups and the SRAMs (C3, C4), which the slice's closing ECO brings in.
+     - ``make clock-tree`` on the routed slice and top, at SS with the derate
+   * - C2
+     - The skew across levels left out the top's own spread (76.3 ps at SS); measured across levels 87.8 ps (SS) and
+       79.8 ps (FF). The two strip halves differed by 9 ps, and one stage count served both.
+     - medium
+     - Each strip tap is trimmed to its own half's median, and a half that is late by more than half a stage moves
+       its tap one level up the trunk first (``rcn_trim_strip``). The budget table counts the top's spread.
+     - ``make clock-tree`` on top run 25 as routed
+   * - C3
+     - Clock-pin slew at TT over 60 ps on 48 slice pins (worst 121.5 ps, a gate leaf driving 17 registers spread over
+       57 x 60 um) and on 10 top pins (79.5 ps, a leaf spanning 113 um). Groups were split by count alone.
+     - high
+     - The top splits gate groups until each spans at most 30 um (``CLOCK_GATE_SPAN``) and limits its leaves to
+       40 um. Slice run 16 was routed before the fix; its closing ECO gives far clock pins a leaf of their own, and
+       the slice's next tree uses the same span.
+     - sign-off ``clocks`` (slew at TT) on both levels
+   * - C4
+     - The SRAMs' clock pins landed at 197.0 to 231.0 ps against a register median of 201.4 ps, since the feed was
+       chosen by a neighbour register's arrival up to 74 um away; bank 3's write data then missed setup by 33.6 ps
+       behind 136 ps of hold buffers.
+     - medium
+     - The feed is chosen by the macro pin's own resulting arrival; slice run 16 gets it in its closing ECO.
+     - slice sign-off ``slack``, ``make clock-tree`` macro arrivals
+   * - C5
+     - ``reg_clk`` had no tree and no port buffer: the tree builder was given the strip taps alone, and 40 register
+       clock pins saw up to 92.9 ps of slew at TT.
+     - high
+     - ``reg_clk`` is one of the tree builder's nets (``CTS_ARGS``).
+     - top sign-off ``clocks`` and ``electrical``
+   * - C6
+     - Ingress into slice 4 missed setup by 71.8 ps at SS in top run 25: the input buffer and wire took 172.9 ps
+       against the 140 ps of the split, the reference pin's common path got no pessimism credit (25.7 ps), and the
+       views carry no on-chip variation of the slice's paths. Inside slice run 16 the ingress paths into stage M
+       missed by 27.2 ps for the same credit.
+     - high
+     - Open. The split of the 1,081 ps is derived again from the routed trunk and route, and the merge registers'
+       later clock (as in slice ``vtr``) goes into the slice's closing ECO within the insertion margin. Flat timing
+       judges the boundary.
+     - slice and top sign-off ``slack``, ``make flat-timing`` at SS
+   * - C7
+     - Hold at the top's registers that capture slice outputs was repaired to 5 ps on the views (1,309 endpoints
+       under 30 ps at FF), where flat timing has read 7 to 45 ps less.
+     - medium
+     - The input buffers' registers are repaired with 20 ps more hold uncertainty (``HOLD_RESERVE_REGISTERS``).
+     - ``make flat-timing`` at FF and SS
+   * - C8
+     - The shift constraints hold 20 ps at every port but the flow repairs in the functional mode, where scan and a
+       few control ports had 0 ps: ``scan_in[1]`` into the skid registers read 0.1 ps in shift mode at FF.
+     - medium
+     - The functional constraints hold 20 ps at those ports too.
+     - slice sign-off ``slack``, shift mode at FF
+   * - C9
+     - Flat timing in shift mode read the kit's clock-gate condition and left 5,410 of 5,825 slice registers without
+       a clock, so its shift results covered only ungated registers.
+     - medium
+     - ``scripts/flat_timing.tcl`` reads a copy of the sequential library without the gate condition, as sign-off
+       does, and fails on any register clock pin without a clock.
+     - ``make flat-timing`` (shift)
+   * - C10
+     - The trunk's wire values (13.4 ohm/um, 0.097 fF/um) are used for every clock net of the top, whose own tree's
+       nets extracted at about 0.16 fF/um in run 18, so the top's side of the trim is optimistic.
+     - medium
+     - Kept, since the placement estimate takes one clock wire value; the routed top's arrivals are compared with the
+       tree step's estimate.
+     - ``make clock-tree`` on top run 25 against its tree step's report
+   * - C11
+     - The top's defaults named slice ``vtr`` for its views and GDS and slice run 16 for its insertion.
+     - medium
+     - The views, GDS and insertion of the slice come from one variant.
+     - top LVS and sign-off against the named GDS
+   * - C12
+     - The medians counted the 40 ``reg_clk`` registers; the trim could only add stages; a gate without loads would
+       divide by zero.
+     - low
+     - The medians take the registers under each strip tap; a late half moves its tap up (C2); a gate without loads
+       stops the flow.
+     - top run 25's tree step

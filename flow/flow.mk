@@ -21,7 +21,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(RCN_CORES) \
 	'DONT_USE_CELLS=$(SLICE_DONT_USE)'
 
-.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-vt slice-clock-eco slice-boundary slice-reserve
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-close slice-eco slice-vt slice-clock-eco slice-boundary slice-reserve
 .PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-final-image slice-clean
 
 # stages
@@ -52,6 +52,27 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_ORFS) finish
 	ECO_DATABASE=$(SLICE_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# The closing ECO of the routed slice, timed on sign-off's extraction of base: far clock pins of a spread gate
+# group get a leaf of their own, failing and stage M paths go to SLVT, merge registers still short of setup get a
+# later clock within the latest register's arrival, hold buffers leave setup branches, and hold is repaired against
+# the port budgets. Only the changed nets are routed again.
+SLICE_CLOSE_VARIANT ?= close
+SLICE_CLOSE_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_CLOSE_VARIANT)
+SLICE_CLOSE_ARGS = ECO_CLOCK_SLEW=60 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_STAGE_M_RESERVE=50 ECO_VT_ROUNDS=6 \
+	ECO_VT_REGISTERS=1 ECO_LATE_CLOCK_GUARD=15 'ECO_LATE_CLOCK_CELL=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL' \
+	'ECO_NEIGHBOUR_PINS=SE SI' ECO_NEIGHBOUR_DISTANCE=2.0 DETAILED_ROUTE_END_ITERATION=20 \
+	'ECO_STUCK_PINS=u_flush_queue.g_slot\[0\].slot_q\[59\]$$_DFF_P_/SI'
+
+slice-close: slice-final
+	@if [ ! -f $(SLICE_BASE_SPEF)/parasitics/SS.spef ] || [ $(SLICE_RESULTS)/6_final.odb -nt $(SLICE_BASE_SPEF)/parasitics/SS.spef ]; then \
+		rm -rf $(SLICE_BASE_SPEF); \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_slice.toml -D variant=base --only parasitics --out $(SLICE_BASE_SPEF) || exit 1; \
+	fi
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_CLOSE_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_slice/eco_boundary.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SPEF_DIR=$(SLICE_BASE_SPEF)/parasitics $(SLICE_CLOSE_ARGS)
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_CLOSE_VARIANT) do-6_report do-gds
+	ECO_DATABASE=$(SLICE_CLOSE_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # timing ECO on the routed slice, written as a variant of its own beside base
 SLICE_ECO_VARIANT ?= eco

@@ -45,7 +45,21 @@ foreach vt {L R SL} {
   foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $library_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${version}.lib.gz
   }
-  read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+  # The kit's clock gates pass an edge only when "ENA + !ENA * SE" holds, which the timer takes as a condition,
+  # so with scan_en held at 1 every register behind a gate would lose its clock. A copy without it is read.
+  set source $library_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+  set stream [open $source]
+  set text [read $stream]
+  close $stream
+  set removed [regsub -all {\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$removed == 0} {
+    error "no clock-gate condition found in $source"
+  }
+  set copy [file dirname $report_file]/[file tail $source]
+  set stream [open $copy w]
+  puts -nonewline $stream $text
+  close $stream
+  read_liberty $copy
 }
 read_liberty $library_dir/fakeram7_64x256.lib
 read_liberty $library_dir/fakeregfile_64x64.lib
@@ -130,6 +144,32 @@ if {$top_spef ne "none"} {
   } else {
     lappend lines "PASS parasitics: every driver with a load is annotated"
   }
+}
+# every register clocked
+set unclocked {}
+foreach pin [get_pins -hierarchical */CLK] {
+  # spare flops stand with their clock tied or open
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    continue
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    continue
+  }
+  if {[llength $drivers] > 0 && [string match TIE* [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked] > 0} {
+  incr failed
+  lappend lines "FAIL clocks: [llength $unclocked] register clock pins have no clock, e.g. [lrange $unclocked 0 4]"
+} else {
+  lappend lines "PASS clocks: every register clock pin has a clock"
 }
 set details [file rootname $report_file].rpt
 sta::set_report_path_format full_clock_expanded

@@ -6,6 +6,9 @@ patience = 4
 # (-D variant=eco3, eco2, eco or base for the earlier layouts)
 [vars]
 variant = "eco4"
+# the slice's layout and the folder of the views written from it (-D slice=vtr for top run 24's layouts)
+slice = "close"
+views = "slice"
 
 [files]
 synth = "build/flow/rcn_top/results/asap7/rcn_top/base/1_2_yosys.v"
@@ -23,9 +26,9 @@ sdc = ["flow/rcn_top/rcn_top_shift.sdc"]
 # the slice's abstract is written from its own database, one corner a session
 [[macro]]
 name = "rcn_slice"
-lef = "build/flow/rcn_top/slice/rcn_slice.lef"
-gds = "build/flow/rcn_slice/results/asap7/rcn_slice/vtr/6_final.gds"
-lib = { slow = "build/flow/rcn_top/slice/rcn_slice_slow.lib", typical = "build/flow/rcn_top/slice/rcn_slice_typ.lib", fast = "build/flow/rcn_top/slice/rcn_slice_fast.lib" }
+lef = "build/flow/rcn_top/$views/rcn_slice.lef"
+gds = "build/flow/rcn_slice/results/asap7/rcn_slice/$slice/6_final.gds"
+lib = { slow = "build/flow/rcn_top/$views/rcn_slice_slow.lib", typical = "build/flow/rcn_top/$views/rcn_slice_typ.lib", fast = "build/flow/rcn_top/$views/rcn_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

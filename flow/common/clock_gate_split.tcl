@@ -9,7 +9,7 @@ proc rcn_pin_center { iterm } {
 
 # split at the median along the wider side until every group is small enough
 proc rcn_sink_groups { sinks limit } {
-  if { [llength $sinks] <= $limit } {
+  if { [llength $sinks] <= $limit && ![info exists ::env(CLOCK_GATE_SPAN)] } {
     return [list $sinks]
   }
   set xs {}
@@ -21,6 +21,14 @@ proc rcn_sink_groups { sinks limit } {
   }
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  # a group also stays within CLOCK_GATE_SPAN (um) each way, since a leaf across a wider group missed the
+  # clock-pin slew limit at its far registers
+  if { [llength $sinks] <= $limit || [llength $sinks] < 2 } {
+    set span [expr { [info exists ::env(CLOCK_GATE_SPAN)] ? $::env(CLOCK_GATE_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron] : 1e12 }]
+    if { max($width, $height) <= $span || [llength $sinks] < 2 } {
+      return [list $sinks]
+    }
+  }
   set axis [expr { $width >= $height ? 0 : 1 }]
   set keyed {}
   foreach sink $sinks {
@@ -57,11 +65,14 @@ proc rcn_split_clock_gates { limit } {
         lappend sinks $iterm
       }
     }
-    if { [llength $sinks] <= $limit } {
+    if { [llength $sinks] <= $limit && ![info exists ::env(CLOCK_GATE_SPAN)] } {
       continue
     }
 
     set groups [rcn_sink_groups $sinks $limit]
+    if { [llength $groups] < 2 } {
+      continue
+    }
     set master [$gate getMaster]
     set name [$gate getName]
     set index 0
@@ -135,6 +146,9 @@ proc rcn_gate_leaves { gate_cell buffer_cell } {
       set sum_x [expr { $sum_x + $x }]
       set sum_y [expr { $sum_y + $y }]
       incr count
+    }
+    if { $count == 0 } {
+      utl::error FLW 715 "clock gates: [$gate getName] drives no register"
     }
     set gate_net [odb::dbNet_create $block "[$net getName]_gate"]
     $gate_net setSigType CLOCK

@@ -50,6 +50,18 @@ proc rcn_pin {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# clock leaf nets with a clock pin over the slew target (ps, the worst corner loaded)
+proc rcn_slow_clock_leaves {target} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $target} {
+      set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
 # centre of a pin's cell
 proc rcn_iterm_center {iterm} {
   set box [[$iterm getInst] getBBox]

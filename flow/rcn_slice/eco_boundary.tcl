@@ -129,6 +129,17 @@ proc rcn_path_cells {paths} {
   return $cells
 }
 
+# 0. clock leaves over ECO_CLOCK_SLEW (ps, the slow corner's slew) are split, so that the far registers of a
+# spread group meet the clock-pin slew limit at TT
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set index 0
+  foreach net [rcn_slow_clock_leaves $::env(ECO_CLOCK_SLEW)] {
+    rcn_split_net $net clkbuf_eco_$index clknet_eco_$index
+    incr index
+  }
+  rcn_report "clock leaves split: $index"
+}
+
 # 1. threshold-voltage rounds
 set ::rcn_vt_registers [expr {[info exists ::env(ECO_VT_REGISTERS)] && $::env(ECO_VT_REGISTERS)}]
 lassign [rcn_slvt_count] slvt cells
@@ -457,6 +468,13 @@ close $report
 # point); on slice run 15 it stopped the same way on head[98]'s. Their nets are routed again, and so are the
 # nets of the pins named in ECO_NEIGHBOUR_PINS near any moved cell (flow/common/eco_route.tcl).
 set stuck_pins [list {u_flush_queue.head\[162\]$_DFF_P_/SE} {u_flush_queue.head\[98\]$_DFF_P_/SE}]
+# slice run 16's closing ECO stopped the same way on a flush queue slot's scan input (ECO_STUCK_PINS)
+if {[info exists ::env(ECO_STUCK_PINS)]} {
+  # split keeps the names' escaped brackets, which list parsing would drop
+  foreach pin [split [string trim $::env(ECO_STUCK_PINS)]] {
+    lappend stuck_pins $pin
+  }
+}
 # ECO_DRY_RUN stops before any cell moves, to read the edits' timing
 if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   utl::info FLW 988 "dry run: stopped before legalization"

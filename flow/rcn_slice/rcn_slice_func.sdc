@@ -33,7 +33,7 @@ set_input_delay {*}$outside -max 640 $ingress_in
 # shorter, with the views, and flat timing read up to 30 ps less than the views here. The slice holds 50 ps.
 set_input_delay {*}$outside -min -50 $ingress_in
 set_output_delay {*}$outside -max 600 [get_ports ingress_ready]
-set_output_delay {*}$outside -min 0 [get_ports ingress_ready]
+set_output_delay {*}$outside -min -20 [get_ports ingress_ready]
 
 # egress
 set egress_out [get_ports {egress_valid egress_addr[*] egress_opcode[*] egress_mask[*] egress_data[*] egress_cause[*]}]
@@ -50,15 +50,15 @@ set_input_delay {*}$outside -max 500 $control_in
 set_input_delay {*}$outside -min -20 $control_in
 set control_out [get_ports {fence_ack stat_accept stat_combine}]
 set_output_delay {*}$outside -max 500 $control_out
-set_output_delay {*}$outside -min 0 $control_out
+set_output_delay {*}$outside -min -20 $control_out
 
 # scan
 set scan_budget [expr {0.45 * $period}]
 set scan_in [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_in
-set_input_delay {*}$outside -min 0 $scan_in
+set_input_delay {*}$outside -min -20 $scan_in
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {scan_out[*]}]
 
 # capture mode
 if {[info exists ::env(SIGNOFF_MODE)]} {

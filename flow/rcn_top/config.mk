@@ -22,8 +22,8 @@ export RCN_FLOW_DIR = $(RCN_FLOW)
 export SLICE_VIEWS ?= $(RCN_ROOT)/build/flow/rcn_top/slice
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rcn_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rcn_slice_slow.lib
-# the slice's signed-off layout (variant vtr); signoff/rcn_top.toml names the same GDS
-export SLICE_GDS ?= $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/vtr/6_final.gds
+# the slice's signed-off layout (variant close of slice run 16); signoff/rcn_top.toml names the same GDS
+export SLICE_GDS ?= $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/close/6_final.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)
 # the slice's SRAMs have abstracts only
 export GDS_ALLOW_EMPTY = fake.*
@@ -41,7 +41,7 @@ export CLOCK_WIRE_LAYER = M5
 export CLOCK_WIRE_RC = 0.0134 0.097
 export SLICE_CLOCK_ESTIMATE_OFFSET = 5 5
 # median clock insertion of the slice's registers from its pin, slow and fast, with sign-off's 5% derates
-# (slice run 16 after the tree, placement estimate: 195 and 138 ps)
+# (slice run 16 after the tree, placement estimate: 195 and 138 ps), from the same slice as the views and GDS
 export SLICE_CLOCK_INSERTION ?= 205 131
 
 # synthesis
@@ -125,8 +125,12 @@ export CLOCK_GATE_BUFFER = BUFx16f_ASAP7_75t_SL
 # The builder's repair of the wire from the clock port to its roots would buffer the trunk (RSZ-3006 on its fixed
 # nets), and its latency balancing is left out with it: the gated and plain registers are balanced by whole
 # stages after it (rcn_balance_gated_flops).
-export CTS_ARGS = -sink_clustering_enable -clk_nets {clk_strip0 clk_strip1} \
+# Leaves span at most 40 um, and gate groups 30 um: wider ones missed the clock-pin slew limit at TT by up to 20 ps
+# in run 25's first tree. reg_clk's registers get a tree of their own.
+export CTS_ARGS = -sink_clustering_enable -clk_nets {clk_strip0 clk_strip1 reg_clk} \
+                  -sink_clustering_max_diameter 40 \
                   -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx24_ASAP7_75t_SL -delay_buffer_derate 0
+export CLOCK_GATE_SPAN = 30
 export MACRO_CLOCK_WINDOW = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 # in um, x and y; the default of 500 sites and 100 rows (27 um) stopped legalization after the tree (DPL-0036)
@@ -140,6 +144,9 @@ export SETUP_SLACK_MARGIN = 0
 export SETUP_UNCERTAINTY = 30
 # the arbiters keep 60 ps after extraction for change order 2; the third ECO round met it with 65 ps here
 export RESERVE_REGISTERS = g_egress*u_arbiter* 65
+# the input buffers capture the slices' outputs: flat timing read hold 7 to 45 ps below the views there
+export HOLD_UNCERTAINTY = 8
+export HOLD_RESERVE_REGISTERS = g_input* 20
 # run 18's sign-off read 284 slew misses at the slow corner after detailed routing (worst 458 ps against 320),
 # on wires that the router lengthened; repair keeps a margin for them
 export SLEW_MARGIN = 15
@@ -159,7 +166,8 @@ export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congesti
 # with 12,413 overflow; it was finished after passes 0 and 1 (DETAILED_ROUTE_END_ITERATION = 1 on the command
 # line). With the columns' selects in the input bands and repair on the global routes, run 17 ran passes 0 to 3,
 # bounded so that the top reached a GDS and a full sign-off run with its violations listed.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Run 25's global route had no overflow, so the router runs its passes until the violations are gone (at most 10).
+export DETAILED_ROUTE_END_ITERATION = 10
 # The kit has no antenna diode cell (GRT-0246), so the flow's antenna repair after the detailed route can insert
 # nothing, and each of its rounds would rerun the detailed router over the whole top (about 40 minutes a pass in
 # run 12). The global routes' antennas are checked in global_route.tcl.

@@ -57,14 +57,33 @@ proc rcn_arrival { pin } {
 }
 
 # median clock arrival of the top's flops at the slow and the fast corner
-proc rcn_top_medians {} {
-  set slow {}
-  set fast {}
+# the top's registers on each strip tap, by their clock path; registers on reg_clk reach no tap
+proc rcn_strip_pins {} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $::env(RCN_CLOCK_PORT)] getNet]
+  set pins [dict create 0 {} 1 {}]
   foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_cells -of_objects $pin]
     if { [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]] } {
       continue
     }
+    foreach inst [rcn_clock_path [sta::sta_to_db_pin $pin] $root] {
+      if { [regexp {^clk_strip_tap([01])$} [$inst getName] -> half] } {
+        dict lappend pins $half $pin
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+# median clock arrival of the top's registers at the slow and the fast corner, of one strip tap or both
+proc rcn_top_medians { { half "" } } {
+  set strip [rcn_strip_pins]
+  set selected [expr { $half eq "" ? [concat [dict get $strip 0] [dict get $strip 1]] : [dict get $strip $half] }]
+  set slow {}
+  set fast {}
+  foreach pin $selected {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if { $late ne "" && $late ne "INF" && $late ne "-INF" && $early ne "" && $early ne "INF" && $early ne "-INF" } {
@@ -331,31 +350,50 @@ proc rcn_trim_strip {} {
   }
   set slow_target [expr { [tcl::mathfunc::max {*}$slow_pins] - $slow_offset + $slow_insertion }]
   set fast_target [expr { [tcl::mathfunc::min {*}$fast_pins] - $fast_offset + $fast_insertion }]
-  lassign [rcn_top_medians] slow_median fast_median
   lassign [rcn_stage_delays] delay fast_delay
-  set count 0
-  set best_error [expr { max(abs($slow_target - $slow_median), abs($fast_target - $fast_median)) }]
-  for { set stages 1 } { $stages <= 6 } { incr stages } {
-    set error [expr { max(abs($slow_target - $slow_median - $stages * $delay),
-                          abs($fast_target - $fast_median - $stages * $fast_delay)) }]
-    if { $error < $best_error } {
-      set count $stages
-      set best_error $error
-    }
-  }
-  utl::info FLW 740 "clock trunk: slice pins [format %.1f [tcl::mathfunc::max {*}$slow_pins]] ps slow and\
-    [format %.1f [tcl::mathfunc::min {*}$fast_pins]] ps fast, slices' registers at [format %.1f $slow_target] and\
-    [format %.1f $fast_target], top registers' median [format %.1f $slow_median] and [format %.1f $fast_median],\
-    $count stages at the strip taps, [format %.1f $best_error] ps left"
-  if { $count == 0 } {
-    return
-  }
+  set dbu [$block getDbUnitsPerMicron]
+  # Each tap is trimmed to its own half of the strip. A half that is later than the slices by more than half a
+  # stage first moves its tap one level up the trunk, to the input of its level buffer, and is trimmed from there.
   foreach half {0 1} {
+    lassign [rcn_top_medians $half] slow_median fast_median
+    if { $slow_median - $slow_target > $delay / 2.0 } {
+      set tap [$block findInst clk_strip_tap$half]
+      set level [$block findInst slice_clk_south${half}_0]
+      set upper [[$level findITerm A] getNet]
+      set lower [[$tap findITerm A] getNet]
+      foreach object [list $upper $lower $tap] { $object setDoNotTouch 0 }
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $upper
+      foreach object [list $upper $lower $tap] { $object setDoNotTouch 1 }
+      estimate_parasitics -placement
+      utl::info FLW 742 "clock trunk: strip $half registers' median [format %.1f $slow_median] ps slow against\
+        [format %.1f $slow_target], tap moved to [$upper getName]"
+      lassign [rcn_top_medians $half] slow_median fast_median
+    }
+    set count 0
+    set best_error [expr { max(abs($slow_target - $slow_median), abs($fast_target - $fast_median)) }]
+    for { set stages 1 } { $stages <= 6 } { incr stages } {
+      set error [expr { max(abs($slow_target - $slow_median - $stages * $delay),
+                            abs($fast_target - $fast_median - $stages * $fast_delay)) }]
+      if { $error < $best_error } {
+        set count $stages
+        set best_error $error
+      }
+    }
+    utl::info FLW 740 "clock trunk: slice pins [format %.1f [tcl::mathfunc::max {*}$slow_pins]] ps slow and\
+      [format %.1f [tcl::mathfunc::min {*}$fast_pins]] ps fast, slices' registers at [format %.1f $slow_target] and\
+      [format %.1f $fast_target], strip $half registers' median [format %.1f $slow_median] and\
+      [format %.1f $fast_median], $count stages at its tap, [format %.1f $best_error] ps left"
+    if { $count == 0 } {
+      continue
+    }
     set tap [$block findInst clk_strip_tap$half]
     set input [$tap findITerm A]
     set net [$input getNet]
+    set feed $net
+    $feed setDoNotTouch 0
+    $tap setDoNotTouch 0
     lassign [$tap getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
     $input disconnect
     for { set stage 0 } { $stage < $count } { incr stage } {
       set output [rcn_slice_clock_net clk_strip_trim${half}_net$stage]
@@ -365,12 +403,16 @@ proc rcn_trim_strip {} {
       set net $output
     }
     $input connect $net
+    $feed setDoNotTouch 1
+    $tap setDoNotTouch 1
   }
   detailed_placement {*}$::rcn_legalize_args
   estimate_parasitics -placement
-  lassign [rcn_top_medians] slow_median fast_median
-  utl::info FLW 741 "clock trunk: top registers' median after the trim [format %.1f $slow_median] ps slow,\
-    [format %.1f $fast_median] ps fast"
+  foreach half {0 1} {
+    lassign [rcn_top_medians $half] slow_median fast_median
+    utl::info FLW 741 "clock trunk: strip $half registers' median after the trim [format %.1f $slow_median] ps slow,\
+      [format %.1f $fast_median] ps fast"
+  }
 }
 
 # The tree builder keeps the clock gates and the plain flops on trees of their own and balanced them
@@ -414,12 +456,8 @@ proc rcn_balance_gated_flops {} {
   # each flop's path to the port, and the groups that every buffer serves
   set paths {}
   set serves {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property [get_lib_cells -of_objects $cell] name]
-    if { [string match ICG* $master] } {
-      continue
-    }
+  set strip [rcn_strip_pins]
+  foreach pin [concat [dict get $strip 0] [dict get $strip 1]] {
     set iterm [sta::sta_to_db_pin $pin]
     set path [rcn_clock_path $iterm $root]
     set group plain
