@@ -4,6 +4,7 @@ PYTHON ?= python3
 ECO_SRC = $(BUILD)/eco/src
 ECO_CELLS = $(BUILD)/eco/cells
 ECO_PATCHES = eco/co1_slice.patch eco/co2_top.patch eco/co_model.patch eco/co_sdc.patch
+ECO_TB_PATCH = eco/co_tb.patch
 ECO_CONSTRAINTS = $(wildcard flow/rcn_slice/*.sdc flow/rcn_top/*.sdc)
 
 # the RTL as listed by make lint, and the synthesis lists of the two levels
@@ -15,11 +16,12 @@ ECO_TOP_FILES = $(ECO_SLICE_FILES) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: eco-rtl eco-lint eco-model-test eco-cells
 
-# A hunk that needs fuzz or an offset fails too, because the base files are frozen.
+# A hunk that needs fuzz or an offset fails too, because the base files are frozen. The testbench is copied from the
+# working tree and is not frozen, so its patch may apply at an offset, which is shown, but never with fuzz.
 eco-rtl:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -R rtl model $(ECO_SRC)/
+	cp -R rtl model tb $(ECO_SRC)/
 	rm -rf $(ECO_SRC)/model/__pycache__
 	cp --parents $(ECO_CONSTRAINTS) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
@@ -28,6 +30,11 @@ eco-rtl:
 	  if grep -q 'offset\|fuzz' $(ECO_SRC)/patch.log; then cat $(ECO_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; fi; \
 	  echo "$$patch applied"; \
 	done
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(ECO_TB_PATCH) \
+	  > $(ECO_SRC)/patch.log 2>&1 || { cat $(ECO_SRC)/patch.log; echo "$(ECO_TB_PATCH) does not apply"; exit 1; }
+	if grep -q 'fuzz' $(ECO_SRC)/patch.log; then cat $(ECO_SRC)/patch.log; echo "$(ECO_TB_PATCH) does not apply cleanly"; exit 1; fi
+	if grep -q 'offset' $(ECO_SRC)/patch.log; then cat $(ECO_SRC)/patch.log; fi
+	echo "$(ECO_TB_PATCH) applied"
 
 # as make lint, with the cell library's own warnings waived
 eco-lint: eco-rtl
@@ -58,3 +65,42 @@ eco-cells: eco-rtl
 	  done; \
 	done
 	head -n 50 $(ECO_CELLS)/*delta.txt
+
+# change order 1 on the slice's signed-off layout (ECO_BASE_DIR, vtr by default), timed on sign-off's extraction
+# of that layout: the patched RTL is synthesized with the slice's own settings, the changed cones are copied into
+# the routed database, and only the changed nets are routed again (variant co1)
+ECO_BASE_DIR ?= $(SLICE_WORK)/results/asap7/rcn_slice/vtr
+ECO_SPEF_DIR ?= $(RCN_ROOT)/build/signoff/rcn_slice_vtr_slack/parasitics
+CO1_SYNTH_VARIANT = co1_synth
+CO1_VARIANT = co1
+CO1_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(CO1_VARIANT)
+CO1_OBJECTS = $(SLICE_WORK)/objects/asap7/rcn_slice/$(CO1_VARIANT)
+CO1_ARGS = ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_SCRIPTS=$(RCN_ROOT)/eco \
+	ECO_SYNTH_NETLIST=$(SLICE_WORK)/results/asap7/rcn_slice/$(CO1_SYNTH_VARIANT)/1_2_yosys.v \
+	ECO_WORK_DIR=$(CO1_OBJECTS)/patch ECO_PREFIX=co1 ECO_SUBSTITUTION_CELLS=80 ECO_SPARE_REACH=12 \
+	ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+CO1_ROUTE_ARGS = -droute_end_iter 30 -verbose 1 \
+	-output_drc $(SLICE_WORK)/reports/asap7/rcn_slice/$(CO1_VARIANT)/6_0_eco_drc.rpt
+
+.PHONY: eco-slice-synth eco-slice-patch eco-slice-route eco-slice
+
+eco-slice-synth: eco-rtl
+	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_SYNTH_VARIANT) RCN_RTL=$(abspath $(ECO_SRC))/rtl synth
+
+eco-slice-patch: eco-slice-synth
+	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/eco/co1_slice_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco $(CO1_ARGS)
+
+# the router works on a copy in which every other net is special, so it leaves them as they are
+eco-slice-route: eco-slice-patch
+	mkdir -p $(SLICE_WORK)/reports/asap7/rcn_slice/$(CO1_VARIANT) $(SLICE_WORK)/logs/asap7/rcn_slice/$(CO1_VARIANT)
+	openroad -threads $(RCN_CORES) -python -no_init -exit $(RCN_ROOT)/eco/eco_route.py \
+		--odb $(CO1_RESULTS)/6_0_eco_grt.odb --nets $(CO1_OBJECTS)/patch/nets.txt \
+		--out $(CO1_RESULTS)/6_0_eco_route.odb --layers M2-M5 --route-args "$(CO1_ROUTE_ARGS)" \
+		> $(SLICE_WORK)/logs/asap7/rcn_slice/$(CO1_VARIANT)/6_0_eco_route.log 2>&1
+
+eco-slice: eco-slice-route
+	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/eco/co1_slice_finish.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_finish
+	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_VARIANT) do-6_report do-gds
+	ECO_DATABASE=$(CO1_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl

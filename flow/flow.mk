@@ -56,13 +56,13 @@ slice-final: slice-route
 # The closing ECO of the routed slice, timed on sign-off's extraction of base: far clock pins of a spread gate
 # group get a leaf of their own, failing and stage M paths go to SLVT, merge registers still short of setup get a
 # later clock within the latest register's arrival, hold buffers leave setup branches, and hold is repaired against
-# the port budgets. Only the changed nets are routed again.
+# the port budgets. Only the changed nets are routed again. Its first run stopped with DRT-1231 on a flush queue
+# slot's scan input beside a new hold buffer; scan pins within 2 um of a changed cell are now routed again.
 SLICE_CLOSE_VARIANT ?= close
 SLICE_CLOSE_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_CLOSE_VARIANT)
 SLICE_CLOSE_ARGS = ECO_CLOCK_SLEW=60 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_STAGE_M_RESERVE=50 ECO_VT_ROUNDS=6 \
 	ECO_VT_REGISTERS=1 ECO_LATE_CLOCK_GUARD=15 'ECO_LATE_CLOCK_CELL=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL' \
-	'ECO_NEIGHBOUR_PINS=SE SI' ECO_NEIGHBOUR_DISTANCE=2.0 DETAILED_ROUTE_END_ITERATION=20 \
-	'ECO_STUCK_PINS=u_flush_queue.g_slot\[0\].slot_q\[59\]$$_DFF_P_/SI'
+	'ECO_NEIGHBOUR_PINS=SE SI' ECO_NEIGHBOUR_DISTANCE=2.0 DETAILED_ROUTE_END_ITERATION=20
 
 slice-close: slice-final
 	@if [ ! -f $(SLICE_BASE_SPEF)/parasitics/SS.spef ] || [ $(SLICE_RESULTS)/6_final.odb -nt $(SLICE_BASE_SPEF)/parasitics/SS.spef ]; then \
