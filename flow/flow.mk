@@ -4,9 +4,8 @@ RCN_CORES ?= 8
 
 SLICE_WORK ?= $(RCN_ROOT)/build/flow/rcn_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rcn_slice/base
-# the slice's signed-off layout: the reserve ECO (vtr) on the boundary ECO (vtb) on the threshold-voltage ECO (vt)
-# on base
-SLICE_VARIANT ?= vtr
+# the slice's signed-off layout: the closing ECO (close) on slice run 16's base
+SLICE_VARIANT ?= close
 SLICE_SIGNED := $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_VARIANT)
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/rcn_slice/base
 SLICE_OUTLINE := $(SLICE_WORK)/outline.mk

@@ -5,13 +5,18 @@ SLICE_FINAL = $(SLICE_SIGNED)/6_final
 TOP_FINAL = $(TOP_SIGNED)/6_final
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: views views-slice views-top
+.PHONY: views views-slice views-top pin-orders
 
-views: views-slice views-top
+views: views-slice views-top pin-orders
+
+# pin order of each level from its signed-off database (doc/pins, committed with scripts/pin_order.py)
+pin-orders:
+	openroad -python -no_init -exit $(RCN_ROOT)/scripts/pin_order.py --odb $(SLICE_FINAL).odb --out $(RCN_ROOT)/doc/pins/rcn_slice.csv
+	openroad -python -no_init -exit $(RCN_ROOT)/scripts/pin_order.py --odb $(TOP_FINAL).odb --out $(RCN_ROOT)/doc/pins/rcn_top.csv
 
 # Liberty is written one corner a session. With several corners loaded, every
 # view would get the slow corner's clock-to-output and hide hold misses.
-views-slice: slice-boundary
+views-slice: slice-close
 	mkdir -p $(VIEWS)/rcn_slice
 	for corner in $(VIEW_CORNERS); do \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/write_views.tcl \

@@ -70,7 +70,9 @@ proc rcn_iterm_center {iterm} {
 
 # The loads are split in two groups by location, and the group farther from the buffer moves to a
 # copy of it on the same input net, so both groups keep one buffer of delay.
-proc rcn_split_net {net buffer_name net_name} {
+# With place "near", the copy stands beside the buffer instead of among its loads, so that a weak driver of
+# their common input net (a clock gate) sees no long wire.
+proc rcn_split_net {net buffer_name net_name {place far}} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
   foreach pin [$driver getITerms] {
@@ -124,6 +126,10 @@ proc rcn_split_net {net buffer_name net_name} {
   }
   set moved [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
   lassign [lindex $seeds $moved] x y
+  if {$place eq "near"} {
+    set x $driver_x
+    set y $driver_y
+  }
 
   set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
   set leaf [odb::dbNet_create $block $net_name]

@@ -130,11 +130,12 @@ proc rcn_path_cells {paths} {
 }
 
 # 0. clock leaves over ECO_CLOCK_SLEW (ps, the slow corner's slew) are split, so that the far registers of a
-# spread group meet the clock-pin slew limit at TT
+# spread group meet the clock-pin slew limit at TT. The copy stands beside the leaf: placed among the far
+# registers, it left the clock gate a long wire (149.5 ps of slew at its input) and those registers 60 ps late.
 if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   set index 0
   foreach net [rcn_slow_clock_leaves $::env(ECO_CLOCK_SLEW)] {
-    rcn_split_net $net clkbuf_eco_$index clknet_eco_$index
+    rcn_split_net $net clkbuf_eco_$index clknet_eco_$index near
     incr index
   }
   rcn_report "clock leaves split: $index"
