@@ -20,7 +20,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(RCN_CORES) \
 	'DONT_USE_CELLS=$(SLICE_DONT_USE)'
 
-.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-close slice-eco slice-vt slice-clock-eco slice-boundary slice-reserve
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-route slice-final slice-close slice-close2 slice-eco slice-vt slice-clock-eco slice-boundary slice-reserve
 .PHONY: slice-report-place slice-check slice-check-bad slice-early slice-image slice-final-image slice-clean
 
 # stages
@@ -59,7 +59,10 @@ slice-final: slice-route
 # slot's scan input beside a new hold buffer; scan pins within 2 um of a changed cell are now routed again.
 SLICE_CLOSE_VARIANT ?= close
 SLICE_CLOSE_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_CLOSE_VARIANT)
-SLICE_CLOSE_ARGS = ECO_CLOCK_SLEW=60 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_STAGE_M_RESERVE=50 ECO_VT_ROUNDS=6 \
+# The margins cover the new nets, which have no wire load until sign-off extracts them again: with 10 and 5 ps,
+# close read -7.0 ps of setup and -9.3 ps of hold after extraction.
+SLICE_CLOSE_ARGS = ECO_CLOCK_SLEW=50 ECO_CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 \
+	ECO_STAGE_M_RESERVE=50 ECO_VT_ROUNDS=6 \
 	ECO_VT_REGISTERS=1 ECO_LATE_CLOCK_GUARD=15 'ECO_LATE_CLOCK_CELL=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL' \
 	'ECO_NEIGHBOUR_PINS=SE SI' ECO_NEIGHBOUR_DISTANCE=2.0 DETAILED_ROUTE_END_ITERATION=20
 
@@ -72,6 +75,24 @@ slice-close: slice-final
 		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SPEF_DIR=$(SLICE_BASE_SPEF)/parasitics $(SLICE_CLOSE_ARGS)
 	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_CLOSE_VARIANT) do-6_report do-gds
 	ECO_DATABASE=$(SLICE_CLOSE_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# A second round of the closing ECO on close, timed on sign-off's extraction of close, in which the first round's
+# split clock leaves and new hold buffers have their wires: it splits nothing and repairs what that extraction
+# still shows (close: setup -7.0 ps on 2 ingress paths, hold -9.3 ps on 14 scan paths at FF).
+SLICE_CLOSE2_VARIANT ?= close2
+SLICE_CLOSE2_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_CLOSE2_VARIANT)
+SLICE_CLOSE_SPEF = $(RCN_ROOT)/build/signoff/rcn_slice_close_spef
+SLICE_CLOSE2_ARGS = $(filter-out ECO_CLOCK_SLEW=%,$(SLICE_CLOSE_ARGS)) ECO_HOLD_MARGIN=10
+
+slice-close2: slice-close
+	@if [ ! -f $(SLICE_CLOSE_SPEF)/parasitics/SS.spef ] || [ $(SLICE_CLOSE_RESULTS)/6_final.odb -nt $(SLICE_CLOSE_SPEF)/parasitics/SS.spef ]; then \
+		rm -rf $(SLICE_CLOSE_SPEF); \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_slice.toml -D variant=$(SLICE_CLOSE_VARIANT) --only parasitics --out $(SLICE_CLOSE_SPEF) || exit 1; \
+	fi
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_CLOSE2_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_slice/eco_boundary.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(SLICE_CLOSE_RESULTS) ECO_SPEF_DIR=$(SLICE_CLOSE_SPEF)/parasitics $(SLICE_CLOSE2_ARGS)
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_CLOSE2_VARIANT) do-6_report do-gds
+	ECO_DATABASE=$(SLICE_CLOSE2_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # timing ECO on the routed slice, written as a variant of its own beside base
 SLICE_ECO_VARIANT ?= eco

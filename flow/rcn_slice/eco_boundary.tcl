@@ -130,12 +130,24 @@ proc rcn_path_cells {paths} {
 }
 
 # 0. clock leaves over ECO_CLOCK_SLEW (ps, the slow corner's slew) are split, so that the far registers of a
-# spread group meet the clock-pin slew limit at TT. The copy stands beside the leaf: placed among the far
-# registers, it left the clock gate a long wire (149.5 ps of slew at its input) and those registers 60 ps late.
+# spread group meet the clock-pin slew limit at TT, the copy among them. The clock gate that feeds both leaves
+# becomes ECO_CLOCK_GATE_CELL: an ICGx1 left 149.5 ps of slew at a far copy's input, and a copy beside the leaf
+# instead left the far registers at up to 117.6 ps (TT) behind their long wire.
 if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   set index 0
+  set gate_master [[ord::get_db] findMaster $::env(ECO_CLOCK_GATE_CELL)]
+  if {$gate_master eq "NULL"} {
+    utl::error FLW 970 "no cell $::env(ECO_CLOCK_GATE_CELL)"
+  }
   foreach net [rcn_slow_clock_leaves $::env(ECO_CLOCK_SLEW)] {
-    rcn_split_net $net clkbuf_eco_$index clknet_eco_$index near
+    set leaf [[$net getFirstOutput] getInst]
+    set feed [[$leaf findITerm A] getNet]
+    rcn_split_net $net clkbuf_eco_$index clknet_eco_$index
+    set gate [[$feed getFirstOutput] getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] && [$gate getMaster] ne $gate_master} {
+      $gate swapMaster $gate_master
+      utl::info FLW 971 "[$gate getName] is now $::env(ECO_CLOCK_GATE_CELL)"
+    }
     incr index
   }
   rcn_report "clock leaves split: $index"
