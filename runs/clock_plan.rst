@@ -90,19 +90,30 @@ Top tree
 --------
 
 Top run 25 restarts from run 24's placement with the slice views of run 16 after its tree. The trunk step built 20
-buffers (three trunk stages of 186.6 um) and moved 492 and 307 sinks to the west and east strip taps. The tree
-builder took the strip taps' nets alone, with 418 gate copies and their leaves, without its latency balancing and
-wire repair (both would have buffered the fixed trunk, RSZ-3006).
+buffers (three trunk stages of 186.6 um) and moved the top's sinks to the west and east strip taps. The tree
+builder took the strip taps' nets and ``reg_clk`` alone, with the gate copies and their leaves, without its latency
+balancing and wire repair (both would have buffered the fixed trunk, RSZ-3006).
+
+The first tree gave ``reg_clk`` no tree (the builder had only the strip taps), and its medians counted the
+``reg_clk`` registers. The second tree, after the clock plan's review, took ``reg_clk``, limited gate groups to
+30 um and leaves to 40 um, and trimmed each strip half alone:
 
 ::
 
-    [INFO FLW-0737] clock groups: plain flops' median 499.9 ps slow, 329.5 ps fast, gated 551.7 and 355.4 ps,
-      2 stages of 22.1 and 13.3 ps in front of 2 plain entries, 7.7 ps left
+    [INFO FLW-0737] clock groups: plain flops' median 502.4 ps slow, 329.4 ps fast, gated 553.1 and 356.6 ps,
+      2 stages of 22.1 and 13.3 ps in front of 2 plain entries, 6.5 ps left
     [INFO FLW-0740] clock trunk: slice pins 352.4 ps slow and 232.6 ps fast, slices' registers at 552.4 and 358.6,
-      top registers' median 551.2 and 355.4, 0 stages at the strip taps, 3.1 ps left
+      strip 0 registers' median 559.2 and 356.0, 0 stages at its tap, 6.9 ps left
+    [INFO FLW-0742] clock trunk: strip 1 registers' median 580.9 ps slow against 552.4, tap moved to
+      slice_clk_branch1_net0
+    [INFO FLW-0740] clock trunk: ... strip 1 registers' median 549.0 and 361.0, 0 stages at its tap, 3.3 ps left
 
-The top's registers met the slices' registers by structure, with no trim stage. The slices' registers are the
+The top's registers met the slices' registers by structure: the east half, one level deeper with the smaller
+groups, moved its tap one level up the trunk, and neither half needed a trim stage. The slices' registers are the
 slice pins plus the slice's median register insertion with sign-off's derates (205 ps slow, 131 ps fast from run
 16's tree), given to the flow as ``SLICE_CLOCK_INSERTION``, because the view's clock-tree paths end at the gates
-and registers on port paths, which sit a stage earlier (124 to 146 ps at SS in run 16's view). After the step's
-repair: setup -76.0 ps (inside the arbiters' 65 ps reserve), hold +4.7 ps, 764 hold buffers.
+and registers on port paths, which sit a stage earlier (124 to 146 ps at SS in run 16's view after its tree).
+
+The 20 ps hold margin at the input buffers' registers took 6,532 hold buffers at the tree step (764 without it).
+The global route had no overflow. After its repair the flow read setup -10.3 ps (with the arbiters' 65 ps reserve
+as uncertainty), hold -4.0 ps and TNS -28.9 ps, and the detailed route was started with ten passes.
