@@ -77,12 +77,13 @@ slice-close: slice-final
 	ECO_DATABASE=$(SLICE_CLOSE_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
 
 # A second round of the closing ECO on close, timed on sign-off's extraction of close, in which the first round's
-# split clock leaves and new hold buffers have their wires: it splits nothing and repairs what that extraction
-# still shows (close: setup -7.0 ps on 2 ingress paths, hold -9.3 ps on 14 scan paths at FF).
+# split clock leaves and new hold buffers have their wires. Close read setup -4.7 ps on 3 paths from egress_ready
+# into the head queue's clock gates (behind hold buffers for the port's 20 ps) and 73.1 ps of clock slew at TT on 2
+# far registers of a split group; this round splits leaves over 45 ps at SS and repairs the rest.
 SLICE_CLOSE2_VARIANT ?= close2
 SLICE_CLOSE2_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_CLOSE2_VARIANT)
 SLICE_CLOSE_SPEF = $(RCN_ROOT)/build/signoff/rcn_slice_close_spef
-SLICE_CLOSE2_ARGS = $(filter-out ECO_CLOCK_SLEW=%,$(SLICE_CLOSE_ARGS)) ECO_HOLD_MARGIN=10
+SLICE_CLOSE2_ARGS = $(filter-out ECO_CLOCK_SLEW=%,$(SLICE_CLOSE_ARGS)) ECO_CLOCK_SLEW=45 ECO_HOLD_MARGIN=10
 
 slice-close2: slice-close
 	@if [ ! -f $(SLICE_CLOSE_SPEF)/parasitics/SS.spef ] || [ $(SLICE_CLOSE_RESULTS)/6_final.odb -nt $(SLICE_CLOSE_SPEF)/parasitics/SS.spef ]; then \

@@ -28,7 +28,7 @@ views-slice: slice-close
 	cp $(SLICE_FINAL).gds $(SLICE_FINAL).v $(SLICE_FINAL).spef $(VIEWS)/rcn_slice/
 	cp $(RCN_ROOT)/flow/rcn_slice/rcn_slice_func.sdc $(RCN_ROOT)/flow/rcn_slice/rcn_slice_shift.sdc $(VIEWS)/rcn_slice/
 
-views-top: top-eco4
+views-top: top-final
 	mkdir -p $(VIEWS)/rcn_top
 	for corner in $(VIEW_CORNERS); do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/write_views.tcl \

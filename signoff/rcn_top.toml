@@ -2,11 +2,11 @@ include = "signoff/rcn_top.limits.toml"
 design = "designs/rcn_top.json"
 patience = 4
 
-# the layout under judgement: eco4, the fourth ECO round on the routed base, timed with the current slice views
-# (-D variant=eco3, eco2, eco or base for the earlier layouts)
+# the layout under judgement: top run 25's routed base, timed with the views of the slice's closing layout (top run
+# 24's ECO rounds are judged with -D variant=eco4 -D slice=vtr -D views=slice_vtr)
 [vars]
-variant = "eco4"
-# the slice's layout and the folder of the views written from it (-D slice=vtr for top run 24's layouts)
+variant = "base"
+# the slice's layout and the folder of the views written from it
 slice = "close"
 views = "slice"
 

@@ -55,7 +55,15 @@ proc rcn_slow_clock_leaves {target} {
   set nets [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max] > $target} {
-      set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
+      # a spare flop's clock pin has no net
+      set nets_of_pin [get_nets -quiet -of_objects $pin]
+      if {[llength $nets_of_pin] == 0} {
+        continue
+      }
+      set net [sta::sta_to_db_net [lindex $nets_of_pin 0]]
+      if {$net eq "NULL"} {
+        continue
+      }
       dict set nets [$net getName] $net
     }
   }

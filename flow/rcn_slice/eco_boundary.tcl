@@ -140,10 +140,23 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
     utl::error FLW 970 "no cell $::env(ECO_CLOCK_GATE_CELL)"
   }
   foreach net [rcn_slow_clock_leaves $::env(ECO_CLOCK_SLEW)] {
-    set leaf [[$net getFirstOutput] getInst]
+    # leaves driven by a buffer only; a net driven by a clock gate or the port is left as it is
+    if {$net eq "NULL"} {
+      continue
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf [$output getInst]
     set feed [[$leaf findITerm A] getNet]
     rcn_split_net $net clkbuf_eco_$index clknet_eco_$index
-    set gate [[$feed getFirstOutput] getInst]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} {
+      incr index
+      continue
+    }
+    set gate [$driver getInst]
     if {[string match ICG* [[$gate getMaster] getName]] && [$gate getMaster] ne $gate_master} {
       $gate swapMaster $gate_master
       utl::info FLW 971 "[$gate getName] is now $::env(ECO_CLOCK_GATE_CELL)"

@@ -82,8 +82,8 @@ top-final: top-route
 # timing and electrical ECO on the routed top, timed on sign-off's own extraction of base at three corners
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_ECO_VARIANT)
-# the top's signed-off layout, the fourth ECO round on base
-TOP_SIGNED = $(TOP_WORK)/results/asap7/rcn_top/eco4
+# the top's layout under judgement, top run 25's routed base
+TOP_SIGNED = $(TOP_WORK)/results/asap7/rcn_top/base
 TOP_BASE_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_base_spef
 TOP_ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_PORT_SKEW=45 ECO_SLEW_TARGET=305 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 \
 	DETAILED_ROUTE_END_ITERATION=20 'CORNERS=slow typ fast' \
@@ -206,7 +206,7 @@ top-image: top-place
 
 top-final-image:
 	@test -f $(TOP_SIGNED)/6_final.odb || { echo "top-final-image: the top has no signed-off database"; exit 1; }
-	$(TOP_ORFS) $(TOP_ECO3_VT) FLOW_VARIANT=$(notdir $(TOP_SIGNED)) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/save_image.tcl \
+	$(TOP_ORFS) FLOW_VARIANT=$(notdir $(TOP_SIGNED)) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/save_image.tcl \
 		RUN_LOG_NAME_STEM=6_9_image IMAGE_STAGE=6_final IMAGE_FILE=$(TOP_WORK)/reports/asap7/rcn_top/$(notdir $(TOP_SIGNED))/6_final.png
 	convert $(TOP_WORK)/reports/asap7/rcn_top/$(notdir $(TOP_SIGNED))/6_final.png -resize 800x -colors 16 $(RCN_ROOT)/runs/rcn_top/final.png
 
