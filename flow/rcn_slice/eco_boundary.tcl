@@ -134,11 +134,18 @@ proc rcn_path_cells {paths} {
 # becomes ECO_CLOCK_GATE_CELL: an ICGx1 left 149.5 ps of slew at a far copy's input, and a copy beside the leaf
 # instead left the far registers at up to 117.6 ps (TT) behind their long wire.
 if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  # a round on a database that an earlier round split numbers its own copies after those
   set index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_eco_([0-9]+)$} [$inst getName] -> number]} {
+      set index [expr {max($index, $number + 1)}]
+    }
+  }
   set gate_master [[ord::get_db] findMaster $::env(ECO_CLOCK_GATE_CELL)]
   if {$gate_master eq "NULL"} {
     utl::error FLW 970 "no cell $::env(ECO_CLOCK_GATE_CELL)"
   }
+  if {[catch {
   foreach net [rcn_slow_clock_leaves $::env(ECO_CLOCK_SLEW)] {
     # leaves driven by a buffer only; a net driven by a clock gate or the port is left as it is
     if {$net eq "NULL"} {
@@ -162,6 +169,9 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
       utl::info FLW 971 "[$gate getName] is now $::env(ECO_CLOCK_GATE_CELL)"
     }
     incr index
+  }
+  } message]} {
+    utl::error FLW 972 "clock leaves: $::errorInfo"
   }
   rcn_report "clock leaves split: $index"
 }

@@ -62,6 +62,8 @@ Top run 24 with its four ECO rounds (variant `eco4`) and slice run 15 (`vtr`, SI
 | insertion delay, clock port to any register | 600 ps | 679.7 ps at SS (run 24 eco4: 964.4) | `make clock-tree` on top run 25 and slice `close` |
 | skew across levels | 100 ps | 139.8 ps at SS (run 24 eco4: 311.4) | as above |
 | top global route, detailed route | no overflow, no violation | 0 and 0 | top run 25 |
+| top clock slew at TT, port-register skew | 60 ps, 55.6 ps | 111.5 ps on 44 of 8,227 clock pins (far registers of the top's own leaves); port skew passes | top run 25 sign-off |
+| flat timing across the hierarchy | 0 ps | func setup -62.6 ps at SS (ingress into slice 4's merge registers; `egress_ready` into the head queue's clock gates); hold at the slice pins +91.0 ps (SS) and +43.9 ps (FF), -17.6 ps inside the top at FF; shift at SS passes (run 24 eco4 with vtr: setup -69.1, hold -3.4 and -6.7 ps at the slice pins) | `make flat-timing` on top run 25 and slice `close` |
 | top IR drop | 1.5% | passes (sign-off `ir`) | top run 25 sign-off |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
 | four streams in one set on all eight slices | the egress bound | 100% (`FIGURE one_set_accept_pct`), at exactly the two egress ports' capacity | bench run `stream`, `doc/spec.rst` Throughput |
@@ -95,7 +97,9 @@ Open (each is in `signoff/pending` with its figure):
   session.
 - Insertion (679.7 ps) and skew across levels (139.8 ps), first attempt on the designed clock: the trunk in the full
   top is 52 ps slower than the isolated trial, and the routed slice tree 54 ps slower than its estimate.
-- Flat timing on the new layouts was not run in this session (run 24 eco4 with slice vtr: setup -69.1 ps).
+- Flat timing on top run 25 with slice `close`: setup -62.6 ps at SS on the ingress paths into the south row's merge
+  registers (the ingress split of review finding C6) and on `egress_ready` into the head queue's clock gates; the hold
+  margins at the slice ports now hold flat (+43.9 ps at FF).
 - The change orders' physical ECOs: change order 1's script on slice `vtr` is being written (`eco/co1_slice_eco.tcl`);
   change order 2's and the hand-off of both revisions are not started; release 1.0 is not run.
 
