@@ -4,8 +4,8 @@ RCN_CORES ?= 8
 
 SLICE_WORK ?= $(RCN_ROOT)/build/flow/rcn_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rcn_slice/base
-# the slice's signed-off layout: the closing ECO (close) on slice run 16's base
-SLICE_VARIANT ?= close
+# the slice's layout under judgement: the closing ECO's second round (close2) on slice run 16's base
+SLICE_VARIANT ?= close2
 SLICE_SIGNED := $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_VARIANT)
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/rcn_slice/base
 SLICE_OUTLINE := $(SLICE_WORK)/outline.mk

@@ -1,10 +1,10 @@
 include = "signoff/rcn_slice.limits.toml"
 design = "designs/rcn_slice.json"
 
-# the layout under judgement: close, the closing ECO on slice run 16's routed base (-D variant=base for the base,
-# vtr for run 15's signed-off layout)
+# the layout under judgement: close2, the second round of the closing ECO on slice run 16's routed base
+# (-D variant=close or base for the earlier layouts, vtr for run 15's signed-off layout)
 [vars]
-variant = "close"
+variant = "close2"
 
 [files]
 synth = "build/flow/rcn_slice/results/asap7/rcn_slice/base/1_2_yosys.v"

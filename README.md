@@ -11,9 +11,10 @@ port on its own clock. The block is built in ASAP7 at 900 MHz with OpenROAD-flow
 
 ![routed slice](runs/rcn_slice/final.png)
 
-The routed slice of run 15 with its three ECOs (variant `vtr`): banks 0 and 1 on the west edge and 2 and 3 on the
-east edge with their pins facing the centre, the three tag macros in a row in the north band, and the standard cells
-with their fill between them.
+The routed slice of run 16 after its closing ECO (variant `close2`): banks 0 and 1 on the west edge and 2 and 3 on
+the east edge with their pins facing the centre, the three tag macros in a row in the north band, and the standard
+cells with their fill between them. The top's picture, with its standard cells and clock nets over the slices'
+outlines, is `runs/rcn_top/final.png`.
 
 ## State
 
@@ -29,22 +30,23 @@ FF, `make clock-trial`), and the plan was reviewed; the review's twelve findings
 `doc/design_review.rst` (C1 to C12).
 
 - Slice run 16 restarts from run 15's placement (pins of run 11) with the new tree, the stage M reserve and the hold
-  margins repaired into the flow, and routed in 38 minutes with no violation. Its one closing ECO (`make -o
-  slice-final slice-close`, variant `close`, `runs/rcn_slice/run16.rst`) split the clock leaves of spread gate
-  groups, moved failing paths to SLVT, clocked merge registers later within the latest register and repaired hold.
-  Sign-off of `close` passes LVS, equivalence, electrical, routing, crossings, grid, placement, gate-level simulation
-  and the bench; it fails setup by 4.7 ps on 3 paths from `egress_ready` into the head queue's clock gates and clock
-  slew at TT on 2 pins (73.1 ps against 60). A second round on `close` (variant `close2`, `make -o slice-final -o
-  slice-close slice-close2`) is built for these.
+  margins repaired into the flow, and routed in 38 minutes with no violation. Its closing ECO (`make -o slice-final
+  slice-close`, variant `close`, `runs/rcn_slice/run16.rst`) split the clock leaves of spread gate groups, moved
+  failing paths to SLVT, clocked merge registers later within the latest register and repaired hold; it missed
+  setup by 4.7 ps on 3 paths and clock slew on 2 pins, so a second round (`slice-close2`, variant `close2`) was
+  needed, against the aim of one. Sign-off of `close2` passes every check but one, clock slew at TT among them:
+  setup misses by 8.9 ps on 2 ingress paths into stage M's merge registers (the ingress split, review finding C6).
 - Top run 25 restarts from run 24's placement with the slice's views of run 16, the new trunk and strip taps, and the
   eco3 lessons in the flow (SLVT allowed, the arbiters' reserve as extra setup uncertainty, 20 ps more hold at the
   input buffers' registers). The tree step met the slices' registers by structure: both strip halves within 7 ps of
   the slices' median, no trim stage (the east tap moved one level up the trunk). Its global route had no overflow,
-  and its detailed route ended with no violation. Its sign-off run with `close`'s views (`signoff run
-  signoff/rcn_top.toml -D variant=base -D views=slice16`) passes LVS, IR drop, gate-level simulation, power and
-  grid; it fails setup by 51.5 ps (20 endpoints, `egress0_ready` into the input buffers' valid registers), hold by
-  17.6 ps at FF (8 scan paths into the arbiters' offer copies) and slew on 105 pins at SS (input-buffer entries on
-  long repeater wires, as in run 24).
+  and its detailed route ended with no violation. Its sign-off run with `close`'s views and GDS (`signoff run
+  signoff/rcn_top.toml`, `build/signoff/rcn_top_r25`) passes LVS, IR drop, equivalence, RTL, gate-level simulation,
+  bench, coverage, power, grid, routing, mutants and port skew; it fails setup by 51.5 ps (20 endpoints,
+  `egress0_ready` into the input buffers' valid registers), hold by 17.6 ps at FF (8 scan paths into the arbiters'
+  offer copies), clock slew at TT on 44 pins (111.5 ps) and slew on 105 pins at SS (input-buffer entries on long
+  repeater wires, as in run 24). No closing ECO round has run on the top, and it was not judged again with
+  `close2`, whose boundary differs from `close` only by the second round's cells.
 - The project's clock script reads the top's insertion at 679.7 ps and its skew at 139.8 ps at SS (run 24 eco4:
   964.4 and 311.4 ps), against 600 and 100: in the full top the trunk reaches the slice pins at 373 to 399 ps with
   the derate (the isolated trial: 347 ps with it), and the routed slice tree takes 218 to 281 ps (estimate at the
@@ -55,10 +57,10 @@ Top run 24 with its four ECO rounds (variant `eco4`) and slice run 15 (`vtr`, SI
 
 | target | limit | measured | source |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | not signed off: setup -4.7 ps on 3 endpoints, clock slew 73.1 ps on 2 pins at TT; every other check passed | slice run 16 `close`, `build/signoff/rcn_slice_close` |
+| slice sign-off | SIGNOFF PASS | not signed off: setup -8.9 ps on 2 ingress endpoints; every other check passes, clock slew at TT, hold, LVS, DRC, equivalence and the bench among them | slice run 16 `close2`, `build/signoff/rcn_slice_close2` and `rcn_slice_close2_clocks` |
 | slice hold, all corners | 0 ps | met | as above |
-| slice clock insertion and skew within the slice | 600 ps, 80 ps | 280.8 ps and 62.6 ps at SS with the derate (run 15 vtr: 363.3 and 70.9) | `make clock-tree` on sign-off's extraction of `close` |
-| top sign-off | SIGNOFF PASS | not signed off: setup -51.5 ps, hold -17.6 ps, slew on 105 pins at SS | top run 25 base with `close`'s views, `build/signoff/rcn_top_r25` |
+| slice clock insertion and skew within the slice | 600 ps, 80 ps | 282.9 ps and 64.6 ps at SS with the derate (run 15 vtr: 363.3 and 70.9) | `make clock-tree` on sign-off's extraction of `close2` |
+| top sign-off | SIGNOFF PASS | not signed off: setup -51.5 ps, hold -17.6 ps, clock slew on 44 pins at TT, slew on 105 pins at SS | top run 25 base with `close`'s views, `build/signoff/rcn_top_r25` |
 | insertion delay, clock port to any register | 600 ps | 679.7 ps at SS (run 24 eco4: 964.4) | `make clock-tree` on top run 25 and slice `close` |
 | skew across levels | 100 ps | 139.8 ps at SS (run 24 eco4: 311.4) | as above |
 | top global route, detailed route | no overflow, no violation | 0 and 0 | top run 25 |
@@ -72,8 +74,9 @@ Top run 24 with its four ECO rounds (variant `eco4`) and slice run 15 (`vtr`, SI
 | CI time | 20 minutes | 1170 s beside other jobs (was 2194 s with the same steps one after another) | `.ci/run` in a fresh clone |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 
-Figures that rest on the macros' typical-only timing views are estimates. The figures come from commit 30ca4c9's
-flow on RTL 0c3da0d (slice run 16 `close`, top run 25), except where a row names another run.
+Figures that rest on the macros' typical-only timing views are estimates. The figures come from RTL 0c3da0d with
+the flow of commit cd301b5 (slice run 16 `close2`, top run 25 judged with slice `close`), except where a row names
+another run.
 
 Closed:
 
@@ -91,10 +94,9 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure):
 
-- The slice's sign-off on run 16: 3 setup endpoints (-4.7 ps) and 2 clock pins (73.1 ps at TT), for which `close2` is
-  built.
-- The top's sign-off on run 25: setup, hold and slew (above). A closing ECO round on run 25 was not run in this
-  session.
+- The slice's sign-off on run 16 `close2`: 2 setup endpoints (-8.9 ps) on the ingress split (C6). Two closing rounds
+  were needed where the aim was one.
+- The top's sign-off on run 25: setup, hold, clock slew and slew (above). No closing ECO round has run on run 25.
 - Insertion (679.7 ps) and skew across levels (139.8 ps), first attempt on the designed clock: the trunk in the full
   top is 52 ps slower than the isolated trial, and the routed slice tree 54 ps slower than its estimate.
 - Flat timing on top run 25 with slice `close`: setup -62.6 ps at SS on the ingress paths into the south row's merge
