@@ -117,3 +117,46 @@ and registers on port paths, which sit a stage earlier (124 to 146 ps at SS in r
 The 20 ps hold margin at the input buffers' registers took 6,532 hold buffers at the tree step (764 without it).
 The global route had no overflow. After its repair the flow read setup -10.3 ps (with the arbiters' 65 ps reserve
 as uncertainty), hold -4.0 ps and TNS -28.9 ps, and the detailed route was started with ten passes.
+
+Top run 25 routed
+-----------------
+
+The detailed route took ten passes in 118 minutes at 8 threads and ended with no violation (23,395 after the first
+pass). The flow's final report read setup -32.2 ps and TNS -279.7 ps. Sign-off with slice ``close``'s views and GDS
+(``build/signoff/rcn_top_r25``)::
+
+    FAIL  slack   setup/func/SS: -0.051549 ns, egress0_ready to g_input[5].u_input/valid[0]; 20 of 19338 endpoints
+                  hold/func/FF: -0.01762 ns, g_egress[1].u_arbiter.winner_flit[198]/QN to ...offer_copy[31]/SI; 8 endpoints
+    FAIL  clocks  slew/func/TT: 111.48 ps (at most 60), g_egress[0].u_arbiter.granted/CLK; 44 of 8227 pins over
+    PASS  lvs, ir, equiv, rtl, gatesim, bench, coverage, power, grid, routing, mutants, crossings, sdc
+
+The project's clock script on sign-off's extraction of run 25 and slice ``close`` reads 679.7 ps of insertion and
+139.8 ps of skew at SS against 600 and 100 (run 24 eco4: 964.4 and 311.4). The trunk reaches the slice pins at
+373.5 to 398.9 ps with the derate, 26 to 52 ps after the isolated trial's 347 ps with it: the full top puts signal
+wires beside the trunk, and the east strip tap, moved up to the branch net, loads the branch that feeds slices 2,
+3, 6 and 7 (379 to 399 ps, against 373 to 383 ps for the west half). The top's registers span 539.9 to 672.1 ps
+(median 592.9 ps), and the slices' registers 592 to 680 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS with the derate
+     - plan
+     - run 25 with slice close
+   * - trunk, port to slice pins
+     - 347
+     - 373.5 to 398.9
+   * - slice tree, pin to registers and SRAMs
+     - 227
+     - 218.2 to 280.8
+   * - insertion, clock port to any register
+     - 573
+     - 679.7
+   * - skew across levels
+     - 63
+     - 139.8
+
+Flat timing (``make flat-timing`` on both sign-off netlists and extractions) reads func setup -62.6 ps at SS on the
+ingress paths into slice 4's merge registers and on ``egress_ready`` into slice 1's head-queue clock gates, hold at
+the slice pins +91.0 ps (SS) and +43.9 ps (FF), and hold -17.6 ps at FF inside the top on the arbiters' scan paths;
+shift at SS passes.

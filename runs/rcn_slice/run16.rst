@@ -47,3 +47,49 @@ The third run keeps the copy among the far registers, makes the gate that feeds 
 leaves over 50 ps at SS, and keeps 15 ps of setup and 12 ps of hold for the unextracted nets. Its timer read setup
 +2.6 ps and hold +11.6 ps after 11 leaves were split. A second run was stopped by the kernel for memory beside the
 top's detailed route and was started again.
+
+The third run's layout (variant ``close``) read setup -4.7 ps on 3 paths from ``egress_ready`` into the head
+queue's clock-gate copies, behind hold buffers for the port's 20 ps on the shared input branch, and clock slew of
+73.1 ps at TT on 2 far registers; hold passed at every corner, and so did LVS, DRC, equivalence, electrical,
+routing, crossings, gate-level simulation, the bench and the mutants. A second round on ``close`` (variant
+``close2``, ``make -o slice-final -o slice-close slice-close2``), timed on sign-off's extraction of ``close``, split
+11 more leaves over 45 ps at SS and repaired the rest (its timer: setup +1.1 ps, hold +10.1 ps). Its first three
+starts stopped on a net without a driver, a spare flop's clock pin without a net, and a copy's name that the first
+round had already used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup ps
+     - hold ps
+     - clock slew at TT
+     - insertion and skew (own script, SS)
+   * - base
+     - -84.2 (81 endpoints)
+     - -7.8
+     - 27 pins over, 108.7 ps
+     - not read
+   * - close, first run (copies among the far registers, ICGx1)
+     - not read
+     - not read
+     - not read
+     - 307.9 and 89.4 ps
+   * - close, second run (copies beside the leaf)
+     - -7.0
+     - -9.3
+     - 20 pins over, 117.6 ps
+     - 287.9 and 69.5 ps
+   * - close (far copies, ICGx4, 15 and 12 ps margins)
+     - -4.7 (3)
+     - met
+     - 2 pins over, 73.1 ps
+     - 280.8 and 62.6 ps
+   * - close2
+     - -8.9 (2, ingress into merge registers)
+     - met
+     - met
+     - 282.9 and 64.6 ps
+
+The two remaining paths are the ingress split of review finding C6: the merge registers could be clocked later
+only up to the slice's latest register, and the top's route takes more of the 1,081 ps than the split gives it.
