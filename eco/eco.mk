@@ -77,12 +77,12 @@ CO1_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(CO1_VARIANT)
 CO1_OBJECTS = $(SLICE_WORK)/objects/asap7/rcn_slice/$(CO1_VARIANT)
 CO1_ARGS = ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_SCRIPTS=$(RCN_ROOT)/eco \
 	ECO_SYNTH_NETLIST=$(SLICE_WORK)/results/asap7/rcn_slice/$(CO1_SYNTH_VARIANT)/1_2_yosys.v \
-	ECO_WORK_DIR=$(CO1_OBJECTS)/patch ECO_PREFIX=co1 ECO_SUBSTITUTION_CELLS=80 ECO_SPARE_REACH=12 \
-	ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+	ECO_WORK_DIR=$(CO1_OBJECTS)/patch ECO_PREFIX=co1 ECO_SUBSTITUTION_CELLS=80 ECO_SPARE_REACH=8 \
+	ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
 CO1_ROUTE_ARGS = -droute_end_iter 30 -verbose 1 \
 	-output_drc $(SLICE_WORK)/reports/asap7/rcn_slice/$(CO1_VARIANT)/6_0_eco_drc.rpt
 
-.PHONY: eco-slice-synth eco-slice-patch eco-slice-route eco-slice
+.PHONY: eco-slice-synth eco-slice-patch eco-slice-route eco-slice eco-slice-timing
 
 eco-slice-synth: eco-rtl
 	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_SYNTH_VARIANT) RCN_RTL=$(abspath $(ECO_SRC))/rtl synth
@@ -96,11 +96,23 @@ eco-slice-route: eco-slice-patch
 	mkdir -p $(SLICE_WORK)/reports/asap7/rcn_slice/$(CO1_VARIANT) $(SLICE_WORK)/logs/asap7/rcn_slice/$(CO1_VARIANT)
 	openroad -threads $(RCN_CORES) -python -no_init -exit $(RCN_ROOT)/eco/eco_route.py \
 		--odb $(CO1_RESULTS)/6_0_eco_grt.odb --nets $(CO1_OBJECTS)/patch/nets.txt \
-		--out $(CO1_RESULTS)/6_0_eco_route.odb --layers M2-M5 --route-args "$(CO1_ROUTE_ARGS)" \
+		--out $(CO1_RESULTS)/6_0_eco_route.odb --layers M2-M5 --threads $(RCN_CORES) \
+		--route-args "$(CO1_ROUTE_ARGS)" \
 		> $(SLICE_WORK)/logs/asap7/rcn_slice/$(CO1_VARIANT)/6_0_eco_route.log 2>&1
 
 eco-slice: eco-slice-route
 	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/eco/co1_slice_finish.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_finish
+		RUN_LOG_NAME_STEM=6_0_eco_finish ECO_WORK_DIR=$(CO1_OBJECTS)/patch
 	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_VARIANT) do-6_report do-gds
 	ECO_DATABASE=$(CO1_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# a second round on co1 itself, timed on sign-off's extraction of it: the same repair and routing with no patch
+CO1_SPEF_OUT ?= $(RCN_ROOT)/build/signoff/rcn_slice_co1_spef
+
+eco-slice-timing:
+	cd $(RCN_ROOT) && signoff run signoff/rcn_slice_co1.toml --only parasitics --out $(CO1_SPEF_OUT)
+	cp $(CO1_RESULTS)/6_final.odb $(CO1_RESULTS)/6_0_eco_first.odb
+	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/eco/co1_slice_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_timing $(CO1_ARGS) ECO_PATCH=0 ECO_BASE_DIR=$(CO1_RESULTS) \
+		ECO_SPEF_DIR=$(CO1_SPEF_OUT)/parasitics
+	$(MAKE) -o eco-rtl -o eco-slice-synth -o eco-slice-patch eco-slice

@@ -121,8 +121,8 @@ as uncertainty), hold -4.0 ps and TNS -28.9 ps, and the detailed route was start
 Top run 25 routed
 -----------------
 
-The detailed route took ten passes in 118 minutes at 8 threads and ended with no violation (23,395 after the first
-pass). The flow's final report read setup -32.2 ps and TNS -279.7 ps. Sign-off with slice ``close``'s views and GDS
+The detailed route took 118 minutes at 8 threads and ended with no violation: 23,395, 5,654, 4,260, 281, 43, 2, 2 and 0 after its
+passes. The flow's final report read setup -32.2 ps and TNS -279.7 ps. Sign-off with slice ``close``'s views and GDS
 (``build/signoff/rcn_top_r25``)::
 
     FAIL  slack   setup/func/SS: -0.051549 ns, egress0_ready to g_input[5].u_input/valid[0]; 20 of 19338 endpoints
