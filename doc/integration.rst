@@ -7,8 +7,8 @@ die holds two copies of the block, one per L2 half. Everything below concerns on
 Views
 -----
 
-The hand-off views of both levels are written from the routed databases under ``build/flow``. Neither level is
-routed yet, so none of these views exists at present:
+The hand-off views of both levels are written by ``make views`` from the databases under judgement (slice
+``close2``, top run 25). They have not been built from these layouts yet, and neither layout is signed off:
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +34,15 @@ routed yet, so none of these views exists at present:
 Clocks and resets
 -----------------
 
-``clk`` enters at the southwest corner of ``rcn_top``, where the clock spine ends beside L2. The block's insertion
-delay from that pin to any register or macro clock pin is at most 600 ps, and the skew across the levels at most
-100 ps. The neighbouring blocks' port registers are expected on the same spine, because the port budgets count from
-the mean clock arrival at the port registers and not from the clock pin. ``reg_clk`` is asynchronous and may stop
-while ``clk`` runs. Both resets are asserted low, asynchronously, and are released inside the block through its own
-synchronizers. Their minimum lengths are given in the interface document.
+``clk`` enters at the southwest corner of ``rcn_top``, where the clock spine ends beside L2. Inside the block a
+trunk of buffer stages on M6 and M7 carries it to every slice's clock pin and to two taps for the top's own tree
+(specification, Clock). The block's insertion delay from that pin to any register or macro clock pin is specified at
+most 600 ps, and the skew across the levels at most 100 ps. The current layouts (top run 25 with slice run 16) read
+679.7 ps and 139.8 ps at the slow corner with the 5% derate, so these two limits are not yet met. The neighbouring
+blocks' port registers are expected on the same spine, because the port budgets count from the mean clock arrival
+at the port registers and not from the clock pin. ``reg_clk`` is asynchronous and may stop while ``clk`` runs; its
+own tree reads 64.1 ps of insertion and 1.2 ps of skew. Both resets are asserted low, asynchronously, and are
+released inside the block through its own synchronizers. Their minimum lengths are given in the interface document.
 
 Port budgets
 ------------
@@ -72,9 +75,9 @@ Pin placement
 
 The ingress bus of slice N enters on the north edge above the column of slice N (slices 0 to 3 in the north row,
 4 to 7 below them). ``egress0_*`` leaves just west of the middle of the south edge and ``egress1_*`` just east of
-it. ``fence_req`` and ``fence_ack`` are on the south edge. The register port, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
-``scan_in`` and ``scan_out`` are on the west edge, and ``clk`` and ``rst_n`` at the southwest corner. The pin order of
-each edge is written by the flow into the top's LEF.
+it. ``fence_req`` and ``fence_ack`` are on the south edge. The register port, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` are on the west edge, and
+``clk`` and ``rst_n`` at the southwest corner. The pin order of each edge is written by the flow into the top's LEF,
+and each level's pin order (edge, order, layer, offset) is tabled in ``doc/pins`` by ``make pin-orders``.
 
 Scan
 ----
