@@ -73,11 +73,12 @@ or a slice pin within the block with no logic that another input shares, and eve
 Pin placement
 -------------
 
-The ingress bus of slice N enters on the north edge above the column of slice N (slices 0 to 3 in the north row,
-4 to 7 below them). ``egress0_*`` leaves just west of the middle of the south edge and ``egress1_*`` just east of
-it. ``fence_req`` and ``fence_ack`` are on the south edge. The register port, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` are on the west edge, and
-``clk`` and ``rst_n`` at the southwest corner. The pin order of each edge is written by the flow into the top's LEF,
-and each level's pin order (edge, order, layer, offset) is tabled in ``doc/pins`` by ``make pin-orders``.
+The ingress bus of slice N enters on the north edge above the column of slice N (slices 0 to 3 in the north row, 4
+to 7 below them). ``egress0_*`` leaves just west of the middle of the south edge and ``egress1_*`` just east of it.
+``fence_req`` and ``fence_ack`` are on the south edge. The register port, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
+``scan_in`` and ``scan_out`` are on the west edge, and ``clk`` and ``rst_n`` at the southwest corner. The pin order
+of each edge is written by the flow into the top's LEF, and each level's pin order (edge, order, layer, offset) is
+tabled in ``doc/pins`` by ``make pin-orders``.
 
 Scan
 ----
