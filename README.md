@@ -42,7 +42,7 @@ FF, `make clock-trial`), and the plan was reviewed; the review's twelve findings
   the slices' median, no trim stage (the east tap moved one level up the trunk). Its global route had no overflow,
   and its detailed route ended with no violation. Its sign-off run with `close`'s views and GDS (`signoff run
   signoff/rcn_top.toml`, `build/signoff/rcn_top_r25`) passes LVS, IR drop, equivalence, RTL, gate-level simulation,
-  bench, coverage, power, grid, routing, mutants and port skew; it fails setup by 51.5 ps (20 endpoints,
+  bench, coverage, power, grid, routing, DRC, mutants and port skew; it fails setup by 51.5 ps (20 endpoints,
   `egress0_ready` into the input buffers' valid registers), hold by 17.6 ps at FF (8 scan paths into the arbiters'
   offer copies), clock slew at TT on 44 pins (111.5 ps) and slew on 105 pins at SS (input-buffer entries on long
   repeater wires, as in run 24). No closing ECO round has run on the top, and it was not judged again with
@@ -60,7 +60,7 @@ Top run 24 with its four ECO rounds (variant `eco4`) and slice run 15 (`vtr`, SI
 | slice sign-off | SIGNOFF PASS | not signed off: setup -8.9 ps on 2 ingress endpoints; every other check passes, clock slew at TT, hold, LVS, DRC, equivalence and the bench among them | slice run 16 `close2`, `build/signoff/rcn_slice_close2` and `rcn_slice_close2_clocks` |
 | slice hold, all corners | 0 ps | met | as above |
 | slice clock insertion and skew within the slice | 600 ps, 80 ps | 282.9 ps and 64.6 ps at SS with the derate (run 15 vtr: 363.3 and 70.9) | `make clock-tree` on sign-off's extraction of `close2` |
-| top sign-off | SIGNOFF PASS | not signed off: setup -51.5 ps, hold -17.6 ps, clock slew on 44 pins at TT, slew on 105 pins at SS | top run 25 base with `close`'s views, `build/signoff/rcn_top_r25` |
+| top sign-off | SIGNOFF PASS | not signed off (SIGNOFF FAIL, 25 checks passed, DRC and LVS among them): setup -51.5 ps, hold -17.6 ps, clock slew on 44 pins at TT, slew on 105 pins at SS | top run 25 base with `close`'s views, `runs/rcn_top/signoff.txt` |
 | insertion delay, clock port to any register | 600 ps | 679.7 ps at SS (run 24 eco4: 964.4) | `make clock-tree` on top run 25 and slice `close` |
 | skew across levels | 100 ps | 139.8 ps at SS (run 24 eco4: 311.4) | as above |
 | top global route, detailed route | no overflow, no violation | 0 and 0 | top run 25 |
