@@ -884,7 +884,14 @@ buffers (about 275 ps at SS), and the tree builder's tree over half the strip, w
 slice, takes about as long as the slice's tree, so the trim is expected at zero to two stages. In top run 25 the tree builder's trees put the top's registers'
 median at 551 ps (SS) and 355 ps (FF) on the placement estimate with the derates, against 552 and 359 ps for the
 slices' registers, so no stage was added (3.1 ps left). The gated and plain registers of the strip were 52 ps
-apart at SS and were brought together by two stages in front of the plain registers' two entries. The slice's port
+apart at SS and were brought together by two stages in front of the plain registers' two entries.
+
+The first layouts on this plan (top run 25 with slice run 16) miss the budget table. On sign-off's extraction at SS
+with the derate, the trunk reaches the slice pins at 373 to 399 ps, against 347 ps in the isolated trial, because
+the full top puts signal wires beside it and the east strip tap loads the branch that feeds four slices. The routed
+slice tree takes 218 to 283 ps, against 227 ps estimated at the tree step. Insertion therefore reads 679.7 ps and the
+skew across levels 139.8 ps, against 600 and 100 (``runs/clock_plan.rst``). The skew within the slice (64.6 ps) and
+the balance of the top's registers against the slices' (both halves within 7 ps at the tree step) hold. The slice's port
 budgets count from the mean clock arrival at its own registers, which is where the top's registers now sit as
 well, so the budgets below hold as derived. Hold at the slice's inputs and outputs keeps a margin for the
 difference between the views and flat timing (Slice port budgets).
