@@ -38,10 +38,15 @@ bench:
 	$(SIGNOFF) run signoff/rcn_slice.toml --only lock,design,bench --out $(BUILD)/signoff/bench_rcn_slice
 	$(SIGNOFF) run signoff/rcn_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_rcn_top
 
-# full sign-off of both levels on the routed designs; the top reads the slice's own run
+# Every judged layout is rebuilt from the committed files, both levels are signed off (the top reads the slice's
+# own run) and the project's own checks run on the same layouts. Each step runs, and any failure fails the target.
 signoff:
-	$(SIGNOFF) run signoff/rcn_slice.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/rcn_top.toml -j $(JOBS)
+	scripts/rebuild.sh
+	status=0; \
+	$(SIGNOFF) run signoff/rcn_slice.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/rcn_top.toml -j $(JOBS) || status=1; \
+	$(MAKE) -k checks scan-shift-slice scan-shift-top reset-x || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow
@@ -57,10 +62,10 @@ reset-x-selftest:
 ci:
 	scripts/ci.sh
 
-# scan shift through every chain of the slice's latest database, and the same with one chain cut
+# scan shift through every chain of the slice's judged layout, or of its latest database before there is one,
+# and the same with one chain cut
 SLICE_BASE = $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/base
-SLICE_LATEST_ODB = $(lastword $(wildcard $(SLICE_BASE)/3_place.odb $(SLICE_BASE)/6_final.odb $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vt/6_final.odb \
-	$(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vtb/6_final.odb $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/vtr/6_final.odb))
+SLICE_LATEST_ODB = $(lastword $(wildcard $(SLICE_BASE)/3_place.odb $(SLICE_BASE)/6_final.odb $(SLICE_SIGNED_ODB)))
 
 $(BUILD)/scan/rcn_slice.v: $(SLICE_LATEST_ODB)
 	mkdir -p $(BUILD)/scan

@@ -66,11 +66,11 @@ eco-cells: eco-rtl
 	done
 	head -n 50 $(ECO_CELLS)/*delta.txt
 
-# change order 1 on the slice's signed-off layout (ECO_BASE_DIR, vtr by default), timed on sign-off's extraction
-# of that layout: the patched RTL is synthesized with the slice's own settings, the changed cones are copied into
+# change order 1 on the slice layout that the top is judged with (ECO_BASE_DIR, $(SLICE_VARIANT) by default),
+# timed on sign-off's extraction of that layout: the patched RTL is synthesized with the slice's own settings, the changed cones are copied into
 # the routed database, and only the changed nets are routed again (variant co1)
-ECO_BASE_DIR ?= $(SLICE_WORK)/results/asap7/rcn_slice/vtr
-ECO_SPEF_DIR ?= $(RCN_ROOT)/build/signoff/rcn_slice_vtr_slack/parasitics
+ECO_BASE_DIR ?= $(SLICE_SIGNED)
+ECO_SPEF_DIR ?= $(RCN_ROOT)/build/signoff/rcn_slice/parasitics
 CO1_SYNTH_VARIANT = co1_synth
 CO1_VARIANT = co1
 CO1_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(CO1_VARIANT)

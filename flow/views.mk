@@ -16,7 +16,7 @@ pin-orders:
 
 # Liberty is written one corner a session. With several corners loaded, every
 # view would get the slow corner's clock-to-output and hide hold misses.
-views-slice: slice-close
+views-slice: slice-close2
 	mkdir -p $(VIEWS)/rcn_slice
 	for corner in $(VIEW_CORNERS); do \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(RCN_ROOT)/flow/common/write_views.tcl \

@@ -1,10 +1,11 @@
 include = "signoff/rcn_slice.limits.toml"
 design = "designs/rcn_slice.json"
 
-# change order 1 as a functional ECO on the signed-off slice (variant vtr), judged against the synthesized
-# netlist of the patched RTL
+# change order 1 as a functional ECO on the slice layout that the top is judged with ($base), judged against the
+# synthesized netlist of the patched RTL
 [vars]
 variant = "co1"
+base = "close2"
 
 [files]
 synth = "build/flow/rcn_slice/results/asap7/rcn_slice/co1_synth/1_2_yosys.v"
@@ -19,36 +20,45 @@ sdc = ["flow/rcn_slice/rcn_slice_func.sdc"]
 name = "shift"
 sdc = ["flow/rcn_slice/rcn_slice_shift.sdc"]
 
-# slice port budgets, as for the base layout
+# slice port budgets, as for the base layout, flop to flop across the boundary with the top
+# the ingress inputs: 640 ps for the top's route across the north row, and -50 ps of hold for the top's shorter
+# root (doc/spec.rst, slice port budgets)
 [[timing.port]]
 name = ["ingress_*"]
 modes = ["func"]
 input_ns = [-0.05, 0.64]
-output_ns = [0.0, 0.6]
+output_ns = [-0.02, 0.6]
 
+# 20 ps of hold at the egress and control ports, for the views' difference from flat timing
 [[timing.port]]
 name = ["egress_*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [-0.02, 0.55]
+output_ns = [-0.02, 0.55]
 
 [[timing.port]]
 name = ["fence_*", "cfg_*", "rst_n", "stat_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [-0.02, 0.5]
+output_ns = [-0.02, 0.5]
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["func", "shift"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+modes = ["func"]
+input_pct = [-1.8, 45.0]
+output_pct = [-1.8, 45.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [-0.2, 45.0]
+output_pct = [-0.2, 45.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+input_pct = [-0.2, 45.0]
+output_pct = [-0.2, 45.0]
 
 [[timing.port]]
 name = ["*"]
@@ -82,7 +92,7 @@ max = 114
 # registers are the clock tree's only new sinks: each joins the existing leaf of its neighbours with the same
 # gating.
 [frozen]
-start = "build/flow/rcn_slice/results/asap7/rcn_slice/vtr/6_final.odb"
+start = "build/flow/rcn_slice/results/asap7/rcn_slice/$base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = [
   "u_allocator.lookup_pass$_SDFF_PN0_",

@@ -23,7 +23,7 @@ export SLICE_VIEWS ?= $(RCN_ROOT)/build/flow/rcn_top/slice
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rcn_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rcn_slice_slow.lib
 # the slice's signed-off layout (variant close of slice run 16); signoff/rcn_top.toml names the same GDS
-export SLICE_GDS ?= $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/close/6_final.gds
+export SLICE_GDS ?= $(RCN_ROOT)/build/flow/rcn_slice/results/asap7/rcn_slice/close2/6_final.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)
 # the slice's SRAMs have abstracts only
 export GDS_ALLOW_EMPTY = fake.*
