@@ -76,7 +76,9 @@
       "+test=merge",
       "+test=registers",
       "+test=resets",
-      "+test=fence_interlock"
+      "+test=fence_interlock",
+      "+test=busy_timeout",
+      "+test=reg_reset_repeat"
     ]
   },
   "spec": "doc/interface.rst",

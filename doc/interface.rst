@@ -24,7 +24,8 @@ Ports of rcn_top
    * - ``clk``
      - in
      - 1
-     - core clock, 900 MHz in mode ``func``, 100 MHz in mode ``shift``
+     - core clock, 900 MHz in mode ``func``, 100 MHz in mode ``shift``, any period from 1.111 ns to 10 ns with
+       ``scan_en`` 0
    * - ``rst_n``
      - in
      - 1
@@ -337,12 +338,16 @@ these streams:
 
 The sustained workload offers a request on every port in every
 cycle of at least 2,000 measured cycles, changes one stream every fourth cycle and alternates the flushes between the
-egress ports, and the accepted share is printed as ``FIGURE accept_pct N`` with a target of 100.
+egress ports, and the accepted share is printed as ``FIGURE accept_pct N`` with a target of 100. Slice N numbers its
+requests from N mod 4, and request i goes to its sector i/4 + i mod 4 (integer division), so the new sector comes
+last in each round and the stream that retires is the least recently used. Sector k lies in set k mod 32 and hashes
+to egress (k + N/4) mod 2. TIMEOUT is 63.
 
-Each egress port sends one transfer per cycle. A sector evicted by a request reaches ``egressE_valid`` in cycle 9,
-counted from the evicting request's cycle 0, which is also the limit. The bound holds without contention, which
-means that the evicting request is not held in the slice, that no other flush is ahead of the evicted one in the
-slice's flush queue, the top's input buffer, the arbiter or the egress output, and that ``egressE_ready`` is high.
+Each egress port sends one transfer per cycle. A sector flushed with cause eviction by a request, a victim of its set
+or the held copy of an opcode conflict, reaches ``egressE_valid`` by cycle 9, counted from the evicting request's
+cycle 0. The bound holds without contention, which means that the evicting request is not held in the slice, that no
+other flush is ahead of the evicted one in the slice's flush queue, the top's input buffer, the arbiter or the egress
+output, and that ``egressE_ready`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -390,26 +395,54 @@ not held), and let f be the first cycle in which the flush is held in the slice'
 
 where 2112 is the sweep period (64 sets, each visited within 33 cycles, because the sweeper waits at most 32 cycles
 for a tag-read slot and takes the next one), 4 is the sweeper's own path from tag read to the egress register (tag
-read, evaluation, bank read, flush queue), and W
-counts the cycles in which the flush or the sweeper waited for a bank slot, an unreserved flush-queue entry, a set
-interlock (a miss to the set in stage L or F, or a queued write-back to it) or the flushes ahead of it in the flush
-queue. The flush then reaches ``egressE_valid`` in cycle f + 5 plus its waits in the top (input buffer, arbiter,
+read, evaluation, bank read, flush queue), and W counts the cycles in which the sector waited in a write-back slot or
+the flush or the sweeper waited for a bank slot, an unreserved flush-queue entry, a set interlock (a miss to the set
+in stage L or F, a queued write-back to it or a hot entry of the set being flushed) or the flushes ahead of it in the
+flush queue. With L2 ready, each of these waits ends in a hold of stage M, and W is at most 2,160 cycles for
+H = HOT_ENTRIES = 4 (1,810 for H = 2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - wait
+     - cycles
+     - reason
+   * - interlocked sets
+     - 1024 + 64(3 + 2H)
+     - The sweeper waits at interlocked sets for at most 512 cycles in each pass over the 64 sets, and the pass that
+       reaches the sector's set spans at most two of them. After that it holds stage M at once, and the set is free
+       after the claim, the misses in stages L and F and the set's write-backs and invalidations.
+   * - bank slots
+     - 4 x 59
+     - Up to four ways of the set are flushed, each after 32 cycles of waiting, the claim, stages L and F, and three
+       flushes taken by the top, which serves each slice at least once in 8 cycles.
+   * - flush queue
+     - 3 x 8
+     - At most three flushes are ahead of the sector's own.
+   * - write-back slot
+     - H(35 + 2H)
+     - The slots are watched in turn, and a watched slot leaves within 32 cycles, the claim, stages L and F and one
+       write-back or invalidation for each slot.
+
+The flush then reaches ``egressE_valid`` in cycle f + 5 plus its waits in the top (input buffer, arbiter,
 L2 ready), unless it is merged into an older transfer. At the ports, a timeout flush of a sector whose last request
 was accepted in cycle a is therefore at ``egressE_valid`` no earlier than cycle a + 16T + 7.
 
 A sector held in a hot entry is flushed in the first cycle in which its last update is more than T ticks behind the
-tick counter and a flush-queue entry is free, which is inside the same bound. A TIMEOUT write applies at once to every
-sector held, including those already waiting. The lower bound holds for any wait. The upper bound assumes W below
-4096 - 16(T + 1) - 2116 cycles, because the 8-bit age wraps every 256 ticks. Beyond that the flush can be late by
-up to one more 4096-cycle round, and it is never lost.
+tick counter and a flush-queue entry is free. After 32 cycles without one, stage M is held until the entry is picked,
+which is inside the same bound. A TIMEOUT write applies at once to every sector held, including those already
+waiting. The lower bound holds for any wait. The upper bound holds where 16(T + 1) + 2116 + W stays below 4096
+cycles, because the 8-bit age wraps every 256 ticks. Beyond that the flush can be late by up to one more 4096-cycle
+round, and it is never lost.
 
 Fence
 -----
 
 ``fence_req[N]`` and ``fence_ack[N]`` form a four-phase handshake for slice N in ``clk``. The requester raises
-``fence_req[N]`` and holds it until ``fence_ack[N]`` rises, then lowers it. The block lowers ``fence_ack[N]`` after
-``fence_req[N]`` falls, and the requester raises ``fence_req[N]`` again only after that. Lowering ``fence_req[N]``
-before the acknowledge is not allowed.
+``fence_req[N]`` and holds it until ``fence_ack[N]`` rises, then lowers it. ``fence_ack[N]`` is low from the fifth
+cycle after ``fence_req[N]`` falls, and the requester raises ``fence_req[N]`` again only after that. Lowering
+``fence_req[N]`` before the acknowledge is not allowed.
 
 When ``fence_ack[N]`` rises, the contribution of every request accepted on ingress N in a cycle before the one in
 which ``fence_req[N]`` rose at the port has been transferred to L2, that is, it was part of an egress transfer that
@@ -422,9 +455,9 @@ been handed to the top. The top raises ``fence_ack[N]`` once every flush that sl
 acknowledge has completed its egress transfer. Flushes handed over later are not waited for, so steady traffic on
 ingress N cannot hold a fence open. During a fence, ingress stays open and requests combine normally.
 
-A fence waits on egress, so it has no fixed bound. On an idle block with L2 ready and an empty buffer, it is
-acknowledged about 70 cycles after the request. If ``fence_req[N]`` is still high when a core reset ends, it is
-taken as a new fence once the tag stores are cleared.
+A fence waits on egress, so it has no fixed bound. On an idle block with L2 ready and an empty buffer,
+``fence_ack[N]`` is first high in cycle 73, where cycle 0 is the cycle in which ``fence_req[N]`` rose. If
+``fence_req[N]`` is still high when a core reset ends, it is taken as a new fence once the tag stores are cleared.
 
 Registers
 ---------
@@ -435,9 +468,9 @@ Access
 The register port is a four-phase handshake in ``reg_clk``. The requester sets ``reg_write``, ``reg_addr`` and
 ``reg_wdata``, raises ``reg_req`` and holds all four until ``reg_ack`` rises. It then lowers ``reg_req``, and the
 block lowers ``reg_ack``. The next access may start once ``reg_ack`` is low. ``reg_rdata`` holds the read data while
-``reg_ack`` is high. With both domains out of reset and both clocks at their nominal rates, ``reg_ack`` rises within 8
-``reg_clk`` cycles after ``reg_req`` rises and falls within 8 cycles after ``reg_req`` falls. A write has taken effect
-in every slice when ``reg_ack`` rises.
+``reg_ack`` is high. From the third ``reg_clk`` edge after the later of the two resets rises, and with both clocks
+at their nominal rates, ``reg_ack`` rises within 8 ``reg_clk`` cycles after ``reg_req`` rises and falls within 8
+cycles after ``reg_req`` falls. A write has taken effect in every slice when ``reg_ack`` rises.
 
 Register map
 ~~~~~~~~~~~~
@@ -543,18 +576,21 @@ Core reset
 * returns every register and counter to its reset value and restarts the tick counter,
 * lowers ``ingressN_ready`` by the fourth ``clk`` edge after ``rst_n`` falls and ``egressE_valid`` and
   ``fence_ack`` by the third, and holds them low until the tag stores are cleared,
-* holds ``reg_ack`` low, and a register access made during the reset is done and acknowledged after it ends.
+* holds ``reg_ack`` low from the third ``reg_clk`` edge after ``rst_n`` falls, and a register access made during the
+  reset is done and acknowledged after it ends. An acknowledge before that edge completes an access made before the
+  reset, which the reset then returns to its reset value.
 
-Requests accepted between the fall of ``rst_n`` and the fall of ``ingressN_ready`` are discarded with everything
-else. After release, each slice clears its 64 tag-store sets, one per cycle, and raises ``ingressN_ready`` at most 80
-cycles after ``rst_n`` rises. A transfer offered in that first cycle is accepted.
+An access whose ``reg_ack`` has risen is complete, and the reset does not repeat it. Requests accepted between the
+fall of ``rst_n`` and the fall of ``ingressN_ready`` are discarded with everything else. After release, each slice
+clears its 64 tag-store sets, one per cycle, and raises ``ingressN_ready`` at most 80 cycles after ``rst_n`` rises. A
+transfer offered in that first cycle is accepted.
 
 Register reset
 ~~~~~~~~~~~~~~
 
 ``reg_rst_n`` is synchronized in the same way into ``reg_clk``. A register reset alone clears the ``reg_clk`` side of
-the handshake and abandons the access in progress. ``reg_ack`` falls at the first ``reg_clk`` edge and stays low, and
-``reg_rdata`` is cleared. A write that was abandoned has taken effect either in full or not at all, and the
+the handshake and abandons the access in progress. ``reg_ack`` falls and ``reg_rdata`` is cleared at the first
+``reg_clk`` edge, and both stay so. A write that was abandoned has taken effect either in full or not at all, and the
 requester must repeat it. The requester keeps ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable until
 ``reg_rst_n`` rises, because the core may still be completing the access. No new access is taken until the core has
 dropped its acknowledge. A ``reg_req`` held high across the reset is taken after it, once the core side is idle.

@@ -141,7 +141,8 @@ Victim choice in stage L takes, in this order:
 1. the way that hits,
 2. an invalid way,
 3. the oldest valid way that is neither held nor chosen by a timeout sweep of the set, whose bank copy is flushed,
-4. a way whose write-back is still queued, which leaves its slot and is flushed from the slot's data,
+4. a way whose write-back is still queued, the watched slot first, which leaves its slot and is flushed from the
+   slot's data,
 5. the least recently used hot entry of the set, which is flushed from its flops and hands its way over without an
    invalidation,
 6. no way, in which case the new entry flushes itself from its flops in the next cycle and holds nothing.
@@ -167,8 +168,15 @@ and age) into the tag store in one cycle. The age written is the tick of the ent
 write port, which serves the sweeper first, then the invalidations after hot-entry flushes, then the write-backs. A
 write-back is made only in a cycle without a miss in stage M or L and without a waiting invalidation, because the
 miss reads the tag store and the lookup reads a bank. It also waits while a miss to its set is in stage L, while stage
-F takes it over, while the sweeper is busy with its set and while the sweeper claims its bank. The slots are served
-lowest first, and a sector never has two slots, because a request to a sector in a slot waits.
+F takes it over, while the sweeper is busy with its set and while the sweeper claims its bank. A sector never has two
+slots, because a request to a sector in a slot waits.
+
+Slots are filled lowest free first and leave in turn. One valid slot at a time is watched. It is written back ahead
+of the others, and a miss to its set takes it over ahead of the others (victim choice 4). Once it has left, the next
+valid slot above it is watched, wrapping to the lowest. After the watched slot has waited 32 cycles, stage M holds its
+request until the slot has left, because misses in every other cycle would leave no cycle for a write-back. The
+claim is a register of its own, shared with the claim of an expired hot entry (see `Sweeper`_) and copied once for
+each lane ALU like the sweeper's.
 
 Misses to one set
 ~~~~~~~~~~~~~~~~~
@@ -200,7 +208,9 @@ These hold the request in stage M and, through the skid buffer, lower ``ingress_
 8. A conflict waits while no flush-queue entry is unreserved, while a hot-entry or sweeper flush uses the second
    flush-queue port in the same cycle, and while the held entry is in stage L, has a pending fill or is picked.
 9. A request waits for one cycle when a fill that has waited 32 cycles takes the lane ALUs.
-10. A request waits while the sweeper claims stage M after 32 cycles of waiting (see `Sweeper`_).
+10. A request waits while the sweeper claims stage M after 32 cycles of waiting, or at once at an interlocked set
+    once its interlock budget is spent, while a watched write-back slot has waited 32 cycles, and while a hot entry
+    has waited 32 cycles for its timeout or fence pick (see `Sweeper`_ and `Fills and write-backs`_).
 11. After reset, ``ingress_ready`` stays low while the sweeper clears the 64 sets.
 
 Bypasses
@@ -240,7 +250,8 @@ Queue depths
    * - write-back
      - 4
      - HOT_ENTRIES slots. Only a displaced hot entry takes a slot, and slots drain only in cycles without a miss in M
-       or L, so a run of HOT_ENTRIES misses can fill them. The next miss then waits unless a hot entry is free
+       or L, so a run of HOT_ENTRIES misses can fill them. The next miss then waits unless a hot entry is free. A
+       slot that waits 32 cycles holds stage M until it leaves
    * - fill
      - 4
      - HOT_ENTRIES. When every stream changes sector in one round to sectors held in the banks, the first fill merges
@@ -336,17 +347,25 @@ cycles when nothing waits: tag read, evaluation, bank read, flush queue, egress 
 
 After 32 cycles of waiting for a tag-read slot or a bank slot (including a wait for flush-queue room), or for the
 fence flushes of hot entries, the sweeper claims stage M, which holds its request until the sweeper's access is made.
-In a fence sweep, a wait at a set that a miss has interlocked counts too: stage M's held request lets the miss in
-flight finish and keeps the next miss out of the set, so a stream that keeps missing on the set cannot hold the fence.
-Outside a fence the wait at an interlocked set does not count toward the claim (the timeout bound counts it in W,
-see the interface), and counting it there made the one-set streams of the bench stall.
-Misses would otherwise take every flush-queue entry that the egress frees. A visit therefore reads its set within 33
+Misses would otherwise take every flush-queue entry that the egress frees. In a fence sweep, a wait at a set that a
+miss has interlocked counts too: stage M's held request lets the miss in flight finish and keeps the next miss out of
+the set, so a stream that keeps missing on the set cannot hold the fence. A visit therefore reads its set within 33
 cycles unless the set is interlocked, and a sweep of the 64 sets takes at most 2112 cycles apart from the waits for
-its flushes.
+interlocked sets and for its flushes.
+
+Outside a fence the wait at an interlocked set does not count toward the 32 cycles. It is taken from a budget of 512
+cycles for each pass over the 64 sets, which is reset when the sweeper reads set 63 and when a fence starts. A stream
+that misses on one set in every other request keeps that set interlocked for as long as it runs, and the bench's run
+of 400 such requests spends about 300 cycles of the budget, so it is never held. Once the budget is spent, the
+sweeper claims stage M at once at an interlocked set. The claim lets the misses in stages L and F finish and the set's
+write-backs and invalidations be written, and keeps the next miss out, so the set is read a few cycles later. The
+timeout bound that results is derived in the interface document (Timeout).
 
 Hot entries do not wait for the sweeper. Each compares the tick of its last merge with the tick counter every cycle.
 An expired entry, or one marked by a fence sweep, is picked in a cycle in which an unreserved flush-queue entry
-remains after that cycle's claims, and leaves from its flops with cause timeout (or fence) two cycles later. The pick
+remains after that cycle's claims, and leaves from its flops with cause timeout (or fence) two cycles later. After 32
+cycles in which entries wait for their picks, stage M holds its request until no entry waits, because conflicts in
+every cycle would otherwise take every flush-queue entry that the egress frees. The pick
 is dropped if stage M writes the entry in the cycle between, so a flush never carries data younger than the timeout.
 A lookup that flushes a hot entry in that cycle delays the pick by one cycle. The entry's way is invalidated
 afterwards, and a miss to its set waits for that invalidation. The bound that results is given in the interface

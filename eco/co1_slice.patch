@@ -20,7 +20,7 @@ diff --git a/rtl/slice/rcn_allocator.sv b/rtl/slice/rcn_allocator.sv
    input  logic                          miss_go,
    input  logic                          conflict_go,
    input  logic [HOT_ENTRIES-1:0]        alloc_entry,
-@@ -59,6 +60,7 @@
+@@ -60,6 +61,7 @@
    output logic [1:0]                    lookup_way,
    output logic                          lookup_fill,
    output logic                          lookup_takeover,
@@ -28,7 +28,7 @@ diff --git a/rtl/slice/rcn_allocator.sv b/rtl/slice/rcn_allocator.sv
    output logic [SET_W-1:0]              lookup_set,
    input  logic                          takeover_valid,
    input  logic [1:0]                    takeover_way,
-@@ -183,6 +185,7 @@
+@@ -192,6 +194,7 @@
    // stage L
    logic                 l_valid;
    logic                 l_marked;
@@ -36,7 +36,7 @@ diff --git a/rtl/slice/rcn_allocator.sv b/rtl/slice/rcn_allocator.sv
    logic [ADDR_W-1:0]    l_addr;
    logic [2:0]           l_opcode;
    logic [H-1:0]         l_entry;
-@@ -231,6 +234,7 @@
+@@ -240,6 +243,7 @@
    // reservations
    logic [2:0]           flush_claims;
    logic                 flush_room;
@@ -44,7 +44,7 @@ diff --git a/rtl/slice/rcn_allocator.sv b/rtl/slice/rcn_allocator.sv
    logic                 fill_room;
    logic                 port_busy;
    logic                 port_extra;
-@@ -244,14 +248,19 @@
+@@ -253,14 +257,19 @@
  
    // reservations: one per miss in L and F, and a flush from a hot entry or the sweeper in this cycle,
    // checked against the queues' valid bits, which fill from the bottom
@@ -66,7 +66,7 @@ diff --git a/rtl/slice/rcn_allocator.sv b/rtl/slice/rcn_allocator.sv
  
    // a fill that merges in this cycle counts as free, and a miss always lets it merge
    assign fill_room = fits(8'(fq_valid >> 1), FILL_DEPTH, 3'(l_valid) + 3'(f_valid && f_action == ACT_FILL));
-@@ -291,7 +300,7 @@
+@@ -300,7 +309,7 @@
    assign set_interlock = (|pending_invalidate)
                        || (sweep_eval_valid && sweep_eval_fence && sweep_eval_set == head_set)
                        || (sweep_busy && sweep_busy_set == head_set);
@@ -75,7 +75,7 @@ diff --git a/rtl/slice/rcn_allocator.sv b/rtl/slice/rcn_allocator.sv
  
  
    // interlocks seen by the sweeper
-@@ -418,7 +427,7 @@
+@@ -430,7 +439,7 @@
    end
  
    assign l_hit = |tag_hit;
@@ -84,7 +84,7 @@ diff --git a/rtl/slice/rcn_allocator.sv b/rtl/slice/rcn_allocator.sv
    assign l_unswept = fence_open && ({1'b0, l_set} >= fence_progress);
  
    always_comb begin
-@@ -435,6 +444,8 @@
+@@ -447,6 +456,8 @@
          l_action = ACT_FLUSH_BANK;
          l_cause = l_hit_same ? CAUSE_FENCE : CAUSE_EVICT;
        end
@@ -93,7 +93,7 @@ diff --git a/rtl/slice/rcn_allocator.sv b/rtl/slice/rcn_allocator.sv
      end else if (|way_invalid) begin
        chosen_way = invalid_way;
      end else if (|way_candidate) begin
-@@ -456,12 +467,14 @@
+@@ -468,12 +479,14 @@
    assign lookup_entry = l_entry;
    assign lookup_way = chosen_way;
    assign lookup_fill = l_action == ACT_FILL;
@@ -108,7 +108,7 @@ diff --git a/rtl/slice/rcn_allocator.sv b/rtl/slice/rcn_allocator.sv
        f_valid <= 1'b0;
        f_marked <= 1'b0;
        f_action <= ACT_NONE;
-@@ -469,6 +482,7 @@
+@@ -481,6 +494,7 @@
      end else begin
        l_valid <= miss_go;
        l_marked <= miss_go && request_marked;
@@ -171,7 +171,7 @@ diff --git a/rtl/slice/rcn_hot_table.sv b/rtl/slice/rcn_hot_table.sv
    input  logic                           head_load,
    input  logic                           head_from_skid,
    input  logic                           skid_from_port,
-@@ -60,6 +57,7 @@
+@@ -61,6 +58,7 @@
    input  logic [1:0]                     lookup_way,
    input  logic                           lookup_fill,
    input  logic                           lookup_takeover,
@@ -179,7 +179,7 @@ diff --git a/rtl/slice/rcn_hot_table.sv b/rtl/slice/rcn_hot_table.sv
    input  logic [SET_W-1:0]               lookup_set,
    output logic                           takeover_valid,
    output logic [1:0]                     takeover_way,
-@@ -137,7 +135,8 @@
+@@ -139,7 +137,8 @@
    logic [H-1:0][ADDR_W-1:0] entry_addr;
    logic [H-1:0]        equal_next;
    logic [2:0]          opcode_next [H];
@@ -189,7 +189,7 @@ diff --git a/rtl/slice/rcn_hot_table.sv b/rtl/slice/rcn_hot_table.sv
    logic [H-1:0]        same_next;
    logic [H-1:0]        merge_select [LANES];
    logic [H-1:0]        fill_select [LANES];
-@@ -149,6 +148,7 @@
+@@ -151,6 +150,7 @@
    logic                hit_same;
    logic                busy_target;
    logic                forced;
@@ -197,7 +197,7 @@ diff --git a/rtl/slice/rcn_hot_table.sv b/rtl/slice/rcn_hot_table.sv
    logic [H-1:0]        free;
    logic [H-1:0]        movable;
    logic [H-1:0]        lru;
-@@ -156,6 +156,7 @@
+@@ -158,6 +158,7 @@
    logic                any_free;
    logic [H-1:0]        merge_entry;
    logic [H-1:0]        conflict_entry;
@@ -205,7 +205,7 @@ diff --git a/rtl/slice/rcn_hot_table.sv b/rtl/slice/rcn_hot_table.sv
    logic [H-1:0]        alloc_go;
    logic [H-1:0]        fill_go;
    logic [H-1:0]        touch;
-@@ -200,17 +201,19 @@
+@@ -208,17 +209,19 @@
    for (genvar k = 0; k < H; k++) begin : g_ahead
      assign skid_next[k] = alloc_go[k] ? head_skid_equal : skid_equal[k];
      assign opcode_next[k] = (alloc_go[k] || conflict_entry[k]) ? request_opcode[2:0] : opcode[k];
@@ -230,16 +230,17 @@ diff --git a/rtl/slice/rcn_hot_table.sv b/rtl/slice/rcn_hot_table.sv
  
    // 0: address_equal, 1: live_equal, 2: held_equal, 3: merge selects, 4: skid_equal
    assign match_other[0] = kept_equal;
-@@ -301,13 +304,17 @@
+@@ -309,14 +312,18 @@
    assign alloc_entry = any_free ? first_free : lru;
  
    // stage M decision
 +  // A spare-bit request never has the same opcode, so a hit is a conflict. It flushes the entry and leaves
 +  // it empty instead of taking it, stays in stage M until the entry's way is invalidated, and then misses.
 +  assign spare = request_opcode[3];
-   assign merge_go = hit_same && !forced && !hold;
-   assign conflict_go = hit && !hit_same && !busy_target && conflict_permit && !forced && !hold;
-   assign miss_go = request_valid && !hit && !(|blocked) && miss_permit && (|alloc_entry) && !forced && !hold;
+   assign held = hold || flush_claim;
+   assign merge_go = hit_same && !forced && !held;
+   assign conflict_go = hit && !hit_same && !busy_target && conflict_permit && !forced && !held;
+   assign miss_go = request_valid && !hit && !(|blocked) && miss_permit && (|alloc_entry) && !forced && !held;
 -  assign request_take = merge_go || conflict_go || miss_go;
 +  assign request_take = merge_go || (conflict_go && !spare) || miss_go;
  
@@ -248,9 +249,9 @@ diff --git a/rtl/slice/rcn_hot_table.sv b/rtl/slice/rcn_hot_table.sv
 +  assign conflict_entry = (conflict_go && !spare) ? match : '0;
 +  assign vacate = (conflict_go && spare) ? match : '0;
    assign alloc_go = miss_go ? alloc_entry : '0;
-   assign fill_take = fill_valid && (forced || !hit_same || hold);
+   assign fill_take = fill_valid && (forced || !hit_same || held);
    assign fill_go = fill_take ? fill_entry : '0;
-@@ -383,10 +390,10 @@
+@@ -431,10 +438,10 @@
    assign pick_valid = |(pick & valid & ~flush_now);
  
    // when every way of the set is held, the lookup takes over the least recently used entry of the set,
@@ -263,7 +264,7 @@ diff --git a/rtl/slice/rcn_hot_table.sv b/rtl/slice/rcn_hot_table.sv
      always_comb begin
        takeover_pick[k] = takeover_candidate[k];
        for (int j = 0; j < H; j++) begin
-@@ -410,12 +417,13 @@
+@@ -458,12 +465,13 @@
  
    // a lookup flushes the entry that it takes over, or its own entry when it found no way at all,
    // ahead of the pick, and either entry leaves without an invalidation
@@ -279,7 +280,7 @@ diff --git a/rtl/slice/rcn_hot_table.sv b/rtl/slice/rcn_hot_table.sv
      end else begin
        flush_next = pick_live;
        flush_next_cause = |(pick_live & marked) ? CAUSE_FENCE : CAUSE_TIMEOUT;
-@@ -433,9 +441,10 @@
+@@ -481,9 +489,10 @@
    end
  
    // entry state
@@ -292,7 +293,7 @@ diff --git a/rtl/slice/rcn_hot_table.sv b/rtl/slice/rcn_hot_table.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -457,7 +466,7 @@
+@@ -505,7 +514,7 @@
        flushing <= flushing_next;
        flush_now <= flush_next;
        flush_now_cause <= flush_next_cause;
@@ -333,7 +334,7 @@ diff --git a/rtl/slice/rcn_slice.sv b/rtl/slice/rcn_slice.sv
    logic                       conflict_go;
    logic                       head_load;
    logic                       head_from_skid;
-@@ -102,6 +102,7 @@
+@@ -103,6 +103,7 @@
    logic [1:0]                 lookup_way;
    logic                       lookup_fill;
    logic                       lookup_takeover;
@@ -341,7 +342,7 @@ diff --git a/rtl/slice/rcn_slice.sv b/rtl/slice/rcn_slice.sv
    logic [SET_W-1:0]           lookup_set;
    logic                       takeover_valid;
    logic [1:0]                 takeover_way;
-@@ -178,6 +179,7 @@
+@@ -179,6 +180,7 @@
    logic [2:0]                 flush_occupancy;
    logic                       handover;
    logic [2:0]                 egress_operation;
@@ -349,7 +350,7 @@ diff --git a/rtl/slice/rcn_slice.sv b/rtl/slice/rcn_slice.sv
  
    // macros
    logic                       tag_read_enable;
-@@ -265,7 +267,7 @@
+@@ -266,7 +268,7 @@
      .request_data     (request_data),
      .port_addr        (ingress_addr),
      .skid_addr        (skid_addr),
@@ -358,7 +359,7 @@ diff --git a/rtl/slice/rcn_slice.sv b/rtl/slice/rcn_slice.sv
      .skid_opcode      (skid_opcode),
      .head_load        (head_load),
      .head_from_skid   (head_from_skid),
-@@ -304,6 +306,7 @@
+@@ -306,6 +308,7 @@
      .lookup_way       (lookup_way),
      .lookup_fill      (lookup_fill),
      .lookup_takeover  (lookup_takeover),
@@ -366,7 +367,7 @@ diff --git a/rtl/slice/rcn_slice.sv b/rtl/slice/rcn_slice.sv
      .lookup_set       (lookup_set),
      .takeover_valid   (takeover_valid),
      .takeover_way     (takeover_way),
-@@ -344,6 +347,7 @@
+@@ -346,6 +349,7 @@
      .alloc_addr            (alloc_addr),
      .skid_displaced        (skid_displaced),
      .request_opcode        (request_opcode[2:0]),
@@ -374,7 +375,7 @@ diff --git a/rtl/slice/rcn_slice.sv b/rtl/slice/rcn_slice.sv
      .miss_go               (miss_go),
      .conflict_go           (conflict_go),
      .alloc_entry           (alloc_entry),
-@@ -379,6 +383,7 @@
+@@ -382,6 +386,7 @@
      .lookup_way            (lookup_way),
      .lookup_fill           (lookup_fill),
      .lookup_takeover       (lookup_takeover),
@@ -382,7 +383,7 @@ diff --git a/rtl/slice/rcn_slice.sv b/rtl/slice/rcn_slice.sv
      .lookup_set            (lookup_set),
      .takeover_valid        (takeover_valid),
      .takeover_way          (takeover_way),
-@@ -525,12 +530,13 @@
+@@ -528,12 +533,13 @@
      .egress_mask   (egress_mask),
      .egress_data   (egress_data),
      .egress_cause  (egress_cause),

@@ -2233,6 +2233,81 @@ module rcn_top_tb;
     reg_expect(8'h11, 32'd0, "FLUSH_EVICT_E1");
     reg_expect(8'h14, 32'd0, "FLUSH_FENCE_E0");
     reg_expect(8'h15, 32'd0, "FLUSH_FENCE_E1");
+
+    // idle sectors of busy slices
+    test_busy_timeout();
+  endtask
+
+  // An idle sector A in set 5 of a busy slice at TIMEOUT 4, both egress ports ready. From ten cycles after A's
+  // request the slice is offered, in every cycle, an add to a new sector in sets 6 to 63 (misses), add and unsigned
+  // min in turn on one other sector (each an opcode conflict), or an add with the spare bit to a new sector. With
+  // displaced set, four new sectors follow A, so that A leaves its hot entry and waits for the sweeper. The limit is
+  // the interface's bound with its W for the package's HOT_ENTRIES, f + 5 to the port, and 8 cycles in the top.
+  localparam int BUSY_TICKS = 4;
+  localparam int BUSY_HOT = rcn_pkg::HOT_ENTRIES;
+  localparam longint BUSY_WAIT = 1024 + 64 * (3 + 2 * BUSY_HOT) + 4 * 59 + 3 * 8 + BUSY_HOT * (35 + 2 * BUSY_HOT);
+  localparam longint BUSY_LIMIT = 1 + 16 * (BUSY_TICKS + 1) + 2112 + 4 + BUSY_WAIT + 5 + 8;
+
+  task automatic busy_slice(int slice, int kind, bit displaced);
+    string what [3] = '{"misses", "conflicts", "spare-bit requests"};
+    string where = displaced ? ", displaced" : "";
+    logic [34:0] idle = sector_addr(12, 1'b0, slice, kind, 5, bit'(slice % 2));
+    logic [34:0] other = sector_addr(12, 1'b0, slice, 8 + kind, 20, bit'(slice % 2));
+    logic [34:0] fresh;
+    longint accept;
+    longint accepted_before;
+    longint index = 0;
+    follow(idle);
+    push(slice, add_flit(idle));
+    if (displaced) begin
+      for (int j = 0; j < 4; j++) push(slice, add_flit(sector_addr(12, 1'b0, slice, 50 + j, 40 + j, bit'(j % 2))));
+    end
+    wait_slice_empty(slice);
+    accept = accepted_at(idle, 0);
+    while (cycle < accept + 10) tick();
+
+    // two offers queued, so that the next is valid in the cycle after an accept
+    accepted_before = accepted[slice];
+    while (transfers_of(idle) == 0 && cycle < accept + BUSY_LIMIT) begin
+      while (queues.size(slice) < 2) begin
+        fresh = sector_addr(12, 1'b0, slice, 100 + int'(index), 6 + int'(index * 37 % 58), bit'(index % 3 == 1));
+        case (kind)
+          0: push(slice, add_flit(fresh));
+          1: push(slice, make_flit(other, (index % 2 == 0) ? 4'd0 : 4'd3, 8'hff, random_data()));
+          default: push(slice, make_flit(fresh, 4'd8, 8'hff, random_data()));
+        endcase
+        index++;
+      end
+      tick();
+    end
+
+    if (transfers_of(idle) == 0) begin
+      fail($sformatf("busy timeout, %s%s: slice %0d sector %h not at egress %0d cycles after its request (TIMEOUT %0d, %0d requests accepted since)",
+                     what[kind], where, slice, idle, BUSY_LIMIT, BUSY_TICKS, accepted[slice] - accepted_before));
+    end else if (last_transfer_of[key_of(idle)] - accept < 16 * BUSY_TICKS + 6) begin
+      fail($sformatf("busy timeout, %s%s: slice %0d sector %h at egress %0d cycles after its request, TIMEOUT %0d allows %0d at the earliest",
+                     what[kind], where, slice, idle, last_transfer_of[key_of(idle)] - accept, BUSY_TICKS,
+                     16 * BUSY_TICKS + 6));
+    end else begin
+      $display("busy timeout, %s%s: slice %0d sector %h at egress %0d cycles after its request, %0d requests accepted since",
+               what[kind], where, slice, idle, last_transfer_of[key_of(idle)] - accept, accepted[slice] - accepted_before);
+    end
+    wait_slice_empty(slice);
+  endtask
+
+  task automatic test_busy_timeout();
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    fence(8'hff);
+    set_timeout(BUSY_TICKS);
+
+    // One slice at a time, each fenced empty afterwards, so that no other slice's flushes wait at the egress
+    // ports.
+    for (int trial = 0; trial < 6; trial++) begin
+      busy_slice(1 + trial, trial % 3, bit'(trial / 3));
+      fence(8'd1 << (1 + trial));
+      wait_egress_quiet(20);
+    end
   endtask
 
 
@@ -2853,7 +2928,7 @@ module rcn_top_tb;
     logic [31:0] value = 32'(2 + step + 20 * kind);
     logic [31:0] rdata;
     realtime ack_time;
-    realtime reset_time;
+    realtime release_time = 0;
     logic [31:0] previous;
     reg_access(1'b0, 8'h01, 32'd0, previous);
     fork
@@ -2864,7 +2939,7 @@ module rcn_top_tb;
         reg_wdata = value;
         reg_req = 1'b1;
         ack_time = 0;
-        for (int waited = 0; waited < 400 && !(reg_ack && reg_rst_n && rst_n); waited++) @(negedge reg_clk);
+        for (int waited = 0; waited < 400 && !(reg_ack && reg_rst_n); waited++) @(negedge reg_clk);
         ack_time = $realtime;
         reg_req = 1'b0;
         for (int waited = 0; waited < 400 && reg_ack; waited++) @(negedge reg_clk);
@@ -2873,17 +2948,18 @@ module rcn_top_tb;
         @(negedge reg_clk);
         repeat (step) @(negedge reg_clk);
         #(1.111 * (step % 9) + 0.4);
-        reset_time = $realtime;
         case (kind)
           0: register_reset(40.0);
           1: begin
             rst_n = 1'b0;
             #40.0 rst_n = 1'b1;
+            release_time = $realtime;
           end
           default: begin
             rst_n = 1'b0;
             #13.0 reg_rst_n = 1'b0;
             #40.0 rst_n = 1'b1;
+            release_time = $realtime;
             #7.0 reg_rst_n = 1'b1;
           end
         endcase
@@ -2891,8 +2967,9 @@ module rcn_top_tb;
     join
     wait_ready_all();
     reg_access(1'b0, 8'h01, 32'd0, rdata);
-    // a write acknowledged before a core reset is undone by it, any other is done after the reset
-    if (kind != 0 && ack_time < reset_time) begin
+    // A write acknowledged before the core reset ends is undone by it, any other is done after the reset. An
+    // acknowledge in the first reg_clk edges of the reset completes the write.
+    if (kind != 0 && ack_time < release_time) begin
       if (rdata != 32'd8) fail($sformatf("resets: TIMEOUT %0d after a core reset, expected 8", rdata));
     end else if (rdata != value) begin
       fail($sformatf("resets: kind %0d step %0d, TIMEOUT reads %0d after the write of %0d", kind, step, rdata, value));
@@ -3021,6 +3098,77 @@ module rcn_top_tb;
     tick(200);
     for (int s = 0; s < slice_count; s++) generator[s] = 0;
     wait_ingress_empty();
+
+    // core resets just after an acknowledge
+    test_reg_reset_repeat();
+  endtask
+
+  // An access acknowledged just before a core reset. Once reg_ack is seen, the inputs show a write of TIMEOUT and
+  // reg_req stays high for hold more reg_clk cycles, or until reg_ack is seen low. Neither the access nor the new
+  // inputs may be taken again after the reset, so TIMEOUT reads its reset value.
+  task automatic reset_after_ack(bit write, int hold, bit until_low, real offset_ns);
+    logic [31:0] first = 32'($urandom_range(10, 29));
+    logic [31:0] second = 32'($urandom_range(40, 59));
+    logic [31:0] rdata;
+    logic [31:0] id;
+    string what = write ? $sformatf("write of %0d", first) : "read of ID";
+    string how = until_low ? " or until reg_ack fell" : "";
+    int rises = 0;
+    reg_access(1'b0, 8'h00, 32'd0, id);
+    reg_write_word(8'h01, 32'd33);
+    fork
+      begin
+        bit ack_before = 1'b0;
+        @(negedge reg_clk);
+        reg_write = write;
+        reg_addr = write ? 8'h01 : 8'h00;
+        reg_wdata = write ? first : 32'd0;
+        reg_req = 1'b1;
+        for (int waited = 0; waited < 400 && !reg_ack; waited++) @(negedge reg_clk);
+        if (!reg_ack) fail($sformatf("reset after acknowledge: no reg_ack for the %s", what));
+        if (!write && reg_rdata !== id) fail($sformatf("reset after acknowledge: ID reads %h, before %h", reg_rdata, id));
+        rises = 1;
+        ack_before = 1'b1;
+        {reg_write, reg_addr, reg_wdata} = {1'b1, 8'h01, second};
+        for (int cycles = 0; cycles < hold; cycles++) begin
+          @(negedge reg_clk);
+          if (reg_ack && !ack_before) rises++;
+          ack_before = reg_ack;
+          if (until_low && !reg_ack) break;
+        end
+        reg_req = 1'b0;
+        for (int waited = 0; waited < 400 && reg_ack; waited++) @(negedge reg_clk);
+        if (reg_ack) fail("reset after acknowledge: reg_ack did not fall");
+      end
+      begin
+        @(posedge reg_ack);
+        #(offset_ns) rst_n = 1'b0;
+        #40.0 rst_n = 1'b1;
+      end
+    join
+    wait_ready_all();
+    repeat (2) @(negedge reg_clk);
+    reg_access(1'b0, 8'h01, 32'd0, rdata);
+    if (rises != 1) begin
+      fail($sformatf("reset after acknowledge: reg_ack rose %0d times for one %s", rises, what));
+    end
+    if (rdata != 32'd8) begin
+      fail($sformatf("reset after acknowledge: %s, reg_req held %0d more reg_clk cycles%s, rst_n fell %.2f ns after reg_ack rose: TIMEOUT reads %0d, expected 8",
+                     what, hold, how, offset_ns, rdata));
+    end
+  endtask
+
+  task automatic test_reg_reset_repeat();
+    int trial = 0;
+    for (int until_low = 0; until_low < 2; until_low++) begin
+      for (int hold = 1; hold <= 6; hold++) begin
+        for (int write = 1; write >= 0; write--) begin
+          reset_after_ack(bit'(write), hold, bit'(until_low), 0.2 + 0.45 * (trial % 7));
+          trial++;
+        end
+      end
+    end
+    $display("reset after acknowledge: %0d trials", trial);
   endtask
 
 
@@ -3066,6 +3214,8 @@ module rcn_top_tb;
       "conflict": test_conflict();
       "sweep": test_sweep();
       "timeout": test_timeout();
+      "busy_timeout": test_busy_timeout();
+      "reg_reset_repeat": test_reg_reset_repeat();
       "fence": test_fence();
       "backpressure": test_backpressure();
       "merge": test_merge();

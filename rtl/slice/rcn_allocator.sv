@@ -23,6 +23,7 @@ module rcn_allocator
   output logic                          miss_permit,
   output logic                          conflict_permit,
   output logic                          flush_permit,
+  output logic                          write_back_due,
 
   // hot table state
   input  logic [HOT_ENTRIES-1:0]        entry_holds,
@@ -130,6 +131,7 @@ module rcn_allocator
   localparam int FILL_DEPTH = HOT_ENTRIES;
   localparam int FLUSH_DEPTH = 4;
   localparam int FILL_WAIT = 32;
+  localparam int CLAIM_WAIT = 32;
 
   typedef enum logic [1:0] {
     ACT_NONE,
@@ -149,6 +151,13 @@ module rcn_allocator
   logic [H-1:0]         wb_push;
   logic [H-1:0]         wb_blocked;
   logic [H-1:0]         wb_pick;
+  logic [H-1:0]         wb_ready;
+  logic [H-1:0]         wb_leave;
+  logic [H-1:0]         wb_stay;
+  logic [H-1:0]         wb_watch;
+  logic [H-1:0]         wb_watch_next;
+  logic                 wb_watch_stays;
+  logic [5:0]           wb_wait;
   logic                 wb_go;
   logic [H-1:0]         wb_done;
   logic [H-1:0]         wb_slot_clk;
@@ -405,6 +414,9 @@ module rcn_allocator
         convert_pick = '0;
         convert_pick[j] = 1'b1;
       end
+    end
+    if (|(wb_watch & convert)) begin
+      convert_pick = wb_watch;
     end
   end
 
@@ -711,13 +723,19 @@ module rcn_allocator
     assign wb_age[j] = age_q;
   end
 
+  // the watched slot first, else the lowest ready one
+  assign wb_ready = wb_valid & ~wb_blocked;
+
   always_comb begin
     wb_pick = '0;
     for (int j = H - 1; j >= 0; j--) begin
-      if (wb_valid[j] && !wb_blocked[j]) begin
+      if (wb_ready[j]) begin
         wb_pick = '0;
         wb_pick[j] = 1'b1;
       end
+    end
+    if (|(wb_watch & wb_ready)) begin
+      wb_pick = wb_watch;
     end
   end
 
@@ -745,11 +763,51 @@ module rcn_allocator
   assign wb_go = (|wb_pick) && !miss_go && !l_valid && !tag_port_sweep && !invalidate_valid;
   assign wb_done = wb_go ? wb_pick : '0;
 
+  // Slots leave in turn. One slot at a time is watched, and goes first when it can be written back or taken over
+  // by a miss to its set. Once it has left, the next valid slot above it is watched. After the watched slot has
+  // waited 32 cycles, stage M is held until it leaves, because misses in every other cycle leave no cycle for a
+  // write-back. The watch and its count read only registered state, a cycle behind, to keep them off stage M's
+  // decision paths.
+  assign wb_leave = wb_done | ((f_valid && f_action == ACT_FLUSH_WB) ? f_slot : '0);
+  assign wb_stay = wb_valid & ~wb_leave;
+  assign wb_watch_stays = |(wb_watch & wb_valid);
+  assign write_back_due = wb_watch_stays && (wb_wait >= 6'(CLAIM_WAIT - 1));
+
+  always_comb begin
+    wb_watch_next = '0;
+    for (int j = H - 1; j >= 0; j--) begin
+      if (wb_valid[j]) begin
+        wb_watch_next = '0;
+        wb_watch_next[j] = 1'b1;
+      end
+    end
+    for (int j = H - 1; j >= 0; j--) begin
+      for (int i = 0; i < j; i++) begin
+        if (wb_valid[j] && wb_watch[i]) begin
+          wb_watch_next = '0;
+          wb_watch_next[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_watch <= '0;
+      wb_wait <= '0;
+    end else if (!wb_watch_stays) begin
+      wb_watch <= wb_watch_next;
+      wb_wait <= '0;
+    end else if (wb_wait != 6'(CLAIM_WAIT)) begin
+      wb_wait <= wb_wait + 6'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= '0;
     end else begin
-      wb_valid <= (wb_valid & ~wb_done & ~(f_valid && f_action == ACT_FLUSH_WB ? f_slot : '0)) | wb_push;
+      wb_valid <= wb_stay | wb_push;
     end
   end
 

@@ -29,6 +29,7 @@ module rcn_hot_table
   input  logic                           conflict_permit,
   input  logic                           hold,
   input  logic [LANES-1:0]               hold_lanes,
+  input  logic                           write_back_due,
   output logic                           request_take,
   output logic                           merge_go,
   output logic                           miss_go,
@@ -91,6 +92,7 @@ module rcn_hot_table
 );
 
   localparam int H = HOT_ENTRIES;
+  localparam int CLAIM_WAIT = 32;
 
   // entry state
   logic [H-1:0]        valid;
@@ -161,6 +163,12 @@ module rcn_hot_table
   logic [H-1:0]        touch;
   logic [H-1:0]        outgoing;
   logic [H-1:0]        flush_pick;
+  logic                held;
+  logic                flush_claim;
+  logic [LANES-1:0]    flush_claim_lanes;
+  logic                pick_waiting;
+  logic                pick_due;
+  logic [5:0]          pick_wait;
 
   // lane ALUs
   logic [DATA_W-1:0]   merged_data;
@@ -301,15 +309,16 @@ module rcn_hot_table
   assign alloc_entry = any_free ? first_free : lru;
 
   // stage M decision
-  assign merge_go = hit_same && !forced && !hold;
-  assign conflict_go = hit && !hit_same && !busy_target && conflict_permit && !forced && !hold;
-  assign miss_go = request_valid && !hit && !(|blocked) && miss_permit && (|alloc_entry) && !forced && !hold;
+  assign held = hold || flush_claim;
+  assign merge_go = hit_same && !forced && !held;
+  assign conflict_go = hit && !hit_same && !busy_target && conflict_permit && !forced && !held;
+  assign miss_go = request_valid && !hit && !(|blocked) && miss_permit && (|alloc_entry) && !forced && !held;
   assign request_take = merge_go || conflict_go || miss_go;
 
   assign merge_entry = merge_go ? match : '0;
   assign conflict_entry = conflict_go ? match : '0;
   assign alloc_go = miss_go ? alloc_entry : '0;
-  assign fill_take = fill_valid && (forced || !hit_same || hold);
+  assign fill_take = fill_valid && (forced || !hit_same || held);
   assign fill_go = fill_take ? fill_entry : '0;
   assign touch = merge_entry | conflict_entry | alloc_go;
 
@@ -328,7 +337,8 @@ module rcn_hot_table
     logic [2:0]        operation;
 
     assign lane_hit = request_valid_lanes[lane] && (|merge_select[lane]);
-    assign lane_fill = fill_valid_lanes[lane] && (fill_forced_lanes[lane] || !lane_hit || hold_lanes[lane]);
+    assign lane_fill = fill_valid_lanes[lane]
+                    && (fill_forced_lanes[lane] || !lane_hit || hold_lanes[lane] || flush_claim_lanes[lane]);
     assign lane_select = lane_fill ? fill_select[lane] : merge_select[lane];
 
     always_comb begin
@@ -375,6 +385,44 @@ module rcn_hot_table
         new_pick[k] = 1'b1;
       end
     end
+  end
+
+  // After 32 cycles in which entries wait for their picks, stage M is held until none waits, because a conflict
+  // in every cycle takes every flush-queue entry that the egress frees. A waiting write-back holds stage M through
+  // the same claim. A new pick is seen a cycle later, through the pick register, to keep the count off stage M's
+  // decision paths.
+  assign pick_waiting = |wants_flush;
+  assign pick_due = pick_waiting && (pick_wait >= 6'(CLAIM_WAIT - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !pick_waiting) begin
+      pick_wait <= '0;
+    end else if (pick_wait != 6'(CLAIM_WAIT)) begin
+      pick_wait <= pick_wait + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_claim <= 1'b0;
+    end else begin
+      flush_claim <= pick_due || write_back_due;
+    end
+  end
+
+  // copies of the claim, one for each lane ALU
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_claim_copy
+    logic claim_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        claim_q <= 1'b0;
+      end else begin
+        claim_q <= pick_due || write_back_due;
+      end
+    end
+
+    assign flush_claim_lanes[lane] = claim_q;
   end
 
   // a pick is dropped when stage M writes its entry before the flush, so a flush never carries data

@@ -66,6 +66,7 @@ module rcn_slice
   logic                       miss_permit;
   logic                       conflict_permit;
   logic                       flush_permit;
+  logic                       write_back_due;
   logic [H-1:0]               alloc_entry;
   logic                       entry_free;
 
@@ -276,6 +277,7 @@ module rcn_slice
     .conflict_permit  (conflict_permit),
     .hold             (sweep_claim),
     .hold_lanes       (sweep_claim_lanes),
+    .write_back_due   (write_back_due),
     .request_take     (request_take),
     .merge_go         (merge_go),
     .miss_go          (miss_go),
@@ -351,6 +353,7 @@ module rcn_slice
     .miss_permit           (miss_permit),
     .conflict_permit       (conflict_permit),
     .flush_permit          (flush_permit),
+    .write_back_due        (write_back_due),
     .entry_holds           (entry_holds),
     .entry_flushing        (entry_flushing),
     .entry_set             (entry_set),

@@ -52,6 +52,7 @@ module rcn_sweeper
 );
 
   localparam int CLAIM_WAIT = 32;
+  localparam int INTERLOCK_BUDGET = 512;
   localparam logic [SET_W-1:0] LAST_SET = SET_W'(SETS - 1);
 
   logic [SET_W-1:0]   clear_set;
@@ -62,6 +63,9 @@ module rcn_sweeper
   logic               data_valid;
   logic [1:0]         data_way;
   logic [5:0]         wait_count;
+  logic [9:0]         interlock_wait;
+  logic               interlock_spent;
+  logic               read_held;
 
   logic [TAG_W-1:0]   way_tag [WAYS];
   logic [2:0]         way_opcode [WAYS];
@@ -115,8 +119,22 @@ module rcn_sweeper
   // egress frees. In a fence sweep, a wait at a set that a miss has interlocked counts as well: a stream
   // that keeps missing on that set would otherwise hold the sweep, and the fence, without end.
   assign read_blocked = fence_mode && !fence_reads_done && !clearing && !busy && set_interlocked;
-  assign wants = read_want || read_blocked || bank_pending || marks_pending;
+  assign wants = read_want || read_blocked || (read_held && interlock_spent) || bank_pending || marks_pending;
   assign granted = read_go || bank_go;
+
+  // A timeout sweep may wait at interlocked sets for 512 cycles in each pass over the 64 sets, which covers the
+  // streams that keep one set interlocked for a few hundred cycles. Once that is spent, it claims stage M at
+  // once at an interlocked set, so that a stream that keeps missing on the set cannot stop the sweep.
+  assign read_held = !fence_mode && !fence_start && !clearing && !busy && set_interlocked;
+  assign interlock_spent = interlock_wait == 10'(INTERLOCK_BUDGET);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fence_accept || (read_go && read_set == LAST_SET)) begin
+      interlock_wait <= '0;
+    end else if (read_held && !interlock_spent) begin
+      interlock_wait <= interlock_wait + 10'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,6 +166,9 @@ module rcn_sweeper
       if (!wants || granted) begin
         wait_count <= '0;
         claim <= 1'b0;
+      end else if (read_held) begin
+        wait_count <= 6'(CLAIM_WAIT);
+        claim <= 1'b1;
       end else if (wait_count != 6'(CLAIM_WAIT)) begin
         wait_count <= wait_count + 6'd1;
         claim <= wait_count == 6'(CLAIM_WAIT - 1);
@@ -216,6 +237,8 @@ module rcn_sweeper
         claim_q <= 1'b0;
       end else if (!wants || granted) begin
         claim_q <= 1'b0;
+      end else if (read_held) begin
+        claim_q <= 1'b1;
       end else if (wait_count != 6'(CLAIM_WAIT)) begin
         claim_q <= wait_count == 6'(CLAIM_WAIT - 1);
       end

@@ -34,6 +34,8 @@ module rcn_registers
   localparam logic [TIMEOUT_W-1:0] TIMEOUT_RESET = 6'd8;
 
   logic                    request_q;
+  logic                    done_q;
+  logic                    complete;
   logic                    ack_seen;
   logic                    core_up;
   logic                    reg_ack_q;
@@ -55,16 +57,23 @@ module rcn_registers
   logic [COUNTERS-1:0][31:0] count;
 
   // register clock side
-  // A new request is taken only after the acknowledge of the previous one has dropped.
+  // A new request is taken only after the acknowledge of the previous one has dropped. The request to the core
+  // falls at the acknowledge, and done_q marks the access complete until reg_req falls, so that a core reset
+  // after the acknowledge never starts it again. reg_ack stays high until reg_req falls, or falls with core_up
+  // and stays low for the rest of the access.
+  assign complete = request_q && ack_seen && core_up;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_q <= 1'b0;
+      done_q <= 1'b0;
       reg_ack_q <= 1'b0;
       reg_rdata_q <= '0;
     end else begin
-      request_q <= reg_req && (request_q || !ack_seen);
-      reg_ack_q <= request_q && ack_seen && core_up;
-      if (request_q && ack_seen && core_up && !reg_ack_q) begin
+      request_q <= reg_req && !done_q && !complete && (request_q || !ack_seen);
+      done_q <= reg_req && (done_q || complete);
+      reg_ack_q <= reg_req && core_up && (complete || reg_ack_q);
+      if (complete) begin
         reg_rdata_q <= read_hold;
       end
     end
