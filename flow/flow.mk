@@ -83,7 +83,10 @@ slice-close: slice-final
 SLICE_CLOSE2_VARIANT ?= close2
 SLICE_CLOSE2_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(SLICE_CLOSE2_VARIANT)
 SLICE_CLOSE_SPEF = $(RCN_ROOT)/build/signoff/rcn_slice_close_spef
-SLICE_CLOSE2_ARGS = $(filter-out ECO_CLOCK_SLEW=%,$(SLICE_CLOSE_ARGS)) ECO_CLOCK_SLEW=45 ECO_HOLD_MARGIN=10
+# Its first run on run 17 stopped with DRT-1231 on a hot-table flop's scan enable beside a new cell, so scan pins
+# within 4 um of a changed cell are routed again.
+SLICE_CLOSE2_ARGS = $(filter-out ECO_CLOCK_SLEW=% ECO_NEIGHBOUR_DISTANCE=%,$(SLICE_CLOSE_ARGS)) ECO_CLOCK_SLEW=45 ECO_HOLD_MARGIN=10 \
+	ECO_NEIGHBOUR_DISTANCE=4.0
 
 slice-close2: slice-close
 	@if [ ! -f $(SLICE_CLOSE_SPEF)/parasitics/SS.spef ] || [ $(SLICE_CLOSE_RESULTS)/6_final.odb -nt $(SLICE_CLOSE_SPEF)/parasitics/SS.spef ]; then \

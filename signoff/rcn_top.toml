@@ -2,12 +2,12 @@ include = "signoff/rcn_top.limits.toml"
 design = "designs/rcn_top.json"
 patience = 4
 
-# the layout under judgement: top run 25's routed base, timed with the views of the slice's closing layout (top run
-# 24's ECO rounds are judged with -D variant=eco4 -D slice=vtr -D views=slice_vtr)
+# the layout under judgement: top run 26's routed base, timed with the views of the slice's judged layout (close2
+# of slice run 17)
 [vars]
 variant = "base"
 # the slice's layout and the folder of the views written from it
-slice = "close"
+slice = "close2"
 views = "slice"
 
 [files]

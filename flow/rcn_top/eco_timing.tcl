@@ -474,6 +474,38 @@ dict for {name net} $ingress_nets {
 utl::info FLW 986 "buffers driving failing slice pins: [dict size $ingress_nets], resized $resized"
 rcn_report "slice pins' drivers sized"
 
+# 4b. Hold buffers on failing setup paths. Hold repair put delay cells (HB*, one usable size each) on branches
+# that also carry setup paths, and sizing cannot shorten them: each steps down to the next shorter delay cell while
+# the worst hold slack through it stays above the margin.
+if {[info exists ::env(ECO_HOLD_STEP_DOWN)] && $::env(ECO_HOLD_STEP_DOWN)} {
+  set delay_cells {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN)] {
+    foreach point [get_property $path points] {
+      set cell [lindex [get_cells -quiet -of_objects [get_property $point pin]] 0]
+      if {$cell ne "" && [regexp {^HB[2-4]xp67_} [get_property [get_lib_cells -of_objects $cell] name]]} {
+        dict set delay_cells [get_full_name $cell] $cell
+      }
+    }
+  }
+  set stepped 0
+  dict for {name cell} $delay_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    while {[regexp {^HB([2-4])(xp67_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size suffix]} {
+      set master [[$inst getMaster] getName]
+      rcn_swap $inst HB[expr {$size - 1}]$suffix
+      if {[get_property $output slack_min] < $hold_margin} {
+        rcn_swap $inst $master
+        break
+      }
+      incr stepped
+    }
+  }
+  utl::info FLW 988 "hold buffers on failing setup paths: [dict size $delay_cells], $stepped steps down"
+  rcn_report "hold buffers stepped down"
+}
+
 # 5. setup by sizing, then hold
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 rcn_report "setup repaired"

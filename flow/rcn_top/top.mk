@@ -230,3 +230,20 @@ top-grid-estimate:
 		grep -q "Percentage drop" $(TOP_WORK)/reports/asap7/rcn_top/base/grid_estimate_$$net.log || exit 1; \
 		grep -H "Percentage drop" $(TOP_WORK)/reports/asap7/rcn_top/base/grid_estimate_$$net.log; \
 	done
+
+# The closing ECO of top run 26, timed on sign-off's extraction of base with the views of the slice's judged
+# layout: far clock pins move to a nearer leaf, drivers of nets over the slew target are sized up or get a
+# repeater, hold buffers on failing setup paths step down to shorter delay cells (the egress ready paths into the
+# input buffers crossed a 138 ps HB4 cell), then setup by sizing and hold (flow/rcn_top/eco_timing.tcl).
+TOP_CLOSE_VARIANT ?= close
+TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_CLOSE_VARIANT)
+TOP_CLOSE_ARGS = $(TOP_ECO2_ARGS) ECO_HOLD_STEP_DOWN=1
+
+top-close:
+	@if [ ! -f $(TOP_BASE_SPEF)/parasitics/SS.spef ] || [ $(TOP_RESULTS)/6_final.odb -nt $(TOP_BASE_SPEF)/parasitics/SS.spef ]; then \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml -D variant=base --only parasitics --out $(TOP_BASE_SPEF) || exit 1; \
+	fi
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_BASE_SPEF)/parasitics $(TOP_CLOSE_ARGS)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) do-6_report do-gds
+	ECO_DATABASE=$(TOP_CLOSE_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
