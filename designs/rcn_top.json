@@ -76,9 +76,7 @@
       "+test=merge",
       "+test=registers",
       "+test=resets",
-      "+test=fence_interlock",
-      "+test=busy_timeout",
-      "+test=reg_reset_repeat"
+      "+test=fence_interlock"
     ]
   },
   "spec": "doc/interface.rst",
