@@ -377,6 +377,33 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - 48,242 (6,335 SLVT)
      - registers on the failing paths to SLVT, later clocks up to 72 ps after the earliest arrival; stage M keeps
        +57.1 ps of 40
+   * - slice 16, variant close2
+     - 0c3da0d
+     - the designed clock tree from run 15's placement, two closing rounds, full sign-off run
+     - -8.9 at sign-off
+     - 0
+     - +3.5 at sign-off
+     - 0 router violations
+     - not read
+     - the ingress split (C6) left 2 endpoints; clock slew at TT met after the second round
+   * - top 25, variant base with slice 16 close
+     - 0c3da0d
+     - the designed trunk from run 24's placement, GDS and full sign-off run
+     - -51.5 at sign-off
+     - 0
+     - -17.6 at sign-off
+     - 0 router violations
+     - not read
+     - 25 checks passed; setup, hold, clock slew and slew failed, no closing round
+   * - slice 17, variant close2
+     - 72d3b6f
+     - the busy-slice timeout repair laid out afresh with run 16's flow, two closing rounds, full sign-off run
+     - +1.0 at sign-off
+     - 0
+     - +6.8 at sign-off
+     - 0 router violations
+     - 45,361 (5,833 SLVT)
+     - every check passes (``rcn_slice/run17.rst``)
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and

@@ -1,19 +1,19 @@
 name,figure,value
 rcn_slice,bench_accept_pct,100
-rcn_slice,bench_cycles,4980
+rcn_slice,bench_cycles,4764
 rcn_slice,bench_one_set_accept_pct,100
-rcn_slice,cell_area_um2,6121.17
+rcn_slice,cell_area_um2,6137.12
 rcn_slice,core_area_um2,26174
 rcn_slice,die_area_um2,27590.5
 rcn_slice,excepted_endpoints,0
 rcn_slice,exceptions,2
-rcn_slice,hold_slack_ns,0.003519
+rcn_slice,hold_slack_ns,0.006843
 rcn_slice,period_ns,1.111
-rcn_slice,power_mw,52.4267
-rcn_slice,setup_slack_ns,-0.008888
-rcn_slice,synth_cells,35289
-rcn_slice,timed_endpoints,27358
-rcn_slice,wire_length_um,444300
+rcn_slice,power_mw,52.7093
+rcn_slice,setup_slack_ns,0.001005
+rcn_slice,synth_cells,35321
+rcn_slice,timed_endpoints,27494
+rcn_slice,wire_length_um,441074
 rcn_top,bench_accept_pct,100
 rcn_top,bench_cycles,4980
 rcn_top,cell_area_um2,9022.51
