@@ -609,13 +609,13 @@ in which only HOT_ENTRIES differs (``make -f scripts/hot_entries.mk hot-entries`
      - 27,003
      - 3,205
      - 36.11%
-     - 0.336 (patterns 1, 2 and 4)
+     - 0.336 (patterns 1 and 4)
      - both fail
    * - 3
      - 30,776
      - 3,779
      - 100.00%
-     - 0.337 (patterns 1 and 4)
+     - 0.350 (patterns 1 and 4)
      - workload passes, stream fails
    * - 4
      - 35,859

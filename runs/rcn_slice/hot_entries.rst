@@ -3,7 +3,7 @@ rcn_slice at two and three hot entries
 
 HOT_ENTRIES (``rcn_pkg``) sets the hot entries of each slice, and with them the write-back slots and the fill
 queue. It was set to 4 from the pipeline's timing, without a testbench run at the lower values. These runs measure
-the throughput at 2 and 3 on the current RTL. ``make -f scripts/hot_entries.mk hot-entries`` writes a copy of
+the throughput at 2 and 3 on RTL 72d3b6f. ``make -f scripts/hot_entries.mk hot-entries`` writes a copy of
 ``rtl/common/rcn_pkg.sv`` for each value into ``build/hot_entries/N``, in which only HOT_ENTRIES differs, builds
 the top's testbench with Verilator as the sign-off bench does, with the copy in place of the package, and runs
 ``+test=workload`` and ``+test=stream`` with seed 1. The error limit is raised (``+error_limit=1000``) so that a
@@ -31,22 +31,22 @@ the slice held its port low. The workload offers 16,000 requests in its 2,000-cy
      - 0, 1.000
    * - stream 1, four streams change together, 320
      - 632 held, 0.336
-     - 630, 0.337
+     - 594, 0.350
      - 0, 1.000
    * - stream 2, the same in one set, all eight slices
-     - 632 held, 0.336
-     - 495, 0.393
+     - 629 held, 0.337
+     - 496, 0.392
      - 0, 1.000
    * - stream 3, staggered in one set, all eight slices
-     - 552 held, 0.367
+     - 553 held, 0.367
      - 0, 1.000
      - 0, 1.000
    * - stream 4, four streams change together to bank sectors
      - 632 held, 0.336
-     - 630, 0.337
+     - 594, 0.350
      - 0, 1.000
    * - stream 5, a new sector of one set every other request, two slices, 400
-     - 199 held, 0.668
+     - 202 held, 0.664
      - 97, 0.805
      - 0, 1.000
    * - workload run
@@ -67,7 +67,8 @@ and 3), because only three sectors are then live at a time. Where all four strea
 a copy of the bench that also prints the allocator's signals (not committed) shows every request of pattern 1 at 3
 entries missing its hot entries. The request's sector was displaced three requests earlier and is still in a
 write-back slot, so the request waits for that write-back (stall 7), and a write-back is made only in a cycle
-without a miss in stage M or L. Each request then takes three cycles::
+without a miss in stage M or L (RTL 0c3da0d; on 72d3b6f a write-back slot that has waited 32 cycles also holds
+stage M, which takes pattern 1 from 630 to 594 held cycles). Each request then takes three cycles::
 
     cycle  miss_go  wb_sector_hit  wb_full
     209    0        1              0

@@ -57,7 +57,7 @@ two strip taps for the top's own registers, and one leaf buffer for every clock 
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
 | four streams in one set on all eight slices | the egress bound | 100% (`FIGURE one_set_accept_pct`), at exactly the two egress ports' capacity | bench run `stream`, `doc/spec.rst` Throughput |
 | mutants | 26 of 30, 14 of 20 in control | both levels pass (slice 28 of 30); the survivors of RTL 72d3b6f are not yet proved, and `runs/mutant_proofs.rst` covers those of 0c3da0d | sign-off `mutants` |
-| HOT_ENTRIES | named streams at one request a cycle | 4 meets them; at 2 and 3 the figures of `runs/rcn_slice/hot_entries.rst` are of RTL 0c3da0d (workload 36.1% at 2; stream pattern 1 at 0.337 a cycle at 3); the run on 72d3b6f was still going | `make hot-entries`, `runs/rcn_slice/hot_entries.rst` |
+| HOT_ENTRIES | named streams at one request a cycle | 4 meets them; 2 and 3 miss (workload 36.1% at 2; stream patterns 1 and 4 at 0.350 a cycle at 3), on RTL 72d3b6f | `make hot-entries`, `runs/rcn_slice/hot_entries.rst` |
 | CI time | 20 minutes | 1170 s beside other jobs, on 2366226 | `.ci/run` in a fresh clone |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 
