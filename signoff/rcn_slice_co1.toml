@@ -79,14 +79,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched by location in the flow, after synthesis"
 
-# the ECO's own bar: at most 2% of the 48,242 cells of vtr (964) are added or moved, split between the two
+# the ECO's own bar: at most 2% of the 45,361 standard cells of slice run 17 close2 (907) are added or moved, split
+# between the two
 [[goal]]
 figure = "cells_added"
-max = 850
+max = 800
 
 [[goal]]
 figure = "cells_moved"
-max = 114
+max = 107
 
 # Only the logic may change, and cells may move within the bar above, so placement is not kept. The new
 # registers are the clock tree's only new sinks: each joins the existing leaf of its neighbours with the same

@@ -87,8 +87,9 @@ Open (each is in `signoff/pending` with its figure):
 - Flat timing: setup -36.8 ps at SS on the ingress paths into slices 4 and 6 (the ingress split, review finding C6).
 - The mutant survivors of RTL 72d3b6f are not yet proved equivalent or killed (the bars pass).
 - The change orders' physical ECOs on the signed-off slice and on the top, the hand-off views of both revisions,
-  `doc/integration.rst` and release 1.0. Change order 1's 2% bar in `signoff/rcn_slice_co1.toml` still counts from
-  vtr's cells, not from close2's 45,361.
+  `doc/integration.rst` and release 1.0. Change order 1's configuration (`signoff/rcn_slice_co1.toml`) starts
+  from close2 with the base's port budgets and counts its 2% bar from close2's 45,361 cells; its script has not run
+  on close2.
 - `.ci/run` has not run on the commits since 2366226.
 
 ## Use
