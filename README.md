@@ -35,7 +35,7 @@ two strip taps for the top's own registers, and one leaf buffer for every clock 
   +1.0 ps and hold +6.8 ps. The first round alone came within 1.6 ps on one endpoint.
 - Top run 26 (`runs/rcn_top/run26.rst`) placed and routed with no overflow and no violation. Its closing round
   (`make -f flow/rcn_top/top.mk top-close`, variant `close`) stepped hold delay cells off the failing `egress_ready`
-  paths and repaired slew and setup. Its full sign-off run, with close2's views and GDS, had passed LVS, IR drop, power, equivalence, gate-level simulation, the bench, coverage, mutants, crossings and hold when this README was written, with routing and DRC still running; it fails setup by 15.0 ps on 4 `egress1_ready` endpoints (base: -58.8 ps on 9), clock slew at TT on 31 pins of one leaf (180.5 ps) and slew on 28 pins at SS (363.5 ps). No second closing round has run.
+  paths and repaired slew and setup. Its full sign-off run, with close2's views and GDS, passes DRC, LVS, routing, equivalence, gate-level simulation, the bench, coverage, mutants, crossings, grid and hold. It fails setup by 15.0 ps on 4 `egress1_ready` endpoints (base: -58.8 ps on 9), clock slew at TT on 31 pins of one leaf (180.5 ps) and slew on 28 pins at SS (363.5 ps). Its power, IR drop and levels steps ran while the slice's own run was being redone, so they were run again afterwards (`--only power,ir,levels`): each slice counts at its own run's 52.7 mW, and the top's IR drop is 1.03%. No second closing round has run.
 - The top was placed and routed with the views of a slice cut before the busy-slice repair (same pins and outline);
   its closing round and sign-off use close2's views. A rebuild from the committed files (`scripts/rebuild.sh`) cuts
   them from the repaired slice, so it does not repeat run 26 exactly.
@@ -45,20 +45,20 @@ two strip taps for the top's own registers, and one leaf buffer for every clock 
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +1.0 ps, hold +6.8 ps, clock slew at TT 47.0 ps, IR drop 0.65%, DRC, LVS, equivalence, bench, coverage and mutants | slice run 17 `close2`, `runs/rcn_slice/signoff.txt` |
 | slice clock insertion and skew within the slice | 600 ps, 80 ps | 280.0 ps and 54.4 ps at SS with the derate (run 16 close2: 282.9 and 64.6) | `make clock-tree` on sign-off's extraction of `close2` |
 | slice SLVT share, scan shift | 28%, every chain | 12.86% of 45,361 cells; 4 chains, 5,826 flops shift through | `make cell-stats`, `make scan-shift-slice` |
-| top sign-off | SIGNOFF PASS | not signed off: setup -15.0 ps on 4 endpoints, clock slew at TT on 31 pins, slew on 28 pins at SS; the checks read so far pass otherwise, LVS, IR drop, equivalence, bench and hold among them | top run 26 `close`, `runs/rcn_top/signoff.txt` |
+| top sign-off | SIGNOFF PASS | not signed off (SIGNOFF FAIL): setup -15.0 ps on 4 endpoints, clock slew at TT on 31 pins, slew on 28 pins at SS; every other check passes, DRC, LVS, hold, equivalence and the bench among them | top run 26 `close`, `runs/rcn_top/signoff.txt` |
 | insertion delay, clock port to any register | 600 ps | 680.5 ps at SS (run 25: 679.7) | `make clock-tree` on top run 26 `close` and slice `close2` |
 | skew across levels | 100 ps | 117.8 ps at SS (run 25: 139.8) | as above |
 | top global route, detailed route | no overflow, no violation | 0 and 0 (the closing round's reroute also 0) | top run 26 |
 | top clock slew at TT, port-register skew | 60 ps, 55.6 ps | 180.5 ps on 31 of 8,228 clock pins (the registers of `g_egress[1].u_merge` and `u_output` on one leaf); port skew passes | top run 26 `close` sign-off |
 | flat timing across the hierarchy | 0 ps | func setup -36.8 ps at SS (`ingress4_valid` into slice 4's skid-register clock gates, ingress 6 into its head registers; run 25: -62.6); hold +25.3 ps (SS) and +5.3 ps (FF) inside the top, +50.9 and +11.1 ps at the slice pins; shift at SS passes | `make flat-timing` on top run 26 `close` and slice `close2` |
-| top IR drop | 1.5% | passes (sign-off `ir`, with the slices' own power from slice run 17's sign-off); the split by level is not yet read | top run 26 `close` sign-off, `make ir-split` |
-| top and die SLVT share, top scan shift | 28%, every chain | 19.50% of the top's 55,120 cells, 13.74% of the die's 418,008; the top's scan shift through its 36 chains was still running | `make cell-stats`, `make scan-shift-top` |
+| top IR drop, the IR split | 1.5%, 3% in all | 1.03% on VDD and 0.90% on VSS at 446.6 mW, each slice at its own run's 52.7 mW; with the slice's 0.65%, 1.68% in all against 3 (the IR split passes) | top run 26 `close` sign-off, `make ir-split` |
+| top and die SLVT share, top scan shift | 28%, every chain | 19.50% of the top's 55,120 cells, 13.74% of the die's 418,008; all 36 chains (54,797 flops) shift through | `make cell-stats`, `make scan-shift-top` |
 | four-state reset simulation | no unknown control output | passes | `make reset-x` |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
 | four streams in one set on all eight slices | the egress bound | 100% (`FIGURE one_set_accept_pct`), at exactly the two egress ports' capacity | bench run `stream`, `doc/spec.rst` Throughput |
 | mutants | 26 of 30, 14 of 20 in control | both levels pass (slice 28 of 30); the survivors of RTL 72d3b6f are not yet proved, and `runs/mutant_proofs.rst` covers those of 0c3da0d | sign-off `mutants` |
 | HOT_ENTRIES | named streams at one request a cycle | 4 meets them; 2 and 3 miss (workload 36.1% at 2; stream patterns 1 and 4 at 0.350 a cycle at 3), on RTL 72d3b6f | `make hot-entries`, `runs/rcn_slice/hot_entries.rst` |
-| CI time | 20 minutes | 1170 s beside other jobs, on 2366226 | `.ci/run` in a fresh clone |
+| CI time | 20 minutes | 1440 s on 129cffb, 13 of 13 steps passing, beside the top's DRC and power runs (1170 s on 2366226 beside other jobs) | `.ci/run` in a fresh clone with an empty home folder |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 
 Figures that rest on the macros' typical-only timing views are estimates. The figures come from RTL 72d3b6f with
@@ -90,7 +90,7 @@ Open (each is in `signoff/pending` with its figure):
   `doc/integration.rst` and release 1.0. Change order 1's configuration (`signoff/rcn_slice_co1.toml`) starts
   from close2 with the base's port budgets and counts its 2% bar from close2's 45,361 cells; its script has not run
   on close2.
-- `.ci/run` has not run on the commits since 2366226.
+- CI took 1440 s on 129cffb, over its 20-minute aim, measured beside the top's sign-off; it was not measured alone.
 
 ## Use
 
@@ -121,6 +121,5 @@ as signed off.
 
 `build/` holds every result and is rebuilt from the committed files. Top run 26 was placed with views cut from a
 slice run on the RTL before the busy-slice repair, so a fresh build does not repeat it exactly. CI ran all 13 steps
-in 1170 s in a fresh clone with an empty home folder, beside other place-and-route jobs, on 2366226; `.ci/run` was
-not run on the commits since.
+in 1440 s in a fresh clone of 129cffb with an empty home folder, beside the top's sign-off run.
 
