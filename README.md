@@ -35,7 +35,12 @@ two strip taps for the top's own registers, and one leaf buffer for every clock 
   +1.0 ps and hold +6.8 ps. The first round alone came within 1.6 ps on one endpoint.
 - Top run 26 (`runs/rcn_top/run26.rst`) placed and routed with no overflow and no violation. Its closing round
   (`make -f flow/rcn_top/top.mk top-close`, variant `close`) stepped hold delay cells off the failing `egress_ready`
-  paths and repaired slew and setup. Its full sign-off run, with close2's views and GDS, passes DRC, LVS, routing, equivalence, gate-level simulation, the bench, coverage, mutants, crossings, grid and hold. It fails setup by 15.0 ps on 4 `egress1_ready` endpoints (base: -58.8 ps on 9), clock slew at TT on 31 pins of one leaf (180.5 ps) and slew on 28 pins at SS (363.5 ps). Its power, IR drop and levels steps ran while the slice's own run was being redone, so they were run again afterwards (`--only power,ir,levels`): each slice counts at its own run's 52.7 mW, and the top's IR drop is 1.03%. No second closing round has run.
+  paths and repaired slew and setup. Its full sign-off run, with close2's views and GDS, passes DRC, LVS, routing,
+  equivalence, gate-level simulation, the bench, coverage, mutants, crossings, grid and hold. It fails setup by 15.0
+  ps on 4 `egress1_ready` endpoints (base: -58.8 ps on 9), clock slew at TT on 31 pins of one leaf (180.5 ps) and slew
+  on 28 pins at SS (363.5 ps). Its power, IR drop and levels steps ran while the slice's own run was being redone, so
+  they were run again afterwards (`--only power,ir,levels`): each slice counts at its own run's 52.7 mW, and the top's
+  IR drop is 1.03%. No second closing round has run.
 - The top was placed and routed with the views of a slice cut before the busy-slice repair (same pins and outline);
   its closing round and sign-off use close2's views. A rebuild from the committed files (`scripts/rebuild.sh`) cuts
   them from the repaired slice, so it does not repeat run 26 exactly.
