@@ -122,7 +122,7 @@ as signed off.
 | `make pin-orders` | each level's pin order from its signed-off database into `doc/pins` |
 | `make top-grid-estimate` | own estimate of the top grid's drop at the slices' supply terminals on the floorplan, with the slices' power alone (OpenROAD's `analyze_power_grid`; not a sign-off check) |
 | `scripts/rebuild.sh` | every layout rebuilt in dependency order (slice and its two closing rounds, top, the top's slice views and closing round); `REBUILD_FROM` and `REBUILD_TO` pick steps |
-| `make slice-vt`, `slice-boundary`, `slice-reserve`, `top-eco` to `top-eco4` | the ECO rounds of slice run 15 and top run 24, kept as the record of those layouts |
+| `make slice-vt`, `slice-boundary`, `slice-reserve`, `top-eco` to `top-eco4` | the ECO rounds of slice run 15 and top run 24, kept as the record of those layouts; they run on the RTL and flow of commit 2366226 (RTL 0c3da0d), not on the current layouts, and neither CI nor `make signoff` calls them |
 
 `build/` holds every result and is rebuilt from the committed files. Top run 26 was placed with views cut from a
 slice run on the RTL before the busy-slice repair, so a fresh build does not repeat it exactly. CI ran all 13 steps
