@@ -63,7 +63,7 @@ two strip taps for the top's own registers, and one leaf buffer for every clock 
 | four streams in one set on all eight slices | the egress bound | 100% (`FIGURE one_set_accept_pct`), at exactly the two egress ports' capacity | bench run `stream`, `doc/spec.rst` Throughput |
 | mutants | 26 of 30, 14 of 20 in control | both levels pass (slice 28 of 30); the survivors of RTL 72d3b6f are not yet proved, and `runs/mutant_proofs.rst` covers those of 0c3da0d | sign-off `mutants` |
 | HOT_ENTRIES | named streams at one request a cycle | 4 meets them; 2 and 3 miss (workload 36.1% at 2; stream patterns 1 and 4 at 0.350 a cycle at 3), on RTL 72d3b6f | `make hot-entries`, `runs/rcn_slice/hot_entries.rst` |
-| CI time | 20 minutes | 1440 s on 129cffb, 13 of 13 steps passing, beside the top's DRC and power runs (1170 s on 2366226 beside other jobs) | `.ci/run` in a fresh clone with an empty home folder |
+| CI time | 20 minutes | 1097 s on 621ab4d, 13 of 13 steps passing, alone on the machine (1440 s on 129cffb beside the top's sign-off) | `.ci/run` in a fresh clone with an empty home folder |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 
 Figures that rest on the macros' typical-only timing views are estimates. The figures come from RTL 72d3b6f with
@@ -95,7 +95,6 @@ Open (each is in `signoff/pending` with its figure):
   `doc/integration.rst` and release 1.0. Change order 1's configuration (`signoff/rcn_slice_co1.toml`) starts
   from close2 with the base's port budgets and counts its 2% bar from close2's 45,361 cells; its script has not run
   on close2.
-- CI took 1440 s on 129cffb, over its 20-minute aim, measured beside the top's sign-off; it was not measured alone.
 
 ## Use
 
@@ -126,5 +125,5 @@ as signed off.
 
 `build/` holds every result and is rebuilt from the committed files. Top run 26 was placed with views cut from a
 slice run on the RTL before the busy-slice repair, so a fresh build does not repeat it exactly. CI ran all 13 steps
-in 1440 s in a fresh clone of 129cffb with an empty home folder, beside the top's sign-off run.
+in 1097 s in a fresh clone of 621ab4d with an empty home folder.
 
