@@ -77,8 +77,9 @@ First review
      - ``reg_req`` raised during a register reset. The core did the write and held its acknowledge, and the
        handshake deadlocked after the reset. An acknowledge in the synchronizer could also rise during a core reset.
      - high
-     - ``reg_req`` is registered and cleared in ``reg_clk`` before it crosses, ``reg_ack`` is low while either
-       domain is in reset, and a new request waits for the synchronized acknowledge to be low.
+     - ``reg_req`` is registered and cleared in ``reg_clk`` before it crosses, ``reg_ack`` is held low from the
+       first ``reg_clk`` edge of a register reset and from the third of a core reset, and a new
+       request waits for the synchronized acknowledge to be low.
      - tb/rcn_top_tb.sv +test=resets, +test=registers
    * - 10
      - Timeout of 1 tick. A way updated in cycle 16k+15 was old enough one cycle later.

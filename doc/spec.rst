@@ -485,9 +485,10 @@ Registers and crossing
 ``rcn_sync``. The core side acts only out of reset. It captures ``reg_write``, ``reg_addr`` and ``reg_wdata``, which
 the requester holds stable, does the access, loads the read data into a holding register without reset, and raises
 its acknowledge. The acknowledge is synchronized back into ``reg_clk``, where the read data is captured and
-``reg_ack`` is set. The ``reg_clk`` side also synchronizes the core's reset state, keeps ``reg_ack`` low while either
-domain is in reset, and takes a new request only when the synchronized acknowledge is low. The TIMEOUT value reaches
-the slices through one register in the top and one in each slice.
+``reg_ack`` is set. The ``reg_clk`` side also synchronizes the core's reset state, holds ``reg_ack`` low from the first
+``reg_clk`` edge of a register reset and from the third ``reg_clk`` edge of a core reset, and takes a new request
+only when the synchronized acknowledge is low. The TIMEOUT value reaches the slices through one register in the top
+and one in each slice.
 
 Resets
 ~~~~~~
