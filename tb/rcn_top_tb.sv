@@ -2188,6 +2188,49 @@ module rcn_top_tb;
     end
   endtask
 
+  // Slice 0 holds a bank copy in every set, and hot entry 2 holds a sector filled from its own copy. TIMEOUT then
+  // drops from 63 to 1 while merges keep the other entries young, so entry 2 times out as the sweeper starts on
+  // the expired copies, and the invalidation of its way must wait behind the sweeper's tag write.
+  task automatic timeout_beside_sweep();
+    logic [34:0] copies [64];
+    logic [34:0] busy [3];
+    logic [34:0] held;
+    bit refresh = 1'b1;
+    for (int j = 0; j < 64; j++) begin
+      copies[j] = sector_addr(10, 1'b0, 0, 200 + j, j, bit'(j % 2));
+      push(0, add_flit(copies[j]));
+    end
+    held = copies[10];
+    follow(held);
+    for (int j = 0; j < 3; j++) busy[j] = sector_addr(10, 1'b0, 0, 300 + j, 20 + 10 * j, bit'(j % 2));
+
+    // misses 64 to 67 take entries 0 to 3 in turn
+    push(0, add_flit(busy[0]));
+    push(0, add_flit(busy[1]));
+    push(0, add_flit(held));
+    push(0, add_flit(busy[2]));
+    wait_slice_empty(0);
+
+    fork
+      while (refresh) begin
+        for (int j = 0; j < 3; j++) push(0, add_flit(busy[j]), 2);
+        wait_slice_empty(0);
+      end
+      begin
+        tick(40);
+        set_timeout(1);
+        tick(20);
+        refresh = 1'b0;
+      end
+    join
+    tick(800);
+    wait_egress_quiet(20);
+    if (transfers_of(held) != 1) begin
+      fail($sformatf("timeout beside the sweep: slice 0 sector %h reached egress %0d times, once expected", held,
+                     transfers_of(held)));
+    end
+  endtask
+
   task automatic test_timeout();
     timeout_slack = 64;
     set_timeout(1);
@@ -2233,6 +2276,7 @@ module rcn_top_tb;
     reg_expect(8'h11, 32'd0, "FLUSH_EVICT_E1");
     reg_expect(8'h14, 32'd0, "FLUSH_FENCE_E0");
     reg_expect(8'h15, 32'd0, "FLUSH_FENCE_E1");
+    timeout_beside_sweep();
 
     // idle sectors of busy slices
     test_busy_timeout();
