@@ -162,6 +162,10 @@ export POST_GLOBAL_ROUTE_TCL = $(RCN_COMMON)/post_grt.tcl
 # Congestion left after the iterations goes to the detailed router, which has the layers' real capacity. Eight
 # iterations took 2 h 20 min in run 12 (12,413 overflow left) and under 5 min in run 15 (2,038 left).
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+# The incremental router's edge usage wrapped (GRT-0228, usage 65533) 23 endpoints into the setup repair of the
+# build on RTL 72d3b6f, so timing is repaired on the routes as they stand and the top is routed again after.
+export RCN_GRT_TIMING_INCREMENTAL ?= 0
+export RCN_GRT_TIMING_PASSES ?= 2
 # Run 12's violations stayed near 90,000 after pass 1 (87,940, then 91,464 after pass 2), on a global route left
 # with 12,413 overflow; it was finished after passes 0 and 1 (DETAILED_ROUTE_END_ITERATION = 1 on the command
 # line). With the columns' selects in the input bands and repair on the global routes, run 17 ran passes 0 to 3,

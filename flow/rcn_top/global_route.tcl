@@ -45,25 +45,31 @@ if { ![info exists ::env(RCN_GRT_REPAIR)] || $::env(RCN_GRT_REPAIR) } {
   # In run 19 the incremental router's edge usage wrapped (GRT-0229, usage 65535) two hundred moves into
   # repair_timing. With RCN_GRT_TIMING_INCREMENTAL = 0, timing is repaired on the routes as they stand and the
   # whole block is routed again afterwards.
+  # The full route after a repair moves slack again, so RCN_GRT_TIMING_PASSES repairs and routes take turns. On
+  # the build of RTL 72d3b6f this did not converge: -31.9 ps of setup and -17.1 ps of hold after the first pass,
+  # -35.6 and -18.5 after the second.
   set incremental [expr { ![info exists ::env(RCN_GRT_TIMING_INCREMENTAL)] || $::env(RCN_GRT_TIMING_INCREMENTAL) }]
-  if { $incremental } {
-    global_route -start_incremental
+  set passes [expr { $incremental || ![info exists ::env(RCN_GRT_TIMING_PASSES)] ? 1 : $::env(RCN_GRT_TIMING_PASSES) }]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    if { $incremental } {
+      global_route -start_incremental
+    }
+    if { $::env(REPAIR_HOLD) } {
+      repair_timing_helper
+    } else {
+      repair_timing_helper -setup
+    }
+    detailed_placement {*}$::rcn_legalize_args
+    if { $incremental } {
+      global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+    } else {
+      global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt \
+        {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
+    check_placement -verbose
+    rcn_report_routes repaired
   }
-  if { $::env(REPAIR_HOLD) } {
-    repair_timing_helper
-  } else {
-    repair_timing_helper -setup
-  }
-  detailed_placement {*}$::rcn_legalize_args
-  if { $incremental } {
-    global_route -end_incremental -allow_congestion \
-      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-  } else {
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt \
-      {*}$::env(GLOBAL_ROUTE_ARGS)
-  }
-  check_placement -verbose
-  rcn_report_routes repaired
 }
 
 # The kit has no antenna diode cell (GRT-0246: no cell of class CORE ANTENNACELL), so the flow's antenna repair
