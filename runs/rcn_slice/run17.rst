@@ -76,3 +76,8 @@ fourteen runs against the tool's twelve; the third full run is the one the READM
 
 Not run on this layout: the HOT_ENTRIES 2 and 3 measurements (``make hot-entries``), and change order 1's
 physical ECO.
+
+Rebuilt from the committed files in an empty build folder (``scripts/rebuild.sh`` step 1 at commit 79a2c44, and
+``signoff run signoff/rcn_slice.toml --record`` at commit 12afbef with the bench's new ``timeout_beside_sweep``
+check), the layout gave the same sign-off figures to the last digit: SIGNOFF PASS with 28 checks, setup
++1.005 ps, hold +6.843 ps, 52.709 mW and 35,321 synthesized cells.
