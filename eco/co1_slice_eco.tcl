@@ -74,11 +74,17 @@ proc co1_connect {inst_name pin net_name} {
   $iterm connect $net
 }
 
+# The net that the port leaves keeps the port's name and would be written as a second driver of the port
+# (the tie cell of egress_opcode[3]), so it is renamed.
 proc co1_port {port net_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
+  set old [$bterm getNet]
   $bterm disconnect
   $bterm connect [$block findNet $net_name]
+  if {$old ne "NULL" && [$old getName] eq $port} {
+    $old rename $::env(ECO_PREFIX)_left_$port
+  }
 }
 
 # A second round (ECO_PATCH = 0) takes the ECO's own routed layout and its extraction, and repairs timing only.
@@ -109,20 +115,23 @@ if {$patch} {
   }
   close $dump
 
-  # the patched netlist, flat, and the patch between the two
-  set script [open $eco_dir/synth.ys w]
-  foreach lib $::env(LIB_FILES) {
-    puts $script "read_liberty -lib -ignore_miss_func $lib"
+  # the patched netlist and its guide, flat, and the patch between the database and them
+  foreach {name netlist} [list synth $::env(ECO_SYNTH_NETLIST) guide $::env(ECO_GUIDE_NETLIST)] {
+    set script [open $eco_dir/$name.ys w]
+    foreach lib $::env(LIB_FILES) {
+      puts $script "read_liberty -lib -ignore_miss_func $lib"
+    }
+    puts $script "read_verilog $netlist"
+    puts $script "hierarchy -top $::env(DESIGN_NAME)"
+    puts $script "setattr -mod -unset keep_hierarchy *"
+    puts $script "flatten"
+    puts $script "write_json $eco_dir/$name.json"
+    close $script
+    exec yosys -q -s $eco_dir/$name.ys >& $eco_dir/$name.log
   }
-  puts $script "read_verilog $::env(ECO_SYNTH_NETLIST)"
-  puts $script "hierarchy -top $::env(DESIGN_NAME)"
-  puts $script "setattr -mod -unset keep_hierarchy *"
-  puts $script "flatten"
-  puts $script "write_json $eco_dir/synth.json"
-  close $script
-  exec yosys -q -s $eco_dir/synth.ys >& $eco_dir/synth.log
   exec python3 $::env(ECO_SCRIPTS)/eco_patch.py --liberty {*}$::env(LIB_FILES) --base $eco_dir/base.dump \
-    --synth $eco_dir/synth.json --top $::env(DESIGN_NAME) --prefix $::env(ECO_PREFIX) --work $eco_dir \
+    --synth $eco_dir/synth.json --guide $eco_dir/guide.json --top $::env(DESIGN_NAME) --prefix $::env(ECO_PREFIX) \
+    --work $eco_dir --attempts $::env(ECO_ATTEMPTS) {*}$::env(ECO_PATCH_ARGS) \
     --substitution-cells $::env(ECO_SUBSTITUTION_CELLS) --spare-reach $::env(ECO_SPARE_REACH) \
     --tcl $eco_dir/patch.tcl --report $::env(REPORTS_DIR)/6_0_eco_patch.txt \
     --chains $::env(REPORTS_DIR)/6_0_eco_scan_chains.txt --renames $eco_dir/renames.tcl >@ stdout 2>@ stderr

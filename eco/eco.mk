@@ -72,22 +72,35 @@ eco-cells: eco-rtl
 ECO_BASE_DIR ?= $(SLICE_SIGNED)
 ECO_SPEF_DIR ?= $(RCN_ROOT)/build/signoff/rcn_slice/parasitics
 CO1_SYNTH_VARIANT = co1_synth
+CO1_GUIDE_VARIANT = co1_guide
 CO1_VARIANT = co1
 CO1_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(CO1_VARIANT)
 CO1_OBJECTS = $(SLICE_WORK)/objects/asap7/rcn_slice/$(CO1_VARIANT)
+CO1_PATCH_ARGS ?= --rectify-seconds 0
 CO1_ARGS = ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_SCRIPTS=$(RCN_ROOT)/eco \
 	ECO_SYNTH_NETLIST=$(SLICE_WORK)/results/asap7/rcn_slice/$(CO1_SYNTH_VARIANT)/1_2_yosys.v \
-	ECO_WORK_DIR=$(CO1_OBJECTS)/patch ECO_PREFIX=co1 ECO_SUBSTITUTION_CELLS=80 ECO_SPARE_REACH=8 \
+	ECO_GUIDE_NETLIST=$(SLICE_WORK)/results/asap7/rcn_slice/$(CO1_GUIDE_VARIANT)/1_2_yosys.v \
+	ECO_WORK_DIR=$(CO1_OBJECTS)/patch ECO_PREFIX=co1 ECO_SUBSTITUTION_CELLS=80 ECO_SPARE_REACH=8 ECO_ATTEMPTS=10 'ECO_PATCH_ARGS=$(CO1_PATCH_ARGS)' \
 	ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
 CO1_ROUTE_ARGS = -droute_end_iter 30 -verbose 1 \
 	-output_drc $(SLICE_WORK)/reports/asap7/rcn_slice/$(CO1_VARIANT)/6_0_eco_drc.rpt
 
-.PHONY: eco-slice-synth eco-slice-patch eco-slice-route eco-slice eco-slice-timing
+.PHONY: eco-slice-synth eco-slice-guide eco-slice-patch eco-slice-route eco-slice eco-slice-timing
 
 eco-slice-synth: eco-rtl
 	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_SYNTH_VARIANT) RCN_RTL=$(abspath $(ECO_SRC))/rtl synth
 
-eco-slice-patch: eco-slice-synth
+# The same RTL again with the changed modules' named control signals kept, which gives the patch the nets of
+# the new signals to cut in at. Sign-off still judges against co1_synth.
+CO1_GUIDE_RESULTS = $(SLICE_WORK)/results/asap7/rcn_slice/$(CO1_GUIDE_VARIANT)
+
+eco-slice-guide: eco-slice-synth
+	mkdir -p $(CO1_GUIDE_RESULTS)
+	$(PYTHON) eco/co1_guide.py $(SLICE_WORK)/results/asap7/rcn_slice/$(CO1_SYNTH_VARIANT)/1_1_yosys_canonicalize.rtlil \
+		$(CO1_GUIDE_RESULTS)/1_1_yosys_canonicalize.rtlil
+	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_GUIDE_VARIANT) RCN_RTL=$(abspath $(ECO_SRC))/rtl do-yosys
+
+eco-slice-patch: eco-slice-guide
 	$(SLICE_ORFS) FLOW_VARIANT=$(CO1_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/eco/co1_slice_eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco $(CO1_ARGS)
 

@@ -101,5 +101,6 @@ except = [
   "u_hot_table.flush_now_release$_SDFF_PN0_",
   "u_ingress.head[267]$_DFF_P_",
   "u_ingress.skid[267]$_DFF_P_",
+  "spare_*",
 ]
-reason = "the five registers that change order 1 adds (the pass flag of stage L, the spare bit of the egress register, stage M's release flag, and bit 3 of the head and skid opcodes) are new sinks on existing clock leaves"
+reason = "the five registers that change order 1 adds (the pass flag of stage L, the spare bit of the egress register, stage M's release flag, and bit 3 of the head and skid opcodes) are new sinks on existing clock leaves, and a spare flop that the patch takes for one of them leaves the clock tree under its spare name"
