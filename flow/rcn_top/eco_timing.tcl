@@ -10,6 +10,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(RCN_COMMON)/eco_route.tcl
 
 proc rcn_net_pins {block} {
   set pins [dict create]
@@ -134,6 +135,57 @@ set ::clock_tree_built 1
 read_sdc $::env(RCN_SDC_FILE)
 set_propagated_clock [all_clocks]
 rcn_report "as routed"
+
+# 0. Leaves whose clock pins are over ECO_LEAF_SPLIT_SLEW (ps, at the slow corner) are split in two by location, the
+# far group on a copy of the leaf buffer among its loads. On run 26 a BUFx24 leaf of 10 registers spread over 97 by
+# 33 um left 180 ps of slew at TT behind its long wire.
+if {[info exists ::env(ECO_LEAF_SPLIT_SLEW)]} {
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_eco_([0-9]+)$} [$inst getName] -> number]} {
+      set index [expr {max($index, $number + 1)}]
+    }
+  }
+  set moved_leaves 0
+  foreach net [rcn_slow_clock_leaves $::env(ECO_LEAF_SPLIT_SLEW)] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+      continue
+    }
+
+    # A leaf buffer left far from its registers by an earlier split moves to their centre instead, with
+    # ECO_LEAF_MOVE (um) set: on close of run 27 the rest of a split leaf still lay 70 to 97 um from its buffer.
+    if {[info exists ::env(ECO_LEAF_MOVE)]} {
+      set sum_x 0
+      set sum_y 0
+      set sinks 0
+      foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+          lassign [rcn_iterm_center $pin] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr sinks
+        }
+      }
+      set leaf [$output getInst]
+      lassign [rcn_iterm_center $output] driver_x driver_y
+      set x [expr {$sum_x / max(1, $sinks)}]
+      set y [expr {$sum_y / max(1, $sinks)}]
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+      if {$distance > $::env(ECO_LEAF_MOVE)} {
+        $leaf setLocation [expr {round($x)}] [expr {round($y)}]
+        $leaf setPlacementStatus PLACED
+        incr moved_leaves
+        utl::info FLW 961 "[$leaf getName] moved [format %.1f $distance] um to the centre of its $sinks loads"
+        continue
+      }
+    }
+
+    rcn_split_net $net clkbuf_eco_$index clknet_eco_$index
+    incr index
+  }
+  rcn_report "clock leaves moved: $moved_leaves, copies up to clkbuf_eco_$index"
+}
 
 # 1. Clock pins far from their leaf. The tree builder hung some flops, spare flops among them, on leaves of the
 # ungated clock up to 160 um away. A flop on such a leaf whose clock pin is over the clock slew target moves to

@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-.PHONY: top-grid-estimate top-eco top-eco2 top-eco3 top-eco4 top-regds top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean
+.PHONY: top-grid-estimate top-eco top-eco2 top-eco3 top-eco4 top-regds top-slice-views top-synth top-floorplan top-place top-cts top-route top-route-continue top-final top-report-place top-congestion top-image top-final-image top-early top-clean top-close top-close2
 
 # slice abstract, one corner a session
 # A placed slice's clock wires are estimated as the slice's own flow does, on M5, not with the top's trunk values.
@@ -237,7 +237,9 @@ top-grid-estimate:
 # input buffers crossed a 138 ps HB4 cell), then setup by sizing and hold (flow/rcn_top/eco_timing.tcl).
 TOP_CLOSE_VARIANT ?= close
 TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_CLOSE_VARIANT)
-TOP_CLOSE_ARGS = $(TOP_ECO2_ARGS) ECO_HOLD_STEP_DOWN=1
+# Leaves with clock pins over 60 ps at SS are split, against sign-off's 60 ps at TT: on run 26 one strip-1 leaf
+# read 180 ps behind its long wire.
+TOP_CLOSE_ARGS = $(TOP_ECO2_ARGS) ECO_HOLD_STEP_DOWN=1 ECO_LEAF_SPLIT_SLEW=60
 
 top-close:
 	@if [ ! -f $(TOP_BASE_SPEF)/parasitics/SS.spef ] || [ $(TOP_RESULTS)/6_final.odb -nt $(TOP_BASE_SPEF)/parasitics/SS.spef ]; then \
@@ -247,3 +249,19 @@ top-close:
 		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_BASE_SPEF)/parasitics $(TOP_CLOSE_ARGS)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) do-6_report do-gds
 	ECO_DATABASE=$(TOP_CLOSE_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
+
+# A second round of the closing ECO on close, timed on sign-off's extraction of close, in which the first round's
+# new cells and repeaters have their wires.
+TOP_CLOSE2_VARIANT ?= close2
+TOP_CLOSE2_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_CLOSE2_VARIANT)
+TOP_CLOSE_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_close_spef
+TOP_CLOSE2_ARGS = $(TOP_CLOSE_ARGS) ECO_LEAF_MOVE=20
+
+top-close2:
+	@if [ ! -f $(TOP_CLOSE_SPEF)/parasitics/SS.spef ] || [ $(TOP_CLOSE_RESULTS)/6_final.odb -nt $(TOP_CLOSE_SPEF)/parasitics/SS.spef ]; then \
+		cd $(RCN_ROOT) && signoff run signoff/rcn_top.toml -D variant=$(TOP_CLOSE_VARIANT) --only parasitics --out $(TOP_CLOSE_SPEF) || exit 1; \
+	fi
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE2_VARIANT) run RUN_SCRIPT=$(RCN_ROOT)/flow/rcn_top/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(TOP_CLOSE_RESULTS) ECO_SPEF_DIR=$(TOP_CLOSE_SPEF)/parasitics $(TOP_CLOSE2_ARGS)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE2_VARIANT) do-6_report do-gds
+	ECO_DATABASE=$(TOP_CLOSE2_RESULTS)/6_final.odb openroad -no_init -exit $(RCN_ROOT)/flow/common/eco_supply.tcl
