@@ -4,11 +4,8 @@
 #   2. the top's slice views from the slice's base after its clock tree (4_cts), and the top to GDS (base), with
 #      the slice's judged layout merged in; the top's layout needs only the slice's abstract, which the pin
 #      positions fix;
-#   3. the top's slice views from the slice's judged layout, which the top's sign-off reads, and the top's closing
-#      ECO (close), timed with them.
-# Top run 26 was placed and routed with the views of a slice run on the RTL before the busy-slice timeout repair
-# (the same pins and outline), so a rebuild, which cuts them from the repaired slice's tree step, does not repeat
-# that layout exactly.
+#   3. the top's slice views from the slice's judged layout, which the top's sign-off reads, and the top's two
+#      closing rounds (close, close2), timed with them.
 # The -o options keep make from running a finished stage's recipe again: the flow's own make would otherwise
 # rebuild the top from synthesis once the views are newer than its netlist.
 # Thread counts are pinned, since a detailed route repeats exactly only at the same count.
@@ -33,4 +30,5 @@ fi
 if step 3; then
   make -f flow/rcn_top/top.mk top-slice-views SLICE_DATABASE=$slice_results/close2/6_final.odb SLICE_VIEWS=$views
   make -f flow/rcn_top/top.mk top-close TOP_CORES=8 SLICE_VIEWS=$views
+  make -f flow/rcn_top/top.mk top-close2 TOP_CORES=8 SLICE_VIEWS=$views
 fi

@@ -405,6 +405,13 @@ utl::info FLW 985 "nets over $slew_target ps at cell pins: [dict size $nets], si
 # farthest load where the wire itself sets the slew. The repeater takes every load of the net.
 set repeater_master [expr {[info exists ::env(ECO_REPEATER_CELL)] ? $::env(ECO_REPEATER_CELL) : ""}]
 set repeaters 0
+# a round on a database that an earlier round repaired numbers its repeaters after those
+set repeater_index 0
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_repeater_([0-9]+)$} [$inst getName] -> number]} {
+    set repeater_index [expr {max($repeater_index, $number + 1)}]
+  }
+}
 foreach name [expr {$repeater_master eq "" ? {} : $unmet}] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
@@ -444,8 +451,8 @@ foreach name [expr {$repeater_master eq "" ? {} : $unmet}] {
     set x [expr {($dx + $fx) / 2}]
     set y [expr {($dy + $fy) / 2}]
   }
-  set repeater [odb::dbInst_create $block [$db findMaster $repeater_master] eco_repeater_$repeaters]
-  set output_net [odb::dbNet_create $block eco_repeater_net_$repeaters]
+  set repeater [odb::dbInst_create $block [$db findMaster $repeater_master] eco_repeater_$repeater_index]
+  set output_net [odb::dbNet_create $block eco_repeater_net_$repeater_index]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output_net
@@ -460,8 +467,9 @@ foreach name [expr {$repeater_master eq "" ? {} : $unmet}] {
   $repeater setLocation [expr {round($x)}] [expr {round($y)}]
   $repeater setPlacementStatus PLACED
   utl::info FLW 989 "$name ($driver_master, [llength $loads] loads, [format %.1f [expr {$far / 1000.0}]] um):\
-    repeater eco_repeater_$repeaters at ([format %.1f [expr {$x / 1000.0}]], [format %.1f [expr {$y / 1000.0}]]) um"
+    repeater eco_repeater_$repeater_index at ([format %.1f [expr {$x / 1000.0}]], [format %.1f [expr {$y / 1000.0}]]) um"
   incr repeaters
+  incr repeater_index
 }
 utl::info FLW 990 "repeaters added: $repeaters"
 # The SDC sets no slew limit, so a large one leaves the Liberty's limits in force again.
