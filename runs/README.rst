@@ -404,6 +404,24 @@ top runs 12, 18 and 19 were routed in detail and have a count of router violatio
      - 0 router violations
      - 45,361 (5,833 SLVT)
      - every check passes (``rcn_slice/run17.rst``)
+   * - top 26, variant close with slice 17 close2
+     - 72d3b6f
+     - placed on views of a pre-repair slice, one closing round, full sign-off run
+     - -15.0 at sign-off
+     - 0
+     - passes at sign-off
+     - 0 router violations
+     - not read
+     - 25 checks passed; setup, clock slew and slew failed (``rcn_top/run26.rst``)
+   * - top 27, variant close with slice 17 close2
+     - 72d3b6f
+     - rebuilt from committed files, one closing round, full sign-off run
+     - -4.5 at sign-off
+     - 0
+     - +5.4 at sign-off
+     - 0 router violations
+     - not read
+     - 26 checks passed; setup, clock slew and slew open (``rcn_top/run27.rst``)
 
 Top runs 4 and 5 are recorded in ``rcn_top/runs.rst``. Run 5 (top RTL 0bba627, 90 um strip, setup repair before
 detailed placement) meets every functional path, with a worst slack of -166 ps on three scan ports, hold -7.7 ps and

@@ -26,49 +26,47 @@ interlock budget for the sweeper; the interface states W, 2,160 cycles at four h
 longer repeats an acknowledged register access. The testbench checks both inside its `timeout` and `resets` runs,
 which fail on the frozen RTL.
 
-Both levels were laid out once more on that RTL with the designed clock (`doc/spec.rst`, Clock;
-`runs/clock_plan.rst`): a trunk of SLVT BUFx24 stages from the southwest clock port to a leaf under each slice pin,
-two strip taps for the top's own registers, and one leaf buffer for every clock gate in both levels.
+Both levels were laid out on that RTL with the designed clock (`doc/spec.rst`, Clock; `runs/clock_plan.rst`): a
+trunk of SLVT BUFx24 stages from the southwest clock port to a leaf under each slice pin, two strip taps for the
+top's own registers, and one leaf buffer for every clock gate in both levels. Both were last rebuilt from the
+committed files in an empty build folder (`scripts/rebuild.sh`).
 
 - Slice run 17 (`runs/rcn_slice/run17.rst`) placed and routed with no violation, and its two closing rounds
   (`close`, `close2`) met every check: the full sign-off run of `close2` gives SIGNOFF PASS with 28 checks, setup
-  +1.0 ps and hold +6.8 ps. The first round alone came within 1.6 ps on one endpoint.
-- Top run 26 (`runs/rcn_top/run26.rst`) placed and routed with no overflow and no violation. Its closing round
-  (`make -f flow/rcn_top/top.mk top-close`, variant `close`) stepped hold delay cells off the failing `egress_ready`
-  paths and repaired slew and setup. Its full sign-off run, with close2's views and GDS, passes DRC, LVS, routing,
-  equivalence, gate-level simulation, the bench, coverage, mutants, crossings, grid and hold. It fails setup by 15.0
-  ps on 4 `egress1_ready` endpoints (base: -58.8 ps on 9), clock slew at TT on 31 pins of one leaf (180.5 ps) and slew
-  on 28 pins at SS (363.5 ps). Its power, IR drop and levels steps ran while the slice's own run was being redone, so
-  they were run again afterwards (`--only power,ir,levels`): each slice counts at its own run's 52.7 mW, and the top's
-  IR drop is 1.03%. No second closing round has run.
-- The top was placed and routed with the views of a slice cut before the busy-slice repair (same pins and outline);
-  its closing round and sign-off use close2's views. A rebuild from the committed files (`scripts/rebuild.sh`) cuts
-  them from the repaired slice, so it does not repeat run 26 exactly.
+  +1.0 ps and hold +6.8 ps. Its rebuild gave the same figures to the last digit.
+- Top run 27 (`runs/rcn_top/run27.rst`) is run 26's flow on views of the repaired slice alone. It routed with no
+  overflow and no violation. Its first closing round (`make -f flow/rcn_top/top.mk top-close`, variant `close`)
+  split four slow strip-1 clock leaves and repaired slew, setup and hold. Its full sign-off run, with close2's views
+  and GDS, gives SIGNOFF OPEN: 26 checks pass, DRC, LVS, hold, equivalence, gate-level simulation, the bench,
+  coverage, mutants, levels, power and IR drop among them. It misses setup by 4.5 ps on 4 `egress1_ready`
+  endpoints, clock slew at TT on 7 pins (96.5 ps) of a leaf whose buffer stands 86 um from them, and slew on 26
+  pins at SS (364.3 ps). The second round (`top-close2`) moves that buffer and repairs the rest; it has not been
+  judged yet.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +1.0 ps, hold +6.8 ps, clock slew at TT 47.0 ps, IR drop 0.65%, DRC, LVS, equivalence, bench, coverage and mutants | slice run 17 `close2`, `runs/rcn_slice/signoff.txt` |
 | slice clock insertion and skew within the slice | 600 ps, 80 ps | 280.0 ps and 54.4 ps at SS with the derate (run 16 close2: 282.9 and 64.6) | `make clock-tree` on sign-off's extraction of `close2` |
 | slice SLVT share, scan shift | 28%, every chain | 12.86% of 45,361 cells; 4 chains, 5,826 flops shift through | `make cell-stats`, `make scan-shift-slice` |
-| top sign-off | SIGNOFF PASS | not signed off (SIGNOFF FAIL): setup -15.0 ps on 4 endpoints, clock slew at TT on 31 pins, slew on 28 pins at SS; every other check passes, DRC, LVS, hold, equivalence and the bench among them | top run 26 `close`, `runs/rcn_top/signoff.txt` |
+| top sign-off | SIGNOFF PASS | not signed off (SIGNOFF OPEN): setup -4.5 ps on 4 endpoints, clock slew at TT on 7 pins (96.5 ps), slew on 26 pins at SS; every other check passes, DRC, LVS, hold (+5.4 ps at FF), equivalence and the bench among them | top run 27 `close`, `runs/rcn_top/signoff.txt` |
 | insertion delay, clock port to any register | 600 ps | 680.5 ps at SS (run 25: 679.7) | `make clock-tree` on top run 26 `close` and slice `close2` |
 | skew across levels | 100 ps | 117.8 ps at SS (run 25: 139.8) | as above |
-| top global route, detailed route | no overflow, no violation | 0 and 0 (the closing round's reroute also 0) | top run 26 |
-| top clock slew at TT, port-register skew | 60 ps, 55.6 ps | 180.5 ps on 31 of 8,228 clock pins (the registers of `g_egress[1].u_merge` and `u_output` on one leaf); port skew passes | top run 26 `close` sign-off |
+| top global route, detailed route | no overflow, no violation | 0 and 0 (the closing round's reroute also 0) | top run 27 |
+| top clock slew at TT, port-register skew | 60 ps, 55.6 ps | 96.5 ps on 7 of 8,228 clock pins (registers of `g_egress[1].u_merge` and `u_output`, 86 um from their leaf buffer; run 26: 180.5 ps on 31); port skew passes | top run 27 `close` sign-off |
 | flat timing across the hierarchy | 0 ps | func setup -36.8 ps at SS (`ingress4_valid` into slice 4's skid-register clock gates, ingress 6 into its head registers; run 25: -62.6); hold +25.3 ps (SS) and +5.3 ps (FF) inside the top, +50.9 and +11.1 ps at the slice pins; shift at SS passes | `make flat-timing` on top run 26 `close` and slice `close2` |
-| top IR drop, the IR split | 1.5%, 3% in all | 1.03% on VDD and 0.90% on VSS at 446.6 mW, each slice at its own run's 52.7 mW; with the slice's 0.65%, 1.68% in all against 3 (the IR split passes) | top run 26 `close` sign-off, `make ir-split` |
+| top IR drop, the IR split | 1.5%, 3% in all | 1.03% on VDD and 0.90% on VSS at 446.9 mW, each slice at its own run's 52.7 mW; with the slice's 0.65%, 1.68% in all against 3 (the IR split passes) | top run 27 `close` sign-off, `make ir-split` |
 | top and die SLVT share, top scan shift | 28%, every chain | 19.50% of the top's 55,120 cells, 13.74% of the die's 418,008; all 36 chains (54,797 flops) shift through | `make cell-stats`, `make scan-shift-top` |
 | four-state reset simulation | no unknown control output | passes | `make reset-x` |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
 | four streams in one set on all eight slices | the egress bound | 100% (`FIGURE one_set_accept_pct`), at exactly the two egress ports' capacity | bench run `stream`, `doc/spec.rst` Throughput |
-| mutants | 26 of 30, 14 of 20 in control | both levels pass (slice 28 of 30); the survivors of RTL 72d3b6f are not yet proved, and `runs/mutant_proofs.rst` covers those of 0c3da0d | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 (20 of 20 in control), top 28 of 30 (17 of 20); slice 29 is killed by the bench's `timeout_beside_sweep` check, and the survivors slice 30 and top 2, 19, 91, 100 and 106 are proved equivalent by SBY, three of them under stated assumptions (`runs/mutant_proofs.rst`, `make mutant-proofs`) | sign-off `mutants` |
 | HOT_ENTRIES | named streams at one request a cycle | 4 meets them; 2 and 3 miss (workload 36.1% at 2; stream patterns 1 and 4 at 0.350 a cycle at 3), on RTL 72d3b6f | `make hot-entries`, `runs/rcn_slice/hot_entries.rst` |
 | CI time | 20 minutes | 1097 s on 621ab4d, 13 of 13 steps passing, alone on the machine (1440 s on 129cffb beside the top's sign-off) | `.ci/run` in a fresh clone with an empty home folder |
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 
 Figures that rest on the macros' typical-only timing views are estimates. The figures come from RTL 72d3b6f with
-the flow of commit 153aa2c (slice run 17 `close2`, top run 26 `close` judged with slice `close2`), except where a
-row names another run.
+the flow of commit fe0afe7 (slice run 17 `close2`, top run 27 `close` judged with slice `close2`), except where a
+row names another run. Rows that still name top run 26 come from its layout and were not remeasured on run 27.
 
 Closed:
 
@@ -77,6 +75,7 @@ Closed:
 - Full RTL of both levels and the self-checking top-level testbench; bench, coverage and mutant bars met at both
   levels; one-set streams on all eight slices; HOT_ENTRIES measured at 2, 3 and 4.
 - The busy-slice timeout and the register access across a core reset, repaired, tested and laid out.
+- The mutant survivors of RTL 72d3b6f: one killed by a new bench check, six proved equivalent.
 - The slice's sign-off (run 17 `close2`, SIGNOFF PASS) with its own checks (clock tree, SLVT share, scan shift).
 - The clock plan: the trunk trial, the review, and both levels laid out on it.
 - The change orders' RTL, model, constraint and testbench patches (`eco/`, `make eco-rtl`), now against RTL 72d3b6f.
@@ -84,13 +83,11 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure):
 
-- The top's sign-off on run 26 `close`: setup -15.0 ps on 4 `egress_ready` endpoints, clock slew at TT on 31
-  pins of one leaf, slew on 28 pins at SS. A second closing round that splits that leaf (as the slice's closing
-  step does) and repairs the last slew and setup is next.
+- The top's sign-off on run 27 `close`: setup -4.5 ps on 4 `egress1_ready` endpoints, clock slew at TT on 7 pins
+  (96.5 ps), slew on 26 pins at SS. The second closing round `close2` is routed and not yet judged.
 - Insertion (680.5 ps) and skew across levels (117.8 ps) on the designed clock's second layout, against 600 and 100:
   the trunk in the full top and the slices' own trees (280 ps) add up over the limit.
 - Flat timing: setup -36.8 ps at SS on the ingress paths into slices 4 and 6 (the ingress split, review finding C6).
-- The mutant survivors of RTL 72d3b6f are not yet proved equivalent or killed (the bars pass).
 - The change orders' physical ECOs on the signed-off slice and on the top, the hand-off views of both revisions,
   `doc/integration.rst` and release 1.0. Change order 1's configuration (`signoff/rcn_slice_co1.toml`) starts
   from close2 with the base's port budgets and counts its 2% bar from close2's 45,361 cells; its script has not run
@@ -123,7 +120,6 @@ as signed off.
 | `scripts/rebuild.sh` | every layout rebuilt in dependency order (slice and its two closing rounds, top, the top's slice views and closing round); `REBUILD_FROM` and `REBUILD_TO` pick steps |
 | `make slice-vt`, `slice-boundary`, `slice-reserve`, `top-eco` to `top-eco4` | the ECO rounds of slice run 15 and top run 24, kept as the record of those layouts; they run on the RTL and flow of commit 2366226 (RTL 0c3da0d), not on the current layouts, and neither CI nor `make signoff` calls them |
 
-`build/` holds every result and is rebuilt from the committed files. Top run 26 was placed with views cut from a
-slice run on the RTL before the busy-slice repair, so a fresh build does not repeat it exactly. CI ran all 13 steps
+`build/` holds every result and is rebuilt from the committed files; top run 27 and slice run 17 were last built so. CI ran all 13 steps
 in 1097 s in a fresh clone of 621ab4d with an empty home folder.
 
