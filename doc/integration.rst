@@ -7,8 +7,8 @@ die holds two copies of the block, one per L2 half. Everything below concerns on
 Views
 -----
 
-The hand-off views of both levels are written by ``make views`` from the databases under judgement (slice
-``close2``, top run 25). They have not been built from these layouts yet, and neither layout is signed off:
+The hand-off views of both levels are written by ``make views`` from the databases under judgement (slice run 17
+``close2``, which is signed off, and top run 27, which is not). They have not been built from these layouts yet:
 
 .. list-table::
    :header-rows: 1
@@ -37,11 +37,12 @@ Clocks and resets
 ``clk`` enters at the southwest corner of ``rcn_top``, where the clock spine ends beside L2. Inside the block a
 trunk of buffer stages on M6 and M7 carries it to every slice's clock pin and to two taps for the top's own tree
 (specification, Clock). The block's insertion delay from that pin to any register or macro clock pin is specified at
-most 600 ps, and the skew across the levels at most 100 ps. The current layouts (top run 25 with slice run 16) read
-679.7 ps and 139.8 ps at the slow corner with the 5% derate, so these two limits are not yet met. The neighbouring
+most 600 ps, and the skew across the levels at most 100 ps. The current layouts (top run 27 ``close`` with slice
+run 17 ``close2``) read 674.2 ps and 118.8 ps at the slow corner with the 5% derate, so these two limits are not yet
+met. The neighbouring
 blocks' port registers are expected on the same spine, because the port budgets count from the mean clock arrival
 at the port registers and not from the clock pin. ``reg_clk`` is asynchronous and may stop while ``clk`` runs; its
-own tree reads 64.1 ps of insertion and 1.2 ps of skew. Both resets are asserted low, asynchronously, and are
+own tree reads 65.1 ps of insertion and 1.3 ps of skew. Both resets are asserted low, asynchronously, and are
 released inside the block through its own synchronizers. Their minimum lengths are given in the interface document.
 
 Port budgets
@@ -93,3 +94,15 @@ Power
 
 The slice's supply pins are its M5 straps, and the top joins them from its M6 and M7 mesh. The top's supply pins
 are its M7 straps, which the die's grid must feed from above. The static IR drop budget is 1.5% in each level.
+On the workload run at TT the block draws 446.9 mW, of which each slice takes 52.7 mW. The static drop reads
+1.03% on VDD and 0.90% on VSS at the top (top run 27 ``close``) and 0.65% inside a slice (slice run 17 ``close2``),
+so the two levels together use 1.68% of the 3% that the die allows the block.
+
+Open items
+----------
+
+The top is not signed off. Its sign-off on run 27 ``close`` misses setup by 4.5 ps on 4 ``egress1_ready``
+endpoints, clock slew at TT on 7 pins and slew on 26 pins at SS. Insertion and skew across the levels exceed their
+limits as given above, and flat timing across the hierarchy misses setup on the ingress paths into slice 5.
+The views of both revisions and the change orders' layouts are not built. ``signoff/pending`` lists each miss with
+its figure.

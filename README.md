@@ -49,13 +49,13 @@ committed files in an empty build folder (`scripts/rebuild.sh`).
 | slice clock insertion and skew within the slice | 600 ps, 80 ps | 280.0 ps and 54.4 ps at SS with the derate (run 16 close2: 282.9 and 64.6) | `make clock-tree` on sign-off's extraction of `close2` |
 | slice SLVT share, scan shift | 28%, every chain | 12.86% of 45,361 cells; 4 chains, 5,826 flops shift through | `make cell-stats`, `make scan-shift-slice` |
 | top sign-off | SIGNOFF PASS | not signed off (SIGNOFF OPEN): setup -4.5 ps on 4 endpoints, clock slew at TT on 7 pins (96.5 ps), slew on 26 pins at SS; every other check passes, DRC, LVS, hold (+5.4 ps at FF), equivalence and the bench among them | top run 27 `close`, `runs/rcn_top/signoff.txt` |
-| insertion delay, clock port to any register | 600 ps | 680.5 ps at SS (run 25: 679.7) | `make clock-tree` on top run 26 `close` and slice `close2` |
-| skew across levels | 100 ps | 117.8 ps at SS (run 25: 139.8) | as above |
+| insertion delay, clock port to any register | 600 ps | 674.2 ps at SS, at slice 7's registers (run 26: 680.5) | `make clock-tree` on top run 27 `close` and slice `close2` |
+| skew across levels | 100 ps | 118.8 ps at SS (run 26: 117.8) | as above |
 | top global route, detailed route | no overflow, no violation | 0 and 0 (the closing round's reroute also 0) | top run 27 |
 | top clock slew at TT, port-register skew | 60 ps, 55.6 ps | 96.5 ps on 7 of 8,228 clock pins (registers of `g_egress[1].u_merge` and `u_output`, 86 um from their leaf buffer; run 26: 180.5 ps on 31); port skew passes | top run 27 `close` sign-off |
-| flat timing across the hierarchy | 0 ps | func setup -36.8 ps at SS (`ingress4_valid` into slice 4's skid-register clock gates, ingress 6 into its head registers; run 25: -62.6); hold +25.3 ps (SS) and +5.3 ps (FF) inside the top, +50.9 and +11.1 ps at the slice pins; shift at SS passes | `make flat-timing` on top run 26 `close` and slice `close2` |
+| flat timing across the hierarchy | 0 ps | func setup -48.2 ps at SS (`ingress5_addr` into slice 5's write-back address compare registers `head_wb_equal` and `skid_wb_equal`, and `ingress5_data` into its head registers; run 26: -36.8); hold +24.5 ps (SS) and +4.0 ps (FF) inside the top, +100.8 and +43.4 ps at the slice pins; shift at SS passes | `make flat-timing` on top run 27 `close` and slice `close2` |
 | top IR drop, the IR split | 1.5%, 3% in all | 1.03% on VDD and 0.90% on VSS at 446.9 mW, each slice at its own run's 52.7 mW; with the slice's 0.65%, 1.68% in all against 3 (the IR split passes) | top run 27 `close` sign-off, `make ir-split` |
-| top and die SLVT share, top scan shift | 28%, every chain | 19.50% of the top's 55,120 cells, 13.74% of the die's 418,008; all 36 chains (54,797 flops) shift through | `make cell-stats`, `make scan-shift-top` |
+| top and die SLVT share, top scan shift | 28%, every chain | 19.50% of the top's 55,402 cells, 13.74% of the die's 418,290; scan shift through all 36 chains (54,797 flops) passed on run 26 and has not run on run 27 | `make cell-stats` on run 27 `close`, `make scan-shift-top` |
 | four-state reset simulation | no unknown control output | passes | `make reset-x` |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
 | four streams in one set on all eight slices | the egress bound | 100% (`FIGURE one_set_accept_pct`), at exactly the two egress ports' capacity | bench run `stream`, `doc/spec.rst` Throughput |
@@ -85,9 +85,9 @@ Open (each is in `signoff/pending` with its figure):
 
 - The top's sign-off on run 27 `close`: setup -4.5 ps on 4 `egress1_ready` endpoints, clock slew at TT on 7 pins
   (96.5 ps), slew on 26 pins at SS. The second closing round `close2` is routed and not yet judged.
-- Insertion (680.5 ps) and skew across levels (117.8 ps) on the designed clock's second layout, against 600 and 100:
+- Insertion (674.2 ps) and skew across levels (118.8 ps) on the designed clock's third layout, against 600 and 100:
   the trunk in the full top and the slices' own trees (280 ps) add up over the limit.
-- Flat timing: setup -36.8 ps at SS on the ingress paths into slices 4 and 6 (the ingress split, review finding C6).
+- Flat timing: setup -48.2 ps at SS on the ingress paths into slice 5 (the ingress split, review finding C6).
 - The change orders' physical ECOs on the signed-off slice and on the top, the hand-off views of both revisions,
   `doc/integration.rst` and release 1.0. Change order 1's configuration (`signoff/rcn_slice_co1.toml`) starts
   from close2 with the base's port budgets and counts its 2% bar from close2's 45,361 cells; its script has not run
