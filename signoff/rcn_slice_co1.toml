@@ -1,5 +1,5 @@
 include = "signoff/rcn_slice.limits.toml"
-design = "designs/rcn_slice.json"
+design = "eco/rcn_slice_co1.json"
 
 # change order 1 as a functional ECO on the slice layout that the top is judged with ($base), judged against the
 # synthesized netlist of the patched RTL
