@@ -8,7 +8,7 @@ Views
 -----
 
 The hand-off views of both levels are written by ``make views`` from the databases under judgement (slice run 17
-``close2``, which is signed off, and top run 27, which is not). They have not been built from these layouts yet:
+``close2``, which is signed off, and top run 27 ``close2``, which is not). They have not been built from these layouts yet:
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +101,8 @@ so the two levels together use 1.68% of the 3% that the die allows the block.
 Open items
 ----------
 
-The top is not signed off. Its sign-off on run 27 ``close`` misses setup by 4.5 ps on 4 ``egress1_ready``
-endpoints, clock slew at TT on 7 pins and slew on 26 pins at SS. Insertion and skew across the levels exceed their
+The top is not signed off. Its sign-off on run 27 ``close2`` misses setup by 17.7 ps on 4 ``egress1_ready``
+endpoints and slew on 27 pins at SS. Insertion and skew across the levels exceed their
 limits as given above, and flat timing across the hierarchy misses setup on the ingress paths into slice 5.
 The views of both revisions and the change orders' layouts are not built. ``signoff/pending`` lists each miss with
 its figure.

@@ -17,7 +17,7 @@ rcn_slice,wire_length_um,441074
 rcn_top,bench_accept_pct,100
 rcn_top,bench_cycles,4764
 rcn_top,bench_one_set_accept_pct,100
-rcn_top,cell_area_um2,9083.66
+rcn_top,cell_area_um2,9085.88
 rcn_top,core_area_um2,336315
 rcn_top,die_area_um2,341454
 rcn_top,excepted_endpoints,246
@@ -25,8 +25,8 @@ rcn_top,exceptions,20
 rcn_top,hold_slack_ns,0.00536
 rcn_top,max_delays_ns,7.222
 rcn_top,period_ns,1.111
-rcn_top,power_mw,446.854
-rcn_top,setup_slack_ns,-0.004549
+rcn_top,power_mw,446.85
+rcn_top,setup_slack_ns,-0.017671
 rcn_top,synth_cells,34575
 rcn_top,timed_endpoints,40066
-rcn_top,wire_length_um,1.67577e+06
+rcn_top,wire_length_um,1.67572e+06

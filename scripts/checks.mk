@@ -5,8 +5,8 @@ SLICE_VIEWS_DIR ?= $(BUILD)/flow/rcn_top/slice
 # the slice's layout under judgement, the closing ECO's second round on slice run 17's base
 SLICE_SIGNED_ODB ?= $(BUILD)/flow/rcn_slice/results/asap7/rcn_slice/close2/6_final.odb
 SLICE_CLOCK_ODB ?= $(SLICE_SIGNED_ODB)
-# the top's layout under judgement, the closing ECO on top run 26's routed base
-TOP_SIGNED_ODB ?= $(BUILD)/flow/rcn_top/results/asap7/rcn_top/close/6_final.odb
+# the top's layout under judgement, the second round of its closing ECO
+TOP_SIGNED_ODB ?= $(BUILD)/flow/rcn_top/results/asap7/rcn_top/close2/6_final.odb
 TOP_CLOCK_ODB ?= $(TOP_SIGNED_ODB)
 # sign-off's own extraction; set both empty to estimate from placement, as after the tree
 SLICE_SPEF_DIR ?= $(BUILD)/signoff/rcn_slice/parasitics

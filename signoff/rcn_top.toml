@@ -2,10 +2,10 @@ include = "signoff/rcn_top.limits.toml"
 design = "designs/rcn_top.json"
 patience = 4
 
-# the layout under judgement: top run 26's closing ECO (close) on its routed base, timed with the views of the
-# slice's judged layout (close2 of slice run 17)
+# the layout under judgement: top run 27's second closing round (close2), timed with the views of the slice's
+# judged layout (close2 of slice run 17)
 [vars]
-variant = "close"
+variant = "close2"
 # the slice's layout and the folder of the views written from it
 slice = "close2"
 views = "slice"

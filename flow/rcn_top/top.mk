@@ -83,7 +83,7 @@ top-final: top-route
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rcn_top/$(TOP_ECO_VARIANT)
 # the top's layout under judgement, the closing ECO on top run 26's routed base
-TOP_SIGNED = $(TOP_WORK)/results/asap7/rcn_top/close
+TOP_SIGNED = $(TOP_WORK)/results/asap7/rcn_top/close2
 TOP_BASE_SPEF = $(RCN_ROOT)/build/signoff/rcn_top_base_spef
 TOP_ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_PORT_SKEW=45 ECO_SLEW_TARGET=305 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 \
 	DETAILED_ROUTE_END_ITERATION=20 'CORNERS=slow typ fast' \

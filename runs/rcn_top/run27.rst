@@ -82,3 +82,14 @@ Its full sign-off run (``signoff run signoff/rcn_top.toml --record``, close2's v
 leaf buffer 86 um, gave 8 more long nets a repeater and sized 2 drivers; its timer read +2.7 ps of setup and
 +5.4 ps of hold at FF. Its first run stopped with ODB-0440, because its repeater names were those of ``close``;
 they are now numbered after an earlier round's.
+
+Its full sign-off run (``signoff run signoff/rcn_top.toml --record``, variant ``close2``) met clock slew at TT on
+every pin, so the pending row for it is removed. Setup came out worse than the round's timer said: -17.7 ps on 4
+endpoints, the same ``egress1_ready`` paths into the input buffers' ``slice_ready`` and ``entry_older`` registers
+(g_input 0 and 4), against -4.5 ps on ``close``. The input reference (the port registers' mean clock arrival) moved
+by under 1 ps; why the path lost 13 ps between the rounds, with the round's own timer reading +2.7 ps, was not
+traced.
+
+.. code-block:: text
+
+   slack setup/func/SS: egress1_ready to g_input[0].u_input/slice_ready$_SDFF_PN0_/D, -0.0177 ns

@@ -35,27 +35,26 @@ committed files in an empty build folder (`scripts/rebuild.sh`).
   (`close`, `close2`) met every check: the full sign-off run of `close2` gives SIGNOFF PASS with 28 checks, setup
   +1.0 ps and hold +6.8 ps. Its rebuild gave the same figures to the last digit.
 - Top run 27 (`runs/rcn_top/run27.rst`) is run 26's flow on views of the repaired slice alone. It routed with no
-  overflow and no violation. Its first closing round (`make -f flow/rcn_top/top.mk top-close`, variant `close`)
-  split four slow strip-1 clock leaves and repaired slew, setup and hold. Its full sign-off run, with close2's views
-  and GDS, gives SIGNOFF OPEN: 26 checks pass, DRC, LVS, hold, equivalence, gate-level simulation, the bench,
-  coverage, mutants, levels, power and IR drop among them. It misses setup by 4.5 ps on 4 `egress1_ready`
-  endpoints, clock slew at TT on 7 pins (96.5 ps) of a leaf whose buffer stands 86 um from them, and slew on 26
-  pins at SS (364.3 ps). The second round (`top-close2`) moves that buffer and repairs the rest; it has not been
-  judged yet.
+  overflow and no violation. Its first closing round (`close`) split four slow strip-1 clock leaves and repaired
+  slew, setup and hold; its full sign-off run passes 26 checks, DRC, LVS, hold, equivalence, gate-level simulation,
+  the bench, coverage, mutants, levels, power and IR drop among them, and misses setup by 4.5 ps, clock slew on 7
+  pins and slew on 26 pins. The second round (`close2`, `make -f flow/rcn_top/top.mk top-close2`), now the judged
+  layout, moved the far leaf buffer to its registers: its full sign-off run meets clock slew on every pin and passes
+  DRC and LVS, but misses setup by 17.7 ps on 4 `egress1_ready` endpoints and slew on 27 pins at SS (364.3 ps).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +1.0 ps, hold +6.8 ps, clock slew at TT 47.0 ps, IR drop 0.65%, DRC, LVS, equivalence, bench, coverage and mutants | slice run 17 `close2`, `runs/rcn_slice/signoff.txt` |
 | slice clock insertion and skew within the slice | 600 ps, 80 ps | 280.0 ps and 54.4 ps at SS with the derate (run 16 close2: 282.9 and 64.6) | `make clock-tree` on sign-off's extraction of `close2` |
 | slice SLVT share, scan shift | 28%, every chain | 12.86% of 45,361 cells; 4 chains, 5,826 flops shift through | `make cell-stats`, `make scan-shift-slice` |
-| top sign-off | SIGNOFF PASS | not signed off (SIGNOFF OPEN): setup -4.5 ps on 4 endpoints, clock slew at TT on 7 pins (96.5 ps), slew on 26 pins at SS; every other check passes, DRC, LVS, hold (+5.4 ps at FF), equivalence and the bench among them | top run 27 `close`, `runs/rcn_top/signoff.txt` |
+| top sign-off | SIGNOFF PASS | not signed off: setup -17.7 ps on 4 endpoints, slew on 27 pins at SS (close: setup -4.5 ps, clock slew on 7 pins); every other check passes, DRC, LVS, clock slew, hold (+5.4 ps at FF), equivalence and the bench among them | top run 27 `close2`, `runs/rcn_top/signoff.txt` |
 | insertion delay, clock port to any register | 600 ps | 674.2 ps at SS, at slice 7's registers (run 26: 680.5) | `make clock-tree` on top run 27 `close` and slice `close2` |
 | skew across levels | 100 ps | 118.8 ps at SS (run 26: 117.8) | as above |
 | top global route, detailed route | no overflow, no violation | 0 and 0 (the closing round's reroute also 0) | top run 27 |
-| top clock slew at TT, port-register skew | 60 ps, 55.6 ps | 96.5 ps on 7 of 8,228 clock pins (registers of `g_egress[1].u_merge` and `u_output`, 86 um from their leaf buffer; run 26: 180.5 ps on 31); port skew passes | top run 27 `close` sign-off |
+| top clock slew at TT, port-register skew | 60 ps, 55.6 ps | met on every pin after `close2` moved the far leaf buffer (close: 96.5 ps on 7 of 8,228 pins; run 26: 180.5 ps on 31); port skew passes | top run 27 `close2` sign-off |
 | flat timing across the hierarchy | 0 ps | func setup -48.2 ps at SS (`ingress5_addr` into slice 5's write-back address compare registers `head_wb_equal` and `skid_wb_equal`, and `ingress5_data` into its head registers; run 26: -36.8); hold +24.5 ps (SS) and +4.0 ps (FF) inside the top, +100.8 and +43.4 ps at the slice pins; shift at SS passes | `make flat-timing` on top run 27 `close` and slice `close2` |
 | top IR drop, the IR split | 1.5%, 3% in all | 1.03% on VDD and 0.90% on VSS at 446.9 mW, each slice at its own run's 52.7 mW; with the slice's 0.65%, 1.68% in all against 3 (the IR split passes) | top run 27 `close` sign-off, `make ir-split` |
-| top and die SLVT share, top scan shift | 28%, every chain | 19.50% of the top's 55,402 cells, 13.74% of the die's 418,290; scan shift through all 36 chains (54,797 flops) passed on run 26 and has not run on run 27 | `make cell-stats` on run 27 `close`, `make scan-shift-top` |
+| top and die SLVT share, top scan shift | 28%, every chain | 19.50% of the top's 55,402 cells, 13.74% of the die's 418,290; all 36 chains (54,797 flops) shift through on run 27 `close2` | `make cell-stats` on run 27 `close`, `make scan-shift-top` on `close2` |
 | four-state reset simulation | no unknown control output | passes | `make reset-x` |
 | accepted requests, workload run | 100% | 100% (`FIGURE accept_pct 100.00`) | `signoff --only bench` |
 | four streams in one set on all eight slices | the egress bound | 100% (`FIGURE one_set_accept_pct`), at exactly the two egress ports' capacity | bench run `stream`, `doc/spec.rst` Throughput |
@@ -65,7 +64,7 @@ committed files in an empty build folder (`scripts/rebuild.sh`).
 | eviction latency without contention | 9 cycles | 9 cycles | testbench run `evict` |
 
 Figures that rest on the macros' typical-only timing views are estimates. The figures come from RTL 72d3b6f with
-the flow of commit fe0afe7 (slice run 17 `close2`, top run 27 `close` judged with slice `close2`), except where a
+the flow of commit 836be7a (slice run 17 `close2`, top run 27 `close2` judged with slice `close2`; the own checks on run 27 `close`), except where a
 row names another run. Rows that still name top run 26 come from its layout and were not remeasured on run 27.
 
 Closed:
@@ -83,8 +82,8 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure):
 
-- The top's sign-off on run 27 `close`: setup -4.5 ps on 4 `egress1_ready` endpoints, clock slew at TT on 7 pins
-  (96.5 ps), slew on 26 pins at SS. The second closing round `close2` is routed and not yet judged.
+- The top's sign-off on run 27 `close2`: setup -17.7 ps on 4 `egress1_ready` endpoints and slew on 27 pins at SS.
+  A third round on close2's own extraction is next.
 - Insertion (674.2 ps) and skew across levels (118.8 ps) on the designed clock's third layout, against 600 and 100:
   the trunk in the full top and the slices' own trees (280 ps) add up over the limit.
 - Flat timing: setup -48.2 ps at SS on the ingress paths into slice 5 (the ingress split, review finding C6).
